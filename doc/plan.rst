@@ -1,0 +1,318 @@
+=====================================
+Guinet-DEMOD block specification
+=====================================
+
+The ``demod`` block is the four-branch OFDM diversity demodulator of the troposcatter modem. Four time-aligned diversity branches (two antennas on two frequencies) arrive on the sample clock at 245.76 Msample/s. They are moved into the core clock, interleaved sample by sample into one shared 512-point radix-2^3 single-delay-feedback (SDF) FFT, stripped of their scattered pilots, interpolated in time and frequency into a channel estimate, and combined by maximal-ratio weights. The block delivers one combined carrier every four core cycles on its east edge and reports the common phase and timing drift to the front end on its west edge.
+
+The block is one flat level on ASAP7 with signals and supply on M2 to M7, at 1.06 GHz (943 ps) on the core clock. It holds twelve SRAM macros and about 50,000 standard-cell instances. Ports and registers are specified in the interface document (doc/interface.rst). This document is the reference for the bit-exact model (model/), the RTL (rtl/) and the testbench (tb/).
+
+The sizing of the FFT follows the thesis "Design and Implementation of FFT for 4x4 MIMO OFDM Systems" (one SDF pipeline shared by four antenna streams, delay lines in single-port SRAM pairs) and the thesis "Trade-offs on Hardware-Software Co-design of FFT for WiMAX Applications" (pipelined FFT architectures, MIMO time schedule and the quantization analysis behind the 16-bit word).
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Logic
+   * - ``clk_core``
+     - 0.943 ns
+     - FIFO read side, FFT, pilot unit, interpolator, symbol buffer, combiner, loops, register file
+   * - ``clk_sample``
+     - 4.069 ns
+     - input capture, FIFO write side, error report outputs
+   * - ``clk_reg``
+     - 10 ns
+     - register port handshake
+
+The three clocks are mutually asynchronous and none is divided or generated inside the block. Each domain has its own active-low reset pin (``rst_core_n``, ``rst_sample_n``, ``rst_reg_n``). A reset synchronizer per domain asserts asynchronously and releases after two edges of the domain clock. All other flip-flops reset synchronously from the synchronized reset, because the ASAP7 scan flip-flop has no reset pin. Datapath registers that are qualified by a valid bit are not reset.
+
+Every crossing is held in reset while either of its two domains is in reset. The effect of each reset alone is specified in the interface document.
+
+In ``func`` mode the clocks run at the periods above. In ``shift`` mode all three clocks run at 10 ns with ``scan_en`` and ``scan_mode`` at 1. Scan is full scan with 12 chains: 10 in the core domain, one in the sample domain and one in the register domain. No chain mixes clocks, so no lockup latch is needed. Clock gates are ICG cells whose test enable is ``scan_en``. ``scan_mode`` bypasses the reset synchronizers.
+
+Number formats
+==============
+
+``W`` is the package parameter ``WORD_BITS`` (16, with 14 to 16 allowed). A complex sample is a pair of ``W``-bit two's complement integers (I, Q). In memories and in packed buses each component occupies a 16-bit field, sign-extended, with I in the lower field.
+
+The following operations are used throughout. All divisions by a power of two are arithmetic shifts, so they round toward minus infinity (floor).
+
+* ``sat_N(v)`` clamps ``v`` to the range -2^(N-1) to 2^(N-1) - 1. ``sat(v)`` is ``sat_W(v)``.
+* ``round(v)`` is ``floor(v + 1/2)``.
+* ``bitrev9(j)`` reverses the nine bits of ``j``.
+* The signed carrier index of carrier ``k`` (0 to 511) is ``kk = k`` for ``k < 256`` and ``kk = k - 512`` otherwise.
+
+Rotation table
+--------------
+
+One table of 1024 points serves the FFT twiddles and every phase rotation. For ``r`` from 0 to 128 the octant entries are ``C[r] = min(32767, round(32768 cos(2 pi r / 1024)))`` and ``S[r] = round(32768 sin(2 pi r / 1024))``. For an index ``x`` from 0 to 1023, with ``h = x >> 8`` and ``y = x & 255``:
+
+* ``(c, s) = (C[y], S[y])`` when ``y <= 128``, else ``(c, s) = (S[256 - y], C[256 - y])``;
+* the quadrant ``h`` then maps ``(c, s)`` to ``(c, s)``, ``(-s, c)``, ``(-c, -s)`` or ``(s, -c)`` for ``h`` = 0, 1, 2, 3.
+
+``rotate(a, b, x)`` multiplies ``a + jb`` by ``c - js``, which is ``exp(-j 2 pi x / 1024)`` to 15 bits:
+
+* I = ``sat_N(floor((a c + b s) / 2^15))``
+* Q = ``sat_N(floor((b c - a s) / 2^15))``
+
+where ``N`` is ``W`` inside the FFT and the pilot unit, and 16 at the output.
+
+A phase is held in 24 bits with 8 fractional bits, in units of 2 pi / 2^16 (one turn is 2^24). A phase ``phi`` selects the table index ``x = ((phi + 2^13) >> 14) mod 1024``.
+
+Input stage
+===========
+
+The sample domain registers ``in_data``, ``in_valid`` and ``in_sym_start`` at the pins. Every sample with ``in_valid`` high is written into an 8-entry asynchronous FIFO with Gray-coded pointers, together with its start flag and a short-period flag. The short-period flag is set on a start that follows the previous start by fewer than 576 sample-clock cycles (the shortest legal symbol of 512 useful samples and 64 prefix samples). The first start after a sample reset has no previous start. ``in_sym_start`` without ``in_valid`` is ignored.
+
+Branch ``b`` of ``in_data`` is bits ``32b + 31`` to ``32b``, with I in the lower 16 bits. Branches 0 and 1 are antenna 0 on frequencies 0 and 1, branches 2 and 3 antenna 1. For ``W < 16`` each component is shifted right by ``16 - W``.
+
+The core side reads one FIFO entry every four cycles at most and issues its four branches to the FFT in four consecutive cycles, branch 0 first.
+
+Framing
+-------
+
+A frame is the 512 valid samples that follow an accepted start, the start sample included. The core side keeps a live symbol number ``N`` (8 bits) and a live pilot phase ``P`` (2 bits), both 0 after a core reset. Each entry is handled as follows.
+
+1. A start while no frame is open is accepted. The frame opens with this sample and takes ``n = N`` and ``p = P``, together with the frame fields of the register file (``SCALE``, ``LOOP``, ``WEIGHT``). ``N`` and ``P`` then advance by one.
+2. A start inside an open frame is counted but not accepted. ``N`` and ``P`` advance by one, the sample belongs to the open frame, the frame is marked bad and ``STATUS.EARLY_START`` is set.
+3. A valid sample outside a frame is dropped.
+4. A frame closes after its 512th sample. A frame whose start carried the short-period flag sets ``STATUS.SHORT_PERIOD`` and is otherwise processed normally.
+
+When a sample reset is seen while a frame is open, the core side completes the frame with zero samples, one sample every four cycles, marks it bad and sets ``STATUS.SAMPLE_CUT``. Entries that arrive while the fill runs are handled as above against the open frame.
+
+Only frames enter the FFT, so the FFT always holds whole frames and stays aligned. Each frame carries a descriptor (``n``, ``p``, bad flag, frame fields) that travels with it to the combiner.
+
+FFT
+===
+
+The FFT is a 512-point radix-2^3 decimation-in-frequency SDF pipeline of nine radix-2 stages, shared by the four branches, which are interleaved sample by sample. Stage ``s`` (1 to 9) has a span ``L = 2^(9 - s)`` and a delay line of ``4 L`` words, from 1024 down to 4.
+
+Pipeline registers advance every cycle and carry a valid bit. Delay lines and stage counters advance only on valid samples, so the gaps of the input rate pass without effect. The delay lines add up to 2044 samples, and a 4-sample output delay that advances on valid brings the latency to exactly 2048 valid samples. The output of frame ``n`` therefore leaves while frame ``n + 1`` enters, and the gap between two frames at the input reappears between them at the output. The last frame of a burst is flushed out only by a following frame. Output samples produced while the first frame after a core reset enters are not part of any frame and are discarded.
+
+Arithmetic of one frame
+-----------------------
+
+For one branch, let ``x[i]`` (``i`` = 0 to 511) be the frame in time order. For each stage ``s`` and each ``i`` with ``(i & L) = 0`` the butterfly replaces ``x[i]`` by ``bf(x[i] + x[i + L])`` and ``x[i + L]`` by ``bf(x[i] - x[i + L])``, where ``bf(v) = sat(floor(v / 2))`` if bit ``s - 1`` of the frame's ``SCALE`` field is set and ``sat(v)`` otherwise, for each component.
+
+After the butterflies of stage ``s``, each position ``p`` (bit ``b8`` the most significant) is rotated as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After stage
+     - Positions
+     - Rotation
+   * - 1, 4, 7
+     - bits (8, 7), (5, 4), (2, 1) both set
+     - ``-j``
+   * - 2, 5, 8
+     - bit 6, 3, 0 set
+     - ``W8^e`` with ``e`` = bit 8 + 2 bit 7, bit 5 + 2 bit 4, bit 2 + 2 bit 1
+   * - 3
+     - all
+     - ``rotate`` with ``x = 2 m e mod 1024``, ``m = p & 63``, ``e`` = bit 8 + 2 bit 7 + 4 bit 6
+   * - 6
+     - all
+     - ``rotate`` with ``x = 16 m e mod 1024``, ``m = p & 7``, ``e`` = bit 5 + 2 bit 4 + 4 bit 3
+
+The ``-j`` rotation maps ``(a, b)`` to ``(b, sat(-a))``. ``W8^e`` is the identity for ``e = 0``, ``-j`` for ``e = 2``, and for ``e`` = 1 and 3 a constant multiplier by ``K = 23170 / 2^15``:
+
+* ``e = 1``: I = ``sat(floor((a + b) K))``, Q = ``sat(floor((b - a) K))``
+* ``e = 3``: I = ``sat(floor((b - a) K))``, Q = ``sat(floor(-(a + b) K))``
+
+where ``floor(v K)`` is ``floor(23170 v / 2^15)`` of the exact sum ``v``. The constant is implemented in canonical signed digits (23170 = 2^14 + 2^13 - 2^11 + 2^9 + 2^7 + 2^1). The twiddle multipliers after stages 3 and 6 pass the sample unchanged when ``x = 0``. Their coefficients come from a ROM that holds the octant of the rotation table.
+
+After stage 9, position ``j`` holds carrier ``k = bitrev9(j)``. The FFT output stream is sample ``4 j + b`` for carrier ``bitrev9(j)`` of branch ``b``.
+
+Delay lines
+-----------
+
+Stages 1 and 2 keep their delay lines in single-port SRAM pairs, because one port of a one-word-wide macro cannot read and write in the same cycle. The 1024-word line of stage 1 is two banks of 512 words, each two ``fakeram7_256x32`` macros deep. Even and odd delay-line addresses go to different banks, and the read of the next address is issued one valid sample ahead, so one bank is read while the other is written. Stage 2 has two banks of 256 words in the same way. Stage 3 uses one ``fakeram7_128x64`` macro that holds two words a row, read and written on alternate valid samples. Stages 4 to 9 (252 words) are flip-flops behind clock gates that open on valid samples. Every macro input is driven from a flip-flop and every macro output is registered before any logic.
+
+Pilot unit
+==========
+
+Pilot positions and modulation
+------------------------------
+
+The pilot carriers of a frame with pilot phase ``p`` are those with ``k mod 12 = 3 p``: 43 carriers for ``p`` = 0 to 2 and 42 for ``p = 3``. The channel grid positions are ``k = 3 m`` for ``m`` = 0 to 170. Position ``m`` carries pilots in the frames with ``p = m mod 4``.
+
+Pilots are boosted BPSK with amplitude 4/3 and sign ``s_k = 1 - 2 w_k``. The sequence ``w_k`` comes from an 11-bit register ``r``, set to all ones for ``k = 0``: ``w_k`` is bit 0 of ``r``, and the next register value is ``(r >> 1) | ((bit 0 of r XOR bit 2 of r) << 10)``.
+
+For the FFT output ``Y`` of a pilot carrier ``k`` on branch ``b``, the observation is ``O = sat(s_k (Y - floor(Y / 4)))`` for each component, which removes the sign and the boost to within 1/4096. ``O`` is then de-rotated by the frame's loop states: ``O' = rotate(O, x)``, with ``x`` the table index of the phase ``theta_n + kk tau_n (mod 2^24)``.
+
+Pilot history
+-------------
+
+The history macro (``fakeram7_256x256``) holds one row for each position ``m``. Bits 127 to 0 hold the newest observation of the four branches (branch ``b`` in bits ``32 b + 31`` to ``32 b``) and bits 255 to 128 the observation before it. For each pilot of a frame that is good at the input, the row is read, the newest observation moves to the older slot, and ``O'`` of the four branches is written as the newest.
+
+Because every position of one pilot phase is written by the same frame, the ages are kept per phase ``q`` (0 to 3) in registers: the symbol numbers ``n_new(q)`` and ``n_old(q)`` of the two observations, their scaling counts ``c_new(q)`` and ``c_old(q)`` (the number of set bits in the frame's ``SCALE`` field), and the number of observations ``cnt(q)`` since the last restart of the warm-up, which saturates at 2. A frame that writes phase ``q`` moves the new fields to the old ones and sets the new ones to its own. A bad frame changes nothing, so it only makes the observations older.
+
+After a core reset the history is cleared to zero by a sweep of all rows, and every ``cnt(q)`` is 0.
+
+Pilot phase detection
+---------------------
+
+For each frame the pilot unit sums ``P_q`` = the sum of ``I^2 + Q^2`` of ``Y`` over every carrier with ``k mod 12 = 3 q`` and every branch, for ``q`` = 0 to 3. The measured phase ``q*`` is the ``q`` with the largest sum, the lowest ``q`` on a tie. For a frame that is good at the input, the offset is ``d = (q* - p) mod 4``.
+
+* ``d = 0``: the frame is phase-matched.
+* ``d != 0``: the frame is not output and does not update the loops. Its pilots have already been written to the history.
+* ``d != 0`` and equal to the offset of the previous frame that was good at the input: the phase is re-aligned. ``P`` and the pilot phase of the frame in flight (if one has been accepted since) both advance by ``d``, every ``cnt(q)`` is set to 0, ``STATUS.REALIGNED`` is set, and the previous offset is cleared to 0.
+* Otherwise the offset is kept as the previous offset.
+
+A lost or extra start is therefore recovered after two frames, and the warm-up then restarts, so output never resumes on a history written under the wrong phase.
+
+Loop error
+----------
+
+While the pilots of a frame are written, the pilot unit accumulates, over its pilots and branches, with ``R`` the newest observation read from the row before the write:
+
+* ``A_im`` = sum of ``Im(O' conj(R))`` = ``O'_Q R_I - O'_I R_Q``
+* ``A_re`` = sum of ``Re(O' conj(R))`` = ``O'_I R_I + O'_Q R_Q``
+* ``B_im`` = sum of ``kk Im(O' conj(R))`` and ``B_re`` = sum of ``kk^2 Re(O' conj(R))``
+
+The sums are exact. The errors are ``e_theta = err(A_im, A_re)`` and ``e_tau = err(B_im, B_re)``, where ``err(U, V)`` is 0 for ``V <= 0`` and otherwise ``floor(Q 20861 / 2^14)`` with ``Q = clamp(floor(U 2^21 / V), -2^23, 2^23 - 1)``. For small angles this is the phase change in 24-bit phase units since the observation in ``R``. The divisions are done serially once per frame.
+
+Tracking loops
+==============
+
+The loops hold ``theta``, ``tau``, ``omega_theta`` and ``omega_tau`` in 24 bits, all 0 after a core reset. ``theta`` and ``tau`` wrap, and the two drift terms saturate. The states used for frame ``n`` (``theta_n``, ``tau_n``) are sampled when its first FFT output sample appears, and they travel with the frame's data to the combiner.
+
+Once the last pilot of a frame has been processed, the loops are updated in this order.
+
+1. If the frame is output (see Warm-up) and its pilot phase ``q`` had ``n - n_new(q) = 4`` before the frame's write, then ``omega_theta`` gains ``floor(e_theta / 2^(2 + g_theta))`` if the phase loop is enabled, and ``omega_tau`` gains ``floor(e_tau / 2^(2 + g_tau))`` if the timing loop is enabled. The gains and enables are the frame's ``LOOP`` field. The error reports are then updated.
+2. For every frame, good or bad, ``theta`` gains ``omega_theta`` and ``tau`` gains ``omega_tau``.
+
+The detector compares observations four frames apart, both de-rotated, so it measures the drift left over four frames rather than the phase. Integrating it into a drift per frame and advancing ``theta`` and ``tau`` by that drift removes a steady phase or timing ramp completely. The division by 4 in step 1 accounts for the four-frame span. A gain of ``g = 0`` then corrects the measured drift in one update.
+
+The error reports are ``err_phase = sat_16(omega_theta >> 4)`` and ``err_timing = sat_16(omega_tau)``, both 0 until the first update after a core reset.
+
+Warm-up
+=======
+
+A frame is output if it is good at the input, phase-matched, and every ``cnt(q)`` is 2 after its own write. Only output frames update the loop drift terms and the error reports. After a core reset, or after a re-alignment, output therefore starts with the eighth good phase-matched frame.
+
+Time interpolator
+=================
+
+After the last history write of a frame that is good at the input, the interpolator builds its channel grid ``G(m)`` for ``m`` = 0 to 170 into one of two grid banks (``fakeram_256x128``, one row per position, branch ``b`` in bits ``32 b + 31`` to ``32 b``). The banks alternate from frame to frame.
+
+For position ``m`` with ``q = m mod 4``, after the frame's own write, let ``a = (n - n_new(q)) mod 256``, ``d = (n_new(q) - n_old(q)) mod 256``, and ``f = round(256 a / d)`` when ``1 <= a <= 15`` and ``1 <= d <= 15``, else ``f = 0``. Each observation ``R`` is first brought to the frame's scaling count ``c``: with ``t = c - c_obs``, ``R`` becomes ``floor(R / 2^t)`` for ``t > 0`` and ``sat(R 2^(-t))`` otherwise. For each branch and component, with ``R1`` the newest and ``R0`` the older observation:
+
+``G = sat(floor(((256 + f) R1 - f R0) / 256))``
+
+This is the straight line through the two observations at their actual spacing, evaluated at the current frame. A phase whose observations are more than 15 frames apart, or whose newest is more than 15 frames old, holds its newest observation.
+
+Symbol buffer
+=============
+
+The symbol buffer stores the FFT output of every frame in one of two banks (``fakeram7_256x256``), which alternate from frame to frame. Carriers ``k`` and ``k + 256`` leave the FFT in consecutive samples, because ``bitrev9(j + 1) = bitrev9(j) + 256`` for even ``j``. The buffer therefore gathers eight samples and writes row ``k`` (``k`` < 256) with carrier ``k`` in bits 127 to 0 and carrier ``k + 256`` in bits 255 to 128, branch ``b`` at ``32 b + 31`` to ``32 b`` within each half. Writing in bit-reversed order and reading by carrier undoes the FFT's order.
+
+Combiner
+========
+
+The combiner starts on an output frame once its grid is complete. It handles one branch per cycle and one carrier every four cycles, in natural order ``k`` = 0 to 511, and every carrier is output, pilots included.
+
+Frequency interpolation
+-----------------------
+
+For carrier ``k``, ``(m, r) = (k div 3, k mod 3)``, except that carriers 256 and 257 take ``(86, 0)`` and carrier 511 takes ``(170, 0)``, so that no carrier is interpolated across the band edge. For each branch and component:
+
+``H = G(m)`` for ``r = 0``, else ``H = sat(floor(((3 - r) G(m) + r G(m + 1)) 21845 / 2^16))``
+
+Maximal-ratio combining
+-----------------------
+
+With ``Y_b`` the stored sample of branch ``b``:
+
+* ``Z_I`` = sum over ``b`` of ``H_I Y_I + H_Q Y_Q``
+* ``Z_Q`` = sum over ``b`` of ``H_I Y_Q - H_Q Y_I``
+* ``Wt`` = sum over ``b`` of ``H_I^2 + H_Q^2``
+
+The quotient ``q = 2^13 Z / Wt`` is computed with a reciprocal table and one Newton step. For ``Wt = 0``, ``q = 0``. Otherwise, with ``e = floor(log2 Wt)``:
+
+1. ``m16 = floor(Wt 2^(15 - e))``, so ``2^15 <= m16 < 2^16``.
+2. ``i = (m16 >> 9) & 63`` and ``y0 = floor(2^31 / (2^15 + 512 i + 256))`` from a 64-entry table.
+3. ``y1 = floor(y0 (2^32 - m16 y0) / 2^31)``.
+4. ``q_I = sat_16(floor(Z_I y1 / 2^(e + 3)))`` and ``q_Q`` alike.
+
+The output is ``rotate(q_I, q_Q, x)`` with ``N = 16`` and ``x`` the table index of ``theta_n + kk tau_n (mod 2^24)``, which removes the common phase and timing drift of the frame. ``out_weight`` is ``min(Wt >> WEIGHT.SHIFT, 65535)`` and ``out_carrier`` is ``k``.
+
+Output flow
+-----------
+
+Each carrier passes into a small output queue, and a carrier is issued into the pipeline only when the queue has room for every carrier in flight. The output register is loaded from the queue only while ``out_valid`` is low, and ``out_ready`` is used directly in the next state of ``out_valid``. A carrier is therefore offered exactly once, held until it is taken, and never repeated. When the FFT output of a frame begins while the combiner still works on the frame two before it, that frame's remaining carriers are dropped and ``STATUS.OVERRUN`` is set, so the next frame is never corrupted.
+
+Schedule and latencies
+======================
+
+The sample clock period is 4.315 core cycles. A frame of 512 useful samples lasts 2209 core cycles at the input, of which the FFT is busy for 2048. The cyclic prefix is at least 64 samples, so the symbol period ``P`` is at least 576 samples (2486 core cycles), and the FFT output has a gap of at least 276 cycles between frames. ``T`` below is the cycle of a frame's last FFT output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Start
+     - Length
+   * - FFT output of frame n
+     - during the input of frame n + 1
+     - about 2209 cycles
+   * - loop update of frame n
+     - after its last pilot, before T + 276
+     - two serial divisions
+   * - grid of frame n
+     - after the last history write of n (about T + 8)
+     - at most 200 cycles, complete by T + 400
+   * - combining of frame n
+     - when its grid is complete
+     - 2048 cycles plus output stalls
+   * - bank of n rewritten by n + 2
+     - T + P + 276 or later
+     -
+
+At the minimum prefix this leaves about 290 cycles for ``out_ready`` stalls in each frame. Two latencies are fixed and checked by assertions in the RTL, together with the FFT latency of exactly 2048 valid samples:
+
+* from a carrier's symbol-buffer read to that carrier at the output port, at most 24 cycles, counted over cycles in which the output can advance (cycles with ``out_valid`` high and ``out_ready`` low are not counted);
+* from a frame's last FFT output to its grid being complete, at most 400 cycles.
+
+The testbench reports ``FIGURE symbol_cycles N``, the core cycles from carrier 0 of a frame to one past its carrier 511 with ``out_ready`` high, which must be at most 2048.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Instance
+   * - FFT stage 1 delay, 1024 words
+     - ``fakeram7_256x32``
+     - 4
+     - ``u_fft.u_delay1.u_ram_a0``, ``u_ram_a1``, ``u_ram_b0``, ``u_ram_b1``
+   * - FFT stage 2 delay, 512 words
+     - ``fakeram7_256x32``
+     - 2
+     - ``u_fft.u_delay2.u_ram_a``, ``u_ram_b``
+   * - FFT stage 3 delay, 256 words
+     - ``fakeram7_128x64``
+     - 1
+     - ``u_fft.u_delay3.u_ram``
+   * - pilot history
+     - ``fakeram7_256x256``
+     - 1
+     - ``u_pilot.u_history``
+   * - channel grid A and B
+     - ``fakeram_256x128``
+     - 2
+     - ``u_interp.u_grid_a``, ``u_grid_b``
+   * - symbol buffer A and B
+     - ``fakeram7_256x256``
+     - 2
+     - ``u_symbuf.u_bank_a``, ``u_bank_b``
+
+Each macro sits behind a wrapper whose macro instance is ``u_macro``. The macros have one port, a read latency of one cycle and no write mask, and ``rd_out`` is undefined in a cycle without ``ce_in``. ``fakeram7_128x64`` ships without a model, so the project writes one (rtl/fakeram7_128x64_model.sv).
