@@ -1,0 +1,769 @@
+import pathlib
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import gen_tables
+
+WORD_BITS = 16
+FRAME = 512
+POSITIONS = 171
+BRANCHES = 4
+PHASE_MASK = (1 << 24) - 1
+ID_VALUE = 0x44454D44
+
+
+# number formats
+
+def sat(value, bits=WORD_BITS):
+    high = (1 << (bits - 1)) - 1
+    if value > high:
+        return high
+    if value < -high - 1:
+        return -high - 1
+    return value
+
+
+def bitrev9(value):
+    result = 0
+    for bit in range(9):
+        result |= ((value >> bit) & 1) << (8 - bit)
+    return result
+
+
+BITREV9 = [bitrev9(j) for j in range(FRAME)]
+
+
+def signed_carrier(k):
+    return k if k < 256 else k - 512
+
+
+def sat24(value):
+    return max(-(1 << 23), min((1 << 23) - 1, value))
+
+
+# rotation table
+
+OCTANT_COS, OCTANT_SIN = gen_tables.octant()
+
+
+def rotation_coefficients(x):
+    quadrant = (x >> 8) & 3
+    offset = x & 255
+    if offset <= 128:
+        c, s = OCTANT_COS[offset], OCTANT_SIN[offset]
+    else:
+        c, s = OCTANT_SIN[256 - offset], OCTANT_COS[256 - offset]
+    if quadrant == 0:
+        return c, s
+    if quadrant == 1:
+        return -s, c
+    if quadrant == 2:
+        return -c, -s
+    return s, -c
+
+
+COEFFICIENTS = [rotation_coefficients(x) for x in range(1024)]
+
+
+def rotate(a, b, x, bits=WORD_BITS):
+    c, s = COEFFICIENTS[x & 1023]
+    return sat((a * c + b * s) >> 15, bits), sat((b * c - a * s) >> 15, bits)
+
+
+def phase_index(phase):
+    return (((phase & PHASE_MASK) + (1 << 13)) >> 14) & 1023
+
+
+def carrier_phase(theta, tau, k):
+    return (theta + signed_carrier(k) * tau) & PHASE_MASK
+
+
+# fft rotations
+
+def minus_j(a, b, bits=WORD_BITS):
+    return b, sat(-a, bits)
+
+
+def w8_rotate(a, b, e, bits=WORD_BITS):
+    if e == 0:
+        return a, b
+    if e == 2:
+        return b, sat(-a, bits)
+    if e == 1:
+        return sat(((a + b) * 23170) >> 15, bits), sat(((b - a) * 23170) >> 15, bits)
+    return sat(((b - a) * 23170) >> 15, bits), sat((-(a + b) * 23170) >> 15, bits)
+
+
+def _bit(value, index):
+    return (value >> index) & 1
+
+
+def _stage_rotations(stage):
+    # (position, kind, argument) with kind "j", "w8" or "table"; identities are left out
+    rotations = []
+    if stage in (1, 4, 7):
+        high = 9 - stage
+        for position in range(FRAME):
+            if _bit(position, high) and _bit(position, high - 1):
+                rotations.append((position, "j", 0))
+    elif stage in (2, 5, 8):
+        select = 8 - stage
+        for position in range(FRAME):
+            e = _bit(position, select + 2) + 2 * _bit(position, select + 1)
+            if _bit(position, select) and e:
+                rotations.append((position, "w8", e))
+    elif stage in (3, 6):
+        for position in range(FRAME):
+            if stage == 3:
+                m = position & 63
+                e = _bit(position, 8) + 2 * _bit(position, 7) + 4 * _bit(position, 6)
+                x = (2 * m * e) % 1024
+            else:
+                m = position & 7
+                e = _bit(position, 5) + 2 * _bit(position, 4) + 4 * _bit(position, 3)
+                x = (16 * m * e) % 1024
+            if x:
+                rotations.append((position, "table", x))
+    return rotations
+
+
+STAGE_ROTATIONS = {stage: _stage_rotations(stage) for stage in range(1, 10)}
+
+
+# fft
+
+def fft_frame(branch_samples, scale, bits=WORD_BITS):
+    real = [sample[0] for sample in branch_samples]
+    imag = [sample[1] for sample in branch_samples]
+    high = (1 << (bits - 1)) - 1
+    low = -high - 1
+
+    for stage in range(1, 10):
+        span = 1 << (9 - stage)
+        halve = (scale >> (stage - 1)) & 1
+        for base in range(0, FRAME, 2 * span):
+            for i in range(base, base + span):
+                upper = i + span
+                a_re, a_im, b_re, b_im = real[i], imag[i], real[upper], imag[upper]
+                sum_re, sum_im = a_re + b_re, a_im + b_im
+                diff_re, diff_im = a_re - b_re, a_im - b_im
+                if halve:
+                    sum_re >>= 1
+                    sum_im >>= 1
+                    diff_re >>= 1
+                    diff_im >>= 1
+                real[i] = high if sum_re > high else low if sum_re < low else sum_re
+                imag[i] = high if sum_im > high else low if sum_im < low else sum_im
+                real[upper] = high if diff_re > high else low if diff_re < low else diff_re
+                imag[upper] = high if diff_im > high else low if diff_im < low else diff_im
+
+        for position, kind, argument in STAGE_ROTATIONS[stage]:
+            a, b = real[position], imag[position]
+            if kind == "j":
+                real[position], imag[position] = minus_j(a, b, bits)
+            elif kind == "w8":
+                real[position], imag[position] = w8_rotate(a, b, argument, bits)
+            else:
+                real[position], imag[position] = rotate(a, b, argument, bits)
+
+    return list(zip(real, imag))
+
+
+def carrier_order(outputs):
+    return [outputs[BITREV9[k]] for k in range(FRAME)]
+
+
+# pilots
+
+def _pilot_signs():
+    signs = []
+    register = 0x7FF
+    for _ in range(FRAME):
+        signs.append(1 - 2 * (register & 1))
+        register = (register >> 1) | (((register ^ (register >> 2)) & 1) << 10)
+    return signs
+
+
+PILOT_SIGNS = _pilot_signs()
+
+
+def pilot_sign(k):
+    return PILOT_SIGNS[k]
+
+
+def pilot_carriers(phase):
+    return [k for k in range(FRAME) if k % 12 == 3 * phase]
+
+
+def observation(y, k, bits=WORD_BITS):
+    sign = PILOT_SIGNS[k]
+    return tuple(sat(sign * (value - (value >> 2)), bits) for value in y)
+
+
+def phase_sums(branch_carriers):
+    sums = [0, 0, 0, 0]
+    for carriers in branch_carriers:
+        for k in range(0, FRAME, 3):
+            i, q = carriers[k]
+            sums[(k % 12) // 3] += i * i + q * q
+    return sums
+
+
+def detect_phase(sums):
+    best = 0
+    for phase in range(1, 4):
+        if sums[phase] > sums[best]:
+            best = phase
+    return best
+
+
+# pilot history and ages
+
+ZERO_ROW = ((0, 0),) * BRANCHES
+
+
+class PilotHistory:
+    def __init__(self):
+        self.newest = [ZERO_ROW] * POSITIONS
+        self.older = [ZERO_ROW] * POSITIONS
+
+    def write(self, m, row):
+        previous = self.newest[m]
+        self.older[m] = previous
+        self.newest[m] = row
+        return previous
+
+
+class PhaseAges:
+    def __init__(self):
+        self.n_new = [0] * 4
+        self.n_old = [0] * 4
+        self.c_new = [0] * 4
+        self.c_old = [0] * 4
+        self.count = [0] * 4
+
+    def write(self, phase, n, scaling):
+        self.n_old[phase] = self.n_new[phase]
+        self.c_old[phase] = self.c_new[phase]
+        self.n_new[phase] = n
+        self.c_new[phase] = scaling
+        self.count[phase] = min(2, self.count[phase] + 1)
+
+    def restart(self):
+        self.count = [0] * 4
+
+    def warm(self):
+        return all(count == 2 for count in self.count)
+
+
+def scaling_count(scale):
+    return bin(scale & 0x1FF).count("1")
+
+
+# loop error and loops
+
+def loop_error(u, v):
+    if v <= 0:
+        return 0
+    quotient = max(-(1 << 23), min((1 << 23) - 1, (u << 21) // v))
+    return (quotient * 20861) >> 14
+
+
+class LoopSums:
+    def __init__(self):
+        self.a_im = 0
+        self.a_re = 0
+        self.b_im = 0
+        self.b_re = 0
+
+    def add(self, k, new, old):
+        kk = signed_carrier(k)
+        imag = new[1] * old[0] - new[0] * old[1]
+        real = new[0] * old[0] + new[1] * old[1]
+        self.a_im += imag
+        self.a_re += real
+        self.b_im += kk * imag
+        self.b_re += kk * kk * real
+
+    def errors(self):
+        return loop_error(self.a_im, self.a_re), loop_error(self.b_im, self.b_re)
+
+
+class TrackingLoops:
+    def __init__(self):
+        self.theta = 0
+        self.tau = 0
+        self.omega_theta = 0
+        self.omega_tau = 0
+
+    def correct(self, e_theta, e_tau, loop_field):
+        g_theta = loop_field & 7
+        g_tau = (loop_field >> 4) & 7
+        if loop_field & 0x100:
+            self.omega_theta = sat24(self.omega_theta + (e_theta >> (2 + g_theta)))
+        if loop_field & 0x200:
+            self.omega_tau = sat24(self.omega_tau + (e_tau >> (2 + g_tau)))
+
+    def advance(self):
+        self.theta = (self.theta + self.omega_theta) & PHASE_MASK
+        self.tau = (self.tau + self.omega_tau) & PHASE_MASK
+
+    def reports(self):
+        return sat(self.omega_theta >> 4, 16) & 0xFFFF, sat(self.omega_tau, 16) & 0xFFFF
+
+
+# time interpolation
+
+def slope_fraction(age, spacing):
+    if 1 <= age <= 15 and 1 <= spacing <= 15:
+        return (512 * age + spacing) // (2 * spacing)
+    return 0
+
+
+def rescale(value, shift, bits=WORD_BITS):
+    if shift > 0:
+        return value >> shift
+    return sat(value << -shift, bits)
+
+
+def time_grid(history, ages, n, scaling, bits=WORD_BITS):
+    grid = []
+    for m in range(POSITIONS):
+        phase = m % 4
+        fraction = slope_fraction((n - ages.n_new[phase]) % 256, (ages.n_new[phase] - ages.n_old[phase]) % 256)
+        shift_new = scaling - ages.c_new[phase]
+        shift_old = scaling - ages.c_old[phase]
+        row = []
+        for newest, older in zip(history.newest[m], history.older[m]):
+            values = []
+            for r1, r0 in zip(newest, older):
+                r1 = rescale(r1, shift_new, bits)
+                r0 = rescale(r0, shift_old, bits)
+                values.append(sat(((256 + fraction) * r1 - fraction * r0) >> 8, bits))
+            row.append(tuple(values))
+        grid.append(tuple(row))
+    return grid
+
+
+# frequency interpolation and combining
+
+def grid_position(k):
+    if k in (256, 257):
+        return 86, 0
+    if k == 511:
+        return 170, 0
+    return k // 3, k % 3
+
+
+def frequency_interpolate(grid, k, bits=WORD_BITS):
+    m, r = grid_position(k)
+    if r == 0:
+        return grid[m]
+    return tuple(
+        tuple(sat((((3 - r) * g0 + r * g1) * 21845) >> 16, bits) for g0, g1 in zip(left, right))
+        for left, right in zip(grid[m], grid[m + 1])
+    )
+
+
+RECIPROCAL_SEEDS = [(1 << 31) // ((1 << 15) + 512 * index + 256) for index in range(64)]
+
+
+def reciprocal(weight):
+    exponent = weight.bit_length() - 1
+    if exponent <= 15:
+        mantissa = weight << (15 - exponent)
+    else:
+        mantissa = weight >> (exponent - 15)
+    seed = RECIPROCAL_SEEDS[(mantissa >> 9) & 63]
+    refined = (seed * ((1 << 32) - mantissa * seed)) >> 31
+    return refined, exponent
+
+
+def combine(samples, estimates):
+    z_i = z_q = weight = 0
+    for (y_i, y_q), (h_i, h_q) in zip(samples, estimates):
+        z_i += h_i * y_i + h_q * y_q
+        z_q += h_i * y_q - h_q * y_i
+        weight += h_i * h_i + h_q * h_q
+    if weight == 0:
+        return 0, 0, 0
+    refined, exponent = reciprocal(weight)
+    shift = exponent + 3
+    return sat((z_i * refined) >> shift, 16), sat((z_q * refined) >> shift, 16), weight
+
+
+def output_carrier(k, samples, estimates, theta, tau, weight_shift):
+    q_i, q_q, weight = combine(samples, estimates)
+    out_i, out_q = rotate(q_i, q_q, phase_index(carrier_phase(theta, tau, k)), 16)
+    return k, out_i, out_q, min(weight >> weight_shift, 65535)
+
+
+# registers and events
+
+SAMPLE_NS = 4.069
+CORE_NS = 0.943
+CORE_PER_SAMPLE = SAMPLE_NS / CORE_NS
+SHORT_PERIOD_CYCLES = 576
+
+EARLY_START = 1
+SHORT_PERIOD = 2
+SAMPLE_CUT = 4
+OVERRUN = 8
+REALIGNED = 16
+
+ADDRESS_ID = 0x00
+ADDRESS_SCALE = 0x01
+ADDRESS_LOOP = 0x02
+ADDRESS_WEIGHT = 0x03
+ADDRESS_STATUS = 0x04
+ADDRESS_COUNT = 0x05
+ADDRESS_THETA = 0x06
+ADDRESS_TAU = 0x07
+ADDRESS_OMEGA_THETA = 0x08
+ADDRESS_OMEGA_TAU = 0x09
+
+WRITE = 0x01
+READ = 0x02
+CORE_RESET = 0x03
+SAMPLE_RESET = 0x04
+REGISTER_RESET = 0x05
+STALL = 0x06
+READ_UNCHECKED = 0x07
+
+RESET_SCALE = 0x01F
+RESET_LOOP = 0x322
+RESET_WEIGHT = 0x10
+
+# combining starts 20 to 400 core cycles after a frame is processed; overrun and reset checks use both bounds
+GRID_EARLIEST = 20
+GRID_LATEST = 400
+COMMIT_DELAY = 20
+OUTPUT_SLACK = 24
+TIMING_MARGIN = 40
+
+
+class TimingAmbiguity(Exception):
+    pass
+
+
+class Event:
+    def __init__(self, cycle, kind, address=0, data=0, length=0):
+        self.cycle = cycle
+        self.kind = kind
+        self.address = address
+        self.data = data
+        self.length = length
+
+
+class Frame:
+    def __init__(self, n, p, fields, short, cycle, sequence):
+        self.n = n
+        self.p = p
+        self.scale, self.loop, self.weight = fields
+        self.short = short
+        self.start_cycle = cycle
+        self.sequence = sequence
+        self.samples = []
+        self.bad = False
+        self.theta = 0
+        self.tau = 0
+
+
+class OutputFrame:
+    def __init__(self, frame, carriers):
+        self.start_cycle = frame.start_cycle
+        self.n = frame.n
+        self.sequence = frame.sequence
+        self.carriers = carriers
+
+
+class Schedule:
+    def __init__(self, sequence, earliest, latest):
+        self.sequence = sequence
+        self.earliest = earliest
+        self.latest = latest
+        self.end_low = self.end_high = None
+        self.cut = False
+
+
+def _issue_end(start, stalls):
+    end = start + 4 * FRAME
+    while True:
+        stalled = sum(max(0, min(end, begin + length) - max(start, begin)) for begin, length in stalls)
+        if start + 4 * FRAME + stalled == end:
+            return end
+        end = start + 4 * FRAME + stalled
+
+
+class Demodulator:
+    def __init__(self, word_bits=WORD_BITS):
+        self.word_bits = word_bits
+        self.output_frames = []
+        self.errors = []
+        self.reads = {}
+        self.visible_report = (0, 0)
+        self.previous_start = None
+        self.sample_blocked_until = -1
+        self.core_blocked_until = -1
+        self.stalls = []
+        self.cycle = 0
+        self._core_reset()
+
+    # resets
+
+    def _core_reset(self):
+        self.scale = RESET_SCALE
+        self.loop = RESET_LOOP
+        self.weight = RESET_WEIGHT
+        self.status = 0
+        self.symbol = 0
+        self.phase = 0
+        self.output_count = 0
+        self.open_frame = None
+        self.pending = None
+        self.sequence = 0
+        self.history = PilotHistory()
+        self.ages = PhaseAges()
+        self.loops = TrackingLoops()
+        self.previous_offset = 0
+        self.schedules = []
+        self.fill_end = -1
+        self.unsettled = []
+        self._show_report((0, 0))
+
+    def _show_report(self, pair):
+        if pair != self.visible_report:
+            self.errors.append(pair)
+            self.visible_report = pair
+
+    # register file
+
+    def read_register(self, address):
+        if address == ADDRESS_ID:
+            return ID_VALUE
+        if address == ADDRESS_SCALE:
+            return self.scale
+        if address == ADDRESS_LOOP:
+            return self.loop
+        if address == ADDRESS_WEIGHT:
+            return self.weight
+        if address == ADDRESS_STATUS:
+            return self.status | (0x100 if self.ages.warm() else 0)
+        if address == ADDRESS_COUNT:
+            return self.symbol | (self.phase << 8) | ((self.output_count & 0xFFFF) << 16)
+        if address == ADDRESS_THETA:
+            return self.loops.theta
+        if address == ADDRESS_TAU:
+            return self.loops.tau
+        if address == ADDRESS_OMEGA_THETA:
+            return self.loops.omega_theta & PHASE_MASK
+        if address == ADDRESS_OMEGA_TAU:
+            return self.loops.omega_tau & PHASE_MASK
+        return 0
+
+    def write_register(self, address, data):
+        if address == ADDRESS_SCALE:
+            self.scale = data & 0x1FF
+        elif address == ADDRESS_LOOP:
+            self.loop = data & 0x377
+        elif address == ADDRESS_WEIGHT:
+            self.weight = data & 0x3F
+        elif address == ADDRESS_STATUS:
+            self.status &= ~data & 0x1F
+
+    # events
+
+    def _event(self, index, event):
+        if event.kind == WRITE:
+            self.write_register(event.address, event.data)
+        elif event.kind in (READ, READ_UNCHECKED):
+            value = self.read_register(event.address)
+            self.reads[index] = value
+            if event.kind == READ:
+                self._check_read(index, event.address, value)
+        elif event.kind == CORE_RESET:
+            now = event.cycle * CORE_PER_SAMPLE
+            if any(schedule.end_high > now for schedule in self.schedules):
+                raise TimingAmbiguity(f"core reset at cycle {event.cycle} meets an output frame")
+            self._core_reset()
+            self.core_blocked_until = event.cycle + int(event.length / CORE_PER_SAMPLE) + 3
+        elif event.kind == SAMPLE_RESET:
+            frame = self.open_frame
+            if frame is not None:
+                # the zero fill and any samples after the release only complete a bad frame, so it closes here
+                frame.bad = True
+                self.status |= SAMPLE_CUT
+                missing = FRAME - len(frame.samples)
+                self.fill_end = event.cycle + int(missing * 4 / CORE_PER_SAMPLE) + 1
+                frame.samples.extend([ZERO_ROW] * missing)
+                self._close(event.cycle)
+            self.previous_start = None
+            self.sample_blocked_until = event.cycle + event.length + 3
+            self._show_report((0, 0))
+
+    def _check_read(self, index, address, value):
+        if address == ADDRESS_STATUS and self.open_frame is not None and self.open_frame.short:
+            raise TimingAmbiguity(f"read {index} of STATUS inside a short frame")
+        now = self.cycle * CORE_PER_SAMPLE
+        if address == ADDRESS_COUNT and any(schedule.end_high + TIMING_MARGIN > now for schedule in self.schedules):
+            raise TimingAmbiguity(f"read {index} of COUNT while an output frame is combined")
+        if address in (ADDRESS_STATUS, ADDRESS_COUNT):
+            self.unsettled.append((index, address, value))
+
+    def _settle_reads(self):
+        masks = {ADDRESS_STATUS: 0x100, ADDRESS_COUNT: 0xFFFF0000}
+        for index, address, value in self.unsettled:
+            if (self.read_register(address) ^ value) & masks[address]:
+                raise TimingAmbiguity(f"read {index} of register {address} meets a frame update")
+        self.unsettled = []
+
+    # input and framing
+
+    def _sample(self, cycle, samples, valid, start):
+        if not valid or cycle < self.sample_blocked_until or cycle < self.core_blocked_until:
+            return
+        short = False
+        if start:
+            short = self.previous_start is not None and cycle - self.previous_start < SHORT_PERIOD_CYCLES
+            self.previous_start = cycle
+        if self.word_bits < 16:
+            drop = 16 - self.word_bits
+            samples = tuple((i >> drop, q >> drop) for i, q in samples)
+
+        frame = self.open_frame
+        if start and frame is None:
+            if cycle <= self.fill_end:
+                raise TimingAmbiguity(f"start at cycle {cycle} during the zero fill")
+            self._accept(cycle, short)
+            frame = self.open_frame
+        elif start:
+            self.symbol = (self.symbol + 1) % 256
+            self.phase = (self.phase + 1) % 4
+            frame.bad = True
+            self.status |= EARLY_START
+        elif frame is None:
+            return
+
+        frame.samples.append(samples)
+        if len(frame.samples) == FRAME:
+            self._close(cycle)
+
+    def _accept(self, cycle, short):
+        if self.pending is not None:
+            self.pending.theta = self.loops.theta
+            self.pending.tau = self.loops.tau
+        self._check_overrun(cycle)
+        fields = (self.scale, self.loop, self.weight)
+        self.open_frame = Frame(self.symbol, self.phase, fields, short, cycle, self.sequence)
+        self.sequence += 1
+        self.symbol = (self.symbol + 1) % 256
+        self.phase = (self.phase + 1) % 4
+
+    def _close(self, cycle):
+        frame = self.open_frame
+        self.open_frame = None
+        if frame.short:
+            self.status |= SHORT_PERIOD
+        # closing this frame flushes the one before it out of the fft, so that one is processed now
+        if self.pending is not None:
+            self._commit(self.pending, frame, cycle)
+        self.pending = frame
+
+    # output timing
+
+    def _check_overrun(self, cycle):
+        # the fft output of the pending frame begins now, so the combiner must be done with the frame before it
+        now = cycle * CORE_PER_SAMPLE
+        for schedule in self.schedules:
+            if schedule.sequence != self.sequence - 3 or schedule.cut:
+                continue
+            if schedule.end_low > now + TIMING_MARGIN:
+                schedule.cut = True
+                schedule.end_low = schedule.end_high = now
+                self.status |= OVERRUN
+                self._reschedule()
+            elif schedule.end_high > now - TIMING_MARGIN:
+                raise TimingAmbiguity(f"combining of frame {schedule.sequence} ends near cycle {cycle}")
+
+    def _schedule(self, frame, cycle):
+        commit = (cycle + 1) * CORE_PER_SAMPLE + COMMIT_DELAY
+        self.schedules.append(Schedule(frame.sequence, commit + GRID_EARLIEST, commit + GRID_LATEST))
+        self._reschedule()
+
+    def _reschedule(self):
+        previous_low = previous_high = 0
+        for schedule in self.schedules:
+            if not schedule.cut:
+                start_low = max(schedule.earliest, previous_low)
+                start_high = max(schedule.latest, previous_high)
+                schedule.end_low = _issue_end(start_low, self.stalls) - OUTPUT_SLACK
+                schedule.end_high = _issue_end(start_high, self.stalls) + OUTPUT_SLACK
+            previous_low, previous_high = schedule.end_low, schedule.end_high
+
+    # frame processing
+
+    def _commit(self, frame, in_flight, cycle):
+        if not frame.bad:
+            self._process(frame, in_flight, cycle)
+        self.loops.advance()
+        self._settle_reads()
+
+    def _process(self, frame, in_flight, cycle):
+        bits = self.word_bits
+        carriers = [carrier_order(fft_frame([row[b] for row in frame.samples], frame.scale, bits)) for b in range(BRANCHES)]
+        measured = detect_phase(phase_sums(carriers))
+
+        age = (frame.n - self.ages.n_new[frame.p]) % 256
+        sums = LoopSums()
+        for k in pilot_carriers(frame.p):
+            x = phase_index(carrier_phase(frame.theta, frame.tau, k))
+            row = tuple(rotate(*observation(carriers[b][k], k, bits), x, bits) for b in range(BRANCHES))
+            previous = self.history.write(k // 3, row)
+            for new, old in zip(row, previous):
+                sums.add(k, new, old)
+        self.ages.write(frame.p, frame.n, scaling_count(frame.scale))
+
+        offset = (measured - frame.p) % 4
+        if offset and offset == self.previous_offset:
+            self.phase = (self.phase + offset) % 4
+            in_flight.p = (in_flight.p + offset) % 4
+            self.ages.restart()
+            self.status |= REALIGNED
+            self.previous_offset = 0
+        else:
+            self.previous_offset = offset
+        if offset or not self.ages.warm():
+            return
+
+        if age == 4:
+            e_theta, e_tau = sums.errors()
+            self.loops.correct(e_theta, e_tau, frame.loop)
+            self._show_report(self.loops.reports())
+        self.output_count += 1
+
+        grid = time_grid(self.history, self.ages, frame.n, scaling_count(frame.scale), bits)
+        shift = frame.weight & 0x3F
+        output = []
+        for k in range(FRAME):
+            samples = [carriers[b][k] for b in range(BRANCHES)]
+            output.append(output_carrier(k, samples, frequency_interpolate(grid, k, bits), frame.theta, frame.tau, shift))
+        self.output_frames.append(OutputFrame(frame, output))
+        self._schedule(frame, cycle)
+
+    # run
+
+    def run(self, stim, events):
+        order = sorted(range(len(events)), key=lambda index: events[index].cycle)
+        self.stalls = [(event.cycle * CORE_PER_SAMPLE, event.length) for event in events if event.kind == STALL]
+        last = max([len(stim)] + [event.cycle + 1 for event in events])
+        position = 0
+        for cycle in range(last):
+            self.cycle = cycle
+            while position < len(order) and events[order[position]].cycle <= cycle:
+                self._event(order[position], events[order[position]])
+                position += 1
+            if cycle < len(stim):
+                samples, valid, start = stim[cycle]
+                self._sample(cycle, samples, valid, start)
+        return self
