@@ -130,7 +130,7 @@ After stage 9, position ``j`` holds carrier ``k = bitrev9(j)``. The FFT output s
 Delay lines
 -----------
 
-Stages 1 and 2 keep their delay lines in single-port SRAM pairs, because one port of a one-word-wide macro cannot read and write in the same cycle. The 1024-word line of stage 1 is two banks of 512 words, each two ``fakeram7_256x32`` macros deep. Even and odd delay-line addresses go to different banks, and the read of the next address is issued one valid sample ahead, so one bank is read while the other is written. Stage 2 has two banks of 256 words in the same way. Stage 3 uses one ``fakeram7_128x64`` macro that holds two words a row, read and written on alternate valid samples. Stages 4 to 9 (252 words) are flip-flops behind clock gates that open on valid samples. Every macro input is driven from a flip-flop and every macro output is registered before any logic.
+Stages 1 and 2 keep their delay lines in single-port SRAM pairs, because one port of a one-word-wide macro cannot read and write in the same cycle. The 1024-word line of stage 1 is two banks of 512 words, each two ``fakeram7_256x32`` macros deep. Even and odd delay-line addresses go to different banks, and the read of an address is issued two valid samples ahead of its use, so one bank is read while the other is written. Two samples are needed because a read takes three cycles to reach its capture register while samples can arrive in consecutive cycles. Stage 2 has two banks of 256 words in the same way. Stage 3 uses one ``fakeram7_128x64`` macro that holds two words a row. A row is read two samples ahead on odd addresses and written once complete on even ones. Stages 4 to 9 (252 words) are flip-flops behind clock gates that open on valid samples. Every other word of these lines is stored inverted, because the library's flip-flops have only an inverted output and a straight chain would need an inverter per bit. Every macro input is driven from a flip-flop and every macro output is registered before any logic.
 
 Pilot unit
 ==========

@@ -1,0 +1,107 @@
+module error_report (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        report_valid,
+  input  logic [15:0] report_phase,
+  input  logic [15:0] report_timing,
+
+  input  logic        clk_sample,
+  input  logic        sample_rst_n,
+  input  logic        core_rst_sample_n,
+  output logic [15:0] err_phase,
+  output logic [15:0] err_timing
+);
+
+  // sample side run flag, registered so that the crossing leaves reset cleanly
+  logic sample_run;
+
+  always_ff @(posedge clk_sample) begin
+    sample_run <= sample_rst_n & core_rst_sample_n;
+  end
+
+  // core side
+  logic        sample_up;
+  logic        acknowledge;
+  logic        acknowledge_seen;
+  logic        request;
+  logic        pending;
+  logic        launch;
+  logic [15:0] latest_phase;
+  logic [15:0] latest_timing;
+  logic [15:0] held_phase;
+  logic [15:0] held_timing;
+
+  sync_bit u_run_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(sample_run),
+    .q(sample_up)
+  );
+
+  sync_bit u_acknowledge_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(acknowledge),
+    .q(acknowledge_seen)
+  );
+
+  assign launch = pending & !request & !acknowledge_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !sample_up) begin
+      request <= 1'b0;
+      pending <= 1'b0;
+    end else begin
+      if (launch) begin
+        request <= 1'b1;
+      end else if (acknowledge_seen) begin
+        request <= 1'b0;
+      end
+      if (report_valid) begin
+        pending <= 1'b1;
+      end else if (launch) begin
+        pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (report_valid) begin
+      latest_phase <= report_phase;
+      latest_timing <= report_timing;
+    end
+  end
+
+  // held stable while the request crosses
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      held_phase <= latest_phase;
+      held_timing <= latest_timing;
+    end
+  end
+
+  // sample side
+  logic request_seen;
+
+  sync_bit u_request_sync (
+    .clk(clk_sample),
+    .rst_n(sample_rst_n),
+    .d(request),
+    .q(request_seen)
+  );
+
+  always_ff @(posedge clk_sample) begin
+    if (!sample_run) begin
+      acknowledge <= 1'b0;
+      err_phase <= 16'd0;
+      err_timing <= 16'd0;
+    end else if (request_seen && !acknowledge) begin
+      acknowledge <= 1'b1;
+      err_phase <= held_phase;
+      err_timing <= held_timing;
+    end else if (!request_seen) begin
+      acknowledge <= 1'b0;
+    end
+  end
+
+endmodule

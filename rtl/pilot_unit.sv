@@ -1,0 +1,533 @@
+module pilot_unit #(
+  parameter int W = demod_pkg::WORD_BITS,
+  // sum widths from a branch term of 2W+1 bits, four branches, 43 pilots, |kk| < 2^8 and kk^2 < 2^16
+  localparam int PRODUCT_BITS = 2 * W + 1,
+  localparam int CARRIER_BITS = PRODUCT_BITS + 2,
+  localparam int PHASE_SUM_BITS = CARRIER_BITS + 6,
+  localparam int TIMING_IMAG_BITS = PHASE_SUM_BITS + 8,
+  localparam int TIMING_REAL_BITS = PHASE_SUM_BITS + 16
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  input  logic                        fft_valid,
+  input  logic [W-1:0]                fft_i,
+  input  logic [W-1:0]                fft_q,
+  input  logic [10:0]                 fft_index,
+
+  input  logic                        frame_active,
+  input  logic                        frame_start,
+  input  logic                        frame_end,
+  input  logic [7:0]                  frame_symbol,
+  input  logic [1:0]                  frame_phase,
+  input  logic                        frame_bad,
+  input  logic [8:0]                  frame_scale,
+  input  logic [9:0]                  frame_loop,
+  input  logic [5:0]                  frame_weight,
+  input  logic                        frame_bank,
+
+  input  logic [23:0]                 theta,
+  input  logic [23:0]                 tau,
+
+  output logic                        realign_valid,
+  output logic [1:0]                  realign_offset,
+
+  output logic                        loop_request,
+  output logic                        loop_update,
+  output logic [9:0]                  loop_field,
+  output logic [PHASE_SUM_BITS-1:0]   loop_phase_imag,
+  output logic [PHASE_SUM_BITS-1:0]   loop_phase_real,
+  output logic [TIMING_IMAG_BITS-1:0] loop_timing_imag,
+  output logic [TIMING_REAL_BITS-1:0] loop_timing_real,
+
+  output logic                        frame_ready,
+  output logic                        ready_output,
+  output logic                        ready_bank,
+  output logic [7:0]                  ready_symbol,
+  output logic [3:0]                  ready_scale_count,
+  output logic [23:0]                 ready_theta,
+  output logic [23:0]                 ready_tau,
+  output logic [5:0]                  ready_weight,
+  output logic [31:0]                 ready_new_symbols,
+  output logic [31:0]                 ready_old_symbols,
+  output logic [15:0]                 ready_new_counts,
+  output logic [15:0]                 ready_old_counts,
+
+  input  logic                        history_read_en,
+  input  logic [7:0]                  history_read_address,
+  output logic                        history_read_grant,
+  output logic [255:0]                history_read_data,
+
+  output logic                        warm,
+  output logic                        realigned,
+  output logic                        output_frame
+);
+
+  // pipeline drain between the last FFT output and the decisions
+  localparam int DRAIN_CYCLES = 20;
+
+  function automatic logic [511:0] sign_table();
+    for (int carrier = 0; carrier < 512; carrier++) begin
+      sign_table[carrier] = demod_pkg::pilot_sign(9'(carrier));
+    end
+  endfunction
+
+  localparam logic [511:0] PILOT_SIGNS = sign_table();
+
+  function automatic logic [1:0] residue3(input logic [8:0] value);
+    logic [3:0] digits;
+    logic [2:0] folded;
+    digits = 4'(value[1:0]) + 4'(value[3:2]) + 4'(value[5:4]) + 4'(value[7:6]) + 4'(value[8]);
+    folded = 3'(digits[1:0]) + 3'(digits[3:2]);
+    case (folded)
+      3'd0, 3'd3, 3'd6: residue3 = 2'd0;
+      3'd1, 3'd4: residue3 = 2'd1;
+      default: residue3 = 2'd2;
+    endcase
+  endfunction
+
+  function automatic logic [3:0] ones(input logic [8:0] value);
+    ones = 4'd0;
+    for (int position = 0; position < 9; position++) begin
+      ones = ones + 4'(value[position]);
+    end
+  endfunction
+
+  function automatic logic [W-1:0] saturate(input logic signed [W+1:0] value);
+    if (value > (W+2)'((1 <<< (W - 1)) - 1)) begin
+      saturate = W'((1 <<< (W - 1)) - 1);
+    end else if (value < -(W+2)'(1 <<< (W - 1))) begin
+      saturate = W'(1 <<< (W - 1));
+    end else begin
+      saturate = value[W-1:0];
+    end
+  endfunction
+
+  // frame fields
+  logic [1:0]  phase;
+  logic        good;
+  logic [7:0]  symbol;
+  logic [3:0]  scale_count;
+  logic [9:0]  loop_latched;
+  logic [5:0]  weight;
+  logic        bank;
+  logic [23:0] theta_frame;
+  logic [23:0] tau_frame;
+  logic [23:0] theta_rounded;
+
+  always_ff @(posedge clk) begin
+    if (frame_start) begin
+      phase <= frame_phase;
+      good <= !frame_bad;
+      symbol <= frame_symbol;
+      scale_count <= ones(frame_scale);
+      loop_latched <= frame_loop;
+      weight <= frame_weight;
+      bank <= frame_bank;
+      theta_frame <= theta;
+      tau_frame <= tau;
+      theta_rounded <= theta + 24'd8192;
+    end
+  end
+
+  // stage 1: carrier of the sample
+  logic         s1_valid;
+  logic [W-1:0] s1_i;
+  logic [W-1:0] s1_q;
+  logic [1:0]   s1_branch;
+  logic [8:0]   s1_carrier;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= fft_valid && frame_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_i <= fft_i;
+    s1_q <= fft_q;
+    s1_branch <= fft_index[1:0];
+    s1_carrier <= demod_pkg::bitrev9(fft_index[10:2]);
+  end
+
+  logic       s1_grid;
+  logic [1:0] s1_class;
+  logic       s1_pilot;
+
+  assign s1_grid = residue3(s1_carrier) == 2'd0;
+  assign s1_class = 2'd0 - s1_carrier[1:0];
+  assign s1_pilot = s1_valid && good && s1_grid && s1_class == phase;
+
+  // stage 2: row, sign, boost removal, phase products
+  logic                s2_pilot;
+  logic [1:0]          s2_branch;
+  logic signed [8:0]   s2_offset;
+  logic [7:0]          s2_row;
+  logic                s2_sign;
+  logic signed [W:0]   s2_diff_i;
+  logic signed [W:0]   s2_diff_q;
+  logic signed [17:0]  s2_turn_low;
+  logic signed [17:0]  s2_turn_middle;
+  logic signed [17:0]  s2_turn_high;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_pilot <= 1'b0;
+    end else begin
+      s2_pilot <= s1_pilot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_branch <= s1_branch;
+    s2_offset <= $signed(s1_carrier);
+    s2_row <= 8'((17'(s1_carrier) * 17'd171) >> 9);
+    s2_sign <= PILOT_SIGNS[s1_carrier];
+    s2_diff_i <= $signed({s1_i[W-1], s1_i}) - ($signed({s1_i[W-1], s1_i}) >>> 2);
+    s2_diff_q <= $signed({s1_q[W-1], s1_q}) - ($signed({s1_q[W-1], s1_q}) >>> 2);
+    s2_turn_low <= $signed(s1_carrier) * $signed({1'b0, tau_frame[7:0]});
+    s2_turn_middle <= $signed(s1_carrier) * $signed({1'b0, tau_frame[15:8]});
+    s2_turn_high <= $signed(s1_carrier) * $signed({1'b0, tau_frame[23:16]});
+  end
+
+  // stage 3: observation, phase partial sums
+  logic              s3_pilot;
+  logic [1:0]        s3_branch;
+  logic signed [8:0] s3_offset;
+  logic [W-1:0]      s3_i;
+  logic [W-1:0]      s3_q;
+  logic [23:0]       s3_turn_low;
+  logic [23:0]       s3_turn_high;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_pilot <= 1'b0;
+    end else begin
+      s3_pilot <= s2_pilot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_branch <= s2_branch;
+    s3_offset <= s2_offset;
+    s3_i <= saturate(s2_sign ? -(W+2)'(s2_diff_i) : (W+2)'(s2_diff_i));
+    s3_q <= saturate(s2_sign ? -(W+2)'(s2_diff_q) : (W+2)'(s2_diff_q));
+    s3_turn_low <= 24'(s2_turn_low) + (24'(s2_turn_middle) << 8);
+    s3_turn_high <= (24'(s2_turn_high) << 16) + theta_rounded;
+  end
+
+  // stage 4: table index of theta + kk tau
+  logic              s4_pilot;
+  logic [1:0]        s4_branch;
+  logic signed [8:0] s4_offset;
+  logic [W-1:0]      s4_i;
+  logic [W-1:0]      s4_q;
+  logic [9:0]        s4_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s4_pilot <= 1'b0;
+    end else begin
+      s4_pilot <= s3_pilot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s4_branch <= s3_branch;
+    s4_offset <= s3_offset;
+    s4_i <= s3_i;
+    s4_q <= s3_q;
+    s4_index <= 10'((s3_turn_low + s3_turn_high) >> 14);
+  end
+
+  // de-rotation, four cycles
+  logic [W-1:0] rotated_i;
+  logic [W-1:0] rotated_q;
+
+  rotator #(
+    .IN_BITS  (W),
+    .OUT_BITS (W)
+  ) u_derotate (
+    .clk   (clk),
+    .in_i  (s4_i),
+    .in_q  (s4_q),
+    .index (s4_index),
+    .out_i (rotated_i),
+    .out_q (rotated_q)
+  );
+
+  logic [3:0]       tag_pilot;
+  logic [1:0]       tag_branch [4];
+  logic [8:0]       tag_offset [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_pilot <= 4'd0;
+    end else begin
+      tag_pilot <= {tag_pilot[2:0], s4_pilot};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_branch[0] <= s4_branch;
+    tag_offset[0] <= s4_offset;
+    for (int stage = 1; stage < 4; stage++) begin
+      tag_branch[stage] <= tag_branch[stage - 1];
+      tag_offset[stage] <= tag_offset[stage - 1];
+    end
+  end
+
+  logic       s8_pilot;
+  logic [1:0] s8_branch;
+  logic [8:0] s8_offset;
+
+  assign s8_pilot = tag_pilot[3];
+  assign s8_branch = tag_branch[3];
+  assign s8_offset = tag_offset[3];
+
+  // history sweep after reset
+  logic       sweep_active;
+  logic [7:0] sweep_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_active <= 1'b1;
+      sweep_row <= 8'd0;
+    end else if (sweep_active) begin
+      sweep_row <= sweep_row + 8'd1;
+      if (sweep_row == 8'd255) begin
+        sweep_active <= 1'b0;
+      end
+    end
+  end
+
+  // history port
+  logic         read_request;
+  logic         write_request;
+  logic [7:0]   pilot_row;
+  logic         history_enable;
+  logic         history_write;
+  logic [7:0]   history_address;
+  logic [255:0] history_write_data;
+  logic [1:0]   read_pending;
+
+  assign read_request = s2_pilot && s2_branch == 2'd0;
+  assign write_request = s8_pilot && s8_branch == 2'd3;
+  assign history_read_grant = !(sweep_active || write_request || read_request);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      history_enable <= 1'b0;
+      history_write <= 1'b0;
+      read_pending <= 2'd0;
+    end else begin
+      history_enable <= sweep_active || write_request || read_request || history_read_en;
+      history_write <= sweep_active || write_request;
+      read_pending <= {read_pending[0], read_request && !sweep_active && !write_request};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_active) begin
+      history_address <= sweep_row;
+    end else if (write_request) begin
+      history_address <= pilot_row;
+    end else if (read_request) begin
+      history_address <= s2_row;
+    end else begin
+      history_address <= history_read_address;
+    end
+    if (read_request) begin
+      pilot_row <= s2_row;
+    end
+  end
+
+  // row to write: the newest observation read moves to the older half, O' of the four branches
+  // becomes the newest; the older half also serves as R of the loop sums
+  always_ff @(posedge clk) begin
+    if (sweep_active) begin
+      history_write_data <= '0;
+    end else begin
+      if (read_pending[1]) begin
+        history_write_data[255:128] <= history_read_data[127:0];
+      end
+      if (s8_pilot) begin
+        history_write_data[32 * s8_branch +: 32] <= {16'($signed(rotated_q)), 16'($signed(rotated_i))};
+      end
+    end
+  end
+
+  sram_256x256 u_history (
+    .clk        (clk),
+    .enable     (history_enable),
+    .write      (history_write),
+    .address    (history_address),
+    .write_data (history_write_data),
+    .read_data  (history_read_data)
+  );
+
+  // loop error sums, the old observation picked a cycle ahead
+  logic [W-1:0] old_i;
+  logic [W-1:0] old_q;
+  logic         error_busy;
+
+  always_ff @(posedge clk) begin
+    old_i <= history_write_data[128 + 32 * tag_branch[2] +: W];
+    old_q <= history_write_data[144 + 32 * tag_branch[2] +: W];
+  end
+
+  loop_error #(
+    .W (W)
+  ) u_error (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .clear              (frame_start),
+    .observation_valid  (s8_pilot),
+    .observation_branch (s8_branch),
+    .observation_offset (s8_offset),
+    .new_i              (rotated_i),
+    .new_q              (rotated_q),
+    .old_i              (old_i),
+    .old_q              (old_q),
+    .busy               (error_busy),
+    .phase_imag         (loop_phase_imag),
+    .phase_real         (loop_phase_real),
+    .timing_imag        (loop_timing_imag),
+    .timing_real        (loop_timing_real)
+  );
+
+  // pilot power per candidate phase
+  logic       decide;
+  logic       decided;
+  logic [1:0] measured_phase;
+
+  phase_detector #(
+    .W (W)
+  ) u_detector (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .clear          (frame_start),
+    .sample_valid   (s1_valid && s1_grid),
+    .sample_class   (s1_class),
+    .sample_i       (s1_i),
+    .sample_q       (s1_q),
+    .decide         (decide),
+    .decided        (decided),
+    .measured_phase (measured_phase)
+  );
+
+  logic [4:0] drain;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain <= 5'd0;
+    end else if (frame_end) begin
+      drain <= 5'(DRAIN_CYCLES);
+    end else if (drain != 5'd0) begin
+      drain <= drain - 5'd1;
+    end
+  end
+
+  assign decide = drain == 5'd1;
+
+  // ages, warm-up counts and phase offset
+  logic [7:0] new_symbols [4];
+  logic [7:0] old_symbols [4];
+  logic [3:0] new_counts [4];
+  logic [3:0] old_counts [4];
+  logic [1:0] counts [4];
+  logic [1:0] previous_offset;
+
+  logic [1:0] offset;
+  logic [1:0] counts_next [4];
+  logic       warm_next;
+  logic       frame_output;
+  logic       drift_update;
+  logic       realign;
+
+  always_comb begin
+    offset = measured_phase - phase;
+    warm_next = 1'b1;
+    for (int q = 0; q < 4; q++) begin
+      counts_next[q] = counts[q];
+      if (2'(q) == phase && counts[q] != 2'd2) begin
+        counts_next[q] = counts[q] + 2'd1;
+      end
+      warm_next = warm_next && counts_next[q] == 2'd2;
+    end
+    frame_output = good && offset == 2'd0 && warm_next;
+    drift_update = frame_output && symbol - new_symbols[phase] == 8'd4;
+    realign = good && offset != 2'd0 && offset == previous_offset;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int q = 0; q < 4; q++) begin
+        new_symbols[q] <= 8'd0;
+        old_symbols[q] <= 8'd0;
+        new_counts[q] <= 4'd0;
+        old_counts[q] <= 4'd0;
+        counts[q] <= 2'd0;
+      end
+      previous_offset <= 2'd0;
+    end else if (decided && good) begin
+      new_symbols[phase] <= symbol;
+      old_symbols[phase] <= new_symbols[phase];
+      new_counts[phase] <= scale_count;
+      old_counts[phase] <= new_counts[phase];
+      for (int q = 0; q < 4; q++) begin
+        counts[q] <= realign ? 2'd0 : counts_next[q];
+      end
+      previous_offset <= realign ? 2'd0 : offset;
+    end
+  end
+
+  // requests after the decision
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loop_request <= 1'b0;
+      loop_update <= 1'b0;
+      frame_ready <= 1'b0;
+      ready_output <= 1'b0;
+      realign_valid <= 1'b0;
+      realign_offset <= 2'd0;
+      output_frame <= 1'b0;
+    end else begin
+      loop_request <= decided;
+      loop_update <= decided && drift_update;
+      frame_ready <= decided && good;
+      ready_output <= decided && frame_output;
+      realign_valid <= decided && realign;
+      realign_offset <= (decided && realign) ? offset : 2'd0;
+      output_frame <= decided && frame_output;
+    end
+  end
+
+  assign loop_field = loop_latched;
+  assign realigned = realign_valid;
+  assign warm = counts[0] == 2'd2 && counts[1] == 2'd2 && counts[2] == 2'd2 && counts[3] == 2'd2;
+
+  // frame record
+  assign ready_bank = bank;
+  assign ready_symbol = symbol;
+  assign ready_scale_count = scale_count;
+  assign ready_theta = theta_frame;
+  assign ready_tau = tau_frame;
+  assign ready_weight = weight;
+  assign ready_new_symbols = {new_symbols[3], new_symbols[2], new_symbols[1], new_symbols[0]};
+  assign ready_old_symbols = {old_symbols[3], old_symbols[2], old_symbols[1], old_symbols[0]};
+  assign ready_new_counts = {new_counts[3], new_counts[2], new_counts[1], new_counts[0]};
+  assign ready_old_counts = {old_counts[3], old_counts[2], old_counts[1], old_counts[0]};
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      sweep_before_pilots: assert (!(sweep_active && (read_request || write_request)));
+      one_access_per_cycle: assert (!(read_request && write_request));
+      sums_settled: assert (!(decide && error_busy));
+    end
+  end
+
+endmodule

@@ -1,0 +1,104 @@
+module reg_port (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        core_rst_reg_n,
+
+  // pins
+  input  logic [7:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
+  input  logic        reg_we,
+  input  logic        reg_req,
+  output logic [31:0] reg_rdata,
+  output logic        reg_ack,
+
+  // level crossing to the register file
+  output logic        port_run,
+  output logic        request,
+  output logic [7:0]  access_address,
+  output logic        access_write,
+  output logic [9:0]  access_data,
+  input  logic        acknowledge,
+  input  logic [31:0] read_data
+);
+
+  // pin registers
+  logic [7:0]  address_pin;
+  logic [9:0]  data_pin;
+  logic        write_pin;
+  logic        request_pin;
+
+  always_ff @(posedge clk) begin
+    address_pin <= reg_addr;
+    data_pin <= reg_wdata[9:0];
+    write_pin <= reg_we;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_pin <= 1'b0;
+      port_run <= 1'b0;
+    end else begin
+      request_pin <= reg_req;
+      port_run <= 1'b1;
+    end
+  end
+
+  // acknowledge from the core, and the core reset seen here
+  logic acknowledge_seen;
+  logic core_alive;
+
+  sync_bit u_acknowledge_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(acknowledge),
+    .q(acknowledge_seen)
+  );
+
+  // registered once more so that its asynchronous assertion reaches one flip-flop only
+  always_ff @(posedge clk) begin
+    core_alive <= core_rst_reg_n;
+  end
+
+  // four-phase handshake
+  logic start;
+  logic complete;
+
+  assign start = request_pin & !request & !reg_ack & !acknowledge_seen;
+  assign complete = request & acknowledge_seen & core_alive;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+      reg_ack <= 1'b0;
+    end else begin
+      if (start) begin
+        request <= 1'b1;
+      end else if (complete) begin
+        request <= 1'b0;
+      end
+      if (complete) begin
+        reg_ack <= 1'b1;
+      end else if (!request_pin) begin
+        reg_ack <= 1'b0;
+      end
+    end
+  end
+
+  // held for the core while the request crosses
+  always_ff @(posedge clk) begin
+    if (start) begin
+      access_address <= address_pin;
+      access_write <= write_pin;
+      access_data <= data_pin;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reg_rdata <= 32'd0;
+    end else if (complete) begin
+      reg_rdata <= read_data;
+    end
+  end
+
+endmodule

@@ -1,0 +1,61 @@
+module sample_capture #(
+  parameter int SHORT_CYCLES = 576
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         clear,
+
+  input  logic [127:0] in_data,
+  input  logic         in_valid,
+  input  logic         in_sym_start,
+
+  output logic         write_valid,
+  output logic [129:0] write_word
+);
+
+  localparam int COUNT_BITS = $clog2(SHORT_CYCLES + 1);
+
+  // pin registers
+  logic [127:0] data_pin;
+  logic         valid_pin;
+  logic         start_pin;
+
+  always_ff @(posedge clk) begin
+    data_pin <= in_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      valid_pin <= 1'b0;
+      start_pin <= 1'b0;
+    end else begin
+      valid_pin <= in_valid;
+      start_pin <= in_sym_start;
+    end
+  end
+
+  // period since the previous start
+  logic                  start;
+  logic                  has_previous;
+  logic [COUNT_BITS-1:0] since_start;
+  logic                  short_period;
+
+  assign start = valid_pin & start_pin;
+  assign short_period = start & has_previous & (since_start < COUNT_BITS'(SHORT_CYCLES));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      has_previous <= 1'b0;
+      since_start <= '0;
+    end else if (start) begin
+      has_previous <= 1'b1;
+      since_start <= COUNT_BITS'(1);
+    end else if (since_start != COUNT_BITS'(SHORT_CYCLES)) begin
+      since_start <= since_start + COUNT_BITS'(1);
+    end
+  end
+
+  assign write_valid = valid_pin;
+  assign write_word = {short_period, start, data_pin};
+
+endmodule
