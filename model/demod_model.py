@@ -589,6 +589,8 @@ class Demodulator:
             self._core_reset()
             self.core_blocked_until = event.cycle + int(event.length / CORE_PER_SAMPLE) + 3
         elif event.kind == SAMPLE_RESET:
+            # the reset clears the reports at once, ahead of the update that the zero fill releases
+            self._show_report((0, 0))
             frame = self.open_frame
             if frame is not None:
                 # the zero fill and any samples after the release only complete a bad frame, so it closes here
@@ -596,11 +598,12 @@ class Demodulator:
                 self.status |= SAMPLE_CUT
                 missing = FRAME - len(frame.samples)
                 self.fill_end = event.cycle + int(missing * 4 / CORE_PER_SAMPLE) + 1
+                if self.fill_end < event.cycle + event.length + 50:
+                    raise TimingAmbiguity(f"sample reset at cycle {event.cycle} outlasts the zero fill")
                 frame.samples.extend([ZERO_ROW] * missing)
                 self._close(event.cycle)
             self.previous_start = None
             self.sample_blocked_until = event.cycle + event.length + 3
-            self._show_report((0, 0))
 
     def _check_read(self, index, address, value):
         if address == ADDRESS_STATUS and self.open_frame is not None and self.open_frame.short:
