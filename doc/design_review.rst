@@ -1,0 +1,105 @@
+=============
+Design review
+=============
+
+The block plan was reviewed before design work by reviewers who had no part in it and worked only from the statement of work and the plan. Each finding below came with a failing case. The plan was fixed as stated, and the fix is part of the block specification. A second review of the plan raised the cases S1 to S6, which were worked through against the specification in the same way. Every one held against the plan as it then stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - The SDF delay lines add up to 2044 samples, so frame n leaves the FFT 4 samples into frame n + 1 and the prefix gap falls after carrier 0 of n + 1. A pilot at carrier 0 then rewrites history row 0 while the grid of n is read, and the stall margin drops from 290 to 15 cycles.
+     - high
+     - A 4-sample output delay that advances on valid makes the FFT latency exactly 2048 valid samples. The interpolator starts after the last history write.
+     - RTL assertion on the FFT latency; runs ``workload`` and ``backpressure`` at the minimum prefix, with pilot phase 0 frames
+   * - DR2
+     - A loop error taken as Im(new - prediction) has no fixed sign, and a steady drift of 0.02 rad per symbol gives almost no error, so theta never moves.
+     - high
+     - The phase error is the sum of Im(O conj(R)) over pilots and branches, normalized by the sum of Re(O conj(R)). The timing error is the same sum weighted by the signed carrier index.
+     - run ``ramps``
+   * - DR3
+     - After a core reset the history rows and delay lines are read before they are written, the loops integrate garbage, and in a four-state run theta and tau stay X.
+     - high
+     - The history is swept after reset, the first FFT output frame is discarded, and output and loop updates wait for two observations at every position.
+     - run ``reset_core``; four-state reset simulation
+   * - DR4
+     - A lost or early start puts the pilot phase or the FFT framing out of step for good.
+     - high
+     - A frame is 512 valid samples after an accepted start. A start inside a frame is counted, and the frame is bad. The pilot phase is re-aligned when two frames agree on another phase.
+     - runs ``framing`` and ``phase_start``
+   * - DR5
+     - A register write is forwarded into a core held in reset, and a sample reset alone replays consumed FIFO entries.
+     - high
+     - Every crossing is held in reset while either domain is. ``reg_ack`` is withheld while the core is in reset. A sample reset ends the open frame as bad.
+     - runs ``reset_core``, ``reset_sample`` and ``reset_reg``
+   * - DR6
+     - Two of the seven FFT macros in the drawn south row have no channel in front of their pins.
+     - high
+     - Three MY, channel, R0 pairs and the stage 3 macro in MY facing the logic to its east.
+     - floorplan check in CI; global route without overflow at the macro pins
+   * - DR7
+     - The macros' 50 ps hold holds at every corner, but a clock advance of 50 ps built at SS shrinks to about 28 ps at FF.
+     - high
+     - The advance is specified at FF as 50 ps plus the arrival spread and checked after the tree is built.
+     - clock-tree report at FF and fast-corner hold in sign-off (not run yet, listed in signoff/pending)
+   * - DR8
+     - A legal full-scale input overflows after a W8 rotation, the time extrapolation reaches 2.5 times full scale, W has no output format and W = 0 has no quotient.
+     - medium
+     - Butterflies, rotations, extrapolation and quotient saturate. The quotient is 0 for W = 0. ``out_weight`` is shifted and saturated.
+     - run ``full_scale``
+   * - DR9
+     - A write to the scaling field while a frame is in stage 1 gives that frame two scalings.
+     - medium
+     - Frame fields are latched at an accepted start and travel with the frame.
+     - run ``registers``
+   * - DR10
+     - Carrier 256 is interpolated mostly from the grid point of carrier 255 at the opposite band edge.
+     - medium
+     - Carriers 256 and 257 take G(86), as carrier 511 takes G(170).
+     - model self-test with a frequency-selective channel at carriers 255 to 258; every run compares carriers 255 to 258
+   * - DR11
+     - The plan counted 10,500 flip-flops where its own structures need about 15,000.
+     - medium
+     - The estimate is 15,000 flip-flops, and the die is sized from the first synthesis.
+     - first synthesis report by unit; utilization check
+   * - DR12
+     - A 24-cycle latency from buffer read to port fails whenever ``out_ready`` drops.
+     - medium
+     - The latency is counted over cycles in which the output can advance.
+     - RTL assertion, exercised by run ``backpressure``
+   * - S1
+     - With ``out_ready`` registered at the pin, the block cannot know whether the carrier in the output register was taken, so it either repeats or drops it.
+     - high
+     - ``out_ready`` enters the next state of ``out_valid`` directly. The output register is loaded only while ``out_valid`` is low.
+     - run ``backpressure``; the testbench's output protocol check
+   * - S2
+     - A wrong pilot phase after reset writes data carriers into the history as pilots, and output starts after eight frames on a half-corrupt history.
+     - high
+     - A frame whose measured phase disagrees with its pilot phase is not output and does not update the loops. Every re-alignment restarts the warm-up.
+     - run ``phase_start``; run ``framing`` (dropped start)
+   * - S3
+     - A sample reset in mid-frame stops the valid-driven FFT counters part way through a frame, so every later frame is paired wrongly.
+     - high
+     - The core side completes the open frame with zero samples and marks it bad.
+     - run ``reset_sample``
+   * - S4
+     - Observations four frames apart, both de-rotated, measure the change of the residual phase, so a first-order loop leaves at least a fifth of a steady drift.
+     - high
+     - Each error is integrated into a drift per frame, and theta and tau advance by that drift every frame.
+     - run ``ramps``
+   * - S5
+     - A change of the FFT scaling in traffic mixes observations of different scale in the time interpolation.
+     - medium
+     - Each observation keeps the scaling count of its frame and is shifted to the current frame's scale before use.
+     - run ``registers`` (one more halving stage in mid-traffic)
+   * - S6
+     - After a bad frame the two observations of a phase are eight frames apart, but the plan's weights assume four.
+     - medium
+     - The weights use the actual spacing of the two observations.
+     - run ``framing`` (bad frame on a time-varying channel)
