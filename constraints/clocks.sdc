@@ -1,0 +1,21 @@
+# periods
+if {$::scan_shift} {
+  set ::core_period 10000.0
+  set ::sample_period 10000.0
+  set ::register_period 10000.0
+} else {
+  set ::core_period 943.0
+  set ::sample_period 4069.0
+  set ::register_period 10000.0
+}
+
+create_clock -name clk_core -period $::core_period [get_ports clk_core]
+create_clock -name clk_sample -period $::sample_period [get_ports clk_sample]
+create_clock -name clk_reg -period $::register_period [get_ports clk_reg]
+
+# uncertainty
+# Setup takes 3% of each period, rounded up to 0.1 ps so that it never falls below the budget.
+foreach {clock period} [list clk_core $::core_period clk_sample $::sample_period clk_reg $::register_period] {
+  set_clock_uncertainty -setup [expr {ceil(0.03 * $period * 10.0) / 10.0}] [get_clocks $clock]
+  set_clock_uncertainty -hold 10.0 [get_clocks $clock]
+}

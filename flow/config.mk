@@ -1,0 +1,57 @@
+PROJECT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+include $(PROJECT)/tools/tools.mk
+
+export DESIGN_NAME = demod
+export DESIGN_NICKNAME = demod
+export OPENROAD_EXE = $(ROUTER)
+
+# platform: the run-time copy with the stack cut at M7
+export PLATFORM = asap7
+export PLATFORM_DIR = $(PROJECT)/build/kit/asap7
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+
+# memories
+MEMORIES = fakeram7_256x32 fakeram7_128x64 fakeram7_256x256 fakeram_256x128
+export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
+export ADDITIONAL_LIBS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# cells kept out
+# DFFHQx4 and DFFLQx4 have no scan twin, so repair must not size a flop into them.
+# The platform sets this list too, and override keeps its own assignment from replacing this one.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
+
+# synthesis
+export SYNTH_NETLIST_FILES = $(PROJECT)/build/flow/synth/demod.v
+export SDC_FILE = $(PROJECT)/constraints/demod.sdc
+
+# floorplan
+include $(PROJECT)/build/flow/die.mk
+export FOOTPRINT_TCL = $(PROJECT)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_replace.tcl
+export TAPCELL_TCL = $(PROJECT)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT)/flow/floorplan_done.tcl
+# Rows, the placer and the memories' grids keep this far from each memory.
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/global_place_done.tcl
+export POST_RESIZE_TCL = $(PROJECT)/flow/resize_done.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/place_done.tcl
+export PLACE_DENSITY = 0.65
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1

@@ -1,0 +1,8 @@
+# Taps at the platform's distance, with the rows cut short of the memories by their halo, which
+# keeps cells off the pin edges and leaves the router room there.
+tapcell \
+  -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y)
