@@ -353,8 +353,12 @@ module pilot_unit #(
       if (read_pending[1]) begin
         history_write_data[255:128] <= history_read_data[127:0];
       end
-      if (s8_pilot) begin
-        history_write_data[32 * s8_branch +: 32] <= {16'($signed(rotated_q)), 16'($signed(rotated_i))};
+      // one constant slice per branch, because a netlist written from a slice with a
+      // variable base uses a negative select base, which simulates as zero for branches 1 to 3
+      for (int branch = 0; branch < 4; branch++) begin
+        if (s8_pilot && s8_branch == 2'(branch)) begin
+          history_write_data[32 * branch +: 32] <= {16'($signed(rotated_q)), 16'($signed(rotated_i))};
+        end
       end
     end
   end
