@@ -16,6 +16,8 @@ module reset_sync (
   end
 
   // the pin drives the reset directly in scan mode
-  assign rst_out_n = scan_mode ? rst_in_n : stages[1];
+  // Written as an OR because rst_in_n clears both stages, so this equals the mux without the
+  // consensus term through which synthesis let the pin reach every flop in mission mode.
+  assign rst_out_n = stages[1] | (scan_mode & rst_in_n);
 
 endmodule

@@ -37,5 +37,4 @@ reset synchronizer flops                             2         2
 other flops                                          642       0
 ==================================================  ========  ========
 
-The change belongs to the RTL and is left to it. Until then the crossings check
-fails on this item alone.
+The RTL now writes the reset synchronizer's output this way.
