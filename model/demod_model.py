@@ -5,7 +5,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import gen_tables
 
-WORD_BITS = 16
+WORD_BITS = 14
 FRAME = 512
 POSITIONS = 171
 BRANCHES = 4

@@ -1,6 +1,6 @@
 package demod_pkg;
 
-  parameter int WORD_BITS = 16;
+  parameter int WORD_BITS = 14;
 
   function automatic logic [8:0] bitrev9(input logic [8:0] value);
     for (int bit_index = 0; bit_index < 9; bit_index++) begin
