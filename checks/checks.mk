@@ -1,0 +1,50 @@
+# the project's own checks beside the sign-off command
+CHECK_RESULTS ?= build/flow/orfs/results/asap7/demod/base
+CHECK_KIT ?= build/kit/asap7
+CHECK_NETLIST ?= $(CHECK_RESULTS)/6_final.v
+CHECK_GDS ?= $(CHECK_RESULTS)/6_final.gds
+CHECK_CHAINS ?= $(CHECK_RESULTS)/scan_chains.txt
+CHECK_FLOORPLAN ?= $(CHECK_RESULTS)/2_floorplan.def
+CHECK_LAYERS ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+CHECK_LEFS = $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL R,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach memory,fakeram7_256x32 fakeram7_128x64 fakeram7_256x256 fakeram_256x128,$(CHECK_KIT)/lef/$(memory).lef)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+FAULTS := tests/cases/check_faults
+FAULT_WORK := build/checks/faults
+
+.PHONY: checks check-utilization check-reset check-scan check-slvt check-stack check-faults
+
+checks: check-utilization check-reset check-scan check-slvt check-stack
+
+check-utilization:
+	python3 checks/utilization.py $(CHECK_FLOORPLAN) $(CHECK_LEFS)
+
+check-reset:
+	python3 checks/reset_x.py design.json --work build/checks/reset
+
+check-scan:
+	python3 checks/scan_shift.py $(CHECK_NETLIST) $(CHECK_CHAINS) --work build/checks/scan
+
+check-slvt:
+	python3 checks/slvt_share.py $(CHECK_NETLIST)
+
+check-stack:
+	$(KLAYOUT_PYTHON) checks/metal_stack.py $(CHECK_GDS) $(CHECK_LAYERS)
+
+# each check on its bad input, which it must fail
+check-faults:
+	checks/expect_fail.sh $(FAULT_WORK)/utilization.log "utilization: FAIL aspect 1.0000" \
+	  python3 checks/utilization.py $(FAULTS)/utilization/square.def $(CHECK_LEFS)
+	rm -rf $(FAULT_WORK)/reset && mkdir -p $(FAULT_WORK)/reset
+	cp -r rtl $(FAULT_WORK)/reset/
+	patch -s -d $(FAULT_WORK)/reset -p1 < $(FAULTS)/reset_x/no_err_phase_reset.patch
+	checks/expect_fail.sh $(FAULT_WORK)/reset.log "FAIL  err_phase unknown" \
+	  python3 checks/reset_x.py design.json --root $(FAULT_WORK)/reset --work $(FAULT_WORK)/reset/run
+	python3 $(FAULTS)/scan_shift/damage.py $(CHECK_NETLIST) $(CHECK_CHAINS) $(FAULT_WORK)/scan.v
+	checks/expect_fail.sh $(FAULT_WORK)/scan.log "scan shift: FAIL 3 of 12 chains" \
+	  python3 checks/scan_shift.py $(FAULT_WORK)/scan.v $(CHECK_CHAINS) --work $(FAULT_WORK)/scan
+	checks/expect_fail.sh $(FAULT_WORK)/slvt.log "slvt share: FAIL 50.0%" \
+	  python3 checks/slvt_share.py $(FAULTS)/slvt_share/netlist.v
+	checks/expect_fail.sh $(FAULT_WORK)/stack.log "metal stack: FAIL shapes above M7" \
+	  $(KLAYOUT_PYTHON) checks/metal_stack.py $(FAULTS)/metal_stack/above_m7.gds $(CHECK_LAYERS)
