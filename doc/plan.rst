@@ -316,3 +316,135 @@ Memories
      - ``u_symbuf.u_bank_a``, ``u_bank_b``
 
 Each macro sits behind a wrapper whose macro instance is ``u_macro``. The macros have one port, a read latency of one cycle and no write mask, and ``rd_out`` is undefined in a cycle without ``ce_in``. ``fakeram7_128x64`` ships without a model, so the project writes one (rtl/fakeram7_128x64_model.sv).
+
+Size and word length
+====================
+
+The first synthesis of the full RTL at the slow corner gave 83,707 cells at ``WORD_BITS`` = 16 and 78,409 at 14, against about 50,000 planned. ``WORD_BITS`` is therefore 14, the value nearest the plan. The output port keeps 16-bit I and Q, and the model's error vector magnitude on the workload case changes from -31.9 dB to -31.6 dB. The synthesis at 14 bits, by unit, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - Area (um2)
+   * - ``u_fft``
+     - 22,574
+     - 9,433
+     - 6,665 (7 macros)
+   * - ``u_combiner``
+     - 20,030
+     - 2,882
+     - 2,775
+   * - ``u_pilot``
+     - 14,343
+     - 2,387
+     - 4,810 (1 macro)
+   * - ``u_interp``
+     - 8,944
+     - 1,367
+     - 4,059 (2 macros)
+   * - ``u_loops``
+     - 3,743
+     - 762
+     - 538
+   * - ``u_symbuf``
+     - 2,236
+     - 728
+     - 5,920 (2 macros)
+   * - ``u_input``
+     - 2,099
+     - 1,181
+     - 445
+   * - others
+     - 1,736
+     - 374
+     - 211
+   * - total
+     - 75,705
+     - 19,114
+     - 25,423
+
+The plan's estimate of 12,000 cells for the combiner and loops and 8,000 for the pilot unit and interpolator assumed narrower arithmetic than the specification needs. The exact quotient with its reciprocal, the four loop sums of up to 57 bits and an interpolator that handles all eight lanes of a row in one cycle (so that a grid is complete 210 cycles after a frame's last FFT output) account for most of the difference.
+
+Floorplan
+=========
+
+The die is sized from the synthesis area at 56% starting utilization of the core, with the core 2.16 um (eight rows) inside the die and a whole number of eight-row groups high, so that the memories' M4 pins fall on M4 tracks when a memory is flush with the core edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - memory area (12 macros)
+     - 13,656 um2
+   * - standard-cell area at synthesis
+     - 11,767 um2
+   * - core
+     - 246.294 x 183.600 um (45,220 um2)
+   * - die
+     - 250.614 x 187.920 um (47,095 um2), 4:3 with the long side east-west
+   * - starting utilization
+     - 56.2%
+
+The five 84 um memories form one row along the north edge, flush with the core's top and east edges, in data-flow order: pilot history, grid A, grid B, symbol buffer A and B. Each memory's pins (one vertical side, on M4) face a channel of at least 12 um. The history and grid A face each other across a shared 16 um channel. The FFT's seven memories form a row along the south edge from the west corner: each delay line's bank A (MY) and bank B (R0) face one 10 um channel, and the stage 3 memory follows in MY, facing the FFT logic to its east (97 um of row). Every memory keeps R0 or MY, so no pin edge meets the die edge or another memory's back. A halo of 2.16 um by 1.08 um around each memory is closed to the placer.
+
+The sample input and error reports enter on the west edge above the FFT row, the combined carrier leaves on the east edge below the symbol buffer, the register port sits in the middle of the south edge clear of the FFT row, and the core clock, its reset and the scan ports sit in the middle of the north edge. Memories block M1 to M4, so every bus that crosses one runs on M5 to M7. Signals route on M2 to M7.
+
+Clock tree
+==========
+
+``clk_core`` enters at the north edge and its tree is rooted near the die centre. The memories' clock pins are taken off the register tree and driven from a branch of their own ahead of the flip-flops that drive the memory inputs. The memories' views are typical only and ask for 50 ps of hold at every corner, while clock delays at FF are about 0.55 of those at SS. The advance of a memory's clock over its input flops is therefore specified at FF, as 50 ps plus the spread of the flops' arrivals, which is about 90 ps at SS. That costs the memory input paths 90 ps at SS, which still leaves them about 600 ps, and gives it to the memory output paths (218 ps clock to output plus 10% derate). Clock wires are estimated at the M5 resistance. ``clk_sample`` and ``clk_reg`` have small trees near the west and south pins. After the tree is built, the constraints are read again, so that the port budgets count from the mean clock arrival at the port registers.
+
+Power grid
+==========
+
+The rails are on M1 and M2, with straps on M5 (0.216 um every 5.4 um) over cells and memories, and a mesh on M6 (horizontal) and M7 (vertical) of one 0.544 um strap of each net every 2.176 um, which is 25% of each layer per net and leaves half of M6 and M7 for signals. The memories' M4 supply pins meet the M5 straps. The supply pins are M7 shapes at the block edge only, at the strap ends on the north and south edges and along the west and east edges. The grid is fed there and nowhere else. M8, M9 and their vias are removed from the technology, routing and extraction views at set-up.
+
+The limit is 3% per rail, 21 mV at the typical 0.7 V. With the twelve memories at 4 mW (48 mW) and about 40 mW of logic, the current is about 130 mA per rail. The kit gives M6 and M7 11.9 and 12.5 ohm/um at the 0.032 um minimum width, about 0.38 ohm per square, so a mesh at 25% per net acts as a sheet of about 1.5 ohm per square for each net. A square sheet that carries a uniform load and is held at all four edges drops 0.074 I R at its centre, which is 14.6 mV here. That leaves about 6 mV of the budget for the vias, the M5 straps and the rails.
+
+Timing budget
+=============
+
+The slow corner is SS at 0.63 V and 100 C, with 5% derates early and late on cells and nets (10% on the memories, which have only a typical view) and 28 ps of setup uncertainty, so a core path has about 870 ps. A 16 x 16 multiplier does not fit in one cycle there, so every multiplier is split into 16 x 8 halves over two stages, the reciprocal is a table and one Newton step, and no SRAM output passes through more than a register before logic. SLVT is limited to 25% of the instances and is used only where repair needs it.
+
+The port budgets are the specification's: 1.6 ns of input delay on the sample input, 330 ps of output delay on the error reports, 420 ps on the east port and 5 ns on the register port, each counted from the mean clock arrival at the port registers. ``out_ready`` is the one input that enters logic before a flip-flop, and it has about 495 ps after its input delay.
+
+Verification
+============
+
+The bit-exact model (model/demod_model.py) follows this specification frame by frame in plain integers. Its generator (model/gen_cases.py) builds the transmitted OFDM symbols (QPSK data of unit power, boosted pilots, a cyclic prefix), passes them through a multipath channel per branch with slow variation, drift and noise at 30 dB, quantizes them to 16 bits, and writes the stimulus, events and expected results of each testbench run into tests/cases/. ``python3 model/gen_cases.py --check`` rebuilds every case in memory and compares it byte for byte. ``python3 model/test_model.py`` checks the model's FFT against a floating-point DFT, the rotation table, the reciprocal and the interpolation weights.
+
+The testbench (tb/demod_tb.sv) was written from this specification and the interface document. It drives the three clocks at their periods, runs the events of a case (register accesses, resets of each domain, output stalls), and compares every transferred carrier, every change of the error reports and every register read with the case. It also checks the output and register-port handshakes, and that nothing is missing or extra at the end. Its runs are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``workload``
+     - sustained traffic at the minimum prefix with ``out_ready`` high; reports ``symbol_cycles`` and gives the activity for power
+   * - ``backpressure``
+     - as ``workload`` with random and long ``out_ready`` stalls within the stall budget
+   * - ``reset_core``
+     - core reset in mid-frame with a register access pending and one in the first cycles after release
+   * - ``reset_sample``
+     - sample reset in mid-frame, zero fill, ``SAMPLE_CUT``
+   * - ``reset_reg``
+     - register reset during an access and an access in the first cycle after it
+   * - ``framing``
+     - valid samples before the first start, an early start, a long symbol, a dropped start and a bad frame on a time-varying channel
+   * - ``registers``
+     - writes of ``SCALE``, ``WEIGHT`` and ``LOOP`` in mid-frame, ``ID``, ``STATUS`` clear
+   * - ``full_scale``
+     - full-scale input, a zero channel on every branch, a tiny weight sum
+   * - ``ramps``
+     - phase ramp of 0.05 rad and a timing ramp per symbol, followed by ``err_phase`` and ``err_timing``
+   * - ``overrun``
+     - a stall beyond the budget, ``OVERRUN``, and the next frame intact
+   * - ``phase_start``
+     - transmission starting at pilot phase 2, re-aligned after two frames
+
+The FFT latency of exactly 2048 valid samples, the 24-cycle latency from symbol-buffer read to port and the 400-cycle latency from a frame's last FFT output to its grid are assertions in the RTL and hold in every run. The FFT and the combiner also have unit testbenches (tests/unit/) that compare them with the model over scalings, bubbles, full-scale inputs, 14-bit words and backpressure.
