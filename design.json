@@ -100,7 +100,8 @@
       "+test=full_scale",
       "+test=ramps",
       "+test=overrun",
-      "+test=phase_start"
+      "+test=phase_start",
+      "+test=reset_bypass +scan_mode=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -255,12 +255,17 @@ def reset_core():
 
 
 def reset_sample():
+    symbols = plain(18)
+    # the burst stops inside the zero fill, so the frame of symbol 13 closes on a zero sample
+    symbols[13].length = 336
+    symbols[14].prefix = 240
     events = [
         (9, 250, SAMPLE_RESET, 0, 0, 20),
         (9, 271, READ, ADDRESS_ID, 0, 0),
         (11, 300, READ, ADDRESS_STATUS, 0, 0),
+        (13, 250, SAMPLE_RESET, 0, 0, 20),
     ]
-    return Run("reset_sample", 104, plain(17), events)
+    return Run("reset_sample", 104, symbols, events)
 
 
 def reset_reg():
@@ -289,7 +294,7 @@ def framing():
 
 
 def registers():
-    symbols = plain(17)
+    symbols = plain(21)
     symbols[2].prefix = 40
     events = [
         (1, 300, READ, ADDRESS_ID, 0, 0),
@@ -301,6 +306,8 @@ def registers():
         (12, 250, READ, ADDRESS_STATUS, 0, 0),
         (12, 300, READ, ADDRESS_SCALE, 0, 0),
         (12, 350, READ, ADDRESS_LOOP, 0, 0),
+        # every stage halves from symbol 13 on, which leaves the loop sums small
+        (12, 400, WRITE, ADDRESS_SCALE, 0x1FF, 0),
         (13, 200, READ, ADDRESS_WEIGHT, 0, 0),
         (13, 250, READ_UNCHECKED, ADDRESS_THETA, 0, 0),
     ]
@@ -344,8 +351,34 @@ def phase_start():
     return Run("phase_start", 111, plain(18), events, phase_offset=2)
 
 
+def reset_bypass():
+    # the bench holds scan_mode at 1 for this run, so each reset pin acts without its synchronizer
+    symbols = plain(22)
+    symbols[11].prefix = 1000
+    reset_length = 200
+    last = 200 + int(reset_length / CORE_PER_SAMPLE)
+    events = [
+        (3, 250, WRITE, ADDRESS_WEIGHT, 0x12, 0),
+        (5, 200, WRITE, ADDRESS_LOOP, 0x311, 0),
+        (5, 204, REGISTER_RESET, 0, 0, 4),
+        (5, 205, WRITE, ADDRESS_LOOP, 0x322, 0),
+        (5, 206, READ, ADDRESS_ID, 0, 0),
+        (5, 300, READ, ADDRESS_LOOP, 0, 0),
+        (8, 250, SAMPLE_RESET, 0, 0, 20),
+        (8, 271, READ, ADDRESS_ID, 0, 0),
+        (10, 250, READ, ADDRESS_STATUS, 0, 0),
+        (11, -250, READ, ADDRESS_COUNT, 0, 0),
+        (11, 200, CORE_RESET, 0, 0, reset_length),
+        (11, 210, READ, ADDRESS_WEIGHT, 0, 0),
+        (11, last, WRITE, ADDRESS_WEIGHT, 0x0F, 0),
+        (14, 250, READ, ADDRESS_COUNT, 0, 0),
+        (15, 300, READ, ADDRESS_WEIGHT, 0, 0),
+    ]
+    return Run("reset_bypass", 112, symbols, events)
+
+
 RUNS = [workload, backpressure, reset_core, reset_sample, reset_reg, framing, registers, full_scale, ramps,
-        overrun, phase_start]
+        overrun, phase_start, reset_bypass]
 
 
 def main():

@@ -111,6 +111,7 @@ module demod_tb;
   real core_period = 0.943;
   int unsigned seed = 0;
   bit random_ready = 1'b0;
+  int unsigned scan_setting = 0;
 
   bit loaded = 1'b0;
   bit case_ready = 1'b0;
@@ -326,6 +327,9 @@ module demod_tb;
     void'($value$plusargs("cases=%s", case_folder));
     if ($value$plusargs("seed=%d", seed) && seed != 0) begin
       random_ready = 1'b1;
+    end
+    if ($value$plusargs("scan_mode=%d", scan_setting)) begin
+      scan_mode = scan_setting != 0;
     end
     if (failures == 0) begin
       load_cases();
