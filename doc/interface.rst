@@ -119,7 +119,7 @@ Every input is registered at the pin and every output is driven from a flip-flop
      - 1 each
      - in
      -
-     - scan shift enable and test mode, 0 in functional operation
+     - scan shift enable and test mode; ``scan_en`` is 0 in functional operation, and ``scan_mode`` at 1 bypasses the reset synchronizers
    * - north
      - ``scan_in``, ``scan_out``
      - 12 each

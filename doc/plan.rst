@@ -431,13 +431,13 @@ The testbench (tb/demod_tb.sv) was written from this specification and the inter
    * - ``reset_core``
      - core reset in mid-frame with a register access pending and one in the first cycles after release
    * - ``reset_sample``
-     - sample reset in mid-frame, zero fill, ``SAMPLE_CUT``
+     - sample reset in mid-frame, zero fill, ``SAMPLE_CUT``, and a second one that closes a frame on a zero sample
    * - ``reset_reg``
      - register reset during an access and an access in the first cycle after it
    * - ``framing``
      - valid samples before the first start, an early start, a long symbol, a dropped start and a bad frame on a time-varying channel
    * - ``registers``
-     - writes of ``SCALE``, ``WEIGHT`` and ``LOOP`` in mid-frame, ``ID``, ``STATUS`` clear
+     - writes of ``SCALE``, ``WEIGHT`` and ``LOOP`` in mid-frame, ``ID``, ``STATUS`` clear, and all nine stages halving, which makes the loop sums small
    * - ``full_scale``
      - full-scale input, a zero channel on every branch, a tiny weight sum
    * - ``ramps``
@@ -446,5 +446,7 @@ The testbench (tb/demod_tb.sv) was written from this specification and the inter
      - a stall beyond the budget, ``OVERRUN``, and the next frame intact
    * - ``phase_start``
      - transmission starting at pilot phase 2, re-aligned after two frames
+   * - ``reset_bypass``
+     - functional traffic with ``scan_mode`` at 1, so the reset pins act without their synchronizers, and a core reset with register reads during it
 
 The FFT latency of exactly 2048 valid samples, the 24-cycle latency from symbol-buffer read to port and the 400-cycle latency from a frame's last FFT output to its grid are assertions in the RTL and hold in every run. The FFT and the combiner also have unit testbenches (tests/unit/) that compare them with the model over scalings, bubbles, full-scale inputs, 14-bit words and backpressure.
