@@ -450,3 +450,21 @@ The testbench (tb/demod_tb.sv) was written from this specification and the inter
      - functional traffic with ``scan_mode`` at 1, so the reset pins act without their synchronizers, and a core reset with register reads during it
 
 The FFT latency of exactly 2048 valid samples, the 24-cycle latency from symbol-buffer read to port and the 400-cycle latency from a frame's last FFT output to its grid are assertions in the RTL and hold in every run. The FFT and the combiner also have unit testbenches (tests/unit/) that compare them with the model over scalings, bubbles, full-scale inputs, 14-bit words and backpressure.
+
+The sign-off command's mutant check caught 30 of 30 mutants over all modules and 16 of 20 in control logic (2 more were proved equivalent) on the commit that added the ``reset_bypass`` run. The four survivors cannot be shown at the ports within this specification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test at the ports shows it
+   * - reset of ``step`` in the quotient removed
+     - ``step`` is a 3-bit shift of the issue pulse, and the synchronized reset lasts at least three edges, so it is clear when the reset ends. A stray bit would only reload registers that every carrier reloads before use.
+   * - reset of ``grid_ready`` in the interpolator removed
+     - The register and its source empty within the three edges of the shortest synchronized reset.
+   * - history read requested on branches 1 to 3 instead of 0
+     - The same row is read three times, which only keeps the history port busy longer. At the minimum prefix of 64 samples the grid still completes with time to spare, and a shorter prefix is outside the specification.
+   * - reset of ``row_valid`` in the interpolator removed
+     - Only a reset in the exact cycle of the last history grant of an output frame shows it, and such a reset cuts an output frame, whose outcome the testbench does not judge.
+
+The catch of the mutant in the framer's zero-fill path depends on a frame that closes on a zero sample, which one sample-reset position in 16 gives. It holds in the current design but can be lost by a one-cycle change of the framer or FIFO timing.
