@@ -1,24 +1,30 @@
 include tools/tools.mk
 
+.DELETE_ON_ERROR:
+
 THREADS ?= 4
+FLOW_THREADS ?= 8
 KIT := build/kit/asap7
 SYNTH := build/flow/synth
 ORFS_WORK := $(CURDIR)/build/flow/orfs
 RESULTS := $(ORFS_WORK)/results/asap7/demod/base
 REPORTS := build/flow/reports
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/demod/base
+ORFS_LOGS := $(ORFS_WORK)/logs/asap7/demod/base
 
 # sources from design.json, without the memory models, which the Liberty views replace
 RTL_FILES ?= $(shell python3 -c 'import json, re; d = json.load(open("design.json")); \
   print(" ".join(f for f in d["files"] if not re.search(r"^\s*module\s+fakeram", open(f).read(), re.M)))' 2>/dev/null)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 CELL_LEFS = $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(wildcard $(KIT)/lef/fakeram*.lef)
 
-.PHONY: kit synth floorplan place ci ci-signoff ci-flow equivalence early check-floorplan clean-flow
+.PHONY: kit synth floorplan place cts grt route finish gds views signoff signoff-timing eco layout-picture \
+  ci ci-signoff ci-flow equivalence early check-floorplan clean-flow
 
 # run-time kit with the stack cut at M7; the script decides by content whether to rebuild
 kit:
@@ -43,23 +49,110 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH)/demod.v
 	cp $< $@
 	cp constraints/demod.sdc $(RESULTS)/1_2_yosys.sdc
 
-floorplan: $(RESULTS)/1_2_yosys.v
+# Each stage runs again when its input database or its own scripts change, and so do all after it.
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_2_yosys.v flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl \
+    flow/tapcell.tcl flow/pdn.tcl flow/floorplan_done.tcl
 	$(ORFS) do-1_synth do-floorplan
 
-place: floorplan
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/global_place_done.tcl \
+    flow/resize_done.tcl flow/place_done.tcl
 	$(ORFS) do-place
 	mkdir -p $(REPORTS)
 	cp $(RESULTS)/3_place_timing.rpt $(REPORTS)/place_timing.rpt
 	cat $(REPORTS)/place_timing.rpt
 
+# clock trees, with the memories on a branch of their own
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/cts_done.tcl flow/memory_clock.tcl \
+    flow/timing_summary.tcl $(SDC_FILES)
+	$(ORFS) do-cts
+	mkdir -p $(REPORTS)
+	cp $(ORFS_REPORTS)/memory_clock.rpt $(ORFS_REPORTS)/timing_4_cts.rpt $(REPORTS)/
+	cat $(REPORTS)/memory_clock.rpt
+
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl flow/global_route_done.tcl flow/timing_summary.tcl
+	$(ORFS) do-5_1_grt
+	cp $(ORFS_REPORTS)/timing_5_1_grt.rpt $(REPORTS)/
+	tclsh flow/congestion.tcl $(ORFS_LOGS)/5_1_grt.log > $(REPORTS)/congestion.rpt; status=$$?; \
+	cat $(REPORTS)/congestion.rpt; exit $$status
+
+# detailed route and fill cells
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/route_done.tcl flow/fill_done.tcl
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# extraction, final netlist and DEF, and the flow's own reports
+finish: $(RESULTS)/6_final.def
+
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb flow/final_done.tcl flow/memory_clock.tcl flow/timing_summary.tcl
+	$(ORFS) do-finish
+	cp $(ORFS_REPORTS)/memory_clock_routed.rpt $(ORFS_REPORTS)/timing_6_final.rpt $(REPORTS)/
+	cat $(REPORTS)/timing_6_final.rpt
+
+# The merge writes block pins on the pin datatype alone; they are copied onto the drawn metal.
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/gds_pins.py
+	$(ORFS) do-gds
+	$(PYTHON_EXE) flow/gds_pins.py $(KIT)/KLayout/asap7.lyt $(RESULTS)/6_1_merged.gds $@
+
+# picture of the final layout
+layout-picture: $(RESULTS)/6_final.def flow/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def IMAGE=doc/layout.png \
+	  openroad -no_splash -threads $(THREADS) flow/layout_picture.tcl > build/flow/layout_picture.log 2>&1 \
+	  || { tail -20 build/flow/layout_picture.log; exit 1; }
+	ls -l doc/layout.png
+
+# ECO: the last timing misses repaired on the routed database, timed with the sign-off run's
+# parasitics, then the final report and the GDS as a variant of their own. Used only where the
+# sign-off run fails on timing; 'make signoff VARIANT=eco' judges it.
+ECO_RESULTS := $(ORFS_WORK)/results/asap7/demod/eco
+
+eco: $(RESULTS)/6_final.gds flow/eco.tcl
+	test -f build/signoff/demod/parasitics/SS.spef || { echo "eco: no sign-off parasitics; run make signoff first"; exit 1; }
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	SOURCE_DIR=$(RESULTS) RESULTS_DIR=$(ECO_RESULTS) PARASITICS=build/signoff/demod/parasitics \
+	  $(ROUTER_RUN) $(FLOW_THREADS) flow/eco.tcl > $(ECO_RESULTS)/eco.log 2>&1 || { tail -20 $(ECO_RESULTS)/eco.log; exit 1; }
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	$(PYTHON_EXE) flow/gds_pins.py $(KIT)/KLayout/asap7.lyt $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
+
+# hand-off views: GDS, abstract, netlist, SDC by mode, and Liberty and SPEF by corner
+VIEWS := build/flow/views
+
+views: $(RESULTS)/6_final.gds flow/views.tcl
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/demod.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/demod.v
+	for mode in func shift; do \
+	  MODE=$$mode RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) $(ROUTER_RUN) $(THREADS) flow/views.tcl \
+	    > $(VIEWS)/$$mode.log 2>&1 || { tail -20 $(VIEWS)/$$mode.log; exit 1; }; \
+	done
+	for corner in SS TT FF; do \
+	  CORNER=$$corner RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) $(ROUTER_RUN) $(THREADS) flow/views.tcl \
+	    > $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
+	done
+	ls -l $(VIEWS)
+
 # CI: sign-off of the sources, the flow through global placement with its checks, the netlist
 # against the RTL, the early sign-off and the floorplan check
 ci: ci-signoff ci-flow equivalence early check-floorplan
 
-ci-signoff:
-	signoff run signoff/demod.toml --only lock,design,bench
+ci-signoff: kit
+	signoff run signoff/demod.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
 
 # through global placement, then the flow's own checks on that database
+ci-flow: FLOW_THREADS = $(THREADS)
 ci-flow: floorplan
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(KIT) $(ROUTER_RUN) $(THREADS) flow/flow_checks.tcl
@@ -74,5 +167,24 @@ early:
 check-floorplan:
 	DEF=$(RESULTS)/3_3_place_gp.def UNITS=$(SYNTH)/units.txt openroad -exit -no_init -no_splash -threads $(THREADS) checks/floorplan.tcl
 
+# sign-off: the whole flow from the RTL, the sign-off command in every mode and corner, and the
+# project's own checks. Only one such run goes at a time.
+-include checks/checks.mk
+
+# After a change that moves the main figures, run with SIGNOFF_ARGS=--record and keep runs/signoff.csv.
+VARIANT ?= base
+SIGNOFF_ARGS ?=
+
+signoff: $(RESULTS)/6_final.gds
+	signoff run signoff/demod.toml -D variant=$(VARIANT) $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) --no-print-directory -k check-floorplan checks \
+	  CHECK_NETLIST=$(ORFS_WORK)/results/asap7/demod/$(VARIANT)/6_final.v \
+	  CHECK_GDS=$(ORFS_WORK)/results/asap7/demod/$(VARIANT)/6_final.gds || status=1; \
+	exit $$status
+
+# timing and electrical rules alone, between layouts
+signoff-timing: $(RESULTS)/6_final.gds
+	signoff run signoff/demod.toml --only slack,electrical --out build/flow/signoff_timing
+
 clean-flow:
-	rm -rf $(ORFS_WORK) $(SYNTH) $(REPORTS) build/flow/die.mk
+	rm -rf $(ORFS_WORK) $(SYNTH) $(REPORTS) $(VIEWS) build/flow/die.mk

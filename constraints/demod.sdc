@@ -2,7 +2,8 @@
 # The flow reads this file alone, with scan_en and scan_mode free. The sign-off modes put
 # func.sdc or shift.sdc ahead of it, which set the case analysis and the shift periods.
 
-if {![info exists ::scan_shift]} {
+set ::both_modes [expr {![info exists ::scan_shift]}]
+if {$::both_modes} {
   set ::scan_shift 0
 }
 

@@ -20,3 +20,9 @@ foreach {clock period bits} [list clk_core $::core_period {0 1 2 3 4 5 6 7 8 9} 
 set outside [at_mean_arrival clk_core]
 set_input_delay {*}$outside -max [expr {$scan_share * $::core_period}] [get_ports scan_en]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+
+# The flow times both modes at once, with scan_en free. scan_en switches only between shift cycles,
+# which come every 10 ns, so there its paths are bounded by that period, above the crossing bounds.
+if {$::both_modes} {
+  set_max_delay -from [get_ports scan_en] 10000.0
+}

@@ -23,7 +23,7 @@ Every input is registered at the pin and every output is driven from a flip-flop
      - 128
      - in
      - ``clk_sample``
-     - four branches of I and Q, branch ``b`` in bits ``32b + 31`` to ``32b``, I in the lower half
+     - four branches of I and Q, branch ``b`` in bits ``32b + 31`` to ``32b``, I in the lower half; with ``WORD_BITS`` at 14 the two lowest bits of each field are not used
    * - west
      - ``in_valid``
      - 1

@@ -55,3 +55,22 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/place_done.tcl
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree
+export PRE_CTS_TCL = $(PROJECT)/flow/cts.tcl
+export POST_CTS_TCL = $(PROJECT)/flow/cts_done.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# The flow drops SDC_FILE before the tree, and the hook reads the constraints again by this name.
+export PROJECT_SDC_FILE = $(PROJECT)/constraints/demod.sdc
+export HOLD_SLACK_MARGIN = 5
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/global_route_done.tcl
+
+# detailed route and fill
+export POST_DETAIL_ROUTE_TCL = $(PROJECT)/flow/route_done.tcl
+export POST_FILLCELL_TCL = $(PROJECT)/flow/fill_done.tcl
+
+# final report
+export POST_FINAL_REPORT_TCL = $(PROJECT)/flow/final_done.tcl

@@ -35,8 +35,11 @@ proc find_memory {pattern} {
 # north row
 # The 84 um memories stand in data-flow order along the north edge and end at the east edge.
 # History and grid A share a channel, the rest face their own channel to the east.
+# The last channel, at the core's east edge, is as wide as a shared one: the east pins below it
+# take routes through its mouth as well, and at 12 um global routing overflowed there.
 set north_channel 12.0
 set shared_channel 16.0
+set edge_channel 16.0
 set north_row {
   *u_pilot.u_history.* MY
   *u_interp.u_grid_a.* R0
@@ -57,8 +60,13 @@ foreach {pattern orientation} $north_row {
   set previous_faces_east [expr {$orientation eq "MY"}]
   if {$previous_faces_east} {
     set next [expr {[lsearch -exact $north_row $pattern] + 3}]
-    set shared [expr {[lindex $north_row $next] eq "R0"}]
-    set x [expr {$x + ($shared ? $shared_channel : $north_channel)}]
+    if {$next >= [llength $north_row]} {
+      set x [expr {$x + $edge_channel}]
+    } elseif {[lindex $north_row $next] eq "R0"} {
+      set x [expr {$x + $shared_channel}]
+    } else {
+      set x [expr {$x + $north_channel}]
+    }
   }
 }
 set north_start [expr {$core_right - $x}]

@@ -1,28 +1,51 @@
 Runs
 ====
 
-Each row is one run of the flow on the RTL of its day, timed at the slow corner
-(SS, 0.63 V, 100 C) with ideal clocks, since no run has yet reached the clock
-tree. Hold, global-route overflow and DRC are therefore not yet measured. Area
-is the cell and memory area after detailed placement, with the utilization of
-the 252.0 x 187.9 um core.
+Each row is one run of the flow on the RTL of its day, timed by the flow's own
+timer: setup at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner
+(FF, 0.77 V, 25 C). Runs 1 to 3b stopped at placement and had ideal clocks.
+Later runs have a built tree, and after routing extracted wires. Overflow is
+that of the first full global route, in tracks, and DRC counts the router's
+violations after detailed routing. Area is the cell and memory area with the
+utilization of the core (252.0 x 187.9 um up to run 3e, 246.3 x 183.6 um from
+run 4).
 
 =====  ===========  ===========  ===========  ==========  ======  ========  ==================  ==========================================
-Run    Stage        WNS (ps)     TNS (ps)     Hold        Over-   DRC       Area                Note
-                    clk_core     clk_core                 flow
+Run    Stage        WNS (ps)     TNS (ps)     Hold (ps)   Over-   DRC       Area                Note
+                    clk_core     clk_core     clk_core    flow
 =====  ===========  ===========  ===========  ==========  ======  ========  ==================  ==========================================
 1      placement    -63.6        -9547.3      not timed   --      --        60.8%               first placement, no setup repair there
 2      placement    -86.2        -5612.9      not timed   --      --        not kept            synthesis built for 5% more delay
 3a     placement    -69.4        -3825.8      not timed   --      --        28,890 um2, 61%     later RTL, no setup repair at placement
 3b     placement    +15.8        0.0          not timed   --      --        28,889 um2, 61%     setup repair at placement (first_placement)
+3c     clock tree   -166.2       -207,802.8   +5.1        --      --        not kept            memory branch from the centre (memory_clock)
+3d     clock tree   +16.9        0.0          +5.1        --      --        not kept            one trunk per row beside the tree root
+3e     GDS          +16.5        0.0          +5.6        4       0         29,281 um2, 62%     trunks toward the rows, delay by memory
+4      GDS          +15.4        0.0          +5.4        3       0         27,810 um2, 61%     14-bit RTL, 75,705 cells (global_route)
+5      global route --           --           --          6       --        not kept            east channel 16 um
+6      GDS          +15.3        0.0          +5.3        0       0         27,962 um2, 62%     no reserve on M6 and M7, first sign-off
+6b     global route --           --           --          1       --        not kept            east channel back to 12 um
 =====  ===========  ===========  ===========  ==========  ======  ========  ==================  ==========================================
+
+Run 6 went through the whole sign-off run (first_signoff). Sign-off timed it at
++21.9 ps of setup (func, SS) and +5.0 ps of hold (FF), with 12.3 mV of IR drop
+and no DRC marker, and failed only on 16 unread bits of ``in_data``, now
+pending, and on the missing record of figures.
 
 The crossings of run 3b were checked on its placed database (reset_bypass):
 every listed crossing passed but the core reset, which reaches 642 flops through
 the scan bypass of its synchronizer.
 
 Runs 1 and 2 were made on earlier revisions of the RTL (81,503 and 82,049
-cells), runs 3a and 3b on the revision with 83,707 cells. Run 2 added the
-synthesis margin of 5%: its total negative slack fell by 41% and its worst path
-grew by 23 ps, on an RTL that may have changed in between, so the comparison is
-not conclusive. The margin was kept, since it costs 0.2% of the area.
+cells), runs 3a to 3e on the revision with 83,707 cells, and runs 4 to 6 on the
+revision with ``WORD_BITS`` = 14 (75,705 cells). Run 2 added the synthesis
+margin of 5%: its total negative slack fell by 41% and its worst path grew by
+23 ps, on an RTL that may have changed in between, so the comparison is not
+conclusive. The margin was kept, since it costs 0.2% of the area.
+
+In run 3c the setup misses after the tree were nearly all on ``scan_en``, whose
+input delay counted from the routed tree's mean arrival and then met the
+crossing bounds into the sample and register domains. Both modes are timed at
+once in the flow, with ``scan_en`` free, so the flow's constraints now bound its
+paths by the 10 ns shift period (``constraints/scan_port.sdc``). Sign-off holds
+``scan_en`` constant in each mode and does not read that bound.

@@ -1,9 +1,14 @@
 include = "signoff/demod.limits.toml"
 design = "design.json"
 
+# the flow's own results, or those of the ECO stage with -D variant=eco
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/synth/demod.v"
-def = "build/flow/orfs/results/asap7/demod/base/3_place.def"
+def = "build/flow/orfs/results/asap7/demod/$variant/6_final.def"
+gds = "build/flow/orfs/results/asap7/demod/$variant/6_final.gds"
 
 # the stack cut at M7, as the set-up script builds it
 [platform]
@@ -87,6 +92,17 @@ name = "fakeram7_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
 lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib" }
 model = ["rtl/fakeram7_128x64_model.sv"]
+
+# No register field is wider than 10 bits, and the wider bits of a write are reserved and ignored.
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "reserved bits of a register write, ignored as the register port's specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["in_data[0]", "in_data[1]", "in_data[16]", "in_data[17]", "in_data[32]", "in_data[33]", "in_data[48]", "in_data[49]", "in_data[64]", "in_data[65]", "in_data[80]", "in_data[81]", "in_data[96]", "in_data[97]", "in_data[112]", "in_data[113]"]
+reason = "the 14-bit data path takes the upper 14 bits of each 16-bit I and Q field, as the input stage's specification states"
 
 [[inserted]]
 hold = { scan_en = 0 }

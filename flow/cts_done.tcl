@@ -1,0 +1,138 @@
+source [file join [file dirname [info script]] memory_clock.tcl]
+source [file join [file dirname [info script]] timing_summary.tcl]
+
+set block [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+
+proc add_buffer {name master location input output} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+proc add_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# memory branch
+# The memories' clock pins hang on a branch of their own, taken from the root net of clk_core: one
+# trunk buffer for each row of memories and one leaf buffer at each clock pin. The root net runs
+# from the north pin to the tree's root buffer near the die centre, and each trunk is placed halfway
+# from its nearer end to the middle of its row. The branch's long wires are as slow at the fast
+# corner as at the slow one, so they are kept short to lead the flops at the fast corner.
+set root_net [[$block findBTerm clk_core] getNet]
+set tree_root {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set tree_root [$iterm getInst]
+  }
+}
+if {$tree_root eq {}} {
+  error "cts_done: clk_core drives no tree"
+}
+set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set root_ends [list [list [$port_box xCenter] [$port_box yCenter]] [$tree_root getLocation]]
+
+set rows {}
+foreach name $::memories {
+  set memory [$block findInst $name]
+  set pin [[$memory findITerm clk] getBBox]
+  set row [expr {[$pin yMin] > [$die yCenter] ? "north" : "south"}]
+  dict lappend rows $row [list $memory [$pin xCenter] [$pin yCenter]]
+}
+
+# Each leaf buffer stands level with its clock pin, 3 um out, where the rows start beyond the halo.
+set clearance [expr {round(3.0 * $micron)}]
+set branch {}
+set branch_nets {}
+dict for {row memories} $rows {
+  set middle_x [expr {[tcl::mathop::+ {*}[lmap entry $memories {lindex $entry 1}]] / [llength $memories]}]
+  set middle_y [expr {[tcl::mathop::+ {*}[lmap entry $memories {lindex $entry 2}]] / [llength $memories]}]
+  set nearest [lindex [lsort -real -index 0 [lmap end $root_ends {
+    list [expr {abs([lindex $end 0] - $middle_x) + abs([lindex $end 1] - $middle_y)}] {*}$end
+  }]] 0]
+  set trunk_x [expr {round(([lindex $nearest 1] + $middle_x) / 2.0)}]
+  set trunk_y [expr {round(([lindex $nearest 2] + $middle_y) / 2.0)}]
+  set row_net [add_clock_net memory_clock_$row]
+  lappend branch [add_buffer memory_clock_trunk_$row BUFx24_ASAP7_75t_L [list $trunk_x $trunk_y] $root_net $row_net]
+  lappend branch_nets $row_net
+  foreach entry $memories {
+    lassign $entry memory x y
+    set box [$memory getBBox]
+    set x [expr {$x < [$box xCenter] ? $x - $clearance : $x + $clearance}]
+    set leaf_net [add_clock_net [$memory getName].clock]
+    lappend branch [add_buffer [$memory getName].clock_leaf BUFx6f_ASAP7_75t_L [list $x $y] $row_net $leaf_net]
+    lappend branch_nets $leaf_net
+    [$memory findITerm clk] connect $leaf_net
+  }
+}
+
+# delay at each memory
+# Buffers are added ahead of a memory's leaf buffer while its advance at the fast corner stays above
+# the memories' hold of 50 ps with a margin for routing. The last one that overshoots is taken out.
+set least_advance 50.0
+set margin 10.0
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach name $::memories {
+  set memory [$block findInst $name]
+  set drivers [memory_drivers $memory]
+  if {![llength $drivers]} {
+    error "cts_done: no flop drives $name"
+  }
+  set arrivals [driver_arrivals $drivers fast]
+  set leaf [$block findInst $name.clock_leaf]
+  set leaf_input [$leaf findITerm A]
+  set advance [dict get [memory_advance $memory $arrivals fast] advance]
+  for {set count 1} {$count <= 16} {incr count} {
+    set input [$leaf_input getNet]
+    set output [add_clock_net $name.clock_$count]
+    set delay [add_buffer $name.clock_delay_$count BUFx2_ASAP7_75t_L [$leaf getLocation] $input $output]
+    $leaf_input connect $output
+    estimate_parasitics -placement
+    set trial [dict get [memory_advance $memory $arrivals fast] advance]
+    if {$trial < $least_advance + $margin} {
+      $leaf_input connect $input
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $output
+      estimate_parasitics -placement
+      break
+    }
+    set advance $trial
+    lappend branch $delay
+    lappend branch_nets $output
+  }
+  utl::report [format "cts_done: %s advanced %.1f ps at the fast corner over %d drivers, %d delay buffers" \
+                 $name $advance [llength $drivers] [expr {$count - 1}]]
+}
+set_dont_touch [get_cells [lmap inst $branch {$inst getName}]]
+set_dont_touch [get_nets [lmap net $branch_nets {$net getName}]]
+
+# constraints after the tree
+# The port budgets count from the mean arrival at the registers, which the SDC reads only once the
+# tree is marked as built.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# repair and legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# reports
+write_timing_summary $::env(REPORTS_DIR)/timing_4_cts.rpt
+set short [write_memory_clock_report $::env(REPORTS_DIR)/memory_clock.rpt {slow fast} $least_advance]
+write_def $::env(RESULTS_DIR)/4_cts.def
+if {[llength $short]} {
+  error "cts_done: memory clock advance under $least_advance ps at the fast corner: [join $short {, }]"
+}
