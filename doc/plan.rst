@@ -389,6 +389,8 @@ The die is sized from the synthesis area at 56% starting utilization of the core
    * - starting utilization
      - 56.2%
 
+This outline was fixed at RTL freeze, with the RTL of ``WORD_BITS`` = 14 (layout run 6). A later change of the RTL must name its reason (a report, a review or a failing test) and keeps the outline.
+
 The five 84 um memories form one row along the north edge, flush with the core's top and east edges, in data-flow order: pilot history, grid A, grid B, symbol buffer A and B. Each memory's pins (one vertical side, on M4) face a channel of at least 12 um. The history and grid A face each other across a shared 16 um channel. The FFT's seven memories form a row along the south edge from the west corner: each delay line's bank A (MY) and bank B (R0) face one 10 um channel, and the stage 3 memory follows in MY, facing the FFT logic to its east (97 um of row). Every memory keeps R0 or MY, so no pin edge meets the die edge or another memory's back. A halo of 2.16 um by 1.08 um around each memory is closed to the placer.
 
 The sample input and error reports enter on the west edge above the FFT row, the combined carrier leaves on the east edge below the symbol buffer, the register port sits in the middle of the south edge clear of the FFT row, and the core clock, its reset and the scan ports sit in the middle of the north edge. Memories block M1 to M4, so every bus that crosses one runs on M5 to M7. Signals route on M2 to M7.

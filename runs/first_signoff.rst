@@ -32,8 +32,10 @@ Fix
 ---
 
 ``reg_wdata[31:10]`` is listed under ``[[allow]]`` with the specification's
-reason. The ``in_data`` bits stand in ``signoff/pending`` until the
-specification names them. The next run was made with ``--record``
+reason. The ``in_data`` bits stood in ``signoff/pending`` at first. The block
+specification's input stage shifts each component right by ``16 - W``, so the
+two lowest bits are unread by design. The interface document now says so, and
+the bits are listed under ``[[allow]]`` with that reason. The next run was made with ``--record``
 (``make signoff SIGNOFF_ARGS=--record``), which wrote ``runs/signoff.csv``.
 
 Figures
