@@ -66,3 +66,24 @@ Open
 
 The memories' views are typical only, so their paths, their power and the IR
 drop are estimates. The DRC deck ran on 99 of the die's 494 windows.
+
+After the fix
+-------------
+
+``make signoff`` was run again on the same layout at commit 65a78bf, with the
+``in_data`` bits listed. Every check passed and the record matched:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  record       16 of 16 items passed
+   figures: bench_symbol_cycles=2045 synth_cells=75705 die_area_um2=47095 core_area_um2=45220
+   cell_area_um2=14116 power_mw=127.47 period_ns=0.943 setup_slack_ns=0.021937 hold_slack_ns=0.005037
+   SIGNOFF PASS demod: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks then passed: 12 scan chains of 19,104 flops shifted and read
+back in order, 5.3% SLVT (4,512 of 85,837 cells), and no shape on V7, M8, V8
+or M9 of the GDS (M7 holds 29,585).
