@@ -6,7 +6,7 @@ The ``demod`` block is the four-branch OFDM diversity demodulator of the troposc
 
 The block is one flat level on ASAP7 with signals and supply on M2 to M7, at 1.06 GHz (943 ps) on the core clock. It holds twelve SRAM macros and about 50,000 standard-cell instances. Ports and registers are specified in the interface document (doc/interface.rst). This document is the reference for the bit-exact model (model/), the RTL (rtl/) and the testbench (tb/).
 
-The sizing of the FFT follows the thesis "Design and Implementation of FFT for 4x4 MIMO OFDM Systems" (one SDF pipeline shared by four antenna streams, delay lines in single-port SRAM pairs) and the thesis "Trade-offs on Hardware-Software Co-design of FFT for WiMAX Applications" (pipelined FFT architectures, MIMO time schedule and the quantization analysis behind the 16-bit word).
+The FFT follows the thesis "Design and Implementation of FFT for 4x4 MIMO OFDM Systems": one SDF pipeline shared by four antenna streams (section 4.2, The Proposed Architecture), CSD constant multipliers (section 4.3.2), delay lines in two single-port SRAMs (section 4.3.4) and the effect of finite word length (section 5.1). The thesis "Trade-offs on Hardware-Software Co-design of FFT for WiMAX Applications" gives the pipelined FFT architectures (section 2.5.2), the MIMO timing schedule (section 3.4.3) and the error analysis behind the 16-bit word (section 4.4).
 
 Clocks, resets and modes
 ========================
