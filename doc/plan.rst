@@ -320,7 +320,7 @@ Each macro sits behind a wrapper whose macro instance is ``u_macro``. The macros
 Size and word length
 ====================
 
-The first synthesis of the full RTL at the slow corner gave 83,707 cells at ``WORD_BITS`` = 16 and 78,409 at 14, against about 50,000 planned. ``WORD_BITS`` is therefore 14, the value nearest the plan. The output port keeps 16-bit I and Q, and the model's error vector magnitude on the workload case changes from -31.9 dB to -31.6 dB. The synthesis at 14 bits, by unit, is:
+The first synthesis of the full RTL at the slow corner gave 83,707 cells at ``WORD_BITS`` = 16 and 75,705 at 14 (the unit report of ``make synth``), against about 50,000 planned. ``WORD_BITS`` is therefore 14, the value nearest the plan. The output port keeps 16-bit I and Q, and the model's error vector magnitude on the workload case changes from -31.9 dB to -31.6 dB. The synthesis at 14 bits, by unit, is:
 
 .. list-table::
    :header-rows: 1
