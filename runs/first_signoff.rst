@@ -87,3 +87,8 @@ After the fix
 The own checks then passed: 12 scan chains of 19,104 flops shifted and read
 back in order, 5.3% SLVT (4,512 of 85,837 cells), and no shape on V7, M8, V8
 or M9 of the GDS (M7 holds 29,585).
+
+A clean checkout of df44348, built with ``make signoff`` alone, produced the
+same synthesized netlist, placement, final netlist and DEF as run 6, byte for
+byte, and ended with ``SIGNOFF PASS demod: 29 passed`` and every own check
+passing.
