@@ -92,3 +92,6 @@ A clean checkout of df44348, built with ``make signoff`` alone, produced the
 same synthesized netlist, placement, final netlist and DEF as run 6, byte for
 byte, and ended with ``SIGNOFF PASS demod: 29 passed`` and every own check
 passing.
+
+``signoff run signoff/demod.toml --release`` on the same layout, with the
+release bars, ended with ``SIGNOFF PASS demod: 29 passed``.
