@@ -42,7 +42,7 @@ The RTL is frozen with `WORD_BITS` 14 and the die of 250.614 x 187.920 um (47,09
 
 ## Build and test
 
-The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the equivalence of that netlist with the RTL, the early sign-off on the placed design, and the floorplan and scan check. It takes about 12 minutes on 4 threads.
+The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the equivalence of that netlist with the RTL, the early sign-off on the placed design, and the floorplan and scan check. It took 16 minutes on 4 threads on a clean checkout of commit 9ffe2f6.
 
 | Target | What it does |
 |---|---|
