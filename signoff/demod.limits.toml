@@ -76,3 +76,9 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 2048
+
+# outline fixed at RTL freeze: 4:3, long side east-west, 56% starting utilization of the
+# first synthesis at WORD_BITS 14, giving a die of 250.614 x 187.920 um
+[[goal]]
+figure = "die_area_um2"
+max = 47096
