@@ -144,6 +144,76 @@ views: $(RESULTS)/6_final.gds flow/views.tcl
 	done
 	ls -l $(VIEWS)
 
+# Read-back of the hand-off views, each in a session of its own, against the routed database and
+# the sign-off run's timing (func mode), then the scan chains traced on the routed database.
+READBACK := build/flow/readback
+READBACK_RUN ?= $(ROUTER_RUN) $(THREADS)
+SIGNOFF_TIMING ?= build/signoff/demod/timing
+READBACK_LAYERS ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+READBACK_FAULTS := $(READBACK)/faults
+
+.PHONY: readback readback-lef readback-lib readback-gds readback-sdc scan-chains readback-faults
+
+readback: readback-lef readback-lib readback-gds readback-sdc scan-chains
+
+readback-lef: kit
+	mkdir -p $(READBACK)
+	KIT=$(KIT) LEF=$(VIEWS)/demod.lef DEF=$(RESULTS)/6_final.def OUT=$(READBACK) \
+	  $(READBACK_RUN) flow/readback_lef.tcl > $(READBACK)/lef.log 2>&1; status=$$?; \
+	  sed -n '/^macro demod/,$$p' $(READBACK)/lef.log; test $$status -eq 0 || { tail -5 $(READBACK)/lef.log; exit 1; }
+
+readback-lib: kit
+	mkdir -p $(READBACK)
+	for corner in SS TT FF; do \
+	  CORNER=$$corner KIT=$(KIT) LIB=$(VIEWS)/demod_$$corner.lib REFERENCE=$(SIGNOFF_TIMING)/func/$$corner/sta.tsv \
+	    OUT=$(READBACK) $(READBACK_RUN) flow/readback_lib.tcl > $(READBACK)/lib_$$corner.log 2>&1 \
+	    || { tail -5 $(READBACK)/lib_$$corner.log; exit 1; }; \
+	  tail -1 $(READBACK)/lib_$$corner.log; \
+	done
+	python3 flow/readback_compare.py $(READBACK) $(SIGNOFF_TIMING) SS TT FF
+
+readback-gds:
+	mkdir -p $(READBACK)
+	$(PYTHON_EXE) flow/readback_gds.py $(VIEWS)/demod.gds $(READBACK_LAYERS) $(RESULTS)/6_final.def $(READBACK)/gds.rpt
+
+readback-sdc: kit
+	mkdir -p $(READBACK)
+	for mode in func shift; do \
+	  KIT=$(KIT) NETLIST=$(VIEWS)/demod.v SDC=$(VIEWS)/demod_$$mode.sdc OUT=$(READBACK) \
+	    $(READBACK_RUN) flow/readback_sdc.tcl > $(READBACK)/sdc_$$mode.log 2>&1; status=$$?; \
+	  grep -E '^(demod_|FAIL|readback)' $(READBACK)/sdc_$$mode.log; \
+	  test $$status -eq 0 || { tail -5 $(READBACK)/sdc_$$mode.log; exit 1; }; \
+	done
+
+# The table in the integration notes is written from the traced chains: commit doc/scan_chains.rst.
+scan-chains:
+	mkdir -p $(READBACK)
+	ODB=$(RESULTS)/6_final.odb STITCH=$(RESULTS)/scan_chains.txt CHAINS=$(VIEWS)/demod_scan_chains.txt \
+	  $(READBACK_RUN) flow/scan_chains.tcl > $(READBACK)/scan_chains.log 2>&1; status=$$?; \
+	  grep -E '^(chain|FAIL|scan chains)' $(READBACK)/scan_chains.log; \
+	  test $$status -eq 0 || { tail -3 $(READBACK)/scan_chains.log; exit 1; }
+	python3 flow/scan_chain_table.py $(VIEWS)/demod_scan_chains.txt doc/scan_chains.rst
+
+# each read-back on a bad input made from the views, which it must fail
+readback-faults: kit
+	rm -rf $(READBACK_FAULTS)
+	$(PYTHON_EXE) tests/cases/readback_faults/damage.py $(VIEWS) $(RESULTS)/scan_chains.txt $(READBACK_FAULTS)
+	checks/expect_fail.sh $(READBACK_FAULTS)/lef.log "FAIL signal pin clk_core is not on an edge" \
+	  env KIT=$(KIT) LEF=$(READBACK_FAULTS)/off_edge.lef DEF=$(RESULTS)/6_final.def OUT=$(READBACK_FAULTS)/lef \
+	  $(READBACK_RUN) flow/readback_lef.tcl
+	checks/expect_fail.sh $(READBACK_FAULTS)/lib.log "readback lib SS: FAIL cannot read" \
+	  env CORNER=SS KIT=$(KIT) LIB=$(READBACK_FAULTS)/demod_SS.lib REFERENCE=$(SIGNOFF_TIMING)/func/SS/sta.tsv \
+	  OUT=$(READBACK_FAULTS)/lib $(READBACK_RUN) flow/readback_lib.tcl
+	checks/expect_fail.sh $(READBACK_FAULTS)/gds.log "FAIL 1 shapes on M8 (80/0), above M7" \
+	  $(PYTHON_EXE) flow/readback_gds.py $(READBACK_FAULTS)/above_m7.gds $(READBACK_LAYERS) $(RESULTS)/6_final.def \
+	  $(READBACK_FAULTS)/gds.rpt
+	checks/expect_fail.sh $(READBACK_FAULTS)/sdc.log "FAIL needs a project file or helper" \
+	  env KIT=$(KIT) NETLIST=$(VIEWS)/demod.v SDC=$(READBACK_FAULTS)/project.sdc OUT=$(READBACK_FAULTS)/sdc \
+	  $(READBACK_RUN) flow/readback_sdc.tcl
+	checks/expect_fail.sh $(READBACK_FAULTS)/scan.log "FAIL chain 4: differs from the stitch report at flop 0" \
+	  env ODB=$(RESULTS)/6_final.odb STITCH=$(READBACK_FAULTS)/scan_chains.txt CHAINS=$(READBACK_FAULTS)/chains.txt \
+	  $(READBACK_RUN) flow/scan_chains.tcl
+
 # CI: sign-off of the sources, the flow through global placement with its checks, the netlist
 # against the RTL, the early sign-off and the floorplan check
 ci: ci-signoff ci-flow equivalence early check-floorplan
