@@ -33,6 +33,11 @@ Views
    * - constraints
      - ``demod_func.sdc``, ``demod_shift.sdc``
      - the block's constraints by mode
+   * - scan chains
+     - ``demod_scan_chains.txt``
+     - each chain's ports, clock, length and end flops, traced on the routed database (``make scan-chains``)
+
+``make readback`` reads every view back in a session of its own, as a user of the block would, and fails on a view that does not read or breaks a rule of this document. The constraint files carry no ``set_units`` line. Their times are in ps and their loads in fF, the units of the kit's Liberty, so a session must read a Liberty file with those units first.
 
 Supply
 ======
@@ -49,7 +54,13 @@ Port timing
 
 The port budgets are taken from the mean clock arrival at the block's port registers, so the chip's own clock latency to the block pin adds to them. Every input is registered at the pin except ``out_ready``, which enters the next state of ``out_valid`` within the same cycle. The receiver on the east edge must therefore drive ``out_ready`` from a flip-flop within 420 ps of its clock edge.
 
+The Liberty views must be timed with propagated clocks at the level above. Their arcs count from the block's clock pins and include the block's own clock tree, which the views also give as clock tree paths. With ideal clocks the timer takes that insertion delay off again, and the port slack then differs from the flat timing by up to the block's clock latency. With propagated clocks the views agree with the flat sign-off timing to within 19 ps on every output and are optimistic on the inputs by up to 37 ps for setup and 22 ps for hold (``out_ready`` at SS, in the run record View read-back). A chip that times the block by its views should therefore keep that much hold margin on the inputs.
+
 Scan
 ====
 
-The block has 12 scan chains (``scan_in[11:0]`` to ``scan_out[11:0]``): ten on ``clk_core``, one on ``clk_sample`` and one on ``clk_reg``. In shift mode, ``scan_en`` and ``scan_mode`` are 1 and all three clocks run at 10 ns. ``scan_mode`` bypasses the reset synchronizers, so the reset pins act directly during test. Chains are not balanced across clocks. Their lengths are given by the flow's stitch report.
+The block has 12 scan chains (``scan_in[11:0]`` to ``scan_out[11:0]``): ten on ``clk_core``, one on ``clk_sample`` and one on ``clk_reg``. In shift mode, ``scan_en`` and ``scan_mode`` are 1 and all three clocks run at 10 ns. ``scan_mode`` bypasses the reset synchronizers, so the reset pins act directly during test. Chains are not balanced across clocks.
+
+The chains below were traced on the routed database from each ``scan_in`` pin through the scan input and the output of every flop to its ``scan_out`` pin, across the buffers and inverters that timing repair added. The order of every chain is the one written at stitching.
+
+.. include:: scan_chains.rst

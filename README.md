@@ -50,6 +50,7 @@ The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `gds` | the flow stage by stage |
 | `make eco` | scripted repair on the routed database |
 | `make views` | GDS, abstract LEF, Liberty and SPEF per corner, netlist and SDC by mode |
+| `make readback`, `make readback-faults` | each hand-off view read back in a session of its own and the scan chains traced, and each read-back on its bad input |
 | `make signoff` | the full sign-off run and the project's own checks |
 | `make checks`, `make check-faults` | the own checks, and each one on its bad input |
 
