@@ -42,7 +42,7 @@ Views
 Supply
 ======
 
-VDD and VSS are M7 shapes at the block edge: at the ends of the M7 straps on the north and south edges and along one M7 strap on the west and east edges. The grid is fed there and nowhere else, so the chip must reach those pins with its own M7 or above. The block's static drop is held to 3% of the supply with each memory at 4 mW. The chip's own grid drop adds to it, so the chip's budget for its share of the drop must leave the block's 3% in place.
+VDD and VSS are M7 shapes at the block edge, 228 for each net: 113 at the ends of the M7 straps on the north edge, 113 on the south edge, and the whole length of the strap nearest the west and the east edge, which lies 2.4 to 3.9 um inside those edges and meets the outline only at its north and south ends. The grid is fed there and nowhere else, so the chip must reach those pins with its own M7 or above. The block's static drop is held to 3% of the supply with each memory at 4 mW. The chip's own grid drop adds to it, so the chip's budget for its share of the drop must leave the block's 3% in place.
 
 Clocks and resets
 =================

@@ -49,3 +49,8 @@ crossing bounds into the sample and register domains. Both modes are timed at
 once in the flow, with ``scan_en`` free, so the flow's constraints now bound its
 paths by the 10 ns shift period (``constraints/scan_port.sdc``). Sign-off holds
 ``scan_en`` constant in each mode and does not read that bound.
+
+The hand-off views of run 6 were read back, each in a session of its own, and
+its scan chains traced on the routed database (view_readback). Every view read
+without a fault, and the port slack through the timing views stood within 37 ps
+of the flat sign-off timing at every corner.
