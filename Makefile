@@ -106,11 +106,11 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/gds_pins.py
 	$(ORFS) do-gds
 	$(PYTHON_EXE) flow/gds_pins.py $(KIT)/KLayout/asap7.lyt $(RESULTS)/6_1_merged.gds $@
 
-# picture of the final layout
-layout-picture: $(RESULTS)/6_final.def flow/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def IMAGE=doc/layout.png \
-	  openroad -no_splash -threads $(THREADS) flow/layout_picture.tcl > build/flow/layout_picture.log 2>&1 \
-	  || { tail -20 build/flow/layout_picture.log; exit 1; }
+# picture of the final layout: cells by unit, memories, pins, and the core from the floorplan
+layout-picture: $(RESULTS)/6_final.def flow/layout_picture.py
+	DEF=$(RESULTS)/6_final.def IMAGE=doc/layout.png KIT=$(KIT) \
+	  CORE_AREA="$$(sed -n 's/^export CORE_AREA = //p' build/flow/die.mk)" \
+	  $(PYTHON_EXE) flow/layout_picture.py
 	ls -l doc/layout.png
 
 # ECO: the last timing misses repaired on the routed database, timed with the sign-off run's
