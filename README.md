@@ -4,6 +4,8 @@
 
 ![layout](doc/layout.png)
 
+The picture shows the final placement of layout run 6, drawn by `make layout-picture` with the wiring and the power grid left out.
+
 ## Targets and results
 
 Figures come from the full sign-off run of commit 65a78bf (layout run 6 in runs/runs.rst), `make signoff`, unless the row says otherwise.
