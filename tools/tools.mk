@@ -11,3 +11,10 @@ ROUTER_RUN = $(ROUTER) -exit -no_init -no_splash -threads
 
 # equivalence of a netlist of the flow with the RTL
 EQUIVALENCE_CHECK = tools/eqcheck.sh
+
+# wire estimates from the clock tree on: the extraction rules, read by the router's own command
+export WIRE_ESTIMATE_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/wire_estimate.tcl
+
+# hold repair on the global routes: only the ends that miss the margin, since by default the
+# router also pads ends that meet it narrowly
+export HOLD_REPAIR_OPTIONS := -hold_missed_only
