@@ -17,12 +17,14 @@ foreach {clock period bits} [list clk_core $::core_period {0 1 2 3 4 5 6 7 8 9} 
 
 # scan_en is timed on clk_core alone. Its paths to the sample and register flops then fall
 # under the core crossing bounds, which hold it to one core period there too.
+# The flow times both modes at once on the mission clocks, where scan_en never switches. It gets
+# the shift mode's budget there instead: 5 ns outside and a 10 ns bound, which leaves the same 5 ns
+# inside that the shift mode times against its 10 ns clocks.
 set outside [at_mean_arrival clk_core]
-set_input_delay {*}$outside -max [expr {$scan_share * $::core_period}] [get_ports scan_en]
-set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
-
-# The flow times both modes at once, with scan_en free. scan_en switches only between shift cycles,
-# which come every 10 ns, so there its paths are bounded by that period, above the crossing bounds.
 if {$::both_modes} {
+  set_input_delay {*}$outside -max [expr {$scan_share * 10000.0}] [get_ports scan_en]
   set_max_delay -from [get_ports scan_en] 10000.0
+} else {
+  set_input_delay {*}$outside -max [expr {$scan_share * $::core_period}] [get_ports scan_en]
 }
+set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
