@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 CELL_LEFS = $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(wildcard $(KIT)/lef/fakeram*.lef)
 
-.PHONY: kit synth floorplan place cts grt route finish gds views signoff signoff-timing eco layout-picture \
+.PHONY: kit synth floorplan place cts grt route finish gds views signoff signoff-timing eco layout-picture hold-report \
   ci ci-signoff ci-flow equivalence early check-floorplan clean-flow
 
 # run-time kit with the stack cut at M7; the script decides by content whether to rebuild
@@ -245,12 +245,23 @@ check-floorplan:
 VARIANT ?= base
 SIGNOFF_ARGS ?=
 
-signoff: $(RESULTS)/6_final.gds
+signoff: views
 	signoff run signoff/demod.toml -D variant=$(VARIANT) $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) --no-print-directory -k check-floorplan checks \
+	$(MAKE) --no-print-directory -k check-floorplan checks hold-report readback \
 	  CHECK_NETLIST=$(ORFS_WORK)/results/asap7/demod/$(VARIANT)/6_final.v \
 	  CHECK_GDS=$(ORFS_WORK)/results/asap7/demod/$(VARIANT)/6_final.gds || status=1; \
 	exit $$status
+
+# hold buffers of the routed database by the class of endpoint they serve, at both corners
+hold-report: $(RESULTS)/6_final.def flow/hold_buffers.tcl flow/hold_summary.py
+	mkdir -p $(REPORTS)
+	for corner in SS FF; do \
+	  CORNER=$$corner ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef REPORT=$(REPORTS)/hold_buffers_$$corner.rpt \
+	    $(ROUTER_RUN) $(THREADS) flow/hold_buffers.tcl > $(REPORTS)/hold_buffers_$$corner.log 2>&1 \
+	    || { tail -5 $(REPORTS)/hold_buffers_$$corner.log; exit 1; }; \
+	done
+	python3 flow/hold_summary.py $(REPORTS)/hold_buffers_SS.rpt $(REPORTS)/hold_buffers_FF.rpt > $(REPORTS)/hold_summary.rpt
+	cat $(REPORTS)/hold_summary.rpt
 
 # timing and electrical rules alone, between layouts
 signoff-timing: $(RESULTS)/6_final.gds

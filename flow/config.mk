@@ -24,8 +24,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # cells kept out
 # DFFHQx4 and DFFLQx4 have no scan twin, so repair must not size a flop into them.
+# The platform bars every fractional-drive cell. The hold cells HB1xp67 to HB4xp67 are let in,
+# because one of them gives the delay of two to four BUFx2 where a memory output or a scan link
+# needs it.
 # The platform sets this list too, and override keeps its own assignment from replacing this one.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
+WEAK_CELLS = A2O1A1*xp* AOI*xp* HAxp* INVxp* MAJIxp* NAND*xp* NOR*xp* O2A1O1I*xp* OAI*xp* \
+  XNOR2xp* XOR2xp*
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(foreach cell,$(WEAK_CELLS),$(cell)_ASAP7*) SDF* ICG* DFFHQx4* \
+  DFFLQx4* DHL* DLL*
 
 # synthesis
 export SYNTH_NETLIST_FILES = $(PROJECT)/build/flow/synth/demod.v
@@ -65,6 +71,7 @@ export PROJECT_SDC_FILE = $(PROJECT)/constraints/demod.sdc
 export HOLD_SLACK_MARGIN = 5
 
 # global route
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/global_route_done.tcl
 

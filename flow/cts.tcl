@@ -2,6 +2,12 @@
 # The platform prices clock wires at 51 ohm/um. The trunks are routed on M5 and above, at about 19.
 set_wire_rc -clock -layer M5
 
+# From the tree on, wires are estimated as extraction will find them, where the flow gives the
+# means. Hold repair after the tree then pads no lead that the routed tree does not have.
+if {[info exists ::env(WIRE_ESTIMATE_TCL)]} {
+  source $::env(WIRE_ESTIMATE_TCL)
+}
+
 # placement's hold buffers at the memories
 # Placement timed the memories' 50 ps hold against ideal clocks and padded their inputs. The memory
 # branch built after the tree clocks each memory ahead of its drivers, so these buffers only cost

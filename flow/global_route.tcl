@@ -4,3 +4,8 @@
 # edges on M6 overflowed there.
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.0
+
+# wires estimated as extraction will find them, as from the tree on
+if {[info exists ::env(WIRE_ESTIMATE_TCL)]} {
+  source $::env(WIRE_ESTIMATE_TCL)
+}

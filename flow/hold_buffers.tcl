@@ -1,0 +1,211 @@
+# usage: CORNER=SS|FF ODB=FILE SPEF=FILE|placement REPORT=FILE [PLATFORM_DIR=FOLDER] router flow/hold_buffers.tcl, from the project root
+# Breaks the hold buffers of a routed database down by the endpoint they serve, at one corner, with
+# the flow's constraints (both modes at once, as the repair saw them).
+set corner $::env(CORNER)
+set library build/kit/asap7/lib/NLDM
+foreach vt {LVT SLVT RVT} {
+  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+    set path [glob -nocomplain $library/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib*]
+    if {[llength $path] != 1} {
+      error "hold_buffers: no $group $vt Liberty for $corner"
+    }
+    read_liberty $path
+  }
+}
+foreach memory {fakeram7_256x32 fakeram7_128x64 fakeram7_256x256 fakeram_256x128} {
+  read_liberty $library/$memory.lib
+}
+read_db $::env(ODB)
+set ::clock_tree_built 1
+read_sdc constraints/demod.sdc
+set_propagated_clock [all_clocks]
+
+# SPEF=placement times the wires as the flow estimates them before routing
+if {$::env(SPEF) eq "placement"} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+} elseif {$::env(SPEF) eq "global_routing"} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  read_guides $::env(GUIDES)
+  estimate_parasitics -global_routing
+} else {
+  read_spef $::env(SPEF)
+}
+
+set block [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+
+proc is_hold_buffer {inst} {
+  return [regexp {^hold[0-9]+$} [$inst getName]]
+}
+
+# the clock gate or port that a register's clock comes from
+proc clock_source {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL"} {
+    set clock [$inst findITerm clk]
+  }
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    return none
+  }
+  set net [$clock getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq {}} {
+      return port:[[lindex [$net getBTerms] 0] getName]
+    }
+    set source [$driver getInst]
+    if {[string match ICG* [[$source getMaster] getName]]} {
+      return gate:[$source getName]
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return unknown
+}
+
+proc clock_arrival {pin edge} {
+  with_output_to_variable text {report_arrival -digits 3 [get_pins $pin]}
+  if {![regexp {\((clk_[a-z]+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+    return {}
+  }
+  return [expr {$edge eq "early" ? $early : $late}]
+}
+
+# the shortest path through a buffer, and the delay that hold buffers add to it
+proc worst_path {inst} {
+  set ends [find_timing_paths -through [get_pins [$inst getName]/Y] -path_delay min -group_path_count 1]
+  if {![llength $ends]} {
+    return {}
+  }
+  set end [lindex $ends 0]
+  set added 0.0
+  set before {}
+  set inside 0
+  foreach point [get_property $end points] {
+    set pin [get_full_name [get_property $point pin]]
+    set arrival [get_property $point arrival]
+    set held [regexp {^hold[0-9]+/[AY]$} $pin]
+    if {$held && !$inside} {
+      set inside 1
+    } elseif {!$held && $inside} {
+      set added [expr {$added + $arrival - $before}]
+      set inside 0
+    }
+    if {!$held} {
+      set before $arrival
+    }
+  }
+  return [list [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] \
+            [get_property $end slack] $added]
+}
+
+proc pin_inst {pin} {
+  return [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+}
+
+proc endpoint_class {start end} {
+  if {[string first / $start] < 0 || [string first / $end] < 0} {
+    return ports
+  }
+  if {[string match */SI $end]} {
+    return scan
+  }
+  set inst [[pin_inst $end] getName]
+  if {[string match *u_macro $inst]} {
+    return memory_inputs
+  }
+  if {[regexp {^u_fft\.u_delay[0-9]} $inst]} {
+    return fft_delay_registers
+  }
+  if {[string match u_symbuf.* $inst]} {
+    return symbol_buffer
+  }
+  return other
+}
+
+# each buffer goes to the class of the shortest path through it
+set classes {}
+set endpoints {}
+set area_of {}
+set masters {}
+set unclassified 0
+foreach inst [$block getInsts] {
+  if {![is_hold_buffer $inst]} {
+    continue
+  }
+  set path [worst_path $inst]
+  if {![llength $path]} {
+    incr unclassified
+    continue
+  }
+  lassign $path start end slack added
+  set class [endpoint_class $start $end]
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / $micron / $micron}]
+  dict incr classes $class
+  if {![dict exists $area_of $class]} {
+    dict set area_of $class 0.0
+  }
+  dict set area_of $class [expr {[dict get $area_of $class] + $area}]
+  dict lappend masters $class [$master getName]
+  dict set endpoints $end [list $class $start $slack $added]
+}
+if {$unclassified} {
+  error "hold_buffers: $unclassified hold buffers lie on no timed path"
+}
+
+set report [open $::env(REPORT) w]
+puts $report [format "%-20s %8s %10s %10s" class buffers area_um2 endpoints]
+set total 0
+dict for {class count} $classes {
+  set served 0
+  dict for {end entry} $endpoints {
+    if {[lindex $entry 0] eq $class} {
+      incr served
+    }
+  }
+  puts $report [format "%-20s %8d %10.2f %10d" $class $count [dict get $area_of $class] $served]
+  incr total $count
+}
+puts $report [format "%-20s %8d" total $total]
+puts $report ""
+
+# masters by class
+dict for {class names} $masters {
+  set counts {}
+  foreach name $names {
+    dict incr counts $name
+  }
+  puts $report "$class: [join [lmap {name count} $counts {string cat $name " " $count}] {, }]"
+}
+puts $report ""
+
+# skew and clock source at each endpoint: launch arrival early, capture arrival late
+puts $report [format "%-20s %-60s %-50s %8s %8s %8s %8s %8s %s" class endpoint start slack added launch capture skew same_source]
+dict for {end entry} $endpoints {
+  lassign $entry class start slack added
+  set line [format "%-20s %-60s %-50s %8.1f %8.1f" $class $end $start $slack $added]
+  if {$class eq "ports"} {
+    puts $report $line
+    continue
+  }
+  set start_inst [pin_inst $start]
+  set end_inst [pin_inst $end]
+  set end_clock [expr {[$end_inst findITerm CLK] ne "NULL" ? "CLK" : "clk"}]
+  set launch [clock_arrival $start early]
+  set capture [clock_arrival [$end_inst getName]/$end_clock late]
+  if {$launch eq {} || $capture eq {}} {
+    puts $report $line
+    continue
+  }
+  set same [expr {[clock_source $start_inst] eq [clock_source $end_inst]}]
+  puts $report [format "%s %8.1f %8.1f %8.1f %d %s %s" $line $launch $capture [expr {$capture - $launch}] $same \
+                  [clock_source $start_inst] [clock_source $end_inst]]
+}
+close $report
