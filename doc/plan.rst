@@ -278,6 +278,8 @@ At the minimum prefix this leaves about 290 cycles for ``out_ready`` stalls in e
 * from a carrier's symbol-buffer read to that carrier at the output port, at most 24 cycles, counted over cycles in which the output can advance (cycles with ``out_valid`` high and ``out_ready`` low are not counted);
 * from a frame's last FFT output to its grid being complete, at most 400 cycles.
 
+The input side and the grid read are fixed in ``clk_core`` cycles. The last history read of the grid of frame ``n`` is granted in the cycle that begins with the 238th ``clk_core`` edge after the ``clk_sample`` edge that begins the second sample cycle after the last sample of frame ``n + 1`` at ``in_data``. A ``clk_core`` edge at the same time as that ``clk_sample`` edge counts as before it. The testbench places a core reset in that cycle from this figure (``reset_core``).
+
 The testbench reports ``FIGURE symbol_cycles N``, the core cycles from carrier 0 of a frame to one past its carrier 511 with ``out_ready`` high, which must be at most 2048.
 
 Memories

@@ -430,6 +430,7 @@ SAMPLE_RESET = 0x04
 REGISTER_RESET = 0x05
 STALL = 0x06
 READ_UNCHECKED = 0x07
+CORE_RESET_AT = 0x08
 
 RESET_SCALE = 0x01F
 RESET_LOOP = 0x322
@@ -441,6 +442,12 @@ GRID_LATEST = 400
 COMMIT_DELAY = 20
 OUTPUT_SLACK = 24
 TIMING_MARGIN = 40
+
+# The last history read of the grid of frame n is granted in the clk_core cycle that begins with the
+# 238th core edge after the clk_sample edge that begins the second sample cycle after the last sample
+# of frame n + 1.
+LAST_READ_SAMPLE_CYCLES = 2
+LAST_READ_CORE_EDGES = 238
 
 
 class TimingAmbiguity(Exception):
@@ -530,6 +537,7 @@ class Demodulator:
         self.schedules = []
         self.fill_end = -1
         self.unsettled = []
+        self.last_commit = None
         self._show_report((0, 0))
 
     def _show_report(self, pair):
@@ -588,6 +596,10 @@ class Demodulator:
                 raise TimingAmbiguity(f"core reset at cycle {event.cycle} meets an output frame")
             self._core_reset()
             self.core_blocked_until = event.cycle + int(event.length / CORE_PER_SAMPLE) + 3
+        elif event.kind == CORE_RESET_AT:
+            self._cut_grid(event)
+            self._core_reset()
+            self.core_blocked_until = event.cycle + int((event.data + event.length) / CORE_PER_SAMPLE) + 3
         elif event.kind == SAMPLE_RESET:
             # the reset clears the reports at once, ahead of the update that the zero fill releases
             self._show_report((0, 0))
@@ -604,6 +616,24 @@ class Demodulator:
                 self._close(event.cycle)
             self.previous_start = None
             self.sample_blocked_until = event.cycle + event.length + 3
+
+    def _cut_grid(self, event):
+        # the reset falls while the grid of the frame processed last is built, so no carrier of it leaves
+        if self.last_commit is None or not self.output_frames:
+            raise TimingAmbiguity(f"core reset at cycle {event.cycle} follows no output frame")
+        sequence, cycle, reports, visible = self.last_commit
+        if self.output_frames[-1].sequence != sequence:
+            raise TimingAmbiguity(f"core reset at cycle {event.cycle} follows a frame that is not output")
+        if event.cycle != cycle + LAST_READ_SAMPLE_CYCLES or not 0 < event.data <= LAST_READ_CORE_EDGES:
+            raise TimingAmbiguity(f"core reset at cycle {event.cycle} is not inside the grid of frame {sequence}")
+        now = event.cycle * CORE_PER_SAMPLE + event.data
+        if any(schedule.end_high > now for schedule in self.schedules if schedule.sequence != sequence):
+            raise TimingAmbiguity(f"core reset at cycle {event.cycle} meets an output frame")
+        self.output_frames.pop()
+        # the loop update of that frame completes at most three core cycles before its last history
+        # read, so the reset cuts its report in the crossing
+        del self.errors[reports:]
+        self.visible_report = visible
 
     def _check_read(self, index, address, value):
         if address == ADDRESS_STATUS and self.open_frame is not None and self.open_frame.short:
@@ -707,6 +737,7 @@ class Demodulator:
     # frame processing
 
     def _commit(self, frame, in_flight, cycle):
+        self.last_commit = (frame.sequence, cycle, len(self.errors), self.visible_report)
         if not frame.bad:
             self._process(frame, in_flight, cycle)
         self.loops.advance()

@@ -11,7 +11,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import demod_model as model
 from demod_model import (ADDRESS_COUNT, ADDRESS_ID, ADDRESS_LOOP, ADDRESS_OMEGA_TAU, ADDRESS_OMEGA_THETA,
                          ADDRESS_SCALE, ADDRESS_STATUS, ADDRESS_TAU, ADDRESS_THETA, ADDRESS_WEIGHT, CORE_PER_SAMPLE,
-                         CORE_RESET, READ, READ_UNCHECKED, REGISTER_RESET, SAMPLE_RESET, STALL, WRITE)
+                         CORE_RESET, CORE_RESET_AT, READ, READ_UNCHECKED, REGISTER_RESET, SAMPLE_RESET, STALL, WRITE)
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -150,11 +150,14 @@ def check_placement(rows, events):
         if nearest < 100:
             raise ValueError(f"event at cycle {event.cycle} is {nearest} cycles from a start")
         following = [start for start in starts if start > event.cycle]
-        if event.kind in (CORE_RESET, SAMPLE_RESET):
-            release = event.cycle + (event.length / CORE_PER_SAMPLE if event.kind == CORE_RESET else event.length)
+        if event.kind in (CORE_RESET, CORE_RESET_AT, SAMPLE_RESET):
+            if event.kind == SAMPLE_RESET:
+                release = event.cycle + event.length
+            else:
+                release = event.cycle + (event.data + event.length) / CORE_PER_SAMPLE
             if following and following[0] - release < 50:
                 raise ValueError(f"reset at cycle {event.cycle} releases too close to a start")
-            if event.kind == CORE_RESET:
+            if event.kind != SAMPLE_RESET:
                 queue_free = max(queue_free, release)
         if event.kind == READ and event.address in LIVE_REGISTERS:
             if min(abs(event.cycle - edge) for edge in starts + ends) < 200:
@@ -238,10 +241,14 @@ def backpressure():
 
 
 def reset_core():
-    symbols = plain(21)
+    symbols = plain(35)
     symbols[11].prefix = 1000
     reset_length = 200
     last = 200 + int(reset_length / CORE_PER_SAMPLE)
+    # The second reset lasts one core cycle, which the synchronizer stretches to three edges, and
+    # falls in the cycle of the last history read of output frame 20, counted from the end of frame 21.
+    cut = 20
+    symbols[cut + 2].prefix = 300
     events = [
         (3, 250, WRITE, ADDRESS_WEIGHT, 0x12, 0),
         (11, -250, READ, ADDRESS_COUNT, 0, 0),
@@ -250,6 +257,8 @@ def reset_core():
         (11, last, WRITE, ADDRESS_WEIGHT, 0x0F, 0),
         (14, 250, READ, ADDRESS_COUNT, 0, 0),
         (15, 300, READ, ADDRESS_WEIGHT, 0, 0),
+        (cut + 1, FRAME - 1 + model.LAST_READ_SAMPLE_CYCLES, CORE_RESET_AT, 0, model.LAST_READ_CORE_EDGES, 1),
+        (26, 250, READ, ADDRESS_COUNT, 0, 0),
     ]
     return Run("reset_core", 103, symbols, events)
 

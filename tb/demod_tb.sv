@@ -32,6 +32,7 @@ module demod_tb;
   localparam logic [7:0] KindRegReset = 8'h05;
   localparam logic [7:0] KindStall = 8'h06;
   localparam logic [7:0] KindReadAny = 8'h07;
+  localparam logic [7:0] KindCoreResetAt = 8'h08;
 
   // clocks and resets
   logic clk_core = 1'b0;
@@ -221,6 +222,7 @@ module demod_tb;
       case (events[index][63:56])
         KindWrite, KindRead, KindReadAny: finish_at = start + 64;
         KindCoreReset: finish_at = start + length / 4 + 1;
+        KindCoreResetAt: finish_at = start + (32'(events[index][47:16]) + length) / 4 + 1;
         KindSampleReset: finish_at = start + length;
         KindRegReset: finish_at = start + length * 3;
         KindStall: begin
@@ -295,9 +297,32 @@ module demod_tb;
   int unsigned stall_request = 0;
   int unsigned sample_reset_left = 0;
 
+  // a core reset counted in clk_core edges from a clk_sample edge
+  bit timed_reset_armed = 1'b0;
+  longint unsigned timed_reset_cycle = 0;
+  int unsigned timed_reset_length = 0;
+  realtime sample_edge_time = 0;
+  realtime core_edge_time = 0;
+
   // sample side: stimulus and events
   int unsigned cycle = 0;
+  longint unsigned core_cycle = 0;
   int unsigned event_index = 0;
+
+  // An edge of clk_core at the same time as the clk_sample edge counts as before it, as it does for
+  // a flop of the core domain. At most one core edge falls between the sample edge and this call.
+  task automatic arm_timed_reset(input logic [31:0] edges, input int unsigned length, input int unsigned line);
+    longint unsigned preceding;
+
+    preceding = core_edge_time > sample_edge_time ? core_cycle - 1 : core_cycle;
+    if (timed_reset_armed || edges < 2) begin
+      fail($sformatf("events.hex line %0d: core reset at edge %0d cannot be armed", line, edges));
+      return;
+    end
+    timed_reset_armed = 1'b1;
+    timed_reset_cycle = preceding + edges;
+    timed_reset_length = length;
+  endtask
 
   task automatic dispatch(input logic [95:0] word, input int unsigned line);
     logic [7:0] kind;
@@ -310,6 +335,7 @@ module demod_tb;
       KindCoreReset: begin
         core_reset_request = length;
       end
+      KindCoreResetAt: arm_timed_reset(word[47:16], length, line);
       KindSampleReset: begin
         rst_sample_n = 1'b0;
         sample_reset_left = length;
@@ -380,12 +406,12 @@ module demod_tb;
       end
 
       @(posedge clk_sample);
+      sample_edge_time = $realtime;
       cycle++;
     end
   end
 
   // core side: resets, out_ready and the output port
-  longint unsigned core_cycle = 0;
   int unsigned core_reset_left = 0;
   int unsigned stall_left = 0;
   int unsigned random_low_left = 0;
@@ -551,14 +577,20 @@ module demod_tb;
 
     forever begin
       @(posedge clk_core);
+      core_edge_time = $realtime;
       core_cycle++;
       watch_output();
       #(CoreDrive);
 
-      // the frame on the port when the core reset hits may end early
+      if (timed_reset_armed && core_cycle == timed_reset_cycle) begin
+        timed_reset_armed = 1'b0;
+        core_reset_request = timed_reset_length;
+      end
+
+      // a frame that is partly on the port when the core reset hits may end early
       if (core_reset_request != 0) begin
         rst_core_n = 1'b0;
-        if (expect_index / Carriers < FrameDepth) begin
+        if ((expect_index % Carriers != 0 || out_valid) && expect_index / Carriers < FrameDepth) begin
           cut_allowed[expect_index / Carriers] = 1'b1;
         end
         core_reset_left = core_reset_request;
@@ -758,7 +790,8 @@ module demod_tb;
   // end of run
   function automatic bit run_complete();
     return event_index == event_count && access_queue.size() == 0 && requester == Idle && reg_reset_left == 0
-        && core_reset_left == 0 && sample_reset_left == 0 && stall_left == 0 && expect_done() && reports_done();
+        && !timed_reset_armed && core_reset_left == 0 && sample_reset_left == 0 && stall_left == 0 && expect_done()
+        && reports_done();
   endfunction
 
   function automatic bit expect_done();
