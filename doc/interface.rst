@@ -233,7 +233,7 @@ No port accepts a transfer while the logic behind it is in reset.
    * - ``rst_core_n``
      - The whole data path, the loops, the registers and the history restart. The FIFO and the register and error-report crossings are held in reset. ``out_valid`` is 0. A register access that is pending or arrives during the reset is not acknowledged until the reset ends, and then completes on the reset values. Carriers transferred before the reset stand, and no further carrier of an interrupted frame is offered, whether the frame was being combined or its channel estimate was still being built. An error report that has not reached ``err_phase`` and ``err_timing`` is dropped. Output resumes after the warm-up with carrier 0 of the next output frame.
    * - ``rst_sample_n``
-     - Input capture, the FIFO and the error-report crossing are held in reset. ``err_phase`` and ``err_timing`` read 0. Samples are not captured. An open frame is completed with zeros and marked bad. After the reset the next start is accepted as usual.
+     - Input capture, the FIFO and the error-report crossing are held in reset. ``err_phase`` and ``err_timing`` read 0, and a loop update that falls during the reset is not shown, so they stay 0 until the next update. Samples are not captured. An open frame is completed with zeros and marked bad. After the reset the next start is accepted as usual.
    * - ``rst_reg_n``
      - The register port and its crossing are held in reset and ``reg_ack`` is 0. A pending access is dropped and has no effect, unless the core has already performed it. The core domain is not affected.
 

@@ -471,4 +471,4 @@ The sign-off command's mutant check caught 30 of 30 mutants over all modules and
    * - reset of ``row_valid`` in the interpolator removed
      - Only a reset in the exact cycle of the last history grant of an output frame shows it, and such a reset cuts an output frame, whose outcome the testbench does not judge.
 
-The catch of the mutant in the framer's zero-fill path depends on a frame that closes on a zero sample, which one sample-reset position in 16 gives. It holds in the current design but can be lost by a one-cycle change of the framer or FIFO timing.
+The mutant in the framer's zero-fill path shows only when a cut frame closes on a zero sample. While entries can still join a fill, such a framer pops the FIFO on zero samples and reads stale entries, so whether the close falls on a zero depends on the timing of the crossing. The second sample reset of ``reset_sample`` therefore outlasts the zero fill and the loop update that the fill releases, so that no entry can join the frame. The generator places it at the first position where the model shows this with 50 sample cycles to spare, and stops with an error when the model shows an entry joining that frame.

@@ -442,6 +442,8 @@ GRID_LATEST = 400
 COMMIT_DELAY = 20
 OUTPUT_SLACK = 24
 TIMING_MARGIN = 40
+LOOP_UPDATE_CYCLES = 276
+RESET_MARGIN = 50
 
 # The last history read of the grid of frame n is granted in the clk_core cycle that begins with the
 # 238th core edge after the clk_sample edge that begins the second sample cycle after the last sample
@@ -452,6 +454,25 @@ LAST_READ_CORE_EDGES = 238
 
 class TimingAmbiguity(Exception):
     pass
+
+
+def zero_fill_end(cycle, missing):
+    # the core side issues one sample every four cycles, an entry where one is waiting and a zero
+    # otherwise, so the fill ends at the same time whatever entries join it
+    return cycle + int(missing * 4 / CORE_PER_SAMPLE) + 1
+
+
+def fill_within_reset(cycle, missing, length):
+    # the fill and the loop update that it releases both end while the sample side is still in reset
+    update = (LOOP_UPDATE_CYCLES + COMMIT_DELAY) / CORE_PER_SAMPLE
+    return zero_fill_end(cycle, missing) + update + RESET_MARGIN <= cycle + length
+
+
+class ZeroFill:
+    def __init__(self, frame, end):
+        self.start_cycle = frame.start_cycle
+        self.end = end
+        self.entries = 0
 
 
 class Event:
@@ -515,6 +536,7 @@ class Demodulator:
         self.core_blocked_until = -1
         self.stalls = []
         self.cycle = 0
+        self.fills = []
         self._core_reset()
 
     # resets
@@ -609,11 +631,19 @@ class Demodulator:
                 frame.bad = True
                 self.status |= SAMPLE_CUT
                 missing = FRAME - len(frame.samples)
-                self.fill_end = event.cycle + int(missing * 4 / CORE_PER_SAMPLE) + 1
-                if self.fill_end < event.cycle + event.length + 50:
-                    raise TimingAmbiguity(f"sample reset at cycle {event.cycle} outlasts the zero fill")
+                self.fill_end = zero_fill_end(event.cycle, missing)
+                self.fills.append(ZeroFill(frame, self.fill_end))
                 frame.samples.extend([ZERO_ROW] * missing)
-                self._close(event.cycle)
+                if fill_within_reset(event.cycle, missing, event.length):
+                    # the update of the frame that the fill flushes is dropped by the crossing in reset
+                    reports = len(self.errors)
+                    self._close(event.cycle)
+                    del self.errors[reports:]
+                    self.visible_report = (0, 0)
+                elif self.fill_end >= event.cycle + event.length + RESET_MARGIN:
+                    self._close(event.cycle)
+                else:
+                    raise TimingAmbiguity(f"sample reset at cycle {event.cycle} ends near the end of the zero fill")
             self.previous_start = None
             self.sample_blocked_until = event.cycle + event.length + 3
 
@@ -656,6 +686,8 @@ class Demodulator:
     def _sample(self, cycle, samples, valid, start):
         if not valid or cycle < self.sample_blocked_until or cycle < self.core_blocked_until:
             return
+        if cycle <= self.fill_end:
+            self.fills[-1].entries += 1
         short = False
         if start:
             short = self.previous_start is not None and cycle - self.previous_start < SHORT_PERIOD_CYCLES

@@ -37,7 +37,7 @@ class Symbol:
 
 class Run:
     def __init__(self, name, seed, symbols, events=(), rms=RMS, snr_db=30.0, phase_offset=0,
-                 phase_ramp=0.0, timing_ramp=0.0, junk=0):
+                 phase_ramp=0.0, timing_ramp=0.0, junk=0, zero_close=None):
         self.name = name
         self.seed = seed
         self.symbols = symbols
@@ -48,6 +48,7 @@ class Run:
         self.phase_ramp = phase_ramp
         self.timing_ramp = timing_ramp
         self.junk = junk
+        self.zero_close = zero_close
 
 
 def plain(count, **options):
@@ -195,6 +196,10 @@ def case_files(run):
     events = resolve_events(run)
     check_placement(rows, events)
     result = model.Demodulator().run(rows, events)
+    if run.zero_close is not None:
+        fill = next((fill for fill in result.fills if fill.start_cycle == run.symbols[run.zero_close].cycle), None)
+        if fill is None or fill.entries:
+            raise ValueError(f"the frame of symbol {run.zero_close} does not close on a zero sample")
 
     stim = [stimulus_line(row) for row in rows]
     event_lines = [event_line(event, result.reads.get(index, 0)) for index, event in enumerate(events)]
@@ -265,16 +270,22 @@ def reset_core():
 
 def reset_sample():
     symbols = plain(18)
-    # the burst stops inside the zero fill, so the frame of symbol 13 closes on a zero sample
-    symbols[13].length = 336
-    symbols[14].prefix = 240
+    # The second reset outlasts the zero fill of the frame it cuts, so no entry joins that frame and
+    # it closes on a zero sample. It falls at the first offset at which the model shows the fill, and
+    # the update that the fill releases, ending inside the reset.
+    cut, cut_length = 13, 240
+    cut_at = next((offset for offset in range(100, FRAME - 100)
+                   if model.fill_within_reset(offset, FRAME - offset, cut_length)), None)
+    if cut_at is None:
+        raise ValueError(f"no sample reset of {cut_length} cycles outlasts the zero fill")
+    symbols[cut + 1].prefix = 240
     events = [
         (9, 250, SAMPLE_RESET, 0, 0, 20),
         (9, 271, READ, ADDRESS_ID, 0, 0),
         (11, 300, READ, ADDRESS_STATUS, 0, 0),
-        (13, 250, SAMPLE_RESET, 0, 0, 20),
+        (cut, cut_at, SAMPLE_RESET, 0, 0, cut_length),
     ]
-    return Run("reset_sample", 104, symbols, events)
+    return Run("reset_sample", 104, symbols, events, zero_close=cut)
 
 
 def reset_reg():
