@@ -147,7 +147,7 @@ For the FFT output ``Y`` of a pilot carrier ``k`` on branch ``b``, the observati
 Pilot history
 -------------
 
-The history macro (``fakeram7_256x256``) holds one row for each position ``m``. Bits 127 to 0 hold the newest observation of the four branches (branch ``b`` in bits ``32 b + 31`` to ``32 b``) and bits 255 to 128 the observation before it. For each pilot of a frame that is good at the input, the row is read, the newest observation moves to the older slot, and ``O'`` of the four branches is written as the newest.
+The history macro (``fakeram7_256x256``) holds one row for each position ``m``. Bits 127 to 0 hold the newest observation of the four branches (branch ``b`` in bits ``32 b + 31`` to ``32 b``) and bits 255 to 128 the observation before it. For each pilot of a frame that is good at the input, the row is read, the newest observation moves to the older slot, and ``O'`` of the four branches is written as the newest. A pilot takes exactly one read of its row, requested with branch 0, and one write, requested with branch 3, so a frame reads and writes 43 rows (42 for ``p = 3``) and a bad frame none. The interpolator reads each of the 171 rows once per grid, in the cycles that the pilot accesses leave free.
 
 Because every position of one pilot phase is written by the same frame, the ages are kept per phase ``q`` (0 to 3) in registers: the symbol numbers ``n_new(q)`` and ``n_old(q)`` of the two observations, their scaling counts ``c_new(q)`` and ``c_old(q)`` (the number of set bits in the frame's ``SCALE`` field), and the number of observations ``cnt(q)`` since the last restart of the warm-up, which saturates at 2. A frame that writes phase ``q`` moves the new fields to the old ones and sets the new ones to its own. A bad frame changes nothing, so it only makes the observations older.
 
@@ -453,7 +453,7 @@ The testbench (tb/demod_tb.sv) was written from this specification and the inter
    * - ``reset_bypass``
      - functional traffic with ``scan_mode`` at 1, so the reset pins act without their synchronizers, and a core reset with register reads during it
 
-The FFT latency of exactly 2048 valid samples, the 24-cycle latency from symbol-buffer read to port and the 400-cycle latency from a frame's last FFT output to its grid are assertions in the RTL and hold in every run. The FFT and the combiner also have unit testbenches (tests/unit/) that compare them with the model over scalings, bubbles, full-scale inputs, 14-bit words and backpressure.
+The FFT latency of exactly 2048 valid samples, the 24-cycle latency from symbol-buffer read to port and the 400-cycle latency from a frame's last FFT output to its grid are assertions in the RTL and hold in every run. The FFT and the combiner also have unit testbenches (tests/unit/) that compare them with the model over scalings, bubbles, full-scale inputs, 14-bit words and backpressure. The pilot unit's testbench (``python3 tests/unit/pilot_unit.py``) counts every access of the history macro in ten frames of all four phases, two of them bad, checks that each pilot row is read once and then written, and reads all 171 rows back through the interpolator's port against the model.
 
 The sign-off command's mutant check caught 30 of 30 mutants over all modules and 16 of 20 in control logic (2 more were proved equivalent) on the commit that added the ``reset_bypass`` run. The four survivors cannot be shown at the ports within this specification:
 
