@@ -433,9 +433,9 @@ The testbench (tb/demod_tb.sv) was written from this specification and the inter
    * - ``backpressure``
      - as ``workload`` with random and long ``out_ready`` stalls within the stall budget
    * - ``reset_core``
-     - core reset in mid-frame with a register access pending and one in the first cycles after release
+     - core reset in mid-frame with a register access pending and one in the first cycles after release, then a core reset of one cycle in the last history read of an output frame, whose carriers must not appear
    * - ``reset_sample``
-     - sample reset in mid-frame, zero fill, ``SAMPLE_CUT``, and a second one that closes a frame on a zero sample
+     - sample reset in mid-frame, zero fill, ``SAMPLE_CUT``, and a second one that outlasts the zero fill, so that the frame closes on a zero sample
    * - ``reset_reg``
      - register reset during an access and an access in the first cycle after it
    * - ``framing``
@@ -455,7 +455,7 @@ The testbench (tb/demod_tb.sv) was written from this specification and the inter
 
 The FFT latency of exactly 2048 valid samples, the 24-cycle latency from symbol-buffer read to port and the 400-cycle latency from a frame's last FFT output to its grid are assertions in the RTL and hold in every run. The FFT and the combiner also have unit testbenches (tests/unit/) that compare them with the model over scalings, bubbles, full-scale inputs, 14-bit words and backpressure. The pilot unit's testbench (``python3 tests/unit/pilot_unit.py``) counts every access of the history macro in ten frames of all four phases, two of them bad, checks that each pilot row is read once and then written, and reads all 171 rows back through the interpolator's port against the model.
 
-The sign-off command's mutant check caught 30 of 30 mutants over all modules and 16 of 20 in control logic (2 more were proved equivalent) on the commit that added the ``reset_bypass`` run. The four survivors cannot be shown at the ports within this specification:
+The sign-off command's mutant check (``signoff run signoff/demod.toml --only design,bench,coverage,mutants -j 4`` on commit 52985d8) caught 30 of 30 mutants over all modules and 17 of 20 in control logic, with 2 more proved equivalent. The same run gave 98.0% line and 96.2% branch coverage. The lost reset of ``row_valid`` in the interpolator is caught by ``reset_core``. A core reset that lasts exactly three edges and falls in the cycle of a grid's last history read leaves that read's valid bit in the row pipeline, and the interpolator then writes row 170 again and signals a complete grid after the reset, so the combiner outputs a frame that the interface forbids. One edge earlier or later the bit is lost, which is why the reset is placed by the schedule above. Three survivors remain:
 
 .. list-table::
    :header-rows: 1
@@ -463,12 +463,10 @@ The sign-off command's mutant check caught 30 of 30 mutants over all modules and
    * - Mutant
      - Why no test at the ports shows it
    * - reset of ``step`` in the quotient removed
-     - ``step`` is a 3-bit shift of the issue pulse, and the synchronized reset lasts at least three edges, so it is clear when the reset ends. A stray bit would only reload registers that every carrier reloads before use.
+     - ``step`` shifts the start pulse, which is ``phase == 3`` of the combiner's slot counter, through three stages. At the first edge of a core reset ``phase`` becomes 0, so the start pulse is 0 for the rest of the reset and for the first three cycles after it, and every bit of ``step`` has left the register by the third edge after release, whatever the length of the reset. While a bit remains, it only loads ``limit``, ``negative``, ``low_product``, ``high_product``, ``product``, ``out_i`` and ``out_q`` from the stage before. No carrier is in the combiner then, because a core reset clears the frame records and slot valid bits and the first carrier after a reset waits for the warm-up of eight frames. That carrier's own start pulse reloads each stage in order before the stage is read, so every output is the same as without the mutant.
    * - reset of ``grid_ready`` in the interpolator removed
-     - The register and its source empty within the three edges of the shortest synchronized reset.
+     - ``grid_ready`` copies ``last_write``, which keeps its reset. At the first edge of a core reset ``grid_ready`` takes the old ``last_write``, which is 1 only if the previous cycle wrote the grid's last row, and ``last_write`` becomes 0. At the second edge ``grid_ready`` becomes 0 and stays 0 until a grid is written again. In the cycle between, the only loads of ``grid_ready`` are the interpolator's ``busy`` flag and the combiner's record count, write pointer and record store. At the second edge the first three take their reset values, and the record store is overwritten by the next record before it is read. The synchronizer holds ``rst_n`` low for at least two edges, and with ``scan_mode`` at 1 the interface requires the pin low for two ``clk_reg`` cycles (at least 21 core edges), so the stray pulse never reaches a running combiner.
    * - history read requested on branches 1 to 3 instead of 0
-     - The same row is read three times, which only keeps the history port busy longer. At the minimum prefix of 64 samples the grid still completes with time to spare, and a shorter prefix is outside the specification.
-   * - reset of ``row_valid`` in the interpolator removed
-     - Only a reset in the exact cycle of the last history grant of an output frame shows it, and such a reset cuts an output frame, whose outcome the testbench does not judge.
+     - Each pilot reads its row three times, in the cycles of branches 1 to 3, and the last read delivers the same row in time for the write, so the history and the loop sums are unchanged. The extra reads only take history cycles from the interpolator. The grid's last read is granted about 200 cycles after a frame's last FFT output (the drain of 20 cycles, the decision and setup, and 171 reads), and the next frame's first FFT output, and with it its first pilot, comes at least 276 cycles after it at the minimum prefix, so the grid never waits for a pilot. The pilot unit's testbench catches the mutant by counting the reads (129 instead of 43 a frame).
 
 The mutant in the framer's zero-fill path shows only when a cut frame closes on a zero sample. While entries can still join a fill, such a framer pops the FIFO on zero samples and reads stale entries, so whether the close falls on a zero depends on the timing of the crossing. The second sample reset of ``reset_sample`` therefore outlasts the zero fill and the loop update that the fill releases, so that no entry can join the frame. The generator places it at the first position where the model shows this with 50 sample cycles to spare, and stops with an error when the model shows an entry joining that frame.

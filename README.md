@@ -34,9 +34,9 @@ Power and IR drop are estimates, because the memories have typical-only views an
 
 The block is signed off: `make signoff` on a clean checkout of commit df44348 rebuilt the layout from RTL to GDS and gave SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels and faults not applicable), and the project's own checks passed (floorplan and scan targets, four-state reset, scan shift of all 12 chains, SLVT share, metal stack, utilization). Its netlist and DEF were identical, byte for byte, to those of layout run 6 on commit 65a78bf, whose figures the table gives. `signoff run --release` on the same layout also gave SIGNOFF PASS. signoff/pending is empty.
 
-Closed: the specification and interface, the bit-exact model, the full RTL, the testbench with twelve runs, mutants (30 of 30 and 16 of 20 in control logic) and coverage, the flow from synthesis to GDS with its own floorplan, power grid, scan, clock-tree and routing scripts, the hand-off views, and the sign-off in both modes at every corner.
+Closed: the specification and interface, the bit-exact model, the full RTL, the testbench with twelve runs, mutants (30 of 30 and 17 of 20 in control logic on commit 52985d8) and coverage, the flow from synthesis to GDS with its own floorplan, power grid, scan, clock-tree and routing scripts, the hand-off views, and the sign-off in both modes at every corner.
 
-Open: four surviving mutants have no test at the ports (doc/plan.rst, Verification). The memory timing, power and IR figures rest on typical-only views and are estimates. The ECO stage exists but had nothing to repair.
+Open: three surviving mutants have no test at the ports, for the reasons given in doc/plan.rst (Verification); the pilot unit's testbench catches one of them. The memory timing, power and IR figures rest on typical-only views and are estimates. The ECO stage exists but had nothing to repair.
 
 The RTL is frozen with `WORD_BITS` 14 and the die of 250.614 x 187.920 um (47,095 um2) that 56% starting utilization of the first 14-bit synthesis gives. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
