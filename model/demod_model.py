@@ -430,6 +430,7 @@ SAMPLE_RESET = 0x04
 REGISTER_RESET = 0x05
 STALL = 0x06
 READ_UNCHECKED = 0x07
+CORE_RESET_AT = 0x08
 
 RESET_SCALE = 0x01F
 RESET_LOOP = 0x322
@@ -441,10 +442,37 @@ GRID_LATEST = 400
 COMMIT_DELAY = 20
 OUTPUT_SLACK = 24
 TIMING_MARGIN = 40
+LOOP_UPDATE_CYCLES = 276
+RESET_MARGIN = 50
+
+# The last history read of the grid of frame n is granted in the clk_core cycle that begins with the
+# 238th core edge after the clk_sample edge that begins the second sample cycle after the last sample
+# of frame n + 1.
+LAST_READ_SAMPLE_CYCLES = 2
+LAST_READ_CORE_EDGES = 238
 
 
 class TimingAmbiguity(Exception):
     pass
+
+
+def zero_fill_end(cycle, missing):
+    # the core side issues one sample every four cycles, an entry where one is waiting and a zero
+    # otherwise, so the fill ends at the same time whatever entries join it
+    return cycle + int(missing * 4 / CORE_PER_SAMPLE) + 1
+
+
+def fill_within_reset(cycle, missing, length):
+    # the fill and the loop update that it releases both end while the sample side is still in reset
+    update = (LOOP_UPDATE_CYCLES + COMMIT_DELAY) / CORE_PER_SAMPLE
+    return zero_fill_end(cycle, missing) + update + RESET_MARGIN <= cycle + length
+
+
+class ZeroFill:
+    def __init__(self, frame, end):
+        self.start_cycle = frame.start_cycle
+        self.end = end
+        self.entries = 0
 
 
 class Event:
@@ -508,6 +536,7 @@ class Demodulator:
         self.core_blocked_until = -1
         self.stalls = []
         self.cycle = 0
+        self.fills = []
         self._core_reset()
 
     # resets
@@ -530,6 +559,7 @@ class Demodulator:
         self.schedules = []
         self.fill_end = -1
         self.unsettled = []
+        self.last_commit = None
         self._show_report((0, 0))
 
     def _show_report(self, pair):
@@ -588,6 +618,10 @@ class Demodulator:
                 raise TimingAmbiguity(f"core reset at cycle {event.cycle} meets an output frame")
             self._core_reset()
             self.core_blocked_until = event.cycle + int(event.length / CORE_PER_SAMPLE) + 3
+        elif event.kind == CORE_RESET_AT:
+            self._cut_grid(event)
+            self._core_reset()
+            self.core_blocked_until = event.cycle + int((event.data + event.length) / CORE_PER_SAMPLE) + 3
         elif event.kind == SAMPLE_RESET:
             # the reset clears the reports at once, ahead of the update that the zero fill releases
             self._show_report((0, 0))
@@ -597,13 +631,39 @@ class Demodulator:
                 frame.bad = True
                 self.status |= SAMPLE_CUT
                 missing = FRAME - len(frame.samples)
-                self.fill_end = event.cycle + int(missing * 4 / CORE_PER_SAMPLE) + 1
-                if self.fill_end < event.cycle + event.length + 50:
-                    raise TimingAmbiguity(f"sample reset at cycle {event.cycle} outlasts the zero fill")
+                self.fill_end = zero_fill_end(event.cycle, missing)
+                self.fills.append(ZeroFill(frame, self.fill_end))
                 frame.samples.extend([ZERO_ROW] * missing)
-                self._close(event.cycle)
+                if fill_within_reset(event.cycle, missing, event.length):
+                    # the update of the frame that the fill flushes is dropped by the crossing in reset
+                    reports = len(self.errors)
+                    self._close(event.cycle)
+                    del self.errors[reports:]
+                    self.visible_report = (0, 0)
+                elif self.fill_end >= event.cycle + event.length + RESET_MARGIN:
+                    self._close(event.cycle)
+                else:
+                    raise TimingAmbiguity(f"sample reset at cycle {event.cycle} ends near the end of the zero fill")
             self.previous_start = None
             self.sample_blocked_until = event.cycle + event.length + 3
+
+    def _cut_grid(self, event):
+        # the reset falls while the grid of the frame processed last is built, so no carrier of it leaves
+        if self.last_commit is None or not self.output_frames:
+            raise TimingAmbiguity(f"core reset at cycle {event.cycle} follows no output frame")
+        sequence, cycle, reports, visible = self.last_commit
+        if self.output_frames[-1].sequence != sequence:
+            raise TimingAmbiguity(f"core reset at cycle {event.cycle} follows a frame that is not output")
+        if event.cycle != cycle + LAST_READ_SAMPLE_CYCLES or not 0 < event.data <= LAST_READ_CORE_EDGES:
+            raise TimingAmbiguity(f"core reset at cycle {event.cycle} is not inside the grid of frame {sequence}")
+        now = event.cycle * CORE_PER_SAMPLE + event.data
+        if any(schedule.end_high > now for schedule in self.schedules if schedule.sequence != sequence):
+            raise TimingAmbiguity(f"core reset at cycle {event.cycle} meets an output frame")
+        self.output_frames.pop()
+        # the loop update of that frame completes at most three core cycles before its last history
+        # read, so the reset cuts its report in the crossing
+        del self.errors[reports:]
+        self.visible_report = visible
 
     def _check_read(self, index, address, value):
         if address == ADDRESS_STATUS and self.open_frame is not None and self.open_frame.short:
@@ -626,6 +686,8 @@ class Demodulator:
     def _sample(self, cycle, samples, valid, start):
         if not valid or cycle < self.sample_blocked_until or cycle < self.core_blocked_until:
             return
+        if cycle <= self.fill_end:
+            self.fills[-1].entries += 1
         short = False
         if start:
             short = self.previous_start is not None and cycle - self.previous_start < SHORT_PERIOD_CYCLES
@@ -707,6 +769,7 @@ class Demodulator:
     # frame processing
 
     def _commit(self, frame, in_flight, cycle):
+        self.last_commit = (frame.sequence, cycle, len(self.errors), self.visible_report)
         if not frame.bad:
             self._process(frame, in_flight, cycle)
         self.loops.advance()

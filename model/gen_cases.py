@@ -11,7 +11,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import demod_model as model
 from demod_model import (ADDRESS_COUNT, ADDRESS_ID, ADDRESS_LOOP, ADDRESS_OMEGA_TAU, ADDRESS_OMEGA_THETA,
                          ADDRESS_SCALE, ADDRESS_STATUS, ADDRESS_TAU, ADDRESS_THETA, ADDRESS_WEIGHT, CORE_PER_SAMPLE,
-                         CORE_RESET, READ, READ_UNCHECKED, REGISTER_RESET, SAMPLE_RESET, STALL, WRITE)
+                         CORE_RESET, CORE_RESET_AT, READ, READ_UNCHECKED, REGISTER_RESET, SAMPLE_RESET, STALL, WRITE)
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -37,7 +37,7 @@ class Symbol:
 
 class Run:
     def __init__(self, name, seed, symbols, events=(), rms=RMS, snr_db=30.0, phase_offset=0,
-                 phase_ramp=0.0, timing_ramp=0.0, junk=0):
+                 phase_ramp=0.0, timing_ramp=0.0, junk=0, zero_close=None):
         self.name = name
         self.seed = seed
         self.symbols = symbols
@@ -48,6 +48,7 @@ class Run:
         self.phase_ramp = phase_ramp
         self.timing_ramp = timing_ramp
         self.junk = junk
+        self.zero_close = zero_close
 
 
 def plain(count, **options):
@@ -150,11 +151,14 @@ def check_placement(rows, events):
         if nearest < 100:
             raise ValueError(f"event at cycle {event.cycle} is {nearest} cycles from a start")
         following = [start for start in starts if start > event.cycle]
-        if event.kind in (CORE_RESET, SAMPLE_RESET):
-            release = event.cycle + (event.length / CORE_PER_SAMPLE if event.kind == CORE_RESET else event.length)
+        if event.kind in (CORE_RESET, CORE_RESET_AT, SAMPLE_RESET):
+            if event.kind == SAMPLE_RESET:
+                release = event.cycle + event.length
+            else:
+                release = event.cycle + (event.data + event.length) / CORE_PER_SAMPLE
             if following and following[0] - release < 50:
                 raise ValueError(f"reset at cycle {event.cycle} releases too close to a start")
-            if event.kind == CORE_RESET:
+            if event.kind != SAMPLE_RESET:
                 queue_free = max(queue_free, release)
         if event.kind == READ and event.address in LIVE_REGISTERS:
             if min(abs(event.cycle - edge) for edge in starts + ends) < 200:
@@ -192,6 +196,10 @@ def case_files(run):
     events = resolve_events(run)
     check_placement(rows, events)
     result = model.Demodulator().run(rows, events)
+    if run.zero_close is not None:
+        fill = next((fill for fill in result.fills if fill.start_cycle == run.symbols[run.zero_close].cycle), None)
+        if fill is None or fill.entries:
+            raise ValueError(f"the frame of symbol {run.zero_close} does not close on a zero sample")
 
     stim = [stimulus_line(row) for row in rows]
     event_lines = [event_line(event, result.reads.get(index, 0)) for index, event in enumerate(events)]
@@ -238,10 +246,14 @@ def backpressure():
 
 
 def reset_core():
-    symbols = plain(21)
+    symbols = plain(35)
     symbols[11].prefix = 1000
     reset_length = 200
     last = 200 + int(reset_length / CORE_PER_SAMPLE)
+    # The second reset lasts one core cycle, which the synchronizer stretches to three edges, and
+    # falls in the cycle of the last history read of output frame 20, counted from the end of frame 21.
+    cut = 20
+    symbols[cut + 2].prefix = 300
     events = [
         (3, 250, WRITE, ADDRESS_WEIGHT, 0x12, 0),
         (11, -250, READ, ADDRESS_COUNT, 0, 0),
@@ -250,22 +262,30 @@ def reset_core():
         (11, last, WRITE, ADDRESS_WEIGHT, 0x0F, 0),
         (14, 250, READ, ADDRESS_COUNT, 0, 0),
         (15, 300, READ, ADDRESS_WEIGHT, 0, 0),
+        (cut + 1, FRAME - 1 + model.LAST_READ_SAMPLE_CYCLES, CORE_RESET_AT, 0, model.LAST_READ_CORE_EDGES, 1),
+        (26, 250, READ, ADDRESS_COUNT, 0, 0),
     ]
     return Run("reset_core", 103, symbols, events)
 
 
 def reset_sample():
     symbols = plain(18)
-    # the burst stops inside the zero fill, so the frame of symbol 13 closes on a zero sample
-    symbols[13].length = 336
-    symbols[14].prefix = 240
+    # The second reset outlasts the zero fill of the frame it cuts, so no entry joins that frame and
+    # it closes on a zero sample. It falls at the first offset at which the model shows the fill, and
+    # the update that the fill releases, ending inside the reset.
+    cut, cut_length = 13, 240
+    cut_at = next((offset for offset in range(100, FRAME - 100)
+                   if model.fill_within_reset(offset, FRAME - offset, cut_length)), None)
+    if cut_at is None:
+        raise ValueError(f"no sample reset of {cut_length} cycles outlasts the zero fill")
+    symbols[cut + 1].prefix = 240
     events = [
         (9, 250, SAMPLE_RESET, 0, 0, 20),
         (9, 271, READ, ADDRESS_ID, 0, 0),
         (11, 300, READ, ADDRESS_STATUS, 0, 0),
-        (13, 250, SAMPLE_RESET, 0, 0, 20),
+        (cut, cut_at, SAMPLE_RESET, 0, 0, cut_length),
     ]
-    return Run("reset_sample", 104, symbols, events)
+    return Run("reset_sample", 104, symbols, events, zero_close=cut)
 
 
 def reset_reg():
