@@ -24,7 +24,7 @@ CELL_LEFS = $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28
   $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(wildcard $(KIT)/lef/fakeram*.lef)
 
 .PHONY: kit synth floorplan place cts grt route finish gds views signoff signoff-timing eco layout-picture hold-report \
-  ci ci-signoff ci-flow equivalence early check-floorplan clean-flow
+  ci ci-signoff ci-flow equivalence early check-floorplan clean-flow unit
 
 # run-time kit with the stack cut at M7; the script decides by content whether to rebuild
 kit:
@@ -215,8 +215,15 @@ readback-faults: kit
 	  $(READBACK_RUN) flow/scan_chains.tcl
 
 # CI: sign-off of the sources, the flow through global placement with its checks, the netlist
-# against the RTL, the early sign-off and the floorplan check
-ci: ci-signoff ci-flow equivalence early check-floorplan
+# against the RTL, the early sign-off, the floorplan check and the unit testbenches
+ci: ci-signoff ci-flow equivalence early check-floorplan unit
+
+# unit testbenches of the FFT, the combiner and the pilot unit, against the model
+unit:
+	python3 tests/unit/fft_unit.py > build/unit_fft.log 2>&1 || { tail -20 build/unit_fft.log; exit 1; }
+	python3 tests/unit/combiner_unit.py > build/unit_combiner.log 2>&1 || { tail -20 build/unit_combiner.log; exit 1; }
+	python3 tests/unit/pilot_unit.py > build/unit_pilot.log 2>&1 || { tail -20 build/unit_pilot.log; exit 1; }
+	tail -n 1 build/unit_fft.log build/unit_combiner.log build/unit_pilot.log
 
 ci-signoff: kit
 	signoff run signoff/demod.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
