@@ -214,6 +214,23 @@ readback-faults: kit
 	  env ODB=$(RESULTS)/6_final.odb STITCH=$(READBACK_FAULTS)/scan_chains.txt CHAINS=$(READBACK_FAULTS)/chains.txt \
 	  $(READBACK_RUN) flow/scan_chains.tcl
 
+# toggle coverage of the design under test over the testbench's runs, and the report on a run
+# folder with one coverage file missing, which it must fail
+TOGGLES := build/coverage
+
+.PHONY: coverage-toggles coverage-toggles-faults
+
+coverage-toggles:
+	python3 checks/toggle_coverage.py run design.json $(TOGGLES) --threads $(THREADS)
+	python3 checks/toggle_coverage.py report design.json $(TOGGLES)/runs $(TOGGLES)/toggles.txt
+
+coverage-toggles-faults:
+	rm -rf $(TOGGLES)/faults && mkdir -p $(TOGGLES)/faults/runs
+	cp $(TOGGLES)/runs/*.dat $(TOGGLES)/faults/runs/
+	rm $(TOGGLES)/faults/runs/test=ramps.dat
+	checks/expect_fail.sh $(TOGGLES)/faults/missing.log "FAIL no coverage file" \
+	  python3 checks/toggle_coverage.py report design.json $(TOGGLES)/faults/runs $(TOGGLES)/faults/toggles.txt
+
 # CI: sign-off of the sources, the flow through global placement with its checks, the netlist
 # against the RTL, the early sign-off and the floorplan check
 ci: ci-signoff ci-flow equivalence early check-floorplan
