@@ -29,8 +29,11 @@ Figures come from the full sign-off run of commit 65a78bf (layout run 6 in runs/
 | scan and clock gating | full scan, clock gates | 12 chains, 19,104 flops, flushed by `make check-scan`; ICG gates on the FFT delay lines |
 | DRC, LVS, routing | clean | clean (memories as black boxes) |
 | power | estimate | 127.5 mW, 83.9 mW of it in the memories |
+| coverage of the RTL over the twelve bench runs | lines and branches at least 90%, toggles reported | lines 98.0% and branches 96.2% (`signoff run --only coverage` on commit 133be48), toggles 95.3% or 33,805 of 35,469 bits (`make coverage-toggles` on commit 10eefa1) |
 
 Power and IR drop are estimates, because the memories have typical-only views and their power is the specification's 4 mW each.
+
+A bit of the RTL counts as toggled once it has both risen and fallen in some run. The simulator gives each bit a 0->1 point and a 1->0 point and merges the instances of a module, so a bit counts for all its instances together. Every register array of the RTL is counted. The testbench and the memory and cell models are left out, because they stand in for the bench, the macros and the kit's cells, whose pins are counted in the RTL that drives them. Parameters, int variables and function locals carry no toggle points. Toggles have no bar. The lowest modules are frame_tracker (38.6%), reg_file (73.5%), framer (77.2%) and reg_port (77.6%), The misses are mostly the second entry of the frame tracker's descriptor queue, which never toggles, and the bits of register fields, addresses and read data that no run sets, or sets and never clears. build/coverage/toggles.txt gives every module and build/coverage/untoggled.txt every bit that was missed.
 
 ## Status
 
@@ -55,6 +58,7 @@ The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's
 | `make readback`, `make readback-faults` | each hand-off view read back in a session of its own and the scan chains traced, and each read-back on its bad input |
 | `make signoff` | the full sign-off run and the project's own checks |
 | `make checks`, `make check-faults` | the own checks, and each one on its bad input |
+| `make coverage-toggles`, `make coverage-toggles-faults` | toggle coverage of the RTL over the bench runs, and the report on a missing coverage file |
 
 The project needs the `signoff` command installed on the machine (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, KLayout's Python module and Python 3. Synthesis, the router, the simulator and the equivalence checker are named in tools/, whose README.rst gives their versions and the step each one runs.
 
