@@ -232,8 +232,8 @@ coverage-toggles-faults:
 	  python3 checks/toggle_coverage.py report design.json $(TOGGLES)/faults/runs $(TOGGLES)/faults/toggles.txt
 
 # CI: sign-off of the sources, the flow through global placement with its checks, the netlist
-# against the RTL, the early sign-off, the floorplan check and the unit testbenches
-ci: ci-signoff ci-flow equivalence early check-floorplan unit
+# against the RTL, the early sign-off, the floorplan check, the unit testbenches and toggle coverage
+ci: ci-signoff ci-flow equivalence early check-floorplan unit coverage-toggles
 
 # unit testbenches of the FFT, the combiner and the pilot unit, against the model
 unit:
