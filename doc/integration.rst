@@ -2,12 +2,12 @@
 Integration notes
 =================
 
-``demod`` is delivered as one hard block on ASAP7 with signals and supply on M2 to M7. The chip routes over it on M8 and above only where the chip keeps those layers, because the block leaves V7 and everything above it empty. This document lists what chip integration receives and what it must provide.
+``demod`` is delivered as one hard block on ASAP7. Its signals and supply use M1 to M7, which is the whole stack of the chip, since the chip has no M8 or M9. The block is therefore an obstruction to chip routing on M1 to M7 everywhere but at its pins, and chip wires go around it. This document lists what chip integration receives, what it must provide, and which figures are estimates.
 
 Views
 =====
 
-``make views`` writes every hand-off view of the final layout into build/flow/views/.
+``make signoff`` builds every view from the layout that it signs off, through ``make views``, and then reads each one back (``make readback``). The files are in build/flow/views/.
 
 .. list-table::
    :header-rows: 1
@@ -17,10 +17,10 @@ Views
      - Contents
    * - GDS
      - ``demod.gds``
-     - the block with its standard cells, the memories as the kit's abstracts
+     - the block with its standard cells; the memories are the kit's empty placeholder cells
    * - abstract
      - ``demod.lef``
-     - size, pins on their edges, obstructions on M1 to M7, VDD and VSS as M7 pins at the block edge
+     - size, signal pins on their edges, obstructions over the whole block on M1 to M7, VDD and VSS as M7 pins, nothing on V7 or above
    * - timing
      - ``demod_SS.lib``, ``demod_TT.lib``, ``demod_FF.lib``
      - one Liberty view per corner, each written in a session with that corner alone and without driving cells at the ports
@@ -28,39 +28,104 @@ Views
      - ``demod.v``
      - the final Verilog netlist with scan
    * - parasitics
-     - ``demod_SS.spef`` and the other corners
+     - ``demod_SS.spef``, ``demod_TT.spef``, ``demod_FF.spef``
      - extracted parasitics (the kit has one set of RC rules, so the three are equal)
    * - constraints
      - ``demod_func.sdc``, ``demod_shift.sdc``
-     - the block's constraints by mode
+     - the block's constraints by mode, standing alone, with the port budgets written against fixed reference pins
    * - scan chains
      - ``demod_scan_chains.txt``
-     - each chain's ports, clock, length and end flops, traced on the routed database (``make scan-chains``)
+     - each chain's ports, clock, length and flops in order, traced on the routed database
 
-``make readback`` reads every view back in a session of its own, as a user of the block would, and fails on a view that does not read or breaks a rule of this document. The constraint files carry no ``set_units`` line. Their times are in ps and their loads in fF, the units of the kit's Liberty, so a session must read a Liberty file with those units first.
+The constraint files carry no ``set_units`` line. Their times are in ps and their loads in fF, the units of the kit's Liberty, so a session must read a Liberty file with those units first.
+
+The memories' GDS cells (``fakeram7_256x32``, ``fakeram7_128x64``, ``fakeram7_256x256``, ``fakeram_256x128``) are the kit's empty placeholders. The chip must replace them with its own memory views at the merge. Each memory cell also holds one rectangle on the unnamed layer 26/0, which the merge must accept or drop. Every memory timing, power and IR figure of the block rests on the kit's typical-only memory views and is an estimate.
 
 Supply
 ======
 
-VDD and VSS are M7 shapes at the block edge, 228 for each net: 113 at the ends of the M7 straps on the north edge, 113 on the south edge, and the whole length of the strap nearest the west and the east edge, which lies 2.4 to 3.9 um inside those edges and meets the outline only at its north and south ends. The grid is fed there and nowhere else, so the chip must reach those pins with its own M7 or above. The block's static drop is held to 3% of the supply with each memory at 4 mW. The chip's own grid drop adds to it, so the chip's budget for its share of the drop must leave the block's 3% in place.
+VDD and VSS are M7 pins, 228 shapes for each net: the ends of the M7 straps on the north and the south edge, and one full-height strap near each of the west and east edges, 2.4 to 3.9 um inside them, which meets the outline only at its north and south ends. The block's grid is fed there and nowhere else. The chip must reach these pins with M7 of its own, abutting the strap ends on the north and south edges, because no supply can be brought in from above. At the workload's 127.0 mW the block draws about 180 mA on each rail at 0.7 V.
+
+The block's static drop is held to 3% of the supply (21 mV at 0.7 V) with each memory at 4 mW, fed at its pins. Layout run 7 measured 11.9 mV (1.70%) on the worst rail at the workload's power. The chip's own grid drop up to the block pins adds to it, so the chip's budget must leave the block's 3% in place.
 
 Clocks and resets
 =================
 
-The three clocks (``clk_core`` 943 ps, ``clk_sample`` 4.069 ns, ``clk_reg`` 10 ns) are mutually asynchronous and must be delivered as such. Each has its own active-low reset, which may be asserted at any time and is released inside the block through a two-flop synchronizer. The effect of each reset alone is in the interface document.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (func)
+     - Period (shift)
+     - Pin
+   * - ``clk_core``
+     - 943 ps
+     - 10 ns
+     - north edge
+   * - ``clk_sample``
+     - 4.069 ns
+     - 10 ns
+     - west edge
+   * - ``clk_reg``
+     - 10 ns
+     - 10 ns
+     - south edge
+
+The three clocks are mutually asynchronous and must be delivered as such, each with its own tree up to the block pin. The block's own tree takes 331 ps from the ``clk_core`` pin to the mean register at SS in layout run 7. The chip must balance its clock to the block against that latency, which the Liberty views carry as the clocks' insertion delay.
+
+Each clock has its own active-low reset pin (``rst_core_n``, ``rst_sample_n``, ``rst_reg_n``), which may be asserted at any time without a clock and is released inside the block through a two-flop synchronizer. The chip need not synchronize them. The effect of each reset alone is given in the interface document (Resets).
 
 Port timing
 ===========
 
-The port budgets are taken from the mean clock arrival at the block's port registers, so the chip's own clock latency to the block pin adds to them. Every input is registered at the pin except ``out_ready``, which enters the next state of ``out_valid`` within the same cycle. The receiver on the east edge must therefore drive ``out_ready`` from a flip-flop within 420 ps of its clock edge.
+Every budget counts from the mean clock arrival at the block's port registers, so the chip's clock latency to the block pin adds to it.
 
-The Liberty views must be timed with propagated clocks at the level above. Their arcs count from the block's clock pins and include the block's own clock tree, which the views also give as clock tree paths. With ideal clocks the timer takes that insertion delay off again, and the port slack then differs from the flat timing by up to the block's clock latency. With propagated clocks the views agree with the flat sign-off timing to within 19 ps on every output and are optimistic on the inputs by up to 37 ps for setup and 22 ps for hold (``out_ready`` at SS, in the run record View read-back). A chip that times the block by its views should therefore keep that much hold margin on the inputs.
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Budget outside the block
+   * - ``in_data``, ``in_valid``, ``in_sym_start``
+     - west
+     - ``clk_sample``
+     - input delay 0 to 1.6 ns
+   * - ``err_phase``, ``err_timing``
+     - west
+     - ``clk_sample``
+     - output delay 0 to 330 ps
+   * - ``out_i``, ``out_q``, ``out_weight``, ``out_carrier``, ``out_valid``
+     - east
+     - ``clk_core``
+     - output delay 0 to 420 ps
+   * - ``out_ready``
+     - east
+     - ``clk_core``
+     - input delay 0 to 420 ps
+   * - ``reg_*``
+     - south
+     - ``clk_reg``
+     - input and output delay 0 to 5 ns
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - north
+     - each chain's clock, ``clk_core`` for ``scan_en``
+     - half of the clock period, in shift mode 5 ns
+
+Every input is registered at the pin except ``out_ready``, which enters the next state of ``out_valid`` within the same cycle. The receiver on the east edge must therefore drive ``out_ready`` from a flip-flop on ``clk_core`` within 420 ps of its clock edge. The minimum input delay of every input is 0, so hold at the block pins is the block's own and the chip need not pad its inputs beyond the margin below.
+
+The Liberty views must be timed with propagated clocks at the level above. Their arcs count from the block's clock pins and include the block's own clock tree. With ideal clocks the timer takes that insertion delay off again, and the port slack then differs from the flat timing by up to the block's clock latency. With propagated clocks, the views of layout run 7 were up to 15 ps pessimistic for setup on the outputs, and optimistic for setup on the inputs by up to 34 ps and for hold on every port by up to 20 ps, both at most on ``out_ready`` at SS (runs/view_readback.rst). A chip that times the block by its views should therefore keep 20 ps of hold margin at the block pins.
 
 Scan
 ====
 
-The block has 12 scan chains (``scan_in[11:0]`` to ``scan_out[11:0]``): ten on ``clk_core``, one on ``clk_sample`` and one on ``clk_reg``. In shift mode, ``scan_en`` and ``scan_mode`` are 1 and all three clocks run at 10 ns. ``scan_mode`` bypasses the reset synchronizers, so the reset pins act directly during test. Chains are not balanced across clocks.
+The block has 12 scan chains: ten on ``clk_core``, one on ``clk_sample`` and one on ``clk_reg``, with no chain mixing clocks. For test, ``scan_mode`` is held at 1 and all three clocks run at 10 ns. ``scan_en`` at 1 shifts and at 0 captures, and it is timed against the 10 ns clocks with 5 ns outside the block and 5 ns inside, to every flop's scan enable and every clock gate's test enable. ``scan_mode`` also bypasses the reset synchronizers, so the reset pins act directly during test. The chains end on flops driven by their own clock, so the tester must shift each chain on its own clock. In functional operation ``scan_en`` and ``scan_mode`` must be held at 0.
 
-The chains below were traced on the routed database from each ``scan_in`` pin through the scan input and the output of every flop to its ``scan_out`` pin, across the buffers and inverters that timing repair added. The order of every chain is the one written at stitching.
+The chains below were traced on the routed database from each ``scan_in`` pin through the scan input and the output of every flop to its ``scan_out`` pin, across the buffers and inverters that timing repair added. The order of every chain is the one written at stitching. Chains are not balanced across clocks.
 
 .. include:: scan_chains.rst
+
+Power
+=====
+
+The sign-off run of layout run 7 gave 127.0 mW at the 943 ps core clock on the ``workload`` run of the testbench (sustained traffic at the minimum prefix), 83.9 mW of it in the memories, which are the specification's 4 mW each. Power and drop are estimates, because the memories have typical-only views.

@@ -4,7 +4,7 @@ Guinet-DEMOD block specification
 
 The ``demod`` block is the four-branch OFDM diversity demodulator of the troposcatter modem. Four time-aligned diversity branches (two antennas on two frequencies) arrive on the sample clock at 245.76 Msample/s. They are moved into the core clock, interleaved sample by sample into one shared 512-point radix-2^3 single-delay-feedback (SDF) FFT, stripped of their scattered pilots, interpolated in time and frequency into a channel estimate, and combined by maximal-ratio weights. The block delivers one combined carrier every four core cycles on its east edge and reports the common phase and timing drift to the front end on its west edge.
 
-The block is one flat level on ASAP7 with signals and supply on M2 to M7, at 1.06 GHz (943 ps) on the core clock. It holds twelve SRAM macros and about 50,000 standard-cell instances. Ports and registers are specified in the interface document (doc/interface.rst). This document is the reference for the bit-exact model (model/), the RTL (rtl/) and the testbench (tb/).
+The block is one flat level on ASAP7 with signals and supply on M2 to M7, at 1.06 GHz (943 ps) on the core clock. It holds twelve SRAM macros and 75,705 standard cells at synthesis. The plan's estimate of about 50,000 was corrected to that measured figure, for the reasons given under Size and word length. Ports and registers are specified in the interface document (doc/interface.rst). This document is the reference for the bit-exact model (model/), the RTL (rtl/) and the testbench (tb/).
 
 The FFT follows the thesis "Design and Implementation of FFT for 4x4 MIMO OFDM Systems": one SDF pipeline shared by four antenna streams (section 4.2, The Proposed Architecture), CSD constant multipliers (section 4.3.2), delay lines in two single-port SRAMs (section 4.3.4) and the effect of finite word length (section 5.1). The thesis "Trade-offs on Hardware-Software Co-design of FFT for WiMAX Applications" gives the pipelined FFT architectures (section 2.5.2), the MIMO timing schedule (section 3.4.3) and the error analysis behind the 16-bit word (section 4.4).
 
@@ -31,7 +31,7 @@ The three clocks are mutually asynchronous and none is divided or generated insi
 
 Every crossing is held in reset while either of its two domains is in reset. The effect of each reset alone is specified in the interface document.
 
-In ``func`` mode the clocks run at the periods above. In ``shift`` mode all three clocks run at 10 ns with ``scan_en`` and ``scan_mode`` at 1. Scan is full scan with 12 chains: 10 in the core domain, one in the sample domain and one in the register domain. No chain mixes clocks, so no lockup latch is needed. Clock gates are ICG cells whose test enable is ``scan_en``. ``scan_mode`` bypasses the reset synchronizers.
+In ``func`` mode the clocks run at the periods above, with ``scan_en`` and ``scan_mode`` at 0. In ``shift`` mode all three clocks run at 10 ns with ``scan_mode`` at 1, and ``scan_en`` selects shift (1) or capture (0). Scan is full scan with 12 chains: 10 in the core domain, one in the sample domain and one in the register domain. No chain mixes clocks, so no lockup latch is needed. Clock gates are ICG cells whose test enable is ``scan_en``. ``scan_mode`` bypasses the reset synchronizers.
 
 Number formats
 ==============
@@ -402,6 +402,8 @@ Clock tree
 
 ``clk_core`` enters at the north edge and its tree is rooted near the die centre. The memories' clock pins are taken off the register tree and driven from a branch of their own ahead of the flip-flops that drive the memory inputs. The memories' views are typical only and ask for 50 ps of hold at every corner, while clock delays at FF are about 0.55 of those at SS. The advance of a memory's clock over its input flops is therefore specified at FF, as 50 ps plus the spread of the flops' arrivals, which is about 90 ps at SS. That costs the memory input paths 90 ps at SS, which still leaves them about 600 ps, and gives it to the memory output paths (218 ps clock to output plus 10% derate). Clock wires are estimated at the M5 resistance. ``clk_sample`` and ``clk_reg`` have small trees near the west and south pins. After the tree is built, the constraints are read again, so that the port budgets count from the mean clock arrival at the port registers. In layout run 6 each memory leads its earliest driving flop by 57.1 to 68.0 ps at FF after routing. At SS the lead is 133 to 172 ps from the mean arrival, more than the 90 ps estimated, because the branch is mostly wire, whose delay does not shrink at FF as a cell's does. The memory input paths still meet setup.
 
+Hold is repaired once, after the tree, on wire estimates taken from the extraction rules that sign-off uses, and on the global routes only where an end misses the 5 ps margin. The kit's hold cells (HB1xp67 to HB4xp67) are allowed for it. Two needs are inherent and make up most of the hold buffers. A scan link joins QN to SI directly, and at FF the SI hold with the 10 ps uncertainty is about the clock-to-QN, so most links take one cell. A memory output captured directly at SS sees the lead above against a clock-to-output that the typical-only view keeps at 218 ps. Layout run 7 has 2,446 hold buffers, 1,504 of them on scan links (runs/hold_repair.rst).
+
 Power grid
 ==========
 
@@ -415,6 +417,8 @@ Timing budget
 The slow corner is SS at 0.63 V and 100 C, with 5% derates early and late on cells and nets (10% on the memories, which have only a typical view) and 28 ps of setup uncertainty, so a core path has about 870 ps. A 16 x 16 multiplier does not fit in one cycle there, so every multiplier is split into 16 x 8 halves over two stages, the reciprocal is a table and one Newton step, and no SRAM output passes through more than a register before logic. SLVT is limited to 25% of the instances and is used only where repair needs it.
 
 The port budgets are the specification's: 1.6 ns of input delay on the sample input, 330 ps of output delay on the error reports, 420 ps on the east port and 5 ns on the register port, each counted from the mean clock arrival at the port registers. ``out_ready`` is the one input that enters logic before a flip-flop, and it has about 495 ps after its input delay.
+
+The scan ports take half of their clock's period outside the block. ``scan_en`` is timed in ``shift`` mode, where it switches, against the 10 ns clocks: 5 ns outside and 5 ns to every flop's scan enable and every clock gate's test enable. The flow times both modes at once on the mission clocks, where ``scan_en`` never switches, and gives it the same 5 ns inside the block as a bound, so that the layout meets what sign-off times.
 
 Verification
 ============

@@ -10,22 +10,27 @@ violations after detailed routing. Area is the cell and memory area with the
 utilization of the core (252.0 x 187.9 um up to run 3e, 246.3 x 183.6 um from
 run 4).
 
-=====  ===========  ===========  ===========  ==========  ======  ========  ==================  ==========================================
-Run    Stage        WNS (ps)     TNS (ps)     Hold (ps)   Over-   DRC       Area                Note
-                    clk_core     clk_core     clk_core    flow
-=====  ===========  ===========  ===========  ==========  ======  ========  ==================  ==========================================
-1      placement    -63.6        -9547.3      not timed   --      --        60.8%               first placement, no setup repair there
-2      placement    -86.2        -5612.9      not timed   --      --        not kept            synthesis built for 5% more delay
-3a     placement    -69.4        -3825.8      not timed   --      --        28,890 um2, 61%     later RTL, no setup repair at placement
-3b     placement    +15.8        0.0          not timed   --      --        28,889 um2, 61%     setup repair at placement (first_placement)
-3c     clock tree   -166.2       -207,802.8   +5.1        --      --        not kept            memory branch from the centre (memory_clock)
-3d     clock tree   +16.9        0.0          +5.1        --      --        not kept            one trunk per row beside the tree root
-3e     GDS          +16.5        0.0          +5.6        4       0         29,281 um2, 62%     trunks toward the rows, delay by memory
-4      GDS          +15.4        0.0          +5.4        3       0         27,810 um2, 61%     14-bit RTL, 75,705 cells (global_route)
-5      global route --           --           --          6       --        not kept            east channel 16 um
-6      GDS          +15.3        0.0          +5.3        0       0         27,962 um2, 62%     no reserve on M6 and M7, first sign-off
-6b     global route --           --           --          1       --        not kept            east channel back to 12 um
-=====  ===========  ===========  ===========  ==========  ======  ========  ==================  ==========================================
+=====  =============  ========  ===========  =========  ======  =====  ==================  ==========================================
+Run    Stage          WNS (ps)  TNS (ps)     Hold (ps)  Over-   DRC    Area                Note
+                      clk_core  clk_core     clk_core   flow
+=====  =============  ========  ===========  =========  ======  =====  ==================  ==========================================
+1      placement      -63.6     -9547.3      not timed  --      --     60.8%               first placement, no setup repair there
+2      placement      -86.2     -5612.9      not timed  --      --     not kept            synthesis built for 5% more delay
+3a     placement      -69.4     -3825.8      not timed  --      --     28,890 um2, 61%     later RTL, no setup repair at placement
+3b     placement      +15.8     0.0          not timed  --      --     28,889 um2, 61%     setup repair at placement (first_placement)
+3c     clock tree     -166.2    -207,802.8   +5.1       --      --     not kept            memory branch from the centre (memory_clock)
+3d     clock tree     +16.9     0.0          +5.1       --      --     not kept            one trunk per row beside the tree root
+3e     GDS            +16.5     0.0          +5.6       4       0      29,281 um2, 62%     trunks toward the rows, delay by memory
+4      GDS            +15.4     0.0          +5.4       3       0      27,810 um2, 61%     14-bit RTL, 75,705 cells (global_route)
+5      global route   --        --           --         6       --     not kept            east channel 16 um
+6      GDS            +15.3     0.0          +5.3       0       0      27,962 um2, 62%     no reserve on M6 and M7, first sign-off
+6b     global route   --        --           --         1       --     not kept            east channel back to 12 um
+7a     GDS            +14.8     0.0          +5.2       0       0      not kept            hold cells allowed, scan_en at 5 ns
+7b     global route   --        --           --         1       --     not kept            estimates from extraction rules throughout
+7c     GDS            +15.1     0.0          +1.2       0       --     not kept            rules after the tree, no global-route repair
+7d     route          --        --           --         0       1      not kept            hold misses repaired on the global routes
+7      GDS            +13.9     0.0          +4.5       0       0      27,647 um2, 61%     7d with the router's knot routed again
+=====  =============  ========  ===========  =========  ======  =====  ==================  ==========================================
 
 Run 6 went through the whole sign-off run (first_signoff). Sign-off timed it at
 +21.9 ps of setup (func, SS) and +5.0 ps of hold (FF), with 12.3 mV of IR drop
@@ -45,12 +50,13 @@ conclusive. The margin was kept, since it costs 0.2% of the area.
 
 In run 3c the setup misses after the tree were nearly all on ``scan_en``, whose
 input delay counted from the routed tree's mean arrival and then met the
-crossing bounds into the sample and register domains. Both modes are timed at
-once in the flow, with ``scan_en`` free, so the flow's constraints now bound its
-paths by the 10 ns shift period (``constraints/scan_port.sdc``). Sign-off holds
-``scan_en`` constant in each mode and does not read that bound.
+crossing bounds into the sample and register domains. From run 7a the flow
+gives ``scan_en`` the shift mode's budget of 5 ns inside the block, and sign-off
+times it in shift mode (scan_enable).
 
-The hand-off views of run 6 were read back, each in a session of its own, and
-its scan chains traced on the routed database (view_readback). Every view read
-without a fault, and the port slack through the timing views stood within 37 ps
-of the flat sign-off timing at every corner.
+Runs 7a to 7 took the hold buffers of run 6 apart by class and removed the
+causes that lay in the estimates and the repair (hold_repair). Run 7 has 2,446
+hold buffers where run 6 had 5,283.
+
+The hand-off views of each signed-off layout are read back, each in a session
+of its own, and its scan chains traced on the routed database (view_readback).

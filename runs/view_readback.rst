@@ -1,7 +1,7 @@
 View read-back
 ==============
 
-The hand-off views of layout run 6 were read back one by one, each in a session of its own
+The hand-off views of layout run 7 were read back one by one, each in a session of its own
 (``make readback``), and the scan chains were traced on its routed database. The views came from
 the last full run of the flow. Their netlist is identical, byte for byte, to that run's final
 netlist, and their GDS has the same records as the run's own but for the dates in the library and
@@ -32,7 +32,7 @@ M7 strap on the west and east edges", which reads as if those pins lay on the ed
 corrected. Every obstruction is one rectangle over the whole block, on M1 to M7 and the six
 threshold implant layers. Nothing is written on V7 or above.
 
-The GDS has the one top cell ``demod`` with the die as its box. Its metal ends at M7 (28,673
+The GDS has the one top cell ``demod`` with the die as its box. Its metal ends at M7 (27,697
 drawn shapes, 456 pin shapes) and no shape is on V7, M8, V8, M9 or V9. Its four empty cells are
 the memory placeholders ``fakeram7_256x32`` (6 placed), ``fakeram7_256x256`` (3),
 ``fakeram_256x128`` (2) and ``fakeram7_128x64`` (1). The top cell also holds 12 rectangles on
@@ -53,8 +53,8 @@ Port timing
 
 The Liberty views were timed at a top with the clocks of the specification, the driving cell and
 load of the environment, and each budget taken against a virtual clock whose edge comes at the
-mean arrival at the port registers. That arrival is the sign-off's own for the corner (334, 195
-and 120 ps for ``clk_core``, ``clk_sample`` and ``clk_reg`` at SS). The environment's derates
+mean arrival at the port registers. That arrival is the sign-off's own for the corner (331, 157
+and 110 ps for ``clk_core``, ``clk_sample`` and ``clk_reg`` at SS). The environment's derates
 are left off, because the views' arcs carry them. Sign-off figures are the port ends for outputs,
 and for inputs the worst end whose worst path starts at the port.
 
@@ -63,23 +63,23 @@ Slack in ps at SS:
 =============  ======  ==========  ========  ======  =========  ========  ======
 Port           Side    Setup view  Sign-off  Diff    Hold view  Sign-off  Diff
 =============  ======  ==========  ========  ======  =========  ========  ======
-in_data        input   +2196.4     +2177.2   +19.1   +41.5      +26.1     +15.4
-in_sym_start   input   +2220.6     +2202.4   +18.2   +42.0      +25.3     +16.7
-in_valid       input   +2219.5     +2201.3   +18.2   +43.0      +26.3     +16.6
-out_ready      input   +282.9      +246.0    +36.9   +93.0      +70.5     +22.4
-reg_addr       input   +4567.5     +4556.8   +10.7   +40.2      +25.3     +14.9
-reg_req        input   +4574.7     +4565.5   +9.2    +50.6      +39.0     +11.5
-reg_wdata      input   +4566.2     +4557.3   +8.9    +39.9      +26.2     +13.8
-reg_we         input   +4575.6     +4565.6   +10.0   +49.3      +36.7     +12.6
-err_phase      output  +3410.2     +3415.4   -5.2    +141.4     +137.3    +4.1
-err_timing     output  +3419.5     +3424.6   -5.1    +140.1     +136.3    +3.8
-out_carrier    output  +283.0      +298.5    -15.5   +129.8     +126.3    +3.5
-out_i          output  +308.5      +323.1    -14.7   +114.1     +109.5    +4.5
-out_q          output  +287.5      +306.2    -18.6   +112.9     +107.9    +5.0
-out_valid      output  +292.4      +306.9    -14.5   +156.9     +148.9    +7.9
-out_weight     output  +313.1      +328.1    -15.0   +113.5     +108.4    +5.1
-reg_ack        output  +4464.9     +4463.2   +1.7    +192.0     +180.1    +11.9
-reg_rdata      output  +4420.7     +4421.9   -1.2    +155.3     +144.7    +10.7
+in_data        input   +2193.9     +2176.3   +17.6   +42.7      +31.1     +11.6
+in_sym_start   input   +2182.8     +2168.1   +14.7   +65.5      +50.5     +15.0
+in_valid       input   +2200.3     +2183.8   +16.5   +52.1      +38.7     +13.4
+out_ready      input   +310.4      +276.7    +33.7   +67.7      +48.2     +19.6
+reg_addr       input   +4572.7     +4562.4   +10.2   +37.5      +28.4     +9.1
+reg_req        input   +4556.1     +4547.1   +9.1    +63.0      +52.2     +10.9
+reg_wdata      input   +4560.9     +4552.8   +8.1    +44.3      +31.9     +12.4
+reg_we         input   +4576.8     +4569.0   +7.8    +46.6      +33.9     +12.7
+err_phase      output  +3408.5     +3415.8   -7.3    +141.1     +135.1    +6.0
+err_timing     output  +3420.5     +3426.4   -5.9    +141.6     +134.2    +7.4
+out_carrier    output  +311.5      +325.7    -14.3   +119.6     +111.2    +8.4
+out_i          output  +270.6      +281.9    -11.3   +136.0     +126.3    +9.6
+out_q          output  +262.0      +277.4    -15.3   +134.8     +125.5    +9.3
+out_valid      output  +272.4      +284.3    -11.9   +166.8     +154.7    +12.1
+out_weight     output  +292.4      +305.9    -13.5   +116.8     +109.4    +7.4
+reg_ack        output  +4456.8     +4458.4   -1.7    +199.4     +183.9    +15.5
+reg_rdata      output  +4431.3     +4433.5   -2.2    +160.0     +149.9    +10.1
 =============  ======  ==========  ========  ======  =========  ========  ======
 
 Range of the differences, view less sign-off, in ps:
@@ -87,15 +87,14 @@ Range of the differences, view less sign-off, in ps:
 ======  ==============  ==============  ==============  ==============
 Corner  Input setup     Input hold      Output setup    Output hold
 ======  ==============  ==============  ==============  ==============
-SS      +8.9 to +36.9   +11.5 to +22.4  -18.6 to +1.7   +3.5 to +11.9
-TT      +5.7 to +25.1   +5.9 to +13.0   -12.1 to +0.1   +2.8 to +8.8
-FF      +4.5 to +19.1   +4.1 to +10.4   -8.8 to -0.1    +1.8 to +6.6
+SS      +7.8 to +33.7   +9.1 to +19.6   -15.3 to -1.7   +6.0 to +15.5
+TT      +5.2 to +24.9   +5.6 to +12.8   -12.0 to -1.5   +3.6 to +11.2
+FF      +4.0 to +19.5   +3.2 to +10.2   -9.3 to -1.8    +2.4 to +8.5
 ======  ==============  ==============  ==============  ==============
 
 Every port meets its budget through the views at every corner. The least hold slack through the
-views is +12.7 ps, on ``reg_addr`` and ``reg_wdata`` at FF. Flat, it is +6.0 ps on
-``in_sym_start`` at FF. On the outputs the views
-are up to 19 ps pessimistic for setup and up to 12 ps optimistic for hold. On the inputs they are
+views is +9.6 ps, on ``reg_addr`` at FF, where the flat timing gives +6.3 ps. On the outputs the views
+are up to 15 ps pessimistic for setup and up to 16 ps optimistic for hold. On the inputs they are
 optimistic, most of all on ``out_ready``, whose path runs through logic to ``out_valid``. The
 integration notes give the chip that margin.
 
