@@ -400,7 +400,7 @@ The sample input and error reports enter on the west edge above the FFT row, the
 Clock tree
 ==========
 
-``clk_core`` enters at the north edge and its tree is rooted near the die centre. The memories' clock pins are taken off the register tree and driven from a branch of their own ahead of the flip-flops that drive the memory inputs. The memories' views are typical only and ask for 50 ps of hold at every corner, while clock delays at FF are about 0.55 of those at SS. The advance of a memory's clock over its input flops is therefore specified at FF, as 50 ps plus the spread of the flops' arrivals, which is about 90 ps at SS. That costs the memory input paths 90 ps at SS, which still leaves them about 600 ps, and gives it to the memory output paths (218 ps clock to output plus 10% derate). Clock wires are estimated at the M5 resistance. ``clk_sample`` and ``clk_reg`` have small trees near the west and south pins. After the tree is built, the constraints are read again, so that the port budgets count from the mean clock arrival at the port registers. In layout run 6 each memory leads its earliest driving flop by 57.1 to 68.0 ps at FF after routing. At SS the lead is 133 to 172 ps from the mean arrival, more than the 90 ps estimated, because the branch is mostly wire, whose delay does not shrink at FF as a cell's does. The memory input paths still meet setup.
+``clk_core`` enters at the north edge and its tree is rooted near the die centre. The memories' clock pins are taken off the register tree and driven from a branch of their own ahead of the flip-flops that drive the memory inputs. The memories' views are typical only and ask for 50 ps of hold at every corner, while clock delays at FF are about 0.55 of those at SS. The advance of a memory's clock over its input flops is therefore specified at FF, as 50 ps plus the spread of the flops' arrivals, which is about 90 ps at SS. That costs the memory input paths 90 ps at SS, which still leaves them about 600 ps, and gives it to the memory output paths (218 ps clock to output plus 10% derate). Clock wires are estimated at the M5 resistance until the tree is built, and from then on from the extraction rules. ``clk_sample`` and ``clk_reg`` have small trees near the west and south pins. After the tree is built, the constraints are read again, so that the port budgets count from the mean clock arrival at the port registers. In layout run 7 each memory leads its earliest driving flop by 57.8 to 72.9 ps at FF after routing. At SS the lead is 155 to 171 ps from the mean arrival, more than the 90 ps estimated, because the branch is mostly wire, whose delay does not shrink at FF as a cell's does. The memory input paths still meet setup.
 
 Hold is repaired once, after the tree, on wire estimates taken from the extraction rules that sign-off uses, and on the global routes only where an end misses the 5 ps margin. The kit's hold cells (HB1xp67 to HB4xp67) are allowed for it. Two needs are inherent and make up most of the hold buffers. A scan link joins QN to SI directly, and at FF the SI hold with the 10 ps uncertainty is about the clock-to-QN, so most links take one cell. A memory output captured directly at SS sees the lead above against a clock-to-output that the typical-only view keeps at 218 ps. Layout run 7 has 2,446 hold buffers, 1,504 of them on scan links (runs/hold_repair.rst).
 
@@ -409,7 +409,7 @@ Power grid
 
 The rails are on M1 and M2, with straps on M5 (0.216 um every 5.4 um) over cells and memories, and a mesh on M6 (horizontal) and M7 (vertical) of one 0.544 um strap of each net every 2.176 um, which is 25% of each layer per net and leaves half of M6 and M7 for signals. The memories' M4 supply pins meet the M5 straps. The supply pins are M7 shapes at the block edge only, at the strap ends on the north and south edges and along the west and east edges. The grid is fed there and nowhere else. M8, M9 and their vias are removed from the technology, routing and extraction views at set-up.
 
-The limit is 3% per rail, 21 mV at the typical 0.7 V. With the twelve memories at 4 mW (48 mW) and about 40 mW of logic, the current is about 130 mA per rail. The kit gives M6 and M7 11.9 and 12.5 ohm/um at the 0.032 um minimum width, about 0.38 ohm per square, so a mesh at 25% per net acts as a sheet of about 1.5 ohm per square for each net. A square sheet that carries a uniform load and is held at all four edges drops 0.074 I R at its centre, which is 14.6 mV here. That leaves about 6 mV of the budget for the vias, the M5 straps and the rails. The sign-off run of layout run 6 measured 127.5 mW on the workload (83.9 mW of it in the memories) and a static drop of 12.3 mV (1.75%) on the worst rail, fed at the M7 edge pins alone.
+The limit is 3% per rail, 21 mV at the typical 0.7 V. With the twelve memories at 4 mW (48 mW) and about 40 mW of logic, the current is about 130 mA per rail. The kit gives M6 and M7 11.9 and 12.5 ohm/um at the 0.032 um minimum width, about 0.38 ohm per square, so a mesh at 25% per net acts as a sheet of about 1.5 ohm per square for each net. A square sheet that carries a uniform load and is held at all four edges drops 0.074 I R at its centre, which is 14.6 mV here. That leaves about 6 mV of the budget for the vias, the M5 straps and the rails. The sign-off run of layout run 7 measured 127.0 mW on the workload (83.9 mW of it in the memories) and a static drop of 11.9 mV (1.70%) on the worst rail, fed at the M7 edge pins alone.
 
 Timing budget
 =============

@@ -39,7 +39,7 @@ earlier) favours hold as much as that of the 321 links within one branch
 
 Memory outputs. The symbol buffer, the interpolator's history rows and the FFT
 delay lines capture memory outputs directly. Each memory is clocked 57 to 68 ps
-ahead of its drivers at FF (memory_clock), which is 134 to 172 ps ahead of the
+ahead of its drivers at FF (memory_clock), which is 133 to 172 ps ahead of the
 mean flop at SS, while its typical-only view keeps a clock-to-output of 218 ps
 at every corner. At SS these paths need a few ps at most: the routed run 6 gave
 bare slacks of +13 ps and +33 ps on two of the three classes. The repair padded

@@ -10,7 +10,7 @@ The picture shows the final placement of layout run 7, drawn by `make layout-pic
 
 | Version | Commit | Verdict | Date of the run |
 |---|---|---|---|
-| 1.0 | to be named after the release run | | |
+| 1.0 | candidate, awaiting the clean-checkout sign-off | | |
 
 ## Targets and results
 
