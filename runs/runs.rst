@@ -58,5 +58,7 @@ Runs 7a to 7 took the hold buffers of run 6 apart by class and removed the
 causes that lay in the estimates and the repair (hold_repair). Run 7 has 2,446
 hold buffers where run 6 had 5,283.
 
+Run 7 is release 1.0, signed off from a clean checkout (release).
+
 The hand-off views of each signed-off layout are read back, each in a session
 of its own, and its scan chains traced on the routed database (view_readback).

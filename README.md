@@ -10,11 +10,11 @@ The picture shows the final placement of layout run 7, drawn by `make layout-pic
 
 | Version | Commit | Verdict | Date of the run |
 |---|---|---|---|
-| 1.0 | candidate, awaiting the clean-checkout sign-off | | |
+| 1.0 | 6905efa (tag `v1.0`) | SIGNOFF PASS in `make signoff` on a clean checkout, and in `signoff run --release` on the same layout (runs/release.rst) | 2026-12-20 |
 
 ## Targets and results
 
-Figures come from the full sign-off run of layout run 7 (runs/runs.rst), `make signoff`, unless the row says otherwise.
+Figures come from `make signoff` on a clean checkout of commit 6905efa (layout run 7 in runs/runs.rst, release 1.0), unless the row says otherwise.
 
 | Target | Specification | Result |
 |---|---|---|
@@ -37,8 +37,8 @@ Figures come from the full sign-off run of layout run 7 (runs/runs.rst), `make s
 | DRC | clean | clean on the windows checked: the sign-off ran the kit's deck on 99 of the die's 494 windows, a fifth of the die, with the memories as black boxes |
 | LVS | clean | clean as far as checked: the kit has no LVS deck, so the sign-off traced the GDS's metal and vias to the cells' pins and extracted no device, with the memories as black boxes |
 | power | estimate | 127.0 mW on the workload, 83.9 mW of it in the memories |
-| coverage of the RTL over the twelve bench runs | lines and branches at least 90%, toggles reported | lines 98.0% and branches 96.2% (sign-off of layout run 7), toggles 95.3% or 33,805 of 35,469 bits (`make coverage-toggles` on commit 10eefa1) |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 30 of 30 and 17 of 20 (`signoff run --only mutants` on commit 52985d8) |
+| coverage of the RTL over the twelve bench runs | lines and branches at least 90%, toggles reported | lines 98.0% and branches 96.2% (the same sign-off run), toggles 95.3% or 33,805 of 35,469 bits (`make coverage-toggles` on commit 10eefa1) |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 30 of 30 and 17 of 20 (the same sign-off run) |
 
 The plan's figure of about 50,000 instances was an estimate made before the RTL. The first synthesis of the full RTL gave 83,707 cells at `WORD_BITS` 16 and 75,705 at 14, because the specified arithmetic is wider than the plan assumed: the exact quotient with its reciprocal, loop sums of up to 57 bits and an interpolator that handles all eight lanes of a row in one cycle (doc/plan.rst, Size and word length). The planned size was corrected to that measured figure. It stays under the limits' ceiling of 100,000 cells (75,632 without buffers and ties, by the sign-off's size check).
 
@@ -48,7 +48,9 @@ A bit of the RTL counts as toggled once it has both risen and fallen in some run
 
 ## Status
 
-Layout run 7 replaces run 6. Its hold repair was taken apart by class and now pads only real misses (2,446 hold buffers where run 6 had 5,283; runs/hold_repair.rst), and `scan_en` is timed in shift mode instead of being held there (runs/scan_enable.rst). `make signoff` builds the hand-off views from the signed-off layout and reads each of them back (runs/view_readback.rst).
+Release 1.0 is signed off: `make signoff` on a clean checkout of commit 6905efa rebuilt the layout from RTL to GDS and gave SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels and faults had nothing to judge), its netlist and DEF were identical to those of layout run 7, and the project's own checks and the read-back of every view passed. `signoff run --release` on the same layout also gave SIGNOFF PASS. signoff/pending is empty.
+
+Layout run 7 replaced run 6. Its hold repair was taken apart by class and now pads only real misses (2,446 hold buffers where run 6 had 5,283; runs/hold_repair.rst), and `scan_en` is timed in shift mode instead of being held there (runs/scan_enable.rst). `make signoff` builds the hand-off views from the signed-off layout and reads each of them back (runs/view_readback.rst).
 
 Closed: the specification and interface, the bit-exact model, the full RTL, the testbench with twelve runs, mutants and coverage, the flow from synthesis to GDS with its own floorplan, power grid, scan, clock-tree and routing scripts, the hold repair, the hand-off views with their read-back and the scan chain list, the integration notes, and the sign-off in both modes at every corner.
 
