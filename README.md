@@ -37,14 +37,14 @@ Figures come from `make signoff` on a clean checkout of commit 6905efa (layout r
 | DRC | clean | clean on the windows checked: the sign-off ran the kit's deck on 99 of the die's 494 windows, a fifth of the die, with the memories as black boxes |
 | LVS | clean | clean as far as checked: the kit has no LVS deck, so the sign-off traced the GDS's metal and vias to the cells' pins and extracted no device, with the memories as black boxes |
 | power | estimate | 127.0 mW on the workload, 83.9 mW of it in the memories |
-| coverage of the RTL over the twelve bench runs | lines and branches at least 90%, toggles reported | lines 98.0% and branches 96.2% (the same sign-off run), toggles 95.3% or 33,805 of 35,469 bits (`make coverage-toggles` on commit 10eefa1) |
+| coverage of the RTL over the twelve bench runs | lines and branches at least 90%, toggles reported | lines 98.0% and branches 96.2% (the same sign-off run), toggles 95.6% or 33,913 of 35,469 bits (`make coverage-toggles` in the CI run of commit 087a4a7) |
 | mutants | 26 of 30 over all modules, 14 of 20 in control logic | 30 of 30 and 17 of 20 (the same sign-off run) |
 
 The plan's figure of about 50,000 instances was an estimate made before the RTL. The first synthesis of the full RTL gave 83,707 cells at `WORD_BITS` 16 and 75,705 at 14, because the specified arithmetic is wider than the plan assumed: the exact quotient with its reciprocal, loop sums of up to 57 bits and an interpolator that handles all eight lanes of a row in one cycle (doc/plan.rst, Size and word length). The planned size was corrected to that measured figure. It stays under the limits' ceiling of 100,000 cells (75,632 without buffers and ties, by the sign-off's size check).
 
 Power and IR drop are estimates, because the memories have typical-only views and their power is the specification's 4 mW each. Memory timing rests on the same views.
 
-A bit of the RTL counts as toggled once it has both risen and fallen in some run. The simulator gives each bit a 0->1 point and a 1->0 point and merges the instances of a module, so a bit counts for all its instances together. Every register array of the RTL is counted. The testbench and the memory and cell models are left out, because they stand in for the bench, the macros and the kit's cells, whose pins are counted in the RTL that drives them. Parameters, int variables and function locals carry no toggle points. Toggles have no bar. The lowest modules are frame_tracker (38.6%), reg_file (73.5%), framer (77.2%) and reg_port (77.6%). The misses are mostly the second entry of the frame tracker's descriptor queue, which never toggles, and the bits of register fields, addresses and read data that no run sets, or sets and never clears. build/coverage/toggles.txt gives every module and build/coverage/untoggled.txt every bit that was missed.
+A bit of the RTL counts as toggled once it has both risen and fallen in some run. The simulator gives each bit a 0->1 point and a 1->0 point and merges the instances of a module, so a bit counts for all its instances together. Every register array of the RTL is counted. The testbench and the memory and cell models are left out, because they stand in for the bench, the macros and the kit's cells, whose pins are counted in the RTL that drives them. Parameters, int variables and function locals carry no toggle points. Toggles have no bar. The lowest modules are frame_tracker (44.3%), reg_file (74.6%), reg_port (77.6%) and framer (80.3%). The misses are mostly the second entry of the frame tracker's descriptor queue, which never toggles, and the bits of register fields, addresses and read data that no run sets, or sets and never clears. build/coverage/toggles.txt gives every module and build/coverage/untoggled.txt every bit that was missed.
 
 ## Status
 
@@ -66,7 +66,7 @@ The RTL is frozen with `WORD_BITS` 14 and the die of 250.614 x 187.920 um (47,09
 
 ## Build and test
 
-The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the equivalence of that netlist with the RTL, the early sign-off on the placed design, the floorplan and scan check, the three unit testbenches and the toggle coverage.
+The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the equivalence of that netlist with the RTL, the early sign-off on the placed design, the floorplan and scan check, the three unit testbenches and the toggle coverage. It took 13 minutes on 4 threads on a clean checkout of commit 087a4a7, with an empty HOME.
 
 | Target | What it does |
 |---|---|
