@@ -277,6 +277,29 @@ signoff: views
 	  CHECK_GDS=$(ORFS_WORK)/results/asap7/demod/$(VARIANT)/6_final.gds || status=1; \
 	exit $$status
 
+# Release 1.1: the branch mask. The patches in eco/branch_mask apply to a copy of the sources,
+# never to the checkout, which stays release 1.0. The release 1.0 cases must come out of the
+# patched model unchanged; the new ones are written into the copy.
+ECO_NAME := branch_mask
+ECO_DIR := build/eco/$(ECO_NAME)
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+RELEASE_1_0_RUNS := workload backpressure reset_core reset_sample reset_reg framing registers full_scale ramps \
+  overrun phase_start reset_bypass
+
+.PHONY: eco-source
+
+eco-source: $(ECO_DIR)/design.json
+
+$(ECO_DIR)/design.json: $(ECO_PATCHES) $(RTL_FILES) design.json tb/demod_tb.sv $(wildcard model/*.py) eco/patch_source.py
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb model tests design.json $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 -F0 --forward --no-backup-if-mismatch -s -d $(ECO_SOURCE) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	cd $(ECO_SOURCE) && python3 model/gen_cases.py --check $(RELEASE_1_0_RUNS)
+	python3 eco/patch_source.py $(ECO_SOURCE) $@
+
 # hold buffers of the routed database by the class of endpoint they serve, at both corners
 hold-report: $(RESULTS)/6_final.def flow/hold_buffers.tcl flow/hold_summary.py
 	mkdir -p $(REPORTS)

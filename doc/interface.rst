@@ -210,14 +210,21 @@ Addresses are word addresses. Reserved bits read 0 and addresses not listed read
      - RO
      - 0
      - bits 23:0 ``omega_tau``
+   * - 0x0A
+     - ``BRANCH``
+     - RW, RO
+     - 0xF0F
+     - bits 3:0 ``ENABLE``, branch ``b`` in bit ``b``; read-only: bits 11:8 ``ACTIVE``, the effective branch mask of the last frame whose loop update is done. From release 1.1; in release 1.0 the address is not listed
 
-``SCALE``, ``LOOP`` and ``WEIGHT`` are frame fields. They are latched at each accepted start and travel with the frame, so a write takes effect from the next accepted start and never splits a frame.
+``SCALE``, ``LOOP``, ``WEIGHT`` and ``BRANCH.ENABLE`` are frame fields. They are latched at each accepted start and travel with the frame, so a write takes effect from the next accepted start and never splits a frame.
+
+A branch whose ``ENABLE`` bit is 0 is left out of the pilot phase decision, the loop errors and the combined carrier. A branch that is enabled again joins the loop errors and the combined carrier only after a hold-off of eight good frames, and ``ACTIVE`` shows when it has. With ``ENABLE`` at 0 every carrier is output as 0 with ``out_weight`` 0 and the loops coast. The block specification gives the rules (Branch mask). At the reset value the block behaves exactly as release 1.0.
 
 Requests that meet
 ==================
 
 * A status event and a write of 1 to the same ``STATUS`` bit in the same cycle leave the bit set, so no event is lost.
-* A read of a live register (``COUNT``, ``THETA``, ``TAU``, ``OMEGA_*``) returns its value in the core cycle of the access. A loop update in the same cycle is seen by the next read.
+* A read of a live register (``COUNT``, ``THETA``, ``TAU``, ``OMEGA_*``, ``BRANCH.ACTIVE``) returns its value in the core cycle of the access. A loop update in the same cycle is seen by the next read.
 * A write to a frame field in the cycle of an accepted start takes effect from the following start.
 
 Resets
@@ -231,7 +238,7 @@ No port accepts a transfer while the logic behind it is in reset.
    * - Reset alone
      - Effect
    * - ``rst_core_n``
-     - The whole data path, the loops, the registers and the history restart. The FIFO and the register and error-report crossings are held in reset. ``out_valid`` is 0. A register access that is pending or arrives during the reset is not acknowledged until the reset ends, and then completes on the reset values. Carriers transferred before the reset stand, and no further carrier of an interrupted frame is offered, whether the frame was being combined or its channel estimate was still being built. An error report that has not reached ``err_phase`` and ``err_timing`` is dropped. Output resumes after the warm-up with carrier 0 of the next output frame.
+     - The whole data path, the loops, the registers and the history restart. The FIFO and the register and error-report crossings are held in reset. ``out_valid`` is 0. A register access that is pending or arrives during the reset is not acknowledged until the reset ends, and then completes on the reset values. Carriers transferred before the reset stand, and no further carrier of an interrupted frame is offered, whether the frame was being combined or its channel estimate was still being built. An error report that has not reached ``err_phase`` and ``err_timing`` is dropped. Output resumes after the warm-up with carrier 0 of the next output frame. ``BRANCH`` reads 0xF0F: every branch is enabled and none is held off.
    * - ``rst_sample_n``
      - Input capture, the FIFO and the error-report crossing are held in reset. ``err_phase`` and ``err_timing`` read 0, and a loop update that falls during the reset is not shown, so they stay 0 until the next update. Samples are not captured. An open frame is completed with zeros and marked bad. After the reset the next start is accepted as usual.
    * - ``rst_reg_n``

@@ -195,6 +195,29 @@ Warm-up
 
 A frame is output if it is good at the input, phase-matched, and every ``cnt(q)`` is 2 after its own write. Only output frames update the loop drift terms and the error reports. After a core reset, or after a re-alignment, output therefore starts with the eighth good phase-matched frame.
 
+Branch mask
+===========
+
+From release 1.1 a diversity branch can be taken out of service without a core reset, for a receiver chain that has failed or is saturated by interference, and for single-branch measurements. The field ``ENABLE`` of the ``BRANCH`` register (bit ``b`` for branch ``b``) is latched at each accepted start with the other frame fields and travels in the frame's descriptor. The FFT, the pilot history, the time interpolator and the grid run on all four branches whatever the field holds, so observations of a disabled branch are still written.
+
+A branch that is enabled again has history rows written while it was out of service, possibly under interference. The pilot unit therefore keeps a hold-off count ``h(b)`` from 0 to 8 for each branch, all 8 after a core reset. When a frame reaches the pilot unit, good or bad, each count is updated before any of the frame's sums:
+
+* ``h(b)`` becomes 0 if bit ``b`` of the frame's ``ENABLE`` is 0;
+* ``h(b)`` gains 1, saturating at 8, if the bit is 1 and the frame is good at the input;
+* otherwise ``h(b)`` is unchanged.
+
+The frame's effective mask ``E`` has bit ``b`` set where bit ``b`` of ``ENABLE`` is 1 and ``h(b)`` is 8 after this update. Eight good frames renew both observations of every pilot phase, so from the eighth good frame after its bit rose a branch's grid rows and the ``R`` of its loop-error terms rest only on observations written while it was enabled. ``E`` travels with the frame to the combiner, and ``BRANCH.ACTIVE`` shows the ``E`` of the last frame whose loop update is done (0xF after a core reset).
+
+The masks apply as follows.
+
+* ``P_q`` sums only the branches whose ``ENABLE`` bit is 1, so that a branch full of interference cannot move the measured pilot phase.
+* ``A_im``, ``A_re``, ``B_im`` and ``B_re`` sum only the branches set in ``E``.
+* In the combiner, ``H`` of a branch that is clear in ``E`` is taken as 0 for every carrier of the frame, so the branch adds nothing to ``Z_I``, ``Z_Q`` or ``Wt``. Each carrier uses the ``E`` of its own frame, including the last carriers of a frame, whose sums are still in the pipeline when the next frame's record is loaded.
+
+With ``ENABLE`` at 0 every ``P_q`` is 0. A good frame is then taken as phase-matched (``d = 0``), and the previous offset is left as it was, so no re-alignment starts. Its ``Wt`` is 0, so each carrier of an output frame is 0 with ``out_weight`` 0, and ``A_re`` and ``B_re`` are 0, so both errors are 0, the drift terms hold and ``theta`` and ``tau`` coast. The same holds for ``Wt`` and the errors while every enabled branch is still held off.
+
+At the reset value (``ENABLE`` 0xF, every ``h(b)`` 8) ``E`` is always 0xF and every output is that of release 1.0, cycle for cycle. A sample reset does not change ``BRANCH``. The frame that it completes with zeros is bad, so it adds to no count.
+
 Time interpolator
 =================
 
