@@ -300,6 +300,59 @@ $(ECO_DIR)/design.json: $(ECO_PATCHES) $(RTL_FILES) design.json tb/demod_tb.sv $
 	cd $(ECO_SOURCE) && python3 model/gen_cases.py --check $(RELEASE_1_0_RUNS)
 	python3 eco/patch_source.py $(ECO_SOURCE) $@
 
+# the patched copy synthesized as the release was, with its script, constraints and settings
+ECO_SYNTH := $(ECO_DIR)/synth
+DESIGN_FILES = python3 -c 'import json, re, sys; d = json.load(open(sys.argv[1])); \
+  print(" ".join(f for f in d["files"] if not re.search(r"^\s*module\s+fakeram", open(f).read(), re.M)))'
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO_SYNTH)/demod.v
+
+$(ECO_SYNTH)/demod.v: $(ECO_DIR)/design.json $(wildcard constraints/*.sdc) tools/synth.tcl | kit
+	rm -rf $(ECO_SYNTH) && mkdir -p $(ECO_SYNTH)
+	files="$$($(DESIGN_FILES) $<)" && test -n "$$files" && \
+	$(SYNTHESIZE) $(KIT) $(ECO_SYNTH) constraints/demod.sdc $(THREADS) $$files > $(ECO_SYNTH)/synth.log 2>&1 \
+	  || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
+	tclsh flow/cell_report.tcl $@ $(CELL_LEFS) > $(ECO_SYNTH)/units.txt
+
+# Registers added, removed and changed between the release's netlist and the patched one, the gates
+# to copy and those that then drive nothing: the goals of the ECO. Logic is compared by function,
+# since synthesis of the patched sources also restructures unchanged logic.
+ECO_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT SLVT RVT,\
+  $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+
+.PHONY: eco-difference eco-branch-mask
+
+eco-difference: $(ECO_DIR)/difference.txt
+
+$(ECO_DIR)/difference.txt: $(ECO_SYNTH)/demod.v eco/difference.py eco/netlist.py
+	test -f $(SYNTH)/demod.v || { echo "eco-difference: no release netlist; run make synth first"; exit 1; }
+	python3 eco/difference.py $(SYNTH)/demod.v $(ECO_SYNTH)/demod.v --lef $(CELL_LEFS) --liberty $(ECO_LIBERTY) \
+	  --report $@ --edits $(ECO_DIR)/edits.tcl
+
+# The ECO on the release's routed database: the copied logic placed with every other cell held, the
+# changed nets routed, the whole block repaired at both corners, then fill, the final report and the
+# GDS as the variant branch_mask.
+BRANCH_MASK_RESULTS := $(ORFS_WORK)/results/asap7/demod/branch_mask
+BRANCH_MASK_LOGS := $(ORFS_WORK)/logs/asap7/demod/branch_mask
+BRANCH_MASK_REPORTS := $(ORFS_WORK)/reports/asap7/demod/branch_mask
+
+eco-branch-mask: $(ECO_DIR)/difference.txt flow/eco_patch.tcl
+	test -f $(RESULTS)/6_final.gds || { echo "eco-branch-mask: no release layout; run make gds first"; exit 1; }
+	rm -rf $(BRANCH_MASK_RESULTS) $(BRANCH_MASK_LOGS) $(BRANCH_MASK_REPORTS)
+	mkdir -p $(BRANCH_MASK_RESULTS) $(BRANCH_MASK_LOGS) $(BRANCH_MASK_REPORTS)
+	cp $(RESULTS)/5_route.sdc $(BRANCH_MASK_RESULTS)/
+	SOURCE_DIR=$(RESULTS) RESULTS_DIR=$(BRANCH_MASK_RESULTS) REPORTS_DIR=$(BRANCH_MASK_REPORTS) \
+	  EDITS=$(ECO_DIR)/edits.tcl PLATFORM_DIR=$(CURDIR)/$(KIT) \
+	  $(ROUTER_RUN) $(FLOW_THREADS) flow/eco_patch.tcl > $(BRANCH_MASK_LOGS)/eco_patch.log 2>&1 \
+	  || { tail -20 $(BRANCH_MASK_LOGS)/eco_patch.log; exit 1; }
+	grep '^eco' $(BRANCH_MASK_LOGS)/eco_patch.log
+	$(ORFS) FLOW_VARIANT=branch_mask do-6_final.sdc do-6_report do-gds
+	$(PYTHON_EXE) flow/gds_pins.py $(KIT)/KLayout/asap7.lyt $(BRANCH_MASK_RESULTS)/6_1_merged.gds \
+	  $(BRANCH_MASK_RESULTS)/6_final.gds
+	cat $(BRANCH_MASK_REPORTS)/timing_6_final.rpt
+
 # hold buffers of the routed database by the class of endpoint they serve, at both corners
 hold-report: $(RESULTS)/6_final.def flow/hold_buffers.tcl flow/hold_summary.py
 	mkdir -p $(REPORTS)
