@@ -130,27 +130,33 @@ eco: $(RESULTS)/6_final.gds flow/eco.tcl
 # hand-off views: GDS, abstract, netlist, SDC by mode, and Liberty and SPEF by corner
 VIEWS := build/flow/views
 
-views: $(RESULTS)/6_final.gds flow/views.tcl
-	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/demod.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/demod.v
+# views of the layout in folder $(1), written to folder $(2)
+define write-views
+	mkdir -p $(2)
+	cp $(1)/6_final.gds $(2)/demod.gds
+	cp $(1)/6_final.v $(2)/demod.v
 	for mode in func shift; do \
-	  MODE=$$mode RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) $(ROUTER_RUN) $(THREADS) flow/views.tcl \
-	    > $(VIEWS)/$$mode.log 2>&1 || { tail -20 $(VIEWS)/$$mode.log; exit 1; }; \
+	  MODE=$$mode RESULTS_DIR=$(1) VIEWS_DIR=$(2) $(ROUTER_RUN) $(THREADS) flow/views.tcl \
+	    > $(2)/$$mode.log 2>&1 || { tail -20 $(2)/$$mode.log; exit 1; }; \
 	done
 	for corner in SS TT FF; do \
-	  CORNER=$$corner RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) $(ROUTER_RUN) $(THREADS) flow/views.tcl \
-	    > $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
+	  CORNER=$$corner RESULTS_DIR=$(1) VIEWS_DIR=$(2) $(ROUTER_RUN) $(THREADS) flow/views.tcl \
+	    > $(2)/$$corner.log 2>&1 || { tail -20 $(2)/$$corner.log; exit 1; }; \
 	done
-	ls -l $(VIEWS)
+	ls -l $(2)
+endef
+
+views: $(RESULTS)/6_final.gds flow/views.tcl
+	$(call write-views,$(RESULTS),$(VIEWS))
 
 # Read-back of the hand-off views, each in a session of its own, against the routed database and
 # the sign-off run's timing (func mode), then the scan chains traced on the routed database.
-READBACK := build/flow/readback
+READBACK ?= build/flow/readback
 READBACK_RUN ?= $(ROUTER_RUN) $(THREADS)
 SIGNOFF_TIMING ?= build/signoff/demod/timing
 READBACK_LAYERS ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 READBACK_FAULTS := $(READBACK)/faults
+SCAN_TABLE ?= doc/scan_chains.rst
 
 .PHONY: readback readback-lef readback-lib readback-gds readback-sdc scan-chains readback-faults
 
@@ -192,7 +198,7 @@ scan-chains:
 	  $(READBACK_RUN) flow/scan_chains.tcl > $(READBACK)/scan_chains.log 2>&1; status=$$?; \
 	  grep -E '^(chain|FAIL|scan chains)' $(READBACK)/scan_chains.log; \
 	  test $$status -eq 0 || { tail -3 $(READBACK)/scan_chains.log; exit 1; }
-	python3 flow/scan_chain_table.py $(VIEWS)/demod_scan_chains.txt doc/scan_chains.rst
+	python3 flow/scan_chain_table.py $(VIEWS)/demod_scan_chains.txt $(SCAN_TABLE)
 
 # each read-back on a bad input made from the views, which it must fail
 readback-faults: kit
@@ -259,8 +265,10 @@ equivalence:
 early:
 	signoff run signoff/demod.toml --early $(RESULTS)/3_3_place_gp.def
 
+FLOORPLAN_DEF ?= $(RESULTS)/3_3_place_gp.def
+
 check-floorplan:
-	DEF=$(RESULTS)/3_3_place_gp.def UNITS=$(SYNTH)/units.txt openroad -exit -no_init -no_splash -threads $(THREADS) checks/floorplan.tcl
+	DEF=$(FLOORPLAN_DEF) UNITS=$(SYNTH)/units.txt openroad -exit -no_init -no_splash -threads $(THREADS) checks/floorplan.tcl
 
 # sign-off: the whole flow from the RTL, the sign-off command in every mode and corner, and the
 # project's own checks. Only one such run goes at a time.
@@ -272,10 +280,15 @@ SIGNOFF_ARGS ?=
 
 signoff: views
 	signoff run signoff/demod.toml -D variant=$(VARIANT) $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) --no-print-directory -k check-floorplan checks hold-report readback \
+	$(MAKE) --no-print-directory -k release-1.0 check-floorplan checks hold-report readback \
 	  CHECK_NETLIST=$(ORFS_WORK)/results/asap7/demod/$(VARIANT)/6_final.v \
 	  CHECK_GDS=$(ORFS_WORK)/results/asap7/demod/$(VARIANT)/6_final.gds || status=1; \
+	$(MAKE) --no-print-directory signoff-branch-mask || status=1; \
 	exit $$status
+
+# The rebuilt release 1.0 must equal layout run 7, the released database, byte for byte.
+release-1.0: $(RESULTS)/6_final.def
+	cd $(RESULTS) && sha256sum --check $(CURDIR)/runs/release_1_0.sha256
 
 # Release 1.1: the branch mask. The patches in eco/branch_mask apply to a copy of the sources,
 # never to the checkout, which stays release 1.0. The release 1.0 cases must come out of the
@@ -317,3 +330,22 @@ signoff-timing: $(RESULTS)/6_final.gds
 
 clean-flow:
 	rm -rf $(ORFS_WORK) $(SYNTH) $(REPORTS) $(VIEWS) build/flow/die.mk
+
+# Release 1.1: sign-off of the ECO's layout, then the own checks, the views and their read-back
+# on it. The floorplan both releases share is checked for its starting utilization.
+ECO_LAYOUT := $(ORFS_WORK)/results/asap7/demod/branch_mask
+ECO_VIEWS := build/flow/views_branch_mask
+
+.PHONY: views-branch-mask signoff-branch-mask release-1.0
+
+views-branch-mask: eco-branch-mask flow/views.tcl
+	$(call write-views,$(ECO_LAYOUT),$(ECO_VIEWS))
+
+signoff-branch-mask: views-branch-mask
+	signoff run signoff/demod_branch_mask.toml $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) --no-print-directory -k check-floorplan checks readback \
+	  FLOORPLAN_DEF=$(ECO_LAYOUT)/eco_place.def CHECK_RESULTS=$(ECO_LAYOUT) \
+	  CHECK_FLOORPLAN=$(RESULTS)/2_floorplan.def CHECK_DESIGN=$(ECO_DIR)/design.json \
+	  RESULTS=$(ECO_LAYOUT) VIEWS=$(ECO_VIEWS) READBACK=build/flow/readback_branch_mask \
+	  SIGNOFF_TIMING=build/signoff/demod_branch_mask/timing SCAN_TABLE=doc/scan_chains_branch_mask.rst || status=1; \
+	exit $$status

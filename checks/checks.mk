@@ -1,6 +1,7 @@
 # the project's own checks beside the sign-off command
 CHECK_RESULTS ?= build/flow/orfs/results/asap7/demod/base
 CHECK_KIT ?= build/kit/asap7
+CHECK_DESIGN ?= design.json
 CHECK_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 CHECK_GDS ?= $(CHECK_RESULTS)/6_final.gds
 CHECK_CHAINS ?= $(CHECK_RESULTS)/scan_chains.txt
@@ -21,7 +22,7 @@ check-utilization:
 	python3 checks/utilization.py $(CHECK_FLOORPLAN) $(CHECK_LEFS)
 
 check-reset:
-	python3 checks/reset_x.py design.json --work build/checks/reset
+	python3 checks/reset_x.py $(CHECK_DESIGN) --work build/checks/reset
 
 check-scan:
 	python3 checks/scan_shift.py $(CHECK_NETLIST) $(CHECK_CHAINS) --work build/checks/scan
