@@ -24,7 +24,7 @@ CELL_LEFS = $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28
   $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(wildcard $(KIT)/lef/fakeram*.lef)
 
 .PHONY: kit synth floorplan place cts grt route finish gds views signoff signoff-timing eco layout-picture hold-report \
-  ci ci-signoff ci-flow equivalence early check-floorplan clean-flow unit
+  ci ci-signoff ci-flow equivalence early check-floorplan clean-flow unit ci-branch-mask
 
 # run-time kit with the stack cut at M7; the script decides by content whether to rebuild
 kit:
@@ -238,8 +238,9 @@ coverage-toggles-faults:
 	  python3 checks/toggle_coverage.py report design.json $(TOGGLES)/faults/runs $(TOGGLES)/faults/toggles.txt
 
 # CI: sign-off of the sources, the flow through global placement with its checks, the netlist
-# against the RTL, the early sign-off, the floorplan check, the unit testbenches and toggle coverage
-ci: ci-signoff ci-flow equivalence early check-floorplan unit coverage-toggles
+# against the RTL, the early sign-off, the floorplan check, the unit testbenches, toggle coverage
+# and the patched design of release 1.1
+ci: ci-signoff ci-flow equivalence early check-floorplan unit coverage-toggles ci-branch-mask
 
 # unit testbenches of the FFT, the combiner and the pilot unit, against the model
 unit:
@@ -251,6 +252,10 @@ unit:
 
 ci-signoff: kit
 	signoff run signoff/demod.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
+
+# the patched design of release 1.1: its bench, with every release 1.0 run, coverage and mutants
+ci-branch-mask: kit eco-source
+	signoff run signoff/demod_branch_mask.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_branch_mask
 
 # through global placement, then the flow's own checks on that database
 ci-flow: FLOW_THREADS = $(THREADS)
