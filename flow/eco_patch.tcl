@@ -546,7 +546,9 @@ report_step "patch routed and extracted"
 # repair of every end at both corners
 # Cells of the release are held in place and size. Repair inserts buffers, and new cells may be
 # sized. A hold margin just under 0 pads only the ends that fail: with any margin at or above 0 the
-# router's repair also pads every end that meets hold narrowly, some 1,700 on this block.
+# router's repair also pads every end that meets hold narrowly, some 1,700 on this block. Setup is
+# repaired to 5 ps, because the final report, after fill, read the copied logic up to 0.6 ps slower
+# than this session did.
 set_dont_touch [get_cells *]
 foreach inst $new_cells {
   unset_dont_touch [get_cells [$inst getName]]
@@ -554,7 +556,7 @@ foreach inst $new_cells {
 set before [net_pins]
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -hold_margin -0.01
+repair_timing -setup -hold -setup_margin 5 -hold_margin -0.01
 detailed_placement
 check_placement
 route_changes $before repair
