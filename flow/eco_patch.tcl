@@ -615,8 +615,11 @@ set removed 0
 set resized 0
 set moved 0
 set final_cells [cell_places]
+set removed_names [open $reports/eco_cells_removed.txt w]
+set added_names [open $reports/eco_cells_added.txt w]
 dict for {name place} $release_cells {
   if {![dict exists $final_cells $name]} {
+    puts $removed_names "$name [lindex $place 0]"
     incr removed
     continue
   }
@@ -630,9 +633,12 @@ dict for {name place} $release_cells {
 }
 dict for {name place} $final_cells {
   if {![dict exists $release_cells $name]} {
+    puts $added_names "$name [lindex $place 0]"
     incr added
   }
 }
+close $removed_names
+close $added_names
 set figures [open $reports/eco_figures.rpt w]
 foreach {label value} [list cells_added $added cells_removed $removed cells_resized $resized cells_moved $moved \
     nets_rerouted [dict size $rerouted] fillers_put_back $restored seconds [expr {[clock seconds] - $began}]] {
