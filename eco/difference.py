@@ -135,14 +135,16 @@ class Logic:
             _, name, pin = self.netlist.driver[net]
             evaluate, inputs, _ = self.gate(name, pin)
             pins = self.netlist.cells[name][1]
+            # a net on two pins of the gate is one input of the table
+            nets = sorted({pins[p] for p in inputs})
             rows = []
-            for row in range(1 << len(inputs)):
-                bits = [(row >> (len(inputs) - 1 - index)) & 1 for index in range(len(inputs))]
-                if evaluate(1, *bits):
-                    rows.append("".join(map(str, bits)) + (" 1" if inputs else "1"))
-            lines.append(".names " + " ".join([blif_name(pins[p]) for p in inputs] + [blif_name(net)]))
+            for row in range(1 << len(nets)):
+                bits = {n: (row >> (len(nets) - 1 - index)) & 1 for index, n in enumerate(nets)}
+                if evaluate(1, *(bits[pins[p]] for p in inputs)):
+                    rows.append("".join(str(bits[n]) for n in nets) + (" 1" if nets else "1"))
+            lines.append(".names " + " ".join([blif_name(n) for n in nets] + [blif_name(net)]))
             lines += rows
-            stack.extend(pins[p] for p in inputs)
+            stack.extend(nets)
         for name, net in outputs:
             lines += [f".names {blif_name(net)} {name}", "1 1"]
         lines.append(".end")
@@ -193,11 +195,12 @@ def prove(old_logic, new_logic, pairs, work):
         (work / "cec.log").write_text(text)
         if "Networks are equivalent" in text:
             return different
-        match = re.search(r"^Input pattern:(.*)$", text, re.M)
+        # the whole counterexample, every input, is on the line that begins with INPUT
+        match = re.search(r"^INPUT:(.*)$", text, re.M)
         if not match:
             raise RuntimeError(f"equivalence check undecided in round {round_number}, see {work}/cec.log")
         by_name = {name: label for label, name in leaves.items()}
-        pattern = {by_name[name]: int(bit) for name, bit in re.findall(r"(l\d+)=([01])", match.group(1))}
+        pattern = {by_name[name]: int(bit) for name, bit in re.findall(r"\b(l\d+) = 1'h([01])", match.group(1))}
         old_logic.add_pattern(pattern)
         new_logic.add_pattern(pattern)
         kept = []
