@@ -11,15 +11,16 @@ source = pathlib.Path(sys.argv[1])
 target = pathlib.Path(sys.argv[2])
 design = json.loads((source / "design.json").read_text())
 
-# runs of the patched bench that the copy has no cases for yet
+# cases named by the patched bench that have no folder in the copy yet
 bench = design["bench"]
 names = []
 for plusargs in bench["plusargs"]:
     match = re.search(r"\+test=(\S+)", plusargs)
     if not match:
         sys.exit(f"FAIL bench run without a test name: {plusargs}")
-    if not (source / "tests" / "cases" / match.group(1)).is_dir():
-        names.append(match.group(1))
+    for name in match.group(1).split(","):
+        if name not in names and not (source / "tests" / "cases" / name).is_dir():
+            names.append(name)
 if names:
     subprocess.run([sys.executable, "model/gen_cases.py", *names], cwd=source, check=True)
 for name in names:
