@@ -214,9 +214,18 @@ index 8fbd3e8..a77d00d 100644
      return 1 if differences else 0
  
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index b78082b..8163bce 100644
+index b78082b..8579b43 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
+@@ -2,7 +2,7 @@
+ Test cases
+ ==========
+ 
+-Each folder holds one testbench run (plusarg ``+test=NAME``). The files are written by ``model/gen_cases.py`` from the bit-exact model of ``demod`` and are committed with it. ``python3 model/gen_cases.py`` rewrites them, and ``python3 model/gen_cases.py --check`` regenerates them in memory and exits with 1 if any file differs by a byte. Seeds are fixed.
++Each folder holds one test case (plusarg ``+test=NAME``). The files are written by ``model/gen_cases.py`` from the bit-exact model of ``demod`` and are committed with it. ``python3 model/gen_cases.py`` rewrites them, and ``python3 model/gen_cases.py --check`` regenerates them in memory and exits with 1 if any file differs by a byte. Seeds are fixed.
+ 
+ Files
+ =====
 @@ -75,19 +75,20 @@ Placement rules
  The expected data is exact at the level of frames only because the generator keeps these rules, and it stops with an error when a run breaks one:
  
@@ -241,7 +250,7 @@ index b78082b..8163bce 100644
  
  .. list-table::
     :header-rows: 1
-@@ -157,5 +158,30 @@ EVM is the error vector magnitude of the output carriers (scaled by 2^-13) again
+@@ -157,5 +158,55 @@ EVM is the error vector magnitude of the output carriers (scaled by 2^-13) again
       - 4
       - -31.0
       - run with ``+scan_mode=1``, so ``scan_mode`` is held at 1 and the reset synchronizers are bypassed: a register reset during a write of ``LOOP``, a sample reset in symbol 8, and a core reset in symbol 11 with a read of ``WEIGHT`` during it and a write in its last cycle
@@ -270,6 +279,31 @@ index b78082b..8163bce 100644
 +     - 8
 +     - -26.7
 +     - ``BRANCH`` 0x7, a register reset during a write of ``BRANCH`` with a queued write, a sample reset in symbol 9 during the hold-off of branch 3, and a core reset in symbol 15 with branch 0 disabled and branch 3 held off, ``BRANCH`` read before, during and right after it, then output from symbol 23 with ``BRANCH`` 0xD written in the last cycle of the reset
++
++In the ``overrun`` run the frame that is cut is listed in full, and the testbench accepts any prefix of it followed by carrier 0 of the next frame. A core reset allows the same for the frame that is partly transferred or offered when the reset falls, and for no other. The EVM of ``full_scale`` is not a quality figure, because the zero symbol and the tiny symbols leave the channel estimate wrong on purpose. Nor is that of ``branch_off``, ten of whose output frames are zeros by design.
++
++Chained runs
++============
++
++A run can name several cases, separated by commas (``+test=reset_reg,branch_reset``). The first case runs as it does alone. When it is complete, ``rst_core_n``, ``rst_sample_n`` and ``rst_reg_n`` are held low together for 16 sample cycles, the testbench clears its own checking state and reads the files of the next case, and the resets are released in the order and after the clock edges of power-up. The next case then starts from its cycle 0 as if from power-up, because a core reset restarts the whole data path, the loops, the registers and the history, and a sample reset clears the error reports. The three clocks then stand in other phases than at power-up. The placement rules keep every checked value independent of these phases, and only the core cycle count of the case moves, by a few cycles.
++
++A failing case ends the run, which names it before ``BENCH FAIL``. ``BENCH PASS`` is printed once, after the last case, and ``FIGURE symbol_cycles`` is the largest over all cases of the run.
  
 -In the ``overrun`` run the frame that is cut is listed in full, and the testbench accepts any prefix of it followed by carrier 0 of the next frame. A core reset allows the same for the frame that is partly transferred or offered when the reset falls, and for no other. The EVM of ``full_scale`` is not a quality figure, because the zero symbol and the tiny symbols leave the channel estimate wrong on purpose.
-+In the ``overrun`` run the frame that is cut is listed in full, and the testbench accepts any prefix of it followed by carrier 0 of the next frame. A core reset allows the same for the frame that is partly transferred or offered when the reset falls, and for no other. The EVM of ``full_scale`` is not a quality figure, because the zero symbol and the tiny symbols leave the channel estimate wrong on purpose. Nor is that of ``branch_off``, ten of whose output frames are zeros by design.
++Five runs of the bench go on with a branch-mask case in this way, so that the bench keeps twelve runs:
++
++.. list-table::
++   :header-rows: 1
++
++   * - First case
++     - Second case
++   * - ``reset_reg``
++     - ``branch_reset``
++   * - ``full_scale``
++     - ``branch_switch``
++   * - ``ramps``
++     - ``branch_interference``
++   * - ``overrun``
++     - ``branch_off``
++   * - ``phase_start``
++     - ``branch_return``

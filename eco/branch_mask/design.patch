@@ -1,18 +1,23 @@
 diff --git a/design.json b/design.json
-index 8c37ab6..af8649f 100644
+index 8c37ab6..78c52c0 100644
 --- a/design.json
 +++ b/design.json
-@@ -101,7 +101,12 @@
-       "+test=ramps",
-       "+test=overrun",
-       "+test=phase_start",
--      "+test=reset_bypass +scan_mode=1"
-+      "+test=reset_bypass +scan_mode=1",
-+      "+test=branch_interference",
-+      "+test=branch_off",
-+      "+test=branch_return",
-+      "+test=branch_switch",
-+      "+test=branch_reset"
+@@ -94,13 +94,13 @@
+       "+test=backpressure +seed=1",
+       "+test=reset_core",
+       "+test=reset_sample",
+-      "+test=reset_reg",
++      "+test=reset_reg,branch_reset",
+       "+test=framing",
+       "+test=registers",
+-      "+test=full_scale",
+-      "+test=ramps",
+-      "+test=overrun",
+-      "+test=phase_start",
++      "+test=full_scale,branch_switch",
++      "+test=ramps,branch_interference",
++      "+test=overrun,branch_off",
++      "+test=phase_start,branch_return",
+       "+test=reset_bypass +scan_mode=1"
      ]
    },
-   "spec": "doc/plan.rst",
