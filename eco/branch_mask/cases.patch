@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 8fbd3e8..a77d00d 100644
+index 8fbd3e8..93d2985 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -9,9 +9,10 @@ import numpy
@@ -64,7 +64,7 @@ index 8fbd3e8..a77d00d 100644
              raise ValueError(f"event at cycle {event.cycle} is {nearest} cycles from a start")
          following = [start for start in starts if start > event.cycle]
          if event.kind in (CORE_RESET, CORE_RESET_AT, SAMPLE_RESET):
-@@ -397,8 +410,132 @@ def reset_bypass():
+@@ -397,8 +410,160 @@ def reset_bypass():
      return Run("reset_bypass", 112, symbols, events)
  
  
@@ -192,13 +192,41 @@ index 8fbd3e8..a77d00d 100644
 +    return Run("branch_reset", 117, symbols, events)
 +
 +
++def branch_hold():
++    # Every branch is disabled from before traffic and enabled from symbol 4, so all four are held
++    # off together. The early start of symbol 7 spoils the frame of symbol 6, which adds nothing to
++    # the hold-off, so the mask goes from 0x0 to 0xF at symbol 13. The short prefix of symbol 14
++    # brings the start of frame 13 before the grid of frame 12 is complete. The drift terms are
++    # still 0 there, so the timing of the loop update cannot move the phase of frame 13.
++    symbols = plain(17)
++    symbols[0].prefix = 300
++    symbols[6].length = 492
++    symbols[7].prefix = 0
++    symbols[14].prefix = 40
++    events = [
++        (0, -200, WRITE, ADDRESS_BRANCH, 0x0, 0),
++        (0, -160, WRITE, ADDRESS_WEIGHT, 0x0C, 0),
++        (3, 150, WRITE, ADDRESS_BRANCH, 0xF, 0),
++        (5, 260, READ, ADDRESS_BRANCH, 0, 0),
++        (8, 260, READ, ADDRESS_BRANCH, 0, 0),
++        (12, 220, READ, ADDRESS_THETA, 0, 0),
++        (12, 260, READ, ADDRESS_OMEGA_THETA, 0, 0),
++        (12, 300, READ, ADDRESS_BRANCH, 0, 0),
++        (13, 260, READ, ADDRESS_BRANCH, 0, 0),
++        (15, 260, READ, ADDRESS_BRANCH, 0, 0),
++        (16, 300, READ, ADDRESS_STATUS, 0, 0),
++    ]
++    return Run("branch_hold", 118, symbols, events)
++
++
  RUNS = [workload, backpressure, reset_core, reset_sample, reset_reg, framing, registers, full_scale, ramps,
 -        overrun, phase_start, reset_bypass]
-+        overrun, phase_start, reset_bypass, branch_interference, branch_off, branch_return, branch_switch, branch_reset]
++        overrun, phase_start, reset_bypass, branch_interference, branch_off, branch_return, branch_switch, branch_reset,
++        branch_hold]
  
  
  def main():
-@@ -425,12 +562,12 @@ def main():
+@@ -425,12 +590,12 @@ def main():
              for name, text in files.items():
                  (folder / name).write_text(text)
          evm = error_vector_magnitude(result, rows, run, sent)
@@ -214,7 +242,7 @@ index 8fbd3e8..a77d00d 100644
      return 1 if differences else 0
  
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index b78082b..8579b43 100644
+index b78082b..41bed0e 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
 @@ -2,7 +2,7 @@
@@ -234,8 +262,9 @@ index b78082b..8579b43 100644
  * A sample reset that cuts a frame is released at least 50 sample cycles before the model's end of the zero fill, or at least 50 sample cycles after the loop update that the fill releases, which the model places 296 core cycles after the fill's end. In the second case no entry joins the frame, which closes on a zero sample, and the update is not shown.
  * A register write completes before the next start, so it takes effect from the first accepted start after its cycle.
 -* Reads of ``COUNT``, ``THETA``, ``TAU`` and ``OMEGA_*`` are at least 200 sample cycles from the start and the end of a frame at the input.
+-* The symbol period is at least 576 sample cycles (prefix 64), except for one short symbol in the ``registers`` run, which is placed in the warm-up where the drift terms are still 0.
 +* Reads of ``COUNT``, ``THETA``, ``TAU``, ``OMEGA_*`` and ``BRANCH`` are at least 200 sample cycles from the start and the end of a frame at the input.
- * The symbol period is at least 576 sample cycles (prefix 64), except for one short symbol in the ``registers`` run, which is placed in the warm-up where the drift terms are still 0.
++* The symbol period is at least 576 sample cycles (prefix 64), except for one short symbol in the ``registers`` run, which is placed in the warm-up where the drift terms are still 0, and one in the ``branch_hold`` run, which follows frames with every branch held off since reset, where the drift terms are also still 0.
  * A core reset of kind 0x03 never falls while an output frame may still be combined. A core reset of kind 0x08 is placed two sample cycles after the last sample of frame ``n + 1`` with ``data`` 238, so that it falls in the cycle of the last history read of output frame ``n`` (block specification, Schedule and latencies). The model then lists no carrier of frame ``n``, drops its error report, and restarts as for any core reset.
  * A ``STATUS`` or ``COUNT`` read is never placed where the ``WARM`` bit or the output frame count could change during the frame at the input of the FFT output in flight.
  
@@ -250,7 +279,7 @@ index b78082b..8579b43 100644
  
  .. list-table::
     :header-rows: 1
-@@ -157,5 +158,55 @@ EVM is the error vector magnitude of the output carriers (scaled by 2^-13) again
+@@ -157,5 +158,62 @@ EVM is the error vector magnitude of the output carriers (scaled by 2^-13) again
       - 4
       - -31.0
       - run with ``+scan_mode=1``, so ``scan_mode`` is held at 1 and the reset synchronizers are bypassed: a register reset during a write of ``LOOP``, a sample reset in symbol 8, and a core reset in symbol 11 with a read of ``WEIGHT`` during it and a write in its last cycle
@@ -279,18 +308,23 @@ index b78082b..8579b43 100644
 +     - 8
 +     - -26.7
 +     - ``BRANCH`` 0x7, a register reset during a write of ``BRANCH`` with a queued write, a sample reset in symbol 9 during the hold-off of branch 3, and a core reset in symbol 15 with branch 0 disabled and branch 3 held off, ``BRANCH`` read before, during and right after it, then output from symbol 23 with ``BRANCH`` 0xD written in the last cycle of the reset
++   * - ``branch_hold``
++     - 17
++     - 5
++     - -4.0
++     - ``BRANCH`` 0x0 from before traffic and 0xF from symbol 4, so all four branches are held off together, an early start that spoils symbol 6 during the hold-off, output frames 11 and 12 as zeros and branches combined from symbol 13, whose start comes before the grid of frame 12 is complete because symbol 14 has a prefix of 40, ``BRANCH`` read through the hold-off
 +
-+In the ``overrun`` run the frame that is cut is listed in full, and the testbench accepts any prefix of it followed by carrier 0 of the next frame. A core reset allows the same for the frame that is partly transferred or offered when the reset falls, and for no other. The EVM of ``full_scale`` is not a quality figure, because the zero symbol and the tiny symbols leave the channel estimate wrong on purpose. Nor is that of ``branch_off``, ten of whose output frames are zeros by design.
++In the ``overrun`` run the frame that is cut is listed in full, and the testbench accepts any prefix of it followed by carrier 0 of the next frame. A core reset allows the same for the frame that is partly transferred or offered when the reset falls, and for no other. The EVM of ``full_scale`` is not a quality figure, because the zero symbol and the tiny symbols leave the channel estimate wrong on purpose. Nor is that of ``branch_off`` or ``branch_hold``, some of whose output frames are zeros by design.
 +
 +Chained runs
 +============
 +
 +A run can name several cases, separated by commas (``+test=reset_reg,branch_reset``). The first case runs as it does alone. When it is complete, ``rst_core_n``, ``rst_sample_n`` and ``rst_reg_n`` are held low together for 16 sample cycles, the testbench clears its own checking state and reads the files of the next case, and the resets are released in the order and after the clock edges of power-up. The next case then starts from its cycle 0 as if from power-up, because a core reset restarts the whole data path, the loops, the registers and the history, and a sample reset clears the error reports. The three clocks then stand in other phases than at power-up. The placement rules keep every checked value independent of these phases, and only the core cycle count of the case moves, by a few cycles.
-+
-+A failing case ends the run, which names it before ``BENCH FAIL``. ``BENCH PASS`` is printed once, after the last case, and ``FIGURE symbol_cycles`` is the largest over all cases of the run.
  
 -In the ``overrun`` run the frame that is cut is listed in full, and the testbench accepts any prefix of it followed by carrier 0 of the next frame. A core reset allows the same for the frame that is partly transferred or offered when the reset falls, and for no other. The EVM of ``full_scale`` is not a quality figure, because the zero symbol and the tiny symbols leave the channel estimate wrong on purpose.
-+Five runs of the bench go on with a branch-mask case in this way, so that the bench keeps twelve runs:
++A failing case ends the run, which names it before ``BENCH FAIL``. ``BENCH PASS`` is printed once, after the last case, and ``FIGURE symbol_cycles`` is the largest over all cases of the run.
++
++Six runs of the bench go on with a branch-mask case in this way, so that the bench keeps twelve runs:
 +
 +.. list-table::
 +   :header-rows: 1
@@ -299,6 +333,8 @@ index b78082b..8579b43 100644
 +     - Second case
 +   * - ``reset_reg``
 +     - ``branch_reset``
++   * - ``framing``
++     - ``branch_hold``
 +   * - ``full_scale``
 +     - ``branch_switch``
 +   * - ``ramps``

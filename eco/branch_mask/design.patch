@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 8c37ab6..78c52c0 100644
+index 8c37ab6..3339aec 100644
 --- a/design.json
 +++ b/design.json
 @@ -94,13 +94,13 @@
@@ -7,8 +7,9 @@ index 8c37ab6..78c52c0 100644
        "+test=reset_core",
        "+test=reset_sample",
 -      "+test=reset_reg",
+-      "+test=framing",
 +      "+test=reset_reg,branch_reset",
-       "+test=framing",
++      "+test=framing,branch_hold",
        "+test=registers",
 -      "+test=full_scale",
 -      "+test=ramps",
