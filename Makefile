@@ -272,8 +272,11 @@ early:
 
 FLOORPLAN_DEF ?= $(RESULTS)/3_3_place_gp.def
 
+FLOORPLAN_UNITS ?= $(SYNTH)/units.txt
+CHAIN_SPREAD ?= 1
+
 check-floorplan:
-	DEF=$(FLOORPLAN_DEF) UNITS=$(SYNTH)/units.txt openroad -exit -no_init -no_splash -threads $(THREADS) checks/floorplan.tcl
+	DEF=$(FLOORPLAN_DEF) UNITS=$(FLOORPLAN_UNITS) CHAIN_SPREAD=$(CHAIN_SPREAD) openroad -exit -no_init -no_splash -threads $(THREADS) checks/floorplan.tcl
 
 # sign-off: the whole flow from the RTL, the sign-off command in every mode and corner, and the
 # project's own checks. Only one such run goes at a time.
@@ -390,19 +393,42 @@ clean-flow:
 	rm -rf $(ORFS_WORK) $(SYNTH) $(REPORTS) $(VIEWS) build/flow/die.mk
 
 # Release 1.1: sign-off of the ECO's layout, then the own checks, the views and their read-back
-# on it. The floorplan both releases share is checked for its starting utilization.
+# on it. The floorplan that both releases share is checked for its starting utilization.
 ECO_LAYOUT := $(ORFS_WORK)/results/asap7/demod/branch_mask
 ECO_VIEWS := build/flow/views_branch_mask
 
-.PHONY: views-branch-mask signoff-branch-mask release-1.0
+.PHONY: views-branch-mask signoff-branch-mask release-1.0 eco-frozen-table eco-faults
 
 views-branch-mask: eco-branch-mask flow/views.tcl
 	$(call write-views,$(ECO_LAYOUT),$(ECO_VIEWS))
 
+eco-frozen-table: eco-branch-mask
+	python3 eco/frozen_table.py $(BRANCH_MASK_REPORTS)/eco_cells_removed.txt $(BRANCH_MASK_REPORTS)/eco_cells_added.txt \
+	  signoff/demod_branch_mask.frozen.toml
+
+# the frozen table's check on a table that lacks one removed cell, and the difference on a patched
+# netlist with a port renamed, which each must fail
+ECO_FAULTS := build/eco/faults
+
+eco-faults:
+	rm -rf $(ECO_FAULTS) && mkdir -p $(ECO_FAULTS)
+	awk '/^  "/ && !done { done = 1; next } { print }' signoff/demod_branch_mask.frozen.toml > $(ECO_FAULTS)/frozen.toml
+	checks/expect_fail.sh $(ECO_FAULTS)/frozen.log "frozen table: FAIL" \
+	  python3 eco/frozen_table.py --check $(BRANCH_MASK_REPORTS)/eco_cells_removed.txt \
+	  $(BRANCH_MASK_REPORTS)/eco_cells_added.txt $(ECO_FAULTS)/frozen.toml
+	sed 's/\bscan_mode\b/scan_hold/g' $(ECO_SYNTH)/demod.v > $(ECO_FAULTS)/renamed_port.v
+	checks/expect_fail.sh $(ECO_FAULTS)/difference.log "FAIL the ports differ" \
+	  python3 eco/difference.py $(SYNTH)/demod.v $(ECO_FAULTS)/renamed_port.v --lef $(CELL_LEFS) --liberty $(ECO_LIBERTY) \
+	  --report $(ECO_FAULTS)/difference.txt --edits $(ECO_FAULTS)/edits.tcl
+
+# The chains may differ by the flops that the ECO added, besides the one of the release.
 signoff-branch-mask: views-branch-mask
-	signoff run signoff/demod_branch_mask.toml $(SIGNOFF_ARGS); status=$$?; \
+	python3 eco/frozen_table.py --check $(BRANCH_MASK_REPORTS)/eco_cells_removed.txt \
+	  $(BRANCH_MASK_REPORTS)/eco_cells_added.txt signoff/demod_branch_mask.frozen.toml; status=$$?; \
+	signoff run signoff/demod_branch_mask.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k check-floorplan checks readback \
-	  FLOORPLAN_DEF=$(ECO_LAYOUT)/eco_place.def CHECK_RESULTS=$(ECO_LAYOUT) \
+	  FLOORPLAN_DEF=$(ECO_LAYOUT)/6_final.def FLOORPLAN_UNITS=$(ECO_SYNTH)/units.txt \
+	  CHAIN_SPREAD=$$((1 + $$(sed -n 's/^registers added *//p' $(ECO_DIR)/difference.txt))) CHECK_RESULTS=$(ECO_LAYOUT) \
 	  CHECK_FLOORPLAN=$(RESULTS)/2_floorplan.def CHECK_DESIGN=$(ECO_DIR)/design.json \
 	  RESULTS=$(ECO_LAYOUT) VIEWS=$(ECO_VIEWS) READBACK=build/flow/readback_branch_mask \
 	  SIGNOFF_TIMING=build/signoff/demod_branch_mask/timing SCAN_TABLE=doc/scan_chains_branch_mask.rst || status=1; \

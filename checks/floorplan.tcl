@@ -52,6 +52,10 @@ set slvt 0
 set cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # fill of a routed layout is not placement
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend memory_insts $inst
@@ -351,8 +355,11 @@ dict for {name count} $on_chain {
   }
 }
 check {[dict size $on_chain] == $scan_flops && $twice == 0} "[dict size $on_chain] of $scan_flops scan flops on the chains, $twice on two"
+# An ECO adds its flops to the nearest chain and may unbalance the chains by their count.
+set chain_spread [expr {[info exists ::env(CHAIN_SPREAD)] ? $::env(CHAIN_SPREAD) : 1}]
 set core_lengths [lmap chain {0 1 2 3 4 5 6 7 8 9} {dict get $lengths $chain}]
-check {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] <= 1} "core chains of $core_lengths flops"
+check {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] <= $chain_spread} \
+  "core chains of $core_lengths flops, within $chain_spread"
 
 foreach message $passes {
   puts "pass  $message"

@@ -497,3 +497,35 @@ The sign-off command's mutant check (``signoff run signoff/demod.toml --only des
      - Each pilot reads its row three times, in the cycles of branches 1 to 3, and the last read delivers the same row in time for the write, so the history and the loop sums are unchanged. The extra reads only take history cycles from the interpolator. The grid's last read is granted about 200 cycles after a frame's last FFT output (the drain of 20 cycles, the decision and setup, and 171 reads), and the next frame's first FFT output, and with it its first pilot, comes at least 276 cycles after it at the minimum prefix, so the grid never waits for a pilot. The pilot unit's testbench catches the mutant by counting the reads (129 instead of 43 a frame).
 
 The mutant in the framer's zero-fill path shows only when a cut frame closes on a zero sample. While entries can still join a fill, such a framer pops the FIFO on zero samples and reads stale entries, so whether the close falls on a zero depends on the timing of the crossing. The second sample reset of ``reset_sample`` therefore outlasts the zero fill and the loop update that the fill releases, so that no entry can join the frame. The generator places it at the first position where the model shows this with 50 sample cycles to spare, and stops with an error when the model shows an entry joining that frame.
+
+Release 1.1
+-----------
+
+The branch mask comes as patches to the model, the generator, the testbench and the run list (eco/branch_mask/), which ``make eco-source`` applies to a copy of the sources. The twelve cases of release 1.0 come out of the patched model byte for byte. The sign-off takes twelve bench runs at most, so the patched testbench accepts a list of cases in one run (``+test=framing,branch_hold``). It runs the first case exactly as release 1.0 does, then holds all three resets low for 16 sample cycles, clears its own checking state and runs the next case from its cycle 0, as after power-up. Six runs of release 1.0 go on in this way with one case of the branch mask each. ``workload``, ``backpressure`` and ``reset_bypass`` stay alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - After
+     - Content
+   * - ``branch_interference``
+     - ``ramps``
+     - branches 0 to 2 at signal power S and branch 3 with interference of about 100 S per carrier, ``BRANCH`` at 0x7 from before traffic: output continues with no re-alignment (E1)
+   * - ``branch_off``
+     - ``overrun``
+     - every branch disabled for four frames on a phase ramp: carriers 0 with ``out_weight`` 0, ``theta`` advancing by exactly ``omega_theta`` a frame, no re-alignment, then the hold-off of all four branches; a bad frame while disabled, and a dropped start after it, which shows that the previous offset survived (E1)
+   * - ``branch_return``
+     - ``phase_start``
+     - branch 3 masked while jammed and enabled again, through its hold-off, with a bad frame inside the hold-off that does not count, and ``BRANCH`` read in every frame (E2)
+   * - ``branch_switch``
+     - ``full_scale``
+     - the effective mask changed between consecutive output frames (0xF, 0xE, 0xA, 0x5, then 0xF again after the hold-off), writes in mid-frame and just after a start, both views read in every frame (E3)
+   * - ``branch_reset``
+     - ``reset_reg``
+     - a register reset during a ``BRANCH`` write and an access in the first cycle after it, a sample reset with a mask set, and a core reset with one branch disabled and one held off, after which ``BRANCH`` reads 0xF0F
+   * - ``branch_hold``
+     - ``framing``
+     - all four branches in hold-off at once with a bad frame among them, and a start that comes before the previous frame's grid is complete
+
+Every carrier of every case is compared with the model. A write in the very cycle of an accepted start is not tested at the ports, because no port shows in which core cycle a start is accepted. The cases place their writes at least 12 sample cycles away from a start.

@@ -1,7 +1,8 @@
-include = "signoff/demod.limits.toml"
+include = ["signoff/demod.limits.toml", "signoff/demod_branch_mask.frozen.toml"]
 
 # Release 1.1: the branch mask, as a functional ECO on the routed database of release 1.0.
-# Everything below the frozen table repeats the release 1.0 configuration (demod.toml) unchanged.
+# Its frozen table is demod_branch_mask.frozen.toml. Everything below the goals repeats the
+# release 1.0 configuration (demod.toml) unchanged.
 design = "build/eco/branch_mask/design.json"
 
 [files]
@@ -9,12 +10,29 @@ synth = "build/eco/branch_mask/synth/demod.v"
 def = "build/flow/orfs/results/asap7/demod/branch_mask/6_final.def"
 gds = "build/flow/orfs/results/asap7/demod/branch_mask/6_final.gds"
 
-# The layout of release 1.0 is the start. Its pins, outline, placement and clock tree stay.
-[frozen]
-start = "build/flow/orfs/results/asap7/demod/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "to be listed"
+# Bounds of the ECO, set from the synthesized difference before the run (make eco-difference):
+# 1,103 cells to add (1,035 copied gates, 68 new flops) and 577 gates that then drive nothing,
+# each with 10% for repair; no cell of the release moved or resized; and three rerouted nets
+# for each added cell, its output and the cone inputs and dead-gate inputs it changes.
+[[goal]]
+figure = "cells_added"
+max = 1213
+
+[[goal]]
+figure = "cells_removed"
+max = 635
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3309
 
 # the stack cut at M7, as the set-up script builds it
 [platform]
