@@ -374,6 +374,19 @@ eco-branch-mask: $(ECO_DIR)/difference.txt flow/eco_patch.tcl
 	  $(BRANCH_MASK_RESULTS)/6_final.gds
 	cat $(BRANCH_MASK_REPORTS)/timing_6_final.rpt
 
+# picture of the ECO's layout, with the cells that it added and the release places of those that
+# it removed drawn over the units
+.PHONY: layout-picture-branch-mask
+
+layout-picture-branch-mask: flow/layout_picture.py
+	test -f $(BRANCH_MASK_RESULTS)/6_final.def || { echo "layout-picture-branch-mask: no ECO layout; run make eco-branch-mask first"; exit 1; }
+	test -f $(RESULTS)/6_final.def || { echo "layout-picture-branch-mask: no release layout; run make finish first"; exit 1; }
+	DEF=$(BRANCH_MASK_RESULTS)/6_final.def IMAGE=doc/layout_branch_mask.png KIT=$(KIT) \
+	  CORE_AREA="$$(sed -n 's/^export CORE_AREA = //p' build/flow/die.mk)" \
+	  ADDED_CELLS=$(BRANCH_MASK_REPORTS)/eco_cells_added.txt REMOVED_CELLS=$(BRANCH_MASK_REPORTS)/eco_cells_removed.txt \
+	  RELEASE_DEF=$(RESULTS)/6_final.def $(PYTHON_EXE) flow/layout_picture.py
+	ls -l doc/layout_branch_mask.png
+
 # hold buffers of the routed database by the class of endpoint they serve, at both corners
 hold-report: $(RESULTS)/6_final.def flow/hold_buffers.tcl flow/hold_summary.py
 	mkdir -p $(REPORTS)

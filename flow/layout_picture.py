@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 # usage: DEF=FILE IMAGE=FILE KIT=DIR CORE_AREA="X0 Y0 X1 Y1" layout_picture.py, from the project root
+# ECO layouts: ADDED_CELLS=LIST, and REMOVED_CELLS=LIST with RELEASE_DEF=FILE, each list "name master" a line
 
 import glob
 import os
@@ -44,6 +45,12 @@ FILL_MASTER = re.compile(r"^(FILLER|DECAP)")
 # as an area rather than as single cells.
 CLOSING = 0.5
 
+# Cells of an ECO are drawn grown by this on every side, so that a single cell still shows at the
+# picture's size.
+ECO_MARK = 0.9
+ADDED_COLOUR = "#000000"
+REMOVED_COLOUR = "#e6007e"
+
 IMAGE_WIDTH = 1800
 CHARACTER_WIDTH = 0.88
 
@@ -86,6 +93,42 @@ def read_lefs(folder):
                     sites[name] = size
                 kind = None
     return masters, sites
+
+
+def read_cell_list(path):
+    cells = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 2:
+            fail(f"{path}:{number} is not a cell name and its master")
+        cells[words[0]] = words[1]
+    if not cells:
+        fail(f"{path} lists no cells")
+    return cells
+
+
+def placed_cells(cells, components, path):
+    placed = {name: (master, box) for name, master, box, block in components}
+    region = db.Region()
+    for name, master in sorted(cells.items()):
+        if name not in placed:
+            fail(f"{name} of the list is not in {path}")
+        if placed[name][0] != master:
+            fail(f"{name} is {placed[name][0]} in {path}, not {master} as listed")
+        region.insert(placed[name][1])
+    return region
+
+
+def check_gone(cells, components, path):
+    for name, master, box, block in components:
+        if name in cells:
+            fail(f"{name} is listed as removed but is still in {path}")
 
 
 def def_statements(path):
@@ -310,6 +353,24 @@ def main():
     micron, die, rows, components, pins = read_def(def_path, masters, sites)
     core = db.Box(*[round(float(n) * micron) for n in core_numbers])
 
+    # cells of an ECO, if given
+    added_path = os.environ.get("ADDED_CELLS")
+    removed_path = os.environ.get("REMOVED_CELLS")
+    release_path = os.environ.get("RELEASE_DEF")
+    if bool(removed_path) != bool(release_path):
+        fail("REMOVED_CELLS and RELEASE_DEF go together")
+    added = removed = None
+    if added_path:
+        added_cells = read_cell_list(added_path)
+        added = (placed_cells(added_cells, components, def_path), len(added_cells))
+    if removed_path:
+        removed_cells = read_cell_list(removed_path)
+        release_micron, _, _, release_components, _ = read_def(release_path, masters, sites)
+        if release_micron != micron:
+            fail(f"{release_path} has {release_micron} units to the micron, {def_path} has {micron}")
+        check_gone(removed_cells, components, def_path)
+        removed = (placed_cells(removed_cells, release_components, release_path), len(removed_cells))
+
     picture = Picture(micron)
     row_layer = picture.layer("#f1f1e6")
     other_layer = picture.layer("#b4b4b4")
@@ -321,6 +382,8 @@ def main():
     output_layer = picture.layer("#c0392b")
     text_layer = picture.layer("#000000")
     note_layer = picture.layer("#505050")
+    removed_layer = picture.layer(REMOVED_COLOUR) if removed else None
+    added_layer = picture.layer(ADDED_COLOUR) if added else None
 
     # cells by unit
     regions = {unit: db.Region() for unit in unit_layers}
@@ -355,6 +418,10 @@ def main():
     picture.add(other_layer, other.merged())
     for unit, region in regions.items():
         picture.add(unit_layers[unit], region.merged().sized(closing).sized(-closing))
+    mark = picture.units(ECO_MARK)
+    for layer, eco in ((removed_layer, removed), (added_layer, added)):
+        if eco:
+            picture.add(layer, eco[0].sized(mark).merged())
     picture.outline(core_line_layer, core, 0.4)
     picture.outline(line_layer, die, 0.8)
 
@@ -440,7 +507,17 @@ def main():
     y -= row
     entries = [(unit_layers[unit], unit, counts[unit]) for unit, _ in UNITS]
     entries.append((other_layer, "clock tree, repair, tap, other", other_count))
-    for layer, words, count in entries:
+    if added or removed:
+        entries.append(None)
+    if removed:
+        entries.append((removed_layer, "removed, former place", removed[1]))
+    if added:
+        entries.append((added_layer, "added by the ECO", added[1]))
+    for entry in entries:
+        if entry is None:
+            y -= 0.5 * row
+            continue
+        layer, words, count = entry
         picture.box(layer, legend, y - swatch / 2, legend + swatch, y + swatch / 2)
         picture.text(text_layer, words, legend + swatch + 2, y, size)
         picture.text(text_layer, f"{count:,}", count_right, y, size, anchor="right")

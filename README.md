@@ -81,6 +81,7 @@ The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's
 | `make unit` | the unit testbenches of the FFT, the combiner and the pilot unit |
 | `make coverage-toggles`, `make coverage-toggles-faults` | toggle coverage of the RTL over the bench runs, and the report on a missing coverage file |
 | `make layout-picture` | doc/layout.png from the final DEF |
+| `make layout-picture-branch-mask` | doc/layout_branch_mask.png from the ECO's final DEF, with the cells that the ECO added and the former places of those that it removed |
 
 The project needs the `signoff` command installed on the machine (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, KLayout's Python module and Python 3. Synthesis, the router, the simulator and the equivalence checker are named in tools/, whose README.rst gives their versions and the step each one runs.
 
