@@ -286,13 +286,18 @@ check-floorplan:
 VARIANT ?= base
 SIGNOFF_ARGS ?=
 
+# Each step runs even after one fails, and the target fails at the end if any did. The sign-off
+# commands stand on lines of their own, so that make -n only lists them.
+SIGNOFF_FAILED := build/signoff/failed
+
 signoff: views
-	signoff run signoff/demod.toml -D variant=$(VARIANT) $(SIGNOFF_ARGS); status=$$?; \
+	mkdir -p build/signoff && rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/demod.toml -D variant=$(VARIANT) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k release-1.0 check-floorplan checks hold-report readback \
 	  CHECK_NETLIST=$(ORFS_WORK)/results/asap7/demod/$(VARIANT)/6_final.v \
-	  CHECK_GDS=$(ORFS_WORK)/results/asap7/demod/$(VARIANT)/6_final.gds || status=1; \
-	$(MAKE) --no-print-directory signoff-branch-mask || status=1; \
-	exit $$status
+	  CHECK_GDS=$(ORFS_WORK)/results/asap7/demod/$(VARIANT)/6_final.gds || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory signoff-branch-mask || touch $(SIGNOFF_FAILED)
+	test ! -f $(SIGNOFF_FAILED)
 
 # The rebuilt release 1.0 must equal layout run 7, the released database, byte for byte.
 release-1.0: $(RESULTS)/6_final.def
@@ -436,13 +441,15 @@ eco-faults:
 
 # The chains may differ by the flops that the ECO added, besides the one of the release.
 signoff-branch-mask: views-branch-mask
+	mkdir -p $(ECO_DIR) && rm -f $(ECO_DIR)/signoff.failed
 	python3 eco/frozen_table.py --check $(BRANCH_MASK_REPORTS)/eco_cells_removed.txt \
-	  $(BRANCH_MASK_REPORTS)/eco_cells_added.txt signoff/demod_branch_mask.frozen.toml; status=$$?; \
-	signoff run signoff/demod_branch_mask.toml $(SIGNOFF_ARGS) || status=1; \
+	  $(BRANCH_MASK_REPORTS)/eco_cells_added.txt signoff/demod_branch_mask.frozen.toml || touch $(ECO_DIR)/signoff.failed
+	signoff run signoff/demod_branch_mask.toml $(SIGNOFF_ARGS) || touch $(ECO_DIR)/signoff.failed
 	$(MAKE) --no-print-directory -k check-floorplan checks readback \
 	  FLOORPLAN_DEF=$(ECO_LAYOUT)/6_final.def FLOORPLAN_UNITS=$(ECO_SYNTH)/units.txt \
 	  CHAIN_SPREAD=$$((1 + $$(sed -n 's/^registers added  *\([0-9][0-9]*\)$$/\1/p' $(ECO_DIR)/difference.txt))) CHECK_RESULTS=$(ECO_LAYOUT) \
 	  CHECK_FLOORPLAN=$(RESULTS)/2_floorplan.def CHECK_DESIGN=$(ECO_DIR)/design.json \
 	  RESULTS=$(ECO_LAYOUT) VIEWS=$(ECO_VIEWS) READBACK=build/flow/readback_branch_mask \
-	  SIGNOFF_TIMING=build/signoff/demod_branch_mask/timing SCAN_TABLE=doc/scan_chains_branch_mask.rst || status=1; \
-	exit $$status
+	  SIGNOFF_TIMING=build/signoff/demod_branch_mask/timing SCAN_TABLE=doc/scan_chains_branch_mask.rst \
+	  || touch $(ECO_DIR)/signoff.failed
+	test ! -f $(ECO_DIR)/signoff.failed
