@@ -156,6 +156,35 @@ set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 report_step "release database read, [llength $held] cells held"
 
+# The release's logic meets an input port only behind the port buffer, which repair may have put
+# behind further buffers, so copied logic takes the net at the end of that chain and never the
+# port's own net.
+proc port_logic_net {port} {
+  set net [$port getNet]
+  set buffered 0
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      break
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+      break
+    }
+    set net [[$buffer findITerm Y] getNet]
+    set buffered 1
+  }
+  if {!$buffered} {
+    error "eco: input port [$port getName] has no buffer in the release database"
+  }
+  return $net
+}
+
 # edits
 proc net_of {source} {
   set block [ord::get_db_block]
@@ -170,7 +199,11 @@ proc net_of {source} {
       return $net
     }
     port {
-      return [[$block findBTerm $name] getNet]
+      set port [$block findBTerm $name]
+      if {$port eq "NULL"} {
+        error "eco: no port $name in the release database"
+      }
+      return [port_logic_net $port]
     }
     pin {
       set inst [$block findInst $name]
@@ -253,16 +286,13 @@ foreach sink $sinks {
       }
     }
     # the port buffer stays and takes the new logic
-    if {$driver ne {} && [string match BUF* [[$driver getMaster] getName]]} {
-      set iterm [$driver findITerm A]
-      lappend swept_nets [[$iterm getNet] getName]
-      $iterm disconnect
-      $iterm connect $net
-    } else {
-      $port disconnect
-      $port connect $net
-      lappend swept_nets [$old getName]
+    if {$driver eq {} || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      error "eco: output port $name has no buffer in the release database"
     }
+    set iterm [$driver findITerm A]
+    lappend swept_nets [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect $net
     continue
   }
   set iterm [[$block findInst $name] findITerm $pin]
