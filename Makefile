@@ -441,7 +441,7 @@ signoff-branch-mask: views-branch-mask
 	signoff run signoff/demod_branch_mask.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k check-floorplan checks readback \
 	  FLOORPLAN_DEF=$(ECO_LAYOUT)/6_final.def FLOORPLAN_UNITS=$(ECO_SYNTH)/units.txt \
-	  CHAIN_SPREAD=$$((1 + $$(sed -n 's/^registers added *//p' $(ECO_DIR)/difference.txt))) CHECK_RESULTS=$(ECO_LAYOUT) \
+	  CHAIN_SPREAD=$$((1 + $$(sed -n 's/^registers added  *\([0-9][0-9]*\)$$/\1/p' $(ECO_DIR)/difference.txt))) CHECK_RESULTS=$(ECO_LAYOUT) \
 	  CHECK_FLOORPLAN=$(RESULTS)/2_floorplan.def CHECK_DESIGN=$(ECO_DIR)/design.json \
 	  RESULTS=$(ECO_LAYOUT) VIEWS=$(ECO_VIEWS) READBACK=build/flow/readback_branch_mask \
 	  SIGNOFF_TIMING=build/signoff/demod_branch_mask/timing SCAN_TABLE=doc/scan_chains_branch_mask.rst || status=1; \
