@@ -13,11 +13,11 @@ Target                      Result                                              
 ==========================  ======================================================  ======
 ``make eco-synth``          ``build/eco/branch_mask/synth/demod.v``                 12 s
 ``make eco-difference``     ``difference.txt`` and the edits, beside it             4 min
-``make eco-branch-mask``    the variant's ``6_final`` odb, def, v, gds, spef and    43 s
+``make eco-branch-mask``    the variant's ``6_final`` odb, def, v, gds, spef and    49 s
                             sdc, and ``scan_chains.txt``
 ==========================  ======================================================  ======
 
-The layout ECO itself takes 19 s on 8 threads, and the final report and GDS
+The layout ECO itself takes 23 s on 8 threads, and the final report and GDS
 merge the rest. The whole stage, with synthesis and the difference, takes about
 5 minutes, against about 4 minutes for the release's flow from the RTL. The
 difference spends most of its time in the rounds of the equivalence check.
@@ -71,6 +71,14 @@ its synthesized drive. It takes the clock leaf of the nearest register on the
 same clock and gate, and joins the chain of the nearest flop on the same clock
 port, ahead of that flop. Only nets whose pins changed are routed again.
 
+A copied gate that reads an input port is connected behind the port's buffer,
+to the net that the release's logic reads for that port. Repair in release 1.0
+put further buffers ahead of some port buffers (``rst_core_n`` passes
+``load_slew5720``, ``load_slew10679`` and ``input181``), so the ECO follows the
+chain of single buffers from the port to its end. A changed output keeps its
+port buffer, which takes the new logic. The stage stops with an error if a port
+has no buffer.
+
 The whole block is then extracted and timed at SS and FF, and repaired with
 the release's cells held in place and size (``dont_touch``): repair may insert
 buffers and size the new cells. Nets that the repair changed are routed again.
@@ -80,35 +88,36 @@ stands, and new fillers fill the rest.
 =======================================  ============  ============
 Figure                                   After patch   After repair
 =======================================  ============  ============
-setup, SS (ps)                           -36.6 (9)     +4.9
+setup, SS (ps)                           -37.6 (9)     +4.5
 setup, FF (ps)                           +278.9        +278.9
-hold, SS (ps)                            +9.7          +9.7
+hold, SS (ps)                            +8.6          +8.6
 hold, FF (ps)                            +4.5          +4.5
 router violations                        0             0
 =======================================  ============  ============
 
 The five worst of the nine setup misses after the patch lay in the copied
 logic of the combiner's weighted terms, from ``u_combiner.phase`` through a mask
-select of fanout 56. Repair sized 12 new cells (10 threshold swaps) and buffered two
-nets. The release's hold at FF was unchanged, so no hold buffer was needed.
+select of fanout 56. Repair sized 16 new cells (13 threshold swaps) and buffered one
+net for slew. The release's hold at FF was unchanged, so no hold buffer was needed.
 Setup is repaired to 5 ps: repaired to 0 ps, the same logic read +0.1 ps in the
-ECO session and -0.5 ps in the final report after fill.
+ECO session and -0.5 ps in the final report after fill. The final report reads
++3.9 ps for setup at SS and +4.5 ps for hold at FF.
 
 ===============================  =======
 Figure against the release       Count
 ===============================  =======
-cells added                      1,105
+cells added                      1,104
 cells removed                    597
 cells resized                    0
 cells moved                      0
-nets routed again                1,944
-fillers put back                 108,071 of 109,206
+nets routed again                1,940
+fillers put back                 108,078 of 109,206
 ===============================  =======
 
 Of the removed cells, 578 are gates of the synthesized netlist and 19 are
 repair buffers of the release on the swept cones. The cells added are the
-1,035 copied gates, the 68 flops and the 2 repair buffers. The first detailed
-route started from 829 violations on the changed nets and ended with none.
+1,035 copied gates, the 68 flops and the repair buffer. The first detailed
+route started from 832 violations on the changed nets and ended with none.
 Two runs of the stage gave the same DEF and netlist, and two runs of the
 difference the same report and edits, byte for byte.
 
@@ -119,23 +128,70 @@ the scan shift check passed on its netlist.
 Sign-off
 --------
 
-``signoff run signoff/demod_branch_mask.toml --only slack,frozen,routing,placement``
-took about 7 minutes.
+``signoff run signoff/demod_branch_mask.toml --only
+electrical,slack,frozen,goals,routing,placement -j 4`` took 12 minutes.
 
-=========  ======  ==================================================================
-Check      Result  Note
-=========  ======  ==================================================================
-slack      pass    42 items, func and shift at SS, TT and FF; setup +22.4 ps,
-                   hold +4.2 ps (release 1.0: +22.4 and +3.9 ps)
-routing    pass    no violation
-placement  pass
-frozen     fail    placement: the 597 removed cells; clock_tree: the 68 added flops
-=========  ======  ==================================================================
+==========  ======  ===============================================================
+Check       Result  Note
+==========  ======  ===============================================================
+electrical  pass    13 items
+slack       pass    42 items, func and shift at SS, TT and FF; setup +22.4 ps,
+                    hold +4.2 ps (release 1.0: +22.4 and +3.9 ps)
+routing     pass    no violation
+placement   pass
+frozen      pass    the table excepts the 597 removed cells and the 68 added flops
+goals       error   6 of 7 met; ``bench_symbol_cycles`` is measured by the bench,
+                    which this selection leaves out
+==========  ======  ===============================================================
 
-The frozen check fails on exactly the cells that the ECO removes and the flops
-that it adds, which its table must list under ``except``. The stage writes
-them with their masters to ``eco_cells_removed.txt`` and
-``eco_cells_added.txt`` in the variant's reports.
+A second run with ``--only bench,goals`` met the goal on ``bench_symbol_cycles``
+(2,045 cycles), so each of the seven goals was met in one of the two runs. The
+sign-off's own count of rerouted nets is 2,738, within the goal of 3,309. The
+frozen table is written from the stage's lists of removed cells and added flops
+(``make eco-frozen-table``), and it did not change with the port fix below.
+
+Port connections
+----------------
+
+The full sign-off of the first layout failed one electrical rule::
+
+    FAIL  electrical   12 of 13 items passed
+        fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_core_n
+
+Synthesis of the patched sources builds the core reset as an ``AOI21`` of
+``rst_core_n``, ``scan_mode`` and ``u_core_reset.stages[1]``, and the reset's
+fan-in cone is copied with the changed registers. The synthesized netlist has
+no port buffers, so the edits name the ports themselves, and the stage
+connected the copied ``AOI21`` to the nets of both ports. Repair then buffered
+``scan_mode`` for slew (``load_slew10736``), which hid the same fault there.
+The stage now connects a copied gate behind the port's buffer chain (see
+Layout). The port nets of ``rst_core_n`` and ``scan_mode`` are again exactly
+those of release 1.0, each with its one buffer.
+
+=============================  ===========  ===========
+Figure                         Before       After
+=============================  ===========  ===========
+electrical items passed        12 of 13     13 of 13
+cells added                    1,105        1,104
+cells removed                  597          597
+cells moved or resized         0            0
+nets routed again (stage)      1,944        1,940
+repair buffers                 2            1
+setup, SS, after repair (ps)   +4.9         +4.5
+hold, FF, after repair (ps)    +4.5         +4.5
+sign-off setup, worst (ps)     +22.4        +22.4
+sign-off hold, worst (ps)      +4.2         +4.2
+=============================  ===========  ===========
+
+The copied reset logic (the inverter of ``u_core_reset.stages[1]``, the
+``AOI21``, an inverter and three ``BUFx24``) equals the release's own core
+reset nets ``_2358_`` (an ``AND2``, 114 loads) and ``_2359_`` (its ``INVx11``,
+387 loads) on the difference's random patterns. Reusing those nets would
+save these six cells. The ECO keeps its copy, because the equality was not
+proved and the release's drivers, which are held in size, would take about 30
+more pins spread over the pilot unit, the loops and the register file. A
+general reuse of equal release nets matched 279 of the 1,035 copied gates on
+the patterns, many of them rare functions that each need a proof.
 
 Trial patch
 -----------
@@ -151,8 +207,10 @@ margin just under 0.
 Not checked
 -----------
 
-The ECO netlist was not proved equal to the patched RTL, and sign-off's
-equivalence, DRC, antenna and power checks were not run. Detailed placement moved 250 copied cells
+The layout with the port fix was checked only by the sign-off checks listed
+above. Equivalence, gate simulation, DRC, LVS, power and IR drop passed in the
+full sign-off of the first layout and were not run again on this one. The kit
+has no antenna rules. Detailed placement moved 250 copied cells
 more than 12 rows from their first places (28.1 um at most), where cones whose
 inputs lie far apart meet in a narrow channel between memories. The timing
 met, and the placement was not refined.
