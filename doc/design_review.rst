@@ -107,24 +107,24 @@ The block plan was reviewed before design work by reviewers who had no part in i
      - Branches 0 to 2 at signal power S and branch 3 with interference of 100 S per carrier, ``BRANCH`` = 0x7. If the pilot phase sums still take branch 3, its noise (standard deviation about 656 S) swamps the 134 S margin of the true phase, about seven frames in ten are judged phase-mismatched and not output, and repeated equal offsets re-align and restart the warm-up.
      - high
      - ``P_q`` takes the mask too. With every branch disabled the frame is taken as phase-matched and the offset is left as it was.
-     - runs ``branch_interference`` (branch 3 masked under interference, output continues, no re-alignment) and ``branch_off`` (every branch disabled, then enabled)
+     - cases ``branch_interference`` (branch 3 masked under interference, output continues, no re-alignment) and ``branch_off`` (every branch disabled, then enabled)
    * - E2
      - Branch 3 masked under interference until frame 99 and enabled again for frame 101. The grid of 101 extrapolates from history rows of frames 94 to 99, all written under interference, and the loop sums of 101 to 103 take ``R`` from 97 to 99, so the loops get up to 0.04 turn per frame of false drift.
      - high
      - A branch enabled again stays out of the loop-error and combining sums until eight good frames have written the history since its bit rose, by a hold-off count per branch in the pilot unit, which sends the effective mask down the descriptor.
-     - run ``branch_return``, checked against the model frame by frame through the hold-off, with ``BRANCH.ACTIVE`` read in each frame
+     - case ``branch_return``, checked against the model frame by frame through the hold-off, with ``BRANCH.ACTIVE`` read in each frame; case ``branch_hold`` (all four branches held off at once, with a bad frame)
    * - E3
      - Frame N - 1 with 0xF and frame N with 0xE. The combiner loads N's record when it issues carrier 511 of N - 1, while the sums of carriers 509 to 511 are still in its pipeline, so they would take N's mask, and carrier 509 would have ``H_0 Y_0`` in ``Z`` but not its weight.
      - high
      - The mask is carried with each carrier to every sum of the combiner.
-     - run ``branch_switch`` (mask changed between consecutive output frames, every carrier of both checked)
+     - case ``branch_switch`` (mask changed between consecutive output frames, every carrier of both checked)
    * - E4
      - Release 1.0 has +3.9 ps of hold at FF. Incremental routing moves neighbouring wires and new sinks shift their leaf's clock arrival, so an unchanged endpoint can fall to about -3 ps, and a repair limited to the changed endpoints leaves it.
      - medium
      - After the ECO route the whole block is timed with extracted parasitics at SS and FF, every failing endpoint is repaired, and the nets that the repair changed are routed again.
-     - the ECO's sign-off run (slack in both modes at SS and FF)
+     - the ECO's sign-off run (slack in both modes at SS, TT and FF: setup +22.4 ps, hold +4.2 ps)
    * - E5
      - Gating about eight 29-bit terms and replacing the whole fan-in cones of the changed accumulators, the register read select and the load selects adds about 600 to 900 cells and removes several hundred, about 1% of the block, not the 0.5% first counted.
      - medium
      - The size of the change and the ECO's goals are set from the copied cones, measured on the synthesized difference before the ECO is run.
-     - the ECO's run record and its sign-off goals on cells added, removed and moved
+     - the ECO's run record and its sign-off goals on cells added, removed and moved (the difference gave 1,103 cells to add and 577 to remove; the layout added 1,104 and removed 597, within 1,213 and 635)

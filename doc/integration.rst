@@ -129,3 +129,28 @@ Power
 =====
 
 The sign-off run of layout run 7 gave 127.0 mW at the 943 ps core clock on the ``workload`` run of the testbench (sustained traffic at the minimum prefix), 83.9 mW of it in the memories, which are the specification's 4 mW each. Power and drop are estimates, because the memories have typical-only views.
+
+Release 1.1
+===========
+
+Release 1.1 adds the ``BRANCH`` register (interface document, Registers), by which software takes a diversity branch out of service without a core reset. It is a functional ECO on the routed layout of release 1.0: the pins, the outline, the placement of every release cell and the clock tree are unchanged, as the sign-off's frozen check confirms, so the chip's floorplan, supply and port connections stay as they are. The views of release 1.1 are built by ``make signoff`` from the ECO's layout into build/flow/views_branch_mask/ and read back in the same way as those of release 1.0. In the clean-checkout run of commit c20d2e9 its abstract was identical to that of release 1.0, byte for byte. Its timing views, netlist and GDS must replace those of release 1.0, because the logic inside the block changed, and the 20 ps hold margin at the block pins still holds for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - clock latency of ``clk_core`` at SS
+     - 331.4 ps
+     - 331.7 ps
+   * - power on the workload
+     - 127.0 mW
+     - 127.2 mW
+   * - static drop, worst rail
+     - 11.9 mV (1.70%)
+     - 11.9 mV (1.70%)
+
+The ECO added its 68 new flops to the core chains whose flops lay nearest, so chain 2 now holds 1,849 flops, chain 3 1,802 and chain 4 1,798, and the longest chain sets the shift time. The chains of release 1.1 below were traced on its routed database.
+
+.. include:: scan_chains_branch_mask.rst

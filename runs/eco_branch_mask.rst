@@ -204,13 +204,85 @@ by 158.6 ps after the patch and met after repair. A hold margin of 1 ps there
 padded 1,657 ends that met hold, with 1,692 buffers, so the repair now uses a
 margin just under 0.
 
+Release 1.1
+-----------
+
+``make signoff`` on a clean checkout of commit c20d2e9 rebuilt release 1.0 from
+the RTL, found its netlist and DEF identical to those of layout run 7
+(``runs/release_1_0.sha256``), signed it off, ran the ECO stage on it and
+signed off the result, in 63 minutes with the flow on 8 threads::
+
+    SIGNOFF PASS demod: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    6_final.v: OK
+    6_final.def: OK
+    frozen table: PASS signoff/demod_branch_mask.frozen.toml lists the ECO's removed cells and added flops
+    SIGNOFF PASS demod_branch_mask: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every own check passed on the ECO's layout: the floorplan check (chains within
+the 69 flops that the ECO may add), the starting utilization of the shared
+floorplan (56.22%), the four-state reset simulation of the patched RTL, the
+scan shift through all 12 chains (19,172 flops, 1,977 shifts), the SLVT share
+(5.8%) and the metal stack. Its views were built and each one read back, and
+its chains traced (doc/scan_chains_branch_mask.rst).
+
+==================================  =============  =============
+Sign-off figure                     Release 1.0    Release 1.1
+==================================  =============  =============
+setup, func, SS (ps)                +22.4          +22.4
+hold, FF, both modes (ps)           +3.9           +4.2
+hold, SS (ps)                       +13.1          +11.7
+setup on ``scan_en``, shift (ps)    +3,254         +3,253
+clock latency, ``clk_core`` (ps)    331.4          331.7
+cells placed                        82,809         83,316
+cell area (um2)                     13,800         13,865
+wire length (um)                    433,948        446,207
+power on ``workload`` (mW)          127.0          127.2
+IR drop, VDD                        1.70% 11.9 mV  1.70% 11.9 mV
+IR drop, VSS                        1.58%          1.59%
+cells added, removed, moved         --             1,104, 597, 0
+nets rerouted (sign-off's count)    --             2,738
+lines, branches covered             98.0%, 96.2%   98.4%, 97.0%
+mutants, all and control            30/30, 17/20   30/30, 17/20
+==================================  =============  =============
+
+The worst setup path is the same FFT rotator path in both releases, and the
+worst hold at FF moved from an interpolator scan link (+3.9 ps) to an FFT
+delay register (+4.2 ps). The ECO's own logic has about 4 ps of setup slack by
+the flow's timer and more by the sign-off's. The goals held: 1,104 cells added
+against 1,213, 597 removed against 635, none moved or resized, and 2,738 nets
+rerouted against 3,309.
+
+Failed on the way
+-----------------
+
+* The bench of release 1.1 first had 17 runs, and the sign-off takes twelve at
+  most. The patched testbench now runs a list of cases in one run, with all
+  three resets held between them, and six release 1.0 runs go on with one
+  case each (doc/plan.rst, Verification).
+* The first mutant run on the patched RTL left two survivors in the new logic:
+  a hold-off count of branch 0 that takes bad frames, while no case held
+  branch 0 off during a bad frame, and a grid mask latched late, which shows
+  only when a frame starts before the previous grid is complete. The case ``branch_hold`` now catches both.
+* The first full sign-off failed on the port buffer of ``rst_core_n`` (Port
+  connections above).
+
 Not checked
 -----------
 
-The layout with the port fix was checked only by the sign-off checks listed
-above. Equivalence, gate simulation, DRC, LVS, power and IR drop passed in the
-full sign-off of the first layout and were not run again on this one. The kit
-has no antenna rules. Detailed placement moved 250 copied cells
-more than 12 rows from their first places (28.1 um at most), where cones whose
-inputs lie far apart meet in a narrow channel between memories. The timing
-met, and the placement was not refined.
+The equivalence of the ECO's netlist with the patched RTL rests, for 1,907 of
+59,139 compare points (in the combiner), on 20,000 random cycles, and was
+made with ``scan_en`` at 0 only. Hold at FF was timed with the kit's one set of
+RC rules, so not at minimum RC. DRC ran on 99 of the die's 494 windows and left
+270,932 markers in 15 rule classes that stock blocks also break unjudged. LVS
+traced metal to pins and extracted no device, with the memories as black boxes.
+The kit has no antenna rules. Memory timing, power and drop rest on
+typical-only views and are estimates.
+
+A write to ``BRANCH`` in the very cycle of an accepted start is not tested at
+the ports, since no port shows that cycle. The unit testbenches, toggle coverage
+and the hold report by class were not run on the patched design. The copied
+reset logic duplicates six cells of the release's reset tree (Port
+connections). Detailed placement moved 250 copied cells more than 12 rows from
+their first places (28.1 um at most), where cones whose inputs lie far apart
+meet in a narrow channel between memories. The timing met, and the placement
+was not refined.

@@ -30,6 +30,7 @@ Run    Stage          WNS (ps)  TNS (ps)     Hold (ps)  Over-   DRC    Area     
 7c     GDS            +15.1     0.0          +1.2       0       --     not kept            rules after the tree, no global-route repair
 7d     route          --        --           --         0       1      not kept            hold misses repaired on the global routes
 7      GDS            +13.9     0.0          +4.5       0       0      27,647 um2, 61%     7d with the router's knot routed again
+8      ECO to GDS     +3.9      0.0          +4.5       --      0      27,711 um2, 61%     release 1.1, branch mask on run 7
 =====  =============  ========  ===========  =========  ======  =====  ==================  ==========================================
 
 Run 6 went through the whole sign-off run (first_signoff). Sign-off timed it at
@@ -62,3 +63,10 @@ Run 7 is release 1.0, signed off from a clean checkout (release).
 
 The hand-off views of each signed-off layout are read back, each in a session
 of its own, and its scan chains traced on the routed database (view_readback).
+
+Run 8 is release 1.1: the branch mask as a functional ECO on the routed
+database of run 7, with 1,104 cells added, 597 removed and none moved, signed
+off from a clean checkout together with a rebuild of release 1.0
+(eco_branch_mask). It had no global route of its own, and its setup figure is
+that of the flow's timer after fill; the sign-off timed the whole block at
++22.4 ps, on the same path of the FFT as in run 7.

@@ -6,13 +6,20 @@
 
 The picture shows the final placement of layout run 7, drawn by `make layout-picture` with the wiring and the power grid left out: the memories by function, the standard cells coloured by unit, and the pins by edge.
 
+Release 1.1 adds a branch mask (register `BRANCH`), by which software takes a diversity branch out of service without a core reset. It was made as a functional ECO on the routed layout of release 1.0. The second picture, drawn by `make layout-picture-branch-mask`, shows the ECO's layout with the cells that it added in black and the former places of those that it removed in magenta.
+
+![layout of release 1.1](doc/layout_branch_mask.png)
+
 ## Releases
 
 | Version | Commit | Verdict | Date of the run |
 |---|---|---|---|
 | 1.0 | 6905efa (tag `v1.0`) | SIGNOFF PASS in `make signoff` on a clean checkout, and in `signoff run --release` on the same layout (runs/release.rst) | 2026-12-20 |
+| 1.1 | c20d2e9 (tag `v1.1`) | SIGNOFF PASS for release 1.1 and for the rebuilt release 1.0 in one `make signoff` on a clean checkout, with every own check passing (runs/eco_branch_mask.rst) | 2026-12-21 |
 
 ## Targets and results
+
+### Release 1.0
 
 Figures come from `make signoff` on a clean checkout of commit 6905efa (layout run 7 in runs/runs.rst, release 1.0), unless the row says otherwise.
 
@@ -46,27 +53,74 @@ Power and IR drop are estimates, because the memories have typical-only views an
 
 A bit of the RTL counts as toggled once it has both risen and fallen in some run. The simulator gives each bit a 0->1 point and a 1->0 point and merges the instances of a module, so a bit counts for all its instances together. Every register array of the RTL is counted. The testbench and the memory and cell models are left out, because they stand in for the bench, the macros and the kit's cells, whose pins are counted in the RTL that drives them. Parameters, int variables and function locals carry no toggle points. Toggles have no bar. The lowest modules are frame_tracker (44.3%), reg_file (74.6%), reg_port (77.6%) and framer (80.3%). The misses are mostly the second entry of the frame tracker's descriptor queue, which never toggles, and the bits of register fields, addresses and read data that no run sets, or sets and never clears. build/coverage/toggles.txt gives every module and build/coverage/untoggled.txt every bit that was missed.
 
+### Release 1.1
+
+Figures come from `make signoff` on a clean checkout of commit c20d2e9 (layout run 8, the ECO on run 7), which also rebuilt release 1.0 identical to run 7, unless the row says otherwise. Targets that the ECO leaves as in release 1.0 (port budgets, latencies, outline) were checked again by the same run.
+
+| Target | Specification | Result |
+|---|---|---|
+| branch mask | `BRANCH` at 0x0A, masked sums, eight-frame hold-off, all-disabled rule (doc/interface.rst; doc/plan.rst, Branch mask) | six cases, each chained after a release 1.0 run, every carrier compared with the model; review cases E1 to E5 covered (doc/design_review.rst) |
+| release 1.0 behaviour at the reset value | every output, cycle for cycle | the twelve release 1.0 cases come out of the patched model byte for byte and pass on the patched RTL and on the ECO's netlist (bench and gate simulation) |
+| core clock, SS, 5% OCV, 3% setup uncertainty | 943 ps | met, setup slack +22.4 ps (func) |
+| hold at FF, 10 ps uncertainty | no negative slack | met, +4.2 ps in both modes |
+| scan | shift and capture at 100 MHz, full scan | met, setup +3,253 ps on `scan_en`; 12 chains, 19,172 flops, flushed by the scan shift check |
+| size of the ECO, set from the synthesized difference | at most 1,213 cells added and 635 removed, none moved or resized, at most 3,309 nets rerouted | 1,104 added, 597 removed, 0 moved, 0 resized, 2,738 nets rerouted |
+| frozen layout | ports, pin shapes and order, outline, placement and clock tree of release 1.0 | unchanged, but for the 597 removed cells and 68 added flops that the frozen table lists by name |
+| instances | ceiling of 100,000 | 76,372 cells at synthesis of the patched RTL, 83,316 placed |
+| outline and utilization | as release 1.0 | 250.614 x 187.920 um, 56.2% at the shared floorplan, 61.3% final |
+| SLVT share | at most 25% | 5.8% |
+| static IR drop, each SRAM at 4 mW | at most 3% per rail | 1.70% (11.9 mV) |
+| stack | no shape on V7, M8, V8, M9 | none |
+| routing, DRC and LVS | clean | as for release 1.0: the router ends with 0 violations, DRC clean on 99 of 494 windows, LVS traced metal to pins |
+| power | estimate | 127.2 mW on the workload, 83.9 mW of it in the memories |
+| coverage of the patched RTL | lines and branches at least 90% | lines 98.4%, branches 97.0% |
+| mutants of the patched RTL | 26 of 30, 14 of 20 in control logic | 30 of 30 and 17 of 20 |
+
+### What the sign-off left out
+
+The sign-off's notes name these limits of its checks, for both releases.
+
+| Check | Release 1.0 | Release 1.1 |
+|---|---|---|
+| equivalence of the final netlist with the RTL | 57,021 of 58,935 compare points proved, the other 1,914 (in the combiner) run over 20,000 random cycles, with `scan_en` at 0 only | 57,232 of 59,139 proved, the other 1,907 (in the combiner) run over 20,000 random cycles, with `scan_en` at 0 only |
+| hold at FF | timed with the kit's one set of RC rules, so not at minimum RC | the same |
+| DRC | 270,498 markers in 15 rule classes that stock blocks also break, not judged; 99 of 494 windows checked | 270,932 markers in the same 15 classes, not judged; 99 of 494 windows |
+| LVS | no device extracted, memories as black boxes | the same |
+| memories | timing, power and drop on typical-only views, so estimates | the same |
+
 ## Status
 
-Release 1.0 is signed off: `make signoff` on a clean checkout of commit 6905efa rebuilt the layout from RTL to GDS and gave SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels and faults had nothing to judge), its netlist and DEF were identical to those of layout run 7, and the project's own checks and the read-back of every view passed. `signoff run --release` on the same layout also gave SIGNOFF PASS. signoff/pending is empty.
+Release 1.0 is signed off: `make signoff` on a clean checkout of commit 6905efa rebuilt the layout from RTL to GDS and gave SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels and faults had nothing to judge), its netlist and DEF were identical to those of layout run 7, and the project's own checks and the read-back of every view passed. `signoff run --release` on the same layout also gave SIGNOFF PASS.
 
-Layout run 7 replaced run 6. Its hold repair was taken apart by class and now pads only real misses (2,446 hold buffers where run 6 had 5,283; runs/hold_repair.rst), and `scan_en` is timed in shift mode instead of being held there (runs/scan_enable.rst). `make signoff` builds the hand-off views from the signed-off layout and reads each of them back (runs/view_readback.rst).
+Release 1.1 is signed off: `make signoff` on a clean checkout of commit c20d2e9 rebuilt release 1.0, found its netlist and DEF identical to those of layout run 7 and signed it off again, ran the ECO stage on it, and gave SIGNOFF PASS for release 1.1 (30 checks passed, the frozen check among them; antenna, rebuilt, levels and faults had nothing to judge). Every own check passed on the ECO's layout, and its views were read back. signoff/pending is empty.
 
-Closed: the specification and interface, the bit-exact model, the full RTL, the testbench with twelve runs, mutants and coverage, the flow from synthesis to GDS with its own floorplan, power grid, scan, clock-tree and routing scripts, the hold repair, the hand-off views with their read-back and the scan chain list, the integration notes, and the sign-off in both modes at every corner.
+Layout run 7 replaced run 6. Its hold repair was taken apart by class and now pads only real misses (2,446 hold buffers where run 6 had 5,283; runs/hold_repair.rst), and `scan_en` is timed in shift mode instead of being held there (runs/scan_enable.rst). `make signoff` builds the hand-off views from each signed-off layout and reads each of them back (runs/view_readback.rst).
 
-Open:
+Closed in release 1.0: the specification and interface, the bit-exact model, the full RTL, the testbench with twelve runs, mutants and coverage, the flow from synthesis to GDS with its own floorplan, power grid, scan, clock-tree and routing scripts, the hold repair, the hand-off views with their read-back and the scan chain list, the integration notes, and the sign-off in both modes at every corner.
+
+Closed in release 1.1: the branch mask's specification with the review cases E1 to E5, the model, RTL, testbench and case changes as patches that make applies to a copy (eco/branch_mask/), six cases chained onto release 1.0 bench runs, coverage and mutants of the patched RTL, the ECO stage (difference by function, cones copied into the routed database, new flops stitched into the scan chains, repair at SS and FF, fill and GDS; runs/eco_branch_mask.rst), its sign-off configuration with the frozen table and goals, its views and their read-back, and the sign-off of both releases in one run.
+
+Open in release 1.0:
 
 - Three mutants survive the sign-off's mutant check, for the reasons given in doc/plan.rst (Verification). The pilot unit's testbench catches one of them (history reads on branches 1 to 3) by counting the reads. The catch of the lost reset of `row_valid` depends on one exact cycle of the frozen RTL's schedule.
 - The memory timing, power and IR figures rest on typical-only views and are estimates, and the memories' GDS cells are the kit's empty placeholders.
-- DRC was run by the sign-off on a fifth of the die's windows, and LVS traced metal to pins without extracting devices (table above).
+- DRC was run by the sign-off on a fifth of the die's windows, and LVS traced metal to pins without extracting devices (tables above).
 - 1,504 hold buffers stay on scan links, whose need is inherent at FF; restitching the chains by clock arrival after the tree was not tried.
-- The ECO stage exists but had nothing to repair.
+- The timing ECO stage (`make eco`) had nothing to repair on release 1.0.
 
-The RTL is frozen with `WORD_BITS` 14 and the die of 250.614 x 187.920 um (47,095 um2) that 56% starting utilization of the first 14-bit synthesis gives. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
+Open in release 1.1:
+
+- The same three mutants survive on the patched RTL, and the open items of release 1.0 above hold for it too.
+- A write to `BRANCH` in the very cycle of an accepted start is not tested at the ports, because no port shows in which cycle a start is accepted.
+- The copied cones carry their own copy of the core reset's buffering (six cells), which reusing the release's proved-equal reset nets would save.
+- The 68 new flops joined the core chains nearest to them, so the core chains now differ by up to 56 flops, and the longest sets the shift time.
+- The unit testbenches, toggle coverage and the hold report by class were not run on the patched design.
+
+The RTL of release 1.0 is frozen with `WORD_BITS` 14 and the die of 250.614 x 187.920 um (47,095 um2) that 56% starting utilization of the first 14-bit synthesis gives. Later changes come as ECOs with their patches in eco/, as release 1.1 does, and need a reason from a report, a review or a failing test, named in their commit.
 
 ## Build and test
 
-The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the equivalence of that netlist with the RTL, the early sign-off on the placed design, the floorplan and scan check, the three unit testbenches and the toggle coverage. It took 13 minutes on 4 threads on a clean checkout of commit 087a4a7, with an empty HOME.
+The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the equivalence of that netlist with the RTL, the early sign-off on the placed design, the floorplan and scan check, the three unit testbenches, the toggle coverage, and the bench, coverage and mutants of the patched design of release 1.1. It leaves out the layout of release 1.1 and the gate simulation, equivalence and layout checks of both releases, which `make signoff` runs. It took 13 minutes on 4 threads on a clean checkout of commit 087a4a7, with an empty HOME.
 
 | Target | What it does |
 |---|---|
@@ -76,7 +130,12 @@ The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's
 | `make views` | GDS, abstract LEF, Liberty and SPEF per corner, netlist and SDC by mode |
 | `make readback`, `make readback-faults` | each hand-off view read back in a session of its own and the scan chains traced, and each read-back on its bad input |
 | `make hold-report` | the hold buffers of the routed database by the class of endpoint they serve |
-| `make signoff` | the whole flow, the views, the full sign-off run, the project's own checks, the hold report and the read-back |
+| `make signoff` | release 1.0 from the RTL with its views, sign-off, own checks, hold report and read-back, the check that its netlist and DEF equal layout run 7 (`make release-1.0`), then the same for release 1.1 (`make signoff-branch-mask`) |
+| `make eco-source` | the sources of release 1.1: a copy with the patches of eco/branch_mask/ applied, the release 1.0 cases checked unchanged and the new cases written |
+| `make eco-synth`, `make eco-difference` | synthesis of the patched copy, and its difference from release 1.0 by function, which sets the ECO's goals |
+| `make eco-branch-mask` | the ECO stage on the routed database of release 1.0, to GDS |
+| `make eco-frozen-table`, `make eco-faults` | the frozen table of the release 1.1 sign-off from the ECO's lists, and the table's check and the difference on their bad inputs |
+| `make views-branch-mask`, `make signoff-branch-mask` | the views of release 1.1, and its sign-off with the own checks and the read-back |
 | `make checks`, `make check-faults` | the own checks, and each one on its bad input |
 | `make unit` | the unit testbenches of the FFT, the combiner and the pilot unit |
 | `make coverage-toggles`, `make coverage-toggles-faults` | toggle coverage of the RTL over the bench runs, and the report on a missing coverage file |
