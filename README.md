@@ -120,7 +120,7 @@ The RTL of release 1.0 is frozen with `WORD_BITS` 14 and the die of 250.614 x 18
 
 ## Build and test
 
-The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the equivalence of that netlist with the RTL, the early sign-off on the placed design, the floorplan and scan check, the three unit testbenches, the toggle coverage, and the bench, coverage and mutants of the patched design of release 1.1. It leaves out the layout of release 1.1 and the gate simulation, equivalence and layout checks of both releases, which `make signoff` runs. It took 13 minutes on 4 threads on a clean checkout of commit 087a4a7, with an empty HOME.
+The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the equivalence of that netlist with the RTL, the early sign-off on the placed design, the floorplan and scan check, the three unit testbenches, the toggle coverage, and the bench, coverage and mutants of the patched design of release 1.1. It leaves out the layout of release 1.1 and the gate simulation, equivalence and layout checks of both releases, which `make signoff` runs. It took 22 minutes on 4 threads on a clean checkout of commit c20d2e9, with an empty HOME, against the 20 minutes aimed at; the mutant check of release 1.1 takes 8 of them.
 
 | Target | What it does |
 |---|---|
