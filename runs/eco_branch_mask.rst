@@ -218,6 +218,11 @@ signed off the result, in 63 minutes with the flow on 8 threads::
     frozen table: PASS signoff/demod_branch_mask.frozen.toml lists the ECO's removed cells and added flops
     SIGNOFF PASS demod_branch_mask: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+On the same layout, ``signoff run signoff/demod_branch_mask.toml --record``
+gave SIGNOFF PASS (29 passed, the record being written) in 26 minutes and wrote
+the release's rows of runs/signoff.csv, and ``--release`` then gave SIGNOFF
+PASS (30 passed, the record within its bounds) in 24 minutes.
+
 Every own check passed on the ECO's layout: the floorplan check (chains within
 the 69 flops that the ECO may add), the starting utilization of the shared
 floorplan (56.22%), the four-state reset simulation of the patched RTL, the

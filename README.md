@@ -15,7 +15,7 @@ Release 1.1 adds a branch mask (register `BRANCH`), by which software takes a di
 | Version | Commit | Verdict | Date of the run |
 |---|---|---|---|
 | 1.0 | 6905efa (tag `v1.0`) | SIGNOFF PASS in `make signoff` on a clean checkout, and in `signoff run --release` on the same layout (runs/release.rst) | 2026-12-20 |
-| 1.1 | c20d2e9 (tag `v1.1`) | SIGNOFF PASS for release 1.1 and for the rebuilt release 1.0 in one `make signoff` on a clean checkout, with every own check passing (runs/eco_branch_mask.rst) | 2026-12-21 |
+| 1.1 | c20d2e9 (tag `v1.1`) | SIGNOFF PASS for release 1.1 and for the rebuilt release 1.0 in one `make signoff` on a clean checkout, with every own check passing, and in `signoff run --release` on the same layout (runs/eco_branch_mask.rst) | 2026-12-21 |
 
 ## Targets and results
 
@@ -92,7 +92,7 @@ The sign-off's notes name these limits of its checks, for both releases.
 
 Release 1.0 is signed off: `make signoff` on a clean checkout of commit 6905efa rebuilt the layout from RTL to GDS and gave SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels and faults had nothing to judge), its netlist and DEF were identical to those of layout run 7, and the project's own checks and the read-back of every view passed. `signoff run --release` on the same layout also gave SIGNOFF PASS.
 
-Release 1.1 is signed off: `make signoff` on a clean checkout of commit c20d2e9 rebuilt release 1.0, found its netlist and DEF identical to those of layout run 7 and signed it off again, ran the ECO stage on it, and gave SIGNOFF PASS for release 1.1 (30 checks passed, the frozen check among them; antenna, rebuilt, levels and faults had nothing to judge). Every own check passed on the ECO's layout, and its views were read back. signoff/pending is empty.
+Release 1.1 is signed off: `make signoff` on a clean checkout of commit c20d2e9 rebuilt release 1.0, found its netlist and DEF identical to those of layout run 7 and signed it off again, ran the ECO stage on it, and gave SIGNOFF PASS for release 1.1 (30 checks passed, the frozen check among them; antenna, rebuilt, levels and faults had nothing to judge). Every own check passed on the ECO's layout, and its views were read back. `signoff run --release` on the same layout also gave SIGNOFF PASS. signoff/pending is empty.
 
 Layout run 7 replaced run 6. Its hold repair was taken apart by class and now pads only real misses (2,446 hold buffers where run 6 had 5,283; runs/hold_repair.rst), and `scan_en` is timed in shift mode instead of being held there (runs/scan_enable.rst). `make signoff` builds the hand-off views from each signed-off layout and reads each of them back (runs/view_readback.rst).
 
