@@ -224,11 +224,17 @@ readback-faults: kit
 # folder with one coverage file missing, which it must fail
 TOGGLES := build/coverage
 
-.PHONY: coverage-toggles coverage-toggles-faults
+.PHONY: coverage-toggles coverage-toggles-faults coverage-toggles-branch-mask
 
 coverage-toggles:
 	python3 checks/toggle_coverage.py run design.json $(TOGGLES) --threads $(THREADS)
 	python3 checks/toggle_coverage.py report design.json $(TOGGLES)/runs $(TOGGLES)/toggles.txt
+
+# the same over the bench runs of the patched design of release 1.1
+coverage-toggles-branch-mask: eco-source
+	python3 checks/toggle_coverage.py run $(ECO_DIR)/design.json $(TOGGLES)_branch_mask --threads $(THREADS)
+	python3 checks/toggle_coverage.py report $(ECO_DIR)/design.json $(TOGGLES)_branch_mask/runs \
+	  $(TOGGLES)_branch_mask/toggles.txt
 
 coverage-toggles-faults:
 	rm -rf $(TOGGLES)/faults && mkdir -p $(TOGGLES)/faults/runs
@@ -239,8 +245,8 @@ coverage-toggles-faults:
 
 # CI: sign-off of the sources, the flow through global placement with its checks, the netlist
 # against the RTL, the early sign-off, the floorplan check, the unit testbenches, toggle coverage
-# and the patched design of release 1.1
-ci: ci-signoff ci-flow equivalence early check-floorplan unit coverage-toggles ci-branch-mask
+# and the bench, coverage, mutants and toggles of the patched design of release 1.1
+ci: ci-signoff ci-flow equivalence early check-floorplan unit coverage-toggles ci-branch-mask coverage-toggles-branch-mask
 
 # unit testbenches of the FFT, the combiner and the pilot unit, against the model
 unit:

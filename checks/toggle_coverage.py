@@ -27,7 +27,8 @@ class CoverageError(Exception):
 
 
 def run_name(plusargs):
-    return ",".join(word.lstrip("+") for word in plusargs.split())
+    # the case folder of a patched copy is no part of a run's name
+    return ",".join(word.lstrip("+") for word in plusargs.split() if not word.startswith("+cases="))
 
 
 # build and runs

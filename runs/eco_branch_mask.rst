@@ -284,8 +284,8 @@ The kit has no antenna rules. Memory timing, power and drop rest on
 typical-only views and are estimates.
 
 A write to ``BRANCH`` in the very cycle of an accepted start is not tested at
-the ports, since no port shows that cycle. The unit testbenches, toggle coverage
-and the hold report by class were not run on the patched design. The copied
+the ports, since no port shows that cycle. The unit testbenches and the hold report
+by class were not run on the patched design. The copied
 reset logic duplicates six cells of the release's reset tree (Port
 connections). Detailed placement moved 250 copied cells more than 12 rows from
 their first places (28.1 um at most), where cones whose inputs lie far apart

@@ -73,7 +73,7 @@ Figures come from `make signoff` on a clean checkout of commit c20d2e9 (layout r
 | stack | no shape on V7, M8, V8, M9 | none |
 | routing, DRC and LVS | clean | as for release 1.0: the router ends with 0 violations, DRC clean on 99 of 494 windows, LVS traced metal to pins |
 | power | estimate | 127.2 mW on the workload, 83.9 mW of it in the memories |
-| coverage of the patched RTL | lines and branches at least 90% | lines 98.4%, branches 97.0% |
+| coverage of the patched RTL | lines and branches at least 90%, toggles reported | lines 98.4%, branches 97.0%; toggles 96.1% or 34,270 of 35,661 bits (`make coverage-toggles-branch-mask`, in CI) |
 | mutants of the patched RTL | 26 of 30, 14 of 20 in control logic | 30 of 30 and 17 of 20 |
 
 ### What the sign-off left out
@@ -114,13 +114,13 @@ Open in release 1.1:
 - A write to `BRANCH` in the very cycle of an accepted start is not tested at the ports, because no port shows in which cycle a start is accepted.
 - The copied cones carry their own copy of the core reset's buffering (six cells), which reusing the release's proved-equal reset nets would save.
 - The 68 new flops joined the core chains nearest to them, so the core chains now differ by up to 56 flops, and the longest sets the shift time.
-- The unit testbenches, toggle coverage and the hold report by class were not run on the patched design.
+- The unit testbenches and the hold report by class were not run on the patched design.
 
 The RTL of release 1.0 is frozen with `WORD_BITS` 14 and the die of 250.614 x 187.920 um (47,095 um2) that 56% starting utilization of the first 14-bit synthesis gives. Later changes come as ECOs with their patches in eco/, as release 1.1 does, and need a reason from a report, a review or a failing test, named in their commit.
 
 ## Build and test
 
-The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the equivalence of that netlist with the RTL, the early sign-off on the placed design, the floorplan and scan check, the three unit testbenches, the toggle coverage, and the bench, coverage and mutants of the patched design of release 1.1. It leaves out the layout of release 1.1 and the gate simulation, equivalence and layout checks of both releases, which `make signoff` runs. It took 22 minutes on 4 threads on a clean checkout of commit c20d2e9, with an empty HOME, against the 20 minutes aimed at; the mutant check of release 1.1 takes 8 of them.
+The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the equivalence of that netlist with the RTL, the early sign-off on the placed design, the floorplan and scan check, the three unit testbenches, the toggle coverage, and the bench, coverage, mutants and toggle coverage of the patched design of release 1.1. It leaves out the layout of release 1.1 and the gate simulation, equivalence and layout checks of both releases, which `make signoff` runs. It took 22 minutes on 4 threads on a clean checkout of commit c20d2e9, with an empty HOME, against the 20 minutes aimed at; the mutant check of release 1.1 takes 8 of them.
 
 | Target | What it does |
 |---|---|
@@ -139,6 +139,7 @@ The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's
 | `make checks`, `make check-faults` | the own checks, and each one on its bad input |
 | `make unit` | the unit testbenches of the FFT, the combiner and the pilot unit |
 | `make coverage-toggles`, `make coverage-toggles-faults` | toggle coverage of the RTL over the bench runs, and the report on a missing coverage file |
+| `make coverage-toggles-branch-mask` | toggle coverage of the patched RTL of release 1.1 over its bench runs |
 | `make layout-picture` | doc/layout.png from the final DEF |
 | `make layout-picture-branch-mask` | doc/layout_branch_mask.png from the ECO's final DEF, with the cells that the ECO added and the former places of those that it removed |
 
