@@ -73,7 +73,7 @@ Figures come from `make signoff` on a clean checkout of commit c20d2e9 (layout r
 | stack | no shape on V7, M8, V8, M9 | none |
 | routing, DRC and LVS | clean | as for release 1.0: the router ends with 0 violations, DRC clean on 99 of 494 windows, LVS traced metal to pins |
 | power | estimate | 127.2 mW on the workload, 83.9 mW of it in the memories |
-| coverage of the patched RTL | lines and branches at least 90%, toggles reported | lines 98.4%, branches 97.0%; toggles 96.1% or 34,270 of 35,661 bits (`make coverage-toggles-branch-mask`, in CI) |
+| coverage of the patched RTL | lines and branches at least 90%, toggles reported | lines 98.4%, branches 97.0%; toggles 96.1% or 34,270 of 35,661 bits (`make coverage-toggles-branch-mask` in the CI run of commit bb629a6) |
 | mutants of the patched RTL | 26 of 30, 14 of 20 in control logic | 30 of 30 and 17 of 20 |
 
 ### What the sign-off left out
@@ -120,7 +120,7 @@ The RTL of release 1.0 is frozen with `WORD_BITS` 14 and the die of 250.614 x 18
 
 ## Build and test
 
-The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the equivalence of that netlist with the RTL, the early sign-off on the placed design, the floorplan and scan check, the three unit testbenches, the toggle coverage, and the bench, coverage, mutants and toggle coverage of the patched design of release 1.1. It leaves out the layout of release 1.1 and the gate simulation, equivalence and layout checks of both releases, which `make signoff` runs. It took 22 minutes on 4 threads on a clean checkout of commit c20d2e9, with an empty HOME, against the 20 minutes aimed at; the mutant check of release 1.1 takes 8 of them.
+The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the equivalence of that netlist with the RTL, the early sign-off on the placed design, the floorplan and scan check, the three unit testbenches, the toggle coverage, and the bench, coverage, mutants and toggle coverage of the patched design of release 1.1. It leaves out the layout of release 1.1 and the gate simulation, equivalence and layout checks of both releases, which `make signoff` runs. It took 22 minutes on 4 threads on a clean checkout of commit bb629a6, with an empty HOME, against the 20 minutes aimed at; the mutant check of release 1.1 takes 8 of them.
 
 | Target | What it does |
 |---|---|
