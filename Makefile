@@ -24,7 +24,7 @@ CELL_LEFS = $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28
   $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(wildcard $(KIT)/lef/fakeram*.lef)
 
 .PHONY: kit synth floorplan place cts grt route finish gds views signoff signoff-timing eco layout-picture hold-report \
-  ci ci-signoff ci-flow equivalence early check-floorplan clean-flow unit ci-branch-mask
+  ci ci-signoff ci-flow equivalence early check-floorplan clean-flow unit
 
 # run-time kit with the stack cut at M7; the script decides by content whether to rebuild
 kit:
@@ -224,17 +224,12 @@ readback-faults: kit
 # folder with one coverage file missing, which it must fail
 TOGGLES := build/coverage
 
-.PHONY: coverage-toggles coverage-toggles-faults coverage-toggles-branch-mask
+.PHONY: coverage-toggles coverage-toggles-faults
 
 coverage-toggles:
 	python3 checks/toggle_coverage.py run design.json $(TOGGLES) --threads $(THREADS)
 	python3 checks/toggle_coverage.py report design.json $(TOGGLES)/runs $(TOGGLES)/toggles.txt
 
-# the same over the bench runs of the patched design of release 1.1
-coverage-toggles-branch-mask: eco-source
-	python3 checks/toggle_coverage.py run $(ECO_DIR)/design.json $(TOGGLES)_branch_mask --threads $(THREADS)
-	python3 checks/toggle_coverage.py report $(ECO_DIR)/design.json $(TOGGLES)_branch_mask/runs \
-	  $(TOGGLES)_branch_mask/toggles.txt
 
 coverage-toggles-faults:
 	rm -rf $(TOGGLES)/faults && mkdir -p $(TOGGLES)/faults/runs
@@ -244,9 +239,8 @@ coverage-toggles-faults:
 	  python3 checks/toggle_coverage.py report design.json $(TOGGLES)/faults/runs $(TOGGLES)/faults/toggles.txt
 
 # CI: sign-off of the sources, the flow through global placement with its checks, the netlist
-# against the RTL, the early sign-off, the floorplan check, the unit testbenches, toggle coverage
-# and the bench, coverage, mutants and toggles of the patched design of release 1.1
-ci: ci-signoff ci-flow equivalence early check-floorplan unit coverage-toggles ci-branch-mask coverage-toggles-branch-mask
+# against the RTL, the early sign-off, the floorplan check, the unit testbenches and toggle coverage
+ci: ci-signoff ci-flow equivalence early check-floorplan unit coverage-toggles
 
 # unit testbenches of the FFT, the combiner and the pilot unit, against the model
 unit:
@@ -258,10 +252,6 @@ unit:
 
 ci-signoff: kit
 	signoff run signoff/demod.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
-
-# the patched design of release 1.1: its bench, with every release 1.0 run, coverage and mutants
-ci-branch-mask: kit eco-source
-	signoff run signoff/demod_branch_mask.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_branch_mask
 
 # through global placement, then the flow's own checks on that database
 ci-flow: FLOW_THREADS = $(THREADS)
@@ -299,54 +289,49 @@ SIGNOFF_FAILED := build/signoff/failed
 signoff: views
 	mkdir -p build/signoff && rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/demod.toml -D variant=$(VARIANT) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory -k release-1.0 check-floorplan checks hold-report readback \
+	$(MAKE) --no-print-directory -k check-floorplan checks hold-report readback \
 	  CHECK_NETLIST=$(ORFS_WORK)/results/asap7/demod/$(VARIANT)/6_final.v \
 	  CHECK_GDS=$(ORFS_WORK)/results/asap7/demod/$(VARIANT)/6_final.gds || touch $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory signoff-branch-mask || touch $(SIGNOFF_FAILED)
 	test ! -f $(SIGNOFF_FAILED)
 
-# The rebuilt release 1.0 must equal layout run 7, the released database, byte for byte.
-release-1.0: $(RESULTS)/6_final.def
-	cd $(RESULTS) && sha256sum --check $(CURDIR)/runs/release_1_0.sha256
-
-# Release 1.1: the branch mask. The patches in eco/branch_mask apply to a copy of the sources,
-# never to the checkout, which stays release 1.0. The release 1.0 cases must come out of the
-# patched model unchanged; the new ones are written into the copy.
-ECO_NAME := branch_mask
+# Functional ECO on the routed database: the patches in eco/NAME apply to a copy of the sources,
+# never to the checkout. The copy is synthesized as the release was, compared with the release's
+# netlist by function, and the copied logic is placed and routed into the release's layout as the
+# variant NAME. Give the name on make's command line: make eco-apply ECO_NAME=NAME.
+ECO_NAME ?=
 ECO_DIR := build/eco/$(ECO_NAME)
 ECO_SOURCE := $(ECO_DIR)/source
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
-RELEASE_1_0_RUNS := workload backpressure reset_core reset_sample reset_reg framing registers full_scale ramps \
-  overrun phase_start reset_bypass
+ECO_PATCHES = $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_RESULTS_DIR := $(ORFS_WORK)/results/asap7/demod/$(ECO_NAME)
+ECO_LOGS_DIR := $(ORFS_WORK)/logs/asap7/demod/$(ECO_NAME)
+ECO_REPORTS_DIR := $(ORFS_WORK)/reports/asap7/demod/$(ECO_NAME)
 
-.PHONY: eco-source
+.PHONY: eco-source eco-synth eco-difference eco-apply eco-frozen-table eco-name
 
-eco-source: $(ECO_DIR)/design.json
+eco-name:
+	@test -n "$(ECO_NAME)" && test -d eco/$(ECO_NAME) || { echo "eco: give ECO_NAME, a folder of patches under eco/"; exit 1; }
 
-$(ECO_DIR)/design.json: $(ECO_PATCHES) $(RTL_FILES) design.json tb/demod_tb.sv $(wildcard model/*.py) eco/patch_source.py
+# the copy with the patches applied; every committed case must come out of the patched model unchanged
+eco-source: eco-name
 	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
 	cp -r rtl tb model tests design.json $(ECO_SOURCE)/
 	for patch in $(ECO_PATCHES); do \
 	  patch -p1 -F0 --forward --no-backup-if-mismatch -s -d $(ECO_SOURCE) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
-	cd $(ECO_SOURCE) && python3 model/gen_cases.py --check $(RELEASE_1_0_RUNS)
-	python3 eco/patch_source.py $(ECO_SOURCE) $@
+	cd $(ECO_SOURCE) && python3 model/gen_cases.py --check $$(ls tests/cases | grep -v -e '\.' -e _faults$$)
+	python3 eco/patch_source.py $(ECO_SOURCE) $(ECO_DIR)/design.json
 
 # the patched copy synthesized as the release was, with its script, constraints and settings
 ECO_SYNTH := $(ECO_DIR)/synth
 DESIGN_FILES = python3 -c 'import json, re, sys; d = json.load(open(sys.argv[1])); \
   print(" ".join(f for f in d["files"] if not re.search(r"^\s*module\s+fakeram", open(f).read(), re.M)))'
 
-.PHONY: eco-synth
-
-eco-synth: $(ECO_SYNTH)/demod.v
-
-$(ECO_SYNTH)/demod.v: $(ECO_DIR)/design.json $(wildcard constraints/*.sdc) tools/synth.tcl | kit
+eco-synth: eco-source | kit
 	rm -rf $(ECO_SYNTH) && mkdir -p $(ECO_SYNTH)
-	files="$$($(DESIGN_FILES) $<)" && test -n "$$files" && \
+	files="$$($(DESIGN_FILES) $(ECO_DIR)/design.json)" && test -n "$$files" && \
 	$(SYNTHESIZE) $(KIT) $(ECO_SYNTH) constraints/demod.sdc $(THREADS) $$files > $(ECO_SYNTH)/synth.log 2>&1 \
 	  || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
-	tclsh flow/cell_report.tcl $@ $(CELL_LEFS) > $(ECO_SYNTH)/units.txt
+	tclsh flow/cell_report.tcl $(ECO_SYNTH)/demod.v $(CELL_LEFS) > $(ECO_SYNTH)/units.txt
 
 # Registers added, removed and changed between the release's netlist and the patched one, the gates
 # to copy and those that then drive nothing: the goals of the ECO. Logic is compared by function,
@@ -354,49 +339,31 @@ $(ECO_SYNTH)/demod.v: $(ECO_DIR)/design.json $(wildcard constraints/*.sdc) tools
 ECO_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT SLVT RVT,\
   $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 
-.PHONY: eco-difference eco-branch-mask
-
-eco-difference: $(ECO_DIR)/difference.txt
-
-$(ECO_DIR)/difference.txt: $(ECO_SYNTH)/demod.v eco/difference.py eco/netlist.py
+eco-difference: eco-synth
 	test -f $(SYNTH)/demod.v || { echo "eco-difference: no release netlist; run make synth first"; exit 1; }
 	python3 eco/difference.py $(SYNTH)/demod.v $(ECO_SYNTH)/demod.v --lef $(CELL_LEFS) --liberty $(ECO_LIBERTY) \
-	  --report $@ --edits $(ECO_DIR)/edits.tcl
+	  --report $(ECO_DIR)/difference.txt --edits $(ECO_DIR)/edits.tcl
 
-# The ECO on the release's routed database: the copied logic placed with every other cell held, the
-# changed nets routed, the whole block repaired at both corners, then fill, the final report and the
-# GDS as the variant branch_mask.
-BRANCH_MASK_RESULTS := $(ORFS_WORK)/results/asap7/demod/branch_mask
-BRANCH_MASK_LOGS := $(ORFS_WORK)/logs/asap7/demod/branch_mask
-BRANCH_MASK_REPORTS := $(ORFS_WORK)/reports/asap7/demod/branch_mask
-
-eco-branch-mask: $(ECO_DIR)/difference.txt flow/eco_patch.tcl
-	test -f $(RESULTS)/6_final.gds || { echo "eco-branch-mask: no release layout; run make gds first"; exit 1; }
-	rm -rf $(BRANCH_MASK_RESULTS) $(BRANCH_MASK_LOGS) $(BRANCH_MASK_REPORTS)
-	mkdir -p $(BRANCH_MASK_RESULTS) $(BRANCH_MASK_LOGS) $(BRANCH_MASK_REPORTS)
-	cp $(RESULTS)/5_route.sdc $(BRANCH_MASK_RESULTS)/
-	SOURCE_DIR=$(RESULTS) RESULTS_DIR=$(BRANCH_MASK_RESULTS) REPORTS_DIR=$(BRANCH_MASK_REPORTS) \
+# The copied logic placed with every other cell held, the changed nets routed, the whole block
+# repaired at both corners, then fill, the final report and the GDS as the variant ECO_NAME.
+eco-apply: eco-difference flow/eco_patch.tcl
+	test -f $(RESULTS)/6_final.gds || { echo "eco-apply: no release layout; run make gds first"; exit 1; }
+	rm -rf $(ECO_RESULTS_DIR) $(ECO_LOGS_DIR) $(ECO_REPORTS_DIR)
+	mkdir -p $(ECO_RESULTS_DIR) $(ECO_LOGS_DIR) $(ECO_REPORTS_DIR)
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS_DIR)/
+	SOURCE_DIR=$(RESULTS) RESULTS_DIR=$(ECO_RESULTS_DIR) REPORTS_DIR=$(ECO_REPORTS_DIR) \
 	  EDITS=$(ECO_DIR)/edits.tcl PLATFORM_DIR=$(CURDIR)/$(KIT) \
-	  $(ROUTER_RUN) $(FLOW_THREADS) flow/eco_patch.tcl > $(BRANCH_MASK_LOGS)/eco_patch.log 2>&1 \
-	  || { tail -20 $(BRANCH_MASK_LOGS)/eco_patch.log; exit 1; }
-	grep '^eco' $(BRANCH_MASK_LOGS)/eco_patch.log
-	$(ORFS) FLOW_VARIANT=branch_mask do-6_final.sdc do-6_report do-gds
-	$(PYTHON_EXE) flow/gds_pins.py $(KIT)/KLayout/asap7.lyt $(BRANCH_MASK_RESULTS)/6_1_merged.gds \
-	  $(BRANCH_MASK_RESULTS)/6_final.gds
-	cat $(BRANCH_MASK_REPORTS)/timing_6_final.rpt
+	  $(ROUTER_RUN) $(FLOW_THREADS) flow/eco_patch.tcl > $(ECO_LOGS_DIR)/eco_patch.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS_DIR)/eco_patch.log; exit 1; }
+	grep '^eco' $(ECO_LOGS_DIR)/eco_patch.log
+	$(ORFS) FLOW_VARIANT=$(ECO_NAME) do-6_final.sdc do-6_report do-gds
+	$(PYTHON_EXE) flow/gds_pins.py $(KIT)/KLayout/asap7.lyt $(ECO_RESULTS_DIR)/6_1_merged.gds \
+	  $(ECO_RESULTS_DIR)/6_final.gds
 
-# picture of the ECO's layout, with the cells that it added and the release places of those that
-# it removed drawn over the units
-.PHONY: layout-picture-branch-mask
-
-layout-picture-branch-mask: flow/layout_picture.py
-	test -f $(BRANCH_MASK_RESULTS)/6_final.def || { echo "layout-picture-branch-mask: no ECO layout; run make eco-branch-mask first"; exit 1; }
-	test -f $(RESULTS)/6_final.def || { echo "layout-picture-branch-mask: no release layout; run make finish first"; exit 1; }
-	DEF=$(BRANCH_MASK_RESULTS)/6_final.def IMAGE=doc/layout_branch_mask.png KIT=$(KIT) \
-	  CORE_AREA="$$(sed -n 's/^export CORE_AREA = //p' build/flow/die.mk)" \
-	  ADDED_CELLS=$(BRANCH_MASK_REPORTS)/eco_cells_added.txt REMOVED_CELLS=$(BRANCH_MASK_REPORTS)/eco_cells_removed.txt \
-	  RELEASE_DEF=$(RESULTS)/6_final.def $(PYTHON_EXE) flow/layout_picture.py
-	ls -l doc/layout_branch_mask.png
+# the [frozen] table of the ECO's own sign-off configuration, from the cells that it removed and added
+eco-frozen-table: eco-name
+	python3 eco/frozen_table.py $(ECO_REPORTS_DIR)/eco_cells_removed.txt $(ECO_REPORTS_DIR)/eco_cells_added.txt \
+	  signoff/demod_$(ECO_NAME).frozen.toml
 
 # hold buffers of the routed database by the class of endpoint they serve, at both corners
 hold-report: $(RESULTS)/6_final.def flow/hold_buffers.tcl flow/hold_summary.py
@@ -416,46 +383,3 @@ signoff-timing: $(RESULTS)/6_final.gds
 clean-flow:
 	rm -rf $(ORFS_WORK) $(SYNTH) $(REPORTS) $(VIEWS) build/flow/die.mk
 
-# Release 1.1: sign-off of the ECO's layout, then the own checks, the views and their read-back
-# on it. The floorplan that both releases share is checked for its starting utilization.
-ECO_LAYOUT := $(ORFS_WORK)/results/asap7/demod/branch_mask
-ECO_VIEWS := build/flow/views_branch_mask
-
-.PHONY: views-branch-mask signoff-branch-mask release-1.0 eco-frozen-table eco-faults
-
-views-branch-mask: eco-branch-mask flow/views.tcl
-	$(call write-views,$(ECO_LAYOUT),$(ECO_VIEWS))
-
-eco-frozen-table: eco-branch-mask
-	python3 eco/frozen_table.py $(BRANCH_MASK_REPORTS)/eco_cells_removed.txt $(BRANCH_MASK_REPORTS)/eco_cells_added.txt \
-	  signoff/demod_branch_mask.frozen.toml
-
-# the frozen table's check on a table that lacks one removed cell, and the difference on a patched
-# netlist with a port renamed, which each must fail
-ECO_FAULTS := build/eco/faults
-
-eco-faults:
-	rm -rf $(ECO_FAULTS) && mkdir -p $(ECO_FAULTS)
-	awk '/^  "/ && !done { done = 1; next } { print }' signoff/demod_branch_mask.frozen.toml > $(ECO_FAULTS)/frozen.toml
-	checks/expect_fail.sh $(ECO_FAULTS)/frozen.log "frozen table: FAIL" \
-	  python3 eco/frozen_table.py --check $(BRANCH_MASK_REPORTS)/eco_cells_removed.txt \
-	  $(BRANCH_MASK_REPORTS)/eco_cells_added.txt $(ECO_FAULTS)/frozen.toml
-	sed 's/\bscan_mode\b/scan_hold/g' $(ECO_SYNTH)/demod.v > $(ECO_FAULTS)/renamed_port.v
-	checks/expect_fail.sh $(ECO_FAULTS)/difference.log "FAIL the ports differ" \
-	  python3 eco/difference.py $(SYNTH)/demod.v $(ECO_FAULTS)/renamed_port.v --lef $(CELL_LEFS) --liberty $(ECO_LIBERTY) \
-	  --report $(ECO_FAULTS)/difference.txt --edits $(ECO_FAULTS)/edits.tcl
-
-# The chains may differ by the flops that the ECO added, besides the one of the release.
-signoff-branch-mask: views-branch-mask
-	mkdir -p $(ECO_DIR) && rm -f $(ECO_DIR)/signoff.failed
-	python3 eco/frozen_table.py --check $(BRANCH_MASK_REPORTS)/eco_cells_removed.txt \
-	  $(BRANCH_MASK_REPORTS)/eco_cells_added.txt signoff/demod_branch_mask.frozen.toml || touch $(ECO_DIR)/signoff.failed
-	signoff run signoff/demod_branch_mask.toml $(SIGNOFF_ARGS) || touch $(ECO_DIR)/signoff.failed
-	$(MAKE) --no-print-directory -k check-floorplan checks readback \
-	  FLOORPLAN_DEF=$(ECO_LAYOUT)/6_final.def FLOORPLAN_UNITS=$(ECO_SYNTH)/units.txt \
-	  CHAIN_SPREAD=$$((1 + $$(sed -n 's/^registers added  *\([0-9][0-9]*\)$$/\1/p' $(ECO_DIR)/difference.txt))) CHECK_RESULTS=$(ECO_LAYOUT) \
-	  CHECK_FLOORPLAN=$(RESULTS)/2_floorplan.def CHECK_DESIGN=$(ECO_DIR)/design.json \
-	  RESULTS=$(ECO_LAYOUT) VIEWS=$(ECO_VIEWS) READBACK=build/flow/readback_branch_mask \
-	  SIGNOFF_TIMING=build/signoff/demod_branch_mask/timing SCAN_TABLE=doc/scan_chains_branch_mask.rst \
-	  || touch $(ECO_DIR)/signoff.failed
-	test ! -f $(ECO_DIR)/signoff.failed

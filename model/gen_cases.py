@@ -9,9 +9,10 @@ import numpy
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import demod_model as model
-from demod_model import (ADDRESS_COUNT, ADDRESS_ID, ADDRESS_LOOP, ADDRESS_OMEGA_TAU, ADDRESS_OMEGA_THETA,
-                         ADDRESS_SCALE, ADDRESS_STATUS, ADDRESS_TAU, ADDRESS_THETA, ADDRESS_WEIGHT, CORE_PER_SAMPLE,
-                         CORE_RESET, CORE_RESET_AT, READ, READ_UNCHECKED, REGISTER_RESET, SAMPLE_RESET, STALL, WRITE)
+from demod_model import (ADDRESS_BRANCH, ADDRESS_COUNT, ADDRESS_ID, ADDRESS_LOOP, ADDRESS_OMEGA_TAU,
+                         ADDRESS_OMEGA_THETA, ADDRESS_SCALE, ADDRESS_STATUS, ADDRESS_TAU, ADDRESS_THETA, ADDRESS_WEIGHT,
+                         CORE_PER_SAMPLE, CORE_RESET, CORE_RESET_AT, READ, READ_UNCHECKED, REGISTER_RESET,
+                         SAMPLE_RESET, STALL, WRITE)
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -21,17 +22,23 @@ LEAD_CYCLES = 64
 TAIL_CYCLES = 800
 RMS = 2048.0
 ACCESS_CYCLES = 30
-LIVE_REGISTERS = (ADDRESS_COUNT, ADDRESS_THETA, ADDRESS_TAU, ADDRESS_OMEGA_THETA, ADDRESS_OMEGA_TAU)
+LIVE_REGISTERS = (ADDRESS_COUNT, ADDRESS_THETA, ADDRESS_TAU, ADDRESS_OMEGA_THETA, ADDRESS_OMEGA_TAU, ADDRESS_BRANCH)
+INTERFERED_BRANCH = 3
+
+# a write issued this long after a start reaches the core after the start is accepted, so it takes
+# effect from the following start
+WRITE_AFTER_START = 12
 
 
 class Symbol:
-    def __init__(self, tx, prefix=64, start=True, length=FRAME, gain=1.0, noise=True):
+    def __init__(self, tx, prefix=64, start=True, length=FRAME, gain=1.0, noise=True, interference=0.0):
         self.tx = tx
         self.prefix = prefix
         self.start = start
         self.length = length
         self.gain = gain
         self.noise = noise
+        self.interference = interference
         self.cycle = None
 
 
@@ -92,6 +99,11 @@ def received(run, channel, symbol):
     signed = numpy.where(numpy.arange(FRAME) < 256, numpy.arange(FRAME), numpy.arange(FRAME) - FRAME)
     drift = numpy.exp(1j * (run.phase_ramp * symbol.tx + run.timing_ramp * symbol.tx * signed))
     spectrum = channel.response(symbol.tx) * data * drift * symbol.gain
+    if symbol.interference:
+        # complex Gaussian of the given power per carrier, against a mean signal power of 1
+        random = numpy.random.RandomState([run.seed, 4, symbol.tx])
+        jam = random.normal(size=(2, FRAME)) * math.sqrt(symbol.interference / 2)
+        spectrum[INTERFERED_BRANCH] += jam[0] + 1j * jam[1]
     amplitude = run.rms * math.sqrt(2 * FRAME)
     waveform = numpy.fft.ifft(spectrum, axis=1) * amplitude
     if symbol.noise:
@@ -148,7 +160,8 @@ def check_placement(rows, events):
         if event.kind == STALL:
             continue
         nearest = min(abs(event.cycle - start) for start in starts)
-        if nearest < 100:
+        after_start = event.kind == WRITE and nearest >= WRITE_AFTER_START and event.cycle - nearest in starts
+        if nearest < 100 and not after_start:
             raise ValueError(f"event at cycle {event.cycle} is {nearest} cycles from a start")
         following = [start for start in starts if start > event.cycle]
         if event.kind in (CORE_RESET, CORE_RESET_AT, SAMPLE_RESET):
@@ -397,8 +410,160 @@ def reset_bypass():
     return Run("reset_bypass", 112, symbols, events)
 
 
+def branch_interference():
+    symbols = plain(18, interference=100.0)
+    symbols[0].prefix = 300
+    events = [
+        (0, -200, WRITE, ADDRESS_BRANCH, 0x7, 0),
+        (0, -160, WRITE, ADDRESS_WEIGHT, 0x0C, 0),
+        (5, 260, READ, ADDRESS_BRANCH, 0, 0),
+        (12, 300, READ, ADDRESS_STATUS, 0, 0),
+        (16, 220, READ, ADDRESS_THETA, 0, 0),
+        (16, 260, READ, ADDRESS_OMEGA_THETA, 0, 0),
+        (16, 300, READ, ADDRESS_OMEGA_TAU, 0, 0),
+    ]
+    return Run("branch_interference", 113, symbols, events, rms=1024.0)
+
+
+def branch_off():
+    # Every branch is out for symbols 11 to 14, where the early start of symbol 12 spoils the frame
+    # of symbol 11, and held off for symbols 15 to 22. A phase ramp gives the loops a drift to coast
+    # on. At the end the start of symbol 24 is dropped, and the offset of symbol 25 outlives the
+    # disabled symbol 26 and re-aligns symbol 27.
+    symbols = plain(30)
+    symbols[11].length = 492
+    symbols[12].prefix = 0
+    symbols[24].start = False
+    events = [
+        (10, 150, WRITE, ADDRESS_BRANCH, 0x0, 0),
+        (11, 220, READ, ADDRESS_THETA, 0, 0),
+        (11, 250, READ, ADDRESS_OMEGA_THETA, 0, 0),
+        (11, 280, READ, ADDRESS_BRANCH, 0, 0),
+        (13, 220, READ, ADDRESS_THETA, 0, 0),
+        (13, 260, READ, ADDRESS_TAU, 0, 0),
+        (13, 300, READ, ADDRESS_BRANCH, 0, 0),
+        (14, 150, WRITE, ADDRESS_BRANCH, 0xF, 0),
+        (14, 220, READ, ADDRESS_THETA, 0, 0),
+        (14, 260, READ, ADDRESS_OMEGA_THETA, 0, 0),
+        (14, 300, READ, ADDRESS_BRANCH, 0, 0),
+        (16, 300, READ, ADDRESS_STATUS, 0, 0),
+        (19, 220, READ, ADDRESS_THETA, 0, 0),
+        (19, 260, READ, ADDRESS_OMEGA_THETA, 0, 0),
+        (19, 300, READ, ADDRESS_BRANCH, 0, 0),
+        (23, 260, READ, ADDRESS_BRANCH, 0, 0),
+        (23, 300, READ, ADDRESS_STATUS, 0, 0),
+        (25, 150, WRITE, ADDRESS_BRANCH, 0x0, 0),
+        (26, 150, WRITE, ADDRESS_BRANCH, 0xF, 0),
+        (29, 300, READ, ADDRESS_STATUS, 0, 0),
+    ]
+    return Run("branch_off", 114, symbols, events, phase_ramp=0.05)
+
+
+def branch_return():
+    # Branch 3 is masked from symbol 8, jammed in symbols 9 to 12 and enabled again from symbol 14.
+    # The early start of symbol 18 spoils the frame of symbol 17, which adds nothing to the hold-off,
+    # so branch 3 is combined again from symbol 23.
+    symbols = plain(26)
+    for symbol in symbols[9:13]:
+        symbol.interference = 100.0
+    symbols[17].length = 492
+    symbols[18].prefix = 0
+    events = [
+        (0, 300, WRITE, ADDRESS_WEIGHT, 0x0C, 0),
+        (7, 150, WRITE, ADDRESS_BRANCH, 0x7, 0),
+        (13, 150, WRITE, ADDRESS_BRANCH, 0xF, 0),
+        (24, 300, READ, ADDRESS_STATUS, 0, 0),
+    ]
+    for index in range(7, 26):
+        if index != 18:
+            events.append((index, 260, READ, ADDRESS_BRANCH, 0, 0))
+    return Run("branch_return", 115, symbols, events, rms=1024.0)
+
+
+def branch_switch():
+    # ENABLE is 0xE from symbol 9, 0xA from 10, 0xF from 11, 0x5 from 18 and 0xF from 19, so the
+    # effective mask goes 0xF, 0xE, 0xA, 0x5 and 0xF from symbols 8, 9, 10, 18 and 26. Writes just
+    # after a start take effect from the following one.
+    events = [
+        (0, 300, WRITE, ADDRESS_WEIGHT, 0x0C, 0),
+        (8, 150, WRITE, ADDRESS_BRANCH, 0xE, 0),
+        (9, WRITE_AFTER_START, WRITE, ADDRESS_BRANCH, 0xA, 0),
+        (10, WRITE_AFTER_START, WRITE, ADDRESS_BRANCH, 0xF, 0),
+        (17, 150, WRITE, ADDRESS_BRANCH, 0x5, 0),
+        (18, WRITE_AFTER_START, WRITE, ADDRESS_BRANCH, 0xF, 0),
+    ]
+    for index in range(8, 29):
+        events.append((index, 260, READ, ADDRESS_BRANCH, 0, 0))
+    return Run("branch_switch", 116, plain(29), events)
+
+
+def branch_reset():
+    # The core reset in symbol 15 meets branch 0 disabled and branch 3 held off, and the first frame
+    # after it is at pilot phase 0, so output resumes without a re-alignment.
+    symbols = plain(26)
+    symbols[0].prefix = 300
+    symbols[15].prefix = 1000
+    reset_length = 200
+    last = 200 + int(reset_length / CORE_PER_SAMPLE)
+    events = [
+        (0, -200, WRITE, ADDRESS_BRANCH, 0x7, 0),
+        (0, -160, WRITE, ADDRESS_WEIGHT, 0x0C, 0),
+        # the write of 0x3 is dropped by the register reset, or overwritten before the next start
+        (5, 200, WRITE, ADDRESS_BRANCH, 0x3, 0),
+        (5, 204, REGISTER_RESET, 0, 0, 4),
+        (5, 205, WRITE, ADDRESS_BRANCH, 0xE, 0),
+        (5, 300, READ, ADDRESS_BRANCH, 0, 0),
+        (7, 260, READ, ADDRESS_BRANCH, 0, 0),
+        # the zero-filled frame of symbol 9 is bad, so it adds nothing to the hold-off of branch 3
+        (9, 250, SAMPLE_RESET, 0, 0, 20),
+        (9, 270, READ, ADDRESS_BRANCH, 0, 0),
+    ]
+    for index in range(10, 15):
+        events.append((index, 260, READ, ADDRESS_BRANCH, 0, 0))
+    events += [
+        (15, -250, READ, ADDRESS_BRANCH, 0, 0),
+        (15, 200, CORE_RESET, 0, 0, reset_length),
+        (15, 210, READ, ADDRESS_BRANCH, 0, 0),
+        (15, last, WRITE, ADDRESS_BRANCH, 0xD, 0),
+        (15, 300, READ, ADDRESS_BRANCH, 0, 0),
+        (15, 340, READ, ADDRESS_WEIGHT, 0, 0),
+        (17, 260, READ, ADDRESS_BRANCH, 0, 0),
+        (18, 260, READ, ADDRESS_BRANCH, 0, 0),
+        (24, 260, READ, ADDRESS_BRANCH, 0, 0),
+    ]
+    return Run("branch_reset", 117, symbols, events)
+
+
+def branch_hold():
+    # Every branch is disabled from before traffic and enabled from symbol 4, so all four are held
+    # off together. The early start of symbol 7 spoils the frame of symbol 6, which adds nothing to
+    # the hold-off, so the mask goes from 0x0 to 0xF at symbol 13. The short prefix of symbol 14
+    # brings the start of frame 13 before the grid of frame 12 is complete. The drift terms are
+    # still 0 there, so the timing of the loop update cannot move the phase of frame 13.
+    symbols = plain(17)
+    symbols[0].prefix = 300
+    symbols[6].length = 492
+    symbols[7].prefix = 0
+    symbols[14].prefix = 40
+    events = [
+        (0, -200, WRITE, ADDRESS_BRANCH, 0x0, 0),
+        (0, -160, WRITE, ADDRESS_WEIGHT, 0x0C, 0),
+        (3, 150, WRITE, ADDRESS_BRANCH, 0xF, 0),
+        (5, 260, READ, ADDRESS_BRANCH, 0, 0),
+        (8, 260, READ, ADDRESS_BRANCH, 0, 0),
+        (12, 220, READ, ADDRESS_THETA, 0, 0),
+        (12, 260, READ, ADDRESS_OMEGA_THETA, 0, 0),
+        (12, 300, READ, ADDRESS_BRANCH, 0, 0),
+        (13, 260, READ, ADDRESS_BRANCH, 0, 0),
+        (15, 260, READ, ADDRESS_BRANCH, 0, 0),
+        (16, 300, READ, ADDRESS_STATUS, 0, 0),
+    ]
+    return Run("branch_hold", 118, symbols, events)
+
+
 RUNS = [workload, backpressure, reset_core, reset_sample, reset_reg, framing, registers, full_scale, ramps,
-        overrun, phase_start, reset_bypass]
+        overrun, phase_start, reset_bypass, branch_interference, branch_off, branch_return, branch_switch, branch_reset,
+        branch_hold]
 
 
 def main():
@@ -425,12 +590,12 @@ def main():
             for name, text in files.items():
                 (folder / name).write_text(text)
         evm = error_vector_magnitude(result, rows, run, sent)
-        print(f"{run.name:13s} frames {frame_count(rows):3d}  output frames {len(result.output_frames):3d}  "
+        print(f"{run.name:19s} frames {frame_count(rows):3d}  output frames {len(result.output_frames):3d}  "
               f"error updates {len(result.errors):3d}  evm {evm:7.2f} dB")
         if run.phase_ramp or run.timing_ramp:
             unit = (1 << 24) / (2 * math.pi)
             loops = result.loops
-            print(f"{'':13s} omega_theta {loops.omega_theta} for a ramp of {run.phase_ramp * unit:.0f}, "
+            print(f"{'':19s} omega_theta {loops.omega_theta} for a ramp of {run.phase_ramp * unit:.0f}, "
                   f"omega_tau {loops.omega_tau} for a ramp of {run.timing_ramp * unit:.0f}")
     return 1 if differences else 0
 

@@ -110,6 +110,36 @@ def test_clean_channel_evm():
     assert evm < -40, f"clean channel evm {evm:.1f} dB"
 
 
+def test_masked_branch_adds_nothing():
+    # branch 3 jammed and masked from the first frame must give the output of the same run with
+    # branch 3 silent and every branch enabled
+    import gen_cases
+
+    symbols = [gen_cases.Symbol(tx, interference=100.0) for tx in range(11)]
+    rows, _ = gen_cases.build_stimulus(gen_cases.Run("masked", 8, symbols, rms=1024.0))
+    mask = [model.Event(10, model.WRITE, model.ADDRESS_BRANCH, 0x7)]
+    masked = model.Demodulator().run(rows, mask)
+    silent = model.Demodulator().run([(samples[:3] + ((0, 0),), valid, start) for samples, valid, start in rows], [])
+    assert len(masked.output_frames) == 3
+    assert [frame.carriers for frame in masked.output_frames] == [frame.carriers for frame in silent.output_frames]
+    assert masked.errors == silent.errors
+    assert masked.read_register(model.ADDRESS_BRANCH) == 0x707
+
+
+def test_every_branch_disabled():
+    # a transmission at pilot phase 2 would re-align, but with no branch enabled every frame is
+    # taken as phase-matched and output as zeros
+    import gen_cases
+
+    rows, _ = gen_cases.build_stimulus(gen_cases.Run("disabled", 9, gen_cases.plain(11), phase_offset=2))
+    result = model.Demodulator().run(rows, [model.Event(10, model.WRITE, model.ADDRESS_BRANCH, 0x0)])
+    assert len(result.output_frames) == 3
+    assert all(carrier[1:] == (0, 0, 0) for frame in result.output_frames for carrier in frame.carriers)
+    assert not result.status & model.REALIGNED
+    assert result.loops.omega_theta == result.loops.theta == 0
+    assert result.read_register(model.ADDRESS_BRANCH) == 0x000
+
+
 def main():
     failures = 0
     for name, function in sorted(globals().items()):

@@ -10,6 +10,7 @@ module combiner #(
   input  logic [23:0]  grid_theta,
   input  logic [23:0]  grid_tau,
   input  logic [5:0]   grid_weight,
+  input  logic [3:0]   grid_mask,
 
   output logic         grid_read_en,
   output logic         grid_read_bank,
@@ -57,6 +58,7 @@ module combiner #(
 
   // frame records
   typedef struct packed {
+    logic [3:0]  mask;
     logic        grid_bank;
     logic        buffer_bank;
     logic [23:0] theta;
@@ -75,7 +77,8 @@ module combiner #(
   logic       finish;
   logic       drop;
 
-  assign incoming = '{grid_bank: grid_bank, buffer_bank: stored_bank, theta: grid_theta, tau: grid_tau, shift: grid_weight};
+  assign incoming = '{mask: grid_mask, grid_bank: grid_bank, buffer_bank: stored_bank, theta: grid_theta, tau: grid_tau,
+                      shift: grid_weight};
   assign head = records[record_read];
   assign record_push = grid_ready && grid_output;
   assign record_pop = finish || drop;
@@ -236,6 +239,7 @@ module combiner #(
   logic [8:0]  slot_carrier [6];
   logic [9:0]  slot_index [5];
   logic [1:0]  slot_remainder;
+  logic [3:0]  slot_mask;
   logic [1:0]  slot_bank;
   logic [5:0]  slot_shift [3];
   logic [15:0] slot_weight [3:5];
@@ -254,6 +258,7 @@ module combiner #(
       slot_carrier[0] <= next_carrier;
       slot_index[0] <= carrier_phase[23:14];
       slot_remainder <= grid_remainder;
+      slot_mask <= head.mask;
       slot_bank <= {slot_bank[0], head.buffer_bank};
       slot_shift[0] <= head.shift;
       for (int j = 1; j < 6; j++) begin
@@ -278,8 +283,10 @@ module combiner #(
   logic [W-1:0] estimate_i;
   logic [W-1:0] estimate_q;
 
-  assign low_field = row_low[32*phase +: 32];
-  assign high_field = row_high[32*phase +: 32];
+  // a branch outside the mask gets H = 0. the mask comes from the slot, not the record, because
+  // the next frame's record is already at the head while carrier 511 is interpolated.
+  assign low_field = row_low[32*phase +: 32] & {32{slot_mask[phase]}};
+  assign high_field = row_high[32*phase +: 32] & {32{slot_mask[phase]}};
 
   frequency_interp #(
     .W (W)

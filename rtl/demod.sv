@@ -97,6 +97,7 @@ module demod (
   logic [8:0]   desc_scale;
   logic [9:0]   desc_loop;
   logic [5:0]   desc_weight;
+  logic [3:0]   desc_enable;
   logic         early_start;
   logic         short_period;
   logic         sample_cut;
@@ -105,6 +106,7 @@ module demod (
   logic [8:0]   field_scale;
   logic [9:0]   field_loop;
   logic [5:0]   field_weight;
+  logic [3:0]   field_enable;
   logic         realign_valid;
   logic [1:0]   realign_offset;
 
@@ -123,6 +125,7 @@ module demod (
     .field_scale(field_scale),
     .field_loop(field_loop),
     .field_weight(field_weight),
+    .field_enable(field_enable),
     .realign_valid(realign_valid),
     .realign_offset(realign_offset),
     .sample_valid(sample_valid),
@@ -136,6 +139,7 @@ module demod (
     .desc_scale(desc_scale),
     .desc_loop(desc_loop),
     .desc_weight(desc_weight),
+    .desc_enable(desc_enable),
     .early_start(early_start),
     .short_period(short_period),
     .sample_cut(sample_cut),
@@ -175,6 +179,7 @@ module demod (
   logic [8:0] frame_scale;
   logic [9:0] frame_loop;
   logic [5:0] frame_weight;
+  logic [3:0] frame_enable;
   logic       frame_bank;
 
   frame_tracker u_tracker (
@@ -187,6 +192,7 @@ module demod (
     .desc_scale(desc_scale),
     .desc_loop(desc_loop),
     .desc_weight(desc_weight),
+    .desc_enable(desc_enable),
     .realign_valid(realign_valid),
     .realign_offset(realign_offset),
     .fft_valid(fft_valid),
@@ -200,6 +206,7 @@ module demod (
     .frame_scale(frame_scale),
     .frame_loop(frame_loop),
     .frame_weight(frame_weight),
+    .frame_enable(frame_enable),
     .frame_bank(frame_bank)
   );
 
@@ -211,6 +218,8 @@ module demod (
   logic                        loop_request;
   logic                        loop_update;
   logic [9:0]                  loop_field;
+  logic [3:0]                  loop_mask;
+  logic [3:0]                  active_mask;
   logic [PHASE_SUM_BITS-1:0]   loop_phase_imag;
   logic [PHASE_SUM_BITS-1:0]   loop_phase_real;
   logic [TIMING_IMAG_BITS-1:0] loop_timing_imag;
@@ -223,6 +232,7 @@ module demod (
   logic [23:0]                 ready_theta;
   logic [23:0]                 ready_tau;
   logic [5:0]                  ready_weight;
+  logic [3:0]                  ready_mask;
   logic [31:0]                 ready_new_symbols;
   logic [31:0]                 ready_old_symbols;
   logic [15:0]                 ready_new_counts;
@@ -253,6 +263,7 @@ module demod (
     .frame_scale(frame_scale),
     .frame_loop(frame_loop),
     .frame_weight(frame_weight),
+    .frame_enable(frame_enable),
     .frame_bank(frame_bank),
     .theta(theta),
     .tau(tau),
@@ -261,6 +272,7 @@ module demod (
     .loop_request(loop_request),
     .loop_update(loop_update),
     .loop_field(loop_field),
+    .loop_mask(loop_mask),
     .loop_phase_imag(loop_phase_imag),
     .loop_phase_real(loop_phase_real),
     .loop_timing_imag(loop_timing_imag),
@@ -273,6 +285,7 @@ module demod (
     .ready_theta(ready_theta),
     .ready_tau(ready_tau),
     .ready_weight(ready_weight),
+    .ready_mask(ready_mask),
     .ready_new_symbols(ready_new_symbols),
     .ready_old_symbols(ready_old_symbols),
     .ready_new_counts(ready_new_counts),
@@ -298,6 +311,7 @@ module demod (
     .loop_request(loop_request),
     .loop_update(loop_update),
     .loop_field(loop_field),
+    .loop_mask(loop_mask),
     .loop_phase_imag(loop_phase_imag),
     .loop_phase_real(loop_phase_real),
     .loop_timing_imag(loop_timing_imag),
@@ -306,6 +320,7 @@ module demod (
     .tau(tau),
     .omega_theta(omega_theta),
     .omega_tau(omega_tau),
+    .active_mask(active_mask),
     .busy(),
     .report_valid(report_valid),
     .err_phase(report_phase),
@@ -319,6 +334,7 @@ module demod (
   logic [23:0]  grid_theta;
   logic [23:0]  grid_tau;
   logic [5:0]   grid_weight;
+  logic [3:0]   grid_mask;
   logic         grid_read_en;
   logic         grid_read_bank;
   logic [7:0]   grid_read_address;
@@ -338,6 +354,7 @@ module demod (
     .ready_theta(ready_theta),
     .ready_tau(ready_tau),
     .ready_weight(ready_weight),
+    .ready_mask(ready_mask),
     .ready_new_symbols(ready_new_symbols),
     .ready_old_symbols(ready_old_symbols),
     .ready_new_counts(ready_new_counts),
@@ -352,6 +369,7 @@ module demod (
     .grid_theta(grid_theta),
     .grid_tau(grid_tau),
     .grid_weight(grid_weight),
+    .grid_mask(grid_mask),
     .grid_read_en(grid_read_en),
     .grid_read_bank(grid_read_bank),
     .grid_read_address(grid_read_address),
@@ -395,6 +413,7 @@ module demod (
     .grid_theta(grid_theta),
     .grid_tau(grid_tau),
     .grid_weight(grid_weight),
+    .grid_mask(grid_mask),
     .grid_read_en(grid_read_en),
     .grid_read_bank(grid_read_bank),
     .grid_read_address(grid_read_address),
@@ -465,9 +484,11 @@ module demod (
     .tau(tau),
     .omega_theta(omega_theta),
     .omega_tau(omega_tau),
+    .active_mask(active_mask),
     .field_scale(field_scale),
     .field_loop(field_loop),
-    .field_weight(field_weight)
+    .field_weight(field_weight),
+    .field_enable(field_enable)
   );
 
   // error reports toward the front end

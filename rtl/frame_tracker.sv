@@ -9,6 +9,7 @@ module frame_tracker (
   input  logic [8:0]  desc_scale,
   input  logic [9:0]  desc_loop,
   input  logic [5:0]  desc_weight,
+  input  logic [3:0]  desc_enable,
 
   input  logic        realign_valid,
   input  logic [1:0]  realign_offset,
@@ -25,10 +26,12 @@ module frame_tracker (
   output logic [8:0]  frame_scale,
   output logic [9:0]  frame_loop,
   output logic [5:0]  frame_weight,
+  output logic [3:0]  frame_enable,
   output logic        frame_bank
 );
 
   typedef struct packed {
+    logic [3:0] enable;
     logic [7:0] symbol;
     logic [1:0] phase;
     logic       bad;
@@ -58,6 +61,7 @@ module frame_tracker (
     incoming.scale = desc_scale;
     incoming.loop = desc_loop;
     incoming.weight = desc_weight;
+    incoming.enable = desc_enable;
     head = queue[0];
     head.phase = queue[0].phase + phase_step;
     second = queue[1];
@@ -139,6 +143,7 @@ module frame_tracker (
   assign frame_scale = shown.scale;
   assign frame_loop = shown.loop;
   assign frame_weight = shown.weight;
+  assign frame_enable = shown.enable;
   assign frame_bank = bank;
 
   always_ff @(posedge clk) begin

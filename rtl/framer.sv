@@ -15,6 +15,7 @@ module framer #(
   input  logic [8:0]    field_scale,
   input  logic [9:0]    field_loop,
   input  logic [5:0]    field_weight,
+  input  logic [3:0]    field_enable,
 
   input  logic          realign_valid,
   input  logic [1:0]    realign_offset,
@@ -33,6 +34,7 @@ module framer #(
   output logic [8:0]    desc_scale,
   output logic [9:0]    desc_loop,
   output logic [5:0]    desc_weight,
+  output logic [3:0]    desc_enable,
 
   // status
   output logic          early_start,
@@ -62,6 +64,7 @@ module framer #(
   logic [8:0] frame_scale;
   logic [9:0] frame_loop;
   logic [5:0] frame_weight;
+  logic [3:0] frame_enable;
 
   // framing decision at branch 0
   logic begin_entry;
@@ -161,6 +164,7 @@ module framer #(
       frame_scale <= field_scale;
       frame_loop <= field_loop;
       frame_weight <= field_weight;
+      frame_enable <= field_enable;
     end
   end
 
@@ -221,5 +225,6 @@ module framer #(
   assign desc_scale = frame_scale;
   assign desc_loop = frame_loop;
   assign desc_weight = frame_weight;
+  assign desc_enable = frame_enable;
 
 endmodule

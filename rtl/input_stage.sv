@@ -16,6 +16,7 @@ module input_stage #(
   input  logic [8:0]    field_scale,
   input  logic [9:0]    field_loop,
   input  logic [5:0]    field_weight,
+  input  logic [3:0]    field_enable,
 
   input  logic          realign_valid,
   input  logic [1:0]    realign_offset,
@@ -32,6 +33,7 @@ module input_stage #(
   output logic [8:0]    desc_scale,
   output logic [9:0]    desc_loop,
   output logic [5:0]    desc_weight,
+  output logic [3:0]    desc_enable,
 
   output logic          early_start,
   output logic          short_period,
@@ -92,6 +94,7 @@ module input_stage #(
     .field_scale(field_scale),
     .field_loop(field_loop),
     .field_weight(field_weight),
+    .field_enable(field_enable),
     .realign_valid(realign_valid),
     .realign_offset(realign_offset),
     .sample_valid(sample_valid),
@@ -105,6 +108,7 @@ module input_stage #(
     .desc_scale(desc_scale),
     .desc_loop(desc_loop),
     .desc_weight(desc_weight),
+    .desc_enable(desc_enable),
     .early_start(early_start),
     .short_period(short_period),
     .sample_cut(sample_cut),

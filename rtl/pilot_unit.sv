@@ -24,6 +24,7 @@ module pilot_unit #(
   input  logic [8:0]                  frame_scale,
   input  logic [9:0]                  frame_loop,
   input  logic [5:0]                  frame_weight,
+  input  logic [3:0]                  frame_enable,
   input  logic                        frame_bank,
 
   input  logic [23:0]                 theta,
@@ -35,6 +36,7 @@ module pilot_unit #(
   output logic                        loop_request,
   output logic                        loop_update,
   output logic [9:0]                  loop_field,
+  output logic [3:0]                  loop_mask,
   output logic [PHASE_SUM_BITS-1:0]   loop_phase_imag,
   output logic [PHASE_SUM_BITS-1:0]   loop_phase_real,
   output logic [TIMING_IMAG_BITS-1:0] loop_timing_imag,
@@ -48,6 +50,7 @@ module pilot_unit #(
   output logic [23:0]                 ready_theta,
   output logic [23:0]                 ready_tau,
   output logic [5:0]                  ready_weight,
+  output logic [3:0]                  ready_mask,
   output logic [31:0]                 ready_new_symbols,
   output logic [31:0]                 ready_old_symbols,
   output logic [15:0]                 ready_new_counts,
@@ -103,6 +106,34 @@ module pilot_unit #(
     end
   endfunction
 
+  // hold-off counts, updated as a frame arrives and before any of its sums
+  logic [3:0] hold_off [4];
+  logic [3:0] hold_off_next [4];
+  logic [3:0] settled;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      if (!frame_enable[b]) begin
+        hold_off_next[b] = 4'd0;
+      end else if (!frame_bad && hold_off[b] != 4'd8) begin
+        hold_off_next[b] = hold_off[b] + 4'd1;
+      end else begin
+        hold_off_next[b] = hold_off[b];
+      end
+      settled[b] = hold_off_next[b] == 4'd8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int b = 0; b < 4; b++) begin
+        hold_off[b] <= 4'd8;
+      end
+    end else if (frame_start) begin
+      hold_off <= hold_off_next;
+    end
+  end
+
   // frame fields
   logic [1:0]  phase;
   logic        good;
@@ -110,6 +141,8 @@ module pilot_unit #(
   logic [3:0]  scale_count;
   logic [9:0]  loop_latched;
   logic [5:0]  weight;
+  logic [3:0]  enable;
+  logic [3:0]  mask;
   logic        bank;
   logic [23:0] theta_frame;
   logic [23:0] tau_frame;
@@ -123,6 +156,8 @@ module pilot_unit #(
       scale_count <= ones(frame_scale);
       loop_latched <= frame_loop;
       weight <= frame_weight;
+      enable <= frame_enable;
+      mask <= frame_enable & settled;
       bank <= frame_bank;
       theta_frame <= theta;
       tau_frame <= tau;
@@ -377,9 +412,10 @@ module pilot_unit #(
   logic [W-1:0] old_q;
   logic         error_busy;
 
+  // R of a branch outside the mask reads as zero, which takes it out of all four sums
   always_ff @(posedge clk) begin
-    old_i <= history_write_data[128 + 32 * tag_branch[2] +: W];
-    old_q <= history_write_data[144 + 32 * tag_branch[2] +: W];
+    old_i <= history_write_data[128 + 32 * tag_branch[2] +: W] & {W{mask[tag_branch[2]]}};
+    old_q <= history_write_data[144 + 32 * tag_branch[2] +: W] & {W{mask[tag_branch[2]]}};
   end
 
   loop_error #(
@@ -413,7 +449,7 @@ module pilot_unit #(
     .clk            (clk),
     .rst_n          (rst_n),
     .clear          (frame_start),
-    .sample_valid   (s1_valid && s1_grid),
+    .sample_valid   (s1_valid && s1_grid && enable[s1_branch]),
     .sample_class   (s1_class),
     .sample_i       (s1_i),
     .sample_q       (s1_q),
@@ -452,7 +488,7 @@ module pilot_unit #(
   logic       realign;
 
   always_comb begin
-    offset = measured_phase - phase;
+    offset = (measured_phase - phase) & {2{enable != 4'd0}};
     warm_next = 1'b1;
     for (int q = 0; q < 4; q++) begin
       counts_next[q] = counts[q];
@@ -484,7 +520,9 @@ module pilot_unit #(
       for (int q = 0; q < 4; q++) begin
         counts[q] <= realign ? 2'd0 : counts_next[q];
       end
-      previous_offset <= realign ? 2'd0 : offset;
+      if (enable != 4'd0) begin
+        previous_offset <= realign ? 2'd0 : offset;
+      end
     end
   end
 
@@ -510,6 +548,7 @@ module pilot_unit #(
   end
 
   assign loop_field = loop_latched;
+  assign loop_mask = mask;
   assign realigned = realign_valid;
   assign warm = counts[0] == 2'd2 && counts[1] == 2'd2 && counts[2] == 2'd2 && counts[3] == 2'd2;
 
@@ -520,6 +559,7 @@ module pilot_unit #(
   assign ready_theta = theta_frame;
   assign ready_tau = tau_frame;
   assign ready_weight = weight;
+  assign ready_mask = mask;
   assign ready_new_symbols = {new_symbols[3], new_symbols[2], new_symbols[1], new_symbols[0]};
   assign ready_old_symbols = {old_symbols[3], old_symbols[2], old_symbols[1], old_symbols[0]};
   assign ready_new_counts = {new_counts[3], new_counts[2], new_counts[1], new_counts[0]};
@@ -531,6 +571,10 @@ module pilot_unit #(
       sweep_before_pilots: assert (!(sweep_active && (read_request || write_request)));
       one_access_per_cycle: assert (!(read_request && write_request));
       sums_settled: assert (!(decide && error_busy));
+      no_realign_disabled: assert (!(decided && enable == 4'd0 && realign));
+      for (int b = 0; b < 4; b++) begin
+        hold_off_range: assert (hold_off[b] <= 4'd8);
+      end
     end
   end
 

@@ -25,11 +25,13 @@ module reg_file (
   input  logic [23:0] tau,
   input  logic [23:0] omega_theta,
   input  logic [23:0] omega_tau,
+  input  logic [3:0]  active_mask,
 
   // frame fields
   output logic [8:0]  field_scale,
   output logic [9:0]  field_loop,
-  output logic [5:0]  field_weight
+  output logic [5:0]  field_weight,
+  output logic [3:0]  field_enable
 );
 
   localparam logic [31:0] IDENTIFIER = 32'h4445_4D44;
@@ -44,6 +46,7 @@ module reg_file (
   localparam logic [7:0] ADDRESS_TAU = 8'h07;
   localparam logic [7:0] ADDRESS_OMEGA_THETA = 8'h08;
   localparam logic [7:0] ADDRESS_OMEGA_TAU = 8'h09;
+  localparam logic [7:0] ADDRESS_BRANCH = 8'h0A;
 
   // crossing
   logic request_seen;
@@ -97,6 +100,7 @@ module reg_file (
       phase_enable <= 1'b1;
       timing_enable <= 1'b1;
       field_weight <= 6'h10;
+      field_enable <= 4'hF;
     end else if (write_strobe) begin
       if (access_address == ADDRESS_SCALE) begin
         field_scale <= access_data[8:0];
@@ -109,6 +113,9 @@ module reg_file (
       end
       if (access_address == ADDRESS_WEIGHT) begin
         field_weight <= access_data[5:0];
+      end
+      if (access_address == ADDRESS_BRANCH) begin
+        field_enable <= access_data[3:0];
       end
     end
   end
@@ -141,6 +148,7 @@ module reg_file (
       ADDRESS_TAU: read_value = {8'd0, tau};
       ADDRESS_OMEGA_THETA: read_value = {8'd0, omega_theta};
       ADDRESS_OMEGA_TAU: read_value = {8'd0, omega_tau};
+      ADDRESS_BRANCH: read_value = {20'd0, active_mask, 4'd0, field_enable};
       default: read_value = 32'd0;
     endcase
   end

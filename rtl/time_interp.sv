@@ -14,6 +14,7 @@ module time_interp #(
   input  logic [23:0]  ready_theta,
   input  logic [23:0]  ready_tau,
   input  logic [5:0]   ready_weight,
+  input  logic [3:0]   ready_mask,
   input  logic [31:0]  ready_new_symbols,
   input  logic [31:0]  ready_old_symbols,
   input  logic [15:0]  ready_new_counts,
@@ -30,6 +31,7 @@ module time_interp #(
   output logic [23:0]  grid_theta,
   output logic [23:0]  grid_tau,
   output logic [5:0]   grid_weight,
+  output logic [3:0]   grid_mask,
 
   input  logic         grid_read_en,
   input  logic         grid_read_bank,
@@ -75,6 +77,7 @@ module time_interp #(
       grid_theta <= ready_theta;
       grid_tau <= ready_tau;
       grid_weight <= ready_weight;
+      grid_mask <= ready_mask;
       symbol <= ready_symbol;
       scale_count <= ready_scale_count;
       for (int q = 0; q < 4; q++) begin

@@ -13,6 +13,7 @@ module track_loops #(
   input  logic                        loop_request,
   input  logic                        loop_update,
   input  logic [9:0]                  loop_field,
+  input  logic [3:0]                  loop_mask,
   input  logic [PHASE_SUM_BITS-1:0]   loop_phase_imag,
   input  logic [PHASE_SUM_BITS-1:0]   loop_phase_real,
   input  logic [TIMING_IMAG_BITS-1:0] loop_timing_imag,
@@ -22,6 +23,7 @@ module track_loops #(
   output logic [23:0]                 tau,
   output logic [23:0]                 omega_theta,
   output logic [23:0]                 omega_tau,
+  output logic [3:0]                  active_mask,
   output logic                        busy,
 
   output logic                        report_valid,
@@ -54,6 +56,7 @@ module track_loops #(
   logic [2:0]                   gain_tau;
   logic                         enable_theta;
   logic                         enable_tau;
+  logic [3:0]                   mask;
   logic [OPERAND_BITS-1:0]      phase_imag;
   logic [OPERAND_BITS-1:0]      phase_real;
   logic [OPERAND_BITS-1:0]      timing_imag;
@@ -143,6 +146,7 @@ module track_loops #(
       gain_tau <= loop_field[6:4];
       enable_theta <= loop_field[8];
       enable_tau <= loop_field[9];
+      mask <= loop_mask;
       phase_imag <= OPERAND_BITS'($signed(loop_phase_imag));
       phase_real <= OPERAND_BITS'($signed(loop_phase_real));
       timing_imag <= OPERAND_BITS'($signed(loop_timing_imag));
@@ -235,6 +239,7 @@ module track_loops #(
       report_valid <= 1'b0;
       err_phase <= 16'd0;
       err_timing <= 16'd0;
+      active_mask <= 4'hF;
     end else begin
       report_valid <= 1'b0;
       if (state == CORRECT && frame_update) begin
@@ -249,6 +254,7 @@ module track_loops #(
       if (state == ADVANCE) begin
         theta <= theta + omega_theta;
         tau <= tau + omega_tau;
+        active_mask <= mask;
       end
     end
   end
