@@ -3,6 +3,7 @@ module combiner #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         grid_ready,
   input  logic         grid_output,

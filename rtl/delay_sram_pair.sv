@@ -3,6 +3,7 @@ module delay_sram_pair #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         request,
   input  logic [8:0]   address,
   input  logic         write,
@@ -60,6 +61,7 @@ module delay_sram_pair #(
 
   sram_256x32 u_ram_a (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (enable_a),
     .write      (write_a),
     .address    (row_a),
@@ -69,6 +71,7 @@ module delay_sram_pair #(
 
   sram_256x32 u_ram_b (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (enable_b),
     .write      (write_b),
     .address    (row_b),

@@ -3,6 +3,7 @@ module delay_sram_quad #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         request,
   input  logic [9:0]   address,
   input  logic         write,
@@ -72,6 +73,7 @@ module delay_sram_quad #(
 
   sram_256x32 u_ram_a0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (enable_a0),
     .write      (write_a),
     .address    (row_a),
@@ -81,6 +83,7 @@ module delay_sram_quad #(
 
   sram_256x32 u_ram_a1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (enable_a1),
     .write      (write_a),
     .address    (row_a),
@@ -90,6 +93,7 @@ module delay_sram_quad #(
 
   sram_256x32 u_ram_b0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (enable_b0),
     .write      (write_b),
     .address    (row_b),
@@ -99,6 +103,7 @@ module delay_sram_quad #(
 
   sram_256x32 u_ram_b1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (enable_b1),
     .write      (write_b),
     .address    (row_b),

@@ -3,6 +3,7 @@ module delay_sram_row #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         request,
   input  logic [7:0]   address,
   input  logic         write,
@@ -60,6 +61,7 @@ module delay_sram_row #(
 
   sram_128x64 u_ram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (enable),
     .write      (write_row),
     .address    (row),

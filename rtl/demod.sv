@@ -185,6 +185,7 @@ module demod (
   frame_tracker u_tracker (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .desc_valid(desc_valid),
     .desc_symbol(desc_symbol),
     .desc_phase(desc_phase),
@@ -250,6 +251,7 @@ module demod (
   ) u_pilot (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .fft_valid(fft_valid),
     .fft_i(fft_i),
     .fft_q(fft_q),
@@ -308,6 +310,7 @@ module demod (
   ) u_loops (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .loop_request(loop_request),
     .loop_update(loop_update),
     .loop_field(loop_field),
@@ -345,6 +348,7 @@ module demod (
   ) u_interp (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .frame_end(frame_end),
     .frame_ready(frame_ready),
     .ready_output(ready_output),
@@ -389,6 +393,7 @@ module demod (
   ) u_symbuf (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .fft_valid(fft_valid),
     .fft_i(fft_i),
     .fft_q(fft_q),
@@ -407,6 +412,7 @@ module demod (
   ) u_combiner (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .grid_ready(grid_ready),
     .grid_output(grid_output),
     .grid_bank(grid_bank),
@@ -445,6 +451,7 @@ module demod (
   reg_port u_regport (
     .clk(clk_reg),
     .rst_n(reg_rst_n),
+    .scan_en(scan_en),
     .core_rst_reg_n(core_rst_reg_n),
     .reg_addr(reg_addr),
     .reg_wdata(reg_wdata),
@@ -464,6 +471,7 @@ module demod (
   reg_file u_regfile (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .port_run(port_run),
     .request(reg_request),
     .access_address(access_address),
@@ -495,6 +503,7 @@ module demod (
   error_report u_errors (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .report_valid(report_valid),
     .report_phase(report_phase),
     .report_timing(report_timing),

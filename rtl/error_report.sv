@@ -1,6 +1,7 @@
 module error_report (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        report_valid,
   input  logic [15:0] report_phase,
   input  logic [15:0] report_timing,

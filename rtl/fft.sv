@@ -54,6 +54,7 @@ module fft #(
   ) u_delay1 (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .request (in_valid),
     .address (count1[9:0]),
     .write   (write1),
@@ -105,6 +106,7 @@ module fft #(
   ) u_delay2 (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .request (stage1_valid),
     .address (count2[8:0]),
     .write   (write2),
@@ -179,6 +181,7 @@ module fft #(
   ) u_delay3 (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .request (rotation2_valid),
     .address (count3[7:0]),
     .write   (write3),

@@ -1,6 +1,7 @@
 module frame_tracker (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        desc_valid,
   input  logic [7:0]  desc_symbol,

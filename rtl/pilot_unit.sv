@@ -9,6 +9,7 @@ module pilot_unit #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   input  logic                        fft_valid,
   input  logic [W-1:0]                fft_i,
@@ -400,6 +401,7 @@ module pilot_unit #(
 
   sram_256x256 u_history (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (history_enable),
     .write      (history_write),
     .address    (history_address),

@@ -1,6 +1,7 @@
 module reg_file (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // level crossing from the register port
   input  logic        port_run,

@@ -1,6 +1,7 @@
 module reg_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        core_rst_reg_n,
 
   // pins

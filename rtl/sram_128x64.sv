@@ -1,5 +1,6 @@
 module sram_128x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [6:0]  address,

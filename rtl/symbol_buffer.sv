@@ -3,6 +3,7 @@ module symbol_buffer #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         fft_valid,
   input  logic [W-1:0] fft_i,
@@ -83,6 +84,7 @@ module symbol_buffer #(
 
   sram_256x256 u_bank_a (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (enable_a),
     .write      (store_a),
     .address    (address_a),
@@ -92,6 +94,7 @@ module symbol_buffer #(
 
   sram_256x256 u_bank_b (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (enable_b),
     .write      (store_b),
     .address    (address_b),

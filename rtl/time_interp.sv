@@ -3,6 +3,7 @@ module time_interp #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         frame_end,
 
@@ -316,6 +317,7 @@ module time_interp #(
 
   sram_256x128 u_grid_a (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (grid_a_enable),
     .write      (grid_a_write),
     .address    (grid_a_address),
@@ -325,6 +327,7 @@ module time_interp #(
 
   sram_256x128 u_grid_b (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (grid_b_enable),
     .write      (grid_b_write),
     .address    (grid_b_address),

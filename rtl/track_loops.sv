@@ -9,6 +9,7 @@ module track_loops #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   input  logic                        loop_request,
   input  logic                        loop_update,

@@ -70,6 +70,7 @@ module combiner_tb;
   ) u_symbuf (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .fft_valid    (fft_valid),
     .fft_i        (fft_i),
     .fft_q        (fft_q),
@@ -88,6 +89,7 @@ module combiner_tb;
   ) u_combiner (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (1'b0),
     .grid_ready        (grid_ready),
     .grid_output       (grid_output),
     .grid_bank         (grid_bank),

@@ -46,6 +46,7 @@ module pilot_tb;
   ) dut (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (1'b0),
     .fft_valid            (fft_valid),
     .fft_i                (fft_i),
     .fft_q                (fft_q),
