@@ -53,6 +53,7 @@ module combiner_tb;
   logic [23:0]  grid_theta;
   logic [23:0]  grid_tau;
   logic [5:0]   grid_weight;
+  logic [3:0]   grid_mask;
   logic         grid_read_en;
   logic         grid_read_bank;
   logic [7:0]   grid_read_address;
@@ -96,6 +97,7 @@ module combiner_tb;
     .grid_theta        (grid_theta),
     .grid_tau          (grid_tau),
     .grid_weight       (grid_weight),
+    .grid_mask         (grid_mask),
     .grid_read_en      (grid_read_en),
     .grid_read_bank    (grid_read_bank),
     .grid_read_address (grid_read_address),
@@ -169,6 +171,7 @@ module combiner_tb;
     grid_theta <= header[47:24];
     grid_tau <= header[23:0];
     grid_weight <= header[53:48];
+    grid_mask <= header[57:54];
     @(posedge clk);
     grid_ready <= 1'b0;
     grid_toggle = 1 - grid_toggle;

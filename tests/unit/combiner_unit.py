@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import os
 import pathlib
 import random
@@ -15,11 +16,15 @@ FRAME = 512
 POSITIONS = 171
 
 SOURCES = [
-    "rtl/demod_pkg.sv", "rtl/rotation_pkg.sv", "rtl/rotator.sv", "rtl/frequency_interp.sv",
-    "rtl/mrc_accumulate.sv", "rtl/channel_power.sv", "rtl/reciprocal.sv", "rtl/quotient.sv",
-    "rtl/output_queue.sv", "rtl/combiner.sv", "rtl/sram_256x256.sv", "rtl/symbol_buffer.sv",
-    "tests/unit/combiner_tb.sv",
+    "demod_pkg.sv", "rotation_pkg.sv", "rotator.sv", "frequency_interp.sv", "mrc_accumulate.sv", "channel_power.sv",
+    "reciprocal.sv", "quotient.sv", "output_queue.sv", "combiner.sv", "sram_256x256.sv", "symbol_buffer.sv",
 ]
+
+# effective branch mask of each frame of the masked sets; frames 0, 3 and 4 are not output
+MASKS = {
+    "m16": [0xF, 0x1, 0x8, 0x3, 0xC, 0x5, 0x0, 0xA, 0x0, 0xF, 0x6, 0x2],
+    "m14": [0xF, 0x4, 0x0, 0x9, 0x6, 0xE, 0x1, 0xF, 0x0, 0x3],
+}
 
 # plusargs and the number of frames an overrun cuts
 RUNS = [
@@ -31,6 +36,11 @@ RUNS = [
     ("w16", "+stall_at=9000 +stall_length=1500", 1),
     ("w16", "+stall_at=6000 +stall_length=6000", 2),
     ("w14", "+ready=60 +seed=9", 0),
+    ("m16", "+ready=100 +symbol_limit=2048", 0),
+    ("m16", "+ready=55 +seed=5", 0),
+    ("m16", "+ready=70 +seed=8 +grid_delay=8 +gap=5", 0),
+    ("m16", "+period=9 +high=3", 0),
+    ("m14", "+ready=60 +seed=13", 0),
 ]
 
 
@@ -38,12 +48,14 @@ def sat(value, bits):
     return max(-(1 << (bits - 1)), min((1 << (bits - 1)) - 1, value))
 
 
-def spec_carrier(k, samples, grid, theta, tau, shift, bits):
+def spec_carrier(k, samples, grid, theta, tau, shift, mask, bits):
     # a second reading of the combiner's arithmetic, to catch a slip in either
     m, r = (86, 0) if k in (256, 257) else (170, 0) if k == 511 else divmod(k, 3)
     estimates = []
     for b in range(4):
-        if r == 0:
+        if not mask >> b & 1:
+            estimates.append((0, 0))
+        elif r == 0:
             estimates.append(grid[m][b])
         else:
             estimates.append(tuple(sat((((3 - r) * grid[m][b][c] + r * grid[m + 1][b][c]) * 21845) >> 16, bits)
@@ -93,18 +105,21 @@ def word(i, q):
     return f"{((q & 0xFFFF) << 16) | (i & 0xFFFF):08x}"
 
 
-def vectors(name, bits, seed, frames=8):
+def vectors(name, bits, seed, masks=(0xF,) * 8):
     # frame 0 is not a frame, 3 is bad, 4 is good but not output
     rng = random.Random(seed)
+    frames = len(masks)
     folder = WORK / name
     folder.mkdir(parents=True, exist_ok=True)
     headers, sample_lines, grid_lines, expect_lines = [], [], [], []
     for f in range(frames):
         real, good, output = f != 0, f not in (0, 3), f not in (0, 3, 4)
+        mask = masks[f]
         shift = rng.choice((0, 2, 8, 16, 17, 20, 34, 63))
         theta = rng.randrange(1 << 24)
         tau = rng.randrange(1 << 24) if f % 2 else rng.randrange(-4096, 4096) & 0xFFFFFF
-        headers.append(f"{(real << 63) | (good << 62) | (output << 61) | (shift << 48) | (theta << 24) | tau:016x}")
+        header = (real << 63) | (good << 62) | (output << 61) | (mask << 54) | (shift << 48) | (theta << 24) | tau
+        headers.append(f"{header:016x}")
         carriers = [[(random_value(rng, bits), random_value(rng, bits)) for _ in range(4)] for _ in range(FRAME)]
         sample_lines += [word(*carriers[model.bitrev9(j)][b]) for j in range(FRAME) for b in range(4)]
         grid = random_grid(rng, bits)
@@ -113,8 +128,10 @@ def vectors(name, bits, seed, frames=8):
             continue
         for k in range(FRAME):
             estimates = model.frequency_interpolate(grid, k, bits)
+            if mask != 0xF:
+                estimates = tuple(estimate if mask >> b & 1 else (0, 0) for b, estimate in enumerate(estimates))
             carrier = model.output_carrier(k, carriers[k], estimates, theta, tau, shift)
-            if carrier != spec_carrier(k, carriers[k], grid, theta, tau, shift, bits):
+            if carrier != spec_carrier(k, carriers[k], grid, theta, tau, shift, mask, bits):
                 sys.exit(f"model and specification differ at frame {f} carrier {k}")
             k, out_i, out_q, weight = carrier
             expect_lines.append(f"{(k << 48) | ((out_i & 0xFFFF) << 32) | ((out_q & 0xFFFF) << 16) | weight:016x}")
@@ -134,12 +151,13 @@ def memory_model():
     return path
 
 
-def build(bits):
+def build(rtl, bits):
     folder = WORK / f"obj_w{bits}"
     command = ["verilator", "--binary", "--timing", "--assert", "-j", "4", "--x-assign", "unique",
                "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN",
                "--top-module", "combiner_tb", f"-GW={bits}", "--Mdir", str(folder), "-o", "combiner_tb"]
-    command += [str(ROOT / name) for name in SOURCES] + [str(memory_model())]
+    command += [str(rtl / name) for name in SOURCES]
+    command += [str(ROOT / "tests/unit/combiner_tb.sv"), str(memory_model())]
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode:
         sys.exit(result.stdout + result.stderr)
@@ -147,10 +165,18 @@ def build(bits):
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "rtl")
+    arguments = parser.parse_args()
+
     WORK.mkdir(parents=True, exist_ok=True)
     vectors("w16", 16, 1)
     vectors("w14", 14, 2)
-    binaries = {"w16": build(16), "w14": build(14)}
+    vectors("m16", 16, 3, MASKS["m16"])
+    vectors("m14", 14, 4, MASKS["m14"])
+    rtl = arguments.rtl.resolve()
+    wide, narrow = build(rtl, 16), build(rtl, 14)
+    binaries = {"w16": wide, "w14": narrow, "m16": wide, "m14": narrow}
     passed = failed = 0
     for name, plusargs, cuts in RUNS:
         command = [str(binaries[name]), f"+vectors={WORK / name}", f"+overruns={cuts}", "+verilator+rand+reset+2"]
@@ -164,6 +190,7 @@ def main():
         passed += ok
         failed += not ok
     print(f"{passed} passed, {failed} failed")
+    print("COMBINER UNIT FAIL" if failed else "COMBINER UNIT PASS")
     return 1 if failed else 0
 
 
