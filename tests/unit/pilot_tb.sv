@@ -4,8 +4,9 @@ module pilot_tb;
 
   parameter int W = 14;
 
-  localparam int MAX_FRAMES = 16;
+  localparam int MAX_FRAMES = 32;
   localparam int ROWS = 171;
+  localparam int PHASE_SUM_BITS = 2 * W + 9;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -24,6 +25,7 @@ module pilot_tb;
   logic [1:0]   frame_phase = '0;
   logic         frame_bad = 1'b0;
   logic [8:0]   frame_scale = '0;
+  logic [3:0]   frame_enable = 4'hF;
 
   // interpolator side of the history port
   logic         read_en = 1'b0;
@@ -31,15 +33,20 @@ module pilot_tb;
   logic         read_grant;
   logic [255:0] read_data;
 
-  logic                      realign_valid;
-  logic [1:0]                realign_offset;
-  logic                      loop_request;
-  logic                      loop_update;
-  logic [9:0]                loop_field;
-  logic                      frame_ready;
-  logic                      warm;
-  logic                      realigned;
-  logic                      output_frame;
+  logic                         realign_valid;
+  logic [1:0]                   realign_offset;
+  logic                         loop_request;
+  logic                         loop_update;
+  logic [9:0]                   loop_field;
+  logic [3:0]                   loop_mask;
+  logic [PHASE_SUM_BITS-1:0]    phase_imag;
+  logic [PHASE_SUM_BITS-1:0]    phase_real;
+  logic [PHASE_SUM_BITS+7:0]    timing_imag;
+  logic [PHASE_SUM_BITS+15:0]   timing_real;
+  logic                         frame_ready;
+  logic                         warm;
+  logic                         realigned;
+  logic                         output_frame;
 
   pilot_unit #(
     .W (W)
@@ -60,6 +67,7 @@ module pilot_tb;
     .frame_scale          (frame_scale),
     .frame_loop           (10'h322),
     .frame_weight         (6'd16),
+    .frame_enable         (frame_enable),
     .frame_bank           (1'b0),
     .theta                (24'd0),
     .tau                  (24'd0),
@@ -68,10 +76,11 @@ module pilot_tb;
     .loop_request         (loop_request),
     .loop_update          (loop_update),
     .loop_field           (loop_field),
-    .loop_phase_imag      (),
-    .loop_phase_real      (),
-    .loop_timing_imag     (),
-    .loop_timing_real     (),
+    .loop_mask            (loop_mask),
+    .loop_phase_imag      (phase_imag),
+    .loop_phase_real      (phase_real),
+    .loop_timing_imag     (timing_imag),
+    .loop_timing_real     (timing_real),
     .frame_ready          (frame_ready),
     .ready_output         (),
     .ready_bank           (),
@@ -80,6 +89,7 @@ module pilot_tb;
     .ready_theta          (),
     .ready_tau            (),
     .ready_weight         (),
+    .ready_mask           (),
     .ready_new_symbols    (),
     .ready_old_symbols    (),
     .ready_new_counts     (),
@@ -93,9 +103,9 @@ module pilot_tb;
     .output_frame         (output_frame)
   );
 
-  // vectors: a header per frame (bad, phase, scale) and 2048 samples in fft output order
+  // vectors: a header per frame (enable, bad, phase, scale) and 2048 samples in fft output order
   logic [31:0] sizes [1];
-  logic [15:0] headers [MAX_FRAMES];
+  logic [31:0] headers [MAX_FRAMES];
   logic [31:0] samples [MAX_FRAMES * 2048];
   string       folder;
   int          result;
@@ -123,6 +133,16 @@ module pilot_tb;
         $fwrite(result, "read %0d\n", macro_address);
         frame_reads++;
       end
+    end
+  end
+
+  // phase decision, hold-off counts, effective mask and loop sums of each frame
+  always @(posedge clk) begin
+    if (counting && loop_request) begin
+      $fwrite(result, "decision %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", dut.measured_phase,
+              realign_valid, realign_offset, output_frame, loop_mask, dut.hold_off[0], dut.hold_off[1],
+              dut.hold_off[2], dut.hold_off[3], $signed(phase_imag), $signed(phase_real), $signed(timing_imag),
+              $signed(timing_real));
     end
   end
 
@@ -183,6 +203,7 @@ module pilot_tb;
           frame_bad <= headers[f][15];
           frame_phase <= headers[f][13:12];
           frame_scale <= headers[f][8:0];
+          frame_enable <= headers[f][19:16];
         end
         @(posedge clk);
         // a bubble after some samples, as the fft leaves when its input pauses
