@@ -245,9 +245,12 @@ ci: ci-signoff ci-flow equivalence early check-floorplan unit coverage-toggles
 # unit testbenches of the FFT, the combiner and the pilot unit, against the model
 unit:
 	mkdir -p build
-	python3 tests/unit/fft_unit.py > build/unit_fft.log 2>&1 || { tail -20 build/unit_fft.log; exit 1; }
-	python3 tests/unit/combiner_unit.py > build/unit_combiner.log 2>&1 || { tail -20 build/unit_combiner.log; exit 1; }
-	python3 tests/unit/pilot_unit.py > build/unit_pilot.log 2>&1 || { tail -20 build/unit_pilot.log; exit 1; }
+	python3 tests/unit/fft_unit.py --threads $(THREADS) > build/unit_fft.log 2>&1 \
+	  || { tail -20 build/unit_fft.log; exit 1; }
+	python3 tests/unit/combiner_unit.py --threads $(THREADS) > build/unit_combiner.log 2>&1 \
+	  || { tail -20 build/unit_combiner.log; exit 1; }
+	python3 tests/unit/pilot_unit.py --threads $(THREADS) > build/unit_pilot.log 2>&1 \
+	  || { tail -20 build/unit_pilot.log; exit 1; }
 	tail -n 1 build/unit_fft.log build/unit_combiner.log build/unit_pilot.log
 
 ci-signoff: kit

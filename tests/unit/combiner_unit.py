@@ -16,8 +16,9 @@ FRAME = 512
 POSITIONS = 171
 
 SOURCES = [
-    "demod_pkg.sv", "rotation_pkg.sv", "rotator.sv", "frequency_interp.sv", "mrc_accumulate.sv", "channel_power.sv",
-    "reciprocal.sv", "quotient.sv", "output_queue.sv", "combiner.sv", "sram_256x256.sv", "symbol_buffer.sv",
+    "demod_pkg.sv", "rotation_pkg.sv", "rotator.sv", "clock_gate.sv", "frequency_interp.sv", "mrc_accumulate.sv",
+    "channel_power.sv", "reciprocal.sv", "quotient.sv", "output_queue.sv", "combiner.sv", "sram_256x256.sv",
+    "symbol_buffer.sv",
 ]
 
 # effective branch mask of each frame of the masked sets; frames 0, 3 and 4 are not output
@@ -151,12 +152,20 @@ def memory_model():
     return path
 
 
-def build(rtl, bits):
+def cell_models():
+    # stand-ins for the kit's clock gate cells
+    models = sorted((ROOT / "tb/models").glob("*.sv"))
+    if not models:
+        sys.exit("no cell models in tb/models")
+    return [str(path) for path in models]
+
+
+def build(rtl, bits, threads):
     folder = WORK / f"obj_w{bits}"
-    command = ["verilator", "--binary", "--timing", "--assert", "-j", "4", "--x-assign", "unique",
+    command = ["verilator", "--binary", "--timing", "--assert", "-j", str(threads), "--x-assign", "unique",
                "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN",
                "--top-module", "combiner_tb", f"-GW={bits}", "--Mdir", str(folder), "-o", "combiner_tb"]
-    command += [str(rtl / name) for name in SOURCES]
+    command += [str(rtl / name) for name in SOURCES] + cell_models()
     command += [str(ROOT / "tests/unit/combiner_tb.sv"), str(memory_model())]
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode:
@@ -167,6 +176,7 @@ def build(rtl, bits):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "rtl")
+    parser.add_argument("--threads", type=int, default=3)
     arguments = parser.parse_args()
 
     WORK.mkdir(parents=True, exist_ok=True)
@@ -175,7 +185,7 @@ def main():
     vectors("m16", 16, 3, MASKS["m16"])
     vectors("m14", 14, 4, MASKS["m14"])
     rtl = arguments.rtl.resolve()
-    wide, narrow = build(rtl, 16), build(rtl, 14)
+    wide, narrow = build(rtl, 16, arguments.threads), build(rtl, 14, arguments.threads)
     binaries = {"w16": wide, "w14": narrow, "m16": wide, "m14": narrow}
     passed = failed = 0
     for name, plusargs, cuts in RUNS:

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Unit test of the FFT: runs tests/unit/fft_tb.sv in Verilator and compares every output frame
 with fft_frame of the bit-exact model. Run from the repository root."""
+import argparse
 import os
 import pathlib
 import random
@@ -15,10 +16,9 @@ import demod_model  # noqa: E402
 
 SOURCES = [
     "rtl/demod_pkg.sv", "rtl/rotation_pkg.sv", "rtl/rotator.sv", "rtl/clock_gate.sv",
-    "tb/models/ICGx1_ASAP7_75t_R.sv", "rtl/fakeram7_128x64_model.sv", "rtl/sram_256x32.sv",
-    "rtl/sram_128x64.sv", "rtl/delay_registers.sv", "rtl/delay_sram_quad.sv", "rtl/delay_sram_pair.sv",
-    "rtl/delay_sram_row.sv", "rtl/fft_stage.sv", "rtl/w8_rotation.sv", "rtl/twiddle_stage.sv", "rtl/fft.sv",
-    "tests/unit/fft_tb.sv",
+    "rtl/fakeram7_128x64_model.sv", "rtl/sram_256x32.sv", "rtl/sram_128x64.sv", "rtl/delay_registers.sv",
+    "rtl/delay_sram_quad.sv", "rtl/delay_sram_pair.sv", "rtl/delay_sram_row.sv", "rtl/fft_stage.sv",
+    "rtl/w8_rotation.sv", "rtl/twiddle_stage.sv", "rtl/fft.sv", "tests/unit/fft_tb.sv",
 ]
 
 
@@ -33,12 +33,20 @@ def memory_model():
     return path
 
 
-def build(bits):
+def cell_models():
+    # stand-ins for the kit's clock gate cells
+    models = sorted((ROOT / "tb/models").glob("*.sv"))
+    if not models:
+        sys.exit("no cell models in tb/models")
+    return [str(path) for path in models]
+
+
+def build(bits, threads):
     folder = WORK / f"w{bits}"
-    command = ["verilator", "--binary", "--timing", "--assert", "-j", "4", "--x-assign", "unique",
+    command = ["verilator", "--binary", "--timing", "--assert", "-j", str(threads), "--x-assign", "unique",
                "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-TICKCOUNT",
                "--top-module", "fft_tb", f"-GW={bits}", "--Mdir", str(folder), "-o", "fft_tb"]
-    command += [str(ROOT / name) for name in SOURCES] + [str(memory_model())]
+    command += [str(ROOT / name) for name in SOURCES] + cell_models() + [str(memory_model())]
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
     return folder / "fft_tb"
 
@@ -112,6 +120,10 @@ def run(binary, name, frames, bits, seed, bubbles, gap, reset_frame=-1):
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--threads", type=int, default=3)
+    arguments = parser.parse_args()
+
     WORK.mkdir(parents=True, exist_ok=True)
     rng = random.Random(7)
     mixed = [("typical", 0x01F), ("typical", 0x1FF), ("small", 0x000), ("typical", 0x000), ("uniform", 0x155),
@@ -122,7 +134,7 @@ def main():
     all_scaling = [("uniform", 0x1FF), ("extreme", 0x1FF), ("typical", 0x1FF), ("uniform", 0x1FF)]
     no_scaling = [("small", 0x000), ("typical", 0x000), ("uniform", 0x000), ("small", 0x000)]
 
-    binary = build(16)
+    binary = build(16, arguments.threads)
     results = [
         run(binary, "mixed", mixed, 16, 1, 30, 600),
         run(binary, "full_rate", mixed[:6], 16, 2, 0, 0),
@@ -132,7 +144,7 @@ def main():
         run(binary, "no_scaling", no_scaling, 16, 6, 10, 100),
         run(binary, "reset", mixed[:8], 16, 8, 30, 500, reset_frame=4),
     ]
-    results.append(run(build(14), "narrow", mixed[:6] + full_scale[:4], 14, 9, 30, 600))
+    results.append(run(build(14, arguments.threads), "narrow", mixed[:6] + full_scale[:4], 14, 9, 30, 600))
     print("FFT UNIT PASS" if all(results) else "FFT UNIT FAIL")
     return 0 if all(results) else 1
 

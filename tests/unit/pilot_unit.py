@@ -20,7 +20,7 @@ FRAME = 512
 BITS = 14
 
 SOURCES = [
-    "demod_pkg.sv", "rotation_pkg.sv", "rotator.sv", "split_accumulator.sv", "loop_error.sv",
+    "demod_pkg.sv", "rotation_pkg.sv", "rotator.sv", "clock_gate.sv", "split_accumulator.sv", "loop_error.sv",
     "phase_detector.sv", "sram_256x256.sv", "pilot_unit.sv",
 ]
 
@@ -51,12 +51,20 @@ def memory_model():
     return path
 
 
-def build(rtl):
+def cell_models():
+    # stand-ins for the kit's clock gate cells
+    models = sorted((ROOT / "tb/models").glob("*.sv"))
+    if not models:
+        sys.exit("no cell models in tb/models")
+    return [str(path) for path in models]
+
+
+def build(rtl, threads):
     folder = WORK / "obj"
-    command = ["verilator", "--binary", "--timing", "--assert", "-j", "4", "--x-assign", "unique",
+    command = ["verilator", "--binary", "--timing", "--assert", "-j", str(threads), "--x-assign", "unique",
                "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN",
                "--top-module", "pilot_tb", f"-GW={BITS}", "--Mdir", str(folder), "-o", "pilot_tb"]
-    command += [str(rtl / name) for name in SOURCES]
+    command += [str(rtl / name) for name in SOURCES] + cell_models()
     command += [str(ROOT / "tests/unit/pilot_tb.sv"), str(memory_model())]
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode:
@@ -181,11 +189,12 @@ def parse(text):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "rtl")
+    parser.add_argument("--threads", type=int, default=3)
     arguments = parser.parse_args()
 
     WORK.mkdir(parents=True, exist_ok=True)
     folder, expected = vectors(random.Random(5))
-    binary = build(arguments.rtl.resolve())
+    binary = build(arguments.rtl.resolve(), arguments.threads)
     result = WORK / "result.txt"
     simulation = subprocess.run([str(binary), f"+vectors={folder}", f"+result={result}", "+verilator+rand+reset+2"],
                                 capture_output=True, text=True, timeout=120)
