@@ -242,7 +242,8 @@ coverage-toggles-faults:
 # against the RTL, the early sign-off, the floorplan check, the unit testbenches and toggle coverage
 ci: ci-signoff ci-flow equivalence early check-floorplan unit coverage-toggles
 
-# unit testbenches of the FFT, the combiner and the pilot unit, against the model
+# unit testbenches of the FFT, the combiner and the pilot unit against the model, and of the
+# frame fields against the rule that a write never splits a frame
 unit:
 	mkdir -p build
 	python3 tests/unit/fft_unit.py --threads $(THREADS) > build/unit_fft.log 2>&1 \
@@ -251,7 +252,9 @@ unit:
 	  || { tail -20 build/unit_combiner.log; exit 1; }
 	python3 tests/unit/pilot_unit.py --threads $(THREADS) > build/unit_pilot.log 2>&1 \
 	  || { tail -20 build/unit_pilot.log; exit 1; }
-	tail -n 1 build/unit_fft.log build/unit_combiner.log build/unit_pilot.log
+	python3 tests/unit/branch_unit.py --threads $(THREADS) > build/unit_branch.log 2>&1 \
+	  || { tail -20 build/unit_branch.log; exit 1; }
+	tail -n 1 build/unit_fft.log build/unit_combiner.log build/unit_pilot.log build/unit_branch.log
 
 ci-signoff: kit
 	signoff run signoff/demod.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
