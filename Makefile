@@ -256,6 +256,26 @@ unit:
 	  || { tail -20 build/unit_branch.log; exit 1; }
 	tail -n 1 build/unit_fft.log build/unit_combiner.log build/unit_pilot.log build/unit_branch.log
 
+# the frame field test on two framers that latch ENABLE one cycle off the accept, which it must fail
+UNIT_FAULTS := build/unit_faults
+
+.PHONY: unit-faults
+
+unit-faults:
+	rm -rf $(UNIT_FAULTS) && mkdir -p $(UNIT_FAULTS)/late $(UNIT_FAULTS)/early
+	cp -r rtl $(UNIT_FAULTS)/late/rtl
+	perl -0pi -e 's/\n\s*frame_enable <= field_enable;//; s/\nendmodule/\n  logic late_accept;\n  always_ff \@(posedge clk) late_accept <= accept;\n  always_ff \@(posedge clk) if (late_accept) frame_enable <= field_enable;\nendmodule/' \
+	  $(UNIT_FAULTS)/late/rtl/framer.sv
+	grep -q 'if (late_accept) frame_enable <= field_enable' $(UNIT_FAULTS)/late/rtl/framer.sv
+	checks/expect_fail.sh $(UNIT_FAULTS)/late/branch.log "BRANCH UNIT FAIL" \
+	  python3 tests/unit/branch_unit.py --rtl $(UNIT_FAULTS)/late/rtl --work $(UNIT_FAULTS)/late --threads $(THREADS)
+	cp -r rtl $(UNIT_FAULTS)/early/rtl
+	perl -0pi -e 's/frame_enable <= field_enable;/frame_enable <= enable_before;/; s/\nendmodule/\n  logic [3:0] enable_before;\n  always_ff \@(posedge clk) enable_before <= field_enable;\nendmodule/' \
+	  $(UNIT_FAULTS)/early/rtl/framer.sv
+	grep -q 'frame_enable <= enable_before' $(UNIT_FAULTS)/early/rtl/framer.sv
+	checks/expect_fail.sh $(UNIT_FAULTS)/early/branch.log "BRANCH UNIT FAIL" \
+	  python3 tests/unit/branch_unit.py --rtl $(UNIT_FAULTS)/early/rtl --work $(UNIT_FAULTS)/early --threads $(THREADS)
+
 ci-signoff: kit
 	signoff run signoff/demod.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
 
