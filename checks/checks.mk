@@ -11,12 +11,13 @@ CHECK_LEFS = $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L SL R,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach memory,fakeram7_256x32 fakeram7_128x64 fakeram7_256x256 fakeram_256x128,$(CHECK_KIT)/lef/$(memory).lef)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+DROPIN_TABLE ?= checks/dropin_1_1.json
 FAULTS := tests/cases/check_faults
 FAULT_WORK := build/checks/faults
 
-.PHONY: checks check-utilization check-reset check-scan check-slvt check-stack check-faults
+.PHONY: checks check-utilization check-reset check-scan check-slvt check-stack check-dropin dropin-table check-faults
 
-checks: check-utilization check-reset check-scan check-slvt check-stack
+checks: check-utilization check-reset check-scan check-slvt check-stack check-dropin
 
 check-utilization:
 	python3 checks/utilization.py $(CHECK_FLOORPLAN) $(CHECK_LEFS)
@@ -32,6 +33,15 @@ check-slvt:
 
 check-stack:
 	$(KLAYOUT_PYTHON) checks/metal_stack.py $(CHECK_GDS) $(CHECK_LAYERS)
+
+check-dropin:
+	python3 checks/dropin.py $(CHECK_RESULTS)/6_final.def $(DROPIN_TABLE) --design $(CHECK_DESIGN)
+
+# The final DEF of release 1.1 is not kept in the repository, so its path must be given.
+dropin-table:
+	@test -n "$(DROPIN_DEF)" || { echo "dropin-table: set DROPIN_DEF to the final DEF of release 1.1"; exit 1; }
+	python3 checks/dropin_table.py $(DROPIN_DEF) $(DROPIN_TABLE) --design $(CHECK_DESIGN) \
+	  --release 1.1 --layout "branch mask ECO layout, tag v1.1"
 
 # each check on its bad input, which it must fail
 check-faults:
@@ -49,3 +59,18 @@ check-faults:
 	  python3 checks/slvt_share.py $(FAULTS)/slvt_share/netlist.v
 	checks/expect_fail.sh $(FAULT_WORK)/stack.log "metal stack: FAIL shapes above M7" \
 	  $(KLAYOUT_PYTHON) checks/metal_stack.py $(FAULTS)/metal_stack/above_m7.gds $(CHECK_LAYERS)
+	rm -rf $(FAULT_WORK)/dropin && mkdir -p $(FAULT_WORK)/dropin
+	python3 checks/dropin_table.py $(FAULTS)/dropin/block.def $(FAULT_WORK)/dropin/table.json \
+	  --design $(CHECK_DESIGN) --release fixture --layout "hand-written block"
+	python3 $(FAULTS)/dropin/damage.py $(FAULTS)/dropin/block.def $(FAULT_WORK)/dropin/moved.def --move u_ram_b.u_macro
+	checks/expect_fail.sh $(FAULT_WORK)/dropin/moved.log "macros: FAIL u_ram_b.u_macro FIXED (41000 2160) N" \
+	  python3 checks/dropin.py $(FAULT_WORK)/dropin/moved.def $(FAULT_WORK)/dropin/table.json --design $(CHECK_DESIGN)
+	python3 $(FAULTS)/dropin/damage.py $(FAULTS)/dropin/block.def $(FAULT_WORK)/dropin/layer.def --layer "in_data[1]" M6
+	checks/expect_fail.sh $(FAULT_WORK)/dropin/layer.log "signal pins: FAIL in_data[1] layer M6, table M5" \
+	  python3 checks/dropin.py $(FAULT_WORK)/dropin/layer.def $(FAULT_WORK)/dropin/table.json --design $(CHECK_DESIGN)
+	python3 $(FAULTS)/dropin/damage.py $(FAULTS)/dropin/block.def $(FAULT_WORK)/dropin/no_pins.def --drop PINS
+	checks/expect_fail.sh $(FAULT_WORK)/dropin/no_pins.log "dropin: FAIL no PINS section" \
+	  python3 checks/dropin.py $(FAULT_WORK)/dropin/no_pins.def $(FAULT_WORK)/dropin/table.json --design $(CHECK_DESIGN)
+	python3 $(FAULTS)/dropin/damage.py $(FAULTS)/dropin/block.def $(FAULT_WORK)/dropin/no_components.def --drop COMPONENTS
+	checks/expect_fail.sh $(FAULT_WORK)/dropin/no_components.log "dropin: FAIL no COMPONENTS section" \
+	  python3 checks/dropin.py $(FAULT_WORK)/dropin/no_components.def $(FAULT_WORK)/dropin/table.json --design $(CHECK_DESIGN)
