@@ -15,9 +15,10 @@ DROPIN_TABLE ?= checks/dropin_1_1.json
 FAULTS := tests/cases/check_faults
 FAULT_WORK := build/checks/faults
 
-.PHONY: checks check-utilization check-reset check-scan check-slvt check-stack check-dropin dropin-table check-faults
+.PHONY: checks check-utilization check-reset check-scan check-slvt check-stack check-dropin dropin-table \
+  check-gate-enables check-faults
 
-checks: check-utilization check-reset check-scan check-slvt check-stack check-dropin
+checks: check-utilization check-reset check-scan check-slvt check-stack check-dropin check-gate-enables
 
 check-utilization:
 	python3 checks/utilization.py $(CHECK_FLOORPLAN) $(CHECK_LEFS)
@@ -36,6 +37,9 @@ check-stack:
 
 check-dropin:
 	python3 checks/dropin.py $(CHECK_RESULTS)/6_final.def $(DROPIN_TABLE) --design $(CHECK_DESIGN)
+
+check-gate-enables:
+	python3 checks/gate_enables.py $(CHECK_DESIGN) --work build/checks/gate_enables
 
 # The final DEF of release 1.1 is not kept in the repository, so its path must be given.
 dropin-table:
@@ -74,3 +78,5 @@ check-faults:
 	python3 $(FAULTS)/dropin/damage.py $(FAULTS)/dropin/block.def $(FAULT_WORK)/dropin/no_components.def --drop COMPONENTS
 	checks/expect_fail.sh $(FAULT_WORK)/dropin/no_components.log "dropin: FAIL no COMPONENTS section" \
 	  python3 checks/dropin.py $(FAULT_WORK)/dropin/no_components.def $(FAULT_WORK)/dropin/table.json --design $(CHECK_DESIGN)
+	checks/expect_fail.sh $(FAULT_WORK)/gate_enables.log "gate enables: FAIL 1 of 2 gates: u_gate_b" \
+	  python3 checks/gate_enables.py $(FAULTS)/gate_enables/files.json --work $(FAULT_WORK)/gate_enables
