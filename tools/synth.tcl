@@ -41,6 +41,7 @@ read_sdc -read_dir /opt/signoff $sdc
 
 # The clock gates are instantiated in the RTL and must stay even where their enable is constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"]
+set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx8DC_ASAP7_75t_R"]
 
 synthesize -stages $out/stages
 write_netlist -flat -paths $out/demod.v
