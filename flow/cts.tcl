@@ -51,13 +51,27 @@ if {[llength $hold_buffers]} {
 }
 utl::report "cts: [llength $hold_buffers] hold buffers removed from memory inputs"
 
-# memory clock pins off the register tree
-# They are hung on their own branch once the tree stands, so the tree builder balances flops only.
+# memory gates off the register tree
+# Each memory's clock gate drives its clock pin alone. The gates' own clock pins are hung on a
+# branch of their own once the tree stands, so the tree builder balances flops only.
 set ::memories {}
+set ::memory_gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend ::memories [$inst getName]
-    [$inst findITerm clk] disconnect
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set gate {}
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq {} || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "cts: the clock pin of [$inst getName] is not driven by a clock gate"
+  }
+  lappend ::memories [$inst getName]
+  dict set ::memory_gates [$inst getName] [$gate getName]
+  [[$inst findITerm clk] getNet] setSigType CLOCK
+  [$gate findITerm CLK] disconnect
 }
-utl::report "cts: [llength $::memories] memory clock pins taken off the tree"
+utl::report "cts: [llength $::memories] memory clock gates taken off the tree"

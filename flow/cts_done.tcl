@@ -22,11 +22,12 @@ proc add_clock_net {name} {
 }
 
 # memory branch
-# The memories' clock pins hang on a branch of their own, taken from the root net of clk_core: one
-# trunk buffer for each row of memories and one leaf buffer at each clock pin. The root net runs
-# from the north pin to the tree's root buffer near the die centre, and each trunk is placed halfway
-# from its nearer end to the middle of its row. The branch's long wires are as slow at the fast
-# corner as at the slow one, so they are kept short to lead the flops at the fast corner.
+# The memories' clock gates hang on a branch of their own, taken from the root net of clk_core: one
+# trunk buffer for each group of up to four memories in a row, and each memory's own gate as the
+# leaf at its clock pin. The root net runs from the north pin to the tree's root buffer near the die
+# centre. Each trunk stands three quarters of the way from the nearer of those two ends to the
+# middle of its group, because the gates' clock pins (6.5 fF each) slow a long star from the trunk
+# far more than the leaf buffers that they replace did.
 set root_net [[$block findBTerm clk_core] getNet]
 set tree_root {}
 foreach iterm [$root_net getITerms] {
@@ -40,6 +41,25 @@ if {$tree_root eq {}} {
 set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set root_ends [list [list [$port_box xCenter] [$port_box yCenter]] [$tree_root getLocation]]
 
+# Each gate stands level with its clock pin, 3 um out, where the rows start beyond the halo.
+set clearance [expr {round(3.0 * $micron)}]
+set branch {}
+set branch_nets {}
+
+# register tree root delay
+# The south row's branch runs about 190 um from the north pin, and its wire is as slow at the fast
+# corner as at the slow one. Four buffers ahead of the register tree's root delay every flop, but
+# not the memory branch, so that the south memories still lead their drivers by 60 ps at FF.
+set feed $root_net
+for {set index 1} {$index <= 4} {incr index} {
+  set net [add_clock_net clock_root_delay_$index]
+  lappend branch [add_buffer clock_root_delay_$index BUFx12f_ASAP7_75t_L [$tree_root getLocation] $feed $net]
+  lappend branch_nets $net
+  set feed $net
+}
+[$tree_root findITerm A] connect $feed
+
+# memories by row, in groups of up to four from west to east
 set rows {}
 foreach name $::memories {
   set memory [$block findInst $name]
@@ -47,35 +67,43 @@ foreach name $::memories {
   set row [expr {[$pin yMin] > [$die yCenter] ? "north" : "south"}]
   dict lappend rows $row [list $memory [$pin xCenter] [$pin yCenter]]
 }
-
-# Each leaf buffer stands level with its clock pin, 3 um out, where the rows start beyond the halo.
-set clearance [expr {round(3.0 * $micron)}]
-set branch {}
-set branch_nets {}
+set groups {}
 dict for {row memories} $rows {
+  set memories [lsort -real -index 1 $memories]
+  set count [expr {int(ceil([llength $memories] / 4.0))}]
+  set size [expr {int(ceil([llength $memories] / double($count)))}]
+  for {set index 0} {$index < $count} {incr index} {
+    dict set groups ${row}_$index [lrange $memories [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+  }
+}
+
+dict for {group memories} $groups {
   set middle_x [expr {[tcl::mathop::+ {*}[lmap entry $memories {lindex $entry 1}]] / [llength $memories]}]
   set middle_y [expr {[tcl::mathop::+ {*}[lmap entry $memories {lindex $entry 2}]] / [llength $memories]}]
   set nearest [lindex [lsort -real -index 0 [lmap end $root_ends {
     list [expr {abs([lindex $end 0] - $middle_x) + abs([lindex $end 1] - $middle_y)}] {*}$end
   }]] 0]
-  set trunk_x [expr {round(([lindex $nearest 1] + $middle_x) / 2.0)}]
-  set trunk_y [expr {round(([lindex $nearest 2] + $middle_y) / 2.0)}]
-  set row_net [add_clock_net memory_clock_$row]
-  lappend branch [add_buffer memory_clock_trunk_$row BUFx24_ASAP7_75t_L [list $trunk_x $trunk_y] $root_net $row_net]
-  lappend branch_nets $row_net
+  set trunk_x [expr {round([lindex $nearest 1] + 0.75 * ($middle_x - [lindex $nearest 1]))}]
+  set trunk_y [expr {round([lindex $nearest 2] + 0.75 * ($middle_y - [lindex $nearest 2]))}]
+  set group_net [add_clock_net memory_clock_$group]
+  lappend branch [add_buffer memory_clock_trunk_$group BUFx24_ASAP7_75t_L [list $trunk_x $trunk_y] \
+                    $root_net $group_net]
+  lappend branch_nets $group_net
   foreach entry $memories {
     lassign $entry memory x y
     set box [$memory getBBox]
     set x [expr {$x < [$box xCenter] ? $x - $clearance : $x + $clearance}]
-    set leaf_net [add_clock_net [$memory getName].clock]
-    lappend branch [add_buffer [$memory getName].clock_leaf BUFx6f_ASAP7_75t_L [list $x $y] $row_net $leaf_net]
-    lappend branch_nets $leaf_net
-    [$memory findITerm clk] connect $leaf_net
+    set gate [$block findInst [dict get $::memory_gates [$memory getName]]]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $group_net
+    lappend branch $gate
+    lappend branch_nets [[$memory findITerm clk] getNet]
   }
 }
 
 # delay at each memory
-# Buffers are added ahead of a memory's leaf buffer while its advance at the fast corner stays above
+# Buffers are added ahead of a memory's gate while its advance at the fast corner stays above
 # the memories' hold of 50 ps with a margin for routing. The last one that overshoots is taken out.
 set least_advance 50.0
 set margin 10.0
@@ -88,8 +116,8 @@ foreach name $::memories {
     error "cts_done: no flop drives $name"
   }
   set arrivals [driver_arrivals $drivers fast]
-  set leaf [$block findInst $name.clock_leaf]
-  set leaf_input [$leaf findITerm A]
+  set leaf [$block findInst [dict get $::memory_gates $name]]
+  set leaf_input [$leaf findITerm CLK]
   set advance [dict get [memory_advance $memory $arrivals fast] advance]
   for {set count 1} {$count <= 16} {incr count} {
     set input [$leaf_input getNet]
@@ -131,8 +159,10 @@ estimate_parasitics -placement
 
 # reports
 write_timing_summary $::env(REPORTS_DIR)/timing_4_cts.rpt
-set short [write_memory_clock_report $::env(REPORTS_DIR)/memory_clock.rpt {slow fast} $least_advance]
+set short [write_memory_clock_report $::env(REPORTS_DIR)/memory_clock.rpt {slow fast} \
+             [expr {$least_advance + $margin}]]
 write_def $::env(RESULTS_DIR)/4_cts.def
 if {[llength $short]} {
-  error "cts_done: memory clock advance under $least_advance ps at the fast corner: [join $short {, }]"
+  error "cts_done: memory clock advance under [expr {$least_advance + $margin}] ps at the fast corner:\
+    [join $short {, }]"
 }
