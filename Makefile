@@ -24,7 +24,7 @@ CELL_LEFS = $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28
   $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(wildcard $(KIT)/lef/fakeram*.lef)
 
 .PHONY: kit synth floorplan place cts grt route finish gds views signoff signoff-timing eco layout-picture hold-report \
-  ci ci-signoff ci-flow equivalence early check-floorplan clean-flow unit
+  ci ci-signoff ci-flow equivalence equivalence-final early check-floorplan clean-flow unit
 
 # run-time kit with the stack cut at M7; the script decides by content whether to rebuild
 kit:
@@ -289,6 +289,11 @@ ci-flow: floorplan
 equivalence:
 	$(EQUIVALENCE_CHECK) $(RESULTS)/3_3_place_gp.v build/flow/equivalence $(THREADS) $(SYNTH)/stages $(RTL_FILES)
 
+# The final netlist against the RTL. The sign-off's own check proves most compare points and runs
+# the rest on random cycles; this one proves them all.
+equivalence-final: $(RESULTS)/6_final.def
+	$(EQUIVALENCE_CHECK) $(RESULTS)/6_final.v build/flow/equivalence_final $(THREADS) $(SYNTH)/stages $(RTL_FILES)
+
 early:
 	signoff run signoff/demod.toml --early $(RESULTS)/3_3_place_gp.def
 
@@ -315,7 +320,7 @@ SIGNOFF_FAILED := build/signoff/failed
 signoff: views
 	mkdir -p build/signoff && rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/demod.toml -D variant=$(VARIANT) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory -k check-floorplan checks hold-report readback \
+	$(MAKE) --no-print-directory -k check-floorplan checks hold-report readback equivalence-final \
 	  CHECK_NETLIST=$(ORFS_WORK)/results/asap7/demod/$(VARIANT)/6_final.v \
 	  CHECK_GDS=$(ORFS_WORK)/results/asap7/demod/$(VARIANT)/6_final.gds || touch $(SIGNOFF_FAILED)
 	test ! -f $(SIGNOFF_FAILED)
