@@ -376,6 +376,31 @@ hold-report: $(RESULTS)/6_final.def flow/hold_buffers.tcl flow/hold_summary.py
 	python3 flow/hold_summary.py $(REPORTS)/hold_buffers_SS.rpt $(REPORTS)/hold_buffers_FF.rpt > $(REPORTS)/hold_summary.rpt
 	cat $(REPORTS)/hold_summary.rpt
 
+# Power of a sign-off run by class and unit, and the saving that clock gates can reach on it. The
+# load duty of each register bank comes from line coverage of the RTL on the workload run, mapped
+# to the flops of the run's netlist. Give POWER_DIR for another run's power folder.
+POWER_DIR ?= build/signoff/demod/power
+POWER_NETLIST ?= $(POWER_DIR)/../layout/final.v
+POWER_WORK := build/power
+
+.PHONY: power-breakdown load-duty power-breakdown-faults
+
+load-duty:
+	mkdir -p $(POWER_WORK)
+	python3 flow/load_duty.py design.json $(POWER_NETLIST) $(POWER_WORK)/load_duty --threads $(THREADS) \
+	  --table $(POWER_WORK)/duties.tsv > $(POWER_WORK)/load_duty.txt; status=$$?; \
+	  cat $(POWER_WORK)/load_duty.txt; exit $$status
+
+power-breakdown: load-duty
+	python3 flow/power_breakdown.py $(POWER_DIR) --duties $(POWER_WORK)/duties.tsv > $(POWER_WORK)/breakdown.txt; \
+	  status=$$?; cat $(POWER_WORK)/breakdown.txt; exit $$status
+
+# the breakdown on an instance table cut short, which it must fail
+power-breakdown-faults:
+	checks/expect_fail.sh $(POWER_WORK)/faults/instances.log \
+	  "power breakdown: FAIL cannot parse tests/cases/power_faults/instances.tsv line 5" \
+	  python3 flow/power_breakdown.py tests/cases/power_faults
+
 # timing and electrical rules alone, between layouts
 signoff-timing: $(RESULTS)/6_final.gds
 	signoff run signoff/demod.toml --only slack,electrical --out build/flow/signoff_timing
