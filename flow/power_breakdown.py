@@ -658,7 +658,7 @@ def savings(args, instances, cells, activity, sinks, clock_pin, leaf, pin_capaci
     print()
     print("reachable saving of the gates of release 2.0 (mW)")
     print()
-    print(f"{'gate':44} {'flops':>6} {'duty':>7} {'clock pin':>9} {'tree':>6} {'gate':>6} {'saving':>7}")
+    print(f"{'flops':>6} {'duty':>7} {'clock pin':>9} {'tree':>6} {'gate':>6} {'saving':>7}  {'source':24} gated clock of")
 
     # A memory's gate stands beside it at the end of the branch, so the branch still runs to the
     # gate and only the memory's own clock pin load stops with the clock pin's energy.
@@ -672,8 +672,8 @@ def savings(args, instances, cells, activity, sinks, clock_pin, leaf, pin_capaci
         own = gate_power(memory_gate, 1 / periods[sinks[name][0]], duty, pin_capacitance[name], slew)
         saving = (clock_pin[name] + pin) * (1 - duty) - own
         reached += saving
-        print(f"{name:44} {'':>6} {duty:7.4f} {milliwatts(clock_pin[name] * (1 - duty)):>9} "
-              f"{milliwatts(pin * (1 - duty)):>6} {milliwatts(own, 3):>6} {milliwatts(saving):>7}")
+        print(f"{'':>6} {duty:7.4f} {milliwatts(clock_pin[name] * (1 - duty)):>9} {milliwatts(pin * (1 - duty)):>6} "
+              f"{milliwatts(own, 3):>6} {milliwatts(saving):>7}  {'':24} {name}")
     memory_saving = reached
 
     # A bank's gate takes the leaf buffers of its flops behind it, so they run at the bank's duty.
@@ -682,7 +682,8 @@ def savings(args, instances, cells, activity, sinks, clock_pin, leaf, pin_capaci
     chosen = [bank for bank in banks.values()
               if bank["flops"] and not bank["gated"] and bank["duty"] < 0.5
               and len(bank["flops"]) / bank["instances"] >= SMALLEST_BANK]
-    chosen.sort(key=lambda bank: (unit_of(bank["flops"][0]), bank["source"], bank["keys"][0]))
+    chosen.sort(key=lambda bank: (unit_of(bank["flops"][0]), bank["source"].split(":")[0],
+                                  int(bank["source"].split(":")[1]), bank["keys"][0]))
     flops = 0
     for bank in chosen:
         duty = bank["duty"]
@@ -696,10 +697,11 @@ def savings(args, instances, cells, activity, sinks, clock_pin, leaf, pin_capaci
         saving = (pins + branch) * (1 - duty) - own
         reached += saving
         flops += len(bank["flops"])
-        title = f"{unit_of(bank['keys'][0])}: {', '.join(sorted({key.split('.')[-1] for key in bank['keys']}))}"
-        title = title if len(title) <= 44 else title[:41] + "..."
-        print(f"{title:44} {len(bank['flops']):6} {duty:7.4f} {milliwatts(pins * (1 - duty)):>9} "
-              f"{milliwatts(branch * (1 - duty)):>6} {milliwatts(own, 3):>6} {milliwatts(saving):>7}")
+        scopes = sorted({key.rpartition(".")[0] or "(top)" for key in bank["keys"]})
+        names = sorted({key.rpartition(".")[2] for key in bank["keys"]})
+        print(f"{len(bank['flops']):6} {duty:7.4f} {milliwatts(pins * (1 - duty)):>9} {milliwatts(branch * (1 - duty)):>6} "
+              f"{milliwatts(own, 3):>6} {milliwatts(saving):>7}  {bank['source']:24} "
+              f"{' '.join(scopes)}: {', '.join(names)}")
 
     print()
     print(f"memories: {len(memories)} gates, {milliwatts(memory_saving)} mW")
