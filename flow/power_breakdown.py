@@ -662,7 +662,7 @@ def savings(args, instances, cells, activity, sinks, clock_pin, leaf, pin_capaci
 
     # A memory's gate stands beside it at the end of the branch, so the branch still runs to the
     # gate and only the memory's own clock pin load stops with the clock pin's energy.
-    reached = 0.0
+    sums = {kind: [0, 0.0, 0.0, 0.0] for kind in ("memories", "register banks")}
     memory_gate = cells[MEMORY_GATE]
     for name in memories:
         cell = cells[instances[name][0]]
@@ -671,10 +671,10 @@ def savings(args, instances, cells, activity, sinks, clock_pin, leaf, pin_capaci
         pin = 0.5 * pin_capacitance[name] * cell.library.supply ** 2 * edges
         own = gate_power(memory_gate, 1 / periods[sinks[name][0]], duty, pin_capacitance[name], slew)
         saving = (clock_pin[name] + pin) * (1 - duty) - own
-        reached += saving
+        for index, value in enumerate((1, clock_pin[name] * (1 - duty), pin * (1 - duty), own)):
+            sums["memories"][index] += value
         print(f"{'':>6} {duty:7.4f} {milliwatts(clock_pin[name] * (1 - duty)):>9} {milliwatts(pin * (1 - duty)):>6} "
               f"{milliwatts(own, 3):>6} {milliwatts(saving):>7}  {'':24} {name}")
-    memory_saving = reached
 
     # A bank's gate takes the leaf buffers of its flops behind it, so they run at the bank's duty.
     bank_gate = cells[BANK_GATE]
@@ -695,7 +695,8 @@ def savings(args, instances, cells, activity, sinks, clock_pin, leaf, pin_capaci
         load = min(most, sum(pin_capacitance[name] for name in bank["flops"]) / bank["instances"])
         own = gate_power(bank_gate, 1 / periods[roots.pop()], duty, load, slew) * bank["instances"]
         saving = (pins + branch) * (1 - duty) - own
-        reached += saving
+        for index, value in enumerate((1, pins * (1 - duty), branch * (1 - duty), own)):
+            sums["register banks"][index] += value
         flops += len(bank["flops"])
         scopes = sorted({key.rpartition(".")[0] or "(top)" for key in bank["keys"]})
         names = sorted({key.rpartition(".")[2] for key in bank["keys"]})
@@ -704,8 +705,13 @@ def savings(args, instances, cells, activity, sinks, clock_pin, leaf, pin_capaci
               f"{' '.join(scopes)}: {', '.join(names)}")
 
     print()
-    print(f"memories: {len(memories)} gates, {milliwatts(memory_saving)} mW")
-    print(f"register banks: {len(chosen)} gates on {flops} flops, {milliwatts(reached - memory_saving)} mW")
+    print(f"register banks gated: {len(chosen)}, on {flops} flops")
+    print()
+    print(f"{'gates on':16} {'gates':>6} {'clock pins':>10} {'tree':>7} {'own':>7} {'saving':>7}")
+    for kind, (count, pins, branch, own) in sums.items():
+        print(f"{kind:16} {count:6} {milliwatts(pins):>10} {milliwatts(branch):>7} {milliwatts(own):>7} "
+              f"{milliwatts(pins + branch - own):>7}")
+    reached = sum(pins + branch - own for _, pins, branch, own in sums.values())
     print(f"reachable saving {milliwatts(reached)} mW: {milliwatts(total)} mW would become "
           f"{milliwatts(total - reached)} mW")
 
