@@ -658,25 +658,24 @@ def savings(args, instances, cells, activity, sinks, clock_pin, leaf, pin_capaci
     print()
     print("reachable saving of the gates of release 2.0 (mW)")
     print()
-    print(f"{'flops':>6} {'duty':>7} {'clock pin':>9} {'tree':>6} {'gate':>6} {'saving':>7}  {'source':24} gated clock of")
-
-    # A memory's gate stands beside it at the end of the branch, so the branch still runs to the
-    # gate and only the memory's own clock pin load stops with the clock pin's energy.
+    print(f"{'flops':>6} {'duty':>7} {'clock pin':>9} {'tree':>6} {'gate':>6} {'saving':>7}  {'source':24} "
+          f"gated clock of")
     sums = {kind: [0, 0.0, 0.0, 0.0] for kind in ("memories", "register banks")}
+
+    def row(kind, flops, duty, pins, branch, own, source, label):
+        parts = (1, pins * (1 - duty), branch * (1 - duty), own)
+        sums[kind] = [total + part for total, part in zip(sums[kind], parts)]
+        print(f"{flops:>6} {duty:7.4f} {milliwatts(parts[1]):>9} {milliwatts(parts[2]):>6} {milliwatts(own, 3):>6} "
+              f"{milliwatts(parts[1] + parts[2] - own):>7}  {source:24} {label}")
+
+    # A gate takes the leaf buffers of its memory or bank behind it, so they run at its duty while
+    # the buffers above keep the full rate. A memory's leaf buffer drives that memory alone.
     memory_gate = cells[MEMORY_GATE]
     for name in memories:
-        cell = cells[instances[name][0]]
         duty = activity[name + ".ce_in"][1]
-        edges = activity[f"{name}.{cell.clock[0]}"][0]
-        pin = 0.5 * pin_capacitance[name] * cell.library.supply ** 2 * edges
         own = gate_power(memory_gate, 1 / periods[sinks[name][0]], duty, pin_capacitance[name], slew)
-        saving = (clock_pin[name] + pin) * (1 - duty) - own
-        for index, value in enumerate((1, clock_pin[name] * (1 - duty), pin * (1 - duty), own)):
-            sums["memories"][index] += value
-        print(f"{'':>6} {duty:7.4f} {milliwatts(clock_pin[name] * (1 - duty)):>9} {milliwatts(pin * (1 - duty)):>6} "
-              f"{milliwatts(own, 3):>6} {milliwatts(saving):>7}  {'':24} {name}")
+        row("memories", "", duty, clock_pin[name], leaf[name], own, "", name)
 
-    # A bank's gate takes the leaf buffers of its flops behind it, so they run at the bank's duty.
     bank_gate = cells[BANK_GATE]
     most = largest_load(bank_gate)
     chosen = [bank for bank in banks.values()
@@ -684,28 +683,19 @@ def savings(args, instances, cells, activity, sinks, clock_pin, leaf, pin_capaci
               and len(bank["flops"]) / bank["instances"] >= SMALLEST_BANK]
     chosen.sort(key=lambda bank: (unit_of(bank["flops"][0]), bank["source"].split(":")[0],
                                   int(bank["source"].split(":")[1]), bank["keys"][0]))
-    flops = 0
     for bank in chosen:
-        duty = bank["duty"]
         roots = {sinks[name][0] for name in bank["flops"]}
         if len(roots) != 1:
             raise InputError(f"the bank of {bank['keys'][0]} spans the clocks {', '.join(sorted(roots))}")
-        pins = sum(clock_pin[name] for name in bank["flops"])
-        branch = sum(leaf[name] for name in bank["flops"])
         load = min(most, sum(pin_capacitance[name] for name in bank["flops"]) / bank["instances"])
-        own = gate_power(bank_gate, 1 / periods[roots.pop()], duty, load, slew) * bank["instances"]
-        saving = (pins + branch) * (1 - duty) - own
-        for index, value in enumerate((1, pins * (1 - duty), branch * (1 - duty), own)):
-            sums["register banks"][index] += value
-        flops += len(bank["flops"])
+        own = gate_power(bank_gate, 1 / periods[roots.pop()], bank["duty"], load, slew) * bank["instances"]
         scopes = sorted({key.rpartition(".")[0] or "(top)" for key in bank["keys"]})
         names = sorted({key.rpartition(".")[2] for key in bank["keys"]})
-        print(f"{len(bank['flops']):6} {duty:7.4f} {milliwatts(pins * (1 - duty)):>9} {milliwatts(branch * (1 - duty)):>6} "
-              f"{milliwatts(own, 3):>6} {milliwatts(saving):>7}  {bank['source']:24} "
-              f"{' '.join(scopes)}: {', '.join(names)}")
+        row("register banks", len(bank["flops"]), bank["duty"], sum(clock_pin[name] for name in bank["flops"]),
+            sum(leaf[name] for name in bank["flops"]), own, bank["source"], f"{' '.join(scopes)}: {', '.join(names)}")
 
     print()
-    print(f"register banks gated: {len(chosen)}, on {flops} flops")
+    print(f"register banks gated: {len(chosen)}, on {sum(len(bank['flops']) for bank in chosen)} flops")
     print()
     print(f"{'gates on':16} {'gates':>6} {'clock pins':>10} {'tree':>7} {'own':>7} {'saving':>7}")
     for kind, (count, pins, branch, own) in sums.items():
