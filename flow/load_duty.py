@@ -293,6 +293,8 @@ def measure(args):
                 groups[(count, where)].append(name)
             for (count, where), names in groups.items():
                 keys = [(scope, key) for name in names for scope in found for key in keys_of[(scope, name)]]
+                scopes_found = sorted({scope for scope, _ in keys})
+                flops = sum(registers[key] for _, key in keys)
                 rows.append({
                     "hierarchy": hierarchy[len(DUT) + 1:] if hierarchy != DUT else "",
                     "source": f"{path.name}:{always}",
@@ -302,12 +304,13 @@ def measure(args):
                     "loads": count,
                     "registers": sorted(names),
                     "keys": sorted(key for _, key in keys),
-                    "scopes": sorted({scope for scope, _ in keys}),
-                    "flops": sum(registers[key] for _, key in keys),
+                    "scopes": scopes_found,
+                    "flops": flops,
+                    "bank_flops": flops / max(1, len(scopes_found)),
                 })
-                rows[-1]["bank_flops"] = rows[-1]["flops"] / max(1, len(rows[-1]["scopes"]))
 
-    # merged instances: their count of edges must be one clock's edges times the scopes found
+    # Merged instances are taken to run on the core clock, so their block must have run the core
+    # clock's edges once for each instance found in the netlist.
     core_edges = max(row["edges"] for row in rows if "*" not in row["hierarchy"] and not row["gated"])
     for row in rows:
         if "*" in row["hierarchy"] and row["bank_flops"] >= SMALLEST_BANK and not row["gated"]:
@@ -377,6 +380,8 @@ def main():
     parser.add_argument("--test", default="workload")
     parser.add_argument("--table")
     args = parser.parse_args()
+    if args.table:
+        Path(args.table).unlink(missing_ok=True)
     try:
         report(*measure(args), args)
     except (DutyError, toggle_coverage.CoverageError, sim_models.ModelError, OSError, KeyError,
