@@ -51,14 +51,15 @@ line above). A memory's clock pin is 1.345 pJ on each of 2.121 x 10^9 edges a
 second, 2.85 mW. The clock tree is traced on the netlist from the three clock
 ports through buffers, inverters and clock gates.
 
-``flow/load_duty.py`` measures the load duty on the RTL. It builds the testbench
-with line coverage, runs ``+test=workload`` once and divides the count of the
-statements that load a register by the count of its ``always_ff`` block. Each
-bank thus counts against its own clock. Registers of one block that are loaded
-by the same statements equally often form one bank. The banks are mapped by
-their RTL names to the flops of the netlist of the run. Verilator builds the
-bench here, as it does for toggle coverage, because the build of the simulator
-writes no coverage counts.
+``flow/load_duty.py`` measures the load duty on the RTL, here that of commit
+f9047f3, which is the function of release 1.1 with ``scan_en`` taken to every
+unit and not yet used. It builds the testbench with line coverage, runs
+``+test=workload`` once and divides the count of the statements that load a
+register by the count of its ``always_ff`` block. Each bank thus counts against
+its own clock. Registers of one block that are loaded by the same statements
+equally often form one bank. The banks are mapped by their RTL names to the
+flops of the netlist of the run. Verilator builds the bench here, as it does for
+toggle coverage, because the build of the simulator writes no coverage counts.
 
 Three forms can only overstate a duty, which understates a saving:
 
