@@ -146,3 +146,9 @@ reason = "handshake and run flags of the error report and the register port"
 scheme = "qualified"
 from = ["u_errors.held_phase", "u_errors.held_timing", "u_regport.access_address", "u_regport.access_data", "u_regport.access_write", "u_regfile.read_data"]
 reason = "words held stable from the request until its synchronized acknowledge"
+
+# Release 2.0: power on the workload at least 15% under release 1.1's 127.2 mW. The analysis of
+# the release 1.1 layout puts the reachable figure near 97 mW (power_analysis).
+[[goal]]
+figure = "power_mw"
+max = 108.1
