@@ -31,6 +31,10 @@ Run    Stage          WNS (ps)  TNS (ps)     Hold (ps)  Over-   DRC    Area     
 7d     route          --        --           --         0       1      not kept            hold misses repaired on the global routes
 7      GDS            +13.9     0.0          +4.5       0       0      27,647 um2, 61%     7d with the router's knot routed again
 8      ECO to GDS     +3.9      0.0          +4.5       --      0      27,711 um2, 61%     release 1.1, branch mask on run 7
+9a     clock tree     not kept  not kept     not kept   --      --     not kept            memory gates as leaves (memory_clock_gates)
+9b-9l  clock tree     --        --           --         --      --     not kept            memory branch variants (memory_clock_gates)
+9m     clock tree     +11.5     0.0          +5.0       --      --     not kept            groups of four, root delay (memory_clock_gates)
+10     global route   +8.2      0.0          +5.7       1       --     not kept            9m routed, memory gates only
 =====  =============  ========  ===========  =========  ======  =====  ==================  ==========================================
 
 Run 6 went through the whole sign-off run (first_signoff). Sign-off timed it at
