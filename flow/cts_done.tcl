@@ -52,7 +52,7 @@ set branch_nets {}
 # not the memory branch, so that the south memories still lead their drivers by 60 ps at FF.
 set feed $root_net
 for {set index 1} {$index <= 4} {incr index} {
-  set net [add_clock_net clock_root_delay_$index]
+  set net [add_clock_net clock_root_$index]
   lappend branch [add_buffer clock_root_delay_$index BUFx12f_ASAP7_75t_L [$tree_root getLocation] $feed $net]
   lappend branch_nets $net
   set feed $net
