@@ -214,11 +214,11 @@ Addresses are word addresses. Reserved bits read 0 and addresses not listed read
      - ``BRANCH``
      - RW, RO
      - 0xF0F
-     - bits 3:0 ``ENABLE``, branch ``b`` in bit ``b``; read-only: bits 11:8 ``ACTIVE``, the effective branch mask of the last frame whose loop update is done. From release 1.1; in release 1.0 the address is not listed
+     - bits 3:0 ``ENABLE``, branch ``b`` in bit ``b``; read-only: bits 11:8 ``ACTIVE``, the effective branch mask of the last frame whose loop update is done
 
 ``SCALE``, ``LOOP``, ``WEIGHT`` and ``BRANCH.ENABLE`` are frame fields. They are latched at each accepted start and travel with the frame, so a write takes effect from the next accepted start and never splits a frame. The cycle of a write is the core cycle in which the block performs it, and a start accepted in the next core cycle already takes the new value.
 
-A branch whose ``ENABLE`` bit is 0 is left out of the pilot phase decision, the loop errors and the combined carrier. A branch that is enabled again joins the loop errors and the combined carrier only after a hold-off of eight good frames, and ``ACTIVE`` shows when it has. With ``ENABLE`` at 0 every carrier is output as 0 with ``out_weight`` 0 and the loops coast. The block specification gives the rules (Branch mask). At the reset value the block behaves exactly as release 1.0.
+A branch whose ``ENABLE`` bit is 0 is left out of the pilot phase decision, the loop errors and the combined carrier. A branch that is enabled again joins the loop errors and the combined carrier only after a hold-off of eight good frames, and ``ACTIVE`` shows when it has. With ``ENABLE`` at 0 every carrier is output as 0 with ``out_weight`` 0 and the loops coast. The block specification gives the rules (Branch mask). At the reset value every branch is combined, and the block behaves exactly as it would without the mask.
 
 Requests that meet
 ==================

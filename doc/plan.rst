@@ -198,7 +198,7 @@ A frame is output if it is good at the input, phase-matched, and every ``cnt(q)`
 Branch mask
 ===========
 
-From release 1.1 a diversity branch can be taken out of service without a core reset, for a receiver chain that has failed or is saturated by interference, and for single-branch measurements. The field ``ENABLE`` of the ``BRANCH`` register (bit ``b`` for branch ``b``) is latched at each accepted start with the other frame fields and travels in the frame's descriptor. The FFT, the pilot history, the time interpolator and the grid run on all four branches whatever the field holds, so observations of a disabled branch are still written.
+A diversity branch can be taken out of service without a core reset, for a receiver chain that has failed or is saturated by interference, and for single-branch measurements. The field ``ENABLE`` of the ``BRANCH`` register (bit ``b`` for branch ``b``) is latched at each accepted start with the other frame fields and travels in the frame's descriptor. The FFT, the pilot history, the time interpolator and the grid run on all four branches whatever the field holds, so observations of a disabled branch are still written.
 
 A branch that is enabled again has history rows written while it was out of service, possibly under interference. The pilot unit therefore keeps a hold-off count ``h(b)`` from 0 to 8 for each branch, all 8 after a core reset. When a frame reaches the pilot unit, good or bad, each count is updated before any of the frame's sums:
 
@@ -216,7 +216,7 @@ The masks apply as follows.
 
 With ``ENABLE`` at 0 every ``P_q`` is 0. A good frame is then taken as phase-matched (``d = 0``), and the previous offset is left as it was, so no re-alignment starts. Its ``Wt`` is 0, so each carrier of an output frame is 0 with ``out_weight`` 0, and ``A_re`` and ``B_re`` are 0, so both errors are 0, the drift terms hold and ``theta`` and ``tau`` coast. The same holds for ``Wt`` and the errors while every enabled branch is still held off.
 
-At the reset value (``ENABLE`` 0xF, every ``h(b)`` 8) ``E`` is always 0xF and every output is that of release 1.0, cycle for cycle. A sample reset does not change ``BRANCH``. The frame that it completes with zeros is bad, so it adds to no count.
+At the reset value (``ENABLE`` 0xF, every ``h(b)`` 8) ``E`` is always 0xF, and every output is that of the block without the mask (release 1.0), cycle for cycle. A sample reset does not change ``BRANCH``. The frame that it completes with zeros is bad, so it adds to no count.
 
 Time interpolator
 =================
