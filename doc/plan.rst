@@ -446,14 +446,14 @@ The scan ports take half of their clock's period outside the block. ``scan_en`` 
 Verification
 ============
 
-The bit-exact model (model/demod_model.py) follows this specification frame by frame in plain integers. Its generator (model/gen_cases.py) builds the transmitted OFDM symbols (QPSK data of unit power, boosted pilots, a cyclic prefix), passes them through a multipath channel per branch with slow variation, drift and noise at 30 dB, quantizes them to 16 bits, and writes the stimulus, events and expected results of each testbench run into tests/cases/. ``python3 model/gen_cases.py --check`` rebuilds every case in memory and compares it byte for byte. ``python3 model/test_model.py`` checks the model's FFT against a floating-point DFT, the rotation table, the reciprocal and the interpolation weights.
+The bit-exact model (model/demod_model.py) follows this specification frame by frame in plain integers. Its generator (model/gen_cases.py) builds the transmitted OFDM symbols (QPSK data of unit power, boosted pilots, a cyclic prefix), passes them through a multipath channel per branch with slow variation, drift and noise at 30 dB, quantizes them to 16 bits, and writes the stimulus, events and expected results of each of the 18 cases into tests/cases/. ``python3 model/gen_cases.py --check`` rebuilds every case in memory and compares it byte for byte. ``python3 model/test_model.py`` checks the model's FFT against a floating-point DFT, the rotation table, the reciprocal and the interpolation weights.
 
-The testbench (tb/demod_tb.sv) was written from this specification and the interface document. It drives the three clocks at their periods, runs the events of a case (register accesses, resets of each domain, output stalls), and compares every transferred carrier, every change of the error reports and every register read with the case. It also checks the output and register-port handshakes, and that nothing is missing or extra at the end. Its runs are:
+The testbench (tb/demod_tb.sv) was written from this specification and the interface document. It drives the three clocks at their periods, runs the events of a case (register accesses, resets of each domain, output stalls), and compares every transferred carrier, every change of the error reports and every register read with the case. It also checks the output and register-port handshakes, and that nothing is missing or extra at the end. The cases of the data path, framing, resets and registers are:
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Case
      - Content
    * - ``workload``
      - sustained traffic at the minimum prefix with ``out_ready`` high; reports ``symbol_cycles`` and gives the activity for power
@@ -480,28 +480,7 @@ The testbench (tb/demod_tb.sv) was written from this specification and the inter
    * - ``reset_bypass``
      - functional traffic with ``scan_mode`` at 1, so the reset pins act without their synchronizers, and a core reset with register reads during it
 
-The FFT latency of exactly 2048 valid samples, the 24-cycle latency from symbol-buffer read to port and the 400-cycle latency from a frame's last FFT output to its grid are assertions in the RTL and hold in every run. The FFT and the combiner also have unit testbenches (tests/unit/) that compare them with the model over scalings, bubbles, full-scale inputs, 14-bit words and backpressure. The pilot unit's testbench (``python3 tests/unit/pilot_unit.py``) counts every access of the history macro in ten frames of all four phases, two of them bad, checks that each pilot row is read once and then written, and reads all 171 rows back through the interpolator's port against the model.
-
-The sign-off command's mutant check (``signoff run signoff/demod.toml --only design,bench,coverage,mutants -j 4`` on commit 52985d8) caught 30 of 30 mutants over all modules and 17 of 20 in control logic, with 2 more proved equivalent. The same run gave 98.0% line and 96.2% branch coverage. The lost reset of ``row_valid`` in the interpolator is caught by ``reset_core``. A core reset that lasts exactly three edges and falls in the cycle of a grid's last history read leaves that read's valid bit in the row pipeline, and the interpolator then writes row 170 again and signals a complete grid after the reset, so the combiner outputs a frame that the interface forbids. One edge earlier or later the bit is lost, which is why the reset is placed by the schedule above. Three survivors remain:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mutant
-     - Why no test at the ports shows it
-   * - reset of ``step`` in the quotient removed
-     - ``step`` shifts the start pulse, which is ``phase == 3`` of the combiner's slot counter, through three stages. At the first edge of a core reset ``phase`` becomes 0, so the start pulse is 0 for the rest of the reset and for the first three cycles after it, and every bit of ``step`` has left the register by the third edge after release, whatever the length of the reset. While a bit remains, it only loads ``limit``, ``negative``, ``low_product``, ``high_product``, ``product``, ``out_i`` and ``out_q`` from the stage before. No carrier is in the combiner then, because a core reset clears the frame records and slot valid bits and the first carrier after a reset waits for the warm-up of eight frames. That carrier's own start pulse reloads each stage in order before the stage is read, so every output is the same as without the mutant.
-   * - reset of ``grid_ready`` in the interpolator removed
-     - ``grid_ready`` copies ``last_write``, which keeps its reset. At the first edge of a core reset ``grid_ready`` takes the old ``last_write``, which is 1 only if the previous cycle wrote the grid's last row, and ``last_write`` becomes 0. At the second edge ``grid_ready`` becomes 0 and stays 0 until a grid is written again. In the cycle between, the only loads of ``grid_ready`` are the interpolator's ``busy`` flag and the combiner's record count, write pointer and record store. At the second edge the first three take their reset values, and the record store is overwritten by the next record before it is read. The synchronizer holds ``rst_n`` low for at least two edges, and with ``scan_mode`` at 1 the interface requires the pin low for two ``clk_reg`` cycles (at least 21 core edges), so the stray pulse never reaches a running combiner.
-   * - history read requested on branches 1 to 3 instead of 0
-     - Each pilot reads its row three times, in the cycles of branches 1 to 3, and the last read delivers the same row in time for the write, so the history and the loop sums are unchanged. The extra reads only take history cycles from the interpolator. The grid's last read is granted about 200 cycles after a frame's last FFT output (the drain of 20 cycles, the decision and setup, and 171 reads), and the next frame's first FFT output, and with it its first pilot, comes at least 276 cycles after it at the minimum prefix, so the grid never waits for a pilot. The pilot unit's testbench catches the mutant by counting the reads (129 instead of 43 a frame).
-
-The mutant in the framer's zero-fill path shows only when a cut frame closes on a zero sample. While entries can still join a fill, such a framer pops the FIFO on zero samples and reads stale entries, so whether the close falls on a zero depends on the timing of the crossing. The second sample reset of ``reset_sample`` therefore outlasts the zero fill and the loop update that the fill releases, so that no entry can join the frame. The generator places it at the first position where the model shows this with 50 sample cycles to spare, and stops with an error when the model shows an entry joining that frame.
-
-Release 1.1
------------
-
-The branch mask comes as patches to the model, the generator, the testbench and the run list (eco/branch_mask/), which ``make eco-source`` applies to a copy of the sources. The twelve cases of release 1.0 come out of the patched model byte for byte. The sign-off takes twelve bench runs at most, so the patched testbench accepts a list of cases in one run (``+test=framing,branch_hold``). It runs the first case exactly as release 1.0 does, then holds all three resets low for 16 sample cycles, clears its own checking state and runs the next case from its cycle 0, as after power-up. Six runs of release 1.0 go on in this way with one case of the branch mask each. ``workload``, ``backpressure`` and ``reset_bypass`` stay alone.
+A run of the testbench can name a list of cases (``+test=framing,branch_hold``), because the sign-off takes twelve bench runs at most. The first case runs as it does alone. Then all three resets are held low for 16 sample cycles, the testbench clears its own checking state, and the next case runs from its cycle 0, as after power-up. Each case of the branch mask follows one of the cases above in this way, and ``workload``, ``backpressure``, ``reset_core``, ``reset_sample``, ``registers`` and ``reset_bypass`` run alone, so the 18 cases take twelve runs. The cases of the branch mask are:
 
 .. list-table::
    :header-rows: 1
@@ -528,4 +507,26 @@ The branch mask comes as patches to the model, the generator, the testbench and 
      - ``framing``
      - all four branches in hold-off at once with a bad frame among them, and a start that comes before the previous frame's grid is complete
 
-Every carrier of every case is compared with the model. A write in the very cycle of an accepted start is not tested at the ports, because no port shows in which core cycle a start is accepted. The cases place their writes at least 12 sample cycles away from a start.
+Every carrier of every case is compared with the model. No port shows in which core cycle a start is accepted, so the cases place their writes at least 12 sample cycles away from a start. A write in the very cycle of an accepted start is tested at the unit level instead (tests/unit/branch_tb.sv, below).
+
+The FFT latency of exactly 2048 valid samples, the 24-cycle latency from symbol-buffer read to port and the 400-cycle latency from a frame's last FFT output to its grid are assertions in the RTL and hold in every run. The FFT and the combiner also have unit testbenches (tests/unit/) that compare them with the model over scalings, bubbles, full-scale inputs, 14-bit words and backpressure. The combiner's testbench also runs frames whose effective mask changes from one frame to the next, from all four branches down to none, at 16 and 14 bits. The pilot unit's testbench (``python3 tests/unit/pilot_unit.py``) counts every access of the history macro in 26 frames of all four phases, three of them bad, checks that each pilot row is read once and then written, and reads all 171 rows back through the interpolator's port against the model. It also checks the phase decision, the hold-off counts, the effective mask and the loop sums of each frame under its ``ENABLE``. In the masked frames the disabled branches carry 16 times the amplitude of the enabled ones, so a disabled branch that entered the phase decision would move it.
+
+The frame fields have a testbench of their own (tests/unit/branch_tb.sv, run by ``python3 tests/unit/branch_unit.py``) around the register file and the input stage. Its symbols of 576 samples last a whole number of core cycles, so every start is accepted at the same point of the clock pattern, and a ``BRANCH`` write can be performed a set number of core cycles from an accepted start: two cycles and one cycle before it, in its cycle, and one cycle after it. Each frame must carry the ``ENABLE`` that the interface document gives for that cycle (Requests that meet). The test runs at four periods and phases of the sample clock. ``make unit-faults`` runs it on two framers that latch ``ENABLE`` one cycle after and one cycle before the accept, and it must fail on both.
+
+The sign-off command's mutant check (``signoff run signoff/demod.toml --only design,bench,coverage,mutants -j 4`` on commit 52985d8) caught 30 of 30 mutants over all modules and 17 of 20 in control logic, with 2 more proved equivalent. The same run gave 98.0% line and 96.2% branch coverage. The lost reset of ``row_valid`` in the interpolator is caught by ``reset_core``. A core reset that lasts exactly three edges and falls in the cycle of a grid's last history read leaves that read's valid bit in the row pipeline, and the interpolator then writes row 170 again and signals a complete grid after the reset, so the combiner outputs a frame that the interface forbids. One edge earlier or later the bit is lost, which is why the reset is placed by the schedule above. Three survivors remain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test at the ports shows it
+   * - reset of ``step`` in the quotient removed
+     - ``step`` shifts the start pulse, which is ``phase == 3`` of the combiner's slot counter, through three stages. At the first edge of a core reset ``phase`` becomes 0, so the start pulse is 0 for the rest of the reset and for the first three cycles after it, and every bit of ``step`` has left the register by the third edge after release, whatever the length of the reset. While a bit remains, it only loads ``limit``, ``negative``, ``low_product``, ``high_product``, ``product``, ``out_i`` and ``out_q`` from the stage before. No carrier is in the combiner then, because a core reset clears the frame records and slot valid bits and the first carrier after a reset waits for the warm-up of eight frames. That carrier's own start pulse reloads each stage in order before the stage is read, so every output is the same as without the mutant.
+   * - reset of ``grid_ready`` in the interpolator removed
+     - ``grid_ready`` copies ``last_write``, which keeps its reset. At the first edge of a core reset ``grid_ready`` takes the old ``last_write``, which is 1 only if the previous cycle wrote the grid's last row, and ``last_write`` becomes 0. At the second edge ``grid_ready`` becomes 0 and stays 0 until a grid is written again. In the cycle between, the only loads of ``grid_ready`` are the interpolator's ``busy`` flag and the combiner's record count, write pointer and record store. At the second edge the first three take their reset values, and the record store is overwritten by the next record before it is read. The synchronizer holds ``rst_n`` low for at least two edges, and with ``scan_mode`` at 1 the interface requires the pin low for two ``clk_reg`` cycles (at least 21 core edges), so the stray pulse never reaches a running combiner.
+   * - history read requested on branches 1 to 3 instead of 0
+     - Each pilot reads its row three times, in the cycles of branches 1 to 3, and the last read delivers the same row in time for the write, so the history and the loop sums are unchanged. The extra reads only take history cycles from the interpolator. The grid's last read is granted about 200 cycles after a frame's last FFT output (the drain of 20 cycles, the decision and setup, and 171 reads), and the next frame's first FFT output, and with it its first pilot, comes at least 276 cycles after it at the minimum prefix, so the grid never waits for a pilot. The pilot unit's testbench catches the mutant by counting the reads (129 instead of 43 a frame).
+
+The same check on the RTL with the branch mask (the sign-off run of commit c20d2e9, release 1.1) caught 30 of 30 and 17 of 20, with 98.4% line and 97.0% branch coverage, and left the same three survivors.
+
+The mutant in the framer's zero-fill path shows only when a cut frame closes on a zero sample. While entries can still join a fill, such a framer pops the FIFO on zero samples and reads stale entries, so whether the close falls on a zero depends on the timing of the crossing. The second sample reset of ``reset_sample`` therefore outlasts the zero fill and the loop update that the fill releases, so that no entry can join the frame. The generator places it at the first position where the model shows this with 50 sample cycles to spare, and stops with an error when the model shows an entry joining that frame.
