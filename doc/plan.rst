@@ -530,3 +530,14 @@ The sign-off command's mutant check (``signoff run signoff/demod.toml --only des
 The same check on the RTL with the branch mask (the sign-off run of commit c20d2e9, release 1.1) caught 30 of 30 and 17 of 20, with 98.4% line and 97.0% branch coverage, and left the same three survivors.
 
 The mutant in the framer's zero-fill path shows only when a cut frame closes on a zero sample. While entries can still join a fill, such a framer pops the FIFO on zero samples and reads stale entries, so whether the close falls on a zero depends on the timing of the crossing. The second sample reset of ``reset_sample`` therefore outlasts the zero fill and the loop update that the fill releases, so that no entry can join the frame. The generator places it at the first position where the model shows this with 50 sample cycles to spare, and stops with an error when the model shows an entry joining that frame.
+
+Checks of gating and drop-in
+----------------------------
+
+``make check-gate-enables`` elaborates the RTL into generic flops and logic and takes each clock gate in turn, with the flops and memories behind it, through any gates that it clocks. Every synchronous reset of those flops, set alone to its active level with every other input of the enable unknown, must force the gate's enable high. A reset that reaches the enable only as a mask (valid and not clear) therefore fails. A gate must also drive at least one flop or memory, and its clock must reach nothing but their clock pins and other gates.
+
+``make check-dropin`` compares the final DEF with a table of release 1.1 (checks/dropin_1_1.json), which ``make dropin-table`` writes from the final DEF of release 1.1 (tag v1.1). The die, every signal pin with its direction, use, layers, shapes and place, the order of the pins along each edge, every supply pin shape, and the master, place and orientation of each memory must equal the table.
+
+``make equivalence-final`` proves the final netlist equal to the RTL with the equivalence checker. The sign-off's own check proves most compare points and runs the rest on 20,000 random cycles with ``scan_en`` at 0 only. In the sign-off run of commit c20d2e9 those were 1,907 of 59,139, all in the combiner.
+
+``make signoff`` runs all three after the sign-off command. ``make check-faults`` runs each check on a bad input, which it must fail: a gate whose enable lacks the reset of its bank, and final DEFs with a memory moved, a pin on another layer, and no pins or components.
