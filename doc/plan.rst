@@ -340,7 +340,7 @@ Memories
      - 2
      - ``u_symbuf.u_bank_a``, ``u_bank_b``
 
-Each macro sits behind a wrapper whose macro instance is ``u_macro``. The macros have one port, a read latency of one cycle and no write mask, and ``rd_out`` is undefined in a cycle without ``ce_in``. ``fakeram7_128x64`` ships without a model, so the project writes one (rtl/fakeram7_128x64_model.sv).
+Each macro sits behind a wrapper whose macro instance is ``u_macro`` and whose clock gate is ``u_clock_gate`` (Clock gating). The macros have one port, a read latency of one cycle and no write mask, and ``rd_out`` is undefined in a cycle without ``ce_in``. ``fakeram7_128x64`` ships without a model, so the project writes one (rtl/fakeram7_128x64_model.sv).
 
 Size and word length
 ====================
@@ -419,6 +419,79 @@ This outline was fixed at RTL freeze, with the RTL of ``WORD_BITS`` = 14 (layout
 The five 84 um memories form one row along the north edge, flush with the core's top and east edges, in data-flow order: pilot history, grid A, grid B, symbol buffer A and B. Each memory's pins (one vertical side, on M4) face a channel of at least 12 um. The history and grid A face each other across a shared 16 um channel. The FFT's seven memories form a row along the south edge from the west corner: each delay line's bank A (MY) and bank B (R0) face one 10 um channel, and the stage 3 memory follows in MY, facing the FFT logic to its east (97 um of row). Every memory keeps R0 or MY, so no pin edge meets the die edge or another memory's back. A halo of 2.16 um by 1.08 um around each memory is closed to the placer.
 
 The sample input and error reports enter on the west edge above the FFT row, the combined carrier leaves on the east edge below the symbol buffer, the register port sits in the middle of the south edge clear of the FFT row, and the core clock, its reset and the scan ports sit in the middle of the north edge. Memories block M1 to M4, so every bus that crosses one runs on M5 to M7. Signals route on M2 to M7.
+
+Clock gating
+============
+
+The memories and the register banks that hold in most cycles are clocked through clock gates, so that their clock pins, and the leaf buffers behind each gate, switch only in the cycles that change them. Every gate is an instance of the wrapper rtl/clock_gate.sv around one of the kit's ICG cells, which its parameter ``DRIVE`` selects: the ICGx1 by default and the ICGx8DC for ``DRIVE`` 8. The test enable of every gate is ``scan_en``, so every scan chain shifts on free-running clocks, while capture and functional operation use the functional enables.
+
+Memory gates
+------------
+
+Each memory wrapper gates its macro's clock through an ICGx8DC, enabled by the flip-flop that drives the macro's ``ce_in``. The macro therefore sees a clock edge only in the cycle of its access. The gate is the leaf of the memory clock branch and drives the macro's 25 fF clock pin alone, with nothing after it. An ICGx1 in that place would delay each memory's clock by about 67 ps at FF and use up its advance over its drivers (Clock tree, and the design review, item P2).
+
+Register bank gates
+-------------------
+
+A register bank of 8 flip-flops or more that loads on one enable and holds in most cycles has a gate of its own, an ICGx1. The enable of the gate is the OR of every term that changes the bank:
+
+* each load of the bank;
+* the reset of its domain as the flops see it, which is the synchronized reset, or the reset pin while ``scan_mode`` bypasses the synchronizer;
+* any other clear of the bank.
+
+The flops behind the gate then lose their own hold and load on every edge of the gated clock. The reset term is needed because the flops reset synchronously, so a reset acts only on an edge that reaches them. A bank gated on its loads alone keeps its old value through a reset. The loop states, for example, load once a frame, and after a core reset in mid-traffic they would keep the old ``omega_theta``, which would rotate the first output frame (design review, item P1). Datapath registers that are qualified by a valid bit have no reset and need no reset term.
+
+An enable that would miss the setup of its gate at SS is computed one cycle ahead and registered, and an assertion in the RTL checks in every cycle that the registered enable equals the one it replaces.
+
+The FFT data path keeps the gates that it had in release 1.0: the delay registers of stages 4 to 9 and the output delay, which open on valid samples, and the eight entries of the input FIFO on ``clk_sample``, which open on their writes. The gated banks of the other units are listed below. The figures of this table are to be filled from the final RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Flops behind them
+     - Enable terms
+   * - ``u_symbuf``
+     - to be filled
+     - to be filled
+     - to be filled
+   * - ``u_interp``
+     - to be filled
+     - to be filled
+     - to be filled
+   * - ``u_pilot``
+     - to be filled
+     - to be filled
+     - to be filled
+   * - ``u_loops``
+     - to be filled
+     - to be filled
+     - to be filled
+   * - ``u_combiner``
+     - to be filled
+     - to be filled
+     - to be filled
+   * - ``u_tracker``
+     - to be filled
+     - to be filled
+     - to be filled
+   * - ``u_input``
+     - to be filled
+     - to be filled
+     - to be filled
+   * - ``u_regfile``
+     - to be filled
+     - to be filled
+     - to be filled
+   * - ``u_regport``
+     - to be filled
+     - to be filled
+     - to be filled
+   * - ``u_errors``
+     - to be filled
+     - to be filled
+     - to be filled
 
 Clock tree
 ==========
