@@ -496,9 +496,26 @@ The FFT data path keeps the gates that it had in release 1.0: the delay register
 Clock tree
 ==========
 
-``clk_core`` enters at the north edge and its tree is rooted near the die centre. The memories' clock pins are taken off the register tree and driven from a branch of their own ahead of the flip-flops that drive the memory inputs. The memories' views are typical only and ask for 50 ps of hold at every corner, while clock delays at FF are about 0.55 of those at SS. The advance of a memory's clock over its input flops is therefore specified at FF, as 50 ps plus the spread of the flops' arrivals, which is about 90 ps at SS. That costs the memory input paths 90 ps at SS, which still leaves them about 600 ps, and gives it to the memory output paths (218 ps clock to output plus 10% derate). Clock wires are estimated at the M5 resistance until the tree is built, and from then on from the extraction rules. ``clk_sample`` and ``clk_reg`` have small trees near the west and south pins. After the tree is built, the constraints are read again, so that the port budgets count from the mean clock arrival at the port registers. In layout run 7 each memory leads its earliest driving flop by 57.8 to 72.9 ps at FF after routing. At SS the lead is 155 to 171 ps from the mean arrival, more than the 90 ps estimated, because the branch is mostly wire, whose delay does not shrink at FF as a cell's does. The memory input paths still meet setup.
+``clk_core`` enters at the north edge and its tree is rooted near the die centre. The memories' clock pins are taken off the register tree and driven from a branch of their own ahead of the flip-flops that drive the memory inputs. The memories' views are typical only and ask for 50 ps of hold at every corner, while clock delays at FF are about 0.55 of those at SS. The advance of a memory's clock over its input flops is therefore specified at FF, as 50 ps plus the spread of the flops' arrivals, which is about 90 ps at SS. That costs the memory input paths 90 ps at SS, which still leaves them about 600 ps, and gives it to the memory output paths (218 ps clock to output plus 10% derate). Clock wires are estimated at the M5 resistance until the tree is built, and from then on from the extraction rules. ``clk_sample`` and ``clk_reg`` have small trees near the west and south pins. After the tree is built, the constraints are read again, so that the port budgets count from the mean clock arrival at the port registers.
 
-Hold is repaired once, after the tree, on wire estimates taken from the extraction rules that sign-off uses, and on the global routes only where an end misses the 5 ps margin. The kit's hold cells (HB1xp67 to HB4xp67) are allowed for it. Two needs are inherent and make up most of the hold buffers. A scan link joins QN to SI directly, and at FF the SI hold with the 10 ps uncertainty is about the clock-to-QN, so most links take one cell. A memory output captured directly at SS sees the lead above against a clock-to-output that the typical-only view keeps at 218 ps. Layout run 7 has 2,446 hold buffers, 1,504 of them on scan links (runs/hold_repair.rst).
+The leaves of the memory branch are the memories' clock gates. Each row of memories is split into groups of up to four, and each group has a trunk buffer (BUFx24) three quarters of the way from the nearer end of the root net (the north pin or the register tree's root buffer) to the middle of the group. The stars must stay short, because a gate's clock pin is 6.5 fF against about 1 fF for the leaf buffer that it replaces. One trunk that drove the seven gates of the south row over a star of up to 100 um left them only 20.2 to 38.5 ps ahead at FF in trial 9a. The wire to the south row runs about 190 um from the north pin and is as slow at FF as at SS, while the register tree speeds up. Four BUFx12f buffers therefore stand ahead of the register tree's root buffer, on its side of the root net only, and delay every flop by about 45 ps at FF but not the memory branch. Delay buffers (BUFx2) ahead of a gate then take back any lead above 60 ps at FF. The tree stage fails if a memory leads its earliest driving flop by less than 60 ps at FF after the tree (50 ps and 10 ps for routing). After routing the bar is the memories' own 50 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Advance of each memory over its earliest driver
+     - Layout run 7 (release 1.0), routed
+     - Trial 9m, after the tree
+   * - at FF
+     - 57.8 to 72.9 ps
+     - 62.2 to 74.6 ps
+   * - at SS, from the drivers' mean arrival
+     - 155 to 171 ps
+     - 138 to 200 ps
+
+Trial 9m is the clock tree stage alone on the RTL with the memory gates and without the bank gates, and its ``clk_core`` setup after repair at SS was +11.5 ps. Its lead at SS is more than the 90 ps estimated, as in layout run 7, because the branch is mostly wire, whose delay does not shrink at FF as a cell's does. The memory input paths absorb it. The advance after routing with the gates, and with the bank gates in the register tree, has not been measured yet.
+
+Hold is repaired once, after the tree, on wire estimates taken from the extraction rules that sign-off uses, and on the global routes only where an end misses the 5 ps margin. The kit's hold cells (HB1xp67 to HB4xp67) are allowed for it. Two needs are inherent and make up most of the hold buffers. A scan link joins QN to SI directly, and at FF the SI hold with the 10 ps uncertainty is about the clock-to-QN, so most links take one cell. A memory output captured directly at SS sees the lead above against a clock-to-output that the typical-only view keeps at 218 ps. Layout run 7 has 2,446 hold buffers, 1,504 of them on scan links (run record Hold repair). The longer lead of the gated memory branch at SS adds hold buffers on the memory outputs: the repair after the tree added 2,178 in trial 9m against 1,746 in trial 9d, whose lead was shorter.
 
 Power grid
 ==========
