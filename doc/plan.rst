@@ -524,6 +524,15 @@ The rails are on M1 and M2, with straps on M5 (0.216 um every 5.4 um) over cells
 
 The limit is 3% per rail, 21 mV at the typical 0.7 V. With the twelve memories at 4 mW (48 mW) and about 40 mW of logic, the current is about 130 mA per rail. The kit gives M6 and M7 11.9 and 12.5 ohm/um at the 0.032 um minimum width, about 0.38 ohm per square, so a mesh at 25% per net acts as a sheet of about 1.5 ohm per square for each net. A square sheet that carries a uniform load and is held at all four edges drops 0.074 I R at its centre, which is 14.6 mV here. That leaves about 6 mV of the budget for the vias, the M5 straps and the rails. The sign-off run of layout run 7 measured 127.0 mW on the workload (83.9 mW of it in the memories) and a static drop of 11.9 mV (1.70%) on the worst rail, fed at the M7 edge pins alone.
 
+Power
+=====
+
+Every power figure of the block is an estimate, because the memories have typical-only views. The sign-off of release 1.1 (layout run 8, commit c20d2e9) gave 127.17 mW on the ``workload`` run at the typical corner. Of that, 48 mW is the fixed 4 mW of each memory and 34.2 mW is the memories' clock pins, which the views charge 1.345 pJ on every edge of ``clk_core`` whether ``ce_in`` is set or not. The register clock pins draw 19.1 mW and the clock tree 8.9 mW.
+
+The saving that the clock gates can reach on that run is about 29.8 mW: 23.1 mW from the 12 memory gates and 6.8 mW from gates on the 77 register banks of 8 flops or more (4,593 flops) that load in fewer than half of their clock's cycles (run record Power analysis for clock gating). The goal of release 2.0 is a ``power_mw`` of at most 108.1 mW on the ``workload`` run in its sign-off, 15% under the 127.2 mW of release 1.1. By the estimate the gates reach 97.3 mW, which leaves 10.8 mW for what it does not count, such as the enable logic, added hold buffers and changes of the upper tree. The memory gates alone reach 104.1 mW, so the goal cannot be met without them.
+
+Most of the memory saving comes from the views. A memory with a deselect spends no clock energy while ``ce_in`` is low, and on such views release 1.1 would read about 104.2 mW and the memory gates would save less than 0.1 mW. The goal of 108.1 mW holds on either view, but the 15% reduction holds only on the typical-only views.
+
 Timing budget
 =============
 
