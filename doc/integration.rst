@@ -130,27 +130,13 @@ Power
 
 The sign-off run of layout run 7 gave 127.0 mW at the 943 ps core clock on the ``workload`` run of the testbench (sustained traffic at the minimum prefix), 83.9 mW of it in the memories, which are the specification's 4 mW each. Power and drop are estimates, because the memories have typical-only views.
 
-Release 1.1
+Release 2.0
 ===========
 
-Release 1.1 adds the ``BRANCH`` register (interface document, Registers), by which software takes a diversity branch out of service without a core reset. It is a functional ECO on the routed layout of release 1.0: the pins, the outline, the placement of every release cell and the clock tree are unchanged, as the sign-off's frozen check confirms, so the chip's floorplan, supply and port connections stay as they are. The views of release 1.1 are built by ``make signoff`` from the ECO's layout into build/flow/views_branch_mask/ and read back in the same way as those of release 1.0. In the clean-checkout run of commit c20d2e9 its abstract was identical to that of release 1.0, byte for byte. Its timing views, netlist and GDS must replace those of release 1.0, because the logic inside the block changed, and the 20 ps hold margin at the block pins still holds for them.
+Release 2.0 is the block with the branch mask of release 1.1 (interface document, Registers) and with clock gating on its memories and register banks (block specification, Clock gating). It is built to drop in for release 1.1. The die, the signal pins with their shapes, layers and order along each edge, the supply pins, the places and orientations of the memories, the power grid and the floorplan are those of release 1.1, and ``make check-dropin`` compares the final DEF with a table taken from the final DEF of release 1.1 (block specification, Verification). The abstract is therefore that of release 1.1 apart from its obstructions, and the chip's floorplan, supply and port connections stay as they are. The timing views, the netlist and the GDS must replace those of release 1.1, because the logic and the clock tree inside the block changed.
 
-.. list-table::
-   :header-rows: 1
+Four buffers now stand ahead of the register tree of ``clk_core`` and delay every flop by about 45 ps at FF in trial 9m (block specification, Clock tree), so the block's insertion delay grows. The chip must balance its clock against the latency in the timing views of release 2.0, not against the 331 ps of layout run 7 above. The goal on power is at most 108.1 mW on the workload, an estimate like every power figure of the block (block specification, Power).
 
-   * - Figure
-     - Release 1.0
-     - Release 1.1
-   * - clock latency of ``clk_core`` at SS
-     - 331.4 ps
-     - 331.7 ps
-   * - power on the workload
-     - 127.0 mW
-     - 127.2 mW
-   * - static drop, worst rail
-     - 11.9 mV (1.70%)
-     - 11.9 mV (1.70%)
+The scan chains of release 2.0 are listed under Scan. ``make signoff`` traces them on its routed database and writes that table again, and until the sign-off of release 2.0 has run, the table holds the chains of layout run 7 (19,104 flops). The figures of this document that name layout run 7, the 20 ps hold margin at the block pins among them, have not yet been measured on release 2.0.
 
-The ECO added its 68 new flops to the core chains whose flops lay nearest, so chain 2 now holds 1,849 flops, chain 3 1,802 and chain 4 1,798, and the longest chain sets the shift time. The chains of release 1.1 below were traced on its routed database.
-
-.. include:: scan_chains_branch_mask.rst
+Releases 1.0 and 1.1 are rebuilt from their tags. ``git checkout v1.0`` (commit 6905efa) followed by ``make signoff`` builds release 1.0 and its views in build/flow/views/. ``git checkout v1.1`` (commit c20d2e9) followed by ``make signoff`` rebuilds release 1.0, checks it against layout run 7, and applies the branch mask to it as a functional ECO, with the views of release 1.1 in build/flow/views_branch_mask/.
