@@ -2,7 +2,7 @@
 Design review
 =============
 
-The block plan was reviewed before design work by reviewers who had no part in it and worked only from the statement of work and the plan. Each finding below came with a failing case. The plan was fixed as stated, and the fix is part of the block specification. A second review of the plan raised the cases S1 to S6, which were worked through against the specification in the same way. Every one held against the plan as it then stood. The branch mask of release 1.1 was reviewed in the same way before its specification was written, and raised the cases E1 to E5.
+The block plan was reviewed before design work by reviewers who had no part in it and worked only from the statement of work and the plan. Each finding below came with a failing case. The plan was fixed as stated, and the fix is part of the block specification. A second review of the plan raised the cases S1 to S6, which were worked through against the specification in the same way. Every one held against the plan as it then stood. The branch mask of release 1.1 was reviewed in the same way before its specification was written, and raised the cases E1 to E5. The power recovery of release 2.0 by clock gating was reviewed in the same way and raised the cases P1 and P2.
 
 .. list-table::
    :header-rows: 1
@@ -128,3 +128,13 @@ The block plan was reviewed before design work by reviewers who had no part in i
      - medium
      - The size of the change and the ECO's goals are set from the copied cones, measured on the synthesized difference before the ECO is run.
      - the ECO's run record and its sign-off goals on cells added, removed and moved (the difference gave 1,103 cells to add and 577 to remove; the layout added 1,104 and removed 597, within 1,213 and 635)
+   * - P1
+     - The loop banks ``theta``, ``tau``, ``omega_theta``, ``omega_tau``, ``err_phase`` and ``err_timing`` load once a frame. Gated on their load enables alone, they take no clock edge during a core reset in mid-traffic and keep their old values, so the first output frame after the reset is rotated by the old ``omega_theta``.
+     - high
+     - The enable of a gated bank is the OR of every term that changes the bank, its domain's reset as its flops see it included.
+     - runs ``reset_core`` and ``reset_reg,branch_reset`` and the other chained runs, every carrier compared with the model; four-state reset simulation, no X on a control output; ``make check-gate-enables`` on the RTL, which requires every synchronous reset of a flop behind a gate to force that gate's enable high
+   * - P2
+     - The project's gate wrapper was an ICGx1. Behind the BUFx6f leaf of the memory branch it would put each memory's clock about 67 ps later at FF and use up the 57 to 68 ps of advance over its drivers.
+     - high
+     - A strong ICGx8DC is the leaf of the memory branch, with nothing after it, and the wrapper takes the drive as a parameter. The memory clock stage was tried with the gates in place before the gating was committed.
+     - memory clock report at FF after the tree in trial 9m (62.2 to 74.6 ps ahead, run record Memory clock gates) and after routing of the final layout; hold at FF in the sign-off run
