@@ -42,12 +42,12 @@ The block plan was reviewed before design work by reviewers who had no part in i
      - Two of the seven FFT macros in the drawn south row have no channel in front of their pins.
      - high
      - Three MY, channel, R0 pairs and the stage 3 macro in MY facing the logic to its east.
-     - floorplan check in CI; global route without overflow at the macro pins (layout run 6, runs/global_route.rst)
+     - floorplan check in CI; global route without overflow at the macro pins (layout run 6, run record Global route overflow)
    * - DR7
      - The macros' 50 ps hold holds at every corner, but a clock advance of 50 ps built at SS shrinks to about 28 ps at FF.
      - high
      - The advance is specified at FF as 50 ps plus the arrival spread and checked after the tree is built.
-     - memory clock report after routing (57.1 to 68.0 ps ahead at FF, runs/memory_clock.rst); fast-corner hold of +5.0 ps in the sign-off run
+     - memory clock report after routing (57.1 to 68.0 ps ahead at FF, run record Memory clock branch); fast-corner hold of +5.0 ps in the sign-off run
    * - DR8
      - A legal full-scale input overflows after a W8 rotation, the time extrapolation reaches 2.5 times full scale, W has no output format and W = 0 has no quotient.
      - medium

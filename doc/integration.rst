@@ -114,7 +114,7 @@ Every budget counts from the mean clock arrival at the block's port registers, s
 
 Every input is registered at the pin except ``out_ready``, which enters the next state of ``out_valid`` within the same cycle. The receiver on the east edge must therefore drive ``out_ready`` from a flip-flop on ``clk_core`` within 420 ps of its clock edge. The minimum input delay of every input is 0, so hold at the block pins is the block's own and the chip need not pad its inputs beyond the margin below.
 
-The Liberty views must be timed with propagated clocks at the level above. Their arcs count from the block's clock pins and include the block's own clock tree. With ideal clocks the timer takes that insertion delay off again, and the port slack then differs from the flat timing by up to the block's clock latency. With propagated clocks, the views of layout run 7 were up to 15 ps pessimistic for setup on the outputs, and optimistic for setup on the inputs by up to 34 ps and for hold on every port by up to 20 ps, both at most on ``out_ready`` at SS (runs/view_readback.rst). A chip that times the block by its views should therefore keep 20 ps of hold margin at the block pins.
+The Liberty views must be timed with propagated clocks at the level above. Their arcs count from the block's clock pins and include the block's own clock tree. With ideal clocks the timer takes that insertion delay off again, and the port slack then differs from the flat timing by up to the block's clock latency. With propagated clocks, the views of layout run 7 were up to 15 ps pessimistic for setup on the outputs, and optimistic for setup on the inputs by up to 34 ps and for hold on every port by up to 20 ps, both at most on ``out_ready`` at SS (run record View read-back). A chip that times the block by its views should therefore keep 20 ps of hold margin at the block pins.
 
 Scan
 ====

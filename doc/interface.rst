@@ -2,7 +2,7 @@
 Guinet-DEMOD interface
 ======================
 
-This document specifies what is seen at the ports and registers of ``demod``. Numbers and formats of the data path are in the block specification (doc/plan.rst).
+This document specifies what is seen at the ports and registers of ``demod``. Numbers and formats of the data path are in the block specification.
 
 Ports
 =====

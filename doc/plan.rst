@@ -4,7 +4,7 @@ Guinet-DEMOD block specification
 
 The ``demod`` block is the four-branch OFDM diversity demodulator of the troposcatter modem. Four time-aligned diversity branches (two antennas on two frequencies) arrive on the sample clock at 245.76 Msample/s. They are moved into the core clock, interleaved sample by sample into one shared 512-point radix-2^3 single-delay-feedback (SDF) FFT, stripped of their scattered pilots, interpolated in time and frequency into a channel estimate, and combined by maximal-ratio weights. The block delivers one combined carrier every four core cycles on its east edge and reports the common phase and timing drift to the front end on its west edge.
 
-The block is one flat level on ASAP7 with signals and supply on M2 to M7, at 1.06 GHz (943 ps) on the core clock. It holds twelve SRAM macros and 75,705 standard cells at synthesis. The plan's estimate of about 50,000 was corrected to that measured figure, for the reasons given under Size and word length. Ports and registers are specified in the interface document (doc/interface.rst). This document is the reference for the bit-exact model (model/), the RTL (rtl/) and the testbench (tb/).
+The block is one flat level on ASAP7 with signals and supply on M2 to M7, at 1.06 GHz (943 ps) on the core clock. It holds twelve SRAM macros and 75,705 standard cells at synthesis. The plan's estimate of about 50,000 was corrected to that measured figure, for the reasons given under Size and word length. Ports and registers are specified in the interface document. This document is the reference for the bit-exact model (model/), the RTL (rtl/) and the testbench (tb/).
 
 The FFT follows the thesis "Design and Implementation of FFT for 4x4 MIMO OFDM Systems": one SDF pipeline shared by four antenna streams (section 4.2, The Proposed Architecture), CSD constant multipliers (section 4.3.2), delay lines in two single-port SRAMs (section 4.3.4) and the effect of finite word length (section 5.1). The thesis "Trade-offs on Hardware-Software Co-design of FFT for WiMAX Applications" gives the pipelined FFT architectures (section 2.5.2), the MIMO timing schedule (section 3.4.3) and the error analysis behind the 16-bit word (section 4.4).
 
