@@ -610,7 +610,7 @@ Every carrier of every case is compared with the model. No port shows in which c
 
 The FFT latency of exactly 2048 valid samples, the 24-cycle latency from symbol-buffer read to port and the 400-cycle latency from a frame's last FFT output to its grid are assertions in the RTL and hold in every run. The FFT and the combiner also have unit testbenches (tests/unit/) that compare them with the model over scalings, bubbles, full-scale inputs, 14-bit words and backpressure. The combiner's testbench also runs frames whose effective mask changes from one frame to the next, from all four branches down to none, at 16 and 14 bits. The pilot unit's testbench (``python3 tests/unit/pilot_unit.py``) counts every access of the history macro in 26 frames of all four phases, three of them bad, checks that each pilot row is read once and then written, and reads all 171 rows back through the interpolator's port against the model. It also checks the phase decision, the hold-off counts, the effective mask and the loop sums of each frame under its ``ENABLE``. In the masked frames the disabled branches carry 16 times the amplitude of the enabled ones, so a disabled branch that entered the phase decision would move it.
 
-The frame fields have a testbench of their own (tests/unit/branch_tb.sv, run by ``python3 tests/unit/branch_unit.py``) around the register file and the input stage. Its symbols of 576 samples last a whole number of core cycles, so every start is accepted at the same point of the clock pattern, and a ``BRANCH`` write can be performed a set number of core cycles from an accepted start: two cycles and one cycle before it, in its cycle, and one cycle after it. Each frame must carry the ``ENABLE`` that the interface document gives for that cycle (Requests that meet). The test runs at four periods and phases of the sample clock. ``make unit-faults`` runs it on two framers that latch ``ENABLE`` one cycle after and one cycle before the accept, and it must fail on both.
+The frame fields have a testbench of their own (tests/unit/branch_tb.sv, run by ``python3 tests/unit/branch_unit.py``) around the register file and the input stage. Its symbols of 576 samples last a whole number of core cycles, so every start is accepted at the same point of the clock pattern, and a ``BRANCH`` write can be performed a set number of core cycles from an accepted start: two cycles and one cycle before it, in its cycle, and one cycle after it. Each frame must carry the ``ENABLE`` that the interface document gives for that cycle (Requests that meet). The test runs four times, at three periods and four phases of the sample clock against a 1 ns core clock. ``make unit-faults`` runs it on two framers that latch ``ENABLE`` one cycle after and one cycle before the accept, and it must fail on both.
 
 The sign-off command's mutant check (``signoff run signoff/demod.toml --only design,bench,coverage,mutants -j 4`` on commit 52985d8) caught 30 of 30 mutants over all modules and 17 of 20 in control logic, with 2 more proved equivalent. The same run gave 98.0% line and 96.2% branch coverage. The lost reset of ``row_valid`` in the interpolator is caught by ``reset_core``. A core reset that lasts exactly three edges and falls in the cycle of a grid's last history read leaves that read's valid bit in the row pipeline, and the interpolator then writes row 170 again and signals a complete grid after the reset, so the combiner outputs a frame that the interface forbids. One edge earlier or later the bit is lost, which is why the reset is placed by the schedule above. Three survivors remain:
 
