@@ -20,8 +20,12 @@ if {![regexp -line {^total\s+\d+\s+\d+\s+\d+\s+([0-9.]+)\s*$} $text -> area]} {
   exit 1
 }
 
+# The outline was fixed at RTL freeze by the first synthesis at WORD_BITS 14 (25,422.8 um2), and
+# every later release keeps it, so that the block drops in for the one before.
+set frozen_area 25422.8
+
 # core = die less the margin on each side, solved for the die height
-set core_area [expr {$area / $utilization}]
+set core_area [expr {$frozen_area / $utilization}]
 set a [expr {4.0 / 3.0}]
 set b [expr {-2.0 * $margin * (1.0 + 4.0 / 3.0)}]
 set c [expr {4.0 * $margin * $margin - $core_area}]
@@ -42,4 +46,6 @@ puts $channel [format "export CORE_AREA = %.3f %.3f %.3f %.3f" $margin $margin \
                    [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 close $channel
 puts [format "die: %.1f um2 at %.0f%% gives a core of %.3f x %.3f um in a die of %.3f x %.3f um" \
-          $area [expr {100 * $utilization}] $core_width $core_height $die_width $die_height]
+          $frozen_area [expr {100 * $utilization}] $core_width $core_height $die_width $die_height]
+puts [format "die: this synthesis, %.1f um2, fills %.1f%% of that core" \
+          $area [expr {100.0 * $area / ($core_width * $core_height)}]]
