@@ -103,10 +103,12 @@ dict for {group memories} $groups {
 }
 
 # delay at each memory
-# Buffers are added ahead of a memory's gate while its advance at the fast corner stays above
-# the memories' hold of 50 ps with a margin for routing. The last one that overshoots is taken out.
-set least_advance 50.0
-set margin 10.0
+# Buffers are added ahead of a memory's gate while its advance at the fast corner stays 5 ps above
+# the 60 ps that the stage must leave: the memories' hold of 50 ps and 10 ps for routing. The margin
+# covers the repair and legalization after the branch, which moved one memory's clock 0.6 ps.
+# The last buffer that overshoots is taken out.
+set least_advance 60.0
+set margin 5.0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach name $::memories {
@@ -159,10 +161,8 @@ estimate_parasitics -placement
 
 # reports
 write_timing_summary $::env(REPORTS_DIR)/timing_4_cts.rpt
-set short [write_memory_clock_report $::env(REPORTS_DIR)/memory_clock.rpt {slow fast} \
-             [expr {$least_advance + $margin}]]
+set short [write_memory_clock_report $::env(REPORTS_DIR)/memory_clock.rpt {slow fast} $least_advance]
 write_def $::env(RESULTS_DIR)/4_cts.def
 if {[llength $short]} {
-  error "cts_done: memory clock advance under [expr {$least_advance + $margin}] ps at the fast corner:\
-    [join $short {, }]"
+  error "cts_done: memory clock advance under $least_advance ps at the fast corner: [join $short {, }]"
 }
