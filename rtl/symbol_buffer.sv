@@ -19,15 +19,26 @@ module symbol_buffer #(
   output logic         stored_bank
 );
 
-  // gather carriers k and k + 256 of the four branches
+  // gather carriers k and k + 256 of the four branches, one gate per field
   logic [255:0] row;
 
-  always_ff @(posedge clk) begin
-    for (int field = 0; field < 8; field++) begin
-      if (fft_valid && fft_index[2:0] == 3'(field)) begin
-        row[32*field +: 32] <= {16'($signed(fft_q)), 16'($signed(fft_i))};
-      end
+  for (genvar field = 0; field < 8; field++) begin : g_row
+    logic row_clk;
+
+    clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (fft_valid && fft_index[2:0] == 3'(field)),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    logic [31:0] stored;
+
+    always_ff @(posedge row_clk) begin
+      stored <= {16'($signed(fft_q)), 16'($signed(fft_i))};
     end
+
+    assign row[32*field +: 32] = stored;
   end
 
   // row k, the even position j = fft_index[10:2] bit-reversed
@@ -70,13 +81,29 @@ module symbol_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_a || read_en) begin
-      address_a <= write_a ? row_address : read_address;
-    end
-    if (write_b || read_en) begin
-      address_b <= write_b ? row_address : read_address;
-    end
+  logic address_a_clk;
+  logic address_b_clk;
+
+  clock_gate u_address_a_gate (
+    .clk         (clk),
+    .enable      (write_a || read_en),
+    .test_enable (scan_en),
+    .gated_clk   (address_a_clk)
+  );
+
+  clock_gate u_address_b_gate (
+    .clk         (clk),
+    .enable      (write_b || read_en),
+    .test_enable (scan_en),
+    .gated_clk   (address_b_clk)
+  );
+
+  always_ff @(posedge address_a_clk) begin
+    address_a <= write_a ? row_address : read_address;
+  end
+
+  always_ff @(posedge address_b_clk) begin
+    address_b <= write_b ? row_address : read_address;
   end
 
   logic [255:0] macro_data_a;
@@ -123,13 +150,29 @@ module symbol_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (returning_a) begin
-      held_a <= macro_data_a;
-    end
-    if (returning_b) begin
-      held_b <= macro_data_b;
-    end
+  logic held_a_clk;
+  logic held_b_clk;
+
+  clock_gate u_held_a_gate (
+    .clk         (clk),
+    .enable      (returning_a),
+    .test_enable (scan_en),
+    .gated_clk   (held_a_clk)
+  );
+
+  clock_gate u_held_b_gate (
+    .clk         (clk),
+    .enable      (returning_b),
+    .test_enable (scan_en),
+    .gated_clk   (held_b_clk)
+  );
+
+  always_ff @(posedge held_a_clk) begin
+    held_a <= macro_data_a;
+  end
+
+  always_ff @(posedge held_b_clk) begin
+    held_b <= macro_data_b;
   end
 
   assign read_data = selected_bank ? held_b : held_a;
