@@ -70,23 +70,29 @@ module time_interp #(
   logic [7:0]  old_symbols [4];
   logic [3:0]  new_counts [4];
   logic [3:0]  old_counts [4];
+  logic        record_clk;
 
-  always_ff @(posedge clk) begin
-    if (frame_ready) begin
-      grid_output <= ready_output;
-      grid_bank <= ready_bank;
-      grid_theta <= ready_theta;
-      grid_tau <= ready_tau;
-      grid_weight <= ready_weight;
-      grid_mask <= ready_mask;
-      symbol <= ready_symbol;
-      scale_count <= ready_scale_count;
-      for (int q = 0; q < 4; q++) begin
-        new_symbols[q] <= ready_new_symbols[8 * q +: 8];
-        old_symbols[q] <= ready_old_symbols[8 * q +: 8];
-        new_counts[q] <= ready_new_counts[4 * q +: 4];
-        old_counts[q] <= ready_old_counts[4 * q +: 4];
-      end
+  clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (frame_ready),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    grid_output <= ready_output;
+    grid_bank <= ready_bank;
+    grid_theta <= ready_theta;
+    grid_tau <= ready_tau;
+    grid_weight <= ready_weight;
+    grid_mask <= ready_mask;
+    symbol <= ready_symbol;
+    scale_count <= ready_scale_count;
+    for (int q = 0; q < 4; q++) begin
+      new_symbols[q] <= ready_new_symbols[8 * q +: 8];
+      old_symbols[q] <= ready_old_symbols[8 * q +: 8];
+      new_counts[q] <= ready_new_counts[4 * q +: 4];
+      old_counts[q] <= ready_old_counts[4 * q +: 4];
     end
   end
 
@@ -122,19 +128,46 @@ module time_interp #(
   assign age = symbol - new_symbols[setup_phase];
   assign spacing = new_symbols[setup_phase] - old_symbols[setup_phase];
 
-  always_ff @(posedge clk) begin
-    if (setup[0]) begin
-      for (int q = 0; q < 4; q++) begin
-        shifts_new[q] <= 5'd9 + 5'(scale_count) - 5'(new_counts[q]);
-        shifts_old[q] <= 5'd9 + 5'(scale_count) - 5'(old_counts[q]);
-      end
+  logic shifts_clk;
+
+  clock_gate u_shifts_gate (
+    .clk         (clk),
+    .enable      (setup[0]),
+    .test_enable (scan_en),
+    .gated_clk   (shifts_clk)
+  );
+
+  always_ff @(posedge shifts_clk) begin
+    for (int q = 0; q < 4; q++) begin
+      shifts_new[q] <= 5'd9 + 5'(scale_count) - 5'(new_counts[q]);
+      shifts_old[q] <= 5'd9 + 5'(scale_count) - 5'(old_counts[q]);
     end
+  end
+
+  always_ff @(posedge clk) begin
     lookup_phase <= setup_phase;
     lookup_used <= age >= 8'd1 && age <= 8'd15 && spacing >= 8'd1 && spacing <= 8'd15;
     lookup_index <= {age[3:0], spacing[3:0]};
-    if (lookup_valid) begin
-      fractions[lookup_phase] <= lookup_used ? FRACTIONS[12 * lookup_index +: 12] : 12'd0;
+  end
+
+  // one gate per phase
+  for (genvar q = 0; q < 4; q++) begin : g_fraction
+    logic fraction_clk;
+
+    clock_gate u_fraction_gate (
+      .clk         (clk),
+      .enable      (lookup_valid && lookup_phase == 2'(q)),
+      .test_enable (scan_en),
+      .gated_clk   (fraction_clk)
+    );
+
+    logic [11:0] fraction;
+
+    always_ff @(posedge fraction_clk) begin
+      fraction <= lookup_used ? FRACTIONS[12 * lookup_index +: 12] : 12'd0;
     end
+
+    assign fractions[q] = fraction;
   end
 
   // history reads, one row per granted cycle
@@ -151,7 +184,6 @@ module time_interp #(
     if (!rst_n) begin
       busy <= 1'b0;
       reading <= 1'b0;
-      read_row <= 8'd0;
       setup_done <= 1'b0;
     end else begin
       if (frame_ready) begin
@@ -162,13 +194,28 @@ module time_interp #(
       setup_done <= lookup_valid && lookup_phase == 2'd3;
       if (setup_done) begin
         reading <= 1'b1;
-        read_row <= 8'd0;
-      end else if (read_granted) begin
-        read_row <= read_row + 8'd1;
-        if (read_row == 8'(LAST_ROW)) begin
-          reading <= 1'b0;
-        end
+      end else if (read_granted && read_row == 8'(LAST_ROW)) begin
+        reading <= 1'b0;
       end
+    end
+  end
+
+  logic read_row_clk;
+
+  clock_gate u_read_row_gate (
+    .clk         (clk),
+    .enable      (setup_done || read_granted || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_row_clk)
+  );
+
+  always_ff @(posedge read_row_clk) begin
+    if (!rst_n) begin
+      read_row <= 8'd0;
+    end else if (setup_done) begin
+      read_row <= 8'd0;
+    end else begin
+      read_row <= read_row + 8'd1;
     end
   end
 
@@ -195,9 +242,19 @@ module time_interp #(
     row_shift_new <= shifts_new[row_number[1][1:0]];
     row_shift_old <= shifts_old[row_number[1][1:0]];
     row_fraction <= fractions[row_number[1][1:0]];
-    if (row_valid[1]) begin
-      row <= history_read_data;
-    end
+  end
+
+  logic row_clk;
+
+  clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (row_valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row <= history_read_data;
   end
 
   // both observations at the frame's scaling, and their difference
