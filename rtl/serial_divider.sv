@@ -5,6 +5,7 @@ module serial_divider #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     start,
   input  logic [OPERAND_BITS-1:0]  numerator,
   input  logic [OPERAND_BITS-1:0]  denominator,
@@ -44,6 +45,9 @@ module serial_divider #(
   logic                     negative;
   logic                     overflow;
   logic [OPERAND_BITS-1:0]  remainder;
+  logic [LOW_BITS-1:0]      remainder_low;
+  logic [MIDDLE_BITS-1:0]   remainder_middle;
+  logic [HIGH_BITS-1:0]     remainder_high;
   logic [OPERAND_BITS-1:0]  divisor;
   logic [QUOTIENT_BITS-1:0] feed;
   logic [QUOTIENT_BITS-1:0] digits;
@@ -139,71 +143,210 @@ module serial_divider #(
     end
   end
 
+  // counters and flags
   always_ff @(posedge clk) begin
     case (state)
       IDLE: begin
         step <= '0;
-        negative <= numerator[OPERAND_BITS-1];
-        divisor <= denominator;
-        digits <= '0;
         carry <= 1'b1;
-        remainder <= numerator[OPERAND_BITS-1] ? ~numerator : numerator;
       end
       NEGATE_LOW: begin
-        remainder[LOW_BITS-1:0] <= increment_low[LOW_BITS-1:0];
         carry <= increment_low[LOW_BITS];
       end
       NEGATE_MIDDLE: begin
-        remainder[UPPER-1:LOW_BITS] <= increment_middle[MIDDLE_BITS-1:0];
         carry <= increment_middle[MIDDLE_BITS];
       end
-      NEGATE_HIGH: begin
-        remainder[OPERAND_BITS-1:UPPER] <= increment_high;
-      end
-      PREPARE: begin
-        remainder <= remainder >> FEED_BITS;
-        feed <= {remainder[FEED_BITS-1:0], {SHIFT{1'b0}}};
-      end
-      COMPARE_LOW: begin
-        difference_low <= low_result[LOW_BITS-1:0];
-        borrow_low <= low_result[LOW_BITS];
-      end
-      COMPARE_MIDDLE: begin
-        difference_middle <= middle_result[MIDDLE_BITS-1:0];
-        borrow_middle <= middle_result[MIDDLE_BITS];
-      end
       COMPARE_HIGH: begin
-        // step 0 only tests for a quotient of 2^QUOTIENT_BITS or more
         step <= step + STEP_BITS'(1);
+        // step 0 only tests for a quotient of 2^QUOTIENT_BITS or more
         if (step == '0) begin
           overflow <= fits;
-        end else begin
-          digits <= {digits[QUOTIENT_BITS-2:0], fits};
-        end
-        if (step == STEP_BITS'(QUOTIENT_BITS)) begin
-          remainder <= reduced;
-        end else begin
-          remainder <= {reduced[OPERAND_BITS-2:0], feed[QUOTIENT_BITS-1]};
-          feed <= feed << 1;
         end
       end
       ROUND: begin
         inexact <= remainder != '0;
       end
-      NEGATE_RESULT: begin
-        result <= rounded;
-        result_large <= too_large;
-      end
-      CLAMP: begin
-        if (overflow || result_large) begin
-          quotient <= negative ? SMALLEST : LARGEST;
-        end else begin
-          quotient <= result;
-        end
-      end
       default: begin
       end
     endcase
+  end
+
+  // operands, taken in every idle cycle
+  logic operand_clk;
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (state == IDLE),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    negative <= numerator[OPERAND_BITS-1];
+    divisor <= denominator;
+  end
+
+  // quotient digits
+  logic digits_clk;
+
+  clock_gate u_digits_gate (
+    .clk         (clk),
+    .enable      (state == IDLE || (state == COMPARE_HIGH && step != '0)),
+    .test_enable (scan_en),
+    .gated_clk   (digits_clk)
+  );
+
+  always_ff @(posedge digits_clk) begin
+    if (state == IDLE) begin
+      digits <= '0;
+    end else begin
+      digits <= {digits[QUOTIENT_BITS-2:0], fits};
+    end
+  end
+
+  // remainder, one gate per part, because each negation step loads its part alone
+  logic                    remainder_load;
+  logic [OPERAND_BITS-1:0] remainder_next;
+  logic                    remainder_low_clk;
+  logic                    remainder_middle_clk;
+  logic                    remainder_high_clk;
+
+  assign remainder_load = state == IDLE || state == PREPARE || state == COMPARE_HIGH;
+
+  always_comb begin
+    if (state == IDLE) begin
+      remainder_next = numerator[OPERAND_BITS-1] ? ~numerator : numerator;
+    end else if (state == PREPARE) begin
+      remainder_next = remainder >> FEED_BITS;
+    end else if (step == STEP_BITS'(QUOTIENT_BITS)) begin
+      remainder_next = reduced;
+    end else begin
+      remainder_next = {reduced[OPERAND_BITS-2:0], feed[QUOTIENT_BITS-1]};
+    end
+  end
+
+  clock_gate u_remainder_low_gate (
+    .clk         (clk),
+    .enable      (remainder_load || state == NEGATE_LOW),
+    .test_enable (scan_en),
+    .gated_clk   (remainder_low_clk)
+  );
+
+  clock_gate u_remainder_middle_gate (
+    .clk         (clk),
+    .enable      (remainder_load || state == NEGATE_MIDDLE),
+    .test_enable (scan_en),
+    .gated_clk   (remainder_middle_clk)
+  );
+
+  clock_gate u_remainder_high_gate (
+    .clk         (clk),
+    .enable      (remainder_load || state == NEGATE_HIGH),
+    .test_enable (scan_en),
+    .gated_clk   (remainder_high_clk)
+  );
+
+  always_ff @(posedge remainder_low_clk) begin
+    if (state == NEGATE_LOW) begin
+      remainder_low <= increment_low[LOW_BITS-1:0];
+    end else begin
+      remainder_low <= remainder_next[LOW_BITS-1:0];
+    end
+  end
+
+  always_ff @(posedge remainder_middle_clk) begin
+    if (state == NEGATE_MIDDLE) begin
+      remainder_middle <= increment_middle[MIDDLE_BITS-1:0];
+    end else begin
+      remainder_middle <= remainder_next[UPPER-1:LOW_BITS];
+    end
+  end
+
+  always_ff @(posedge remainder_high_clk) begin
+    if (state == NEGATE_HIGH) begin
+      remainder_high <= increment_high;
+    end else begin
+      remainder_high <= remainder_next[OPERAND_BITS-1:UPPER];
+    end
+  end
+
+  assign remainder = {remainder_high, remainder_middle, remainder_low};
+
+  // numerator bits fed in below the remainder
+  logic feed_clk;
+
+  clock_gate u_feed_gate (
+    .clk         (clk),
+    .enable      (state == PREPARE || (state == COMPARE_HIGH && step != STEP_BITS'(QUOTIENT_BITS))),
+    .test_enable (scan_en),
+    .gated_clk   (feed_clk)
+  );
+
+  always_ff @(posedge feed_clk) begin
+    if (state == PREPARE) begin
+      feed <= {remainder[FEED_BITS-1:0], {SHIFT{1'b0}}};
+    end else begin
+      feed <= feed << 1;
+    end
+  end
+
+  // compare parts
+  logic compare_low_clk;
+  logic compare_middle_clk;
+
+  clock_gate u_compare_low_gate (
+    .clk         (clk),
+    .enable      (state == COMPARE_LOW),
+    .test_enable (scan_en),
+    .gated_clk   (compare_low_clk)
+  );
+
+  clock_gate u_compare_middle_gate (
+    .clk         (clk),
+    .enable      (state == COMPARE_MIDDLE),
+    .test_enable (scan_en),
+    .gated_clk   (compare_middle_clk)
+  );
+
+  always_ff @(posedge compare_low_clk) begin
+    difference_low <= low_result[LOW_BITS-1:0];
+    borrow_low <= low_result[LOW_BITS];
+  end
+
+  always_ff @(posedge compare_middle_clk) begin
+    difference_middle <= middle_result[MIDDLE_BITS-1:0];
+    borrow_middle <= middle_result[MIDDLE_BITS];
+  end
+
+  // rounded and clamped quotient
+  logic result_clk;
+  logic quotient_clk;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (state == NEGATE_RESULT),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  clock_gate u_quotient_gate (
+    .clk         (clk),
+    .enable      (state == CLAMP),
+    .test_enable (scan_en),
+    .gated_clk   (quotient_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result <= rounded;
+    result_large <= too_large;
+  end
+
+  always_ff @(posedge quotient_clk) begin
+    if (overflow || result_large) begin
+      quotient <= negative ? SMALLEST : LARGEST;
+    end else begin
+      quotient <= result;
+    end
   end
 
 endmodule

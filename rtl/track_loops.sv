@@ -83,6 +83,7 @@ module track_loops #(
   ) u_divider (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .start       (divide_start),
     .numerator   (numerator),
     .denominator (denominator),
