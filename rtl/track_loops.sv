@@ -142,18 +142,26 @@ module track_loops #(
 
   assign busy = state != IDLE;
 
-  always_ff @(posedge clk) begin
-    if (state == IDLE && loop_request) begin
-      gain_theta <= loop_field[2:0];
-      gain_tau <= loop_field[6:4];
-      enable_theta <= loop_field[8];
-      enable_tau <= loop_field[9];
-      mask <= loop_mask;
-      phase_imag <= OPERAND_BITS'($signed(loop_phase_imag));
-      phase_real <= OPERAND_BITS'($signed(loop_phase_real));
-      timing_imag <= OPERAND_BITS'($signed(loop_timing_imag));
-      timing_real <= OPERAND_BITS'($signed(loop_timing_real));
-    end
+  // frame fields and sums
+  logic frame_clk;
+
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (state == IDLE && loop_request),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    gain_theta <= loop_field[2:0];
+    gain_tau <= loop_field[6:4];
+    enable_theta <= loop_field[8];
+    enable_tau <= loop_field[9];
+    mask <= loop_mask;
+    phase_imag <= OPERAND_BITS'($signed(loop_phase_imag));
+    phase_real <= OPERAND_BITS'($signed(loop_phase_real));
+    timing_imag <= OPERAND_BITS'($signed(loop_timing_imag));
+    timing_real <= OPERAND_BITS'($signed(loop_timing_real));
   end
 
   // error = floor(quotient 20861 / 2^14), quotient split into bytes
@@ -183,27 +191,71 @@ module track_loops #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic ratio_clk;
+  logic product_clk;
+  logic partial_clk;
+  logic step_theta_clk;
+  logic step_tau_clk;
+
+  clock_gate u_ratio_gate (
+    .clk         (clk),
+    .enable      (state == DIVIDE_START || divide_done),
+    .test_enable (scan_en),
+    .gated_clk   (ratio_clk)
+  );
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (state == SCALE_LOW),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (state == SCALE_HIGH),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
+  clock_gate u_step_theta_gate (
+    .clk         (clk),
+    .enable      (state == SCALE_GAIN && !timing_pass),
+    .test_enable (scan_en),
+    .gated_clk   (step_theta_clk)
+  );
+
+  clock_gate u_step_tau_gate (
+    .clk         (clk),
+    .enable      (state == SCALE_GAIN && timing_pass),
+    .test_enable (scan_en),
+    .gated_clk   (step_tau_clk)
+  );
+
+  always_ff @(posedge ratio_clk) begin
     if (state == DIVIDE_START) begin
       ratio <= 24'd0;
-    end else if (divide_done) begin
+    end else begin
       ratio <= quotient;
     end
-    if (state == SCALE_LOW) begin
-      product_low <= ratio[7:0] * 15'd20861;
-      product_middle <= ratio[15:8] * 15'd20861;
-      product_high <= $signed(ratio[23:16]) * $signed(16'd20861);
-    end
-    if (state == SCALE_HIGH) begin
-      partial <= 18'((32'(product_low) + (32'(product_middle) << 8)) >> 14);
-    end
-    if (state == SCALE_GAIN) begin
-      if (timing_pass) begin
-        step_tau <= gain_step;
-      end else begin
-        step_theta <= gain_step;
-      end
-    end
+  end
+
+  always_ff @(posedge product_clk) begin
+    product_low <= ratio[7:0] * 15'd20861;
+    product_middle <= ratio[15:8] * 15'd20861;
+    product_high <= $signed(ratio[23:16]) * $signed(16'd20861);
+  end
+
+  always_ff @(posedge partial_clk) begin
+    partial <= 18'((32'(product_low) + (32'(product_middle) << 8)) >> 14);
+  end
+
+  always_ff @(posedge step_theta_clk) begin
+    step_theta <= gain_step;
+  end
+
+  always_ff @(posedge step_tau_clk) begin
+    step_tau <= gain_step;
   end
 
   // drift terms, then reports, then states
@@ -232,32 +284,70 @@ module track_loops #(
     end
   endfunction
 
+  // The loop states load once a frame, and their gates also open on the core reset, so that a
+  // reset in mid-traffic clears them like every other register.
+  logic drift_clk;
+  logic report_clk;
+  logic advance_clk;
+
+  clock_gate u_drift_gate (
+    .clk         (clk),
+    .enable      ((state == CORRECT && frame_update) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (drift_clk)
+  );
+
+  clock_gate u_report_gate (
+    .clk         (clk),
+    .enable      ((state == REPORT && frame_update) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (report_clk)
+  );
+
+  clock_gate u_advance_gate (
+    .clk         (clk),
+    .enable      (state == ADVANCE || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (advance_clk)
+  );
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      report_valid <= 1'b0;
+    end else begin
+      report_valid <= state == REPORT && frame_update;
+    end
+  end
+
+  always_ff @(posedge drift_clk) begin
+    if (!rst_n) begin
+      omega_theta <= 24'd0;
+      omega_tau <= 24'd0;
+    end else begin
+      omega_theta <= saturate24((ERROR_BITS+1)'($signed(omega_theta)) + (ERROR_BITS+1)'(step_theta));
+      omega_tau <= saturate24((ERROR_BITS+1)'($signed(omega_tau)) + (ERROR_BITS+1)'(step_tau));
+    end
+  end
+
+  always_ff @(posedge report_clk) begin
+    if (!rst_n) begin
+      err_phase <= 16'd0;
+      err_timing <= 16'd0;
+    end else begin
+      err_phase <= saturate16($signed(omega_theta) >>> 4);
+      err_timing <= saturate16($signed(omega_tau));
+    end
+  end
+
+  always_ff @(posedge advance_clk) begin
     if (!rst_n) begin
       theta <= 24'd0;
       tau <= 24'd0;
-      omega_theta <= 24'd0;
-      omega_tau <= 24'd0;
-      report_valid <= 1'b0;
-      err_phase <= 16'd0;
-      err_timing <= 16'd0;
       active_mask <= 4'hF;
     end else begin
-      report_valid <= 1'b0;
-      if (state == CORRECT && frame_update) begin
-        omega_theta <= saturate24((ERROR_BITS+1)'($signed(omega_theta)) + (ERROR_BITS+1)'(step_theta));
-        omega_tau <= saturate24((ERROR_BITS+1)'($signed(omega_tau)) + (ERROR_BITS+1)'(step_tau));
-      end
-      if (state == REPORT && frame_update) begin
-        report_valid <= 1'b1;
-        err_phase <= saturate16($signed(omega_theta) >>> 4);
-        err_timing <= saturate16($signed(omega_tau));
-      end
-      if (state == ADVANCE) begin
-        theta <= theta + omega_theta;
-        tau <= tau + omega_tau;
-        active_mask <= mask;
-      end
+      theta <= theta + omega_theta;
+      tau <= tau + omega_tau;
+      active_mask <= mask;
     end
   end
 
