@@ -9,6 +9,7 @@ module loop_error #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic                        clear,
   input  logic                        observation_valid,
   input  logic [1:0]                  observation_branch,
@@ -201,6 +202,7 @@ module loop_error #(
     .WIDTH (PHASE_SUM_BITS)
   ) u_phase_imag (
     .clk     (clk),
+    .scan_en (scan_en),
     .clear   (clear),
     .add     (phase_add),
     .operand (phase_imag_operand),
@@ -211,6 +213,7 @@ module loop_error #(
     .WIDTH (PHASE_SUM_BITS)
   ) u_phase_real (
     .clk     (clk),
+    .scan_en (scan_en),
     .clear   (clear),
     .add     (phase_add),
     .operand (phase_real_operand),
@@ -221,6 +224,7 @@ module loop_error #(
     .WIDTH (TIMING_IMAG_BITS)
   ) u_timing_imag (
     .clk     (clk),
+    .scan_en (scan_en),
     .clear   (clear),
     .add     (timing_imag_add),
     .operand (timing_imag_operand),
@@ -231,6 +235,7 @@ module loop_error #(
     .WIDTH (TIMING_REAL_BITS)
   ) u_timing_real (
     .clk     (clk),
+    .scan_en (scan_en),
     .clear   (clear),
     .add     (timing_real_add),
     .operand (timing_real_operand),

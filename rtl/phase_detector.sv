@@ -3,6 +3,7 @@ module phase_detector #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         clear,
   input  logic         sample_valid,
   input  logic [1:0]   sample_class,
@@ -96,6 +97,7 @@ module phase_detector #(
       .LOW_BITS (LOW_BITS)
     ) u_sum (
       .clk     (clk),
+      .scan_en (scan_en),
       .clear   (clear),
       .add     (power_valid && power_class == 2'(q)),
       .operand (SUM_BITS'(power)),

@@ -425,6 +425,7 @@ module pilot_unit #(
   ) u_error (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .clear              (frame_start),
     .observation_valid  (s8_pilot),
     .observation_branch (s8_branch),
@@ -450,6 +451,7 @@ module pilot_unit #(
   ) u_detector (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .clear          (frame_start),
     .sample_valid   (s1_valid && s1_grid && enable[s1_branch]),
     .sample_class   (s1_class),

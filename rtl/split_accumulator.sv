@@ -3,6 +3,7 @@ module split_accumulator #(
   parameter int LOW_BITS = 32
 ) (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             clear,
   input  logic             add,
   input  logic [WIDTH-1:0] operand,
@@ -24,7 +25,18 @@ module split_accumulator #(
   assign high_operand = add ? operand[WIDTH-1:LOW_BITS] : '0;
   assign low_sum = {1'b0, low} + {1'b0, low_operand};
 
-  always_ff @(posedge clk) begin
+  // The gate stays open while a carry is pending, so that the last carry still reaches the
+  // high half in the cycle after the last add.
+  logic sum_clk;
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (clear || add || carry),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     if (clear) begin
       low <= '0;
       high <= '0;
