@@ -102,17 +102,24 @@ module loop_error #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (branch_valid) begin
-      carrier_offset <= branch_offset;
-      carrier_square <= branch_square;
-      if (branch_number == 2'd0) begin
-        carrier_imag <= CARRIER_BITS'(branch_imag);
-        carrier_real <= CARRIER_BITS'(branch_real);
-      end else begin
-        carrier_imag <= carrier_imag + CARRIER_BITS'(branch_imag);
-        carrier_real <= carrier_real + CARRIER_BITS'(branch_real);
-      end
+  logic carrier_clk;
+
+  clock_gate u_carrier_gate (
+    .clk         (clk),
+    .enable      (branch_valid),
+    .test_enable (scan_en),
+    .gated_clk   (carrier_clk)
+  );
+
+  always_ff @(posedge carrier_clk) begin
+    carrier_offset <= branch_offset;
+    carrier_square <= branch_square;
+    if (branch_number == 2'd0) begin
+      carrier_imag <= CARRIER_BITS'(branch_imag);
+      carrier_real <= CARRIER_BITS'(branch_real);
+    end else begin
+      carrier_imag <= carrier_imag + CARRIER_BITS'(branch_imag);
+      carrier_real <= carrier_real + CARRIER_BITS'(branch_real);
     end
   end
 
@@ -139,17 +146,58 @@ module loop_error #(
 
   always_ff @(posedge clk) begin
     piece_offset <= carrier_offset;
+  end
+
+  // one gate per piece register, each enable in the priority of the steps
+  logic imag_piece_clk;
+  logic real_piece_clk;
+  logic square_piece_clk;
+
+  clock_gate u_imag_piece_gate (
+    .clk         (clk),
+    .enable      (carrier_done || piece_step[0]),
+    .test_enable (scan_en),
+    .gated_clk   (imag_piece_clk)
+  );
+
+  clock_gate u_real_piece_gate (
+    .clk         (clk),
+    .enable      (carrier_done || (piece_step[1] && !piece_step[0])),
+    .test_enable (scan_en),
+    .gated_clk   (real_piece_clk)
+  );
+
+  clock_gate u_square_piece_gate (
+    .clk         (clk),
+    .enable      (carrier_done || (|piece_step[2:0])),
+    .test_enable (scan_en),
+    .gated_clk   (square_piece_clk)
+  );
+
+  always_ff @(posedge imag_piece_clk) begin
     if (carrier_done) begin
       imag_piece <= $signed({1'b0, carrier_imag[SPLIT-1:0]});
+    end else begin
+      imag_piece <= carrier_imag[CARRIER_BITS-1:SPLIT];
+    end
+  end
+
+  always_ff @(posedge real_piece_clk) begin
+    if (carrier_done) begin
       real_piece <= $signed({1'b0, carrier_real[SPLIT-1:0]});
+    end else begin
+      real_piece <= carrier_real[CARRIER_BITS-1:SPLIT];
+    end
+  end
+
+  always_ff @(posedge square_piece_clk) begin
+    if (carrier_done) begin
       square_piece <= carrier_square[7:0];
     end else if (piece_step[0]) begin
-      imag_piece <= carrier_imag[CARRIER_BITS-1:SPLIT];
       square_piece <= carrier_square[15:8];
     end else if (piece_step[1]) begin
-      real_piece <= carrier_real[CARRIER_BITS-1:SPLIT];
       square_piece <= carrier_square[7:0];
-    end else if (piece_step[2]) begin
+    end else begin
       square_piece <= carrier_square[15:8];
     end
   end

@@ -139,16 +139,26 @@ module phase_detector #(
     end
   end
 
+  logic pair_clk;
+
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (step[1]),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    index_low_pair <= greater(order_low_pair);
+    index_high_pair <= greater(order_high_pair);
+    best_low_pair <= greater(order_low_pair) ? sums[1] : sums[0];
+    best_high_pair <= greater(order_high_pair) ? sums[3] : sums[2];
+  end
+
   always_ff @(posedge clk) begin
     if (step[0]) begin
       order_low_pair <= compare(sums[1], sums[0]);
       order_high_pair <= compare(sums[3], sums[2]);
-    end
-    if (step[1]) begin
-      index_low_pair <= greater(order_low_pair);
-      index_high_pair <= greater(order_high_pair);
-      best_low_pair <= greater(order_low_pair) ? sums[1] : sums[0];
-      best_high_pair <= greater(order_high_pair) ? sums[3] : sums[2];
     end
     if (step[2]) begin
       order_final <= compare(best_high_pair, best_low_pair);
