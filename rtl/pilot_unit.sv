@@ -125,12 +125,21 @@ module pilot_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic hold_off_clk;
+
+  clock_gate u_hold_off_gate (
+    .clk         (clk),
+    .enable      (frame_start || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (hold_off_clk)
+  );
+
+  always_ff @(posedge hold_off_clk) begin
     if (!rst_n) begin
       for (int b = 0; b < 4; b++) begin
         hold_off[b] <= 4'd8;
       end
-    end else if (frame_start) begin
+    end else begin
       hold_off <= hold_off_next;
     end
   end
@@ -148,22 +157,28 @@ module pilot_unit #(
   logic [23:0] theta_frame;
   logic [23:0] tau_frame;
   logic [23:0] theta_rounded;
+  logic        frame_clk;
 
-  always_ff @(posedge clk) begin
-    if (frame_start) begin
-      phase <= frame_phase;
-      good <= !frame_bad;
-      symbol <= frame_symbol;
-      scale_count <= ones(frame_scale);
-      loop_latched <= frame_loop;
-      weight <= frame_weight;
-      enable <= frame_enable;
-      mask <= frame_enable & settled;
-      bank <= frame_bank;
-      theta_frame <= theta;
-      tau_frame <= tau;
-      theta_rounded <= theta + 24'd8192;
-    end
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (frame_start),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    phase <= frame_phase;
+    good <= !frame_bad;
+    symbol <= frame_symbol;
+    scale_count <= ones(frame_scale);
+    loop_latched <= frame_loop;
+    weight <= frame_weight;
+    enable <= frame_enable;
+    mask <= frame_enable & settled;
+    bank <= frame_bank;
+    theta_frame <= theta;
+    tau_frame <= tau;
+    theta_rounded <= theta + 24'd8192;
   end
 
   // stage 1: carrier of the sample
@@ -326,12 +341,20 @@ module pilot_unit #(
   // history sweep after reset
   logic       sweep_active;
   logic [7:0] sweep_row;
+  logic       sweep_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_sweep_gate (
+    .clk         (clk),
+    .enable      (sweep_active || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk) begin
     if (!rst_n) begin
       sweep_active <= 1'b1;
       sweep_row <= 8'd0;
-    end else if (sweep_active) begin
+    end else begin
       sweep_row <= sweep_row + 8'd1;
       if (sweep_row == 8'd255) begin
         sweep_active <= 1'b0;
@@ -375,28 +398,64 @@ module pilot_unit #(
     end else begin
       history_address <= history_read_address;
     end
-    if (read_request) begin
-      pilot_row <= s2_row;
-    end
+  end
+
+  logic pilot_row_clk;
+
+  clock_gate u_pilot_row_gate (
+    .clk         (clk),
+    .enable      (read_request),
+    .test_enable (scan_en),
+    .gated_clk   (pilot_row_clk)
+  );
+
+  always_ff @(posedge pilot_row_clk) begin
+    pilot_row <= s2_row;
   end
 
   // row to write: the newest observation read moves to the older half, O' of the four branches
   // becomes the newest; the older half also serves as R of the loop sums
-  always_ff @(posedge clk) begin
+  logic         older_clk;
+  logic [127:0] older;
+
+  clock_gate u_older_gate (
+    .clk         (clk),
+    .enable      (sweep_active || read_pending[1]),
+    .test_enable (scan_en),
+    .gated_clk   (older_clk)
+  );
+
+  always_ff @(posedge older_clk) begin
     if (sweep_active) begin
-      history_write_data <= '0;
+      older <= '0;
     end else begin
-      if (read_pending[1]) begin
-        history_write_data[255:128] <= history_read_data[127:0];
-      end
-      // one constant slice per branch, because a netlist written from a slice with a
-      // variable base uses a negative select base, which simulates as zero for branches 1 to 3
-      for (int branch = 0; branch < 4; branch++) begin
-        if (s8_pilot && s8_branch == 2'(branch)) begin
-          history_write_data[32 * branch +: 32] <= {16'($signed(rotated_q)), 16'($signed(rotated_i))};
-        end
+      older <= history_read_data[127:0];
+    end
+  end
+
+  assign history_write_data[255:128] = older;
+
+  for (genvar branch = 0; branch < 4; branch++) begin : g_newest
+    logic newest_clk;
+
+    clock_gate u_newest_gate (
+      .clk         (clk),
+      .enable      (sweep_active || (s8_pilot && s8_branch == 2'(branch))),
+      .test_enable (scan_en),
+      .gated_clk   (newest_clk)
+    );
+
+    logic [31:0] newest;
+
+    always_ff @(posedge newest_clk) begin
+      if (sweep_active) begin
+        newest <= '0;
+      end else begin
+        newest <= {16'($signed(rotated_q)), 16'($signed(rotated_i))};
       end
     end
+
+    assign history_write_data[32 * branch +: 32] = newest;
   end
 
   sram_256x256 u_history (
@@ -506,27 +565,68 @@ module pilot_unit #(
     realign = good && offset != 2'd0 && offset == previous_offset;
   end
 
-  always_ff @(posedge clk) begin
+  // ages of each phase, with the reset in every gate
+  for (genvar q = 0; q < 4; q++) begin : g_age
+    logic age_clk;
+
+    clock_gate u_age_gate (
+      .clk         (clk),
+      .enable      ((decided && good && phase == 2'(q)) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (age_clk)
+    );
+
+    logic [7:0] new_symbol;
+    logic [7:0] old_symbol;
+    logic [3:0] new_count;
+    logic [3:0] old_count;
+
+    always_ff @(posedge age_clk) begin
+      if (!rst_n) begin
+        new_symbol <= 8'd0;
+        old_symbol <= 8'd0;
+        new_count <= 4'd0;
+        old_count <= 4'd0;
+      end else begin
+        new_symbol <= symbol;
+        old_symbol <= new_symbol;
+        new_count <= scale_count;
+        old_count <= new_count;
+      end
+    end
+
+    assign new_symbols[q] = new_symbol;
+    assign old_symbols[q] = old_symbol;
+    assign new_counts[q] = new_count;
+    assign old_counts[q] = old_count;
+  end
+
+  logic counts_clk;
+
+  clock_gate u_counts_gate (
+    .clk         (clk),
+    .enable      ((decided && good) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (counts_clk)
+  );
+
+  always_ff @(posedge counts_clk) begin
     if (!rst_n) begin
       for (int q = 0; q < 4; q++) begin
-        new_symbols[q] <= 8'd0;
-        old_symbols[q] <= 8'd0;
-        new_counts[q] <= 4'd0;
-        old_counts[q] <= 4'd0;
         counts[q] <= 2'd0;
       end
-      previous_offset <= 2'd0;
-    end else if (decided && good) begin
-      new_symbols[phase] <= symbol;
-      old_symbols[phase] <= new_symbols[phase];
-      new_counts[phase] <= scale_count;
-      old_counts[phase] <= new_counts[phase];
+    end else begin
       for (int q = 0; q < 4; q++) begin
         counts[q] <= realign ? 2'd0 : counts_next[q];
       end
-      if (enable != 4'd0) begin
-        previous_offset <= realign ? 2'd0 : offset;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      previous_offset <= 2'd0;
+    end else if (decided && good && enable != 4'd0) begin
+      previous_offset <= realign ? 2'd0 : offset;
     end
   end
 
