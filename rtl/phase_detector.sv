@@ -3,6 +3,7 @@ module phase_detector #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         clear,
   input  logic         sample_valid,
   input  logic [1:0]   sample_class,
@@ -96,6 +97,7 @@ module phase_detector #(
       .LOW_BITS (LOW_BITS)
     ) u_sum (
       .clk     (clk),
+      .scan_en (scan_en),
       .clear   (clear),
       .add     (power_valid && power_class == 2'(q)),
       .operand (SUM_BITS'(power)),
@@ -137,16 +139,26 @@ module phase_detector #(
     end
   end
 
+  logic pair_clk;
+
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (step[1]),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    index_low_pair <= greater(order_low_pair);
+    index_high_pair <= greater(order_high_pair);
+    best_low_pair <= greater(order_low_pair) ? sums[1] : sums[0];
+    best_high_pair <= greater(order_high_pair) ? sums[3] : sums[2];
+  end
+
   always_ff @(posedge clk) begin
     if (step[0]) begin
       order_low_pair <= compare(sums[1], sums[0]);
       order_high_pair <= compare(sums[3], sums[2]);
-    end
-    if (step[1]) begin
-      index_low_pair <= greater(order_low_pair);
-      index_high_pair <= greater(order_high_pair);
-      best_low_pair <= greater(order_low_pair) ? sums[1] : sums[0];
-      best_high_pair <= greater(order_high_pair) ? sums[3] : sums[2];
     end
     if (step[2]) begin
       order_final <= compare(best_high_pair, best_low_pair);
