@@ -144,13 +144,16 @@ module combiner_tb;
 
   // out_ready: random or periodic, with one long stall when asked
   always @(posedge clk) begin
+    logic ready;
     if (cycle >= stall_at && cycle < stall_at + stall_length) begin
-      out_ready <= 1'b0;
+      ready = 1'b0;
     end else if (period != 0) begin
-      out_ready <= (cycle % period) < high_cycles;
+      ready = (cycle % period) < high_cycles;
     end else begin
-      out_ready <= (next_random() % 100) < ready_percent;
+      ready = (next_random() % 100) < ready_percent;
     end
+    #0.1;
+    out_ready <= ready;
   end
 
   // grid records, one per good frame
@@ -160,6 +163,7 @@ module combiner_tb;
     logic [63:0] header;
     header = frames[f];
     repeat (grid_delay) @(posedge clk);
+    #0.1;
     for (int m = 0; m < 171; m++) begin
       for (int b = 0; b < 4; b++) begin
         grid_memory[grid_toggle][m][32*b +: 32] = grid[f * 684 + 4 * m + b];
@@ -173,6 +177,7 @@ module combiner_tb;
     grid_weight <= header[53:48];
     grid_mask <= header[57:54];
     @(posedge clk);
+    #0.1;
     grid_ready <= 1'b0;
     grid_toggle = 1 - grid_toggle;
   endtask
@@ -201,7 +206,11 @@ module combiner_tb;
     $readmemh({folder, "/grid.hex"}, grid);
     $readmemh({folder, "/expect.hex"}, expected);
 
+    // Inputs change 0.1 ns after the rising edge, as a flop's output would. The simulator runs a
+    // nonblocking assignment in an initial block as a blocking one, so a drive at the edge itself
+    // would reach ungated flops at that edge and gated ones an edge later.
     repeat (5) @(posedge clk);
+    #0.1;
     rst_n <= 1'b1;
     repeat (10) @(posedge clk);
 
@@ -209,6 +218,7 @@ module combiner_tb;
       logic real_frame;
       real_frame = frames[f][63];
       repeat (gap) @(posedge clk);
+      #0.1;
       for (int j = 0; j < 512; j++) begin
         for (int b = 0; b < 4; b++) begin
           fft_valid <= 1'b1;
@@ -218,11 +228,13 @@ module combiner_tb;
           frame_active <= real_frame;
           frame_start <= real_frame && j == 0 && b == 0;
           @(posedge clk);
+          #0.1;
         end
         fft_valid <= 1'b0;
         frame_start <= 1'b0;
         if (next_random() % 1000 < 315) begin
           @(posedge clk);
+          #0.1;
         end
       end
       fft_valid <= 1'b0;
