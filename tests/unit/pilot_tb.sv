@@ -146,23 +146,27 @@ module pilot_tb;
     end
   end
 
-  // the interpolator's read of all rows, one per granted cycle; a row seen granted at one edge is
-  // on read_data at the next
+  // The interpolator's read of all rows, one per granted cycle. A row seen granted at one edge is
+  // registered by the port at that edge, read from the macro at the next and on read_data at the
+  // second, as in the interpolator's own row pipeline.
   task automatic read_rows();
-    int granted_row;
+    int granted_row [2];
     sweeping = 1'b1;
-    granted_row = -1;
+    granted_row = '{-1, -1};
+    #0.1;
     read_en <= 1'b1;
     read_address <= 8'd0;
-    for (int row = 0; row < ROWS || granted_row >= 0; ) begin
+    for (int row = 0; row < ROWS || granted_row[0] >= 0 || granted_row[1] >= 0; ) begin
       @(posedge clk);
-      if (granted_row >= 0) begin
-        $fwrite(result, "row %0d %h\n", granted_row, read_data);
+      if (granted_row[1] >= 0) begin
+        $fwrite(result, "row %0d %h\n", granted_row[1], read_data);
       end
-      granted_row = -1;
+      granted_row[1] = granted_row[0];
+      granted_row[0] = -1;
       if (row < ROWS && read_en && read_grant) begin
-        granted_row = row;
+        granted_row[0] = row;
         row++;
+        #0.1;
         read_address <= 8'(row);
         read_en <= row < ROWS;
       end
@@ -180,7 +184,11 @@ module pilot_tb;
     frame_count = int'(sizes[0]);
     result = $fopen(result_file, "w");
 
+    // Inputs change 0.1 ns after the rising edge, as a flop's output would. The simulator runs a
+    // nonblocking assignment in an initial block as a blocking one, so a drive at the edge itself
+    // would reach ungated flops at that edge and gated ones an edge later.
     repeat (5) @(posedge clk);
+    #0.1;
     rst_n <= 1'b1;
     wait (!dut.sweep_active);
     repeat (4) @(posedge clk);
@@ -190,6 +198,7 @@ module pilot_tb;
       frame_reads = 0;
       frame_writes = 0;
       $fwrite(result, "frame %0d\n", f);
+      #0.1;
       for (int n = 0; n < 2048; n++) begin
         fft_valid <= 1'b1;
         fft_index <= 11'(n);
@@ -206,12 +215,14 @@ module pilot_tb;
           frame_enable <= headers[f][19:16];
         end
         @(posedge clk);
+        #0.1;
         // a bubble after some samples, as the fft leaves when its input pauses
         if (n % 4 == 3 && (n * 7 + f) % 5 == 0) begin
           fft_valid <= 1'b0;
           frame_start <= 1'b0;
           frame_end <= 1'b0;
           @(posedge clk);
+          #0.1;
         end
       end
       fft_valid <= 1'b0;
