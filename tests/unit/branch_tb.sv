@@ -140,6 +140,7 @@ module branch_tb;
     for (int symbol = 0; ; symbol++) begin
       for (int n = 0; n < PERIOD_SAMPLES; n++) begin
         @(posedge clk_sample);
+        #0.1;
         in_valid <= n < FRAME_SAMPLES;
         in_sym_start <= n == 0;
         in_data <= {4{16'(n), 16'(symbol)}};
@@ -178,9 +179,11 @@ module branch_tb;
 
   // four-phase write, from request to the fall of acknowledge
   task automatic write_branch(input logic [3:0] value);
+    #0.1;
     write_data <= {6'd0, value};
     request <= 1'b1;
     do @(posedge clk); while (!acknowledge);
+    #0.1;
     request <= 1'b0;
     do @(posedge clk); while (acknowledge);
   endtask
@@ -202,9 +205,14 @@ module branch_tb;
     $readmemh({folder, "/cases.hex"}, cases);
     frame_count = FIRST_TARGET + 2 * case_count;
 
+    // Inputs change 0.1 ns after the rising edge of their clock, as a flop's output would. The
+    // simulator runs a nonblocking assignment in an initial block as a blocking one, so a drive at
+    // the edge itself would reach ungated flops at that edge and gated ones an edge later.
     repeat (10) @(posedge clk);
+    #0.1;
     rst_n <= 1'b1;
     @(posedge clk_sample);
+    #0.1;
     core_rst_sample_n <= 1'b1;
     sample_rst_n <= 1'b1;
     repeat (20) @(posedge clk);
