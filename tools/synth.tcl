@@ -32,6 +32,11 @@ set_keep_registers
 set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 
+# Nothing is optimized across a synchronizer's border. Otherwise synthesis folds a reset
+# synchronizer's scan bypass into the logic behind it, and the core reset reaches sample-domain
+# flops around the synchronizer in the netlist's structure, though not in its function.
+set_keep_hierarchy -ports reset_sync sync_bit
+
 # Paths are built for 5% more delay than the layout's derate gives, which leaves room for
 # the scan flops that replace the plain ones after the floorplan.
 set_layout_estimate -figures {derate 0.05}
