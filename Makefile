@@ -52,9 +52,16 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH)/demod.v
 # Each stage runs again when its input database or its own scripts change, and so do all after it.
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_2_yosys.v flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl \
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_2_yosys.v flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl \
     flow/tapcell.tcl flow/pdn.tcl flow/floorplan_done.tcl
 	$(ORFS) do-1_synth do-floorplan
+
+# The pins stand where release 1.1 has them: flow/pins.tcl is written from its final DEF.
+.PHONY: pin-table
+
+pin-table:
+	@test -n "$(PIN_DEF)" || { echo "pin-table: set PIN_DEF to the final DEF of release 1.1"; exit 1; }
+	python3 flow/pin_table.py $(PIN_DEF) flow/pins.tcl "the final DEF of release 1.1 (tag v1.1, layout run 8)"
 
 place: $(RESULTS)/3_place.odb
 

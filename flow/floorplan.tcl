@@ -109,7 +109,6 @@ foreach inst [$block getInsts] {
     set x [expr {$x + [width_of $inst]}]
   }
 }
-set fft_row_end $x
 
 # keep-outs: the halo of each memory is closed to the placer, as the rows are to legalization
 set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $micron)}]
@@ -125,36 +124,8 @@ foreach inst [$block getInsts] {
 }
 
 # pins
-set clearance 3.0
-set fft_row_top 0.0
-set north_row_bottom $core_top
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    if {[$box yMax] / $micron < $core_top - 1.0} {
-      set fft_row_top [expr {max($fft_row_top, [$box yMax] / $micron)}]
-    } else {
-      set north_row_bottom [expr {min($north_row_bottom, [$box yMin] / $micron)}]
-    }
-  }
-}
-
-# west: sample input and error reports, above the FFT row
-set_io_pin_constraint -pin_names [get_ports {in_data[*] in_valid in_sym_start err_timing[*] err_phase[*] clk_sample rst_sample_n}] \
-  -region [format "left:%.3f-%.3f" [expr {$fft_row_top + $clearance}] [expr {$core_top - $clearance}]]
-
-# east: combined carrier, below the symbol buffer
-set_io_pin_constraint -pin_names [get_ports {out_i[*] out_q[*] out_weight[*] out_carrier[*] out_valid out_ready}] \
-  -region [format "right:%.3f-%.3f" [expr {$core_bottom + $clearance}] [expr {$north_row_bottom - $clearance}]]
-
-# south: register port, in the middle and clear of the FFT row
-set span 40.0
-set start [expr {max($die_width / 2.0 - $span / 2.0, $fft_row_end + $clearance)}]
-set_io_pin_constraint -pin_names [get_ports {reg_addr[*] reg_wdata[*] reg_we reg_req reg_rdata[*] reg_ack clk_reg rst_reg_n}] \
-  -region [format "bottom:%.3f-%.3f" $start [expr {$start + $span}]]
-
-# north: core clock and reset, scan, in the middle
-set_io_pin_constraint -pin_names [get_ports {clk_core rst_core_n scan_en scan_mode scan_in[*] scan_out[*]}] \
-  -region [format "top:%.3f-%.3f" [expr {$die_width / 2.0 - $span / 2.0}] [expr {$die_width / 2.0 + $span / 2.0}]]
-
-place_pins -hor_layers M4 -ver_layers M5
+# Release 1.0 placed the pins by edge: west, the sample input and the error reports above the FFT
+# row; east, the combined carrier below the symbol buffer; south, the register port clear of the
+# FFT row; north, the core clock and reset and scan, in the middle. Each later release keeps every
+# pin where it was, so that it drops in for the one before.
+source [file join [file dirname [info script]] pins.tcl]
