@@ -30,11 +30,18 @@ def compare_die(layout, table):
     return []
 
 
-def place(record):
+def place(record, status=True):
     if record["point"] is None:
         return "unplaced"
     x, y = record["point"]
-    return f"{record['status']} ({x} {y}) {record['orient']}"
+    where = f"({x} {y}) {record['orient']}"
+    return f"{record['status']} {where}" if status else where
+
+
+# A pin's status is left out: the floorplan fixes the pins that a drop-in keeps, where the first
+# release had them placed.
+def located(port):
+    return {key: value for key, value in port.items() if key != "status"}
 
 
 def shapes(port):
@@ -65,8 +72,8 @@ def compare_records(found, expected, fields, what):
                     differences.append(f"{name} layer {' '.join(layers)}, table {' '.join(wanted_layers)}")
                 elif port["shapes"] != want["shapes"]:
                     differences.append(f"{name} shape {shapes(port)}, table {shapes(want)}")
-                elif port != want:
-                    differences.append(f"{name} {place(port)}, table {place(want)}")
+                elif located(port) != located(want):
+                    differences.append(f"{name} {place(port, False)}, table {place(want, False)}")
     differences += [f"{what} {name} not in the table" for name in sorted(set(found) - set(expected))]
     return differences
 
