@@ -100,10 +100,22 @@ module combiner #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (record_push) begin
-      records[record_write] <= incoming;
+  for (genvar k = 0; k < 2; k++) begin : g_record
+    logic    record_clk;
+    record_t stored;
+
+    clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (record_push && record_write == 1'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      stored <= incoming;
     end
+
+    assign records[k] = stored;
   end
 
   always_ff @(posedge clk) begin
@@ -138,36 +150,80 @@ module combiner #(
   assign grid_remainder = (next_carrier == 9'd256 || next_carrier == 9'd257 || next_carrier == 9'd511) ? 2'd0 : remainder;
   assign following_shift = following == 9'd256 || (next_remainder == 2'd0 && following != 9'd258);
 
+  // issue_ready is activate or issue without the drop term, registered one cycle ahead so that
+  // the clock gates below stay shallow. A drop follows the FFT output of the same cycle and
+  // cannot be known earlier.
+  logic issue_ready;
+  logic carrier_load;
+  logic first_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_ready <= 1'b0;
+    end else if (active && !drop) begin
+      issue_ready <= phase == 2'd2 && credits - CREDIT_BITS'(queue_pop) != CREDIT_BITS'(QUEUE_DEPTH);
+    end else begin
+      issue_ready <= phase == 2'd2 && record_count + 2'(record_push) - 2'(drop) != 2'd0;
+    end
+  end
+
+  assign carrier_load = issue_ready && !drop;
+  assign first_load = carrier_load && !active;
+
+  issue_ahead: assert property (@(posedge clk) disable iff (!rst_n)
+    issue_ready == (phase == 2'd3 && (active ? credits != CREDIT_BITS'(QUEUE_DEPTH) : record_count != 2'd0)));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
+    end else if (activate) begin
+      active <= 1'b1;
+    end else if (issue) begin
+      active <= !finish;
+    end else if (drop) begin
+      active <= 1'b0;
+    end
+  end
+
+  logic carrier_clk;
+
+  clock_gate u_carrier_gate (
+    .clk         (clk),
+    .enable      (carrier_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (carrier_clk)
+  );
+
+  always_ff @(posedge carrier_clk) begin
+    if (!rst_n) begin
+      next_carrier <= 9'd0;
+      remainder <= 2'd0;
+    end else if (activate) begin
       next_carrier <= 9'd0;
       remainder <= 2'd0;
     end else begin
-      if (activate) begin
-        active <= 1'b1;
-        next_carrier <= 9'd0;
-        remainder <= 2'd0;
-      end else if (issue) begin
-        active <= !finish;
-        next_carrier <= following;
-        remainder <= next_remainder;
-      end else if (drop) begin
-        active <= 1'b0;
-      end
+      next_carrier <= following;
+      remainder <= next_remainder;
     end
   end
 
   // theta + kk tau, rounded to the table index
-  always_ff @(posedge clk) begin
+  logic carrier_phase_clk;
+
+  clock_gate u_carrier_phase_gate (
+    .clk         (clk),
+    .enable      (carrier_load),
+    .test_enable (scan_en),
+    .gated_clk   (carrier_phase_clk)
+  );
+
+  always_ff @(posedge carrier_phase_clk) begin
     if (activate) begin
       carrier_phase <= head.theta + 24'h002000;
-    end else if (issue) begin
-      if (next_carrier == 9'd255) begin
-        carrier_phase <= head.theta + 24'h002000 - (head.tau << 8);
-      end else begin
-        carrier_phase <= carrier_phase + head.tau;
-      end
+    end else if (next_carrier == 9'd255) begin
+      carrier_phase <= head.theta + 24'h002000 - (head.tau << 8);
+    end else begin
+      carrier_phase <= carrier_phase + head.tau;
     end
   end
 
@@ -187,11 +243,13 @@ module combiner #(
   logic [1:0]   read_delay;
   logic [127:0] row_low;
   logic [127:0] row_high;
+  logic         advance;
+
+  assign advance = phase == 2'd0 && active && shift_needed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       shift_needed <= 1'b0;
-      next_row <= 8'd0;
       fetch <= 1'b0;
       grid_read_en <= 1'b0;
       fetch_delay <= 2'd0;
@@ -203,36 +261,83 @@ module combiner #(
       grid_read_en <= 1'b0;
       if (activate) begin
         shift_needed <= 1'b1;
-        next_row <= 8'd1;
         fetch <= 1'b1;
         grid_read_en <= 1'b1;
       end else if (issue) begin
         shift_needed <= following_shift && !finish;
-      end else if (phase == 2'd0 && active && shift_needed) begin
+      end else if (advance) begin
         shift_needed <= 1'b0;
-        next_row <= next_row + 8'd1;
         fetch <= 1'b1;
         grid_read_en <= (next_row <= 8'd170);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (activate) begin
-      grid_read_bank <= head.grid_bank;
-      grid_read_address <= 8'd0;
-    end else if (phase == 2'd0) begin
-      grid_read_address <= next_row;
+  logic next_row_clk;
+
+  clock_gate u_next_row_gate (
+    .clk         (clk),
+    .enable      (first_load || advance || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (next_row_clk)
+  );
+
+  always_ff @(posedge next_row_clk) begin
+    if (!rst_n) begin
+      next_row <= 8'd0;
+    end else if (activate) begin
+      next_row <= 8'd1;
+    end else begin
+      next_row <= next_row + 8'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_delay[1]) begin
-      row_low <= row_high;
-      if (read_delay[1]) begin
-        row_high <= grid_read_data;
-      end
+    if (activate) begin
+      grid_read_bank <= head.grid_bank;
     end
+  end
+
+  logic grid_address_clk;
+
+  clock_gate u_grid_address_gate (
+    .clk         (clk),
+    .enable      (first_load || phase == 2'd0),
+    .test_enable (scan_en),
+    .gated_clk   (grid_address_clk)
+  );
+
+  always_ff @(posedge grid_address_clk) begin
+    if (activate) begin
+      grid_read_address <= 8'd0;
+    end else begin
+      grid_read_address <= next_row;
+    end
+  end
+
+  logic row_low_clk;
+  logic row_high_clk;
+
+  clock_gate u_row_low_gate (
+    .clk         (clk),
+    .enable      (fetch_delay[1]),
+    .test_enable (scan_en),
+    .gated_clk   (row_low_clk)
+  );
+
+  always_ff @(posedge row_low_clk) begin
+    row_low <= row_high;
+  end
+
+  clock_gate u_row_high_gate (
+    .clk         (clk),
+    .enable      (fetch_delay[1] && read_delay[1]),
+    .test_enable (scan_en),
+    .gated_clk   (row_high_clk)
+  );
+
+  always_ff @(posedge row_high_clk) begin
+    row_high <= grid_read_data;
   end
 
   // slot registers
@@ -254,28 +359,37 @@ module combiner #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == 2'd3) begin
-      slot_carrier[0] <= next_carrier;
-      slot_index[0] <= carrier_phase[23:14];
-      slot_remainder <= grid_remainder;
-      slot_mask <= head.mask;
-      slot_bank <= {slot_bank[0], head.buffer_bank};
-      slot_shift[0] <= head.shift;
-      for (int j = 1; j < 6; j++) begin
-        slot_carrier[j] <= slot_carrier[j-1];
-      end
-      for (int j = 1; j < 5; j++) begin
-        slot_index[j] <= slot_index[j-1];
-      end
-      for (int j = 1; j < 3; j++) begin
-        slot_shift[j] <= slot_shift[j-1];
-      end
-      slot_weight[3] <= weight_value;
-      for (int j = 4; j < 6; j++) begin
-        slot_weight[j] <= slot_weight[j-1];
-      end
+  logic sample_half;
+  logic slot_clk;
+
+  clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (phase == 2'd3),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    slot_carrier[0] <= next_carrier;
+    slot_index[0] <= carrier_phase[23:14];
+    slot_remainder <= grid_remainder;
+    slot_mask <= head.mask;
+    slot_bank <= {slot_bank[0], head.buffer_bank};
+    slot_shift[0] <= head.shift;
+    for (int j = 1; j < 6; j++) begin
+      slot_carrier[j] <= slot_carrier[j-1];
     end
+    for (int j = 1; j < 5; j++) begin
+      slot_index[j] <= slot_index[j-1];
+    end
+    for (int j = 1; j < 3; j++) begin
+      slot_shift[j] <= slot_shift[j-1];
+    end
+    slot_weight[3] <= weight_value;
+    for (int j = 4; j < 6; j++) begin
+      slot_weight[j] <= slot_weight[j-1];
+    end
+    sample_half <= slot_carrier[1][8];
   end
 
   // frequency interpolation, branch b at phase b
@@ -323,6 +437,7 @@ module combiner #(
   ) u_reciprocal (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .start    (phase == 2'd1),
     .weight   (weight_sum),
     .refined  (refined),
@@ -331,15 +446,22 @@ module combiner #(
 
   assign weight_shifted = weight_sum >> slot_shift[2];
 
-  always_ff @(posedge clk) begin
-    if (phase == 2'd1) begin
-      weight_value <= (weight_shifted > WEIGHT_BITS'(16'hffff)) ? 16'hffff : weight_shifted[15:0];
-    end
+  logic weight_clk;
+
+  clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      (phase == 2'd1),
+    .test_enable (scan_en),
+    .gated_clk   (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
+    weight_value <= (weight_shifted > WEIGHT_BITS'(16'hffff)) ? 16'hffff : weight_shifted[15:0];
   end
 
   // symbol buffer read, data three cycles later
-  logic        sample_half;
   logic [31:0] sample;
+  logic        read_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -349,14 +471,16 @@ module combiner #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == 2'd0) begin
-      read_bank <= slot_bank[1];
-      read_address <= slot_carrier[1][7:0];
-    end
-    if (phase == 2'd3) begin
-      sample_half <= slot_carrier[1][8];
-    end
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (phase == 2'd0),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_bank <= slot_bank[1];
+    read_address <= slot_carrier[1][7:0];
   end
 
   always_ff @(posedge clk) begin
@@ -399,6 +523,7 @@ module combiner #(
   ) u_quotient (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .start    (phase == 2'd3),
     .sum_i    (sum_i),
     .sum_q    (sum_q),
@@ -434,6 +559,7 @@ module combiner #(
   ) u_queue (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .push         (queue_push),
     .push_carrier (slot_carrier[5]),
     .push_i       (rotated_i),

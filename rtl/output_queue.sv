@@ -5,6 +5,7 @@ module output_queue #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        push,
   input  logic [8:0]  push_carrier,
@@ -35,11 +36,23 @@ module output_queue #(
 
   assign pop = !out_valid && count != '0;
 
-  // storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= '{carrier: push_carrier, i: push_i, q: push_q, weight: push_weight};
+  // storage, one clock gate per entry
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic   entry_clk;
+    entry_t stored;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == POINTER_BITS'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= '{carrier: push_carrier, i: push_i, q: push_q, weight: push_weight};
     end
+
+    assign entries[k] = stored;
   end
 
   always_ff @(posedge clk) begin
@@ -70,13 +83,20 @@ module output_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      out_carrier <= entries[read_pointer].carrier;
-      out_i <= entries[read_pointer].i;
-      out_q <= entries[read_pointer].q;
-      out_weight <= entries[read_pointer].weight;
-    end
+  logic port_clk;
+
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    out_carrier <= entries[read_pointer].carrier;
+    out_i <= entries[read_pointer].i;
+    out_q <= entries[read_pointer].q;
+    out_weight <= entries[read_pointer].weight;
   end
 
 endmodule

@@ -4,6 +4,7 @@ module quotient #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic                       start,
   input  logic signed [SUM_BITS-1:0] sum_i,
   input  logic signed [SUM_BITS-1:0] sum_q,
@@ -50,52 +51,70 @@ module quotient #(
   logic [23:0]                 low_by_low [2];
   logic signed [HIGH_BITS+8:0] high_by_high [2];
   logic signed [HIGH_BITS+8:0] high_by_low [2];
-  logic [1:0]                  limit [3];
-  logic [1:0]                  negative [3];
+  logic [1:0]                  partial_limit;
+  logic [1:0]                  partial_negative;
+  logic                        partial_clk;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      for (int c = 0; c < 2; c++) begin
-        low_by_high[c] <= sum[c][15:0] * refined[15:8];
-        low_by_low[c] <= sum[c][15:0] * refined[7:0];
-        high_by_high[c] <= $signed(sum[c][SUM_BITS-1:16]) * $signed({1'b0, refined[15:8]});
-        high_by_low[c] <= $signed(sum[c][SUM_BITS-1:16]) * $signed({1'b0, refined[7:0]});
-        limit[0][c] <= oversize[c];
-        negative[0][c] <= sum[c][SUM_BITS-1];
-      end
-    end
-    if (step[1]) begin
-      limit[1] <= limit[0];
-      negative[1] <= negative[0];
-    end
-    if (step[2]) begin
-      limit[2] <= limit[1];
-      negative[2] <= negative[1];
+  clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    for (int c = 0; c < 2; c++) begin
+      low_by_high[c] <= sum[c][15:0] * refined[15:8];
+      low_by_low[c] <= sum[c][15:0] * refined[7:0];
+      high_by_high[c] <= $signed(sum[c][SUM_BITS-1:16]) * $signed({1'b0, refined[15:8]});
+      high_by_low[c] <= $signed(sum[c][SUM_BITS-1:16]) * $signed({1'b0, refined[7:0]});
+      partial_limit[c] <= oversize[c];
+      partial_negative[c] <= sum[c][SUM_BITS-1];
     end
   end
 
   // products of each half
   logic [31:0]                         low_product [2];
   logic signed [HIGH_PRODUCT_BITS-1:0] high_product [2];
+  logic [1:0]                          half_limit;
+  logic [1:0]                          half_negative;
+  logic                                half_clk;
 
-  always_ff @(posedge clk) begin
-    if (step[1]) begin
-      for (int c = 0; c < 2; c++) begin
-        low_product[c] <= ({8'd0, low_by_high[c]} << 8) + {8'd0, low_by_low[c]};
-        high_product[c] <= (HIGH_PRODUCT_BITS'(high_by_high[c]) <<< 8) + HIGH_PRODUCT_BITS'(high_by_low[c]);
-      end
+  clock_gate u_half_gate (
+    .clk         (clk),
+    .enable      (step[1]),
+    .test_enable (scan_en),
+    .gated_clk   (half_clk)
+  );
+
+  always_ff @(posedge half_clk) begin
+    for (int c = 0; c < 2; c++) begin
+      low_product[c] <= ({8'd0, low_by_high[c]} << 8) + {8'd0, low_by_low[c]};
+      high_product[c] <= (HIGH_PRODUCT_BITS'(high_by_high[c]) <<< 8) + HIGH_PRODUCT_BITS'(high_by_low[c]);
     end
+    half_limit <= partial_limit;
+    half_negative <= partial_negative;
   end
 
   // whole product
   logic signed [PRODUCT_BITS-1:0] product [2];
+  logic [1:0]                     product_limit;
+  logic [1:0]                     product_negative;
+  logic                           product_clk;
 
-  always_ff @(posedge clk) begin
-    if (step[2]) begin
-      for (int c = 0; c < 2; c++) begin
-        product[c] <= {high_product[c] + HIGH_PRODUCT_BITS'(low_product[c][31:16]), low_product[c][15:0]};
-      end
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (step[2]),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    for (int c = 0; c < 2; c++) begin
+      product[c] <= {high_product[c] + HIGH_PRODUCT_BITS'(low_product[c][31:16]), low_product[c][15:0]};
     end
+    product_limit <= half_limit;
+    product_negative <= half_negative;
   end
 
   // 18-bit window at e + 3, saturated
@@ -108,8 +127,8 @@ module quotient #(
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       window[c] = 18'(product[c] >>> shift);
-      if (limit[2][c]) begin
-        limited[c] = negative[2][c] ? 16'h8000 : 16'h7fff;
+      if (product_limit[c]) begin
+        limited[c] = product_negative[c] ? 16'h8000 : 16'h7fff;
       end else if (window[c] > 18'sd32767) begin
         limited[c] = 16'h7fff;
       end else if (window[c] < -18'sd32768) begin
@@ -120,11 +139,18 @@ module quotient #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step[3]) begin
-      out_i <= limited[0];
-      out_q <= limited[1];
-    end
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (step[3]),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    out_i <= limited[0];
+    out_q <= limited[1];
   end
 
 endmodule

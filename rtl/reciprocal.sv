@@ -4,6 +4,7 @@ module reciprocal #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   start,
   input  logic [WEIGHT_BITS-1:0] weight,
   output logic [15:0]            refined,
@@ -48,21 +49,33 @@ module reciprocal #(
 
   logic [15:0] mantissa;
   logic [5:0]  leading;
+  logic        mantissa_clk;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      mantissa <= normalized[WEIGHT_BITS-1 -: 16];
-      leading <= 6'(WEIGHT_BITS - 1) - zeros;
-    end
+  clock_gate u_mantissa_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (mantissa_clk)
+  );
+
+  always_ff @(posedge mantissa_clk) begin
+    mantissa <= normalized[WEIGHT_BITS-1 -: 16];
+    leading <= 6'(WEIGHT_BITS - 1) - zeros;
   end
 
   // table seed
   logic [15:0] seed;
+  logic        seed_clk;
 
-  always_ff @(posedge clk) begin
-    if (step[1]) begin
-      seed <= SEEDS[mantissa[14:9]];
-    end
+  clock_gate u_seed_gate (
+    .clk         (clk),
+    .enable      (step[1]),
+    .test_enable (scan_en),
+    .gated_clk   (seed_clk)
+  );
+
+  always_ff @(posedge seed_clk) begin
+    seed <= SEEDS[mantissa[14:9]];
   end
 
   // m16 y0 lies within 2^24 of 2^31, so its low 25 bits give the
@@ -70,15 +83,30 @@ module reciprocal #(
   logic [16:0]        check_high;
   logic [23:0]        check_low;
   logic signed [24:0] error;
+  logic               check_clk;
+  logic               error_clk;
 
-  always_ff @(posedge clk) begin
-    if (step[2]) begin
-      check_high <= 17'(mantissa * seed[15:8]);
-      check_low <= mantissa * seed[7:0];
-    end
-    if (step[3]) begin
-      error <= 25'd0 - ({check_high, 8'd0} + {1'b0, check_low});
-    end
+  clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (step[2]),
+    .test_enable (scan_en),
+    .gated_clk   (check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
+    check_high <= 17'(mantissa * seed[15:8]);
+    check_low <= mantissa * seed[7:0];
+  end
+
+  clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (step[3]),
+    .test_enable (scan_en),
+    .gated_clk   (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
+    error <= 25'd0 - ({check_high, 8'd0} + {1'b0, check_low});
   end
 
   // y1 = y0 + y0 error / 2^31
@@ -86,18 +114,33 @@ module reciprocal #(
   logic [23:0]        part_middle;
   logic signed [24:0] part_high;
   logic [5:0]         leading_delayed;
+  logic               part_clk;
+  logic               refined_clk;
 
-  always_ff @(posedge clk) begin
-    if (step[4]) begin
-      part_low <= 16'(({8'd0, seed} * error[7:0]) >> 8);
-      part_middle <= seed * error[15:8];
-      part_high <= $signed({1'b0, seed}) * $signed(error[24:16]);
-      leading_delayed <= leading;
-    end
-    if (step[5]) begin
-      refined <= 16'((40'({seed, 23'd0}) + (40'(part_high) <<< 8) + 40'(part_middle) + 40'(part_low)) >> 23);
-      exponent <= leading_delayed;
-    end
+  clock_gate u_part_gate (
+    .clk         (clk),
+    .enable      (step[4]),
+    .test_enable (scan_en),
+    .gated_clk   (part_clk)
+  );
+
+  always_ff @(posedge part_clk) begin
+    part_low <= 16'(({8'd0, seed} * error[7:0]) >> 8);
+    part_middle <= seed * error[15:8];
+    part_high <= $signed({1'b0, seed}) * $signed(error[24:16]);
+    leading_delayed <= leading;
+  end
+
+  clock_gate u_refined_gate (
+    .clk         (clk),
+    .enable      (step[5]),
+    .test_enable (scan_en),
+    .gated_clk   (refined_clk)
+  );
+
+  always_ff @(posedge refined_clk) begin
+    refined <= 16'((40'({seed, 23'd0}) + (40'(part_high) <<< 8) + 40'(part_middle) + 40'(part_low)) >> 23);
+    exponent <= leading_delayed;
   end
 
 endmodule
