@@ -93,25 +93,52 @@ module reg_file (
   assign write_strobe = perform & access_write;
   assign status_clear = (write_strobe && access_address == ADDRESS_STATUS) ? access_data[4:0] : 5'd0;
 
-  always_ff @(posedge clk) begin
+  // The address word is held from the request on and settles long before the synchronized
+  // request starts a write, so its decode adds no depth to these enables in the core domain.
+  logic scale_clk;
+  logic loop_clk;
+
+  clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      ((write_strobe && access_address == ADDRESS_SCALE) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk) begin
     if (!rst_n) begin
       field_scale <= 9'h01F;
+    end else begin
+      field_scale <= access_data[8:0];
+    end
+  end
+
+  clock_gate u_loop_gate (
+    .clk         (clk),
+    .enable      ((write_strobe && access_address == ADDRESS_LOOP) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (loop_clk)
+  );
+
+  always_ff @(posedge loop_clk) begin
+    if (!rst_n) begin
       theta_gain <= 3'd2;
       tau_gain <= 3'd2;
       phase_enable <= 1'b1;
       timing_enable <= 1'b1;
+    end else begin
+      theta_gain <= access_data[2:0];
+      tau_gain <= access_data[6:4];
+      phase_enable <= access_data[8];
+      timing_enable <= access_data[9];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       field_weight <= 6'h10;
       field_enable <= 4'hF;
     end else if (write_strobe) begin
-      if (access_address == ADDRESS_SCALE) begin
-        field_scale <= access_data[8:0];
-      end
-      if (access_address == ADDRESS_LOOP) begin
-        theta_gain <= access_data[2:0];
-        tau_gain <= access_data[6:4];
-        phase_enable <= access_data[8];
-        timing_enable <= access_data[9];
-      end
       if (access_address == ADDRESS_WEIGHT) begin
         field_weight <= access_data[5:0];
       end
@@ -127,10 +154,25 @@ module reg_file (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status <= 5'd0;
-      output_count <= 16'd0;
     end else begin
       status <= (status & ~status_clear) | {realigned, overrun, sample_cut, short_period, early_start};
-      output_count <= output_count + 16'(output_frame);
+    end
+  end
+
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (output_frame || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!rst_n) begin
+      output_count <= 16'd0;
+    end else begin
+      output_count <= output_count + 16'd1;
     end
   end
 
@@ -154,10 +196,17 @@ module reg_file (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (perform) begin
-      read_data <= access_write ? 32'd0 : read_value;
-    end
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (perform),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= access_write ? 32'd0 : read_value;
   end
 
 endmodule

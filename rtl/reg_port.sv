@@ -86,18 +86,34 @@ module reg_port (
   end
 
   // held for the core while the request crosses
-  always_ff @(posedge clk) begin
-    if (start) begin
-      access_address <= address_pin;
-      access_write <= write_pin;
-      access_data <= data_pin;
-    end
+  logic access_clk;
+
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_address <= address_pin;
+    access_write <= write_pin;
+    access_data <= data_pin;
   end
 
-  always_ff @(posedge clk) begin
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (complete || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (!rst_n) begin
       reg_rdata <= 32'd0;
-    end else if (complete) begin
+    end else begin
       reg_rdata <= read_data;
     end
   end
