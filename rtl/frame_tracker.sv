@@ -70,7 +70,22 @@ module frame_tracker (
   end
 
   // frame boundaries
-  assign frame_start = fft_valid && fft_index == 11'd0 && count != 2'd0;
+  // index_zero follows fft_index == 0 from the FFT's own count, one cycle ahead, so that
+  // frame_start needs no wide compare in the clock gates that it enables here and in the combiner
+  logic index_zero;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      index_zero <= 1'b1;
+    end else if (fft_valid) begin
+      index_zero <= fft_index == 11'd2047;
+    end
+  end
+
+  index_ahead: assert property (@(posedge clk) disable iff (!rst_n)
+    index_zero == (fft_index == 11'd0));
+
+  assign frame_start = fft_valid && index_zero && count != 2'd0;
   assign frame_end = fft_valid && fft_index == 11'd2047 && in_frame;
   assign frame_active = frame_start || in_frame;
 
@@ -110,7 +125,18 @@ module frame_tracker (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // a realign alone moves only the phase fields, through the default case
+  logic queue_clk;
+  logic current_clk;
+
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (desc_valid || frame_start || realign_valid),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     case ({desc_valid, frame_start})
       2'b10: begin
         queue[0] <= (count == 2'd0) ? incoming : head;
@@ -129,9 +155,17 @@ module frame_tracker (
         queue[1] <= second;
       end
     endcase
-    if (frame_start) begin
-      current <= head;
-    end
+  end
+
+  clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (frame_start),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    current <= head;
   end
 
   // current frame

@@ -3,6 +3,7 @@ module framer #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // fifo read side
   input  logic          entry_available,
@@ -116,16 +117,11 @@ module framer #(
     if (!rst_n) begin
       open <= 1'b0;
       filling <= 1'b0;
-      count <= 9'd0;
     end else begin
       if (accept) begin
         open <= 1'b1;
-        count <= 9'd1;
       end else if (closing) begin
         open <= 1'b0;
-        count <= 9'd0;
-      end else if (join_frame) begin
-        count <= count + 9'd1;
       end
       if (closing) begin
         filling <= 1'b0;
@@ -135,15 +131,53 @@ module framer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // accept and closing only come with join_frame
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (join_frame || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!rst_n) begin
+      count <= 9'd0;
+    end else if (accept) begin
+      count <= 9'd1;
+    end else if (closing) begin
+      count <= 9'd0;
+    end else begin
+      count <= count + 9'd1;
+    end
+  end
+
+  // live symbol number and pilot phase
+  logic live_clk;
+
+  clock_gate u_live_gate (
+    .clk         (clk),
+    .enable      (entry_start || realign_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (live_clk)
+  );
+
+  always_ff @(posedge live_clk) begin
     if (!rst_n) begin
       live_symbol <= 8'd0;
       live_phase <= 2'd0;
-      frame_phase <= 2'd0;
-      frame_bad <= 1'b0;
     end else begin
       live_symbol <= live_symbol + 8'(entry_start);
       live_phase <= live_phase + 2'(entry_start) + phase_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_phase <= 2'd0;
+      frame_bad <= 1'b0;
+    end else begin
       if (accept) begin
         frame_phase <= live_phase + phase_step;
       end else begin
@@ -157,15 +191,22 @@ module framer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      frame_symbol <= live_symbol;
-      frame_short <= entry_word[129];
-      frame_scale <= field_scale;
-      frame_loop <= field_loop;
-      frame_weight <= field_weight;
-      frame_enable <= field_enable;
-    end
+  logic frame_clk;
+
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    frame_symbol <= live_symbol;
+    frame_short <= entry_word[129];
+    frame_scale <= field_scale;
+    frame_loop <= field_loop;
+    frame_weight <= field_weight;
+    frame_enable <= field_enable;
   end
 
   // branch data, scaled to W bits

@@ -54,6 +54,7 @@ module input_stage #(
   sample_capture u_capture (
     .clk(clk_sample),
     .rst_n(sample_rst_n),
+    .scan_en(scan_en),
     .clear(write_clear),
     .in_data(in_data),
     .in_valid(in_valid),
@@ -86,6 +87,7 @@ module input_stage #(
   ) u_framer (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .entry_available(entry_available),
     .entry_word(entry_word),
     .entry_clear(entry_clear),

@@ -3,6 +3,7 @@ module sample_capture #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         clear,
 
   input  logic [127:0] in_data,
@@ -46,11 +47,39 @@ module sample_capture #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       has_previous <= 1'b0;
-      since_start <= '0;
     end else if (start) begin
       has_previous <= 1'b1;
+    end
+  end
+
+  // counting is since_start != SHORT_CYCLES, kept one cycle ahead for the clock gate
+  logic counting;
+  logic period_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      counting <= 1'b1;
+    end else if (counting) begin
+      counting <= since_start != COUNT_BITS'(SHORT_CYCLES - 1);
+    end
+  end
+
+  counting_ahead: assert property (@(posedge clk) disable iff (!rst_n)
+    counting == (since_start != COUNT_BITS'(SHORT_CYCLES)));
+
+  clock_gate u_period_gate (
+    .clk         (clk),
+    .enable      (start || counting || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (period_clk)
+  );
+
+  always_ff @(posedge period_clk) begin
+    if (!rst_n) begin
+      since_start <= '0;
+    end else if (start) begin
       since_start <= COUNT_BITS'(1);
-    end else if (since_start != COUNT_BITS'(SHORT_CYCLES)) begin
+    end else begin
       since_start <= since_start + COUNT_BITS'(1);
     end
   end
