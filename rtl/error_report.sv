@@ -66,19 +66,32 @@ module error_report (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (report_valid) begin
-      latest_phase <= report_phase;
-      latest_timing <= report_timing;
-    end
+  logic latest_clk;
+  logic held_clk;
+
+  clock_gate u_latest_gate (
+    .clk         (clk),
+    .enable      (report_valid),
+    .test_enable (scan_en),
+    .gated_clk   (latest_clk)
+  );
+
+  always_ff @(posedge latest_clk) begin
+    latest_phase <= report_phase;
+    latest_timing <= report_timing;
   end
 
   // held stable while the request crosses
-  always_ff @(posedge clk) begin
-    if (launch) begin
-      held_phase <= latest_phase;
-      held_timing <= latest_timing;
-    end
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (launch),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_phase <= latest_phase;
+    held_timing <= latest_timing;
   end
 
   // sample side
@@ -94,14 +107,30 @@ module error_report (
   always_ff @(posedge clk_sample) begin
     if (!sample_run) begin
       acknowledge <= 1'b0;
-      err_phase <= 16'd0;
-      err_timing <= 16'd0;
     end else if (request_seen && !acknowledge) begin
       acknowledge <= 1'b1;
-      err_phase <= held_phase;
-      err_timing <= held_timing;
     end else if (!request_seen) begin
       acknowledge <= 1'b0;
+    end
+  end
+
+  // sample_run is the reset of both domains as these flops see it
+  logic report_clk;
+
+  clock_gate u_report_gate (
+    .clk         (clk_sample),
+    .enable      (!sample_run || (request_seen && !acknowledge)),
+    .test_enable (scan_en),
+    .gated_clk   (report_clk)
+  );
+
+  always_ff @(posedge report_clk) begin
+    if (!sample_run) begin
+      err_phase <= 16'd0;
+      err_timing <= 16'd0;
+    end else begin
+      err_phase <= held_phase;
+      err_timing <= held_timing;
     end
   end
 
