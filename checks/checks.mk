@@ -80,3 +80,8 @@ check-faults:
 	  python3 checks/dropin.py $(FAULT_WORK)/dropin/no_components.def $(FAULT_WORK)/dropin/table.json --design $(CHECK_DESIGN)
 	checks/expect_fail.sh $(FAULT_WORK)/gate_enables.log "gate enables: FAIL 1 of 2 gates: u_gate_b" \
 	  python3 checks/gate_enables.py $(FAULTS)/gate_enables/files.json --work $(FAULT_WORK)/gate_enables
+	rm -rf $(FAULT_WORK)/drift_reset && mkdir -p $(FAULT_WORK)/drift_reset
+	cp -r rtl design.json $(FAULT_WORK)/drift_reset/
+	patch -s -d $(FAULT_WORK)/drift_reset -p1 < $(FAULTS)/gate_enables/no_drift_reset.patch
+	checks/expect_fail.sh $(FAULT_WORK)/drift_reset.log "gate enables: FAIL 1 of 138 gates: u_loops.u_drift_gate" \
+	  python3 checks/gate_enables.py $(FAULT_WORK)/drift_reset/design.json --work $(FAULT_WORK)/drift_reset/run

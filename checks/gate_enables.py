@@ -116,7 +116,7 @@ write_json {netlist}
         fail(f"yosys stopped (exit {status}), see {log}")
     try:
         modules = json.loads(netlist.read_text())["modules"]
-        return top, modules, gates
+        return top, modules, gates, design
     except (OSError, ValueError, KeyError) as error:
         fail(f"cannot read {netlist}: {error}")
 
@@ -187,6 +187,79 @@ class Netlist:
                     problems.append(f"gated clock reaches {name} ({kind}) at {port}")
         return flops, macros, problems
 
+    # The resets are the reset pins, the reset synchronizers' outputs, and flops loaded from
+    # nothing but these, such as a domain's registered run flag.
+    def find_reset_sources(self, netnames, ports):
+        self.sources = set()
+        for name, net in netnames.items():
+            if name in ports or name.endswith(".rst_out_n"):
+                self.sources.update(bit for bit in net["bits"] if isinstance(bit, int))
+        if not self.sources:
+            fail("no reset pin or reset synchronizer output found")
+        self.derived = {}
+        grown = True
+        while grown:
+            grown = False
+            for cell in self.cells.values():
+                if cell["type"] not in FLOPS:
+                    continue
+                outputs = [bit for bit in cell["connections"]["Q"] if isinstance(bit, int)]
+                if all(bit in self.sources for bit in outputs):
+                    continue
+                if all(self.only_resets(bit, set()) for bit in cell["connections"]["D"]):
+                    self.sources.update(outputs)
+                    self.derived = {}
+                    grown = True
+
+    def only_resets(self, bit, seen):
+        if not isinstance(bit, int) or bit in self.sources:
+            return True
+        cell = self.driver(bit)
+        if not cell or bit in seen:
+            return False
+        seen.add(bit)
+        return all(self.only_resets(source, seen) for port, direction in cell["port_directions"].items()
+                   if direction == "input" for source in cell["connections"][port])
+
+    # whether a net depends on a reset through logic alone
+    def from_reset(self, bit):
+        if not isinstance(bit, int):
+            return False
+        if bit in self.sources:
+            return True
+        if bit not in self.derived:
+            self.derived[bit] = False
+            cell = self.driver(bit)
+            if cell:
+                self.derived[bit] = any(self.from_reset(source) for port, direction in cell["port_directions"].items()
+                                        if direction == "input" for source in cell["connections"][port])
+        return self.derived[bit]
+
+    # the resets behind a net, through logic alone
+    def reset_cone(self, bit, found, seen):
+        if not isinstance(bit, int) or bit in seen:
+            return found
+        seen.add(bit)
+        if bit in self.sources:
+            found.add(bit)
+            return found
+        cell = self.driver(bit)
+        if cell:
+            for port, direction in cell["port_directions"].items():
+                if direction == "input":
+                    for source in cell["connections"][port]:
+                        self.reset_cone(source, found, seen)
+        return found
+
+    # A term that no gate of the decomposition reaches still passes when one reset, at the level
+    # that asserts the term, forces the enable high too.
+    def forced_by_reset(self, enable, bit, level):
+        for source in self.reset_cone(bit, set(), set()):
+            for active in (0, 1):
+                if self.value(bit, {source: active}, {}) == level and self.value(enable, {source: active}, {}) == 1:
+                    return True
+        return False
+
     # three-valued value of a net, None for unknown, with some nets forced
     def value(self, bit, forced, known):
         if not isinstance(bit, int):
@@ -205,9 +278,11 @@ class Netlist:
                                 known[out] = outputs[index] if outputs else None
         return known[bit]
 
-    # Each term that clears the flops on its own must force the enable high, with every other
+    # Each reset term that clears the flops on its own must force the enable high, with every other
     # input of the enable unknown. A reset that reaches the enable only as a mask (valid & !clear)
-    # therefore fails, although it lies in the enable's cone.
+    # therefore fails, although it lies in the enable's cone. Terms that no reset drives, such as a
+    # zero loaded under a data condition, clear the flops only in cycles that the gate passes anyway,
+    # so they are left out.
     def missing_terms(self, enable, reset, active):
         missing = []
         stack = [(reset, active)]
@@ -223,6 +298,10 @@ class Netlist:
             inputs = [] if not cell else [source for port, direction in cell["port_directions"].items()
                                           if direction == "input" for source in cell["connections"][port]]
             one_bit = all(len(cell["connections"][port]) == 1 for port in cell["port_directions"]) if cell else False
+            if not self.from_reset(bit):
+                continue
+            if self.forced_by_reset(enable, bit, level):
+                continue
             if not inputs or any(not isinstance(source, int) for source in inputs):
                 missing.append((bit, level))
             elif cell["type"] in ("$not", "$logic_not") and len(inputs) == 1:
@@ -333,8 +412,11 @@ def main():
     parser.add_argument("--work", default="build/checks/gate_enables")
     arguments = parser.parse_args()
 
-    top, modules, stubbed = synthesize(Path(arguments.design), Path(arguments.work).resolve())
+    top, modules, stubbed, design = synthesize(Path(arguments.design), Path(arguments.work).resolve())
     netlist = Netlist(modules, top)
+    ports = [entry["port"] for entry in [design.get("reset") or {}] + (design.get("more_resets") or [])
+             if entry.get("port")]
+    netlist.find_reset_sources(modules[top]["netnames"], ports)
     # deep enable cones are evaluated by recursion
     sys.setrecursionlimit(50000)
     cells = netlist.cells
