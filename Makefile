@@ -24,7 +24,7 @@ CELL_LEFS = $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28
   $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(wildcard $(KIT)/lef/fakeram*.lef)
 
 .PHONY: kit synth floorplan place cts grt route finish gds views signoff signoff-timing eco layout-picture hold-report \
-  ci ci-signoff ci-flow equivalence equivalence-final early check-floorplan clean-flow unit
+  ci ci-signoff ci-flow ci-dropin equivalence equivalence-final early check-floorplan clean-flow unit
 
 # run-time kit with the stack cut at M7; the script decides by content whether to rebuild
 kit:
@@ -246,8 +246,13 @@ coverage-toggles-faults:
 	  python3 checks/toggle_coverage.py report design.json $(TOGGLES)/faults/runs $(TOGGLES)/faults/toggles.txt
 
 # CI: sign-off of the sources, the flow through global placement with its checks, the netlist
-# against the RTL, the early sign-off, the floorplan check, the unit testbenches and toggle coverage
-ci: ci-signoff ci-flow equivalence early check-floorplan unit coverage-toggles
+# against the RTL, the early sign-off, the floorplan and drop-in checks on the placed design, the
+# gate enables, the unit testbenches and toggle coverage
+ci: ci-signoff ci-flow equivalence early check-floorplan ci-dropin check-gate-enables unit coverage-toggles
+
+# die, pins, supply pins and memories are all fixed by the end of placement
+ci-dropin:
+	python3 checks/dropin.py $(RESULTS)/3_3_place_gp.def $(DROPIN_TABLE) --design design.json
 
 # unit testbenches of the FFT, the combiner and the pilot unit against the model, and of the
 # frame fields against the rule that a write never splits a frame
