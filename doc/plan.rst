@@ -441,9 +441,9 @@ A register bank of 8 flip-flops or more that loads on one enable and holds in mo
 
 The flops behind the gate then lose their own hold and load on every edge of the gated clock. The reset term is needed because the flops reset synchronously, so a reset acts only on an edge that reaches them. A bank gated on its loads alone keeps its old value through a reset. The loop states, for example, load once a frame, and after a core reset in mid-traffic they would keep the old ``omega_theta``, which would rotate the first output frame (design review, item P1). Datapath registers that are qualified by a valid bit have no reset and need no reset term.
 
-An enable that would miss the setup of its gate at SS is computed one cycle ahead and registered, and an assertion in the RTL checks in every cycle that the registered enable equals the one it replaces.
+An enable that would miss the setup of its gate at SS is computed one cycle ahead and registered, and an assertion in the RTL checks in every cycle that the registered enable equals the one it replaces. Three are: the combiner's ``issue_ready`` (assertion ``issue_ahead``), the tracker's ``index_zero``, from which ``frame_start`` is formed (``index_ahead``), and the sample capture's ``counting`` (``counting_ahead``).
 
-The FFT data path keeps the gates that it had in release 1.0: the delay registers of stages 4 to 9 and the output delay, which open on valid samples, and the eight entries of the input FIFO on ``clk_sample``, which open on their writes. The gated banks of the other units are listed below. The figures of this table are to be filled from the final RTL.
+The FFT data path keeps the gates that it had in release 1.0: the delay registers of stages 4 to 9 and the output delay, which open on valid samples, and the eight entries of the input FIFO on ``clk_sample``, which open on their writes. The gated banks of the other units are listed below, with the flip-flops of the RTL behind their gates as the gate-enable check reads them: 111 gates over 5,288 flip-flops, besides the 12 memory gates and the 15 of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -453,45 +453,45 @@ The FFT data path keeps the gates that it had in release 1.0: the delay register
      - Flops behind them
      - Enable terms
    * - ``u_symbuf``
-     - to be filled
-     - to be filled
-     - to be filled
+     - 12
+     - 784
+     - one row field for each FFT output lane, on a valid sample of that lane; each macro address, on a write or a read; each held row, on its return from the macro
    * - ``u_interp``
-     - to be filled
-     - to be filled
-     - to be filled
+     - 8
+     - 520
+     - the frame record, on ``frame_ready``; the phase set-up; each pilot phase's fraction, on its look-up; the read counter, on set-up or a grant, and the reset; the row, on its arrival
    * - ``u_pilot``
-     - to be filled
-     - to be filled
-     - to be filled
+     - 27
+     - 1,030
+     - the frame fields, on ``frame_start``; the hold-off counts and phase ages, on a decided good frame, and the reset; the history row, on the sweep or a pilot; the detector pairs; the loop error's carrier and pieces; the eight split accumulators, on a clear, an add or a carry
    * - ``u_loops``
-     - to be filled
-     - to be filled
-     - to be filled
+     - 19
+     - 760
+     - the frame sums, on a request; each scaling step, in its state; ``omega_theta`` and ``omega_tau``, ``err_phase`` and ``err_timing``, ``theta``, ``tau`` and the active mask, in their states and on the reset; the divider's registers, in their states
    * - ``u_combiner``
-     - to be filled
-     - to be filled
-     - to be filled
+     - 30
+     - 1,797
+     - the frame records, on their writes; the carrier counter and next row, on a load or an advance, and the reset; the slot, weight and read fields, in their phase; the rows, on a fetch; the output queue's entries, on their push, and its port, on a pop; each step of the quotient and the reciprocal
    * - ``u_tracker``
-     - to be filled
-     - to be filled
-     - to be filled
+     - 2
+     - 120
+     - the descriptor queue, on a descriptor, a start or a re-alignment; the current descriptor, on a start
    * - ``u_input``
-     - to be filled
-     - to be filled
-     - to be filled
+     - 4
+     - 65
+     - the framer's count, on a joined sample, and the reset; its frame fields, on an accept; its live fields, on a start or a re-alignment, and the reset; the capture's period counter, on a start or while counting, and the sample reset
    * - ``u_regfile``
-     - to be filled
-     - to be filled
-     - to be filled
+     - 4
+     - 65
+     - ``SCALE`` and ``LOOP``, on their writes; the output count, on an output frame, each with the reset; the read data, on an access
    * - ``u_regport``
-     - to be filled
-     - to be filled
-     - to be filled
+     - 2
+     - 51
+     - the access fields, on a start; the read data, on completion, and the register reset
    * - ``u_errors``
-     - to be filled
-     - to be filled
-     - to be filled
+     - 3
+     - 96
+     - the latest and held reports, on their loads; ``err_phase`` and ``err_timing``, on a new report or while ``sample_run`` is low
 
 Clock tree
 ==========
