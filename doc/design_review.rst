@@ -132,7 +132,7 @@ The block plan was reviewed before design work by reviewers who had no part in i
      - The loop banks ``theta``, ``tau``, ``omega_theta``, ``omega_tau``, ``err_phase`` and ``err_timing`` load once a frame. Gated on their load enables alone, they take no clock edge during a core reset in mid-traffic and keep their old values, so the first output frame after the reset is rotated by the old ``omega_theta``.
      - high
      - The enable of a gated bank is the OR of every term that changes the bank, its domain's reset as its flops see it included.
-     - runs ``reset_core`` and ``reset_reg,branch_reset`` and the other chained runs, every carrier compared with the model; four-state reset simulation, no X on a control output; ``make check-gate-enables`` on the RTL, which requires every synchronous reset of a flop behind a gate to force that gate's enable high
+     - runs ``reset_core`` and ``reset_reg,branch_reset`` and the other chained runs, every carrier compared with the model; four-state reset simulation, no X on a control output; ``make check-gate-enables`` on the RTL, which requires every reset of a flop behind a gate to force that gate's enable high, and fails on a drift gate without its reset term
    * - P2
      - The project's gate wrapper was an ICGx1. Behind the BUFx6f leaf of the memory branch it would put each memory's clock about 67 ps later at FF and use up the 57 to 68 ps of advance over its drivers.
      - high
