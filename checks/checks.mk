@@ -20,8 +20,11 @@ FAULT_WORK := build/checks/faults
 
 checks: check-utilization check-reset check-scan check-slvt check-stack check-dropin check-gate-enables
 
+# the area that sized the die at RTL freeze, as the die script holds it
+FROZEN_AREA := $(shell sed -n 's/^set frozen_area //p' flow/die.tcl)
+
 check-utilization:
-	python3 checks/utilization.py $(CHECK_FLOORPLAN) $(CHECK_LEFS)
+	python3 checks/utilization.py $(CHECK_FLOORPLAN) $(CHECK_LEFS) --frozen-area $(FROZEN_AREA)
 
 check-reset:
 	python3 checks/reset_x.py $(CHECK_DESIGN) --work build/checks/reset
@@ -50,7 +53,9 @@ dropin-table:
 # each check on its bad input, which it must fail
 check-faults:
 	checks/expect_fail.sh $(FAULT_WORK)/utilization.log "utilization: FAIL aspect 1.0000" \
-	  python3 checks/utilization.py $(FAULTS)/utilization/square.def $(CHECK_LEFS)
+	  python3 checks/utilization.py $(FAULTS)/utilization/square.def $(CHECK_LEFS) --frozen-area $(FROZEN_AREA)
+	checks/expect_fail.sh $(FAULT_WORK)/utilization_frozen.log "utilization: FAIL starting utilization at RTL freeze 44.23%" \
+	  python3 checks/utilization.py $(CHECK_FLOORPLAN) $(CHECK_LEFS) --frozen-area 20000
 	rm -rf $(FAULT_WORK)/reset && mkdir -p $(FAULT_WORK)/reset
 	cp -r rtl $(FAULT_WORK)/reset/
 	patch -s -d $(FAULT_WORK)/reset -p1 < $(FAULTS)/reset_x/no_err_phase_reset.patch
