@@ -39,7 +39,8 @@ that each star is short. Four BUFx12f buffers then stand ahead of the register
 tree's root buffer, on its side of the root net only, so every flop is about
 45 ps later at FF while the memory branch is not. Delay buffers ahead of each
 gate still take back any lead above 60 ps, so the north memories carry five or
-six of them.
+six of them. (On the fully gated RTL the bar for adding one became 65 ps, since
+repair after the branch moved one memory 0.6 ps, run 11a.)
 
 =====  ==============================================  ============  ============
 Run    Branch                                          South row     North row

@@ -35,6 +35,11 @@ Run    Stage          WNS (ps)  TNS (ps)     Hold (ps)  Over-   DRC    Area     
 9b-9l  clock tree     --        --           --         --      --     not kept            memory branch variants (memory_clock_gates)
 9m     clock tree     +11.5     0.0          +5.0       --      --     not kept            groups of four, root delay (memory_clock_gates)
 10     global route   +8.2      0.0          +5.7       1       --     not kept            9m routed, memory gates only
+10b    GDS            +7.8      0.0          +4.1       1       0      not kept            10 routed on, 104.1 mW (power check alone)
+11a    clock tree     --        --           --         --      --     not kept            all gates, one memory 59.6 ps ahead after repair
+11b    global route   +8.6      0.0          +6.1       1       --     not kept            25% reserve on M2 to M5 (global_route.tcl)
+11c    GDS            +9.5      0.0          +5.5       0       0      not kept            20% reserve; pins moved, crossings failed
+12     GDS            +7.3      0.0          +2.0       0       0      26,945 um2, 60%     release 2.0 (power_recovery)
 =====  =============  ========  ===========  =========  ======  =====  ==================  ==========================================
 
 Run 6 went through the whole sign-off run (first_signoff). Sign-off timed it at
@@ -74,3 +79,15 @@ off from a clean checkout together with a rebuild of release 1.0
 (eco_branch_mask). It had no global route of its own, and its setup figure is
 that of the flow's timer after fill; the sign-off timed the whole block at
 +22.4 ps, on the same path of the FFT as in run 7.
+
+Runs 9a to 12 are release 2.0, the clock gating of the 1.1 function. Runs 9a
+to 9m tried the memory branch with the memory gates alone (memory_clock_gates),
+and run 10b measured their saving. Run 11a on the fully gated RTL stopped at the
+tree, where repair moved one memory 0.6 ps under the 60 ps bar, so delay is now
+added only while the lead stays 5 ps above it. Run 11c reached the GDS, and its
+sign-off failed only on the crossings: synthesis had folded the sample-domain
+reset synchronizer's scan bypass into the logic behind it, which the borders of
+the synchronizers now prevent. Its pins had also moved with the new netlist,
+and they now come from the pin table of release 1.1. Run 12 is the signed-off
+layout (power_recovery).
+
