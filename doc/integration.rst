@@ -135,8 +135,10 @@ Release 2.0
 
 Release 2.0 is the block with the branch mask of release 1.1 (interface document, Registers) and with clock gating on its memories and register banks (block specification, Clock gating). It is built to drop in for release 1.1. The die, the signal pins with their shapes, layers and order along each edge, the supply pins, the places and orientations of the memories, the power grid and the floorplan are those of release 1.1, and ``make check-dropin`` compares the final DEF with a table taken from the final DEF of release 1.1 (block specification, Verification). The abstract is therefore that of release 1.1 apart from its obstructions, and the chip's floorplan, supply and port connections stay as they are. The timing views, the netlist and the GDS must replace those of release 1.1, because the logic and the clock tree inside the block changed.
 
-Four buffers now stand ahead of the register tree of ``clk_core`` and delay every flop by about 45 ps at FF in trial 9m (block specification, Clock tree), so the block's insertion delay grows. The chip must balance its clock against the latency in the timing views of release 2.0, not against the 331 ps of layout run 7 above. The goal on power is at most 108.1 mW on the workload, an estimate like every power figure of the block (block specification, Power).
+Four buffers now stand ahead of the register tree of ``clk_core`` and delay every flop by about 45 ps at FF (block specification, Clock tree), so the block's insertion delay grows: the block's tree takes 428 ps from the ``clk_core`` pin to the mean register at SS in layout run 12, against 331 ps in layout run 7. The chip must balance its clock against the latency in the timing views of release 2.0. The sign-off run of layout run 12 gave 96.4 mW on the ``workload`` run, 60.9 mW of it in the memories, and a static drop of 11.1 mV (1.59%) on the worst rail, both estimates like every power figure of the block (block specification, Power).
 
-The scan chains of release 2.0 are listed under Scan. ``make signoff`` traces them on its routed database and writes that table again, and until the sign-off of release 2.0 has run, the table holds the chains of layout run 7 (19,104 flops). The figures of this document that name layout run 7, the 20 ps hold margin at the block pins among them, have not yet been measured on release 2.0.
+The views of layout run 12 were read back against the sign-off's flat timing, with propagated clocks: up to 22 ps pessimistic for setup on the outputs, and optimistic for setup on the inputs by up to 46 ps and for hold on every port by up to 27 ps, both at most on ``out_ready`` at SS. A chip that times release 2.0 by its views should therefore keep 27 ps of hold margin at the block pins, where 20 ps served release 1.0.
+
+The scan chains of release 2.0 are listed under Scan (12 chains, 19,181 flops), as the read-back of ``make signoff`` traced them on layout run 12. The clock gates' test enable is ``scan_en``, so every chain shifts on free clocks.
 
 Releases 1.0 and 1.1 are rebuilt from their tags. ``git checkout v1.0`` (commit 6905efa) followed by ``make signoff`` builds release 1.0 and its views in build/flow/views/. ``git checkout v1.1`` (commit c20d2e9) followed by ``make signoff`` rebuilds release 1.0, checks it against layout run 7, and applies the branch mask to it as a functional ECO, with the views of release 1.1 in build/flow/views_branch_mask/.
