@@ -137,4 +137,4 @@ The block plan was reviewed before design work by reviewers who had no part in i
      - The project's gate wrapper was an ICGx1. Behind the BUFx6f leaf of the memory branch it would put each memory's clock about 67 ps later at FF and use up the 57 to 68 ps of advance over its drivers.
      - high
      - A strong ICGx8DC is the leaf of the memory branch, with nothing after it, and the wrapper takes the drive as a parameter. The memory clock stage was tried with the gates in place before the gating was committed.
-     - memory clock report at FF after the tree in trial 9m (62.2 to 74.6 ps ahead, run record Memory clock gates) and after routing of the final layout; hold at FF in the sign-off run
+     - memory clock report at FF after the tree in trial 9m (62.2 to 74.6 ps ahead, run record Memory clock gates), and of layout run 12 after the tree (64.5 to 81.0 ps) and after routing (65.6 to 81.7 ps); hold at FF in its sign-off run (+2.4 ps)

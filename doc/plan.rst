@@ -498,7 +498,7 @@ Clock tree
 
 ``clk_core`` enters at the north edge and its tree is rooted near the die centre. The memories' clock pins are taken off the register tree and driven from a branch of their own ahead of the flip-flops that drive the memory inputs. The memories' views are typical only and ask for 50 ps of hold at every corner, while clock delays at FF are about 0.55 of those at SS. The advance of a memory's clock over its input flops is therefore specified at FF, as 50 ps plus the spread of the flops' arrivals, which is about 90 ps at SS. That costs the memory input paths 90 ps at SS, which still leaves them about 600 ps, and gives it to the memory output paths (218 ps clock to output plus 10% derate). Clock wires are estimated at the M5 resistance until the tree is built, and from then on from the extraction rules. ``clk_sample`` and ``clk_reg`` have small trees near the west and south pins. After the tree is built, the constraints are read again, so that the port budgets count from the mean clock arrival at the port registers.
 
-The leaves of the memory branch are the memories' clock gates. Each row of memories is split into groups of up to four, and each group has a trunk buffer (BUFx24) three quarters of the way from the nearer end of the root net (the north pin or the register tree's root buffer) to the middle of the group. The stars must stay short, because a gate's clock pin is 6.5 fF against about 1 fF for the leaf buffer that it replaces. One trunk that drove the seven gates of the south row over a star of up to 100 um left them only 20.2 to 38.5 ps ahead at FF in trial 9a. The wire to the south row runs about 190 um from the north pin and is as slow at FF as at SS, while the register tree speeds up. Four BUFx12f buffers therefore stand ahead of the register tree's root buffer, on its side of the root net only, and delay every flop by about 45 ps at FF but not the memory branch. Delay buffers (BUFx2) ahead of a gate then take back any lead above 60 ps at FF. The tree stage fails if a memory leads its earliest driving flop by less than 60 ps at FF after the tree (50 ps and 10 ps for routing). After routing the bar is the memories' own 50 ps.
+The leaves of the memory branch are the memories' clock gates. Each row of memories is split into groups of up to four, and each group has a trunk buffer (BUFx24) three quarters of the way from the nearer end of the root net (the north pin or the register tree's root buffer) to the middle of the group. The stars must stay short, because a gate's clock pin is 6.5 fF against about 1 fF for the leaf buffer that it replaces. One trunk that drove the seven gates of the south row over a star of up to 100 um left them only 20.2 to 38.5 ps ahead at FF in trial 9a. The wire to the south row runs about 190 um from the north pin and is as slow at FF as at SS, while the register tree speeds up. Four BUFx12f buffers therefore stand ahead of the register tree's root buffer, on its side of the root net only, and delay every flop by about 45 ps at FF but not the memory branch. Delay buffers (BUFx2) ahead of a gate then take back the lead while it stays 5 ps above 60 ps at FF, the margin covering the repair and legalization after the branch (layout run 11a). The tree stage fails if a memory leads its earliest driving flop by less than 60 ps at FF after the tree (50 ps and 10 ps for routing). After routing the bar is the memories' own 50 ps. Layout run 12 left every memory 64.5 to 81.0 ps ahead at FF after the tree and 65.6 to 81.7 ps after routing.
 
 .. list-table::
    :header-rows: 1
@@ -532,6 +532,8 @@ Every power figure of the block is an estimate, because the memories have typica
 The saving that the clock gates can reach on that run is about 29.8 mW: 23.1 mW from the 12 memory gates and 6.8 mW from gates on the 77 register banks of 8 flops or more (4,593 flops) that load in fewer than half of their clock's cycles (run record Power analysis for clock gating). The goal of release 2.0 is a ``power_mw`` of at most 108.1 mW on the ``workload`` run in its sign-off, 15% under the 127.2 mW of release 1.1. By the estimate the gates reach 97.3 mW, which leaves 10.8 mW for what it does not count, such as the enable logic, added hold buffers and changes of the upper tree. The memory gates alone reach 104.1 mW, so the goal cannot be met without them.
 
 Most of the memory saving comes from the views. A memory with a deselect spends no clock energy while ``ce_in`` is low, and on such views release 1.1 would read about 104.2 mW and the memory gates would save less than 0.1 mW. The goal of 108.1 mW holds on either view, but the 15% reduction holds only on the typical-only views.
+
+The sign-off of release 2.0 (layout run 12) measured 96.4 mW on the same run, 24.2% under release 1.1: 11.2 mW in the memories' clock pins, 13.6 mW in the register clock pins and 7.1 mW in the clock tree (run record Power recovery).
 
 Timing budget
 =============

@@ -1,23 +1,60 @@
 # Guinet-DEMOD
 
-`demod` is the four-branch OFDM diversity demodulator of the broadband troposcatter modem. Four diversity branches (two antennas on two frequencies) arrive at 245.76 Msample/s, are interleaved into one shared 512-point radix-2^3 SDF FFT, stripped of their scattered pilots, interpolated in time and frequency into a channel estimate, and combined by maximal-ratio weights with common phase and timing drift removed. One combined carrier leaves every four cycles of the 1.06 GHz core clock. The block is one flat hard block on ASAP7 with the metal stack cut to M7, with twelve SRAM macros.
+`demod` is the four-branch OFDM diversity demodulator of the broadband troposcatter modem. Four diversity branches (two antennas on two frequencies) arrive at 245.76 Msample/s, are interleaved into one shared 512-point radix-2^3 SDF FFT, stripped of their scattered pilots, interpolated in time and frequency into a channel estimate, and combined by maximal-ratio weights with common phase and timing drift removed. A branch mask (register `BRANCH`) lets software take a diversity branch out of service without a core reset. One combined carrier leaves every four cycles of the 1.06 GHz core clock. The block is one flat hard block on ASAP7 with the metal stack cut to M7, with twelve SRAM macros.
+
+Release 2.0 is the function of release 1.1 with the clocks of idle memories and register banks gated, at the die, pins, supply pins and memory places of release 1.1, so that it drops in for 1.1.
 
 ![layout](doc/layout.png)
 
-The picture shows the final placement of layout run 7, drawn by `make layout-picture` with the wiring and the power grid left out: the memories by function, the standard cells coloured by unit, and the pins by edge.
-
-Release 1.1 adds a branch mask (register `BRANCH`), by which software takes a diversity branch out of service without a core reset. It was made as a functional ECO on the routed layout of release 1.0. The second picture, drawn by `make layout-picture-branch-mask`, shows the ECO's layout with the cells that it added in black and the former places of those that it removed in magenta.
-
-![layout of release 1.1](doc/layout_branch_mask.png)
+The picture shows the final placement of release 2.0 (layout run 12), drawn by `make layout-picture` with the wiring and the power grid left out: the memories by function, the standard cells coloured by unit, and the pins by edge.
 
 ## Releases
 
 | Version | Commit | Verdict | Date of the run |
 |---|---|---|---|
 | 1.0 | 6905efa (tag `v1.0`) | SIGNOFF PASS in `make signoff` on a clean checkout, and in `signoff run --release` on the same layout (runs/release.rst) | 2026-12-20 |
-| 1.1 | c20d2e9 (tag `v1.1`) | SIGNOFF PASS for release 1.1 and for the rebuilt release 1.0 in one `make signoff` on a clean checkout, with every own check passing, and in `signoff run --release` on the same layout (runs/eco_branch_mask.rst) | 2026-12-21 |
+| 1.1 | c20d2e9 (tag `v1.1`) | SIGNOFF PASS for release 1.1 and for the rebuilt release 1.0 in one `make signoff` on a clean checkout, and in `signoff run --release` on the same layout (runs/eco_branch_mask.rst) | 2026-12-21 |
+| 2.0 | COMMIT20 (tag `v2.0`) | VERDICT20 | 2026-12-21 |
+
+Releases 1.0 and 1.1 are rebuilt from their tags: `git checkout v1.0` (or `v1.1`), then `make signoff`. Release 1.1 is built there as an ECO on release 1.0, from the patches that its tag holds.
 
 ## Targets and results
+
+### Release 2.0
+
+Figures come from `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit COMMIT20 (layout run 12), unless the row says otherwise.
+
+| Target | Specification | Result |
+|---|---|---|
+| core clock, SS 0.63 V 100 C, 5% OCV, 3% setup uncertainty | 943 ps | met, setup slack +13.3 ps (func) |
+| sample clock | 4.069 ns | met |
+| register clock | 10 ns | met |
+| hold at FF, 10 ps uncertainty | no negative slack | met, +2.4 ps in both modes |
+| scan at 100 MHz on every clock, shift and capture, `scan_en` timed | 10 ns, scan ports 50% outside | met, setup +3,000 ps (shift), hold +2.4 ps |
+| port budgets (in 1.6 ns, err 330 ps, out 420 ps, reg 5 ns) | from the mean clock arrival | met (sdc, slack and clocks checks) |
+| throughput, `symbol_cycles` | at most 2048 | 2045 |
+| latency, buffer read to port | at most 24 cycles | met, RTL assertion in every bench run |
+| latency, last FFT output to grid complete | at most 400 cycles | met, RTL assertion in every bench run |
+| power on the workload | goal at most 108.1 mW, 15% under the 127.2 mW of release 1.1 | 96.4 mW, 24.2% under; 60.9 mW of it in the memories, 48.0 of that the specification's fixed 4 mW each (estimate) |
+| drop-in for release 1.1 | die, pins (shape, layer, order), supply pins, memory places and orientations of 1.1 | equal: 328 signal pins, 456 supply pin shapes, 12 memories (`make check-dropin`) |
+| instances | ceiling of 100,000 cells | 70,113 cells at synthesis, 77,424 placed with the clock trees, 3,537 hold buffers, repair buffers and taps |
+| outline | 4:3, 56% starting utilization at RTL freeze, die at most 47,096 um2 | 250.614 x 187.920 um (47,095 um2), the outline of release 1.0; 56.22% for the synthesis that sized it, 54.89% for the netlist of release 2.0, 60.0% final |
+| SLVT share | at most 25% | 7.7% of the final cells (`make check-slvt`) |
+| static IR drop, each SRAM at 4 mW | at most 3% per rail | 1.59% (11.1 mV), fed at the M7 edge pins only |
+| stack | no shape on V7, M8, V8, M9 | none (`make check-stack`) |
+| scan and clock gating | full scan, clock gates | 12 chains, 19,181 flops, flushed by `make check-scan`; 138 clock gates: 12 strong gates on the memories, 111 on register banks and the 15 of release 1.0 |
+| memory clock lead over the earliest driver at FF | at least 60 ps after the tree, 50 ps routed | 64.5 to 81.0 ps after the tree, 65.6 to 81.7 ps routed |
+| gate enables | every reset of a gated flop in its gate's enable | all 138 gates (`make check-gate-enables`) |
+| routing | no open, short or rule violation in the database | none; the router ends with 0 violations |
+| DRC | clean | clean on the windows checked (99 of 494), with the memories as black boxes |
+| LVS | clean | clean as far as checked: metal and vias traced to the cells' pins, no device extracted |
+| equivalence of the final netlist with the RTL | proved | proved by the equivalence checker (`make equivalence-final`); the sign-off's own check proved 57,228 of 59,119 compare points and ran the other 1,891 over 20,000 random cycles |
+| coverage of the RTL over the twelve bench runs | lines and branches at least 90%, toggles reported | lines 98.5%, branches 96.9%; toggles TOGGLES20 |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 30 of 30 and 16 of 20 |
+
+Power and IR drop are estimates, because the memories have typical-only views and their power is the specification's 4 mW each. Those views charge the memory's clock energy on every edge, so most of the 23 mW that the memory gates save would not exist with a compiled memory that deselects while `ce_in` is low. runs/power_recovery.rst gives power by class and unit before and after, each memory's duty and the hold buffers by class.
+
+The outline was fixed at RTL freeze by the first synthesis at `WORD_BITS` 14, and every release keeps it. The gates took out the hold multiplexers of the gated banks, so the netlist of release 2.0 fills 54.89% of that core at the start, under the 56% within 1% that the freeze synthesis met. The utilization check judges the freeze synthesis and prints the current figure.
 
 ### Release 1.0
 
@@ -78,17 +115,32 @@ Figures come from `make signoff` on a clean checkout of commit c20d2e9 (layout r
 
 ### What the sign-off left out
 
-The sign-off's notes name these limits of its checks, for both releases.
+The sign-off's notes name these limits of its checks.
 
-| Check | Release 1.0 | Release 1.1 |
-|---|---|---|
-| equivalence of the final netlist with the RTL | 57,021 of 58,935 compare points proved, the other 1,914 (in the combiner) run over 20,000 random cycles, with `scan_en` at 0 only | 57,232 of 59,139 proved, the other 1,907 (in the combiner) run over 20,000 random cycles, with `scan_en` at 0 only |
-| hold at FF | timed with the kit's one set of RC rules, so not at minimum RC | the same |
-| DRC | 270,498 markers in 15 rule classes that stock blocks also break, not judged; 99 of 494 windows checked | 270,932 markers in the same 15 classes, not judged; 99 of 494 windows |
-| LVS | no device extracted, memories as black boxes | the same |
-| memories | timing, power and drop on typical-only views, so estimates | the same |
+| Check | Release 1.0 | Release 1.1 | Release 2.0 |
+|---|---|---|---|
+| equivalence of the final netlist with the RTL | 57,021 of 58,935 compare points proved, the other 1,914 (in the combiner) run over 20,000 random cycles, with `scan_en` at 0 only | 57,232 of 59,139 proved, the other 1,907 (in the combiner) run over 20,000 random cycles, with `scan_en` at 0 only | 57,228 of 59,119 proved, the other 1,891 (in the combiner) run over 20,000 random cycles, with `scan_en` at 0 only; the equivalence checker proves all of them (`make equivalence-final`), with `scan_en` at 0 |
+| hold at FF | timed with the kit's one set of RC rules, so not at minimum RC | the same | the same |
+| DRC | 270,498 markers in 15 rule classes that stock blocks also break, not judged; 99 of 494 windows checked | 270,932 markers in the same 15 classes, not judged; 99 of 494 windows | 270,790 markers in the same 15 classes, not judged; 99 of 494 windows |
+| LVS | no device extracted, memories as black boxes | the same | the same |
+| memories | timing, power and drop on typical-only views, so estimates | the same | the same |
+| power | activity without cell delays, so no glitch power | the same | the same |
 
 ## Status
+
+Release 2.0 is STATUS20
+
+Closed in release 2.0: the branch mask folded into the RTL, model, testbench, cases and documents; the power analysis of release 1.1 and the goal set from it (runs/power_analysis.rst); the memory clock trial with the gates in place (runs/memory_clock_gates.rst, design review item P2); the clock gates of the memories and of 111 register banks, each enable with its reset term (item P1) and checked by `make check-gate-enables`; the unit testbenches brought up to the mask and to gated clocks, and the unit-level test of a `BRANCH` write in the cycle of an accepted start; the layout at the frozen outline with the pins of release 1.1 and the memory branch through the gates; the drop-in check; the final netlist proved equal to the RTL; the views and their read-back; the scan chain table; the records (runs/power_recovery.rst) and the sign-off with its power goal.
+
+Open in release 2.0:
+
+- Four mutants survive the sign-off's mutant check, within its bars. Survivors 92 and 100 are those of release 1.0 (doc/plan.rst, Verification). Survivor 91, the quotient's step counter without its reset, changes no port because the combiner's slot valid flag is reset anyway. Survivor 97, the read gate of the register port with its reset term stuck on, lets `reg_rdata` follow the register file's read data while `reg_ack` is low, which the locked testbench never looks at. A test of `reg_rdata` between acknowledges needs a testbench of its own, which was not written.
+- 3,537 hold buffers against 2,446 in release 1.0: the scan links between gated and free leaves need 2,233, and the memory outputs need more under the longer memory lead at SS (runs/power_recovery.rst). Restitching the chains by clock arrival was not tried.
+- Nine banks of the FFT data path that hold in most cycles (296 flops) stay ungated, as the plan keeps the FFT's gating.
+- The power and IR figures rest on typical-only memory views and are estimates; most of the memory saving is clock energy that a compiled memory with a deselect would not draw.
+- DRC was run by the sign-off on a fifth of the die's windows, and LVS traced metal to pins without extracting devices.
+- The four-state reset check does not see a gate that lacks its reset term; the gate-enable check and the bench do. The gate-enable check judges the block's resets, not other clears, which the bench and the equivalence checks cover.
+- The unit testbenches and the load-duty measurement of the power analysis run in Verilator directly, as the sign-off's bench does (tools/README.rst). The frame field unit test runs with a 1 ns core clock and 4.25, 4.75 and 5 ns sample clocks, not the block's own periods, and places only `ENABLE` at the boundary.
 
 Release 1.0 is signed off: `make signoff` on a clean checkout of commit 6905efa rebuilt the layout from RTL to GDS and gave SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels and faults had nothing to judge), its netlist and DEF were identical to those of layout run 7, and the project's own checks and the read-back of every view passed. `signoff run --release` on the same layout also gave SIGNOFF PASS.
 
@@ -98,7 +150,7 @@ Layout run 7 replaced run 6. Its hold repair was taken apart by class and now pa
 
 Closed in release 1.0: the specification and interface, the bit-exact model, the full RTL, the testbench with twelve runs, mutants and coverage, the flow from synthesis to GDS with its own floorplan, power grid, scan, clock-tree and routing scripts, the hold repair, the hand-off views with their read-back and the scan chain list, the integration notes, and the sign-off in both modes at every corner.
 
-Closed in release 1.1: the branch mask's specification with the review cases E1 to E5, the model, RTL, testbench and case changes as patches that make applies to a copy (eco/branch_mask/), six cases chained onto release 1.0 bench runs, coverage and mutants of the patched RTL, the ECO stage (difference by function, cones copied into the routed database, new flops stitched into the scan chains, repair at SS and FF, fill and GDS; runs/eco_branch_mask.rst), its sign-off configuration with the frozen table and goals, its views and their read-back, and the sign-off of both releases in one run.
+Closed in release 1.1: the branch mask's specification with the review cases E1 to E5, the model, RTL, testbench and case changes as patches that make applies to a copy (eco/branch_mask/ at tag v1.1), six cases chained onto release 1.0 bench runs, coverage and mutants of the patched RTL, the ECO stage (difference by function, cones copied into the routed database, new flops stitched into the scan chains, repair at SS and FF, fill and GDS; runs/eco_branch_mask.rst), its sign-off configuration with the frozen table and goals, its views and their read-back, and the sign-off of both releases in one run.
 
 Open in release 1.0:
 
@@ -115,12 +167,12 @@ Open in release 1.1:
 - The copied cones carry their own copy of the core reset's buffering (six cells), which reusing the release's proved-equal reset nets would save.
 - The 68 new flops joined the core chains nearest to them, so the core chains now differ by up to 56 flops, and the longest sets the shift time.
 - The unit testbenches and the hold report by class were not run on the patched design.
+- A write to `BRANCH` in the very cycle of an accepted start is tested at the unit level in release 2.0 (tests/unit/branch_tb.sv), which also holds for the mask logic of 1.1.
 
-The RTL of release 1.0 is frozen with `WORD_BITS` 14 and the die of 250.614 x 187.920 um (47,095 um2) that 56% starting utilization of the first 14-bit synthesis gives. Later changes come as ECOs with their patches in eco/, as release 1.1 does, and need a reason from a report, a review or a failing test, named in their commit.
 
 ## Build and test
 
-The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the equivalence of that netlist with the RTL, the early sign-off on the placed design, the floorplan and scan check, the three unit testbenches, the toggle coverage, and the bench, coverage, mutants and toggle coverage of the patched design of release 1.1. It leaves out the layout of release 1.1 and the gate simulation, equivalence and layout checks of both releases, which `make signoff` runs. It took 22 minutes on 4 threads on a clean checkout of commit bb629a6, with an empty HOME, against the 20 minutes aimed at; the mutant check of release 1.1 takes 8 of them.
+The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the equivalence of that netlist with the RTL, the early sign-off on the placed design, the floorplan and scan check, the drop-in check on the placed design, the gate-enable check, the four unit testbenches and the toggle coverage. It leaves out the layout, gate simulation and final equivalence, which `make signoff` runs. CITIME20
 
 | Target | What it does |
 |---|---|
@@ -130,25 +182,24 @@ The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's
 | `make views` | GDS, abstract LEF, Liberty and SPEF per corner, netlist and SDC by mode |
 | `make readback`, `make readback-faults` | each hand-off view read back in a session of its own and the scan chains traced, and each read-back on its bad input |
 | `make hold-report` | the hold buffers of the routed database by the class of endpoint they serve |
-| `make signoff` | release 1.0 from the RTL with its views, sign-off, own checks, hold report and read-back, the check that its netlist and DEF equal layout run 7 (`make release-1.0`), then the same for release 1.1 (`make signoff-branch-mask`) |
-| `make eco-source` | the sources of release 1.1: a copy with the patches of eco/branch_mask/ applied, the release 1.0 cases checked unchanged and the new cases written |
-| `make eco-synth`, `make eco-difference` | synthesis of the patched copy, and its difference from release 1.0 by function, which sets the ECO's goals |
-| `make eco-branch-mask` | the ECO stage on the routed database of release 1.0, to GDS |
-| `make eco-frozen-table`, `make eco-faults` | the frozen table of the release 1.1 sign-off from the ECO's lists, and the table's check and the difference on their bad inputs |
-| `make views-branch-mask`, `make signoff-branch-mask` | the views of release 1.1, and its sign-off with the own checks and the read-back |
-| `make checks`, `make check-faults` | the own checks, and each one on its bad input |
-| `make unit` | the unit testbenches of the FFT, the combiner and the pilot unit |
+| `make equivalence-final` | the final netlist proved equal to the RTL |
+| `make signoff` | the block from the RTL with its views, sign-off, own checks, hold report, read-back and final equivalence |
+| `make checks`, `make check-faults` | the own checks (utilization, four-state reset, scan shift, SLVT share, stack, drop-in, gate enables), and each one on its bad input |
+| `make check-dropin`, `make dropin-table DROPIN_DEF=...` | the final DEF against the drop-in table of release 1.1, and the table written again from its final DEF |
+| `make pin-table PIN_DEF=...` | the floorplan's pin placement written from the final DEF of release 1.1 |
+| `make unit`, `make unit-faults` | the unit testbenches of the FFT, the combiner, the pilot unit and the frame fields, and the frame field test on two wrong framers |
+| `make power-breakdown`, `make load-duty`, `make power-breakdown-faults` | power by class and unit from a sign-off's power folder, the load duty of every register bank on the workload, and the breakdown on a bad input |
 | `make coverage-toggles`, `make coverage-toggles-faults` | toggle coverage of the RTL over the bench runs, and the report on a missing coverage file |
-| `make coverage-toggles-branch-mask` | toggle coverage of the patched RTL of release 1.1 over its bench runs |
+| `make eco-source`, `eco-synth`, `eco-difference`, `eco-apply`, `eco-frozen-table` with `ECO_NAME=NAME` | a functional ECO from the patches in eco/NAME on the routed database, as release 1.1 was made |
 | `make layout-picture` | doc/layout.png from the final DEF |
-| `make layout-picture-branch-mask` | doc/layout_branch_mask.png from the ECO's final DEF, with the cells that the ECO added and the former places of those that it removed |
 
-The project needs the `signoff` command installed on the machine (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, KLayout's Python module and Python 3. Synthesis, the router, the simulator and the equivalence checker are named in tools/, whose README.rst gives their versions and the step each one runs.
+The project needs the `signoff` command installed on the machine (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys, Verilator, KLayout's Python module and Python 3. Synthesis, the router, the simulator and the equivalence checker are named in tools/, whose README.rst gives their versions and the step each one runs.
 
 ## Documents
 
-- doc/plan.rst: the block specification, with size, floorplan, clock tree, power grid, timing budget and verification
+- doc/plan.rst: the block specification, with size, floorplan, clock tree, clock gating, power grid, power, timing budget and verification
 - doc/interface.rst: ports, registers and resets
 - doc/integration.rst: hand-off views, scan chains and what the chip must provide
 - doc/design_review.rst: the review findings and what covers each
 - runs/runs.rst: every layout run, with a record of each run that decided something
+- runs/power_analysis.rst, runs/memory_clock_gates.rst, runs/power_recovery.rst: release 2.0
