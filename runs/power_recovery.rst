@@ -3,7 +3,7 @@ Power recovery
 
 Release 2.0 is the function of release 1.1 with the clocks of idle memories and
 register banks gated, at the outline, pins, supply pins and memory places of
-release 1.1. It was laid out as run 12 and signed off by ``make signoff``. The
+release 1.1. It was laid out as run 12 and signed off by ``make signoff`` on a clean checkout of commit 3d58c44 (SIGNOFF PASS, 28 checks, with every own check and the final equivalence passing), and then by ``signoff run --release`` on the same layout (SIGNOFF PASS, 29 checks, the record within its bounds). The
 power analysis of release 1.1 (power_analysis) set the goal of 108.1 mW on the
 workload, 15% under 127.2 mW, and estimated that gating could reach about
 97 mW. The sign-off measured 96.4 mW.

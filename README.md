@@ -14,7 +14,7 @@ The picture shows the final placement of release 2.0 (layout run 12), drawn by `
 |---|---|---|---|
 | 1.0 | 6905efa (tag `v1.0`) | SIGNOFF PASS in `make signoff` on a clean checkout, and in `signoff run --release` on the same layout (runs/release.rst) | 2026-12-20 |
 | 1.1 | c20d2e9 (tag `v1.1`) | SIGNOFF PASS for release 1.1 and for the rebuilt release 1.0 in one `make signoff` on a clean checkout, and in `signoff run --release` on the same layout (runs/eco_branch_mask.rst) | 2026-12-21 |
-| 2.0 | COMMIT20 (tag `v2.0`) | VERDICT20 | 2026-12-21 |
+| 2.0 | 3d58c44 (tag `v2.0`) | SIGNOFF PASS in `make signoff` on a clean checkout, with the power goal met, every own check passing and the final netlist proved equal to the RTL, and in `signoff run --release` on the same layout (runs/power_recovery.rst) | 2026-12-21 |
 
 Releases 1.0 and 1.1 are rebuilt from their tags: `git checkout v1.0` (or `v1.1`), then `make signoff`. Release 1.1 is built there as an ECO on release 1.0, from the patches that its tag holds.
 
@@ -22,7 +22,7 @@ Releases 1.0 and 1.1 are rebuilt from their tags: `git checkout v1.0` (or `v1.1`
 
 ### Release 2.0
 
-Figures come from `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit COMMIT20 (layout run 12), unless the row says otherwise.
+Figures come from `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 3d58c44 (layout run 12), unless the row says otherwise.
 
 | Target | Specification | Result |
 |---|---|---|
@@ -48,8 +48,8 @@ Figures come from `make signoff SIGNOFF_ARGS=--record` on a clean checkout of co
 | routing | no open, short or rule violation in the database | none; the router ends with 0 violations |
 | DRC | clean | clean on the windows checked (99 of 494), with the memories as black boxes |
 | LVS | clean | clean as far as checked: metal and vias traced to the cells' pins, no device extracted |
-| equivalence of the final netlist with the RTL | proved | proved by the equivalence checker (`make equivalence-final`); the sign-off's own check proved 57,228 of 59,119 compare points and ran the other 1,891 over 20,000 random cycles |
-| coverage of the RTL over the twelve bench runs | lines and branches at least 90%, toggles reported | lines 98.5%, branches 96.9%; toggles TOGGLES20 |
+| equivalence of the final netlist with the RTL | proved | proved by the equivalence checker (`make equivalence-final`: equivalent, registers free, `scan_en` at 0, the 12 memories compared at their pins); the sign-off's own check proved 57,228 of 59,119 compare points and ran the other 1,891 over 20,000 random cycles |
+| coverage of the RTL over the twelve bench runs | lines and branches at least 90%, toggles reported | lines 98.5%, branches 96.9%; toggles 96.0% or 35,655 of 37,149 bits (`make coverage-toggles` in the CI run of commit 3d58c44) |
 | mutants | 26 of 30 over all modules, 14 of 20 in control logic | 30 of 30 and 16 of 20 |
 
 Power and IR drop are estimates, because the memories have typical-only views and their power is the specification's 4 mW each. Those views charge the memory's clock energy on every edge, so most of the 23 mW that the memory gates save would not exist with a compiled memory that deselects while `ce_in` is low. runs/power_recovery.rst gives power by class and unit before and after, each memory's duty and the hold buffers by class.
@@ -128,7 +128,7 @@ The sign-off's notes name these limits of its checks.
 
 ## Status
 
-Release 2.0 is STATUS20
+Release 2.0 is signed off: `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 3d58c44 rebuilt the layout from RTL to GDS in 32 minutes on 8 threads and gave SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels and faults had nothing to judge, and the record was written to runs/signoff.csv), with 96.4 mW against the goal of 108.1 mW. Every own check passed on its layout (floorplan, utilization, four-state reset, scan shift through all 12 chains, SLVT share, stack, drop-in and gate enables), every hand-off view was read back, and the equivalence checker proved the final netlist equal to the RTL. `signoff run --release` on the same layout then gave SIGNOFF PASS (29 checks passed, the record within its bounds). Its netlist and DEF were identical to those of layout run 12 in the working tree. signoff/pending is empty. Later commits change only documents, records and the test command's tool check.
 
 Closed in release 2.0: the branch mask folded into the RTL, model, testbench, cases and documents; the power analysis of release 1.1 and the goal set from it (runs/power_analysis.rst); the memory clock trial with the gates in place (runs/memory_clock_gates.rst, design review item P2); the clock gates of the memories and of 111 register banks, each enable with its reset term (item P1) and checked by `make check-gate-enables`; the unit testbenches brought up to the mask and to gated clocks, and the unit-level test of a `BRANCH` write in the cycle of an accepted start; the layout at the frozen outline with the pins of release 1.1 and the memory branch through the gates; the drop-in check; the final netlist proved equal to the RTL; the views and their read-back; the scan chain table; the records (runs/power_recovery.rst) and the sign-off with its power goal.
 
@@ -172,7 +172,7 @@ Open in release 1.1:
 
 ## Build and test
 
-The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the equivalence of that netlist with the RTL, the early sign-off on the placed design, the floorplan and scan check, the drop-in check on the placed design, the gate-enable check, the four unit testbenches and the toggle coverage. It leaves out the layout, gate simulation and final equivalence, which `make signoff` runs. CITIME20
+The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the equivalence of that netlist with the RTL, the early sign-off on the placed design, the floorplan and scan check, the drop-in check on the placed design, the gate-enable check, the four unit testbenches and the toggle coverage. It leaves out the layout, gate simulation and final equivalence, which `make signoff` runs. It took 21 minutes on 4 threads on a clean checkout of commit 3d58c44, with an empty HOME, against the 20 minutes aimed at.
 
 | Target | What it does |
 |---|---|
