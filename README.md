@@ -172,7 +172,7 @@ Open in release 1.1:
 
 ## Build and test
 
-The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the equivalence of that netlist with the RTL, the early sign-off on the placed design, the floorplan and scan check, the drop-in check on the placed design, the gate-enable check, the four unit testbenches and the toggle coverage. It leaves out the layout, gate simulation and final equivalence, which `make signoff` runs. It took 21 minutes on 4 threads on a clean checkout of commit 3d58c44, with an empty HOME, against the 20 minutes aimed at.
+The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the equivalence of that netlist with the RTL, the early sign-off on the placed design, the floorplan and scan check, the drop-in check on the placed design, the gate-enable check, the four unit testbenches and the toggle coverage. It leaves out the layout, gate simulation and final equivalence, which `make signoff` runs. It took 21 minutes on 4 threads on a clean checkout of commit 3d58c44 with an empty HOME, beside a sign-off run, and 14 minutes on commit 222c281 with the machine to itself, against the 20 minutes aimed at.
 
 | Target | What it does |
 |---|---|
