@@ -141,4 +141,4 @@ The views of layout run 12 were read back against the sign-off's flat timing, wi
 
 The scan chains of release 2.0 are listed under Scan (12 chains, 19,181 flops), as the read-back of ``make signoff`` traced them on layout run 12. The clock gates' test enable is ``scan_en``, so every chain shifts on free clocks.
 
-Releases 1.0 and 1.1 are rebuilt from their tags. ``git checkout v1.0`` (commit 6905efa) followed by ``make signoff`` builds release 1.0 and its views in build/flow/views/. ``git checkout v1.1`` (commit c20d2e9) followed by ``make signoff`` rebuilds release 1.0, checks it against layout run 7, and applies the branch mask to it as a functional ECO, with the views of release 1.1 in build/flow/views_branch_mask/.
+Releases 1.0 and 1.1 are rebuilt from their commits. ``git checkout 6905efa`` followed by ``make signoff`` builds release 1.0 and its views in build/flow/views/. ``git checkout c20d2e9`` followed by ``make signoff`` rebuilds release 1.0, checks it against layout run 7, and applies the branch mask to it as a functional ECO, with the views of release 1.1 in build/flow/views_branch_mask/.

@@ -637,7 +637,7 @@ Checks of gating and drop-in
 
 ``make check-gate-enables`` elaborates the RTL into generic flops and logic and takes each clock gate in turn, with the flops and memories behind it, through any gates that it clocks. A reset is a reset pin, a reset synchronizer's output, or a flop loaded from these alone (the error report's ``sample_run``). Every synchronous reset of those flops that such a reset drives, set alone to its active level with every other input of the enable unknown, must force the gate's enable high. A reset that reaches the enable only as a mask (valid and not clear) therefore fails. A zero that a flop loads under a data condition (an unused interpolation fraction, a register read on a write) acts only in cycles that the gate passes anyway, and is not judged. Other clears that act outside a bank's loads are covered by the bench and the equivalence checks, not by this one. A gate must also drive at least one flop or memory, and its clock must reach nothing but their clock pins and other gates. The check fails on a copy of the RTL whose drift gate in the loops lacks its reset term (``make check-faults``).
 
-``make check-dropin`` compares the final DEF with a table of release 1.1 (checks/dropin_1_1.json), which ``make dropin-table`` writes from the final DEF of release 1.1 (tag v1.1). The die, every signal pin with its direction, use, layers, shapes and place, the order of the pins along each edge, every supply pin shape, and the master, place and orientation of each memory must equal the table.
+``make check-dropin`` compares the final DEF with a table of release 1.1 (checks/dropin_1_1.json), which ``make dropin-table`` writes from the final DEF of release 1.1 (commit c20d2e9). The die, every signal pin with its direction, use, layers, shapes and place, the order of the pins along each edge, every supply pin shape, and the master, place and orientation of each memory must equal the table.
 
 ``make equivalence-final`` proves the final netlist equal to the RTL with the equivalence checker. The sign-off's own check proves most compare points and runs the rest on 20,000 random cycles with ``scan_en`` at 0 only. In the sign-off run of commit c20d2e9 those were 1,907 of 59,139, all in the combiner.
 

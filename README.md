@@ -12,11 +12,11 @@ The picture shows the final placement of release 2.0 (layout run 12), drawn by `
 
 | Version | Commit | Verdict | Date of the run |
 |---|---|---|---|
-| 1.0 | 6905efa (tag `v1.0`) | SIGNOFF PASS in `make signoff` on a clean checkout, and in `signoff run --release` on the same layout (runs/release.rst) | 2026-12-20 |
-| 1.1 | c20d2e9 (tag `v1.1`) | SIGNOFF PASS for release 1.1 and for the rebuilt release 1.0 in one `make signoff` on a clean checkout, and in `signoff run --release` on the same layout (runs/eco_branch_mask.rst) | 2026-12-21 |
+| 1.0 | 6905efa | SIGNOFF PASS in `make signoff` on a clean checkout, and in `signoff run --release` on the same layout (runs/release.rst) | 2026-12-20 |
+| 1.1 | c20d2e9 | SIGNOFF PASS for release 1.1 and for the rebuilt release 1.0 in one `make signoff` on a clean checkout, and in `signoff run --release` on the same layout (runs/eco_branch_mask.rst) | 2026-12-21 |
 | 2.0 | 3d58c44 (tag `v2.0`) | SIGNOFF PASS in `make signoff` on a clean checkout, with the power goal met, every own check passing and the final netlist proved equal to the RTL, and in `signoff run --release` on the same layout (runs/power_recovery.rst) | 2026-12-21 |
 
-Releases 1.0 and 1.1 are rebuilt from their tags: `git checkout v1.0` (or `v1.1`), then `make signoff`. Release 1.1 is built there as an ECO on release 1.0, from the patches that its tag holds.
+Each release is rebuilt from its commit: `git checkout 6905efa` (1.0) or `c20d2e9` (1.1), then `make signoff`. Release 1.1 is built there as an ECO on release 1.0, from the patches that its commit holds.
 
 ## Targets and results
 
@@ -150,7 +150,7 @@ Layout run 7 replaced run 6. Its hold repair was taken apart by class and now pa
 
 Closed in release 1.0: the specification and interface, the bit-exact model, the full RTL, the testbench with twelve runs, mutants and coverage, the flow from synthesis to GDS with its own floorplan, power grid, scan, clock-tree and routing scripts, the hold repair, the hand-off views with their read-back and the scan chain list, the integration notes, and the sign-off in both modes at every corner.
 
-Closed in release 1.1: the branch mask's specification with the review cases E1 to E5, the model, RTL, testbench and case changes as patches that make applies to a copy (eco/branch_mask/ at tag v1.1), six cases chained onto release 1.0 bench runs, coverage and mutants of the patched RTL, the ECO stage (difference by function, cones copied into the routed database, new flops stitched into the scan chains, repair at SS and FF, fill and GDS; runs/eco_branch_mask.rst), its sign-off configuration with the frozen table and goals, its views and their read-back, and the sign-off of both releases in one run.
+Closed in release 1.1: the branch mask's specification with the review cases E1 to E5, the model, RTL, testbench and case changes as patches that make applies to a copy (eco/branch_mask/ at commit c20d2e9), six cases chained onto release 1.0 bench runs, coverage and mutants of the patched RTL, the ECO stage (difference by function, cones copied into the routed database, new flops stitched into the scan chains, repair at SS and FF, fill and GDS; runs/eco_branch_mask.rst), its sign-off configuration with the frozen table and goals, its views and their read-back, and the sign-off of both releases in one run.
 
 Open in release 1.0:
 
