@@ -147,6 +147,8 @@ Register port
 
 An access is a four-phase handshake on ``clk_reg``. The requester drives ``reg_addr``, ``reg_we`` and ``reg_wdata`` and raises ``reg_req``, and holds them until ``reg_ack`` rises. The block performs the access in the core domain and raises ``reg_ack``, with ``reg_rdata`` valid while ``reg_ack`` is high (for a write it reads 0). The requester then lowers ``reg_req`` and the block lowers ``reg_ack``. A new request may start once ``reg_ack`` is low. An access takes about ten ``clk_reg`` cycles.
 
+``reg_rdata`` takes the data of an access at the ``clk_reg`` edge at which ``reg_ack`` rises. While ``reg_ack`` is low it shows the data of the last completed access, also while the next access is pending. A register reset clears it to 0 at the first rising edge of ``clk_reg`` while ``rst_reg_n`` is low, and it reads 0 until an access completes. A core reset leaves it unchanged.
+
 Registers
 =========
 
