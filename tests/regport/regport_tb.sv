@@ -1,0 +1,300 @@
+`timescale 1ns / 1ps
+
+module regport_tb;
+
+  localparam real SAMPLE_PERIOD = 4.069;
+  localparam real REG_PERIOD = 10.0;
+  localparam real DRIVE = 0.1;
+  localparam int ACCESSES = 9;
+  localparam int ACK_TIMEOUT = 40;
+  localparam int REPORT_LIMIT = 10;
+
+  localparam logic [7:0] ADDRESS_ID = 8'h00;
+  localparam logic [7:0] ADDRESS_SCALE = 8'h01;
+  localparam logic [7:0] ADDRESS_WEIGHT = 8'h03;
+  localparam logic [31:0] IDENTIFIER = 32'h4445_4D44;
+  localparam logic [9:0] SCALE_VALUE = 10'h0A5;
+  localparam logic [9:0] WEIGHT_VALUE = 10'h02A;
+  localparam logic [9:0] WEIGHT_AGAIN = 10'h015;
+  localparam logic [31:0] SCALE_RESET = 32'h0000_001F;
+
+  // clocks and resets
+  logic clk_core = 1'b0;
+  logic clk_sample = 1'b0;
+  logic clk_reg = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_sample_n = 1'b1;
+  logic rst_reg_n = 1'b1;
+
+  // ports
+  logic [7:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire [31:0] reg_rdata;
+  logic reg_we = 1'b0;
+  logic reg_req = 1'b0;
+  wire reg_ack;
+
+  demod dut (
+    .clk_sample   (clk_sample),
+    .rst_sample_n (rst_sample_n),
+    .in_data      (128'd0),
+    .in_valid     (1'b0),
+    .in_sym_start (1'b0),
+    .err_phase    (),
+    .err_timing   (),
+    .clk_core     (clk_core),
+    .rst_core_n   (rst_core_n),
+    .out_i        (),
+    .out_q        (),
+    .out_weight   (),
+    .out_carrier  (),
+    .out_valid    (),
+    .out_ready    (1'b1),
+    .clk_reg      (clk_reg),
+    .rst_reg_n    (rst_reg_n),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_rdata    (reg_rdata),
+    .reg_we       (reg_we),
+    .reg_req      (reg_req),
+    .reg_ack      (reg_ack),
+    .scan_en      (1'b0),
+    .scan_mode    (1'b0),
+    .scan_in      (12'd0),
+    .scan_out     ()
+  );
+
+  int failures = 0;
+  bit finished = 1'b0;
+
+  task automatic fail(input string message);
+    failures++;
+    if (failures <= REPORT_LIMIT) begin
+      $display("ERROR %0t ps: %s", $time, message);
+    end
+  endtask
+
+  task automatic finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    if (failures != 0) begin
+      $display("ERROR %0d failures", failures);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // clocks, with unrelated phases
+  function automatic real high_time(input real period);
+    return $floor(period * 500.0 + 0.5) / 1000.0;
+  endfunction
+
+  initial begin
+    real period;
+    real high;
+    period = 0.943;
+    void'($value$plusargs("period_ns=%f", period));
+    high = high_time(period);
+    #0.137;
+    forever begin
+      clk_core = 1'b1;
+      #(high);
+      clk_core = 1'b0;
+      #(period - high);
+    end
+  end
+
+  initial begin
+    real high;
+    high = high_time(SAMPLE_PERIOD);
+    #1.013;
+    forever begin
+      clk_sample = 1'b1;
+      #(high);
+      clk_sample = 1'b0;
+      #(SAMPLE_PERIOD - high);
+    end
+  end
+
+  initial begin
+    real high;
+    high = high_time(REG_PERIOD);
+    #2.71;
+    forever begin
+      clk_reg = 1'b1;
+      #(high);
+      clk_reg = 1'b0;
+      #(REG_PERIOD - high);
+    end
+  end
+
+  // reg_rdata after every clk_reg edge, from the first edge of the power-up reset on
+  logic [31:0] access_result = '0;
+  bit access_open = 1'b0;
+  logic [31:0] held_data = '0;
+  bit checking = 1'b0;
+  bit ack_before = 1'b0;
+  int completed = 0;
+
+  initial begin
+    bit reset_at_edge;
+    forever begin
+      @(posedge clk_reg);
+      reset_at_edge = !rst_reg_n;
+      #(DRIVE);
+
+      if (reset_at_edge) begin
+        checking = 1'b1;
+      end
+
+      if (checking) begin
+        if (reset_at_edge) begin
+          held_data = '0;
+          if (reg_rdata !== held_data) begin
+            fail($sformatf("reg_rdata 0x%08h at an edge with rst_reg_n low, expected 0", reg_rdata));
+          end
+        end else if (reg_ack === 1'b1 && !ack_before) begin
+          if (!access_open) begin
+            fail("reg_ack rose with no access pending");
+          end
+          held_data = access_result;
+          access_open = 1'b0;
+          completed++;
+          if (reg_rdata !== held_data) begin
+            fail($sformatf("reg_rdata 0x%08h with the rise of reg_ack, expected 0x%08h", reg_rdata, held_data));
+          end
+        end else if (reg_rdata !== held_data) begin
+          fail($sformatf("reg_rdata changed to 0x%08h outside the rise of reg_ack, expected 0x%08h held",
+                         reg_rdata, held_data));
+        end
+        if ($isunknown(reg_ack)) begin
+          fail("X or Z on reg_ack");
+        end
+      end
+      ack_before = reg_ack === 1'b1;
+    end
+  end
+
+  // four-phase access, from request to the fall of reg_ack
+  task automatic access(input logic [7:0] address, input bit write, input logic [9:0] data,
+                        input logic [31:0] result);
+    int waited;
+
+    @(posedge clk_reg);
+    #(DRIVE);
+    reg_addr = address;
+    reg_we = write;
+    reg_wdata = write ? {22'd0, data} : '1;
+    access_result = result;
+    access_open = 1'b1;
+    reg_req = 1'b1;
+
+    waited = 0;
+    do begin
+      @(posedge clk_reg);
+      #(DRIVE);
+      if (++waited > ACK_TIMEOUT) begin
+        fail($sformatf("no reg_ack within %0d clk_reg cycles for the access to 0x%02h", ACK_TIMEOUT, address));
+        finish_run();
+      end
+    end while (reg_ack !== 1'b1);
+    reg_req = 1'b0;
+
+    do begin
+      @(posedge clk_reg);
+      #(DRIVE);
+    end while (reg_ack !== 1'b0);
+  endtask
+
+  task automatic idle(input int cycles);
+    repeat (cycles) @(posedge clk_reg);
+  endtask
+
+  task automatic write_register(input logic [7:0] address, input logic [9:0] data);
+    access(address, 1'b1, data, '0);
+  endtask
+
+  task automatic read_register(input logic [7:0] address, input logic [31:0] expected);
+    access(address, 1'b0, '0, expected);
+  endtask
+
+  // watchdog
+  initial begin
+    #20us;
+    fail("watchdog: the run did not finish within 20 us");
+    finish_run();
+  end
+
+  initial begin
+    // The resets fall just after time 0, so that the synchronizers clear from any starting state
+    // before the first clock edge.
+    #0.01;
+    rst_core_n = 1'b0;
+    rst_sample_n = 1'b0;
+    rst_reg_n = 1'b0;
+    fork
+      begin
+        repeat (16) @(posedge clk_core);
+        #(DRIVE);
+        rst_core_n = 1'b1;
+      end
+      begin
+        repeat (8) @(posedge clk_sample);
+        #(DRIVE);
+        rst_sample_n = 1'b1;
+      end
+      begin
+        repeat (4) @(posedge clk_reg);
+        #(DRIVE);
+        rst_reg_n = 1'b1;
+      end
+    join
+    idle(6);
+
+    // writes read 0, and each read differs from the access before it
+    write_register(ADDRESS_SCALE, SCALE_VALUE);
+    idle(3);
+    read_register(ADDRESS_ID, IDENTIFIER);
+    idle(3);
+    write_register(ADDRESS_WEIGHT, WEIGHT_VALUE);
+    read_register(ADDRESS_SCALE, {22'd0, SCALE_VALUE});
+    read_register(ADDRESS_WEIGHT, {22'd0, WEIGHT_VALUE});
+    idle(3);
+    read_register(ADDRESS_ID, IDENTIFIER);
+    idle(3);
+
+    // core reset alone
+    @(posedge clk_core);
+    #(DRIVE);
+    rst_core_n = 1'b0;
+    repeat (16) @(posedge clk_core);
+    #(DRIVE);
+    rst_core_n = 1'b1;
+    idle(3);
+    write_register(ADDRESS_WEIGHT, WEIGHT_AGAIN);
+    read_register(ADDRESS_SCALE, SCALE_RESET);
+    idle(3);
+
+    // register reset alone, then a read of a value that the core kept
+    @(posedge clk_reg);
+    #(DRIVE);
+    rst_reg_n = 1'b0;
+    idle(3);
+    #(DRIVE);
+    rst_reg_n = 1'b1;
+    idle(6);
+    read_register(ADDRESS_WEIGHT, {22'd0, WEIGHT_AGAIN});
+    idle(3);
+
+    if (completed != ACCESSES) begin
+      fail($sformatf("%0d accesses completed, expected %0d", completed, ACCESSES));
+    end
+    $display("%0d accesses completed", completed);
+    finish_run();
+  end
+
+endmodule
