@@ -320,6 +320,7 @@ check-floorplan:
 # sign-off: the whole flow from the RTL, the sign-off command in every mode and corner, and the
 # project's own checks. Only one such run goes at a time.
 -include checks/checks.mk
+include tests/regport/regport.mk
 
 # After a change that moves the main figures, run with SIGNOFF_ARGS=--record and keep runs/signoff.csv.
 VARIANT ?= base
