@@ -16,7 +16,7 @@ FAULTS := tests/cases/check_faults
 FAULT_WORK := build/checks/faults
 
 .PHONY: checks check-utilization check-reset check-scan check-slvt check-stack check-dropin dropin-table \
-  check-gate-enables check-faults
+  check-gate-enables check-faults check-spares check-spares-faults
 
 checks: check-utilization check-reset check-scan check-slvt check-stack check-dropin check-gate-enables
 
@@ -43,6 +43,36 @@ check-dropin:
 
 check-gate-enables:
 	python3 checks/gate_enables.py $(CHECK_DESIGN) --work build/checks/gate_enables
+
+# Spare islands against the mix table and the flow's don't-use list. Their area is measured against
+# the cell area of release 2.0's sign-off. Give SPARES_DEF for a placed DEF.
+SPARES_DEF ?= $(CHECK_RESULTS)/6_final.def
+SPARES_REFERENCE_AREA ?= 13288.9
+SPARES = python3 checks/spares.py --mix flow/spare_mix.tsv --config flow/config.mk \
+  --reference-area $(SPARES_REFERENCE_AREA)
+SPARE_FAULTS := $(FAULT_WORK)/spares
+
+check-spares:
+	$(SPARES) $(SPARES_DEF) $(CHECK_LEFS)
+
+# the check on copies of a passing DEF, each with one fault, which it must fail
+check-spares-faults: check-spares
+	rm -rf $(SPARE_FAULTS)
+	python3 tests/cases/spare_faults/damage.py $(SPARES_DEF) $(SPARE_FAULTS)
+	checks/expect_fail.sh $(SPARE_FAULTS)/input_on_signal.log \
+	  "FAIL connections: spare_r00_nand2_0 A is on in_valid, not spare_r00_low" \
+	  $(SPARES) $(SPARE_FAULTS)/input_on_signal.def $(CHECK_LEFS)
+	checks/expect_fail.sh $(SPARE_FAULTS)/output_connected.log \
+	  "FAIL connections: spare_r00_inv_0 output Y is on in_valid, must be open" \
+	  $(SPARES) $(SPARE_FAULTS)/output_connected.def $(CHECK_LEFS)
+	checks/expect_fail.sh $(SPARE_FAULTS)/off_chain.log "FAIL chains: spare_r00_flop_0 QN drives no scan input" \
+	  $(SPARES) $(SPARE_FAULTS)/off_chain.def $(CHECK_LEFS)
+	checks/expect_fail.sh $(SPARE_FAULTS)/missing_cell.log "FAIL mix: r00 has 1 nand2, table 2" \
+	  $(SPARES) $(SPARE_FAULTS)/missing_cell.def $(CHECK_LEFS)
+	checks/expect_fail.sh $(SPARE_FAULTS)/slvt.log "FAIL masters: spare_r00_inv_0 INVx1_ASAP7_75t_SL is SLVT" \
+	  $(SPARES) $(SPARE_FAULTS)/slvt.def $(CHECK_LEFS)
+	checks/expect_fail.sh $(SPARE_FAULTS)/no_spares.log "FAIL spares: no spare cells in" \
+	  $(SPARES) $(SPARE_FAULTS)/no_spares.def $(CHECK_LEFS)
 
 # The final DEF of release 1.1 is not kept in the repository, so its path must be given.
 dropin-table:
@@ -90,3 +120,4 @@ check-faults:
 	patch -s -d $(FAULT_WORK)/drift_reset -p1 < $(FAULTS)/gate_enables/no_drift_reset.patch
 	checks/expect_fail.sh $(FAULT_WORK)/drift_reset.log "gate enables: FAIL 1 of 138 gates: u_loops.u_drift_gate" \
 	  python3 checks/gate_enables.py $(FAULT_WORK)/drift_reset/design.json --work $(FAULT_WORK)/drift_reset/run
+	$(MAKE) --no-print-directory check-spares-faults
