@@ -698,7 +698,7 @@ def main():
             failures["chains"].append(f"{name} is on no chain from scan_in to scan_out")
 
     # channels and coverage
-    open_boxes = [island_box[island] for island, group in island_kind.items() if group == "open"]
+    open_islands = [(island, island_box[island]) for island, group in island_kind.items() if group == "open"]
     all_boxes = list(island_box.values())
     try:
         memories, channels = memory_channels(netlist, core)
@@ -740,7 +740,6 @@ def main():
     channel_reach = []
     far_by_island = defaultdict(list)
     on_memories = 0
-    open_islands = [(island, island_box[island]) for island, group in island_kind.items() if group == "open"]
     for name, component in components.items():
         if name in spares:
             continue
@@ -762,8 +761,8 @@ def main():
         if any(inside(point, channel) for channel, _ in channels):
             reach = min(distance(point, island) for island in all_boxes)
             channel_reach.append((reach, name, point))
-        elif open_boxes:
-            reach, nearest = min((distance(point, box), island) for island, box in open_islands)
+        elif open_islands:
+            reach, nearest = min((distance(point, area), island) for island, area in open_islands)
             open_reach.append((reach, name, point))
             if reach > REACH:
                 far_by_island[nearest].append(reach)
@@ -796,7 +795,7 @@ def main():
         print("channels: no cells")
 
     print()
-    groups = ("input", "mix", "area", "masters", "connections", "chains", "channels", "coverage")
+    groups = ("mix", "area", "masters", "connections", "chains", "channels", "coverage")
     for group in groups:
         items = failures[group]
         for item in items[:SHOWN]:
