@@ -66,7 +66,7 @@ pin-table:
 place: $(RESULTS)/3_place.odb
 
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/global_place_done.tcl \
-    flow/resize_done.tcl flow/place_done.tcl
+    flow/resize_done.tcl flow/place_done.tcl flow/spares.tcl flow/spare_mix.tsv
 	$(ORFS) do-place
 	mkdir -p $(REPORTS)
 	cp $(RESULTS)/3_place_timing.rpt $(REPORTS)/place_timing.rpt

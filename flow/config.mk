@@ -56,6 +56,9 @@ export IO_PLACER_V = M5
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/global_place_done.tcl
+export SPARES_TCL = $(PROJECT)/flow/spares.tcl
+export SPARE_MIX = $(PROJECT)/flow/spare_mix.tsv
+export SPARE_PITCH = 28
 export POST_RESIZE_TCL = $(PROJECT)/flow/resize_done.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/place_done.tcl
 export PLACE_DENSITY = 0.65

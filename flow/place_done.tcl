@@ -1,3 +1,10 @@
+# spares stay where legalization put them
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 write_def $::env(RESULTS_DIR)/3_place.def
 write_verilog -remove_cells [list $::env(TAP_CELL_NAME)] $::env(RESULTS_DIR)/3_place.v
 
