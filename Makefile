@@ -61,7 +61,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_2_yosys.v flow/config.mk flow/floorplan
 
 pin-table:
 	@test -n "$(PIN_DEF)" || { echo "pin-table: set PIN_DEF to the final DEF of release 1.1"; exit 1; }
-	python3 flow/pin_table.py $(PIN_DEF) flow/pins.tcl "the final DEF of release 1.1 (tag v1.1, layout run 8)"
+	python3 flow/pin_table.py $(PIN_DEF) flow/pins.tcl "the final DEF of release 1.1 (commit c20d2e9, layout run 8)"
 
 place: $(RESULTS)/3_place.odb
 

@@ -78,7 +78,7 @@ check-spares-faults: check-spares
 dropin-table:
 	@test -n "$(DROPIN_DEF)" || { echo "dropin-table: set DROPIN_DEF to the final DEF of release 1.1"; exit 1; }
 	python3 checks/dropin_table.py $(DROPIN_DEF) $(DROPIN_TABLE) --design $(CHECK_DESIGN) \
-	  --release 1.1 --layout "branch mask ECO layout, tag v1.1"
+	  --release 1.1 --layout "branch mask ECO layout, commit c20d2e9"
 
 # each check on its bad input, which it must fail
 check-faults:
