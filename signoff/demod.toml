@@ -152,3 +152,9 @@ reason = "words held stable from the request until its synchronized acknowledge"
 [[goal]]
 figure = "power_mw"
 max = 108.1
+
+# reg_rdata checked in every clk_reg cycle, held between accesses
+[[extra_bench]]
+top = "regport_tb"
+files = ["tests/regport/regport_tb.sv"]
+plusargs = ["+test=regport"]
