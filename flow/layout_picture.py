@@ -51,6 +51,10 @@ ECO_MARK = 0.9
 ADDED_COLOUR = "#000000"
 REMOVED_COLOUR = "#e6007e"
 
+# Spare cells are drawn as their islands, each cell grown like an ECO's.
+SPARE_PREFIX = "spare_"
+SPARE_COLOUR = "#000000"
+
 IMAGE_WIDTH = 1800
 CHARACTER_WIDTH = 0.88
 
@@ -384,12 +388,16 @@ def main():
     note_layer = picture.layer("#505050")
     removed_layer = picture.layer(REMOVED_COLOUR) if removed else None
     added_layer = picture.layer(ADDED_COLOUR) if added else None
+    spare_layer = picture.layer(SPARE_COLOUR)
 
     # cells by unit
     regions = {unit: db.Region() for unit in unit_layers}
     other = db.Region()
     counts = {unit: 0 for unit in unit_layers}
     other_count = 0
+    spares = db.Region()
+    spare_count = 0
+    islands = set()
     memories = {}
     for name, master, box, block in components:
         if block:
@@ -399,6 +407,11 @@ def main():
             memories[owner] = box
             continue
         if FILL_MASTER.match(master):
+            continue
+        if name.startswith(SPARE_PREFIX):
+            spares.insert(box)
+            spare_count += 1
+            islands.add(name.split("_")[1])
             continue
         unit = name.split(".")[0]
         if unit in regions:
@@ -422,6 +435,8 @@ def main():
     for layer, eco in ((removed_layer, removed), (added_layer, added)):
         if eco:
             picture.add(layer, eco[0].sized(mark).merged())
+    if spare_count:
+        picture.add(spare_layer, spares.sized(mark).merged())
     picture.outline(core_line_layer, core, 0.4)
     picture.outline(line_layer, die, 0.8)
 
@@ -507,6 +522,8 @@ def main():
     y -= row
     entries = [(unit_layers[unit], unit, counts[unit]) for unit, _ in UNITS]
     entries.append((other_layer, "clock tree, repair, tap, other", other_count))
+    if spare_count:
+        entries.append((spare_layer, f"spare cells, {len(islands)} islands", spare_count))
     if added or removed:
         entries.append(None)
     if removed:

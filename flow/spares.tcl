@@ -296,55 +296,55 @@ foreach island $islands {
 global_connect
 
 # chains for the spare flops
-# The core chains stay within one flop of each other: each gets spares up to an equal share of
-# the new total, and the spares are handed out nearest first. A spare goes ahead of the nearest
-# flop of its chain.
+# The core chains are stripes of the core from west to east, and stay within one flop of each
+# other. Each chain takes spares up to an equal share of the new total, in order from west to
+# east, and a spare goes ahead of the nearest flop of its chain.
 set total [llength $spare_flops]
+set stripes {}
 dict for {chain names} $core_chains {
   incr total [llength $names]
+  set sum 0.0
+  foreach name $names {
+    set sum [expr {$sum + [lindex [dict get $flop_places $name] 0]}]
+  }
+  lappend stripes [list $chain [expr {$sum / [llength $names]}] [llength $names]]
 }
 set share [expr {$total / [dict size $core_chains]}]
 set longer [expr {$total % [dict size $core_chains]}]
 set room {}
-foreach {chain names} [lsort -stride 2 -index 1 -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $core_chains] {
-  dict set room $chain [expr {$share + ($longer > 0) - [llength $names]}]
+foreach stripe [lsort -integer -decreasing -index 2 $stripes] {
+  dict set room [lindex $stripe 0] [expr {$share + ($longer > 0) - [lindex $stripe 2]}]
   incr longer -1
 }
-set offers {}
-foreach spare $spare_flops {
-  lassign $spare inst x y
-  dict for {chain names} $core_chains {
-    set best {}
+set queue [lsort -real -index 1 $spare_flops]
+set placed {}
+foreach stripe [lsort -real -index 1 $stripes] {
+  set chain [lindex $stripe 0]
+  for {set count 0} {$count < [dict get $room $chain] && [llength $queue]} {incr count} {
+    lassign [lindex $queue 0] inst x y
+    set queue [lrange $queue 1 end]
+    set next_name {}
     set best_distance 1e30
-    foreach name $names {
+    foreach name [dict get $core_chains $chain] {
       lassign [dict get $flop_places $name] fx fy
       set gap [expr {abs($fx - $x) + abs($fy - $y)}]
       if {$gap < $best_distance} {
-        set best $name
+        set next_name $name
         set best_distance $gap
       }
     }
-    lappend offers [list $best_distance [$inst getName] $chain $best]
+    set spare_name [$inst getName]
+    dict set placed $spare_name 1
+    set scan_input [[$block findInst $next_name] findITerm SI]
+    set link [$scan_input getNet]
+    $scan_input disconnect
+    [$inst findITerm SI] connect $link
+    set output [odb::dbNet_create $block ${spare_name}_scan]
+    [$inst findITerm QN] connect $output
+    $scan_input connect $output
+    set names [dict get $chains $chain]
+    dict set chains $chain [linsert $names [lsearch -exact $names $next_name] $spare_name]
   }
-}
-set placed {}
-foreach offer [lsort -real -index 0 $offers] {
-  lassign $offer gap spare_name chain next_name
-  if {[dict exists $placed $spare_name] || [dict get $room $chain] <= 0} {
-    continue
-  }
-  dict set placed $spare_name 1
-  dict incr room $chain -1
-  set inst [$block findInst $spare_name]
-  set scan_input [[$block findInst $next_name] findITerm SI]
-  set link [$scan_input getNet]
-  $scan_input disconnect
-  [$inst findITerm SI] connect $link
-  set output [odb::dbNet_create $block ${spare_name}_scan]
-  [$inst findITerm QN] connect $output
-  $scan_input connect $output
-  set names [dict get $chains $chain]
-  dict set chains $chain [linsert $names [lsearch -exact $names $next_name] $spare_name]
 }
 if {[dict size $placed] != [llength $spare_flops]} {
   error "spares: [expr {[llength $spare_flops] - [dict size $placed]}] spare flops found no chain"
