@@ -7,6 +7,7 @@ TARGET_PCT = 56.0
 TOLERANCE_PCT = 1.0
 ASPECT = 4.0 / 3.0
 ASPECT_TOLERANCE = 0.01
+SPARE_PREFIX = "spare_"
 
 
 def fail(message):
@@ -89,6 +90,8 @@ def main():
     # its unscanned twin, which gives the starting utilization.
     cell_area = unscanned_area = macro_area = 0.0
     cells = macros = physical = scan_flops = 0
+    spare_cells = spare_flops = 0
+    spare_area = spare_unscanned_area = 0.0
     for name, master in components:
         if master not in sizes:
             fail(f"{master} ({name}) is in no LEF")
@@ -105,6 +108,11 @@ def main():
                     fail(f"{master} has no unscanned twin {twin} in the LEFs")
                 scan_flops += 1
             unscanned_area += sizes[twin]
+            if name.startswith(SPARE_PREFIX):
+                spare_cells += 1
+                spare_flops += twin != master
+                spare_area += sizes[master]
+                spare_unscanned_area += sizes[twin]
         else:
             physical += 1
     placed = 100.0 * (cell_area + macro_area) / core_area
@@ -123,6 +131,17 @@ def main():
           f"target {TARGET_PCT:.0f}% within {TOLERANCE_PCT:.0f}%)")
     print(f"starting utilization of this netlist {utilization:.2f}% with unscanned flops, not judged")
 
+    # Spares are found by name and stay in the cell count and in both figures of this layout.
+    # The judged figure comes from the frozen area alone.
+    if spare_cells:
+        bare = 100.0 * (cell_area - spare_area + macro_area) / core_area
+        bare_unscanned = 100.0 * (unscanned_area - spare_unscanned_area + macro_area) / core_area
+        print(f"{spare_cells} spare cells ({SPARE_PREFIX}*) {spare_area:.1f} um2, {spare_flops} of them flops, "
+              f"in the cell count and both figures of this layout ({bare:.2f}% and {bare_unscanned:.2f}% without them)")
+    else:
+        print(f"no spare cells ({SPARE_PREFIX}*) in {arguments.def_file}")
+    print("the judged figure at RTL freeze holds no spares, since the frozen area is that of the synthesis")
+
     failures = []
     if abs(aspect / ASPECT - 1.0) > ASPECT_TOLERANCE:
         failures.append(f"aspect {aspect:.4f} is not 4:3 within {100 * ASPECT_TOLERANCE:.0f}%")
@@ -132,7 +151,8 @@ def main():
     if failures:
         fail(", ".join(failures))
     print(f"utilization: PASS starting {frozen:.2f}% at RTL freeze and {utilization:.2f}% for this netlist, "
-          f"with scan {placed:.2f}%, die {width:.3f} x {height:.3f} um, aspect {aspect:.4f}")
+          f"with scan {placed:.2f}%, {spare_cells} spare cells included, die {width:.3f} x {height:.3f} um, "
+          f"aspect {aspect:.4f}")
 
 
 if __name__ == "__main__":
