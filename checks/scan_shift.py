@@ -13,6 +13,7 @@ PROJECT = Path(__file__).resolve().parent.parent
 PERIOD_NS = 10
 MARGIN = 128
 PEEKS = 4
+SPARE_PREFIX = "spare_"
 
 
 def fail(message):
@@ -155,9 +156,11 @@ def main():
 
     # Each flop passes its QN on, so the bit at position i (from 1) is inverted i times. The value
     # at scan_out after a chain of L flops is the input of L cycles before, inverted for odd L.
+    # Spare flops are shifted and checked like the others and only counted apart.
     failures = 0
     for chain, names in sorted(chains.items()):
         length = len(names)
+        spares = sum(name.startswith(SPARE_PREFIX) for name in names)
         sent = patterns[chain]
         received = [outputs[cycle][-1 - chain] for cycle in range(cycles)]
         wrong_bits = sum(received[cycle] != str(sent[cycle - length] ^ (length & 1)) for cycle in range(length, cycles))
@@ -183,16 +186,19 @@ def main():
         if wrong_bits or misplaced:
             failures += 1
             first = f" (first {misplaced[min(misplaced)]})" if misplaced else ""
-            print(f"FAIL  chain {chain}: {length} flops stitched, scan_out shows {shown}, "
+            print(f"FAIL  chain {chain}: {length} flops stitched ({spares} spare), scan_out shows {shown}, "
                   f"{wrong_bits} of {cycles - length} bits wrong, {len(misplaced)} flops holding a wrong bit{first}")
         else:
-            print(f"pass  chain {chain}: {length} flops, {polarity}, {cycles - length} bits at scan_out, "
-                  "every flop in order")
+            print(f"pass  chain {chain}: {length} flops ({spares} spare), {polarity}, {cycles - length} bits at "
+                  "scan_out, every flop in order")
 
     total = sum(len(names) for names in chains.values())
+    spare_total = sum(name.startswith(SPARE_PREFIX) for names in chains.values() for name in names)
+    print(f"{spare_total} of the {total} flops are spares ({SPARE_PREFIX}*), shifted and checked like every other flop")
     if failures:
-        fail(f"{failures} of {len(chains)} chains, {total} flops, shift at {PERIOD_NS} ns")
-    print(f"scan shift: PASS {len(chains)} chains, {total} flops, {cycles} shifts at {PERIOD_NS} ns")
+        fail(f"{failures} of {len(chains)} chains, {total} flops with {spare_total} spares, shift at {PERIOD_NS} ns")
+    print(f"scan shift: PASS {len(chains)} chains, {total} flops with {spare_total} spares, "
+          f"{cycles} shifts at {PERIOD_NS} ns")
 
 
 if __name__ == "__main__":
