@@ -18,7 +18,7 @@ FAULT_WORK := build/checks/faults
 .PHONY: checks check-utilization check-reset check-scan check-slvt check-stack check-dropin dropin-table \
   check-gate-enables check-faults check-spares check-spares-faults
 
-checks: check-utilization check-reset check-scan check-slvt check-stack check-dropin check-gate-enables
+checks: check-utilization check-reset check-scan check-slvt check-stack check-dropin check-gate-enables check-spares
 
 # the area that sized the die at RTL freeze, as the die script holds it
 FROZEN_AREA := $(shell sed -n 's/^set frozen_area //p' flow/die.tcl)
