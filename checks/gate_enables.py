@@ -10,6 +10,7 @@ from pathlib import Path
 
 TIMEOUT_SECONDS = 300
 GATE_PORTS = "output GCLK, input ENA, input SE, input CLK"
+SPARE_PREFIX = "spare_"
 
 # flops after proc and opt, with their synchronous reset port
 FLOPS = {
@@ -457,6 +458,13 @@ def main():
         total_reset += bool(resets)
         if problems:
             failed.append(gate)
+
+    # The spare flops are added to the layout after global placement, so the RTL holds none. An RTL
+    # name that looks like a spare's is checked as ordinary logic and only counted here.
+    named = {name for name in set(cells) | set(modules[top]["netnames"])
+             if name.rsplit(".", 1)[-1].startswith(SPARE_PREFIX)}
+    print(f"spares: {len(named)} cells or nets named {SPARE_PREFIX}* in the RTL read here; the layout's spare flops "
+          "are not in it, and are ungated on free leaves of the core clock tree")
 
     if failed:
         fail(f"{len(failed)} of {len(gates)} gates: {', '.join(failed)}")
