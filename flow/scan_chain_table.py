@@ -1,8 +1,16 @@
 #!/usr/bin/env python3
-# usage: scan_chain_table.py demod_scan_chains.txt OUT.rst
+# usage: scan_chain_table.py demod_scan_chains.txt OUT.rst [--netlist demod.v]
+import argparse
+import re
 import sys
+from collections import defaultdict
+from pathlib import Path
 
-COLUMNS = ("Chain", "Scan input", "Scan output", "Clock", "Length", "First flop", "Last flop")
+COLUMNS = ("Chain", "Scan input", "Scan output", "Clock", "Length", "Spare flops", "First flop", "Last flop")
+SPARE_PREFIX = "spare_"
+REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+\s|\w\S*)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 
 
 def fail(message):
@@ -10,42 +18,133 @@ def fail(message):
     sys.exit(1)
 
 
-def main():
-    if len(sys.argv) != 3:
-        fail("usage: scan_chain_table.py demod_scan_chains.txt OUT.rst")
-    source, target = sys.argv[1:3]
-    try:
-        lines = open(source).read().splitlines()
-    except OSError as error:
-        fail(f"cannot read {source}: {error.strerror}")
+def bare(name):
+    return name.strip().removeprefix("\\")
 
+
+def read_rows(path):
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
     rows = []
     for line in lines:
         if not line.strip() or line.startswith("#"):
             continue
         fields = line.split()
-        if len(fields) != len(COLUMNS) or not fields[0].isdigit() or not fields[4].isdigit():
-            fail(f"cannot parse '{line}' in {source}")
+        if len(fields) != len(COLUMNS) - 1 or not fields[0].isdigit() or not fields[4].isdigit():
+            fail(f"cannot parse '{line}' in {path}")
         rows.append(fields)
     if not rows:
-        fail(f"no chains in {source}")
+        fail(f"no chains in {path}")
+    return rows
+
+
+class Netlist:
+    def __init__(self, path):
+        try:
+            text = Path(path).read_text()
+        except OSError as error:
+            fail(f"cannot read {path}: {error.strerror}")
+        self.masters = {}
+        self.pins = {}
+        self.loads = defaultdict(list)
+        for master, name, body in INSTANCE.findall(text):
+            if master == "module":
+                continue
+            name = bare(name)
+            self.masters[name] = master
+            self.pins[name] = {pin: bare(net) for pin, net in PIN.findall(body) if net.strip()}
+            for pin, net in self.pins[name].items():
+                self.loads[net].append((name, pin))
+        if not self.masters:
+            fail(f"no instances in {path}")
+
+    # scan inputs and scan_out ports reached from a net through buffers and inverters
+    def scan_loads(self, net):
+        found = []
+        pending = [net]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net.startswith("scan_out["):
+                found.append(("port", net))
+            for name, pin in self.loads[net]:
+                master = self.masters[name]
+                if master.startswith("SDF") and pin == "SI":
+                    found.append(("flop", name))
+                elif REPEATER.match(master) and pin == "A" and "Y" in self.pins[name]:
+                    pending.append(self.pins[name]["Y"])
+        return found
+
+    def trace(self, scan_input):
+        names = []
+        net = scan_input
+        while True:
+            loads = self.scan_loads(net)
+            if len(loads) != 1:
+                fail(f"{len(loads)} scan loads after {names[-1] if names else scan_input}")
+            kind, target = loads[0]
+            if kind == "port":
+                return names, target
+            if target in names:
+                fail(f"the chain from {scan_input} loops at {target}")
+            names.append(target)
+            net = self.pins[target].get("QN", self.pins[target].get("Q"))
+            if not net:
+                fail(f"{target} drives no net")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="scan chain table of the integration notes")
+    parser.add_argument("chains", help="the traced chains of the views (demod_scan_chains.txt)")
+    parser.add_argument("table", help="the reStructuredText table to write")
+    parser.add_argument("--netlist", help="the views' netlist, demod.v beside the chains unless given")
+    arguments = parser.parse_args()
+
+    rows = read_rows(arguments.chains)
+    netlist_path = arguments.netlist or str(Path(arguments.chains).parent / "demod.v")
+    netlist = Netlist(netlist_path)
+
+    # Spare flops are counted by name on the chains traced in the netlist, which must agree with the
+    # chain file in length and end flops.
+    spares = []
+    for chain, scan_input, scan_output, clock, length, first, last in rows:
+        names, end = netlist.trace(scan_input)
+        if end != scan_output or len(names) != int(length) or names[:1] != [first] or names[-1:] != [last]:
+            fail(f"chain {chain} in {netlist_path} runs {len(names)} flops from {names[0] if names else '-'} "
+                 f"to {end}, the chain file {length} from {first} to {scan_output}")
+        spares.append(sum(name.startswith(SPARE_PREFIX) for name in names))
 
     text = [
-        f".. Generated by flow/scan_chain_table.py from the traced chains ({source.split('/')[-1]}).",
+        f".. Generated by flow/scan_chain_table.py from the traced chains ({Path(arguments.chains).name}) "
+        f"and the netlist ({Path(netlist_path).name}).",
         "",
         ".. list-table::",
         "   :header-rows: 1",
         "",
     ]
-    for cells in [COLUMNS] + [tuple(row) for row in rows]:
+    table = [COLUMNS] + [tuple(row[:5]) + (str(count),) + tuple(row[5:]) for row, count in zip(rows, spares)]
+    for cells in table:
         for index, cell in enumerate(cells):
-            value = cell if cells is COLUMNS or index in (0, 4) else f"``{cell}``"
+            value = cell if cells is COLUMNS or index in (0, 4, 5) else f"``{cell}``"
             text.append(f"   {'* -' if index == 0 else '  -'} {value}")
+
     total = sum(int(row[4]) for row in rows)
+    spare_total = sum(spares)
     text += ["", f"The {len(rows)} chains hold {total:,} flops in all."]
-    with open(target, "w") as handle:
+    if spare_total:
+        text.append(f"The lengths and the total include the {spare_total} spare flops (instances named "
+                    f"``{SPARE_PREFIX}*``), which shift like every other flop.")
+    else:
+        text.append(f"No spare flops (instances named ``{SPARE_PREFIX}*``) are on the chains.")
+    with open(arguments.table, "w") as handle:
         handle.write("\n".join(text) + "\n")
-    print(f"scan chain table: {len(rows)} chains, {total} flops, written to {target}")
+    print(f"scan chain table: {len(rows)} chains, {total} flops with {spare_total} spares, "
+          f"written to {arguments.table}")
 
 
 if __name__ == "__main__":
