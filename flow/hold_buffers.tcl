@@ -36,8 +36,31 @@ if {$::env(SPEF) eq "placement"} {
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Repair names its buffers holdN. A spare hold cell is left open, and counts as a hold buffer once
+# an ECO has wired its output, so that a fix made with a spare is not missed.
+proc is_spare_hold {inst} {
+  regexp {^spare_[a-z0-9]+_hold_[0-9]+$} [$inst getName]
+}
+
 proc is_hold_buffer {inst} {
-  return [regexp {^hold[0-9]+$} [$inst getName]]
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    return 1
+  }
+  expr {[is_spare_hold $inst] && [output_net $inst] ne "NULL"}
+}
+
+# a pin of a spare cell, found by name
+proc on_spare {pin} {
+  string match spare_*/* $pin
 }
 
 # the clock gate or port that a register's clock comes from
@@ -90,7 +113,7 @@ proc worst_path {inst} {
   foreach point [get_property $end points] {
     set pin [get_full_name [get_property $point pin]]
     set arrival [get_property $point arrival]
-    set held [regexp {^hold[0-9]+/[AY]$} $pin]
+    set held [regexp {^(hold[0-9]+|spare_[a-z0-9]+_hold_[0-9]+)/[AY]$} $pin]
     if {$held && !$inside} {
       set inside 1
     } elseif {!$held && $inside} {
@@ -129,15 +152,27 @@ proc endpoint_class {start end} {
   return other
 }
 
-# each buffer goes to the class of the shortest path through it
+# Each buffer goes to the class of the shortest path through it. A buffer that is a spare, or
+# whose path starts or ends at a spare, stays in that class and is also counted apart.
 set classes {}
 set endpoints {}
 set area_of {}
 set masters {}
+set spare_classes {}
+set spare_area_of {}
+set spare_endpoints {}
+set spare_holds 0
+set spare_holds_wired 0
 set unclassified 0
 foreach inst [$block getInsts] {
+  if {[is_spare_hold $inst]} {
+    incr spare_holds
+  }
   if {![is_hold_buffer $inst]} {
     continue
+  }
+  if {[is_spare_hold $inst]} {
+    incr spare_holds_wired
   }
   set path [worst_path $inst]
   if {![llength $path]} {
@@ -155,6 +190,14 @@ foreach inst [$block getInsts] {
   dict set area_of $class [expr {[dict get $area_of $class] + $area}]
   dict lappend masters $class [$master getName]
   dict set endpoints $end [list $class $start $slack $added]
+  if {[on_spare [$inst getName]/Y] || [on_spare $start] || [on_spare $end]} {
+    dict incr spare_classes $class
+    if {![dict exists $spare_area_of $class]} {
+      dict set spare_area_of $class 0.0
+    }
+    dict set spare_area_of $class [expr {[dict get $spare_area_of $class] + $area}]
+    dict set spare_endpoints $end 1
+  }
 }
 if {$unclassified} {
   error "hold_buffers: $unclassified hold buffers lie on no timed path"
@@ -172,8 +215,20 @@ dict for {class count} $classes {
   }
   puts $report [format "%-20s %8d %10.2f %10d" $class $count [dict get $area_of $class] $served]
   incr total $count
+  if {[dict exists $spare_classes $class]} {
+    set served 0
+    dict for {end entry} $endpoints {
+      if {[lindex $entry 0] eq $class && [dict exists $spare_endpoints $end]} {
+        incr served
+      }
+    }
+    set label [expr {$class eq "scan" ? "on spare links" : "at spare cells"}]
+    puts $report [format "  %-18s %8d %10.2f %10d" $label [dict get $spare_classes $class] \
+                    [dict get $spare_area_of $class] $served]
+  }
 }
 puts $report [format "%-20s %8d" total $total]
+puts $report "spare hold cells $spare_holds, $spare_holds_wired of them wired in and counted above"
 puts $report ""
 
 # masters by class

@@ -12,6 +12,8 @@ CLASSES = ("scan", "memory_outputs", "fft_delay_registers", "symbol_buffer", "me
 
 def read_report(path):
     counts = {}
+    spares = {}
+    spare_holds = None
     endpoints = {}
     with open(path) as report:
         lines = report.read().splitlines()
@@ -26,6 +28,11 @@ def read_report(path):
         if section == "counts":
             if fields[0] == "total":
                 counts["total"] = int(fields[1])
+            elif line.startswith("spare hold cells"):
+                spare_holds = line
+            elif line.startswith(" "):
+                label = " ".join(fields[:-3])
+                spares[list(counts)[-1]] = (label, int(fields[-3]), float(fields[-2]), int(fields[-1]))
             else:
                 counts[fields[0]] = (int(fields[1]), float(fields[2]), int(fields[3]))
         elif section == "endpoints" and fields[0] != "class":
@@ -38,22 +45,28 @@ def read_report(path):
             endpoints[fields[1]] = entry
     if "total" not in counts:
         sys.exit(f"hold_summary: {path} has no total")
-    return counts, endpoints
+    if spare_holds is None:
+        sys.exit(f"hold_summary: {path} does not count the spare hold cells")
+    return counts, spares, spare_holds, endpoints
 
 
 def main():
     if len(sys.argv) != 3:
         sys.exit(__doc__)
-    slow_counts, slow = read_report(sys.argv[1])
-    fast_counts, fast = read_report(sys.argv[2])
-    if slow_counts["total"] != fast_counts["total"]:
+    slow_counts, slow_spares, slow_holds, slow = read_report(sys.argv[1])
+    fast_counts, fast_spares, fast_holds, fast = read_report(sys.argv[2])
+    if slow_counts["total"] != fast_counts["total"] or slow_holds != fast_holds:
         sys.exit("hold_summary: the two reports count different buffers")
 
     print(f"{'class':20} {'buffers':>8} {'area_um2':>9} {'endpoints':>9}")
     for name, value in slow_counts.items():
         if name != "total":
             print(f"{name:20} {value[0]:8d} {value[1]:9.2f} {value[2]:9d}")
+        if name in slow_spares:
+            label, buffers, area, ends = slow_spares[name]
+            print(f"  of which {label}: buffers {buffers}, area {area:.2f} um2, endpoints {ends}")
     print(f"{'total':20} {slow_counts['total']:8d}")
+    print(slow_holds)
     print()
 
     # The corner that binds an endpoint is the one where it has least slack without its buffers.
@@ -79,6 +92,8 @@ def main():
     print()
     print("bare_slack: median hold slack less the delay of the path's hold buffers, in ps, at the binding corner")
     print("added: median delay of the hold buffers on the shortest path; skew: capture less launch clock arrival")
+    print("spares: cells named spare_*; a buffer that is a spare, or whose shortest path starts or ends at one, stays")
+    print("in its class and is counted again beneath it, which in the scan class gives the spare flops' scan links")
 
 
 if __name__ == "__main__":
