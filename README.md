@@ -14,15 +14,15 @@ The picture shows the final placement of release 2.0 (layout run 12), drawn by `
 |---|---|---|---|
 | 1.0 | 6905efa | SIGNOFF PASS in `make signoff` on a clean checkout, and in `signoff run --release` on the same layout (runs/release.rst) | 2026-12-20 |
 | 1.1 | c20d2e9 | SIGNOFF PASS for release 1.1 and for the rebuilt release 1.0 in one `make signoff` on a clean checkout, and in `signoff run --release` on the same layout (runs/eco_branch_mask.rst) | 2026-12-21 |
-| 2.0 | 3d58c44 (tag `v2.0`) | SIGNOFF PASS in `make signoff` on a clean checkout, with the power goal met, every own check passing and the final netlist proved equal to the RTL, and in `signoff run --release` on the same layout (runs/power_recovery.rst) | 2026-12-21 |
+| 2.0 | 15357fd | SIGNOFF PASS in a plain `make signoff` on a clean checkout, its record included, with the power goal met, every own check passing and the final netlist proved equal to the RTL (runs/release_2_0.rst); layout run 12, record of commit 18454af (runs/power_recovery.rst) | 2026-12-21 |
 
-Each release is rebuilt from its commit: `git checkout 6905efa` (1.0) or `c20d2e9` (1.1), then `make signoff`. Release 1.1 is built there as an ECO on release 1.0, from the patches that its commit holds.
+Each release is rebuilt from its commit: `git checkout 6905efa` (1.0), `c20d2e9` (1.1) or `15357fd` (2.0), then `make signoff`. Release 1.1 is built there as an ECO on release 1.0, from the patches that its commit holds.
 
 ## Targets and results
 
 ### Release 2.0
 
-Figures come from `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 3d58c44 (layout run 12), unless the row says otherwise.
+Figures come from the plain `make signoff` on a clean checkout of commit 15357fd (layout run 12, identical to that of the run of commit 3d58c44 which wrote the record), unless the row says otherwise.
 
 | Target | Specification | Result |
 |---|---|---|
@@ -128,7 +128,7 @@ The sign-off's notes name these limits of its checks.
 
 ## Status
 
-Release 2.0 is signed off: `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 3d58c44 rebuilt the layout from RTL to GDS in 32 minutes on 8 threads and gave SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels and faults had nothing to judge, and the record was written to runs/signoff.csv), with 96.4 mW against the goal of 108.1 mW. Every own check passed on its layout (floorplan, utilization, four-state reset, scan shift through all 12 chains, SLVT share, stack, drop-in and gate enables), every hand-off view was read back, and the equivalence checker proved the final netlist equal to the RTL. `signoff run --release` on the same layout then gave SIGNOFF PASS (29 checks passed, the record within its bounds). Its netlist and DEF were identical to those of layout run 12 in the working tree. signoff/pending is empty. Later commits change only documents, records and the test command's tool check.
+Release 2.0 is signed off as commit 15357fd: a plain `make signoff` on a clean checkout of that commit rebuilt layout run 12 from the RTL to the GDS in 35 minutes on 8 threads, byte for byte, and gave SIGNOFF PASS (28 checks passed, the record among them; lock, frozen, antenna, rebuilt, levels and faults had nothing to judge) with 96.4 mW against the goal of 108.1 mW, every own check passing, every view read back and the final netlist proved equal to the RTL (runs/release_2_0.rst). The record in runs/signoff.csv was written by `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 3d58c44 and committed in 18454af. That commit, named for release 2.0 before, fails its own record check, because it still carries the figures of release 1.0. `signoff run --release` on the layout of 3d58c44 gave SIGNOFF PASS (29 checks passed). `signoff lock` gives LOCK PASS in the working tree. signoff/pending is empty.
 
 Closed in release 2.0: the branch mask folded into the RTL, model, testbench, cases and documents; the power analysis of release 1.1 and the goal set from it (runs/power_analysis.rst); the memory clock trial with the gates in place (runs/memory_clock_gates.rst, design review item P2); the clock gates of the memories and of 111 register banks, each enable with its reset term (item P1) and checked by `make check-gate-enables`; the unit testbenches brought up to the mask and to gated clocks, and the unit-level test of a `BRANCH` write in the cycle of an accepted start; the layout at the frozen outline with the pins of release 1.1 and the memory branch through the gates; the drop-in check; the final netlist proved equal to the RTL; the views and their read-back; the scan chain table; the records (runs/power_recovery.rst) and the sign-off with its power goal.
 
