@@ -164,6 +164,7 @@ SIGNOFF_TIMING ?= build/signoff/demod/timing
 READBACK_LAYERS ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 READBACK_FAULTS := $(READBACK)/faults
 SCAN_TABLE ?= doc/scan_chains.rst
+SPARE_TABLE ?= doc/spare_islands.rst
 
 .PHONY: readback readback-lef readback-lib readback-gds readback-sdc scan-chains readback-faults
 
@@ -198,7 +199,8 @@ readback-sdc: kit
 	  test $$status -eq 0 || { tail -5 $(READBACK)/sdc_$$mode.log; exit 1; }; \
 	done
 
-# The table in the integration notes is written from the traced chains: commit doc/scan_chains.rst.
+# The tables in the integration notes are written from the traced chains and the placed spares:
+# commit doc/scan_chains.rst and doc/spare_islands.rst.
 scan-chains:
 	mkdir -p $(READBACK)
 	ODB=$(RESULTS)/6_final.odb STITCH=$(RESULTS)/scan_chains.txt CHAINS=$(VIEWS)/demod_scan_chains.txt \
@@ -206,6 +208,7 @@ scan-chains:
 	  grep -E '^(chain|FAIL|scan chains)' $(READBACK)/scan_chains.log; \
 	  test $$status -eq 0 || { tail -3 $(READBACK)/scan_chains.log; exit 1; }
 	python3 flow/scan_chain_table.py $(VIEWS)/demod_scan_chains.txt $(SCAN_TABLE)
+	python3 flow/spare_table.py $(RESULTS)/6_final.def $(RESULTS)/scan_chains.txt flow/spare_mix.tsv $(SPARE_TABLE)
 
 # each read-back on a bad input made from the views, which it must fail
 readback-faults: kit
