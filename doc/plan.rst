@@ -420,6 +420,19 @@ The five 84 um memories form one row along the north edge, flush with the core's
 
 The sample input and error reports enter on the west edge above the FFT row, the combined carrier leaves on the east edge below the symbol buffer, the register port sits in the middle of the south edge clear of the FFT row, and the core clock, its reset and the scan ports sit in the middle of the north edge. Memories block M1 to M4, so every bus that crosses one runs on M5 to M7. Signals route on M2 to M7.
 
+Spare cells
+===========
+
+From release 2.1 the layout carries spare cells for functional fixes in metal alone: a fix keeps every cell, its place, the fill and the taps, and changes only wires and vias on M1 to M7. The spares stand in islands, each an ordinary group of standard cells in the rows, and take about 1% of the standard-cell area of release 2.0 (122.3 um2 against 13,288.9 um2).
+
+An open-row island holds 27 cells (2.97 um2) and a channel island 9 cells (0.90 um2), with the mix of flow/spare_mix.tsv, which the integration notes list with each cell's use. The mix follows the cells that a hand-made fix of this block's control logic would need. The synthesized control units (register port and file, framer, frame tracker, error report and the delay-line controllers) are 43% inverters, then AO32, AND2, AO221, AO21, NOR2 and OR2, and of the 1,035 gates that the functional ECO of release 1.1 copied in, 287 were inverters, then AO32 (136), OA331 (74), OR2 (72), AND2 (67) and OA22 (62) (``python3 flow/spare_evidence.py build/flow/synth/cells.txt`` prints the first count). The islands therefore hold inverters and buffers, two-input NAND, NOR, AND and OR, AOI21, OAI21, AOI22, OAI22, AO22, XOR2 and XNOR2, two scan flops, two hold cells (HB1xp67) and one tie-high and one tie-low cell. The library has no 2-to-1 multiplexer, so an AO22 with an inverter on the select takes its place. Every spare is RVT, as most of the block is, and of a drive that the flow allows. There is no spare clock gate: its enable would be an unconstrained endpoint, and a fix that needs a new held bank uses a spare flop with an AO22 hold path.
+
+The open-row islands stand on a grid of at most 28 um that spans the core (9 by 7 points, 27.4 by 26.2 um), so that every standard cell outside the memory channels lies within 20 um of a full island. A grid point on a memory's halo or in a channel moves to the nearest free place outside it, or is dropped when that is more than half a pitch away or next to another island, which leaves 39 islands. A memory channel is the gap of at most 20 um that a memory's pin edge faces. The seven channels (four of 12 to 16 um by 84 um in the north row, three of 10 by 42 um in the FFT row) hold the flip-flops that drive and capture the memories, and each has a small island at mid-depth, so the cells at the ends of a north channel lie up to about 42 um from it.
+
+Every input of a combinational spare is tied to its island's tie cells (inverters, buffers and hold cells to the tie-high cell, the others to the tie-low cell), every output is open, and the combinational spares, the tie cells and their nets are dont_touch. The spare flops (SDFHx1) take ``clk_core`` before the tree is built, so that the tree builder makes each a sink of the nearest ungated leaf, have D tied low and SE on ``scan_en``, and are stitched into the core chains. They are therefore tree sinks, constrained endpoints and shifted by the chains, and a fix that uses one rewires only its D. They are not dont_touch, since the tree builder must connect them. The core chains are stripes of the core from west to east and must stay within one flop of each other, so each chain takes its share of the 85 spare flops in order from west to east, and a spare joins its chain ahead of the chain's nearest flop. No spare ends a chain.
+
+Every spare is named ``spare_ISLAND_KIND_N``, with island ``rNN`` in the open rows and ``cN`` in the channels, and its tie nets are ``spare_ISLAND_high`` and ``spare_ISLAND_low``. The islands are created after global placement, legalized with the rest of the block, and held (FIRM) from then on, so that the tree, the repair and the hold buffers place around them.
+
 Clock gating
 ============
 
@@ -630,10 +643,12 @@ The sign-off command's mutant check (``signoff run signoff/demod.toml --only des
 
 The same check on the RTL with the branch mask (the sign-off run of commit c20d2e9, release 1.1) caught 30 of 30 and 17 of 20, with 98.4% line and 97.0% branch coverage, and left the same three survivors.
 
+On the gated RTL of release 2.0 the check caught 30 of 30 and 16 of 20. The fourth survivor held the register port's read gate open (its reset term stuck at 1), so that ``reg_rdata`` follows the register file's read data before ``reg_ack`` rises. The locked testbench reads ``reg_rdata`` only while ``reg_ack`` is high, so it cannot see this. The register port testbench (tests/regport/regport_tb.sv) is an extra bench of the sign-off configuration. It checks ``reg_rdata`` at every edge of ``clk_reg`` against the interface document (Register port): 0 while ``rst_reg_n`` is low, the access's data at the edge where ``reg_ack`` rises, and no change at any other edge. It catches that mutant, and the check then counts 17 of 20 with survivors 91, 92 and 100. ``make regport-faults`` runs it on a copy of the RTL with the read gate held open, which it must fail. A run with ``--release`` counts the locked testbench alone, and so 16 of 20.
+
 The mutant in the framer's zero-fill path shows only when a cut frame closes on a zero sample. While entries can still join a fill, such a framer pops the FIFO on zero samples and reads stale entries, so whether the close falls on a zero depends on the timing of the crossing. The second sample reset of ``reset_sample`` therefore outlasts the zero fill and the loop update that the fill releases, so that no entry can join the frame. The generator places it at the first position where the model shows this with 50 sample cycles to spare, and stops with an error when the model shows an entry joining that frame.
 
-Checks of gating and drop-in
-----------------------------
+Checks of gating, drop-in and spares
+------------------------------------
 
 ``make check-gate-enables`` elaborates the RTL into generic flops and logic and takes each clock gate in turn, with the flops and memories behind it, through any gates that it clocks. A reset is a reset pin, a reset synchronizer's output, or a flop loaded from these alone (the error report's ``sample_run``). Every synchronous reset of those flops that such a reset drives, set alone to its active level with every other input of the enable unknown, must force the gate's enable high. A reset that reaches the enable only as a mask (valid and not clear) therefore fails. A zero that a flop loads under a data condition (an unused interpolation fraction, a register read on a write) acts only in cycles that the gate passes anyway, and is not judged. Other clears that act outside a bank's loads are covered by the bench and the equivalence checks, not by this one. A gate must also drive at least one flop or memory, and its clock must reach nothing but their clock pins and other gates. The check fails on a copy of the RTL whose drift gate in the loops lacks its reset term (``make check-faults``).
 
@@ -641,4 +656,6 @@ Checks of gating and drop-in
 
 ``make equivalence-final`` proves the final netlist equal to the RTL with the equivalence checker. The sign-off's own check proves most compare points and runs the rest on 20,000 random cycles with ``scan_en`` at 0 only. In the sign-off run of commit c20d2e9 those were 1,907 of 59,139, all in the combiner.
 
-``make signoff`` runs all three after the sign-off command. ``make check-faults`` runs each check on a bad input, which it must fail: a gate whose enable lacks the reset of its bank, and final DEFs with a memory moved, a pin on another layer, and no pins or components.
+``make check-spares`` reads the final DEF with the cell and memory LEFs, flow/spare_mix.tsv and the flow's don't-use list. It fails unless every island holds exactly the mix of its kind, every spare master is allowed by the flow (the spare flops being SDFH like every scan flop) and none is SLVT or a clock gate, the total area lies within 0.75% to 1.25% of release 2.0's cell area, every combinational input is on its island's proper tie net, every combinational output is open, and every spare flop has D on its island's tie-low net, SE from ``scan_en``, a clock traced through buffers alone to ``clk_core``, and a place on a chain traced from ``scan_in`` to ``scan_out``. It also fails unless every standard cell outside the channels lies within 20 um of an open-row island and every channel holds one channel island in the middle third of its depth. The distance of the cells in the channels is printed and not judged. ``make check-spares-faults`` runs it on six bad copies of the final DEF, which it must fail. The other own checks count spares by name and print them: the scan shift and the scan chain table per chain, the SLVT share and the utilization in their totals, and the hold report under the class of each buffer. The gate-enable check reads the RTL, which holds no spare.
+
+``make signoff`` runs them all after the sign-off command. ``make check-faults`` runs each check on a bad input, which it must fail: a gate whose enable lacks the reset of its bank, and final DEFs with a memory moved, a pin on another layer, and no pins or components.
