@@ -250,8 +250,10 @@ coverage-toggles-faults:
 
 # CI: sign-off of the sources, the flow through global placement with its checks, the netlist
 # against the RTL, the early sign-off, the floorplan and drop-in checks on the placed design, the
-# gate enables, the unit testbenches and toggle coverage
-ci: ci-signoff ci-flow equivalence early check-floorplan ci-dropin check-gate-enables unit coverage-toggles
+# gate enables, the unit testbenches, toggle coverage, and the register port testbench with its
+# bad input
+ci: ci-signoff ci-flow equivalence early check-floorplan ci-dropin check-gate-enables unit coverage-toggles \
+  regport regport-faults
 
 # die, pins, supply pins and memories are all fixed by the end of placement
 ci-dropin:

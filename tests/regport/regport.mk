@@ -14,14 +14,11 @@ REGPORT_SOURCES = $(patsubst rtl/%,$(REGPORT_RTL)/%,$(shell python3 -c \
 regport:
 	@test -n "$(FLOW_HOME)" || { echo "regport: FLOW_HOME is not set, so the memory models cannot be found"; exit 1; }
 	rm -rf $(REGPORT_WORK) && mkdir -p $(REGPORT_WORK)
-	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) --x-assign unique --x-initial unique \
-	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-	  --top-module regport_tb --Mdir $(REGPORT_WORK)/obj -o regport_tb \
-	  $(REGPORT_MODELS) $(REGPORT_SOURCES) tests/regport/regport_tb.sv > $(REGPORT_WORK)/build.log 2>&1 \
-	  || { tail -20 $(REGPORT_WORK)/build.log; exit 1; }
-	$(REGPORT_WORK)/obj/regport_tb +verilator+seed+1 +period_ns=0.943 \
-	  > $(REGPORT_WORK)/run.log 2>&1; status=$$?; grep -v '^- ' $(REGPORT_WORK)/run.log; \
-	  test $$status -eq 0 && grep -qx 'BENCH PASS' $(REGPORT_WORK)/run.log && ! grep -q 'BENCH FAIL' $(REGPORT_WORK)/run.log
+	printf '%s\n' $(REGPORT_MODELS) $(REGPORT_SOURCES) tests/regport/regport_tb.sv > $(REGPORT_WORK)/files.f
+	tools/simulate.sh $(REGPORT_WORK) regport_tb $(REGPORT_WORK)/files.f +period_ns=0.943; status=$$?; \
+	  grep -v '^- ' $(REGPORT_WORK)/simulation.log | tail -5; \
+	  test $$status -eq 0 && grep -qx 'BENCH PASS' $(REGPORT_WORK)/simulation.log \
+	  && ! grep -q 'BENCH FAIL' $(REGPORT_WORK)/simulation.log
 
 # the testbench on a register port whose read gate is always enabled, which it must fail
 regport-faults:
