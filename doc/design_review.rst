@@ -2,7 +2,7 @@
 Design review
 =============
 
-The block plan was reviewed before design work by reviewers who had no part in it and worked only from the statement of work and the plan. Each finding below came with a failing case. The plan was fixed as stated, and the fix is part of the block specification. A second review of the plan raised the cases S1 to S6, which were worked through against the specification in the same way. Every one held against the plan as it then stood. The branch mask of release 1.1 was reviewed in the same way before its specification was written, and raised the cases E1 to E5. The power recovery of release 2.0 by clock gating was reviewed in the same way and raised the cases P1 and P2.
+The block plan was reviewed before design work by reviewers who had no part in it and worked only from the statement of work and the plan. Each finding below came with a failing case. The plan was fixed as stated, and the fix is part of the block specification. A second review of the plan raised the cases S1 to S6, which were worked through against the specification in the same way. Every one held against the plan as it then stood. The branch mask of release 1.1 was reviewed in the same way before its specification was written, and raised the cases E1 to E5. The power recovery of release 2.0 by clock gating was reviewed in the same way and raised the cases P1 and P2. The tape-out base of release 2.1, its spare cells, was reviewed in the same way and raised the cases T1 to T5. Two of them took the restitching of the scan chains out of that release.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +138,28 @@ The block plan was reviewed before design work by reviewers who had no part in i
      - high
      - A strong ICGx8DC is the leaf of the memory branch, with nothing after it, and the wrapper takes the drive as a parameter. The memory clock stage was tried with the gates in place before the gating was committed.
      - memory clock report at FF after the tree in trial 9m (62.2 to 74.6 ps ahead, run record Memory clock gates), and of layout run 12 after the tree (64.5 to 81.0 ps) and after routing (65.6 to 81.7 ps); hold at FF in its sign-off run (+2.4 ps)
+   * - T1
+     - Spares created after global placement are in the database that CI's flow check reads. A spare flop with its clock pin tied, or a spare clock gate, leaves D, SI, SE and ENA as unconstrained endpoints, so the flow check fails, and the floorplan check fails on every scan flop that is on no chain.
+     - high
+     - Spare flops take the core clock before the tree is built, so that each is a sink of the nearest free leaf, and are stitched into the chains with D tied. There is no spare clock gate. No check leaves a spare out.
+     - CI's flow check (constraints, endpoints, memories, supplies) and ``make check-floorplan`` (74 items, 19,266 scan flops on chains, core chains of 1,809 and 1,810) on the globally placed database of layout run 13 with the spares in it; ``make check-spares`` (every spare flop's clock traced through buffers to ``clk_core``, each on a chain); the scan shift through all 12 chains with the 85 spare flops; sign-off's constrained and slack checks (run record Release 2.1)
+   * - T2
+     - Restitching each chain so that the clock arrives no later than at the flop before cannot hold while the flops behind one gate stay together, because gate groups overlap in arrival (217 to 259 ps against 214 to 259 ps at FF in the memory clock trial), and without grouping the sort interleaves hundreds of leaves.
+     - high
+     - The restitching is taken out of release 2.1. The chains stay stitched by location.
+     - none: the chains of layout run 13 are those of the stitch by location, with the spare flops added in stripe order
+   * - T3
+     - Along a chain the arrival leads add up to the first flop's arrival less the last's, about 50 ps at FF, so of 1,800 links at most a few can lead by the 12 ps that a link without a hold cell needs. Restitching could at best remove the 729 scan-link buffers that gating added.
+     - medium
+     - As T2. The scan-link hold buffers stay as release 1.0's hold record judged them, and release 2.1 reports them by class against release 2.0.
+     - the hold report by class of layout run 13 (scan class 1,944 against 2,233 in release 2.0, 29 of them on spare links; run record Release 2.1)
+   * - T4
+     - The north memories are 84 um tall and their pins face channels 12 to 16 um wide, and the FFT channels are 10 by 42 um. The channels hold the memories' drivers and capture flops, and a cell at the top of a north channel is about 80 um from the nearest island outside it, so a 20 um rule fails or skips the cells that a fix of the memory control would touch.
+     - medium
+     - A small island at mid-depth in each memory channel, and the coverage given for open rows and channels apart.
+     - ``make check-spares`` on layout run 13: one island in the middle third of each of the 7 channels; open-row cells at most 16.98 um from an island, channel cells at most 41.55 um (run record Spare cells)
+   * - T5
+     - The library has no 2-to-1 multiplexer, the flow bars the fractional drives of AOI, OAI, NAND, NOR, XOR and XNOR, and a spare flop spliced in later needs hold cells on its links.
+     - medium
+     - An AO22 with an inverter stands in for a multiplexer, the mix lists only drives that the flow allows, and each island carries hold cells (two in the open rows, one in a channel).
+     - ``make check-spares`` on layout run 13: every master against the flow's don't-use list, none SLVT, no clock gate, the mix of each island against flow/spare_mix.tsv

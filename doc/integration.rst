@@ -142,3 +142,21 @@ The views of layout run 12 were read back against the sign-off's flat timing, wi
 The scan chains of release 2.0 are listed under Scan (12 chains, 19,181 flops), as the read-back of ``make signoff`` traced them on layout run 12. The clock gates' test enable is ``scan_en``, so every chain shifts on free clocks.
 
 Releases 1.0 and 1.1 are rebuilt from their commits. ``git checkout 6905efa`` followed by ``make signoff`` builds release 1.0 and its views in build/flow/views/. ``git checkout c20d2e9`` followed by ``make signoff`` rebuilds release 1.0, checks it against layout run 7, and applies the branch mask to it as a functional ECO, with the views of release 1.1 in build/flow/views_branch_mask/.
+
+Release 2.1
+===========
+
+Release 2.1 is the function of release 2.0, with the same RTL, laid out again with spare cells for functional fixes in metal alone (block specification, Spare cells). It drops in for releases 2.0 and 1.1: die, pins, supply pins, memory places and the power grid are unchanged, and ``make check-dropin`` compares its final DEF with the table of release 1.1. The timing views, the netlist and the GDS must replace those of release 2.0, because the layout inside the block changed. The sign-off run of layout run 13 gave 96.0 mW on the ``workload`` run and a static drop of 10.9 mV (1.56%) on the worst rail, both estimates. Its tree takes 434 ps from the ``clk_core`` pin to the mean register at SS, against 428 ps in release 2.0.
+
+The scan chains under Scan include 85 spare flops, eight or nine on each ``clk_core`` chain. A spare flop shifts like any flop, and in functional operation it captures 0 from its tied D, which nothing reads.
+
+Spare cells
+-----------
+
+A metal-only fix keeps every cell, its place, the fill and the taps, and changes only wires and vias on M1 to M7. The spares are grouped in 46 islands: 39 in the open rows on a grid of about 27 um, and 7 small ones at mid-depth in the memory channels. Every standard cell outside the channels lies within 17 um of an open-row island, and a cell in a channel within 42 um of an island. Each spare is named ``spare_ISLAND_KIND_N``, with ``ISLAND`` ``rNN`` or ``cN``, and ``get_cells spare_*`` or a query of the database by that prefix finds them all.
+
+Every combinational spare has its inputs on its island's tie nets (``spare_ISLAND_high`` for inverters, buffers and hold cells, ``spare_ISLAND_low`` for the rest) and its output open. A fix disconnects the inputs that it uses from the tie net and connects them and the output by routing alone. The combinational spares, the tie cells and their nets are dont_touch. A spare flop is clocked from the nearest free leaf of the ``clk_core`` tree and sits on a scan chain with D on the tie-low net, so a fix rewires only its D and its QN keeps the chain. A multiplexer is an AO22 with a spare inverter on the select. A new held register is a spare flop whose D comes from such a multiplexer, selecting between the new value and the flop's own output through a spare inverter, since the flop has only QN. Each island keeps hold cells (HB1xp67) for the hold repair of the rewired paths.
+
+The mix of each kind of island, and the place and scan chains of each island in layout run 13, follow.
+
+.. include:: spare_islands.rst

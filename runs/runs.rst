@@ -40,6 +40,10 @@ Run    Stage          WNS (ps)  TNS (ps)     Hold (ps)  Over-   DRC    Area     
 11b    global route   +8.6      0.0          +6.1       1       --     not kept            25% reserve on M2 to M5 (global_route.tcl)
 11c    GDS            +9.5      0.0          +5.5       0       0      not kept            20% reserve; pins moved, crossings failed
 12     GDS            +7.3      0.0          +2.0       0       0      26,945 um2, 60%     release 2.0 (power_recovery)
+13a    placement      +20.6     0.0          not timed  --      --     not kept            spares on a 25 um grid short of the edges
+13b    global route   +7.6      0.0          +5.3       0       --     not kept            grid spans the core, chains out of balance
+13c    global route   not kept  not kept     not kept   1       --     not kept            chains balanced, nearest spare first
+13     GDS            +5.3      0.0          +2.7       0       0      27,038 um2, 60%     release 2.1, spares by stripe (spares)
 =====  =============  ========  ===========  =========  ======  =====  ==================  ==========================================
 
 Run 6 went through the whole sign-off run (first_signoff). Sign-off timed it at
@@ -91,3 +95,12 @@ the synchronizers now prevent. Its pins had also moved with the new netlist,
 and they now come from the pin table of release 1.1. Run 12 is the signed-off
 layout (power_recovery).
 
+Runs 13a to 13 are release 2.1, the RTL of release 2.0 with spare-cell islands
+(spares). Run 13a left the cells at the core's west and east edges up to
+23.7 um from an island, so the grid now spans the core. Run 13b put each spare
+flop on the chain of its nearest flop and unbalanced the core chains, which the
+floorplan check holds within one flop. Run 13c gave the chains equal shares but
+handed the spares out nearest first, so the last ones went to far chains and
+one scan link across the die overflowed a gcell edge at the mouth of the east
+channel. Run 13 hands them out in stripe order and is the layout of release
+2.1 (release_2_1), signed off with +14.3 ps of setup and +1.5 ps of hold.

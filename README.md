@@ -2,11 +2,11 @@
 
 `demod` is the four-branch OFDM diversity demodulator of the broadband troposcatter modem. Four diversity branches (two antennas on two frequencies) arrive at 245.76 Msample/s, are interleaved into one shared 512-point radix-2^3 SDF FFT, stripped of their scattered pilots, interpolated in time and frequency into a channel estimate, and combined by maximal-ratio weights with common phase and timing drift removed. A branch mask (register `BRANCH`) lets software take a diversity branch out of service without a core reset. One combined carrier leaves every four cycles of the 1.06 GHz core clock. The block is one flat hard block on ASAP7 with the metal stack cut to M7, with twelve SRAM macros.
 
-Release 2.0 is the function of release 1.1 with the clocks of idle memories and register banks gated, at the die, pins, supply pins and memory places of release 1.1, so that it drops in for 1.1.
+Release 2.0 is the function of release 1.1 with the clocks of idle memories and register banks gated, at the die, pins, supply pins and memory places of release 1.1, so that it drops in for 1.1. Release 2.1 is the RTL of release 2.0 laid out again with 46 islands of spare cells, so that a later functional fix can be made in metal alone. It drops in for 2.0 and 1.1.
 
 ![layout](doc/layout.png)
 
-The picture shows the final placement of release 2.0 (layout run 12), drawn by `make layout-picture` with the wiring and the power grid left out: the memories by function, the standard cells coloured by unit, and the pins by edge.
+The picture shows the final placement of release 2.1 (layout run 13), drawn by `make layout-picture` with the wiring and the power grid left out: the memories by function, the standard cells coloured by unit, the spare islands in black, and the pins by edge.
 
 ## Releases
 
@@ -15,10 +15,40 @@ The picture shows the final placement of release 2.0 (layout run 12), drawn by `
 | 1.0 | 6905efa | SIGNOFF PASS in `make signoff` on a clean checkout, and in `signoff run --release` on the same layout (runs/release.rst) | 2026-12-20 |
 | 1.1 | c20d2e9 | SIGNOFF PASS for release 1.1 and for the rebuilt release 1.0 in one `make signoff` on a clean checkout, and in `signoff run --release` on the same layout (runs/eco_branch_mask.rst) | 2026-12-21 |
 | 2.0 | 15357fd | SIGNOFF PASS in a plain `make signoff` on a clean checkout, its record included, with the power goal met, every own check passing and the final netlist proved equal to the RTL (runs/release_2_0.rst); layout run 12, record of commit 18454af (runs/power_recovery.rst) | 2026-12-21 |
+| 2.1 | COMMIT21 | SIGNOFF PASS in a plain `make signoff` on a clean checkout, its record included, with every own check passing, the spare check among them, and the final netlist proved equal to the RTL (runs/release_2_1.rst); layout run 13 | DATE21 |
 
-Each release is rebuilt from its commit: `git checkout 6905efa` (1.0), `c20d2e9` (1.1) or `15357fd` (2.0), then `make signoff`. Release 1.1 is built there as an ECO on release 1.0, from the patches that its commit holds.
+Each release is rebuilt from its commit: `git checkout 6905efa` (1.0), `c20d2e9` (1.1), `15357fd` (2.0) or `COMMIT21` (2.1), then `make signoff`. Release 1.1 is built there as an ECO on release 1.0, from the patches that its commit holds.
 
 ## Targets and results
+
+### Release 2.1
+
+Figures come from `make signoff SIGNOFF_ARGS=--record` in the working tree on layout run 13 (commit 451b4f4 holds its record), which the plain `make signoff` on a clean checkout of commit COMMIT21 rebuilt byte for byte, unless the row says otherwise. Release 2.1 meets every target of release 2.0, which the rows below give where a figure moved.
+
+| Target | Specification | Result |
+|---|---|---|
+| core clock, SS 0.63 V 100 C, 5% OCV, 3% setup uncertainty | 943 ps | met, setup slack +14.3 ps (func) |
+| sample and register clocks | 4.069 ns, 10 ns | met |
+| hold at FF, 10 ps uncertainty | no negative slack | met, +1.5 ps in both modes |
+| scan at 100 MHz on every clock, `scan_en` timed | 10 ns, scan ports 50% outside | met, setup +2,988 ps (shift), hold +1.5 ps |
+| port budgets | from the mean clock arrival | met (sdc, slack and clocks checks) |
+| throughput and latencies | `symbol_cycles` at most 2048, 24 and 400 cycles | 2045; RTL assertions in every bench run |
+| power on the workload | goal at most 108.1 mW, as release 2.0 | 96.0 mW (estimate) |
+| spare cells | about 1% of the standard-cell area of release 2.0 (13,288.9 um2), islands over the open rows and one in each memory channel | 46 islands (39 in open rows, 7 in channels), 1,116 cells, 122.3 um2 (0.92%); every open-row cell within 16.98 um of an island, channel cells within 41.55 um (`make check-spares`) |
+| drop-in for releases 2.0 and 1.1 | die, pins, supply pins, memory places and orientations of 1.1 | equal: 328 signal pins, 456 supply pin shapes, 12 memories (`make check-dropin`) |
+| instances | ceiling of 100,000 cells | 70,113 cells at synthesis, 78,353 placed with the clock trees, 3,413 hold buffers, the spares, repair buffers and taps |
+| outline | the outline of release 1.0 | kept; 60.2% final with the spares |
+| SLVT share | at most 25% | 7.8% of the final cells, spares included (`make check-slvt`) |
+| static IR drop, each SRAM at 4 mW | at most 3% per rail | 1.56% (10.9 mV) |
+| scan | full scan, 12 chains | 19,266 flops with the 85 spare flops, core chains of 1,809 and 1,810, flushed by `make check-scan` |
+| memory clock lead over the earliest driver at FF | at least 60 ps after the tree, 50 ps routed | 66.3 to 75.7 ps after the tree, 69.0 to 78.3 ps routed |
+| gate enables | every reset of a gated flop in its gate's enable | all 138 gates (`make check-gate-enables`) |
+| routing, DRC, LVS | clean | 0 router violations; DRC clean on the 99 of 494 windows checked; LVS clean as far as checked |
+| equivalence of the final netlist with the RTL | proved | proved by the equivalence checker (`make equivalence-final`); the sign-off's own check proved 57,272 of 59,168 compare points and ran the rest over 20,000 random cycles |
+| coverage | lines and branches at least 90% | lines 98.5%, branches 96.9% |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 30 of 30 and 17 of 20 with the register port testbench, 16 of 20 by the locked testbench alone |
+
+runs/spares.rst gives the spares' count, mix and its reasons, and coverage, and runs/release_2_1.rst the timing at every corner in both modes, the hold buffers by class against release 2.0, power and what was not checked. doc/integration.rst lists the islands and their mix.
 
 ### Release 2.0
 
@@ -128,13 +158,27 @@ The sign-off's notes name these limits of its checks.
 
 ## Status
 
+Release 2.1 is signed off as commit COMMIT21: a plain `make signoff` on a clean checkout of that commit rebuilt layout run 13 from the RTL to the GDS, byte for byte, and gave SIGNOFF PASS (CLEAN21), with 96.0 mW against the goal of 108.1 mW. Every own check passed on its layout (floorplan, utilization, four-state reset, scan shift through all 12 chains with the 85 spare flops, SLVT share, stack, drop-in, gate enables and spares), every hand-off view was read back, and the equivalence checker proved the final netlist equal to the RTL (runs/release_2_1.rst). Its record was written by `make signoff SIGNOFF_ARGS=--record` in the working tree on layout run 13 and committed in 451b4f4. RELEASE21 signoff/pending is empty.
+
+Closed in release 2.1: release 2.0 named by a commit whose plain `make signoff` passes, and every release named by commit; the spare islands by the plan (flow/spares.tcl, flow/spare_mix.tsv; runs/spares.rst), created after global placement, legalized and held, with the spare flops as tree sinks on the core chains; the spare check with its bad inputs (`make check-spares`, `make check-spares-faults`); the scan shift, scan chain table, SLVT, utilization and gate-enable checks and the hold report counting spares by name; CI's flow and floorplan checks passing on the placed database with the spares in it; `reg_rdata` specified while `reg_ack` is low (doc/interface.rst, Register port) and tested at every edge of `clk_reg` by the register port testbench, which catches the former survivor 97 (`make regport`, `make regport-faults`); the layout at the outline, pins, grid, memory branch and routing settings of release 2.0; drop-in, views and read-back; the island table in the integration notes; design review items T1 to T5 with their tests and runs; the records.
+
+Open in release 2.1:
+
+- Three mutants survive the sign-off's mutant check, within its bars: 91, 92 and 100, as in release 2.0. A run with `--release` counts the locked testbench alone, and there 97 survives too (16 of 20).
+- Hold at FF is met by 1.5 ps, on a scan link between two gated banks without a hold cell (runs/release_2_1.rst). The hold buffers moved by class against release 2.0 (3,413 against 3,537: scan 1,944 against 2,233, other 531 against 407), and the cause of each shift was not traced path by path. Restitching the chains stays out, as T2 and T3 of the design review decided.
+- The cells at the ends of the 84 um north channels lie up to 42 um from an island. One island a channel is the plan, and the figure is reported, not judged.
+- The spare check reads the DEF, which does not carry dont_touch, so it does not check it. It judges a legalized DEF: on the globally placed database, cells still lie on the memories, so CI does not run it and `make signoff` runs it on the final DEF.
+- No metal-only fix was tried on the spares, so their reach is known by distance, not by a routed change.
+- The power and IR figures rest on typical-only memory views and are estimates. DRC ran on a fifth of the die's windows and LVS traced metal to pins without extracting devices.
+- The unit testbenches and the load-duty measurement run in Verilator directly (tools/README.rst). The items of release 2.0 below on gating and on the four-state reset check hold for release 2.1.
+
 Release 2.0 is signed off as commit 15357fd: a plain `make signoff` on a clean checkout of that commit rebuilt layout run 12 from the RTL to the GDS in 35 minutes on 8 threads, byte for byte, and gave SIGNOFF PASS (28 checks passed, the record among them; lock, frozen, antenna, rebuilt, levels and faults had nothing to judge) with 96.4 mW against the goal of 108.1 mW, every own check passing, every view read back and the final netlist proved equal to the RTL (runs/release_2_0.rst). The record in runs/signoff.csv was written by `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 3d58c44 and committed in 18454af. That commit, named for release 2.0 before, fails its own record check, because it still carries the figures of release 1.0. `signoff run --release` on the layout of 3d58c44 gave SIGNOFF PASS (29 checks passed). `signoff lock` gives LOCK PASS in the working tree. signoff/pending is empty.
 
 Closed in release 2.0: the branch mask folded into the RTL, model, testbench, cases and documents; the power analysis of release 1.1 and the goal set from it (runs/power_analysis.rst); the memory clock trial with the gates in place (runs/memory_clock_gates.rst, design review item P2); the clock gates of the memories and of 111 register banks, each enable with its reset term (item P1) and checked by `make check-gate-enables`; the unit testbenches brought up to the mask and to gated clocks, and the unit-level test of a `BRANCH` write in the cycle of an accepted start; the layout at the frozen outline with the pins of release 1.1 and the memory branch through the gates; the drop-in check; the final netlist proved equal to the RTL; the views and their read-back; the scan chain table; the records (runs/power_recovery.rst) and the sign-off with its power goal.
 
 Open in release 2.0:
 
-- Four mutants survive the sign-off's mutant check, within its bars. Survivors 92 and 100 are those of release 1.0 (doc/plan.rst, Verification). Survivor 91, the quotient's step counter without its reset, changes no port because the combiner's slot valid flag is reset anyway. Survivor 97, the read gate of the register port with its reset term stuck on, lets `reg_rdata` follow the register file's read data while `reg_ack` is low, which the locked testbench never looks at. A test of `reg_rdata` between acknowledges needs a testbench of its own, which was not written.
+- Four mutants survive the sign-off's mutant check, within its bars. Survivors 92 and 100 are those of release 1.0 (doc/plan.rst, Verification). Survivor 91, the quotient's step counter without its reset, changes no port because the combiner's slot valid flag is reset anyway. Survivor 97, the read gate of the register port with its reset term stuck on, lets `reg_rdata` follow the register file's read data while `reg_ack` is low, which the locked testbench never looks at. Release 2.1 adds the register port testbench, which catches it on the same RTL.
 - 3,537 hold buffers against 2,446 in release 1.0: the scan links between gated and free leaves need 2,233, and the memory outputs need more under the longer memory lead at SS (runs/power_recovery.rst). Restitching the chains by clock arrival was not tried.
 - Nine banks of the FFT data path that hold in most cycles (296 flops) stay ungated, as the plan keeps the FFT's gating.
 - The power and IR figures rest on typical-only memory views and are estimates; most of the memory saving is clock energy that a compiled memory with a deselect would not draw.
@@ -172,7 +216,7 @@ Open in release 1.1:
 
 ## Build and test
 
-The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the equivalence of that netlist with the RTL, the early sign-off on the placed design, the floorplan and scan check, the drop-in check on the placed design, the gate-enable check, the four unit testbenches and the toggle coverage. It leaves out the layout, gate simulation and final equivalence, which `make signoff` runs. It took 21 minutes on 4 threads on a clean checkout of commit 3d58c44 with an empty HOME, beside a sign-off run, and 14 minutes on commit 222c281 with the machine to itself, against the 20 minutes aimed at.
+The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the equivalence of that netlist with the RTL, the early sign-off on the placed design, the floorplan and scan check, the drop-in check on the placed design, the gate-enable check, the four unit testbenches, the toggle coverage, and the register port testbench with its bad input. The mutant and coverage checks count the register port testbench as an extra bench. It leaves out the layout, gate simulation and final equivalence, which `make signoff` runs. It took 21 minutes on 4 threads on a clean checkout of commit 3d58c44 with an empty HOME, beside a sign-off run, and 14 minutes on commit 222c281 with the machine to itself, against the 20 minutes aimed at.
 
 | Target | What it does |
 |---|---|
@@ -184,7 +228,9 @@ The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's
 | `make hold-report` | the hold buffers of the routed database by the class of endpoint they serve |
 | `make equivalence-final` | the final netlist proved equal to the RTL |
 | `make signoff` | the block from the RTL with its views, sign-off, own checks, hold report, read-back and final equivalence |
-| `make checks`, `make check-faults` | the own checks (utilization, four-state reset, scan shift, SLVT share, stack, drop-in, gate enables), and each one on its bad input |
+| `make checks`, `make check-faults` | the own checks (utilization, four-state reset, scan shift, SLVT share, stack, drop-in, gate enables, spares), and each one on its bad input |
+| `make check-spares`, `make check-spares-faults` | the spare islands of the final DEF (mix, area, ties, open outputs, chains, coverage), and the check on six bad copies |
+| `make regport`, `make regport-faults` | the register port testbench in the simulator, and on a copy of the RTL with the read gate held open |
 | `make check-dropin`, `make dropin-table DROPIN_DEF=...` | the final DEF against the drop-in table of release 1.1, and the table written again from its final DEF |
 | `make pin-table PIN_DEF=...` | the floorplan's pin placement written from the final DEF of release 1.1 |
 | `make unit`, `make unit-faults` | the unit testbenches of the FFT, the combiner, the pilot unit and the frame fields, and the frame field test on two wrong framers |
@@ -192,14 +238,16 @@ The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's
 | `make coverage-toggles`, `make coverage-toggles-faults` | toggle coverage of the RTL over the bench runs, and the report on a missing coverage file |
 | `make eco-source`, `eco-synth`, `eco-difference`, `eco-apply`, `eco-frozen-table` with `ECO_NAME=NAME` | a functional ECO from the patches in eco/NAME on the routed database, as release 1.1 was made |
 | `make layout-picture` | doc/layout.png from the final DEF |
+| `python3 flow/spare_evidence.py build/flow/synth/cells.txt` | the control units' cells by function, the evidence for the spare mix |
 
 The project needs the `signoff` command installed on the machine (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys, Verilator, KLayout's Python module and Python 3. Synthesis, the router, the simulator and the equivalence checker are named in tools/, whose README.rst gives their versions and the step each one runs.
 
 ## Documents
 
-- doc/plan.rst: the block specification, with size, floorplan, clock tree, clock gating, power grid, power, timing budget and verification
+- doc/plan.rst: the block specification, with size, floorplan, spare cells, clock tree, clock gating, power grid, power, timing budget and verification
 - doc/interface.rst: ports, registers and resets
-- doc/integration.rst: hand-off views, scan chains and what the chip must provide
+- doc/integration.rst: hand-off views, scan chains, spare islands and what the chip must provide
 - doc/design_review.rst: the review findings and what covers each
 - runs/runs.rst: every layout run, with a record of each run that decided something
-- runs/power_analysis.rst, runs/memory_clock_gates.rst, runs/power_recovery.rst: release 2.0
+- runs/power_analysis.rst, runs/memory_clock_gates.rst, runs/power_recovery.rst, runs/release_2_0.rst: release 2.0
+- runs/spares.rst, runs/release_2_1.rst: release 2.1
