@@ -236,7 +236,6 @@ set spare_flops {}
 foreach island $islands {
   lassign $island name kind place
   lassign $place x y
-  set column [expr {$kind eq "open" ? 2 : 3}]
   set cells {}
   foreach entry $mix {
     lassign $entry cell_kind master open_count channel_count
