@@ -148,7 +148,9 @@ Release 2.1
 
 Release 2.1 is the function of release 2.0, with the same RTL, laid out again with spare cells for functional fixes in metal alone (block specification, Spare cells). It drops in for releases 2.0 and 1.1: die, pins, supply pins, memory places and the power grid are unchanged, and ``make check-dropin`` compares its final DEF with the table of release 1.1. The timing views, the netlist and the GDS must replace those of release 2.0, because the layout inside the block changed. The sign-off run of layout run 13 gave 96.0 mW on the ``workload`` run and a static drop of 10.9 mV (1.56%) on the worst rail, both estimates. Its tree takes 434 ps from the ``clk_core`` pin to the mean register at SS, against 428 ps in release 2.0.
 
-The scan chains under Scan include 85 spare flops, eight or nine on each ``clk_core`` chain. A spare flop shifts like any flop, and in functional operation it captures 0 from its tied D, which nothing reads.
+The scan chains under Scan include 85 spare flops, eight or nine on each ``clk_core`` chain. A spare flop shifts like any flop, and in functional operation it captures 0 from its tied D, and its output reaches only the next flop's scan input.
+
+Release 2.0 is rebuilt by ``make signoff`` on commit 15357fd and release 2.1 on commit 451b4f4, each with its views in build/flow/views/.
 
 Spare cells
 -----------

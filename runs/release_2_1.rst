@@ -12,6 +12,27 @@ runs/signoff.csv), and every own check after it passed. The figures below come
 from that run, against the clean-checkout run of release 2.0 (commit 15357fd,
 layout run 12).
 
+Sign-off from a clean checkout
+------------------------------
+
+A plain ``make signoff`` on a clean checkout of commit 451b4f4, the commit
+that holds the record (a fresh clone with an empty build folder, 8 threads),
+rebuilt layout run 13 in 35 minutes on 2026-12-21. Its DEF and netlist were
+identical, byte for byte, to those of the working tree. It gave:
+
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_symbol_cycles=2045 synth_cells=70113 die_area_um2=47095 core_area_um2=45220 cell_area_um2=13382 wire_length_um=4.0899e+05 power_mw=95.996 period_ns=0.943 setup_slack_ns=0.014252 hold_slack_ns=0.001539 timed_endpoints=99635 exceptions=17 excepted_endpoints=4788 max_delays_ns=15.012
+    SIGNOFF PASS demod: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    spares: PASS 39 open-row and 7 channel islands, 1116 cells, 122.3 um2 (0.92%), 85 flops on 12 chains, open rows within 20 um
+    eqcheck: 6_final.v equals the RTL
+
+The lock check had no locked files beside the clone, which stood outside the
+project's workspace, and ``signoff lock`` gives LOCK PASS in the working tree.
+Every own check after the sign-off passed, and so did the hold report, the
+read-back of every view and the final equivalence. ``make check-faults`` on
+layout run 13 saw all 18 of its bad inputs fail, the six of the spare check
+among them.
+
 Timing
 ------
 
