@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
-# usage: tools/simulate.sh FOLDER TOP FILES.f [+PLUSARG..]
+# usage: tools/simulate.sh FOLDER TOP FILES.f [NAME=VALUE..] [+PLUSARG..]
 # Four-state run from X, with specify blocks off so that the kit's cell models run without delays.
+# NAME=VALUE overrides a parameter of TOP. SIMULATION_THREADS caps the threads of the build and
+# of the run (4 if unset).
 # The log is FOLDER/simulation.log, and the exit status is the simulator's.
 set -uo pipefail
 
@@ -9,7 +11,17 @@ top=$2
 files=$3
 shift 3
 
+arguments=()
+for argument in "$@"; do
+  case $argument in
+    +*) arguments+=("$argument") ;;
+    [A-Za-z_]*=*) arguments+=("-G$argument") ;;
+    *) echo "simulate.sh: $argument is neither NAME=VALUE nor +PLUSARG" >&2; exit 2 ;;
+  esac
+done
+
 mkdir -p "$folder"
-poppy sim -f "$files" --top "$top" --seed 1 --threads 4 \
-  --timescale 1ns/1ps -nospecify "$@" \
+threads=${SIMULATION_THREADS:-4}
+poppy sim -f "$files" --top "$top" --seed 1 --threads "$threads" --build-threads "$threads" \
+  --timescale 1ns/1ps -nospecify "${arguments[@]}" \
   > "$folder/simulation.log" 2>&1
