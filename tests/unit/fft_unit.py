@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Unit test of the FFT: runs tests/unit/fft_tb.sv in Verilator and compares every output frame
+"""Unit test of the FFT: runs tests/unit/fft_tb.sv in the simulator and compares every output frame
 with fft_frame of the bit-exact model. Run from the repository root."""
 import argparse
 import os
@@ -41,14 +41,17 @@ def cell_models():
     return [str(path) for path in models]
 
 
-def build(bits, threads):
-    folder = WORK / f"w{bits}"
-    command = ["verilator", "--binary", "--timing", "--assert", "-j", str(threads), "--x-assign", "unique",
-               "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-TICKCOUNT",
-               "--top-module", "fft_tb", f"-GW={bits}", "--Mdir", str(folder), "-o", "fft_tb"]
-    command += [str(ROOT / name) for name in SOURCES] + cell_models() + [str(memory_model())]
-    subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
-    return folder / "fft_tb"
+def file_list():
+    path = WORK / "files.f"
+    path.write_text("\n".join([str(ROOT / name) for name in SOURCES] + cell_models() + [str(memory_model())]) + "\n")
+    return path
+
+
+def simulate(bench, folder, bits, plusargs):
+    files, threads = bench
+    command = [str(ROOT / "tools/simulate.sh"), str(folder), "fft_tb", str(files), f"W={bits}"] + plusargs
+    status = subprocess.run(command, env=dict(os.environ, SIMULATION_THREADS=str(threads))).returncode
+    return status, (folder / "simulation.log").read_text()
 
 
 def branches(kind, rng, bits):
@@ -68,7 +71,7 @@ def branches(kind, rng, bits):
     return [[(rng.randint(-top - 1, top), rng.randint(-top - 1, top)) for _ in range(512)] for _ in range(4)]
 
 
-def run(binary, name, frames, bits, seed, bubbles, gap, reset_frame=-1):
+def run(bench, name, frames, bits, seed, bubbles, gap, reset_frame=-1):
     rng = random.Random(seed)
     mask = (1 << bits) - 1
     words = []
@@ -83,12 +86,11 @@ def run(binary, name, frames, bits, seed, bubbles, gap, reset_frame=-1):
     stimulus = WORK / f"{name}.hex"
     result = WORK / f"{name}.out"
     stimulus.write_text("\n".join(words) + "\n")
-    simulation = subprocess.run([str(binary), f"+stimulus={stimulus}", f"+result={result}",
-                                 f"+frames={len(frames)}", f"+seed={seed}", f"+bubbles={bubbles}", f"+gap={gap}",
-                                 f"+reset_frame={reset_frame}", "+verilator+rand+reset+2"],
-                                capture_output=True, text=True)
-    if simulation.returncode != 0 or "outputs" not in simulation.stdout:
-        print(f"FAIL {name}: the simulation stopped\n{simulation.stdout}{simulation.stderr}")
+    status, log = simulate(bench, WORK / name, bits,
+                           [f"+stimulus={stimulus}", f"+result={result}", f"+frames={len(frames)}", f"+seed={seed}",
+                            f"+bubbles={bubbles}", f"+gap={gap}", f"+reset_frame={reset_frame}"])
+    if status != 0 or "outputs" not in log:
+        print(f"FAIL {name}: the simulation stopped\n{log}")
         return False
 
     # after each reset the first 2048 outputs belong to no frame, and a frame is flushed by the next one
@@ -134,17 +136,17 @@ def main():
     all_scaling = [("uniform", 0x1FF), ("extreme", 0x1FF), ("typical", 0x1FF), ("uniform", 0x1FF)]
     no_scaling = [("small", 0x000), ("typical", 0x000), ("uniform", 0x000), ("small", 0x000)]
 
-    binary = build(16, arguments.threads)
+    bench = file_list(), arguments.threads
     results = [
-        run(binary, "mixed", mixed, 16, 1, 30, 600),
-        run(binary, "full_rate", mixed[:6], 16, 2, 0, 0),
-        run(binary, "long_gaps", mixed[:6], 16, 3, 80, 20000),
-        run(binary, "full_scale", full_scale, 16, 4, 20, 300),
-        run(binary, "all_scaling", all_scaling, 16, 5, 50, 100),
-        run(binary, "no_scaling", no_scaling, 16, 6, 10, 100),
-        run(binary, "reset", mixed[:8], 16, 8, 30, 500, reset_frame=4),
+        run(bench, "mixed", mixed, 16, 1, 30, 600),
+        run(bench, "full_rate", mixed[:6], 16, 2, 0, 0),
+        run(bench, "long_gaps", mixed[:6], 16, 3, 80, 20000),
+        run(bench, "full_scale", full_scale, 16, 4, 20, 300),
+        run(bench, "all_scaling", all_scaling, 16, 5, 50, 100),
+        run(bench, "no_scaling", no_scaling, 16, 6, 10, 100),
+        run(bench, "reset", mixed[:8], 16, 8, 30, 500, reset_frame=4),
+        run(bench, "narrow", mixed[:6] + full_scale[:4], 14, 9, 30, 600),
     ]
-    results.append(run(build(14, arguments.threads), "narrow", mixed[:6] + full_scale[:4], 14, 9, 30, 600))
     print("FFT UNIT PASS" if all(results) else "FFT UNIT FAIL")
     return 0 if all(results) else 1
 
