@@ -160,17 +160,18 @@ def cell_models():
     return [str(path) for path in models]
 
 
-def build(rtl, bits, threads):
-    folder = WORK / f"obj_w{bits}"
-    command = ["verilator", "--binary", "--timing", "--assert", "-j", str(threads), "--x-assign", "unique",
-               "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN",
-               "--top-module", "combiner_tb", f"-GW={bits}", "--Mdir", str(folder), "-o", "combiner_tb"]
-    command += [str(rtl / name) for name in SOURCES] + cell_models()
-    command += [str(ROOT / "tests/unit/combiner_tb.sv"), str(memory_model())]
-    result = subprocess.run(command, capture_output=True, text=True)
-    if result.returncode:
-        sys.exit(result.stdout + result.stderr)
-    return folder / "combiner_tb"
+def file_list(rtl):
+    path = WORK / "files.f"
+    sources = [str(rtl / name) for name in SOURCES] + cell_models()
+    sources += [str(ROOT / "tests/unit/combiner_tb.sv"), str(memory_model())]
+    path.write_text("\n".join(sources) + "\n")
+    return path
+
+
+def simulate(folder, files, threads, bits, plusargs):
+    command = [str(ROOT / "tools/simulate.sh"), str(folder), "combiner_tb", str(files), f"W={bits}"] + plusargs
+    status = subprocess.run(command, env=dict(os.environ, SIMULATION_THREADS=str(threads)), timeout=120).returncode
+    return status, (folder / "simulation.log").read_text()
 
 
 def main():
@@ -184,19 +185,18 @@ def main():
     vectors("w14", 14, 2)
     vectors("m16", 16, 3, MASKS["m16"])
     vectors("m14", 14, 4, MASKS["m14"])
-    rtl = arguments.rtl.resolve()
-    wide, narrow = build(rtl, 16, arguments.threads), build(rtl, 14, arguments.threads)
-    binaries = {"w16": wide, "w14": narrow, "m16": wide, "m14": narrow}
+    files = file_list(arguments.rtl.resolve())
+    widths = {"w16": 16, "w14": 14, "m16": 16, "m14": 14}
     passed = failed = 0
-    for name, plusargs, cuts in RUNS:
-        command = [str(binaries[name]), f"+vectors={WORK / name}", f"+overruns={cuts}", "+verilator+rand+reset+2"]
-        result = subprocess.run(command + plusargs.split(), capture_output=True, text=True, timeout=120)
-        lines = [line for line in result.stdout.splitlines() if not line.startswith("-")]
-        ok = result.returncode == 0 and bool(lines) and lines[-1] == "UNIT PASS"
+    for number, (name, plusargs, cuts) in enumerate(RUNS):
+        status, log = simulate(WORK / f"run{number}", files, arguments.threads, widths[name],
+                               [f"+vectors={WORK / name}", f"+overruns={cuts}"] + plusargs.split())
+        lines = [line for line in log.splitlines() if not line.startswith("-")]
+        ok = status == 0 and bool(lines) and lines[-1] == "UNIT PASS"
         summary = " ".join(line for line in lines if line.startswith(("FIGURE", "transfers")))
         print(f"{'PASS' if ok else 'FAIL'} {name} {plusargs}: {summary}")
         if not ok:
-            print("\n".join((lines + result.stderr.splitlines())[-12:]))
+            print("\n".join(lines[-12:]))
         passed += ok
         failed += not ok
     print(f"{passed} passed, {failed} failed")
