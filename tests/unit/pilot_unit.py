@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Unit test of the pilot history: runs tests/unit/pilot_tb.sv in Verilator, checks every access of
+"""Unit test of the pilot history: runs tests/unit/pilot_tb.sv in the simulator, checks every access of
 the history macro against the pilots of each frame and every row read back through the interpolator's
 port against the model, and the phase decision, hold-off counts, effective mask and loop sums of each
 frame under its branch mask. Run from the repository root; --rtl FOLDER takes the sources from FOLDER."""
@@ -59,17 +59,12 @@ def cell_models():
     return [str(path) for path in models]
 
 
-def build(rtl, threads):
-    folder = WORK / "obj"
-    command = ["verilator", "--binary", "--timing", "--assert", "-j", str(threads), "--x-assign", "unique",
-               "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN",
-               "--top-module", "pilot_tb", f"-GW={BITS}", "--Mdir", str(folder), "-o", "pilot_tb"]
-    command += [str(rtl / name) for name in SOURCES] + cell_models()
-    command += [str(ROOT / "tests/unit/pilot_tb.sv"), str(memory_model())]
-    result = subprocess.run(command, capture_output=True, text=True)
-    if result.returncode:
-        sys.exit(result.stdout + result.stderr)
-    return folder / "pilot_tb"
+def file_list(rtl):
+    path = WORK / "files.f"
+    sources = [str(rtl / name) for name in SOURCES] + cell_models()
+    sources += [str(ROOT / "tests/unit/pilot_tb.sv"), str(memory_model())]
+    path.write_text("\n".join(sources) + "\n")
+    return path
 
 
 def sample(rng):
@@ -194,12 +189,15 @@ def main():
 
     WORK.mkdir(parents=True, exist_ok=True)
     folder, expected = vectors(random.Random(5))
-    binary = build(arguments.rtl.resolve(), arguments.threads)
+    files = file_list(arguments.rtl.resolve())
     result = WORK / "result.txt"
-    simulation = subprocess.run([str(binary), f"+vectors={folder}", f"+result={result}", "+verilator+rand+reset+2"],
-                                capture_output=True, text=True, timeout=120)
-    if simulation.returncode or f"frames {len(FRAMES)}" not in simulation.stdout:
-        print(simulation.stdout + simulation.stderr)
+    command = [str(ROOT / "tools/simulate.sh"), str(WORK / "run"), "pilot_tb", str(files), f"W={BITS}",
+               f"+vectors={folder}", f"+result={result}"]
+    status = subprocess.run(command, env=dict(os.environ, SIMULATION_THREADS=str(arguments.threads)),
+                            timeout=120).returncode
+    log = (WORK / "run/simulation.log").read_text()
+    if status or f"frames {len(FRAMES)}" not in log:
+        print(log)
         print("PILOT UNIT FAIL: the simulation stopped")
         return 1
 
