@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Unit test of the frame fields: runs tests/unit/branch_tb.sv in Verilator around the register file
+"""Unit test of the frame fields: runs tests/unit/branch_tb.sv in the simulator around the register file
 and the input stage, places BRANCH writes so that ENABLE changes a set number of core cycles from an
 accepted start, and checks the ENABLE that each frame carries. Run from the repository root; --rtl FOLDER
-takes the sources from FOLDER and --work FOLDER builds there."""
+takes the sources from FOLDER and --work FOLDER runs there."""
 import argparse
+import os
 import pathlib
 import re
 import subprocess
@@ -36,16 +37,11 @@ def cell_models():
     return [str(path) for path in models]
 
 
-def build(work, rtl, threads):
-    folder = work / "obj"
-    command = ["verilator", "--binary", "--timing", "--assert", "-j", str(threads), "--x-assign", "unique",
-               "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "branch_tb",
-               "--Mdir", str(folder), "-o", "branch_tb"]
-    command += [str(rtl / name) for name in SOURCES] + cell_models() + [str(ROOT / "tests/unit/branch_tb.sv")]
-    result = subprocess.run(command, capture_output=True, text=True)
-    if result.returncode:
-        sys.exit(result.stdout + result.stderr)
-    return folder / "branch_tb"
+def file_list(work, rtl):
+    path = work / "files.f"
+    sources = [str(rtl / name) for name in SOURCES] + cell_models() + [str(ROOT / "tests/unit/branch_tb.sv")]
+    path.write_text("\n".join(sources) + "\n")
+    return path
 
 
 def expected_enables():
@@ -61,15 +57,16 @@ def expected_enables():
     return enables
 
 
-def run(work, binary, period, phase, enables):
+def run(work, files, threads, period, phase, enables):
     name = f"sample clock {period} ps, phase {phase} ps"
-    simulation = subprocess.run([str(binary), f"+vectors={work}", f"+cases={len(CASES)}", f"+sample_period={period}",
-                                 f"+sample_phase={phase}", "+verilator+rand+reset+2"],
-                                capture_output=True, text=True, timeout=120)
-    lines = simulation.stdout.splitlines()
-    if simulation.returncode or f"frames {len(enables)}" not in lines:
+    folder = work / f"run_{period}_{phase}"
+    command = [str(ROOT / "tools/simulate.sh"), str(folder), "branch_tb", str(files), f"+vectors={work}",
+               f"+cases={len(CASES)}", f"+sample_period={period}", f"+sample_phase={phase}"]
+    status = subprocess.run(command, env=dict(os.environ, SIMULATION_THREADS=str(threads)), timeout=120).returncode
+    lines = (folder / "simulation.log").read_text().splitlines()
+    if status or f"frames {len(enables)}" not in lines:
         print(f"FAIL {name}: the simulation stopped or reported errors")
-        print("\n".join((lines + simulation.stderr.splitlines())[-12:]))
+        print("\n".join(lines[-12:]))
         return False
 
     problems = []
@@ -101,9 +98,9 @@ def main():
     work = arguments.work.resolve()
     work.mkdir(parents=True, exist_ok=True)
     (work / "cases.hex").write_text("".join(f"{(offset & 0xFF) << 4 | value:03x}\n" for offset, value in CASES))
-    binary = build(work, arguments.rtl.resolve(), arguments.threads)
+    files = file_list(work, arguments.rtl.resolve())
     enables = expected_enables()
-    results = [run(work, binary, period, phase, enables) for period, phase in RUNS]
+    results = [run(work, files, arguments.threads, period, phase, enables) for period, phase in RUNS]
     print(f"{sum(results)} passed, {len(results) - sum(results)} failed")
     print("BRANCH UNIT PASS" if all(results) else "BRANCH UNIT FAIL")
     return 0 if all(results) else 1
