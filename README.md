@@ -170,7 +170,7 @@ Open in release 2.1:
 - The spare check reads the DEF, which does not carry dont_touch, so it does not check it. It judges a legalized DEF: on the globally placed database, cells still lie on the memories, so CI does not run it and `make signoff` runs it on the final DEF.
 - No metal-only fix was tried on the spares, so their reach is known by distance, not by a routed change.
 - The power and IR figures rest on typical-only memory views and are estimates. DRC ran on a fifth of the die's windows and LVS traced metal to pins without extracting devices.
-- The unit testbenches and the load-duty measurement run in Verilator directly (tools/README.rst). The items of release 2.0 below on gating and on the four-state reset check hold for release 2.1.
+- The load-duty measurement of the power analysis and the toggle coverage run in Verilator directly, as the sign-off's bench does, and the simulator wrote the load duty's coverage without counts (tools/README.rst). The unit testbenches and the register port testbench run in the simulator. The items of release 2.0 below on gating and on the four-state reset check hold for release 2.1.
 
 Release 2.0 is signed off as commit 15357fd: a plain `make signoff` on a clean checkout of that commit rebuilt layout run 12 from the RTL to the GDS in 35 minutes on 8 threads, byte for byte, and gave SIGNOFF PASS (28 checks passed, the record among them; lock, frozen, antenna, rebuilt, levels and faults had nothing to judge) with 96.4 mW against the goal of 108.1 mW, every own check passing, every view read back and the final netlist proved equal to the RTL (runs/release_2_0.rst). The record in runs/signoff.csv was written by `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 3d58c44 and committed in 18454af. That commit, named for release 2.0 before, fails its own record check, because it still carries the figures of release 1.0. `signoff run --release` on the layout of 3d58c44 gave SIGNOFF PASS (29 checks passed). `signoff lock` gives LOCK PASS in the working tree. signoff/pending is empty.
 
@@ -184,7 +184,7 @@ Open in release 2.0:
 - The power and IR figures rest on typical-only memory views and are estimates; most of the memory saving is clock energy that a compiled memory with a deselect would not draw.
 - DRC was run by the sign-off on a fifth of the die's windows, and LVS traced metal to pins without extracting devices.
 - The four-state reset check does not see a gate that lacks its reset term; the gate-enable check and the bench do. The gate-enable check judges the block's resets, not other clears, which the bench and the equivalence checks cover.
-- The unit testbenches and the load-duty measurement of the power analysis run in Verilator directly, as the sign-off's bench does (tools/README.rst). The frame field unit test runs with a 1 ns core clock and 4.25, 4.75 and 5 ns sample clocks, not the block's own periods, and places only `ENABLE` at the boundary.
+- The unit testbenches and the load-duty measurement of the power analysis ran in Verilator directly, as the sign-off's bench does (tools/README.rst). The unit testbenches run in the simulator from release 2.1 on. The frame field unit test runs with a 1 ns core clock and 4.25, 4.75 and 5 ns sample clocks, not the block's own periods, and places only `ENABLE` at the boundary.
 
 Release 1.0 is signed off: `make signoff` on a clean checkout of commit 6905efa rebuilt the layout from RTL to GDS and gave SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels and faults had nothing to judge), its netlist and DEF were identical to those of layout run 7, and the project's own checks and the read-back of every view passed. `signoff run --release` on the same layout also gave SIGNOFF PASS.
 
