@@ -24,7 +24,7 @@ CELL_LEFS = $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28
   $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(wildcard $(KIT)/lef/fakeram*.lef)
 
 .PHONY: kit synth floorplan place cts grt route finish gds views signoff signoff-timing eco layout-picture hold-report \
-  ci ci-signoff ci-flow ci-dropin equivalence equivalence-final early check-floorplan clean-flow unit
+  ci ci-signoff ci-flow ci-dropin ci-spares equivalence equivalence-final early check-floorplan clean-flow unit
 
 # run-time kit with the stack cut at M7; the script decides by content whether to rebuild
 kit:
@@ -250,10 +250,10 @@ coverage-toggles-faults:
 
 # CI: sign-off of the sources, the flow through global placement with its checks, the netlist
 # against the RTL, the early sign-off, the floorplan and drop-in checks on the placed design, the
-# gate enables, the unit testbenches, toggle coverage, and the register port testbench with its
-# bad input
-ci: ci-signoff ci-flow equivalence early check-floorplan ci-dropin check-gate-enables unit coverage-toggles \
-  regport regport-faults
+# spare check after legalization, the gate enables, the unit testbenches, toggle coverage, and the
+# register port testbench with its bad input
+ci: ci-signoff ci-flow equivalence early check-floorplan ci-dropin ci-spares check-gate-enables unit \
+  coverage-toggles regport regport-faults
 
 # die, pins, supply pins and memories are all fixed by the end of placement
 ci-dropin:
@@ -301,6 +301,12 @@ ci-flow: FLOW_THREADS = $(THREADS)
 ci-flow: floorplan
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(KIT) $(ROUTER_RUN) $(THREADS) flow/flow_checks.tcl
+
+# the spare islands once legalized, since globally placed cells still lie on the memories
+ci-spares: FLOW_THREADS = $(THREADS)
+ci-spares: ci-flow
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp
+	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(RESULTS)/3_place.def
 
 # the last netlist of the CI flow against the RTL
 equivalence:
