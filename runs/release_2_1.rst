@@ -33,6 +33,16 @@ read-back of every view and the final equivalence. ``make check-faults`` on
 layout run 13 saw all 18 of its bad inputs fail, the six of the spare check
 among them.
 
+``signoff run signoff/demod.toml --release`` on the same layout (4 jobs)
+then gave SIGNOFF PASS (28 passed, the record within its bounds). A release
+run counts the locked testbench alone, so its mutant check left survivor 97
+with 91, 92 and 100, 16 of 20 in control logic against the bar of 14.
+
+A clean-checkout run of the later commit afbfa4f stopped in the sign-off
+command, whose process the kernel killed for lack of memory while the release
+run above ran beside it. It gave no verdict and is not counted. Sign-off runs
+are kept one at a time since.
+
 Timing
 ------
 
