@@ -150,7 +150,7 @@ Release 2.1 is the function of release 2.0, with the same RTL, laid out again wi
 
 The scan chains under Scan include 85 spare flops, eight or nine on each ``clk_core`` chain. A spare flop shifts like any flop, and in functional operation it captures 0 from its tied D, and its output reaches only the next flop's scan input.
 
-Release 2.0 is rebuilt by ``make signoff`` on commit 15357fd and release 2.1 on commit 451b4f4, each with its views in build/flow/views/.
+Release 2.0 is rebuilt by ``make signoff`` on commit 15357fd and release 2.1 on commit c3364ca, each with its views in build/flow/views/.
 
 Spare cells
 -----------

@@ -43,6 +43,19 @@ command, whose process the kernel killed for lack of memory while the release
 run above ran beside it. It gave no verdict and is not counted. Sign-off runs
 are kept one at a time since.
 
+Release 2.1 is named by commit c3364ca, which adds the documents, runs the unit
+testbenches in the simulator and the spare check in CI, and drops an unused
+variable from the spare script. A plain ``make signoff`` on a clean checkout
+of c3364ca, alone on the machine, rebuilt layout run 13 byte for byte in 28
+minutes and gave the same figures:
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS demod: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    spares: PASS 39 open-row and 7 channel islands, 1116 cells, 122.3 um2 (0.92%), 85 flops on 12 chains, open rows within 20 um
+    eqcheck: 6_final.v equals the RTL
+
+Every own check, the hold report and the read-back passed after it.
+
 Timing
 ------
 

@@ -15,15 +15,15 @@ The picture shows the final placement of release 2.1 (layout run 13), drawn by `
 | 1.0 | 6905efa | SIGNOFF PASS in `make signoff` on a clean checkout, and in `signoff run --release` on the same layout (runs/release.rst) | 2026-12-20 |
 | 1.1 | c20d2e9 | SIGNOFF PASS for release 1.1 and for the rebuilt release 1.0 in one `make signoff` on a clean checkout, and in `signoff run --release` on the same layout (runs/eco_branch_mask.rst) | 2026-12-21 |
 | 2.0 | 15357fd | SIGNOFF PASS in a plain `make signoff` on a clean checkout, its record included, with the power goal met, every own check passing and the final netlist proved equal to the RTL (runs/release_2_0.rst); layout run 12, record of commit 18454af (runs/power_recovery.rst) | 2026-12-21 |
-| 2.1 | 451b4f4 | SIGNOFF PASS in a plain `make signoff` on a clean checkout, its record included, with every own check passing, the spare check among them, and the final netlist proved equal to the RTL, and in `signoff run --release` on the same layout (runs/release_2_1.rst); layout run 13 | 2026-12-21 |
+| 2.1 | c3364ca | SIGNOFF PASS in a plain `make signoff` on a clean checkout, its record included, with every own check passing, the spare check among them, and the final netlist proved equal to the RTL, and in `signoff run --release` on the same layout (runs/release_2_1.rst); layout run 13 | 2026-12-21 |
 
-Each release is rebuilt from its commit: `git checkout 6905efa` (1.0), `c20d2e9` (1.1), `15357fd` (2.0) or `451b4f4` (2.1), then `make signoff`. Release 1.1 is built there as an ECO on release 1.0, from the patches that its commit holds.
+Each release is rebuilt from its commit: `git checkout 6905efa` (1.0), `c20d2e9` (1.1), `15357fd` (2.0) or `c3364ca` (2.1), then `make signoff`. Release 1.1 is built there as an ECO on release 1.0, from the patches that its commit holds.
 
 ## Targets and results
 
 ### Release 2.1
 
-Figures come from `make signoff SIGNOFF_ARGS=--record` in the working tree on layout run 13 (commit 451b4f4 holds its record), which the plain `make signoff` on a clean checkout of that commit rebuilt byte for byte, unless the row says otherwise. Release 2.1 meets every target of release 2.0, which the rows below give where a figure moved.
+Figures come from `make signoff SIGNOFF_ARGS=--record` in the working tree on layout run 13 (commit 451b4f4 holds its record), which the plain `make signoff` on clean checkouts of commits 451b4f4 and c3364ca rebuilt byte for byte, unless the row says otherwise. Release 2.1 meets every target of release 2.0, which the rows below give where a figure moved.
 
 | Target | Specification | Result |
 |---|---|---|
@@ -158,7 +158,7 @@ The sign-off's notes name these limits of its checks.
 
 ## Status
 
-Release 2.1 is signed off as commit 451b4f4: a plain `make signoff` on a clean checkout of that commit rebuilt layout run 13 from the RTL to the GDS, byte for byte, and gave SIGNOFF PASS (28 checks passed, the record among them; lock, frozen, antenna, rebuilt, levels and faults had nothing to judge) in 35 minutes on 8 threads, with 96.0 mW against the goal of 108.1 mW. Every own check passed on its layout (floorplan, utilization, four-state reset, scan shift through all 12 chains with the 85 spare flops, SLVT share, stack, drop-in, gate enables and spares), every hand-off view was read back, and the equivalence checker proved the final netlist equal to the RTL (runs/release_2_1.rst). Its record was written by `make signoff SIGNOFF_ARGS=--record` in the working tree on layout run 13 and committed in 451b4f4. `signoff run --release` on the same layout gave SIGNOFF PASS (28 checks passed, the record within its bounds, 16 of 20 control mutants by the locked testbench alone). `signoff lock` gives LOCK PASS in the working tree. signoff/pending is empty.
+Release 2.1 is signed off as commit c3364ca: a plain `make signoff` on a clean checkout of that commit rebuilt layout run 13 from the RTL to the GDS, byte for byte, and gave SIGNOFF PASS (28 checks passed, the record among them; lock, frozen, antenna, rebuilt, levels and faults had nothing to judge) in 28 minutes on 8 threads, with 96.0 mW against the goal of 108.1 mW. Every own check passed on its layout (floorplan, utilization, four-state reset, scan shift through all 12 chains with the 85 spare flops, SLVT share, stack, drop-in, gate enables and spares), every hand-off view was read back, and the equivalence checker proved the final netlist equal to the RTL (runs/release_2_1.rst). Its record was written by `make signoff SIGNOFF_ARGS=--record` in the working tree on layout run 13 and committed in 451b4f4, whose own plain `make signoff` on a clean checkout passed the same way. Commit c3364ca adds to it the documents, the unit testbenches in the simulator and the spare check in CI, and drops an unused variable from the spare script. `signoff run --release` on the layout of 451b4f4 gave SIGNOFF PASS (28 checks passed, the record within its bounds, 16 of 20 control mutants by the locked testbench alone). `signoff lock` gives LOCK PASS in the working tree. signoff/pending is empty.
 
 Closed in release 2.1: release 2.0 named by a commit whose plain `make signoff` passes, and every release named by commit; the spare islands by the plan (flow/spares.tcl, flow/spare_mix.tsv; runs/spares.rst), created after global placement, legalized and held, with the spare flops as tree sinks on the core chains; the spare check with its bad inputs (`make check-spares`, `make check-spares-faults`); the scan shift, scan chain table, SLVT, utilization and gate-enable checks and the hold report counting spares by name; CI's flow and floorplan checks passing on the placed database with the spares in it; `reg_rdata` specified while `reg_ack` is low (doc/interface.rst, Register port) and tested at every edge of `clk_reg` by the register port testbench, which catches the former survivor 97 (`make regport`, `make regport-faults`); the layout at the outline, pins, grid, memory branch and routing settings of release 2.0; drop-in, views and read-back; the island table in the integration notes; design review items T1 to T5 with their tests and runs; the records.
 
