@@ -167,7 +167,7 @@ Open in release 2.1:
 - Three mutants survive the sign-off's mutant check, within its bars: 91, 92 and 100, as in release 2.0. A run with `--release` counts the locked testbench alone, and there 97 survives too (16 of 20).
 - Hold at FF is met by 1.5 ps, on a scan link between two gated banks without a hold cell (runs/release_2_1.rst). The hold buffers moved by class against release 2.0 (3,413 against 3,537: scan 1,944 against 2,233, other 531 against 407), and the cause of each shift was not traced path by path. Restitching the chains stays out, as T2 and T3 of the design review decided.
 - The cells at the ends of the 84 um north channels lie up to 42 um from an island. One island a channel is the plan, and the figure is reported, not judged.
-- The spare check reads the DEF, which does not carry dont_touch, so it does not check it. It judges a legalized DEF: on the globally placed database, cells still lie on the memories, so CI does not run it and `make signoff` runs it on the final DEF.
+- The spare check reads the DEF, which does not carry dont_touch, so it does not check it. It judges a legalized DEF, because on the globally placed database cells still lie on the memories, so CI runs it after the CI flow's detailed placement (`make ci-spares`) and `make signoff` runs it on the final DEF.
 - No metal-only fix was tried on the spares, so their reach is known by distance, not by a routed change.
 - The power and IR figures rest on typical-only memory views and are estimates. DRC ran on a fifth of the die's windows and LVS traced metal to pins without extracting devices.
 - The load-duty measurement of the power analysis and the toggle coverage run in Verilator directly, as the sign-off's bench does, and the simulator wrote the load duty's coverage without counts (tools/README.rst). The unit testbenches and the register port testbench run in the simulator. The items of release 2.0 below on gating and on the four-state reset check hold for release 2.1.
@@ -216,7 +216,7 @@ Open in release 1.1:
 
 ## Build and test
 
-The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the equivalence of that netlist with the RTL, the early sign-off on the placed design, the floorplan and scan check, the drop-in check on the placed design, the gate-enable check, the four unit testbenches, the toggle coverage, and the register port testbench with its bad input. The mutant and coverage checks count the register port testbench as an extra bench. It leaves out the layout, gate simulation and final equivalence, which `make signoff` runs. It took 22 minutes on 4 threads on a clean checkout of commit 6e0792c with an empty HOME, beside a sign-off run on 8 threads, against the 20 minutes aimed at, and 14 minutes on commit 222c281 with the machine to itself.
+The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the equivalence of that netlist with the RTL, the early sign-off on the placed design, the floorplan and scan check, the drop-in check on the placed design, the spare check after detailed placement, the gate-enable check, the four unit testbenches, the toggle coverage, and the register port testbench with its bad input. The mutant and coverage checks count the register port testbench as an extra bench. It leaves out the layout, gate simulation and final equivalence, which `make signoff` runs. It took 22 minutes on 4 threads on a clean checkout of commit 6e0792c with an empty HOME, beside a sign-off run on 8 threads, against the 20 minutes aimed at, and 14 minutes on commit 222c281 with the machine to itself.
 
 | Target | What it does |
 |---|---|
