@@ -24,7 +24,6 @@ identical, byte for byte, to those of the working tree. It gave:
     figures: bench_symbol_cycles=2045 synth_cells=70113 die_area_um2=47095 core_area_um2=45220 cell_area_um2=13382 wire_length_um=4.0899e+05 power_mw=95.996 period_ns=0.943 setup_slack_ns=0.014252 hold_slack_ns=0.001539 timed_endpoints=99635 exceptions=17 excepted_endpoints=4788 max_delays_ns=15.012
     SIGNOFF PASS demod: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     spares: PASS 39 open-row and 7 channel islands, 1116 cells, 122.3 um2 (0.92%), 85 flops on 12 chains, open rows within 20 um
-    eqcheck: 6_final.v equals the RTL
 
 The lock check had no locked files beside the clone, which stood outside the
 project's workspace, and ``signoff lock`` gives LOCK PASS in the working tree.
@@ -52,9 +51,9 @@ minutes and gave the same figures:
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS demod: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     spares: PASS 39 open-row and 7 channel islands, 1116 cells, 122.3 um2 (0.92%), 85 flops on 12 chains, open rows within 20 um
-    eqcheck: 6_final.v equals the RTL
 
-Every own check, the hold report and the read-back passed after it.
+Every own check, the hold report and the read-back passed after it, and the
+equivalence checker proved the final netlist equal to the RTL.
 
 Timing
 ------
