@@ -369,7 +369,7 @@ eco-name:
 # the copy with the patches applied; every committed case must come out of the patched model unchanged
 eco-source: eco-name
 	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb model tests design.json $(ECO_SOURCE)/
+	cp -r rtl tb model tests doc design.json $(ECO_SOURCE)/
 	for patch in $(ECO_PATCHES); do \
 	  patch -p1 -F0 --forward --no-backup-if-mismatch -s -d $(ECO_SOURCE) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
@@ -411,6 +411,43 @@ eco-apply: eco-difference flow/eco_patch.tcl
 	  $(ROUTER_RUN) $(FLOW_THREADS) flow/eco_patch.tcl > $(ECO_LOGS_DIR)/eco_patch.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS_DIR)/eco_patch.log; exit 1; }
 	grep '^eco' $(ECO_LOGS_DIR)/eco_patch.log
+	$(ORFS) FLOW_VARIANT=$(ECO_NAME) do-6_final.sdc do-6_report do-gds
+	$(PYTHON_EXE) flow/gds_pins.py $(KIT)/KLayout/asap7.lyt $(ECO_RESULTS_DIR)/6_1_merged.gds \
+	  $(ECO_RESULTS_DIR)/6_final.gds
+
+# Metal-only fix on the routed database: the map moves pins onto spares, a scratch session routes
+# the changed nets with every other wire held, their wiring is spliced into the patched database,
+# and the final report and the GDS follow as the variant ECO_NAME. Nothing is placed or resized.
+ECO_MAP = eco/$(ECO_NAME)/map.tsv
+ECO_TOP_LAYER ?= M4
+ECO_STEP = $(ROUTER_RUN) $(FLOW_THREADS)
+
+.PHONY: eco-map eco-map-check eco-spares
+
+eco-map: eco-name
+	python3 eco/map_table.py eco/$(ECO_NAME)/edits.tsv $(RESULTS)/6_final.def $(ECO_MAP) --lef $(CELL_LEFS)
+
+# the committed map against one written anew from the routed release
+eco-map-check: eco-name
+	mkdir -p $(ECO_DIR)
+	python3 eco/map_table.py eco/$(ECO_NAME)/edits.tsv $(RESULTS)/6_final.def $(ECO_DIR)/map.tsv --lef $(CELL_LEFS)
+	diff $(ECO_MAP) $(ECO_DIR)/map.tsv
+
+eco-spares: eco-map-check flow/eco_map.tcl flow/eco_route.tcl flow/eco_wires.py flow/eco_splice.tcl
+	test -f $(RESULTS)/6_final.gds || { echo "eco-spares: no release layout; run make gds first"; exit 1; }
+	rm -rf $(ECO_RESULTS_DIR) $(ECO_LOGS_DIR) $(ECO_REPORTS_DIR)
+	mkdir -p $(ECO_RESULTS_DIR) $(ECO_LOGS_DIR) $(ECO_REPORTS_DIR)
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS_DIR)/
+	set -e; export SOURCE_DIR=$(RESULTS) RESULTS_DIR=$(ECO_RESULTS_DIR) REPORTS_DIR=$(ECO_REPORTS_DIR) \
+	  ECO_MAP=$(ECO_MAP) ECO_TOP_LAYER=$(ECO_TOP_LAYER); \
+	for step in map route; do \
+	  $(ECO_STEP) flow/eco_$$step.tcl > $(ECO_LOGS_DIR)/eco_$$step.log 2>&1 || { tail -20 $(ECO_LOGS_DIR)/eco_$$step.log; exit 1; }; \
+	  grep '^eco' $(ECO_LOGS_DIR)/eco_$$step.log; \
+	done; \
+	python3 flow/eco_wires.py $(ECO_RESULTS_DIR)/eco_2_route.def $(ECO_MAP) $(ECO_RESULTS_DIR)/eco_wires.tcl; \
+	$(ECO_STEP) flow/eco_splice.tcl > $(ECO_LOGS_DIR)/eco_splice.log 2>&1 || { tail -20 $(ECO_LOGS_DIR)/eco_splice.log; exit 1; }; \
+	grep '^eco' $(ECO_LOGS_DIR)/eco_splice.log
+	cp $(ECO_RESULTS_DIR)/eco_3_splice.odb $(ECO_RESULTS_DIR)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_NAME) do-6_final.sdc do-6_report do-gds
 	$(PYTHON_EXE) flow/gds_pins.py $(KIT)/KLayout/asap7.lyt $(ECO_RESULTS_DIR)/6_1_merged.gds \
 	  $(ECO_RESULTS_DIR)/6_final.gds

@@ -1,0 +1,59 @@
+# usage: RESULTS_DIR=FOLDER REPORTS_DIR=FOLDER ECO_MAP=FILE router flow/eco_splice.tcl, from the project root
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+read_db $results/eco_1_map.odb
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+source $results/eco_wires.tcl
+
+# the scratch route's paths, encoded as the DEF reader does
+set encoder [odb::dbWireEncoder]
+dict for {name paths} $eco_wires {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    error "eco splice: net $name still has a wire"
+  }
+  $encoder begin [odb::dbWire_create $net]
+  foreach path $paths {
+    $encoder newPath [$tech findLayer [lindex $path 0]] ROUTED
+    foreach item [lrange $path 1 end] {
+      switch [lindex $item 0] {
+        p { $encoder addPoint [lindex $item 1] [lindex $item 2] }
+        v { $encoder addTechVia [$tech findVia [lindex $item 1]] }
+        r { $encoder addRect {*}[lrange $item 1 4] }
+      }
+    }
+  }
+  $encoder end
+}
+
+# the router's own check inside the box of the changed nets, grown by a micron
+set micron [$block getDbUnitsPerMicron]
+set box {}
+dict for {name paths} $eco_wires {
+  set wire_box [[[$block findNet $name] getWire] getBBox]
+  foreach {index value} [list 0 [$wire_box xMin] 1 [$wire_box yMin] 2 [$wire_box xMax] 3 [$wire_box yMax]] {
+    if {[llength $box] < 4} {
+      lappend box $value
+    } elseif {$index < 2} {
+      lset box $index [expr {min([lindex $box $index], $value)}]
+    } else {
+      lset box $index [expr {max([lindex $box $index], $value)}]
+    }
+  }
+}
+set box [list [expr {[lindex $box 0] - $micron}] [expr {[lindex $box 1] - $micron}] \
+  [expr {[lindex $box 2] + $micron}] [expr {[lindex $box 3] + $micron}]]
+drt::check_drc -box $box -output_file $reports/eco_drc.rpt
+set report [open $reports/eco_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $report]]
+close $report
+utl::report "eco splice: [dict size $eco_wires] nets spliced, $violations violations in the box\
+  [lmap value $box {format %.3f [expr {double($value) / $micron}]}] um"
+if {$violations > 0} {
+  error "eco splice: the router's check finds $violations violations around the changed nets"
+}
+
+write_db $results/eco_3_splice.odb
+write_def $results/eco_3_splice.def
