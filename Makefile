@@ -345,8 +345,22 @@ signoff: views
 	mkdir -p build/signoff && rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/demod.toml -D variant=$(VARIANT) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k check-floorplan checks hold-report readback equivalence-final \
+	  CHECK_LAYOUT="release layout, variant $(VARIANT)" \
 	  CHECK_NETLIST=$(ORFS_WORK)/results/asap7/demod/$(VARIANT)/6_final.v \
 	  CHECK_GDS=$(ORFS_WORK)/results/asap7/demod/$(VARIANT)/6_final.gds || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory signoff-fix || touch $(SIGNOFF_FAILED)
+	test ! -f $(SIGNOFF_FAILED)
+
+# The metal-only fix on the release layout: the patched sources synthesized and compared, the ECO
+# stage, the sign-off command with the fix's configuration, and the own checks on the fix's layout,
+# design and sources.
+SIGNOFF_FIX ?= read_clear
+
+signoff-fix:
+	mkdir -p build/signoff
+	$(MAKE) --no-print-directory eco-difference eco-spares ECO_NAME=$(SIGNOFF_FIX)
+	signoff run signoff/demod_$(SIGNOFF_FIX).toml $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -k fix-checks ECO_NAME=$(SIGNOFF_FIX) || touch $(SIGNOFF_FAILED)
 	test ! -f $(SIGNOFF_FAILED)
 
 # Functional ECO on the routed database: the patches in eco/NAME apply to a copy of the sources,
@@ -451,6 +465,40 @@ eco-spares: eco-map-check flow/eco_map.tcl flow/eco_route.tcl flow/eco_wires.py 
 	$(ORFS) FLOW_VARIANT=$(ECO_NAME) do-6_final.sdc do-6_report do-gds
 	$(PYTHON_EXE) flow/gds_pins.py $(KIT)/KLayout/asap7.lyt $(ECO_RESULTS_DIR)/6_1_merged.gds \
 	  $(ECO_RESULTS_DIR)/6_final.gds
+
+# The own checks on a fix's layout, its design description and its patched sources, with the scan
+# chains and floorplan of the release, which the fix keeps. The equivalence proof takes the fix's
+# netlist against the patched RTL from the fix's synthesis.
+FIX_CHECKS = CHECK_LAYOUT="fix $(ECO_NAME)" CHECK_RESULTS=$(ECO_RESULTS_DIR) CHECK_DESIGN=$(ECO_DIR)/design.json \
+  CHECK_NETLIST=$(ECO_RESULTS_DIR)/6_final.v CHECK_GDS=$(ECO_RESULTS_DIR)/6_final.gds \
+  CHECK_CHAINS=$(RESULTS)/scan_chains.txt CHECK_FLOORPLAN=$(RESULTS)/2_floorplan.def \
+  SPARES_DEF=$(ECO_RESULTS_DIR)/6_final.def SPARES_MAP=$(ECO_MAP) \
+  MASK_BASE_GDS=$(RESULTS)/6_final.gds MASK_GDS=$(ECO_RESULTS_DIR)/6_final.gds MASK_REPORT=$(ECO_REPORTS_DIR)/mask_layers.rpt
+
+.PHONY: fix-checks fix-equivalence fix-spare-table fix-regport fix-regport-faults signoff-fix
+
+fix-checks: eco-name
+	$(MAKE) --no-print-directory -k checks check-mask-layers fix-equivalence fix-spare-table fix-regport $(FIX_CHECKS)
+
+fix-equivalence: eco-name
+	@echo "fix-equivalence, fix $(ECO_NAME): $(ECO_RESULTS_DIR)/6_final.v against the sources of $(ECO_DIR)/design.json"
+	files="$$($(DESIGN_FILES) $(ECO_DIR)/design.json)" && test -n "$$files" && \
+	$(EQUIVALENCE_CHECK) $(ECO_RESULTS_DIR)/6_final.v $(ECO_DIR)/equivalence_final $(THREADS) $(ECO_SYNTH)/stages $$files
+
+# the spare islands left after the fix, from its final DEF: commit doc/spare_islands_NAME.rst
+fix-spare-table: eco-name
+	python3 flow/spare_table.py $(ECO_RESULTS_DIR)/6_final.def $(RESULTS)/scan_chains.txt flow/spare_mix.tsv \
+	  doc/spare_islands_$(ECO_NAME).rst
+
+# the patched register port testbench on the patched sources, and on the release's, which it must fail
+fix-regport: eco-name
+	$(MAKE) --no-print-directory regport REGPORT_RTL=$(ECO_SOURCE)/rtl \
+	  REGPORT_BENCH=$(ECO_SOURCE)/tests/regport/regport_tb.sv REGPORT_WORK=$(ECO_DIR)/regport
+
+fix-regport-faults: eco-name
+	checks/expect_fail.sh $(ECO_DIR)/regport_release.log "while reg_ack is low" \
+	  $(MAKE) --no-print-directory regport REGPORT_BENCH=$(ECO_SOURCE)/tests/regport/regport_tb.sv \
+	  REGPORT_WORK=$(ECO_DIR)/regport_release
 
 # the [frozen] table of the ECO's own sign-off configuration, from the cells that it removed and added
 eco-frozen-table: eco-name

@@ -1,5 +1,6 @@
 # the project's own checks beside the sign-off command
 CHECK_RESULTS ?= build/flow/orfs/results/asap7/demod/base
+CHECK_LAYOUT ?= release layout
 CHECK_KIT ?= build/kit/asap7
 CHECK_DESIGN ?= design.json
 CHECK_NETLIST ?= $(CHECK_RESULTS)/6_final.v
@@ -24,24 +25,31 @@ checks: check-utilization check-reset check-scan check-slvt check-stack check-dr
 FROZEN_AREA := $(shell sed -n 's/^set frozen_area //p' flow/die.tcl)
 
 check-utilization:
+	@echo "check-utilization, $(CHECK_LAYOUT): floorplan $(CHECK_FLOORPLAN)"
 	python3 checks/utilization.py $(CHECK_FLOORPLAN) $(CHECK_LEFS) --frozen-area $(FROZEN_AREA)
 
 check-reset:
+	@echo "check-reset, $(CHECK_LAYOUT): sources of $(CHECK_DESIGN)"
 	python3 checks/reset_x.py $(CHECK_DESIGN) --work build/checks/reset
 
 check-scan:
+	@echo "check-scan, $(CHECK_LAYOUT): $(CHECK_NETLIST), chains $(CHECK_CHAINS)"
 	python3 checks/scan_shift.py $(CHECK_NETLIST) $(CHECK_CHAINS) --work build/checks/scan
 
 check-slvt:
+	@echo "check-slvt, $(CHECK_LAYOUT): $(CHECK_NETLIST)"
 	python3 checks/slvt_share.py $(CHECK_NETLIST)
 
 check-stack:
+	@echo "check-stack, $(CHECK_LAYOUT): $(CHECK_GDS)"
 	$(KLAYOUT_PYTHON) checks/metal_stack.py $(CHECK_GDS) $(CHECK_LAYERS)
 
 check-dropin:
+	@echo "check-dropin, $(CHECK_LAYOUT): $(CHECK_RESULTS)/6_final.def, design $(CHECK_DESIGN)"
 	python3 checks/dropin.py $(CHECK_RESULTS)/6_final.def $(DROPIN_TABLE) --design $(CHECK_DESIGN)
 
 check-gate-enables:
+	@echo "check-gate-enables, $(CHECK_LAYOUT): sources of $(CHECK_DESIGN)"
 	python3 checks/gate_enables.py $(CHECK_DESIGN) --work build/checks/gate_enables
 
 # Spare islands against the mix table and the flow's don't-use list. Their area is measured against
@@ -53,6 +61,7 @@ SPARES = python3 checks/spares.py --mix flow/spare_mix.tsv --config flow/config.
 SPARE_FAULTS := $(FAULT_WORK)/spares
 
 check-spares:
+	@echo "check-spares, $(CHECK_LAYOUT): $(SPARES_DEF)"
 	$(SPARES) $(SPARES_DEF) $(CHECK_LEFS)
 
 # the check on copies of a passing DEF, each with one fault, which it must fail

@@ -1,6 +1,8 @@
-# register port testbench on the whole block, with the sources taken from REGPORT_RTL
+# register port testbench on the whole block, with the sources taken from REGPORT_RTL and the bench
+# from REGPORT_BENCH
 REGPORT_RTL ?= rtl
 REGPORT_WORK ?= build/regport/unit
+REGPORT_BENCH ?= tests/regport/regport_tb.sv
 REGPORT_FAULTS := build/regport/faults
 
 # The kit's memory models OR a write into the old word. They serve here, since no run writes a memory.
@@ -14,7 +16,7 @@ REGPORT_SOURCES = $(patsubst rtl/%,$(REGPORT_RTL)/%,$(shell python3 -c \
 regport:
 	@test -n "$(FLOW_HOME)" || { echo "regport: FLOW_HOME is not set, so the memory models cannot be found"; exit 1; }
 	rm -rf $(REGPORT_WORK) && mkdir -p $(REGPORT_WORK)
-	printf '%s\n' $(REGPORT_MODELS) $(REGPORT_SOURCES) tests/regport/regport_tb.sv > $(REGPORT_WORK)/files.f
+	printf '%s\n' $(REGPORT_MODELS) $(REGPORT_SOURCES) $(REGPORT_BENCH) > $(REGPORT_WORK)/files.f
 	tools/simulate.sh $(REGPORT_WORK) regport_tb $(REGPORT_WORK)/files.f +period_ns=0.943; status=$$?; \
 	  grep -v '^- ' $(REGPORT_WORK)/simulation.log | tail -5; \
 	  test $$status -eq 0 && grep -qx 'BENCH PASS' $(REGPORT_WORK)/simulation.log \
