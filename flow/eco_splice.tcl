@@ -1,11 +1,16 @@
-# usage: RESULTS_DIR=FOLDER REPORTS_DIR=FOLDER ECO_MAP=FILE router flow/eco_splice.tcl, from the project root
+# usage: RESULTS_DIR=FOLDER REPORTS_DIR=FOLDER ECO_MAP=FILE [ECO_WIRES=FILE] router flow/eco_splice.tcl
+# With ECO_WIRES, other wiring is spliced and checked, and nothing is written.
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
 read_db $results/eco_1_map.odb
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
-source $results/eco_wires.tcl
+if {[info exists ::env(ECO_WIRES)]} {
+  source $::env(ECO_WIRES)
+} else {
+  source $results/eco_wires.tcl
+}
 
 # the scratch route's paths, encoded as the DEF reader does
 set encoder [odb::dbWireEncoder]
@@ -54,6 +59,12 @@ utl::report "eco splice: [dict size $eco_wires] nets spliced, $violations violat
 if {$violations > 0} {
   error "eco splice: the router's check finds $violations violations around the changed nets"
 }
+set faults [check_wiring]
+if {$faults > 0} {
+  error "eco splice: $faults opens, dead ends or rings in the wiring"
+}
 
-write_db $results/eco_3_splice.odb
-write_def $results/eco_3_splice.def
+if {![info exists ::env(ECO_WIRES)]} {
+  write_db $results/eco_3_splice.odb
+  write_def $results/eco_3_splice.def
+}
