@@ -491,15 +491,28 @@ FIX_CHECKS = CHECK_LAYOUT="fix $(ECO_NAME)" CHECK_RESULTS=$(ECO_RESULTS_DIR) CHE
   SPARES_DEF=$(ECO_RESULTS_DIR)/6_final.def SPARES_MAP=$(ECO_MAP) \
   MASK_BASE_GDS=$(RESULTS)/6_final.gds MASK_GDS=$(ECO_RESULTS_DIR)/6_final.gds MASK_REPORT=$(ECO_REPORTS_DIR)/mask_layers.rpt
 
-.PHONY: fix-checks fix-equivalence fix-spare-table fix-regport fix-regport-faults signoff-fix
+.PHONY: fix-checks fix-equivalence fix-spare-table fix-regport fix-regport-faults fix-clock-report signoff-fix
 
 fix-checks: eco-name
-	$(MAKE) --no-print-directory -k checks check-mask-layers fix-equivalence fix-spare-table fix-regport $(FIX_CHECKS)
+	$(MAKE) --no-print-directory -k checks check-mask-layers fix-equivalence fix-spare-table fix-regport fix-clock-report \
+	  $(FIX_CHECKS)
 
 fix-equivalence: eco-name
 	@echo "fix-equivalence, fix $(ECO_NAME): $(ECO_RESULTS_DIR)/6_final.v against the sources of $(ECO_DIR)/design.json"
 	files="$$($(DESIGN_FILES) $(ECO_DIR)/design.json)" && test -n "$$files" && \
 	$(EQUIVALENCE_CHECK) $(ECO_RESULTS_DIR)/6_final.v $(ECO_DIR)/equivalence_final $(THREADS) $(ECO_SYNTH)/stages $$files
+
+# clk_reg at the read gate and the read bank, release and fix side by side at each corner
+fix-clock-report: eco-name
+	mkdir -p $(ECO_REPORTS_DIR)
+	for corner in SS TT FF; do \
+	  for layout in $(RESULTS) $(ECO_RESULTS_DIR); do \
+	    CORNER=$$corner ODB=$$layout/6_final.odb SPEF=$$layout/6_final.spef $(ROUTER_RUN) $(THREADS) flow/read_clock.tcl \
+	      > $(ECO_REPORTS_DIR)/read_clock.log 2>&1 || { tail -5 $(ECO_REPORTS_DIR)/read_clock.log; exit 1; }; \
+	    sed -n "s|^read_clock |$$(basename $$layout) |p" $(ECO_REPORTS_DIR)/read_clock.log; \
+	  done; \
+	done > $(ECO_REPORTS_DIR)/read_clock.rpt
+	cat $(ECO_REPORTS_DIR)/read_clock.rpt
 
 # the spare islands left after the fix, from its final DEF: commit doc/spare_islands_NAME.rst
 fix-spare-table: eco-name
