@@ -250,10 +250,14 @@ coverage-toggles-faults:
 
 # CI: sign-off of the sources, the flow through global placement with its checks, the netlist
 # against the RTL, the early sign-off, the floorplan and drop-in checks on the placed design, the
-# spare check after legalization, the gate enables, the unit testbenches, toggle coverage, and the
-# register port testbench with its bad input
+# spare check after legalization, the gate enables, the unit testbenches, toggle coverage, the
+# register port testbench with its bad input, and the fix's testbench on its patched sources
 ci: ci-signoff ci-flow equivalence early check-floorplan ci-dropin ci-spares check-gate-enables unit \
-  coverage-toggles regport regport-faults
+  coverage-toggles regport regport-faults ci-fix
+
+# the fix's patched sources, and its register port testbench on them and on the release's sources
+ci-fix:
+	$(MAKE) --no-print-directory eco-source fix-regport fix-regport-faults ECO_NAME=read_clear
 
 # die, pins, supply pins and memories are all fixed by the end of placement
 ci-dropin:
