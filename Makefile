@@ -471,19 +471,23 @@ eco-spares: eco-map-check flow/eco_map.tcl flow/eco_route.tcl flow/eco_wires.py 
 	  $(ECO_RESULTS_DIR)/6_final.gds
 
 # the ECO stage's own checks on bad inputs, which they must fail: a map row that names the wrong net,
-# and spliced wiring that shorts a changed net to the read bank's clock
+# spliced wiring that shorts a changed net to the read bank's clock, and wiring beside the access
+# gate's clock inside its rule's spacing
 ECO_FAULTS = $(ECO_DIR)/faults
 
 .PHONY: eco-faults
 
 eco-faults: eco-name
 	test -f $(ECO_RESULTS_DIR)/eco_wires.tcl || { echo "eco-faults: no ECO stage results; run make eco-spares first"; exit 1; }
-	rm -rf $(ECO_FAULTS) && mkdir -p $(ECO_FAULTS)
+	rm -rf $(ECO_FAULTS) && mkdir -p $(ECO_FAULTS)/beside
 	python3 tests/cases/eco_faults/damage.py $(ECO_MAP) $(ECO_RESULTS_DIR)/eco_wires.tcl $(RESULTS)/6_final.def $(ECO_FAULTS)
 	checks/expect_fail.sh $(ECO_FAULTS)/map.log "is on" \
 	  env SOURCE_DIR=$(RESULTS) RESULTS_DIR=$(ECO_FAULTS) ECO_MAP=$(ECO_FAULTS)/map.tsv $(ECO_STEP) flow/eco_map.tcl
-	checks/expect_fail.sh $(ECO_FAULTS)/splice.log "violations around the changed nets" \
+	checks/expect_fail.sh $(ECO_FAULTS)/splice.log "eco splice: the router's check finds" \
 	  env RESULTS_DIR=$(ECO_RESULTS_DIR) REPORTS_DIR=$(ECO_FAULTS) ECO_MAP=$(ECO_MAP) ECO_WIRES=$(ECO_FAULTS)/short.tcl \
+	  $(ECO_STEP) flow/eco_splice.tcl
+	checks/expect_fail.sh $(ECO_FAULTS)/beside.log "within 36 of u_regport._076_" \
+	  env RESULTS_DIR=$(ECO_RESULTS_DIR) REPORTS_DIR=$(ECO_FAULTS)/beside ECO_MAP=$(ECO_MAP) ECO_WIRES=$(ECO_FAULTS)/beside.tcl \
 	  $(ECO_STEP) flow/eco_splice.tcl
 
 # The own checks on a fix's layout, its design description and its patched sources, with the scan

@@ -57,11 +57,60 @@ close $report
 utl::report "eco splice: [dict size $eco_wires] nets spliced, $violations violations in the box\
   [lmap value $box {format %.3f [expr {double($value) / $micron}]}] um"
 if {$violations > 0} {
-  error "eco splice: the router's check finds $violations violations around the changed nets"
+  utl::report "eco splice: the router's check finds $violations violations around the changed nets"
+}
+
+# metal of the changed nets against the extra spacing of the clock nets' non-default rule, which
+# the check above does not count
+set itr [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+set segments {}
+dict for {name paths} $eco_wires {
+  $itr begin [[$block findNet $name] getWire]
+  while {[$itr next $shape]} {
+    if {![$shape isVia]} {
+      lappend segments [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+}
+lassign $box box_x1 box_y1 box_x2 box_y2
+set crowded 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  set wire [$net getWire]
+  if {$rule eq "NULL" || $wire eq "NULL" || [dict exists $eco_wires [$net getName]]} {
+    continue
+  }
+  set area [$wire getBBox]
+  if {[$area xMax] < $box_x1 || [$area xMin] > $box_x2 || [$area yMax] < $box_y1 || [$area yMin] > $box_y2} {
+    continue
+  }
+  $itr begin $wire
+  while {[$itr next $shape]} {
+    if {[$shape isVia] || [$rule getLayerRule [$shape getTechLayer]] eq "NULL"} {
+      continue
+    }
+    set layer [[$shape getTechLayer] getName]
+    set spacing [[$rule getLayerRule [$shape getTechLayer]] getSpacing]
+    foreach segment $segments {
+      lassign $segment other x1 y1 x2 y2
+      if {$other ne $layer} {
+        continue
+      }
+      set dx [expr {max(0, max($x1 - [$shape xMax], [$shape xMin] - $x2))}]
+      set dy [expr {max(0, max($y1 - [$shape yMax], [$shape yMin] - $y2))}]
+      if {hypot($dx, $dy) < $spacing} {
+        incr crowded
+        utl::report "eco splice: changed wire $segment within $spacing of [$net getName]"
+      }
+    }
+  }
 }
 set faults [check_wiring]
-if {$faults > 0} {
-  error "eco splice: $faults opens, dead ends or rings in the wiring"
+utl::report "eco splice: $crowded changed wires inside a non-default rule's spacing, $faults wiring faults"
+if {$violations > 0 || $crowded > 0 || $faults > 0} {
+  error "eco splice: $violations violations around the changed nets, $crowded wires too near a clock net,\
+    $faults opens, dead ends or rings"
 }
 
 if {![info exists ::env(ECO_WIRES)]} {

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Bad inputs for the metal-only ECO stage: a map whose first moved pin names another changed net, and
-spliced wiring in which a changed net also covers a wire of the read bank's clock.
+"""Bad inputs for the metal-only ECO stage: a map whose first moved pin names another changed net,
+spliced wiring in which a changed net also covers a wire of the read bank's clock, and wiring that
+runs beside the access gate's clock inside the spacing of its non-default rule.
 
 usage: damage.py MAP.tsv WIRES.tcl ROUTED.def FOLDER
 """
@@ -25,28 +26,38 @@ else:
     sys.exit("damage: no move row in the map")
 (folder / "map.tsv").write_text("\n".join(lines))
 
-# the first M2 segment of the clock net, added to the first changed net's wiring
-segment = None
-inside = False
-with open(def_file) as handle:
-    for line in handle:
-        if line.startswith("    - u_regport._077_ "):
-            inside = True
-        if inside:
-            match = re.search(r"(?:ROUTED|NEW) M2 \( (\d+) (\d+) \) \( (\d+|\*) (\d+|\*) \)", line)
-            if match:
-                x1, y1, x2, y2 = match.groups()
-                segment = (x1, y1, x1 if x2 == "*" else x2, y1 if y2 == "*" else y2)
-                break
-            if line.rstrip().endswith(";"):
-                break
-if segment is None:
-    sys.exit("damage: no M2 segment of u_regport._077_ in the DEF")
-wires = open(wires_file).read()
-match = re.search(r"dict set eco_wires \{(\S+)\} \{\n", wires)
-if not match:
-    sys.exit("damage: no wiring in the splice file")
-extra = "  {M2 {p %s %s} {p %s %s}}\n" % segment
-wires = wires[:match.end()] + extra + wires[match.end():]
-(folder / "short.tcl").write_text(wires)
-print(f"damage: map row moved off its net, {match.group(1)} given the clock wire {segment}")
+
+def first_segment(net, layer):
+    inside = False
+    with open(def_file) as handle:
+        for line in handle:
+            if line.startswith(f"    - {net} "):
+                inside = True
+            if inside:
+                match = re.search(rf"(?:ROUTED|NEW) {layer} \( (\d+) (\d+) \) \( (\d+|\*) (\d+|\*) \)", line)
+                if match:
+                    x1, y1, x2, y2 = match.groups()
+                    return int(x1), int(y1), int(x1 if x2 == "*" else x2), int(y1 if y2 == "*" else y2)
+                if line.rstrip().endswith(";"):
+                    break
+    sys.exit(f"damage: no {layer} segment of {net} in the DEF")
+
+
+def add_path(path, name):
+    wires = open(wires_file).read()
+    match = re.search(r"dict set eco_wires \{(\S+)\} \{\n", wires)
+    if not match:
+        sys.exit("damage: no wiring in the splice file")
+    (folder / name).write_text(wires[:match.end()] + path + wires[match.end():])
+    return match.group(1)
+
+
+# a segment of the read bank's clock, added to the first changed net's wiring
+segment = first_segment("u_regport._077_", "M2")
+net = add_path("  {M2 {p %d %d} {p %d %d}}\n" % segment, "short.tcl")
+
+# the access gate's clock, whose root rule keeps 36 nm on M3: a copy 38 nm to its side is clear of
+# it by 20 nm
+x1, y1, x2, y2 = first_segment("u_regport._076_", "M3")
+add_path("  {M3 {p %d %d} {p %d %d}}\n" % (x1 + 38, y1, x2 + 38, y2), "beside.tcl")
+print(f"damage: map row moved off its net, {net} given a clock wire and one beside a rule's clock wire")
