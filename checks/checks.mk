@@ -17,7 +17,7 @@ FAULTS := tests/cases/check_faults
 FAULT_WORK := build/checks/faults
 
 .PHONY: checks check-utilization check-reset check-scan check-slvt check-stack check-dropin dropin-table \
-  check-gate-enables check-faults check-spares check-spares-faults
+  check-gate-enables check-faults check-spares check-spares-faults check-mask-layers check-mask-layers-faults
 
 checks: check-utilization check-reset check-scan check-slvt check-stack check-dropin check-gate-enables check-spares
 
@@ -59,10 +59,11 @@ SPARES_REFERENCE_AREA ?= 13288.9
 SPARES = python3 checks/spares.py --mix flow/spare_mix.tsv --config flow/config.mk \
   --reference-area $(SPARES_REFERENCE_AREA)
 SPARE_FAULTS := $(FAULT_WORK)/spares
+SPARE_MAP_CASE := tests/cases/spare_faults/eco_map.tsv
 
 check-spares:
 	@echo "check-spares, $(CHECK_LAYOUT): $(SPARES_DEF)"
-	$(SPARES) $(SPARES_DEF) $(CHECK_LEFS)
+	$(SPARES) $(SPARES_DEF) $(CHECK_LEFS) $(if $(SPARES_MAP),--map $(SPARES_MAP))
 
 # the check on copies of a passing DEF, each with one fault, which it must fail
 check-spares-faults: check-spares
@@ -82,6 +83,48 @@ check-spares-faults: check-spares
 	  $(SPARES) $(SPARE_FAULTS)/slvt.def $(CHECK_LEFS)
 	checks/expect_fail.sh $(SPARE_FAULTS)/no_spares.log "FAIL spares: no spare cells in" \
 	  $(SPARES) $(SPARE_FAULTS)/no_spares.def $(CHECK_LEFS)
+	$(SPARES) $(SPARE_FAULTS)/eco.def $(CHECK_LEFS) --map $(SPARE_MAP_CASE) > $(SPARE_FAULTS)/eco.log
+	grep -E "^(map|spares: PASS)" $(SPARE_FAULTS)/eco.log
+	checks/expect_fail.sh $(SPARE_FAULTS)/unlisted_spare.log \
+	  "FAIL map: spare_r00_inv_0 is used but not in the map: output Y is on in_valid" \
+	  $(SPARES) $(SPARE_FAULTS)/unlisted_spare.def $(CHECK_LEFS) --map $(SPARE_MAP_CASE)
+	checks/expect_fail.sh $(SPARE_FAULTS)/map_before_fix.log "FAIL map: no net eco_test_net" \
+	  $(SPARES) $(SPARES_DEF) $(CHECK_LEFS) --map $(SPARE_MAP_CASE)
+
+# Masks that a metal fix changes, from its GDS against the GDS of the release it is made on. Every
+# datatype of an allowed layer may change, and no cell or placed instance may.
+MASK_BASE_GDS ?= $(CHECK_GDS)
+MASK_GDS ?= build/flow/orfs/results/asap7/demod/read_clear/6_final.gds
+MASK_ALLOWED ?= M1 M2 M3 M4 V1 V2 V3
+MASK_REPORT ?= build/checks/mask_layers.rpt
+MASK_LAYER_MAP ?= $(CHECK_KIT)/KLayout/asap7.lyp
+MASK_LAYERS = $(KLAYOUT_PYTHON) checks/mask_layers.py --layers $(MASK_LAYER_MAP)
+MASK_FAULTS := $(FAULT_WORK)/mask
+
+check-mask-layers:
+	@echo "check-mask-layers, $(CHECK_LAYOUT): $(MASK_GDS) against $(MASK_BASE_GDS)"
+	$(MASK_LAYERS) $(MASK_BASE_GDS) $(MASK_GDS) --allow $(MASK_ALLOWED) --report $(MASK_REPORT)
+
+# copies of the base GDS, one with an allowed change, which must pass, and the others with faults
+check-mask-layers-faults:
+	rm -rf $(MASK_FAULTS)
+	$(KLAYOUT_PYTHON) tests/cases/mask_faults/make_faults.py $(MASK_BASE_GDS) $(MASK_FAULTS)
+	$(MASK_LAYERS) $(MASK_BASE_GDS) $(MASK_BASE_GDS) --allow $(MASK_ALLOWED) --report $(MASK_FAULTS)/same.rpt
+	grep -qx "changed[[:space:]]none" $(MASK_FAULTS)/same.rpt
+	$(MASK_LAYERS) $(MASK_BASE_GDS) $(MASK_FAULTS)/m3_shape.gds --allow $(MASK_ALLOWED) \
+	  --report $(MASK_FAULTS)/m3_shape.rpt
+	grep -qx "changed[[:space:]]M3:30/0" $(MASK_FAULTS)/m3_shape.rpt
+	checks/expect_fail.sh $(MASK_FAULTS)/m5_shape.log \
+	  "mask layers: FAIL M5 drawing 50/0 changed, outside the allowed layers" \
+	  $(MASK_LAYERS) $(MASK_BASE_GDS) $(MASK_FAULTS)/m5_shape.gds --allow $(MASK_ALLOWED)
+	checks/expect_fail.sh $(MASK_FAULTS)/moved_instance.log \
+	  "mask layers: FAIL instances of the top cell differ (1 removed, 1 added)" \
+	  $(MASK_LAYERS) $(MASK_BASE_GDS) $(MASK_FAULTS)/moved_instance.gds --allow $(MASK_ALLOWED)
+	checks/expect_fail.sh $(MASK_FAULTS)/truncated.log "mask layers: FAIL cannot read" \
+	  $(MASK_LAYERS) $(MASK_BASE_GDS) $(MASK_FAULTS)/truncated.gds --allow $(MASK_ALLOWED)
+	checks/expect_fail.sh $(MASK_FAULTS)/no_top.log "mask layers: FAIL no top cell" \
+	  $(MASK_LAYERS) $(MASK_BASE_GDS) $(MASK_FAULTS)/no_top.gds --allow $(MASK_ALLOWED)
+	rm -f $(MASK_FAULTS)/*.gds
 
 # The final DEF of release 1.1 is not kept in the repository, so its path must be given.
 dropin-table:

@@ -292,6 +292,58 @@ def dont_use_list(path):
     return patterns
 
 
+MAP_HEADER = ["kind", "instance", "pin", "old_net", "new_net", "island", "length_um"]
+MAP_KINDS = ("spare", "move", "new_net", "net")
+
+
+# the ECO map of a fix: one row for each moved pin, new net and changed net
+def read_map(path):
+    rows = []
+    header = None
+    pins = set()
+    for number, line in enumerate(read(path).splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if header is None:
+            if fields != MAP_HEADER:
+                raise InputError(f"{path} line {number} is not the header '{' '.join(MAP_HEADER)}'")
+            header = fields
+            continue
+        if len(fields) != len(MAP_HEADER) or any(not field or field != field.strip() for field in fields):
+            raise InputError(f"cannot parse {path} line {number}: {line[:80]}")
+        row = dict(zip(MAP_HEADER, fields))
+        row["line"] = number
+        kind = row["kind"]
+        on_pin = kind in ("spare", "move")
+        given = [row[name] != "-" for name in ("instance", "pin", "old_net", "island")]
+        if kind not in MAP_KINDS:
+            raise InputError(f"unknown kind '{kind}' in {path} line {number}")
+        if row["new_net"] == "-":
+            raise InputError(f"no new_net in {path} line {number}")
+        if given[:2] != [on_pin, on_pin] or (kind in ("new_net", "net") and given[2]) or given[3] != (kind == "spare"):
+            raise InputError(f"fields of a {kind} row out of place in {path} line {number}: {line[:80]}")
+        if kind == "move" and not given[2]:
+            raise InputError(f"no old_net in {path} line {number}")
+        if on_pin:
+            if row["length_um"] != "-":
+                raise InputError(f"a length on a {kind} row in {path} line {number}")
+            if (row["instance"], row["pin"]) in pins:
+                raise InputError(f"{row['instance']} {row['pin']} is listed twice in {path}, again on line {number}")
+            pins.add((row["instance"], row["pin"]))
+        else:
+            try:
+                float(row["length_um"])
+            except ValueError:
+                raise InputError(f"length_um '{row['length_um']}' is no number in {path} line {number}")
+        rows.append(row)
+    if header is None:
+        raise InputError(f"no header in {path}")
+    if not rows:
+        raise InputError(f"no rows in {path}")
+    return rows
+
+
 # netlist walks
 
 class Netlist:
@@ -474,6 +526,13 @@ def memory_channels(netlist, core):
     return memories, sorted(channels.values(), key=lambda item: (item[0][1], item[0][0]))
 
 
+def report(failures, group, unlisted, name, problem, whole=False):
+    if group:
+        failures[group].append(problem if whole else f"{name} {problem}")
+    else:
+        unlisted[name].append(problem)
+
+
 def inside(point, box):
     return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
 
@@ -486,11 +545,13 @@ def main():
     parser.add_argument("--config", required=True, help="flow configuration with WEAK_CELLS and DONT_USE_CELLS")
     parser.add_argument("--reference-area", type=float, required=True,
                         help="standard-cell area in um2 that the spare area is measured against")
+    parser.add_argument("--map", help="ECO map of a fix: the spare pins it uses are held to the map")
     arguments = parser.parse_args()
 
     try:
         mix = read_mix(arguments.mix)
         dont_use = dont_use_list(arguments.config)
+        eco_map = read_map(arguments.map) if arguments.map else []
         masters, sites = read_lefs(arguments.lefs)
         layout = read_def(arguments.def_file)
         for kind, entry in mix.items():
@@ -620,6 +681,55 @@ def main():
             failures["masters"].append(f"{master} ({count} spares) is a clock gate")
         print(f"master {master}: {count} spares{note}")
 
+    # map of the fix
+    mapped = {(row["instance"], row["pin"]): row for row in eco_map if row["kind"] in ("spare", "move")}
+    mapped_onto = {(instance, pin, row["new_net"]) for (instance, pin), row in mapped.items()}
+    mapped_spares = defaultdict(list)
+    for row in eco_map:
+        instance, pin, net = row["instance"], row["pin"], row["new_net"]
+        if net not in layout["nets"]:
+            failures["map"].append(f"no net {net} (line {row['line']})")
+        if row["kind"] not in ("spare", "move"):
+            continue
+        if instance not in components:
+            failures["map"].append(f"no instance {instance} (line {row['line']})")
+            continue
+        if row["kind"] == "spare" and instance not in spare_kind:
+            failures["map"].append(f"{instance} on line {row['line']} is no spare of an island")
+            continue
+        if row["kind"] == "move" and instance in spare_kind:
+            failures["map"].append(f"{instance} on line {row['line']} is a spare, listed as a move")
+            continue
+        inputs, outputs, _ = netlist.pins(instance)
+        if pin not in inputs + outputs:
+            failures["map"].append(f"{instance} ({components[instance]['master']}) has no signal pin {pin} "
+                                   f"(line {row['line']})")
+            continue
+        on = netlist.pin_nets[instance].get(pin)
+        if net in layout["nets"] and on != net:
+            failures["map"].append(f"{instance} {pin} is on {on or 'no net'}, map {net}")
+        if row["kind"] == "spare":
+            island, kind = spare_kind[instance]
+            mapped_spares[instance].append(f"{pin} {net}")
+            if row["island"] != island:
+                failures["map"].append(f"{instance} is in island {island}, map {row['island']}")
+            if pin in outputs:
+                before = "-" if kind not in ("tiehi", "tielo", "flop") else row["old_net"]
+            elif kind == "flop":
+                before = f"spare_{island}_low" if pin == "D" else row["old_net"]
+            else:
+                before = f"spare_{island}_{'high' if kind in HIGH_KINDS else 'low'}"
+            if row["old_net"] != before:
+                failures["map"].append(f"{instance} {pin} was on {before}, map {row['old_net']}")
+    if arguments.map:
+        print()
+        counts = Counter(row["kind"] for row in eco_map)
+        print(f"map {arguments.map}: {counts['spare']} spare pins, spares in use: {len(mapped_spares)}, "
+              f"{counts['move']} moved pins, {counts['new_net']} new nets, {counts['net']} changed nets")
+        for instance in sorted(mapped_spares):
+            print(f"map: {instance} {components[instance]['master']}: {', '.join(mapped_spares[instance])}")
+    unlisted = defaultdict(list)
+
     # tie nets
     high_low = {}
     for island in island_kind:
@@ -642,7 +752,7 @@ def main():
             for owner, pin in layout["nets"][net]:
                 if (owner, pin) in drivers or owner == "PIN":
                     continue
-                if spare_kind.get(owner, (None,))[0] != island:
+                if spare_kind.get(owner, (None,))[0] != island and (owner, pin, net) not in mapped_onto:
                     failures["connections"].append(f"{net} also loads {owner} {pin}, not a spare of {island}")
 
     # spare pins
@@ -654,24 +764,28 @@ def main():
             failures["connections"].append(f"{name} pins {' '.join(unknown)} have no direction in the LEF")
         if kind in ("tiehi", "tielo"):
             continue
+        # With a map, a spare that it does not name at all is reported as used, once.
+        group = "connections" if not arguments.map or name in mapped_spares else None
         if kind == "flop":
             flops.append(name)
             low = high_low[(island, "low")]
-            if pins.get("D") != low:
-                failures["connections"].append(f"{name} D is on {pins.get('D', 'no net')}, not {low}")
+            if pins.get("D") != low and (name, "D") not in mapped:
+                report(failures, group, unlisted, name, f"D is on {pins.get('D', 'no net')}, not {low}")
             # The flow buffers scan_en after global placement, so SE is traced back to the port as CLK is.
             for pin, port in (("SE", "scan_en"), ("CLK", "clk_core")):
-                problem = netlist.trace_back(name, pin, port)
+                problem = netlist.trace_back(name, pin, port) if (name, pin) not in mapped else None
                 if problem:
-                    failures["connections"].append(problem)
+                    report(failures, group, unlisted, name, problem, whole=True)
             continue
         tie = high_low[(island, "high" if kind in HIGH_KINDS else "low")]
         for pin in inputs:
-            if pins.get(pin) != tie:
-                failures["connections"].append(f"{name} {pin} is on {pins.get(pin, 'no net')}, not {tie}")
+            if pins.get(pin) != tie and (name, pin) not in mapped:
+                report(failures, group, unlisted, name, f"{pin} is on {pins.get(pin, 'no net')}, not {tie}")
         for pin in outputs:
-            if pin in pins:
-                failures["connections"].append(f"{name} output {pin} is on {pins[pin]}, must be open")
+            if pin in pins and (name, pin) not in mapped:
+                report(failures, group, unlisted, name, f"output {pin} is on {pins[pin]}, must be open")
+    for name, problems in sorted(unlisted.items()):
+        failures["map"].append(f"{name} is used but not in the map: {'; '.join(problems)}")
     print()
     print(f"connections: {len(spare_kind) - len(flops)} tie and combinational spares on {len(high_low)} tie nets, "
           f"{len(flops)} flops (D on the low net, SE from scan_en and CLK from clk_core through buffers and "
@@ -795,7 +909,7 @@ def main():
         print("channels: no cells")
 
     print()
-    groups = ("mix", "area", "masters", "connections", "chains", "channels", "coverage")
+    groups = ("mix", "area", "masters", "connections", "chains", "channels", "coverage", "map")
     for group in groups:
         items = failures[group]
         for item in items[:SHOWN]:
@@ -806,9 +920,10 @@ def main():
     if failed:
         print(f"FAIL spares: {', '.join(failed)}")
         sys.exit(1)
+    used = f", spares in use by the map: {len(mapped_spares)}" if arguments.map else ""
     print(f"spares: PASS {open_count} open-row and {channel_count} channel islands, {len(spares)} cells, "
           f"{total_area:.1f} um2 ({share:.2f}%), {len(flops)} flops on {len(chains)} chains, "
-          f"open rows within {REACH:.0f} um")
+          f"open rows within {REACH:.0f} um{used}")
 
 
 if __name__ == "__main__":

@@ -1,11 +1,15 @@
 #!/usr/bin/env python3
 # usage: damage.py DEF OUT_DIR
-# Writes one bad copy of a DEF with spares for each fault that the spare check must find.
+# Writes one bad copy of a DEF with spares for each fault that the spare check must find, and a small
+# fix on island r09 that the check passes with the map tests/cases/spare_faults/eco_map.tsv.
 import re
 import sys
 from pathlib import Path
 
 ISLAND = "r00"
+FIX_SPARE = "spare_r09_and2_1"
+FIX_LOAD = "u_regport._209_"
+FIX_NET = "eco_test_net"
 
 
 def fail(message):
@@ -62,6 +66,13 @@ def add_connection(text, instance, pin, net):
     return text[:head.end()] + f"( {instance} {pin} ) " + text[head.end():]
 
 
+def add_net(text, net, connections):
+    match = bounds(text, "NETS")
+    pins = " ".join(f"( {instance} {pin} )" for instance, pin in connections)
+    text = text[:match.start(2)] + f"    - {net} {pins} + USE SIGNAL ;\n" + text[match.start(2):]
+    return recount(text, "NETS")
+
+
 def port_net(text, port):
     match = re.search(rf"^\s*- (\S+) (?:\( [^)]*\) )*\( PIN {re.escape(port)} \)", text, re.M)
     if not match:
@@ -114,7 +125,18 @@ def main():
     # every spare taken out, as in the release before them
     bare = drop_connections(drop_nets(drop_components(text, r"spare_\S+"), r"spare_\S+"), r"spare_\S+")
     (out / "no_spares.def").write_text(bare)
-    print(f"damage: six faulty copies of {source} in {out}, signal net {signal}, chain bypass around {flop}")
+
+    # The fix: the spare AND2 takes input A from its load's net and drives that load on a new net.
+    fix_input = pin_net(text, FIX_LOAD, "A")
+    fix = move_connection(text, FIX_SPARE, "A", fix_input)
+    fix = re.sub(rf"\( {re.escape(FIX_LOAD)} A \)\s?", "", fix, count=1)
+    fix = add_net(fix, FIX_NET, [(FIX_SPARE, "Y"), (FIX_LOAD, "A")])
+    (out / "eco.def").write_text(fix)
+
+    # the fix with one more spare in use that its map leaves out
+    (out / "unlisted_spare.def").write_text(add_connection(fix, f"spare_{ISLAND}_inv_0", "Y", signal))
+    print(f"damage: seven faulty copies of {source} in {out}, signal net {signal}, chain bypass around {flop}, "
+          f"fix on {FIX_SPARE} from {fix_input} to {FIX_NET}")
 
 
 if __name__ == "__main__":
