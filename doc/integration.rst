@@ -159,6 +159,6 @@ A metal-only fix keeps every cell, its place, the fill and the taps, and changes
 
 Every combinational spare has its inputs on its island's tie nets (``spare_ISLAND_high`` for inverters, buffers and hold cells, ``spare_ISLAND_low`` for the rest) and its output open. A fix disconnects the inputs that it uses from the tie net and connects them and the output by routing alone. The combinational spares, the tie cells and their nets are dont_touch. A spare flop is clocked from the nearest free leaf of the ``clk_core`` tree and sits on a scan chain with D on the tie-low net, so a fix rewires only its D and its QN keeps the chain. A multiplexer is an AO22 with a spare inverter on the select. A new held register is a spare flop whose D comes from such a multiplexer, selecting between the new value and the flop's own output through a spare inverter, since the flop has only QN. Each island keeps hold cells (HB1xp67) for the hold repair of the rewired paths.
 
-The mix of each kind of island, and the place and scan chains of each island in layout run 13, follow.
+The mix of each kind of island, and the place and scan chains of each island in layout run 13, follow. A spare counts as used in the tables when its output drives a net. A spare flop counts as used when its D is off the tie-low net or its output reaches more than its chain, and a tie cell when its net reaches more than the spares of its island.
 
 .. include:: spare_islands.rst
