@@ -140,7 +140,7 @@
    task automatic idle(input int cycles);
      repeat (cycles) @(posedge clk_reg);
    endtask
-@@ -222,6 +266,45 @@
+@@ -222,6 +266,63 @@
      access(address, 1'b0, '0, expected);
    endtask
  
@@ -174,6 +174,24 @@
 +    rst_sample_n = 1'b1;
 +  endtask
 +
++  // A reset pulse that overlaps an access is driven from a separate process, which starts when its
++  // flag is set and clears the flag when done. The main sequence holds no fork, because the coverage
++  // build splits that block into several functions and loses the join state of the fork.
++  bit core_reset_running = 1'b0;
++  bit sample_reset_running = 1'b0;
++
++  initial forever begin
++    wait (core_reset_running);
++    pulse_core_reset();
++    core_reset_running = 1'b0;
++  end
++
++  initial forever begin
++    wait (sample_reset_running);
++    pulse_sample_reset();
++    sample_reset_running = 1'b0;
++  end
++
 +  // The requester is reset along with the port, so reg_req falls with rst_reg_n.
 +  task automatic pulse_register_reset();
 +    reg_req = 1'b0;
@@ -186,7 +204,7 @@
    // watchdog
    initial begin
      #20us;
-@@ -290,6 +373,79 @@
+@@ -290,6 +391,77 @@
      read_register(ADDRESS_WEIGHT, {22'd0, WEIGHT_AGAIN});
      idle(3);
  
@@ -220,10 +238,9 @@
 +    start_access(ADDRESS_ID, 1'b0, '0, IDENTIFIER);
 +    await_ack(ADDRESS_ID);
 +    reg_req = 1'b0;
-+    fork
-+      await_release(ADDRESS_ID);
-+      pulse_core_reset();
-+    join
++    core_reset_running = 1'b1;
++    await_release(ADDRESS_ID);
++    wait (!core_reset_running);
 +    read_register(ADDRESS_SCALE, SCALE_RESET);
 +    idle(3);
 +
@@ -251,10 +268,9 @@
 +    @(posedge clk_reg);
 +    #(DRIVE);
 +    start_access(ADDRESS_WEIGHT, 1'b0, '0, WEIGHT_RESET);
-+    fork
-+      finish_access(ADDRESS_WEIGHT);
-+      pulse_sample_reset();
-+    join
++    sample_reset_running = 1'b1;
++    finish_access(ADDRESS_WEIGHT);
++    wait (!sample_reset_running);
 +    idle(3);
 +
 +    // sample reset alone, then an access in the first clk_reg cycle after it
