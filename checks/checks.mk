@@ -50,7 +50,7 @@ check-dropin:
 
 check-gate-enables:
 	@echo "check-gate-enables, $(CHECK_LAYOUT): sources of $(CHECK_DESIGN)"
-	python3 checks/gate_enables.py $(CHECK_DESIGN) --work build/checks/gate_enables
+	python3 checks/gate_enables.py $(CHECK_DESIGN) --root . --work build/checks/gate_enables
 
 # Spare islands against the mix table and the flow's don't-use list. Their area is measured against
 # the cell area of release 2.0's sign-off. Give SPARES_DEF for a placed DEF.

@@ -67,11 +67,11 @@ def write_stubs(sources, path):
     return gates
 
 
-def synthesize(design_path, work):
+def synthesize(design_path, work, root=None):
     try:
         design = json.loads(design_path.read_text())
         top = design["top"]
-        root = design_path.resolve().parent
+        root = root.resolve() if root else design_path.resolve().parent
         sources = [root / name for name in design["files"]]
         includes = [root / name for name in design.get("inc", [])]
     except (OSError, ValueError, KeyError, TypeError) as error:
@@ -411,9 +411,11 @@ def main():
     parser = argparse.ArgumentParser(description="resets of the flops behind each clock gate, against its enable")
     parser.add_argument("design", help="design.json or a file list like it")
     parser.add_argument("--work", default="build/checks/gate_enables")
+    parser.add_argument("--root", help="folder the design's files are named from; the design file's own by default")
     arguments = parser.parse_args()
 
-    top, modules, stubbed, design = synthesize(Path(arguments.design), Path(arguments.work).resolve())
+    top, modules, stubbed, design = synthesize(Path(arguments.design), Path(arguments.work).resolve(),
+                                               Path(arguments.root) if arguments.root else None)
     netlist = Netlist(modules, top)
     ports = [entry["port"] for entry in [design.get("reset") or {}] + (design.get("more_resets") or [])
              if entry.get("port")]
