@@ -499,11 +499,11 @@ FIX_CHECKS = CHECK_LAYOUT="fix $(ECO_NAME)" CHECK_RESULTS=$(ECO_RESULTS_DIR) CHE
   SPARES_DEF=$(ECO_RESULTS_DIR)/6_final.def SPARES_MAP=$(ECO_MAP) \
   MASK_BASE_GDS=$(RESULTS)/6_final.gds MASK_GDS=$(ECO_RESULTS_DIR)/6_final.gds MASK_REPORT=$(ECO_REPORTS_DIR)/mask_layers.rpt
 
-.PHONY: fix-checks fix-equivalence fix-spare-table fix-regport fix-regport-faults fix-clock-report signoff-fix
+.PHONY: fix-checks fix-equivalence fix-spare-table fix-regport fix-regport-faults fix-clock-report fix-paths signoff-fix
 
 fix-checks: eco-name
 	$(MAKE) --no-print-directory -k checks check-mask-layers fix-equivalence fix-spare-table fix-regport fix-clock-report \
-	  $(FIX_CHECKS)
+	  fix-paths $(FIX_CHECKS)
 
 fix-equivalence: eco-name
 	@echo "fix-equivalence, fix $(ECO_NAME): $(ECO_RESULTS_DIR)/6_final.v against the sources of $(ECO_DIR)/design.json"
@@ -521,6 +521,17 @@ fix-clock-report: eco-name
 	  done; \
 	done > $(ECO_REPORTS_DIR)/read_clock.rpt
 	cat $(ECO_REPORTS_DIR)/read_clock.rpt
+
+# the worst setup and hold path through each net that the map changes, at each corner
+fix-paths: eco-name
+	mkdir -p $(ECO_REPORTS_DIR)
+	for corner in SS TT FF; do \
+	  CORNER=$$corner ODB=$(ECO_RESULTS_DIR)/6_final.odb SPEF=$(ECO_RESULTS_DIR)/6_final.spef ECO_MAP=$(ECO_MAP) \
+	    $(ROUTER_RUN) $(THREADS) flow/eco_paths.tcl > $(ECO_REPORTS_DIR)/eco_paths.log 2>&1 \
+	    || { tail -5 $(ECO_REPORTS_DIR)/eco_paths.log; exit 1; }; \
+	  grep '^eco_paths' $(ECO_REPORTS_DIR)/eco_paths.log; \
+	done > $(ECO_REPORTS_DIR)/eco_paths.rpt
+	cat $(ECO_REPORTS_DIR)/eco_paths.rpt
 
 # the spare islands left after the fix, from its final DEF: commit doc/spare_islands_NAME.rst
 fix-spare-table: eco-name
