@@ -486,6 +486,8 @@ eco-faults: eco-name
 	checks/expect_fail.sh $(ECO_FAULTS)/splice.log "eco splice: the router's check finds" \
 	  env RESULTS_DIR=$(ECO_RESULTS_DIR) REPORTS_DIR=$(ECO_FAULTS) ECO_MAP=$(ECO_MAP) ECO_WIRES=$(ECO_FAULTS)/short.tcl \
 	  $(ECO_STEP) flow/eco_splice.tcl
+	checks/expect_fail.sh $(ECO_FAULTS)/windows.log "drc windows: FAIL no window" \
+	  $(PYTHON_EXE) flow/drc_windows.py $(ECO_FAULTS)/beside $(ECO_REPORTS_DIR)/mask_layers.rpt
 	checks/expect_fail.sh $(ECO_FAULTS)/beside.log "within 36 of u_regport._076_" \
 	  env RESULTS_DIR=$(ECO_RESULTS_DIR) REPORTS_DIR=$(ECO_FAULTS)/beside ECO_MAP=$(ECO_MAP) ECO_WIRES=$(ECO_FAULTS)/beside.tcl \
 	  $(ECO_STEP) flow/eco_splice.tcl
@@ -499,10 +501,10 @@ FIX_CHECKS = CHECK_LAYOUT="fix $(ECO_NAME)" CHECK_RESULTS=$(ECO_RESULTS_DIR) CHE
   SPARES_DEF=$(ECO_RESULTS_DIR)/6_final.def SPARES_MAP=$(ECO_MAP) \
   MASK_BASE_GDS=$(RESULTS)/6_final.gds MASK_GDS=$(ECO_RESULTS_DIR)/6_final.gds MASK_REPORT=$(ECO_REPORTS_DIR)/mask_layers.rpt
 
-.PHONY: fix-checks fix-equivalence fix-spare-table fix-regport fix-regport-faults fix-clock-report fix-paths signoff-fix
+.PHONY: fix-checks fix-equivalence fix-spare-table fix-regport fix-regport-faults fix-clock-report fix-paths fix-drc-windows signoff-fix
 
 fix-checks: eco-name
-	$(MAKE) --no-print-directory -k checks check-mask-layers fix-equivalence fix-spare-table fix-regport fix-clock-report \
+	$(MAKE) --no-print-directory -k checks check-mask-layers fix-drc-windows fix-equivalence fix-spare-table fix-regport fix-clock-report \
 	  fix-paths $(FIX_CHECKS)
 
 fix-equivalence: eco-name
@@ -521,6 +523,10 @@ fix-clock-report: eco-name
 	  done; \
 	done > $(ECO_REPORTS_DIR)/read_clock.rpt
 	cat $(ECO_REPORTS_DIR)/read_clock.rpt
+
+# which of the sign-off DRC's sampled windows cover the wires that the fix changed
+fix-drc-windows: eco-name
+	$(PYTHON_EXE) flow/drc_windows.py build/signoff/demod_$(ECO_NAME)/drc $(ECO_REPORTS_DIR)/mask_layers.rpt
 
 # the worst setup and hold path through each net that the map changes, at each corner
 fix-paths: eco-name
