@@ -362,7 +362,7 @@ SIGNOFF_FIX ?= read_clear
 
 signoff-fix:
 	mkdir -p build/signoff
-	$(MAKE) --no-print-directory eco-difference eco-spares ECO_NAME=$(SIGNOFF_FIX)
+	$(MAKE) --no-print-directory eco-difference eco-spares fix-views ECO_NAME=$(SIGNOFF_FIX)
 	signoff run signoff/demod_$(SIGNOFF_FIX).toml $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k fix-checks ECO_NAME=$(SIGNOFF_FIX) || touch $(SIGNOFF_FAILED)
 	test ! -f $(SIGNOFF_FAILED)
@@ -501,7 +501,7 @@ FIX_CHECKS = CHECK_LAYOUT="fix $(ECO_NAME)" CHECK_RESULTS=$(ECO_RESULTS_DIR) CHE
   SPARES_DEF=$(ECO_RESULTS_DIR)/6_final.def SPARES_MAP=$(ECO_MAP) \
   MASK_BASE_GDS=$(RESULTS)/6_final.gds MASK_GDS=$(ECO_RESULTS_DIR)/6_final.gds MASK_REPORT=$(ECO_REPORTS_DIR)/mask_layers.rpt
 
-.PHONY: fix-checks fix-equivalence fix-spare-table fix-regport fix-regport-faults fix-clock-report fix-paths fix-drc-windows signoff-fix
+.PHONY: fix-checks fix-equivalence fix-spare-table fix-regport fix-regport-faults fix-clock-report fix-paths fix-drc-windows fix-views signoff-fix
 
 fix-checks: eco-name
 	$(MAKE) --no-print-directory -k checks check-mask-layers fix-drc-windows fix-equivalence fix-spare-table fix-regport fix-clock-report \
@@ -523,6 +523,10 @@ fix-clock-report: eco-name
 	  done; \
 	done > $(ECO_REPORTS_DIR)/read_clock.rpt
 	cat $(ECO_REPORTS_DIR)/read_clock.rpt
+
+# hand-off views of the fix's layout
+fix-views: eco-name
+	$(call write-views,$(ECO_RESULTS_DIR),build/flow/views_$(ECO_NAME))
 
 # which of the sign-off DRC's sampled windows cover the wires that the fix changed
 fix-drc-windows: eco-name

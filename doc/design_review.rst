@@ -2,7 +2,7 @@
 Design review
 =============
 
-The block plan was reviewed before design work by reviewers who had no part in it and worked only from the statement of work and the plan. Each finding below came with a failing case. The plan was fixed as stated, and the fix is part of the block specification. A second review of the plan raised the cases S1 to S6, which were worked through against the specification in the same way. Every one held against the plan as it then stood. The branch mask of release 1.1 was reviewed in the same way before its specification was written, and raised the cases E1 to E5. The power recovery of release 2.0 by clock gating was reviewed in the same way and raised the cases P1 and P2. The tape-out base of release 2.1, its spare cells, was reviewed in the same way and raised the cases T1 to T5. Two of them took the restitching of the scan chains out of that release.
+The block plan was reviewed before design work by reviewers who had no part in it and worked only from the statement of work and the plan. Each finding below came with a failing case. The plan was fixed as stated, and the fix is part of the block specification. A second review of the plan raised the cases S1 to S6, which were worked through against the specification in the same way. Every one held against the plan as it then stood. The branch mask of release 1.1 was reviewed in the same way before its specification was written, and raised the cases E1 to E5. The power recovery of release 2.0 by clock gating was reviewed in the same way and raised the cases P1 and P2. The tape-out base of release 2.1, its spare cells, was reviewed in the same way and raised the cases T1 to T5. Two of them took the restitching of the scan chains out of that release. The metal-only fix of release 2.2 was reviewed in the same way and raised the cases M1 to M5, all in how the fix is built and checked. No case was found in the changed behaviour.
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +163,28 @@ The block plan was reviewed before design work by reviewers who had no part in i
      - medium
      - An AO22 with an inverter stands in for a multiplexer, the mix lists only drives that the flow allows, and each island carries hold cells (two in the open rows, one in a channel).
      - ``make check-spares`` on layout run 13: every master against the flow's don't-use list, none SLVT, no clock gate, the mix of each island against flow/spare_mix.tsv
+   * - M1
+     - The 32 AND2 cells of the read bank sit at x 87 to 93 um, y 46 to 58 um, and the bank's gated clock runs 36 M4 segments and an M5 spine at x 89.7 um across them. An incremental route of the moved pins rips up neighbours and clock trunks, which FIXED wires and dont_touch do not stop, so the spine can move, M5 and V4 change, the bank's clock arrival shifts, and a ``layers`` list written after the run would drop M5.
+     - high
+     - The changed nets are routed in a scratch session from the DEF, with every other net held as special wiring, and their wiring is spliced into the patched database. The [frozen] ``layers`` list is fixed before the run at V4 to M7.
+     - the fix's sign-off run: [frozen] with placement, base layers, clock tree and the layers V4 to M7 kept, 8 nets rerouted (the map's 8), no cell added, removed, moved or resized; clk_reg at the read gate and the read bank equal to release 2.1's at SS, TT and FF (``make fix-clock-report``, run record Release 2.2)
+   * - M2
+     - The spare script sets dont_touch on every combinational spare and on each island's tie nets. The map's first edit, an input of a spare AND2 moved from its tie net to the register reset net, reconnects a pin of a dont_touch cell, which stops the script. A blanket unset would free every other spare too.
+     - medium
+     - The map step clears dont_touch only on the mapped spares and the tie nets that they leave, and sets it again after the edit.
+     - the map step's log (dont_touch lifted and set again on 3 spares and 1 tie net; it stops if a mapped combinational spare has no dont_touch); ``make check-spares`` with the map on the fix's DEF (the 3 mapped spares on their listed nets, every other spare tied and open, an unlisted used spare a failure, seen on a bad DEF)
+   * - M3
+     - Sign-off's DRC samples about a fifth of the 10 um windows. The fix's wires lie in 4 to 6 windows, so on average about one of them is checked, and SIGNOFF PASS says little about the only new geometry.
+     - medium
+     - The ECO stage fails unless the scratch route ends with no violation on the changed nets and the router's DRC check of the spliced database finds none in the box of the changed nets. The record gives which changed windows sign-off checked.
+     - the splice step (router DRC check: 0 violations in 86.4 to 100.7 um by 39.9 to 58.6 um; no changed wire inside a clock net's non-default spacing; no open), seen to fail on a wire shorted to the read bank's clock and on one beside a clock net (``make eco-faults``); ``make fix-drc-windows`` (2 of the 4 windows that the changed wires touch were among sign-off's, run record Release 2.2)
+   * - M4
+     - ``make signoff`` passed only a variant's final netlist and GDS to the own checks. The drop-in and spare checks read the base DEF, the reset and gate-enable checks the unpatched description, and the final equivalence proved the base netlist against the unpatched RTL, so a map that left a spare's output on an unlisted net would pass every own check.
+     - medium
+     - The fix's own checks run on the fix's results, design description and patched sources, and the final equivalence proves the fix's netlist against the patched RTL from the fix's synthesis. Each check says which layout and sources it read.
+     - ``make signoff`` on a clean checkout: ``make fix-checks`` with every check naming the fix's files; the equivalence checker proving the fix's final netlist equal to the patched RTL; the mask comparison (only M1 to M4 and V1 to V3 changed, no cell or instance)
+   * - M5
+     - The spare islands' table counts spares by name and never looks at connections, and ``make signoff`` rewrites it from the base DEF, so after the fix it still lists the used spares as free, and a hand edit is overwritten by the next release run.
+     - medium
+     - The table marks a spare as used when its output drives a net, and the fix's run writes its own table from the fix's final DEF.
+     - doc/spare_islands_read_clear.rst, written by ``make fix-spare-table`` in the fix's run (3 used, all in island r09); doc/spare_islands.rst, written from release 2.1's DEF, with none used
