@@ -162,3 +162,21 @@ Every combinational spare has its inputs on its island's tie nets (``spare_ISLAN
 The mix of each kind of island, and the place and scan chains of each island in layout run 13, follow. A spare counts as used in the tables when its output drives a net. A spare flop counts as used when its D is off the tie-low net or its output reaches more than its chain, and a tie cell when its net reaches more than the spares of its island.
 
 .. include:: spare_islands.rst
+
+Release 2.2
+===========
+
+Release 2.2 is release 2.1 with one change at the register port, made in metal alone on the routed database of release 2.1 (layout run 13) by rewiring three spare cells of island ``r09``. ``reg_rdata`` reads 0 in every ``clk_reg`` cycle in which ``reg_ack`` is low. It takes the data of an access at the edge at which ``reg_ack`` rises, as before, holds it while ``reg_ack`` is high, and returns to 0 at the edge at which ``reg_ack`` falls. The rule holds through each reset alone and in the first ``clk_reg`` cycle after each reset ends. A chip can therefore OR the read data of several blocks onto one bus. Nothing else at the ports or in the registers changes. The interface document (Register port) in the tree describes releases up to 2.1, and the fix's patch to it, in eco/read_clear/ with the RTL and testbench patches, gives the new rule in full.
+
+The fix drops in for releases 2.1, 2.0 and 1.1. Every cell, its place and orientation, the fill, the taps, the pins and the power grid are those of release 2.1, and ``make check-dropin`` compares the fix's final DEF with the table of release 1.1. Only wires and vias on M1 to M4 changed, in an area of 12.3 by 16.7 um at x 87.4 um, y 40.9 um, so the masks M1, V1, M2, V2, M3, V3 and M4 are new and every other mask is that of release 2.1. The netlist, the GDS and the timing views must replace those of release 2.1, because three spares now carry logic. ``make signoff`` writes them in build/flow/views_read_clear/. The clocks and the port budgets are those of release 2.1, and the clock latency at the block pins is within 0.1 ps of it.
+
+In the netlist the read bank's 32 data gates take the register reset and the access's completion from the spare AND2 ``spare_r09_and2_1`` (net ``read_clear_data``), and the read gate's enable comes from the spare OR2 ``spare_r09_or2_0`` of the old enable and the clear term of the spare NOR2 ``spare_r09_nor2_0`` (nets ``read_clear_term`` and ``read_clear_enable``). eco/read_clear/map.tsv lists every pin moved.
+
+Release 2.2 is rebuilt by ``make signoff``, which builds release 2.1 and then makes the fix on it as the layout variant ``read_clear``.
+
+Spares left
+-----------
+
+1,113 of the 1,116 spares are free after the fix. The table below is written from the fix's final DEF, and counts a spare as used by the same rules as the table of release 2.1.
+
+.. include:: spare_islands_read_clear.rst

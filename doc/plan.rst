@@ -433,6 +433,15 @@ Every input of a combinational spare is tied to its island's tie cells (inverter
 
 Every spare is named ``spare_ISLAND_KIND_N``, with island ``rNN`` in the open rows and ``cN`` in the channels, and its tie nets are ``spare_ISLAND_high`` and ``spare_ISLAND_low``. The islands are created after global placement, legalized with the rest of the block, and held (FIRM) from then on, so that the tree, the repair and the hold buffers place around them.
 
+Metal-only fixes
+----------------
+
+A fix keeps the release's RTL, scripts, layout and sign-off configuration as they are and lives in eco/NAME/: patches to the interface document, the RTL and the testbench, the pin edits (edits.tsv) and the map (map.tsv). ``make eco-difference`` synthesizes the patched sources as the release was and compares the netlist with the release's by function, which gives the registers and enables that change. The map is written by eco/map_table.py from the pin edits and the release's routed DEF. It checks every edit against the routed connections, lists the nets created and changed with their wire length estimated as a rectilinear spanning tree of their pins, and fails if a changed net has wires above M4, since a new route of such a net would change the masks above it. Spares are chosen nearest first, then by keeping every changed net at M4 and below.
+
+``make eco-spares`` applies the map to the release's routed database with odb. It lifts dont_touch only from the mapped spares and the tie nets that they leave, moves each pin from the net that the map names, sets dont_touch again and removes the changed nets' wires. The router would move neighbours and clock trunks in an incremental route, so the changed nets are routed in a scratch session read from the DEF, with every other net held as special wiring, shape for shape. Within 5 um of the change the held wires of a net with a non-default rule grow by that rule's extra spacing, so that the new wires keep clear of the clock nets as their rule asks. The changed nets' wiring is then spliced into the patched database. The stage fails unless the scratch route ends with no violation on the changed nets and, on the spliced database, the router's DRC check finds no violation in the box of the changed nets, no changed wire lies inside a non-default rule's spacing and no wire is open. No command that places, resizes, buffers or repairs runs. A hold or slew miss after the route is repaired only with spares, through the map. The final report and the GDS follow as the layout variant NAME.
+
+The fix has its own sign-off configuration (signoff/demod_NAME.toml) with the release's locked limits and the patched testbench, and a [frozen] table with the release's final layout as start that keeps ports, pins, pin order, outline, placement, base layers and clock tree, with the layers V4 to M7 fixed before the run. Its goals allow no cell to be added, removed, moved or resized.
+
 Clock gating
 ============
 
@@ -656,6 +665,8 @@ Checks of gating, drop-in and spares
 
 ``make equivalence-final`` proves the final netlist equal to the RTL with the equivalence checker. The sign-off's own check proves most compare points and runs the rest on 20,000 random cycles with ``scan_en`` at 0 only. In the sign-off run of commit c20d2e9 those were 1,907 of 59,139, all in the combiner.
 
-``make check-spares`` reads the final DEF with the cell and memory LEFs, flow/spare_mix.tsv and the flow's don't-use list. It fails unless every island holds exactly the mix of its kind, every spare master is allowed by the flow (the spare flops being SDFH like every scan flop) and none is SLVT or a clock gate, the total area lies within 0.75% to 1.25% of release 2.0's cell area, every combinational input is on its island's proper tie net, every combinational output is open, and every spare flop has D on its island's tie-low net, SE from ``scan_en``, a clock traced through buffers alone to ``clk_core``, and a place on a chain traced from ``scan_in`` to ``scan_out``. It also fails unless every standard cell outside the channels lies within 20 um of an open-row island and every channel holds one channel island in the middle third of its depth. The distance of the cells in the channels is printed and not judged. ``make check-spares-faults`` runs it on six bad copies of the final DEF, which it must fail. The other own checks count spares by name and print them: the scan shift and the scan chain table per chain, the SLVT share and the utilization in their totals, and the hold report under the class of each buffer. The gate-enable check reads the RTL, which holds no spare.
+``make check-spares`` reads the final DEF with the cell and memory LEFs, flow/spare_mix.tsv and the flow's don't-use list. It fails unless every island holds exactly the mix of its kind, every spare master is allowed by the flow (the spare flops being SDFH like every scan flop) and none is SLVT or a clock gate, the total area lies within 0.75% to 1.25% of release 2.0's cell area, every combinational input is on its island's proper tie net, every combinational output is open, and every spare flop has D on its island's tie-low net, SE from ``scan_en``, a clock traced through buffers alone to ``clk_core``, and a place on a chain traced from ``scan_in`` to ``scan_out``. It also fails unless every standard cell outside the channels lies within 20 um of an open-row island and every channel holds one channel island in the middle third of its depth. The distance of the cells in the channels is printed and not judged. With a fix's map (``SPARES_MAP``) it also reports the spares that the map uses, checks each mapped pin on the net that the map gives, holds every other spare to the rules above and fails on a used spare that the map does not list. ``make check-spares-faults`` runs it on six bad copies of the final DEF, on a copy with a spare in use that the map does not list and on the release's DEF with a map whose net is missing, all of which it must fail, and on a copy with a mapped spare in use, which it must pass. The other own checks count spares by name and print them: the scan shift and the scan chain table per chain, the SLVT share and the utilization in their totals, and the hold report under the class of each buffer. The gate-enable check reads the RTL, which holds no spare.
 
-``make signoff`` runs them all after the sign-off command. ``make check-faults`` runs each check on a bad input, which it must fail: a gate whose enable lacks the reset of its bank, and final DEFs with a memory moved, a pin on another layer, and no pins or components.
+``make check-mask-layers`` compares a fix's GDS with its release's, layer by layer and exactly: every cell below the top, every placed instance with its transform, and the top cell's own shapes and vias. It lists each layer that changed with the box of the changes, and fails if a cell or instance differs or a layer outside the allowed list (M1 to M4 and V1 to V3) changed. ``make check-mask-layers-faults`` runs it on copies of the release's GDS with an M5 shape added, an instance moved by one grid step, the file cut short and no top cell, which it must fail, and with an M3 shape added, which it must pass.
+
+``make signoff`` runs them all after the sign-off command, on the release's layout and then on the fix's (``make fix-checks``), each check naming the layout and sources it read. For the fix, the reset and gate-enable checks read the patched sources, the scan shift, SLVT and drop-in checks the fix's netlist and DEF, the spare check the fix's DEF with its map, and the equivalence checker proves the fix's netlist equal to the patched RTL. ``make check-faults`` runs each check on a bad input, which it must fail: a gate whose enable lacks the reset of its bank, and final DEFs with a memory moved, a pin on another layer, and no pins or components.
