@@ -501,7 +501,7 @@ FIX_CHECKS = CHECK_LAYOUT="fix $(ECO_NAME)" CHECK_RESULTS=$(ECO_RESULTS_DIR) CHE
   SPARES_DEF=$(ECO_RESULTS_DIR)/6_final.def SPARES_MAP=$(ECO_MAP) \
   MASK_BASE_GDS=$(RESULTS)/6_final.gds MASK_GDS=$(ECO_RESULTS_DIR)/6_final.gds MASK_REPORT=$(ECO_REPORTS_DIR)/mask_layers.rpt
 
-.PHONY: fix-checks fix-equivalence fix-spare-table fix-regport fix-regport-faults fix-clock-report fix-paths fix-drc-windows fix-views signoff-fix
+.PHONY: fix-checks fix-equivalence fix-spare-table fix-regport fix-regport-faults fix-clock-report fix-paths fix-drc-windows fix-views fix-picture signoff-fix
 
 fix-checks: eco-name
 	$(MAKE) --no-print-directory -k checks check-mask-layers fix-drc-windows fix-equivalence fix-spare-table fix-regport fix-clock-report \
@@ -523,6 +523,11 @@ fix-clock-report: eco-name
 	  done; \
 	done > $(ECO_REPORTS_DIR)/read_clock.rpt
 	cat $(ECO_REPORTS_DIR)/read_clock.rpt
+
+# picture of the fix's wiring against the release's: commit doc/fix_NAME.png
+fix-picture: eco-name
+	$(PYTHON_EXE) flow/fix_picture.py $(RESULTS)/6_final.gds $(ECO_RESULTS_DIR)/6_final.gds $(ECO_RESULTS_DIR)/6_final.def \
+	  $(ECO_MAP) $(ECO_REPORTS_DIR)/mask_layers.rpt doc/fix_$(ECO_NAME).png --lef $(CELL_LEFS)
 
 # hand-off views of the fix's layout
 fix-views: eco-name
