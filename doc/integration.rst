@@ -172,7 +172,7 @@ The fix drops in for releases 2.1, 2.0 and 1.1. Every cell, its place and orient
 
 In the netlist the read bank's 32 data gates take the register reset and the access's completion from the spare AND2 ``spare_r09_and2_1`` (net ``read_clear_data``), and the read gate's enable comes from the spare OR2 ``spare_r09_or2_0`` of the old enable and the clear term of the spare NOR2 ``spare_r09_nor2_0`` (nets ``read_clear_term`` and ``read_clear_enable``). eco/read_clear/map.tsv lists every pin moved.
 
-Release 2.2 is rebuilt by ``make signoff``, which builds release 2.1 and then makes the fix on it as the layout variant ``read_clear``.
+Release 2.2 is rebuilt by ``make signoff`` on commit 6a8000c, which builds release 2.1 and then makes the fix on it as the layout variant ``read_clear``.
 
 Spares left
 -----------

@@ -44,6 +44,7 @@ Run    Stage          WNS (ps)  TNS (ps)     Hold (ps)  Over-   DRC    Area     
 13b    global route   +7.6      0.0          +5.3       0       --     not kept            grid spans the core, chains out of balance
 13c    global route   not kept  not kept     not kept   1       --     not kept            chains balanced, nearest spare first
 13     GDS            +5.3      0.0          +2.7       0       0      27,038 um2, 60%     release 2.1, spares by stripe (spares)
+13f    ECO, GDS       +5.3      0.0          +2.7       --      0      27,038 um2, 60%     release 2.2, read_clear on 13 (release_2_2)
 =====  =============  ========  ===========  =========  ======  =====  ==================  ==========================================
 
 Run 6 went through the whole sign-off run (first_signoff). Sign-off timed it at
@@ -104,3 +105,11 @@ handed the spares out nearest first, so the last ones went to far chains and
 one scan link across the die overflowed a gcell edge at the mouth of the east
 channel. Run 13 hands them out in stripe order and is the layout of release
 2.1 (release_2_1), signed off with +14.3 ps of setup and +1.5 ps of hold.
+
+Run 13f is the metal-only fix of release 2.2 on the routed database of run 13
+(release_2_2): three spares of island r09 rewired by the map, the 8 changed
+nets routed in a scratch session with every other net held and spliced in, with
+no cell added, moved or resized. Overflow does not apply, since no global route
+of the whole block ran, and the DRC column gives the router's check in the box
+of the changed nets. The flow's timer gave the figures of run 13, and sign-off
++14.3 ps of setup and +1.5 ps of hold.

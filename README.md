@@ -2,11 +2,15 @@
 
 `demod` is the four-branch OFDM diversity demodulator of the broadband troposcatter modem. Four diversity branches (two antennas on two frequencies) arrive at 245.76 Msample/s, are interleaved into one shared 512-point radix-2^3 SDF FFT, stripped of their scattered pilots, interpolated in time and frequency into a channel estimate, and combined by maximal-ratio weights with common phase and timing drift removed. A branch mask (register `BRANCH`) lets software take a diversity branch out of service without a core reset. One combined carrier leaves every four cycles of the 1.06 GHz core clock. The block is one flat hard block on ASAP7 with the metal stack cut to M7, with twelve SRAM macros.
 
-Release 2.0 is the function of release 1.1 with the clocks of idle memories and register banks gated, at the die, pins, supply pins and memory places of release 1.1, so that it drops in for 1.1. Release 2.1 is the RTL of release 2.0 laid out again with 46 islands of spare cells, so that a later functional fix can be made in metal alone. It drops in for 2.0 and 1.1.
+Release 2.0 is the function of release 1.1 with the clocks of idle memories and register banks gated, at the die, pins, supply pins and memory places of release 1.1, so that it drops in for 1.1. Release 2.1 is the RTL of release 2.0 laid out again with 46 islands of spare cells, so that a later functional fix can be made in metal alone. It drops in for 2.0 and 1.1. Release 2.2 is release 2.1 with `reg_rdata` cleared while `reg_ack` is low, made in metal alone by rewiring three of those spares on the routed database of release 2.1, with every cell and its place kept. It drops in for 2.1, 2.0 and 1.1.
 
 ![layout](doc/layout.png)
 
-The picture shows the final placement of release 2.1 (layout run 13), drawn by `make layout-picture` with the wiring and the power grid left out: the memories by function, the standard cells coloured by unit, the spare islands in black, and the pins by edge.
+The picture shows the final placement of release 2.1 (layout run 13), which release 2.2 keeps, drawn by `make layout-picture` with the wiring and the power grid left out: the memories by function, the standard cells coloured by unit, the spare islands in black, and the pins by edge.
+
+![fix](doc/fix_read_clear.png)
+
+The second picture shows the wiring that release 2.2 changed, drawn by `make fix-picture ECO_NAME=read_clear` from the GDS of both releases: an area of 18.3 by 22.7 um at x 84.4 um, y 37.9 um, with the metal of M1 to M4 that both share in pale colours, the metal and vias that the fix added in red and those it removed in blue, the three spares of island r09 in green at the lower right and the 33 cells whose pins moved (the read bank's AND2 column and the read gate) in black.
 
 ## Releases
 
@@ -16,10 +20,34 @@ The picture shows the final placement of release 2.1 (layout run 13), drawn by `
 | 1.1 | c20d2e9 | SIGNOFF PASS for release 1.1 and for the rebuilt release 1.0 in one `make signoff` on a clean checkout, and in `signoff run --release` on the same layout (runs/eco_branch_mask.rst) | 2026-12-21 |
 | 2.0 | 15357fd | SIGNOFF PASS in a plain `make signoff` on a clean checkout, its record included, with the power goal met, every own check passing and the final netlist proved equal to the RTL (runs/release_2_0.rst); layout run 12, record of commit 18454af (runs/power_recovery.rst) | 2026-12-21 |
 | 2.1 | c3364ca | SIGNOFF PASS in a plain `make signoff` on a clean checkout, its record included, with every own check passing, the spare check among them, and the final netlist proved equal to the RTL, and in `signoff run --release` on the same layout (runs/release_2_1.rst); layout run 13 | 2026-12-21 |
+| 2.2 | 6a8000c | SIGNOFF PASS for release 2.1 (layout run 13 rebuilt byte for byte) and for the fix `read_clear` on it, in one plain `make signoff` on a clean checkout, its record included, with every own check passing on both layouts (runs/release_2_2.rst); metal-only fix on layout run 13 (run 13f) | 2026-12-21 |
 
-Each release is rebuilt from its commit: `git checkout 6905efa` (1.0), `c20d2e9` (1.1), `15357fd` (2.0) or `c3364ca` (2.1), then `make signoff`. Release 1.1 is built there as an ECO on release 1.0, from the patches that its commit holds.
+Each release is rebuilt from its commit: `git checkout 6905efa` (1.0), `c20d2e9` (1.1), `15357fd` (2.0), `c3364ca` (2.1) or `6a8000c` (2.2), then `make signoff`. Release 1.1 is built there as an ECO on release 1.0, and release 2.2 as a metal-only fix on release 2.1, from the patches that its commit holds.
 
 ## Targets and results
+
+### Release 2.2
+
+Figures come from `make signoff SIGNOFF_ARGS=--record` in the working tree (release 2.1 rebuilt byte for byte as layout run 13 and signed off again) and `make signoff-fix SIGNOFF_ARGS=--record` after it (commit 6a8000c holds the record), which the plain `make signoff` on a clean checkout of commit 6a8000c rebuilt with the same final DEF, unless the row says otherwise. Release 2.2 meets every target of release 2.1 at its limits, on the fix's layout.
+
+| Target | Specification | Result |
+|---|---|---|
+| `reg_rdata` while `reg_ack` is low | 0 in every `clk_reg` cycle, through each reset alone and in the first cycle after each | the patched register port testbench passes on the fix's RTL (26 accesses, 12 reset pulses) and fails on release 2.1's with 148 cycles; the locked testbench passes |
+| metal only | no cell added, removed, moved or resized; ports, pins, outline, placement, base layers and clock tree kept; nothing on V4 to M7 | met: [frozen] 13 of 13, cells 0 / 0 / 0 / 0 |
+| nets rerouted | at most the map's 8 and a margin of 4, set before the run | 8 |
+| masks changed | as few as the fix allows, at M4 and below | M1, V1, M2, V2, M3, V3, M4, in 12.3 by 16.7 um (`make check-mask-layers`) |
+| spares | nearest first, then at M4 and below | 3 spares of island r09 (AND2, NOR2, OR2), 6 to 12 um from the pins they serve; 1,113 of 1,116 left |
+| router DRC in the changed box | no violation | 0, and no wire inside a clock net's rule spacing or open |
+| core clock, SS | 943 ps | met, setup slack +14.3 ps (func), as release 2.1 |
+| hold at FF | no negative slack | met, +1.5 ps in both modes, as release 2.1 |
+| read bank clock | unchanged | `clk_reg` at the read gate and the 32 flops equal to release 2.1 to 0.1 ps at SS, TT and FF |
+| power on the workload | at most 108.1 mW | 96.0 mW (estimate) |
+| static IR drop | at most 3% per rail | 1.56% (10.9 mV) |
+| drop-in for releases 2.1, 2.0 and 1.1 | die, pins, supply pins, memory places of 1.1 | equal (`make check-dropin` on the fix's DEF) |
+| equivalence of the fix's netlist with the patched RTL | proved | proved by the equivalence checker (`make fix-equivalence`); the sign-off's equiv check against the fix's synthesis passed |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 and 17 of 20 with the patched register port testbench, 16 of 20 by the locked testbench alone |
+
+runs/release_2_2.rst gives the map, the ECO stage, the changed masks, the DRC windows, timing at every corner in both modes, the worst paths through the changed nets and what was not checked.
 
 ### Release 2.1
 
@@ -158,6 +186,17 @@ The sign-off's notes name these limits of its checks.
 
 ## Status
 
+Release 2.2 is the fix `read_clear` on release 2.1, signed off as commit 6a8000c: a plain `make signoff` on a clean checkout of that commit (a fresh clone with an empty build folder, 8 threads, alone on the machine) rebuilt layout run 13 byte for byte and gave SIGNOFF PASS for release 2.1 (28 checks passed, the record among them), then made the fix on it, whose final DEF was identical to the working tree's, and gave SIGNOFF PASS for the fix (29 checks passed, the frozen check and the record among them; lock, antenna, rebuilt, levels and faults had nothing to judge), in 53 minutes, with every own check passing on both layouts and both final netlists proved equal to their RTL by the equivalence checker. The record was written by `make signoff SIGNOFF_ARGS=--record` in the working tree, whose release part rebuilt layout run 13 byte for byte and passed, and by `make signoff-fix SIGNOFF_ARGS=--record` after the register port testbench's coverage build and the gate-enable check's source paths were mended, which gave SIGNOFF PASS for the fix (29 checks passed, the frozen check among them; antenna, rebuilt, levels and faults had nothing to judge), with every own check passing on the fix's layout, design and patched sources (runs/release_2_2.rst). The record is committed in 6a8000c. signoff/pending is empty.
+
+Closed in release 2.2: the rule that `reg_rdata` reads 0 while `reg_ack` is low, as patches in eco/read_clear/ to the interface document, the register port testbench (written from the specification, apart from the RTL patch, and seen to fail on the RTL of release 2.1) and the register port; its synthesis and the logic difference against release 2.1 (32 registers and one gate enable); the map written from the routed database (eco/read_clear/map.tsv, `make eco-map`); the ECO stage on the routed database of release 2.1 (`make eco-spares`: map by odb with dont_touch lifted only where the map needs it, the changed nets routed in a scratch session with every other net held and spliced in, the router's DRC check in the changed box), its checks on bad inputs (`make eco-faults`); the fix's sign-off configuration with the frozen table and goals set before the run; the own checks on the fix's layout, design and sources (`make fix-checks`), with the mask comparison, the spare check with the map and the spare table of the fix; the views of the fix; design review items M1 to M5 with their tests and runs; the records.
+
+Open in release 2.2:
+
+- Sign-off's DRC sampled two of the four windows that the changed wires touch. The two east of x 97 um, around island r09, rest on the router's DRC check of the changed box.
+- The scratch route holds the clock nets' non-default spacing only within 5 um of the change, and its own violation count includes 137 markers between held wires there, none on a changed net. The splice checks the rule's spacing of every changed wire itself.
+- The fix was not run through `signoff run --release`. The survivors 91, 92 and 100 and every open item of release 2.1 below on hold margin, channel distances, estimates, DRC sampling, LVS and Verilator runs hold for release 2.2. The item of release 2.1 that no metal-only fix had been tried is closed by this release.
+- The interface document in the tree describes releases up to 2.1. The rule of release 2.2 stands in the fix's patch to it and in the integration notes (Release 2.2).
+
 Release 2.1 is signed off as commit c3364ca: a plain `make signoff` on a clean checkout of that commit rebuilt layout run 13 from the RTL to the GDS, byte for byte, and gave SIGNOFF PASS (28 checks passed, the record among them; lock, frozen, antenna, rebuilt, levels and faults had nothing to judge) in 28 minutes on 8 threads, with 96.0 mW against the goal of 108.1 mW. Every own check passed on its layout (floorplan, utilization, four-state reset, scan shift through all 12 chains with the 85 spare flops, SLVT share, stack, drop-in, gate enables and spares), every hand-off view was read back, and the equivalence checker proved the final netlist equal to the RTL (runs/release_2_1.rst). Its record was written by `make signoff SIGNOFF_ARGS=--record` in the working tree on layout run 13 and committed in 451b4f4, whose own plain `make signoff` on a clean checkout passed the same way. Commit c3364ca adds to it the documents, the unit testbenches in the simulator and the spare check in CI, and drops an unused variable from the spare script. `signoff run --release` on the layout of 451b4f4 gave SIGNOFF PASS (28 checks passed, the record within its bounds, 16 of 20 control mutants by the locked testbench alone). `signoff lock` gives LOCK PASS in the working tree. signoff/pending is empty.
 
 Closed in release 2.1: release 2.0 named by a commit whose plain `make signoff` passes, and every release named by commit; the spare islands by the plan (flow/spares.tcl, flow/spare_mix.tsv; runs/spares.rst), created after global placement, legalized and held, with the spare flops as tree sinks on the core chains; the spare check with its bad inputs (`make check-spares`, `make check-spares-faults`); the scan shift, scan chain table, SLVT, utilization and gate-enable checks and the hold report counting spares by name; CI's flow and floorplan checks passing on the placed database with the spares in it; `reg_rdata` specified while `reg_ack` is low (doc/interface.rst, Register port) and tested at every edge of `clk_reg` by the register port testbench, which catches the former survivor 97 (`make regport`, `make regport-faults`); the layout at the outline, pins, grid, memory branch and routing settings of release 2.0; drop-in, views and read-back; the island table in the integration notes; design review items T1 to T5 with their tests and runs; the records.
@@ -216,7 +255,7 @@ Open in release 1.1:
 
 ## Build and test
 
-The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the equivalence of that netlist with the RTL, the early sign-off on the placed design, the floorplan and scan check, the drop-in check on the placed design, the spare check after detailed placement, the gate-enable check, the four unit testbenches, the toggle coverage, and the register port testbench with its bad input. The mutant and coverage checks count the register port testbench as an extra bench. It leaves out the layout, gate simulation and final equivalence, which `make signoff` runs. It took 14 minutes on 4 threads on a clean checkout of commit 295447f with an empty HOME and the machine to itself, against the 20 minutes aimed at, and 22 minutes on commit 6e0792c beside a sign-off run on 8 threads.
+The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the equivalence of that netlist with the RTL, the early sign-off on the placed design, the floorplan and scan check, the drop-in check on the placed design, the spare check after detailed placement, the gate-enable check, the four unit testbenches, the toggle coverage, the register port testbench with its bad input, and the fix's patched register port testbench on the fix's sources and on those of release 2.1, which it must fail. The mutant and coverage checks count the register port testbench as an extra bench. It leaves out the layout, gate simulation and final equivalence, which `make signoff` runs. It took 14 minutes on 4 threads on a clean checkout of commit 295447f with an empty HOME and the machine to itself, against the 20 minutes aimed at, and 22 minutes on commit 6e0792c beside a sign-off run on 8 threads.
 
 | Target | What it does |
 |---|---|
@@ -227,9 +266,15 @@ The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's
 | `make readback`, `make readback-faults` | each hand-off view read back in a session of its own and the scan chains traced, and each read-back on its bad input |
 | `make hold-report` | the hold buffers of the routed database by the class of endpoint they serve |
 | `make equivalence-final` | the final netlist proved equal to the RTL |
-| `make signoff` | the block from the RTL with its views, sign-off, own checks, hold report, read-back and final equivalence |
+| `make signoff` | the block from the RTL with its views, sign-off, own checks, hold report, read-back and final equivalence, then the fix `read_clear` on it with its own sign-off and checks (`make signoff-fix`) |
+| `make eco-spares ECO_NAME=NAME` | a metal-only fix on the routed database: the map applied, the changed nets routed with every other net held and spliced in, the final report and the GDS of the variant NAME |
+| `make eco-map`, `make eco-map-check` | the fix's map written from its pin edits and the routed DEF, and the committed map compared with one written anew |
+| `make eco-faults` | the ECO stage's map and splice checks on bad inputs |
+| `make fix-picture ECO_NAME=NAME` | doc/fix_NAME.png, the wiring that the fix changed |
+| `make fix-checks` | the own checks on the fix's layout, design and patched sources, with the mask comparison, the DRC windows, the fix's equivalence, spare table, register port testbench, read bank clock and the paths through the changed nets |
+| `make check-mask-layers`, `make check-mask-layers-faults` | the masks that a fix changes, from its GDS against the release's, and the comparison on bad copies |
 | `make checks`, `make check-faults` | the own checks (utilization, four-state reset, scan shift, SLVT share, stack, drop-in, gate enables, spares), and each one on its bad input |
-| `make check-spares`, `make check-spares-faults` | the spare islands of the final DEF (mix, area, ties, open outputs, chains, coverage), and the check on six bad copies |
+| `make check-spares`, `make check-spares-faults` | the spare islands of the final DEF (mix, area, ties, open outputs, chains, coverage, and with `SPARES_MAP` the spares that a fix's map uses), and the check on eight bad inputs |
 | `make regport`, `make regport-faults` | the register port testbench in the simulator, and on a copy of the RTL with the read gate held open |
 | `make check-dropin`, `make dropin-table DROPIN_DEF=...` | the final DEF against the drop-in table of release 1.1, and the table written again from its final DEF |
 | `make pin-table PIN_DEF=...` | the floorplan's pin placement written from the final DEF of release 1.1 |
@@ -251,3 +296,4 @@ The project needs the `signoff` command installed on the machine (the project's 
 - runs/runs.rst: every layout run, with a record of each run that decided something
 - runs/power_analysis.rst, runs/memory_clock_gates.rst, runs/power_recovery.rst, runs/release_2_0.rst: release 2.0
 - runs/spares.rst, runs/release_2_1.rst: release 2.1
+- runs/release_2_2.rst: release 2.2, the metal-only fix
