@@ -654,6 +654,8 @@ The same check on the RTL with the branch mask (the sign-off run of commit c20d2
 
 On the gated RTL of release 2.0 the check caught 30 of 30 and 16 of 20. The fourth survivor held the register port's read gate open (its reset term stuck at 1), so that ``reg_rdata`` follows the register file's read data before ``reg_ack`` rises. The locked testbench reads ``reg_rdata`` only while ``reg_ack`` is high, so it cannot see this. The register port testbench (tests/regport/regport_tb.sv) is an extra bench of the sign-off configuration. It checks ``reg_rdata`` at every edge of ``clk_reg`` against the interface document (Register port): 0 while ``rst_reg_n`` is low, the access's data at the edge where ``reg_ack`` rises, and no change at any other edge. It catches that mutant, and the check then counts 17 of 20 with survivors 91, 92 and 100. ``make regport-faults`` runs it on a copy of the RTL with the read gate held open, which it must fail. A run with ``--release`` counts the locked testbench alone, and so 16 of 20.
 
+Release 2.2 patches the register port testbench with the rule that ``reg_rdata`` reads 0 in every cycle in which ``reg_ack`` is low, and adds back-to-back accesses, each reset alone in mid-access and an access in the first cycle after each reset. On the patched RTL the check caught 30 of 30 and 17 of 20 with the patched bench, 16 of 20 by the locked testbench alone, and left survivors 91, 92 and 100. ``make fix-regport-faults`` runs the patched bench on the RTL of release 2.1, which it must fail.
+
 The mutant in the framer's zero-fill path shows only when a cut frame closes on a zero sample. While entries can still join a fill, such a framer pops the FIFO on zero samples and reads stale entries, so whether the close falls on a zero depends on the timing of the crossing. The second sample reset of ``reset_sample`` therefore outlasts the zero fill and the loop update that the fill releases, so that no entry can join the frame. The generator places it at the first position where the model shows this with 50 sample cycles to spare, and stops with an error when the model shows an entry joining that frame.
 
 Checks of gating, drop-in and spares
