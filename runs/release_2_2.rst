@@ -43,6 +43,12 @@ checker proved release 2.1's final netlist equal to its RTL and the fix's equal
 to the patched RTL. The lock check had no locked files beside the clone, which
 stood outside the project's workspace.
 
+``signoff run signoff/demod_read_clear.toml --release`` on the fix's layout of
+that run (4 jobs, 45 minutes) then gave SIGNOFF PASS (29 passed, the record
+within its bounds). A release run counts the locked testbench alone, so its
+mutant check left survivor 97 (the read gate's reset term stuck at 1) with 91,
+92 and 100, 16 of 20 in control logic against the bar of 14.
+
 The change and its map
 ----------------------
 
@@ -196,7 +202,6 @@ Not checked
 Sign-off's DRC did not sample the two windows east of x 97 um that the change
 touches, so the new wires there rest on the router's DRC check. The held clock
 wires grow by their rule only within 5 um of the change, and a new wire further
-off would be checked against the rule by the splice alone. The fix was not
-run through ``signoff run --release``. Power and drop rest on typical-only
+off would be checked against the rule by the splice alone. Power and drop rest on typical-only
 memory views, DRC on a fifth of the windows, and LVS on traced metal without
 devices, as for release 2.1.
