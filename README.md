@@ -255,7 +255,7 @@ Open in release 1.1:
 
 ## Build and test
 
-The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the equivalence of that netlist with the RTL, the early sign-off on the placed design, the floorplan and scan check, the drop-in check on the placed design, the spare check after detailed placement, the gate-enable check, the four unit testbenches, the toggle coverage, the register port testbench with its bad input, and the fix's patched register port testbench on the fix's sources and on those of release 2.1, which it must fail. The mutant and coverage checks count the register port testbench as an extra bench. It leaves out the layout, gate simulation and final equivalence, which `make signoff` runs. It took 14 minutes on 4 threads on a clean checkout of commit 295447f with an empty HOME and the machine to itself, against the 20 minutes aimed at, and 22 minutes on commit 6e0792c beside a sign-off run on 8 threads.
+The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the equivalence of that netlist with the RTL, the early sign-off on the placed design, the floorplan and scan check, the drop-in check on the placed design, the spare check after detailed placement, the gate-enable check, the four unit testbenches, the toggle coverage, the register port testbench with its bad input, and the fix's patched register port testbench on the fix's sources and on those of release 2.1, which it must fail. The mutant and coverage checks count the register port testbench as an extra bench. It leaves out the layout, gate simulation and final equivalence, which `make signoff` runs. It took 14 minutes on 4 threads on a clean checkout of commit 60e113e with an empty HOME and the machine to itself (13 minutes 58 seconds), against the 20 minutes aimed at, and 22 minutes on commit 6e0792c beside a sign-off run on 8 threads.
 
 | Target | What it does |
 |---|---|
