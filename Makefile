@@ -501,7 +501,7 @@ FIX_CHECKS = CHECK_LAYOUT="fix $(ECO_NAME)" CHECK_RESULTS=$(ECO_RESULTS_DIR) CHE
   SPARES_DEF=$(ECO_RESULTS_DIR)/6_final.def SPARES_MAP=$(ECO_MAP) \
   MASK_BASE_GDS=$(RESULTS)/6_final.gds MASK_GDS=$(ECO_RESULTS_DIR)/6_final.gds MASK_REPORT=$(ECO_REPORTS_DIR)/mask_layers.rpt
 
-.PHONY: fix-checks fix-equivalence fix-spare-table fix-regport fix-regport-faults fix-clock-report fix-paths fix-drc-windows fix-views fix-picture signoff-fix
+.PHONY: fix-checks fix-equivalence fix-spare-table fix-regport fix-regport-faults fix-clock-report fix-paths fix-drc-windows fix-drc-draws fix-views fix-picture signoff-fix
 
 fix-checks: eco-name
 	$(MAKE) --no-print-directory -k checks check-mask-layers fix-drc-windows fix-equivalence fix-spare-table fix-regport fix-clock-report \
@@ -536,6 +536,18 @@ fix-views: eco-name
 # which of the sign-off DRC's sampled windows cover the wires that the fix changed
 fix-drc-windows: eco-name
 	$(PYTHON_EXE) flow/drc_windows.py build/signoff/demod_$(ECO_NAME)/drc $(ECO_REPORTS_DIR)/mask_layers.rpt
+
+# Sign-off's DRC on other draws of its sampled windows, for the windows of the fix's wires that the
+# run itself left out. Seed 3 draws the two east of x 97 um for read_clear.
+FIX_DRC_SEEDS ?= 3
+
+fix-drc-draws: eco-name
+	for seed in $(FIX_DRC_SEEDS); do \
+	  signoff run signoff/demod_$(ECO_NAME).toml --only drc --seed $$seed -j $(FLOW_THREADS) \
+	    --out build/signoff/$(ECO_NAME)_drc_$$seed || exit 1; \
+	  $(PYTHON_EXE) flow/drc_windows.py build/signoff/$(ECO_NAME)_drc_$$seed/drc $(ECO_REPORTS_DIR)/mask_layers.rpt \
+	    || exit 1; \
+	done
 
 # the worst setup and hold path through each net that the map changes, at each corner
 fix-paths: eco-name

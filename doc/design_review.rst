@@ -177,7 +177,7 @@ The block plan was reviewed before design work by reviewers who had no part in i
      - Sign-off's DRC samples about a fifth of the 10 um windows. The fix's wires lie in 4 to 6 windows, so on average about one of them is checked, and SIGNOFF PASS says little about the only new geometry.
      - medium
      - The ECO stage fails unless the scratch route ends with no violation on the changed nets and the router's DRC check of the spliced database finds none in the box of the changed nets. The record gives which changed windows sign-off checked.
-     - the splice step (router DRC check: 0 violations in 86.4 to 100.7 um by 39.9 to 58.6 um; no changed wire inside a clock net's non-default spacing; no open), seen to fail on a wire shorted to the read bank's clock and on one beside a clock net (``make eco-faults``); ``make fix-drc-windows`` (2 of the 4 windows that the changed wires touch were among sign-off's, run record Release 2.2)
+     - the splice step (router DRC check: 0 violations in 86.4 to 100.7 um by 39.9 to 58.6 um; no changed wire inside a clock net's non-default spacing; no open), seen to fail on a wire shorted to the read bank's clock and on one beside a clock net (``make eco-faults``); ``make fix-drc-windows`` (2 of the 4 windows that the changed wires touch were in the release run's draw) and ``make fix-drc-draws`` (the other 2 passed the sign-off's DRC in the draw of seed 3, run record Release 2.2)
    * - M4
      - ``make signoff`` passed only a variant's final netlist and GDS to the own checks. The drop-in and spare checks read the base DEF, the reset and gate-enable checks the unpatched description, and the final equivalence proved the base netlist against the unpatched RTL, so a map that left a spare's output on an unlisted net would pass every own check.
      - medium

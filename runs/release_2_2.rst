@@ -114,8 +114,18 @@ M4     40/0         143      8
 Sign-off's DRC ran on 99 of the die's 494 windows. Of the four windows that the
 changed wires touch, it checked the two at x 86 to 97 um (windows 55 and 57,
 ``make fix-drc-windows``), which hold the read bank and the read gate. The two
-east of x 97 um, which hold island ``r09``, were checked only by the router's
-DRC check above.
+east of x 97 um, which hold island ``r09``, were left out of that draw, so the
+sign-off's DRC was run again on the fix's layout with other draws of windows
+(``signoff run signoff/demod_read_clear.toml --only drc --seed N``, which
+``make fix-drc-draws`` runs). Seeds 1 and 2 drew the south-east window alone,
+and seed 3 drew both (x 95.8 to 106.6 um, y 39.0 to 50.0 and 48.9 to 60.0 um):
+
+    PASS  drc          3 of 3 items passed, 830 s
+    drc windows: window18 covers 95.80 38.95 106.61 50.04 um
+    drc windows: window31 covers 95.80 48.86 106.61 59.95 um
+
+Every window that the fix's wires touch has therefore passed the sign-off's DRC
+in one draw or another, besides the router's check of the whole box.
 
 Timing
 ------
@@ -199,8 +209,9 @@ project root. Both were run again, with the record, as given above.
 Not checked
 -----------
 
-Sign-off's DRC did not sample the two windows east of x 97 um that the change
-touches, so the new wires there rest on the router's DRC check. The held clock
+The release run's own draw of DRC windows left out the two windows east of
+x 97 um that the change touches. They passed in the draw of seed 3, which is a
+separate run and not part of ``make signoff``. The held clock
 wires grow by their rule only within 5 um of the change, and a new wire further
 off would be checked against the rule by the splice alone. Power and drop rest on typical-only
 memory views, DRC on a fifth of the windows, and LVS on traced metal without

@@ -38,6 +38,7 @@ Figures come from `make signoff SIGNOFF_ARGS=--record` in the working tree (rele
 | masks changed | as few as the fix allows, at M4 and below | M1, V1, M2, V2, M3, V3, M4, in 12.3 by 16.7 um (`make check-mask-layers`) |
 | spares | nearest first, then at M4 and below | 3 spares of island r09 (AND2, NOR2, OR2), 6 to 12 um from the pins they serve; 1,113 of 1,116 left |
 | router DRC in the changed box | no violation | 0, and no wire inside a clock net's rule spacing or open |
+| sign-off DRC on the changed windows | every window that the fix's wires touch | 2 of 4 in the release run's draw, the other 2 in the draw of seed 3 (`make fix-drc-draws`), all passing |
 | core clock, SS | 943 ps | met, setup slack +14.3 ps (func), as release 2.1 |
 | hold at FF | no negative slack | met, +1.5 ps in both modes, as release 2.1 |
 | read bank clock | unchanged | `clk_reg` at the read gate and the 32 flops equal to release 2.1 to 0.1 ps at SS, TT and FF |
@@ -192,7 +193,7 @@ Closed in release 2.2: the rule that `reg_rdata` reads 0 while `reg_ack` is low,
 
 Open in release 2.2:
 
-- Sign-off's DRC sampled two of the four windows that the changed wires touch. The two east of x 97 um, around island r09, rest on the router's DRC check of the changed box.
+- The release run's draw of sign-off's DRC windows holds two of the four windows that the changed wires touch. The two east of x 97 um, around island r09, passed the sign-off's DRC in the draw of seed 3 (`make fix-drc-draws`), a run of its own outside `make signoff`, and the router's DRC check covers the whole changed box in the ECO stage.
 - The scratch route holds the clock nets' non-default spacing only within 5 um of the change, and its own violation count includes 137 markers between held wires there, none on a changed net. The splice checks the rule's spacing of every changed wire itself.
 - `signoff run --release` on the fix's layout of the clean run gave SIGNOFF PASS (29 checks passed, the record within its bounds). It counts the locked testbench alone, which leaves survivor 97 beside 91, 92 and 100 (16 of 20). Those survivors and every open item of release 2.1 below on hold margin, channel distances, estimates, DRC sampling, LVS and Verilator runs hold for release 2.2. The item of release 2.1 that no metal-only fix had been tried is closed by this release.
 - The interface document in the tree describes releases up to 2.1. The rule of release 2.2 stands in the fix's patch to it and in the integration notes (Release 2.2).
