@@ -115,7 +115,9 @@ Sign-off's DRC ran on 99 of the die's 494 windows. Of the four windows that the
 changed wires touch, it checked the two at x 86 to 97 um (windows 55 and 57,
 ``make fix-drc-windows``), which hold the read bank and the read gate. The two
 east of x 97 um, which hold island ``r09``, were left out of that draw, so the
-sign-off's DRC was run again on the fix's layout with other draws of windows
+sign-off's DRC was run again on the fix's layout of the working tree (its DEF
+identical to the clean run's, and its GDS equal layer by layer, the stream's
+dates aside) with other draws of windows
 (``signoff run signoff/demod_read_clear.toml --only drc --seed N``, which
 ``make fix-drc-draws`` runs). Seeds 1 and 2 drew the south-east window alone,
 and seed 3 drew both (x 95.8 to 106.6 um, y 39.0 to 50.0 and 48.9 to 60.0 um):
