@@ -20,7 +20,7 @@ The second picture shows the wiring that release 2.2 changed, drawn by `make fix
 | 1.1 | c20d2e9 | SIGNOFF PASS for release 1.1 and for the rebuilt release 1.0 in one `make signoff` on a clean checkout, and in `signoff run --release` on the same layout (runs/eco_branch_mask.rst) | 2026-12-21 |
 | 2.0 | 15357fd | SIGNOFF PASS in a plain `make signoff` on a clean checkout, its record included, with the power goal met, every own check passing and the final netlist proved equal to the RTL (runs/release_2_0.rst); layout run 12, record of commit 18454af (runs/power_recovery.rst) | 2026-12-21 |
 | 2.1 | c3364ca | SIGNOFF PASS in a plain `make signoff` on a clean checkout, its record included, with every own check passing, the spare check among them, and the final netlist proved equal to the RTL, and in `signoff run --release` on the same layout (runs/release_2_1.rst); layout run 13 | 2026-12-21 |
-| 2.2 | 6a8000c | SIGNOFF PASS for release 2.1 (layout run 13 rebuilt byte for byte) and for the fix `read_clear` on it, in one plain `make signoff` on a clean checkout, its record included, with every own check passing on both layouts (runs/release_2_2.rst); metal-only fix on layout run 13 (run 13f) | 2026-12-21 |
+| 2.2 | 6a8000c | SIGNOFF PASS for release 2.1 (layout run 13 rebuilt byte for byte) and for the fix `read_clear` on it, in one plain `make signoff` on a clean checkout, its record included, with every own check passing on both layouts, and in `signoff run --release` on the fix's layout (runs/release_2_2.rst); metal-only fix on layout run 13 (run 13f) | 2026-12-21 |
 
 Each release is rebuilt from its commit: `git checkout 6905efa` (1.0), `c20d2e9` (1.1), `15357fd` (2.0), `c3364ca` (2.1) or `6a8000c` (2.2), then `make signoff`. Release 1.1 is built there as an ECO on release 1.0, and release 2.2 as a metal-only fix on release 2.1, from the patches that its commit holds.
 
