@@ -2,6 +2,13 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 
+# The speed grade that the flow builds for: 1200 (833 ps on clk_core) or 1060 (943 ps). The
+# constraints read it; each sign-off configuration sets its own in its modes.
+export GRADE ?= 1200
+# Synthesis runs again when the grade changes: the stamp is rewritten only when its content does.
+GRADE_STAMP := build/flow/grade.txt
+$(shell mkdir -p build/flow; test "$$(cat $(GRADE_STAMP) 2>/dev/null)" = "$(GRADE)" || echo "$(GRADE)" > $(GRADE_STAMP))
+
 THREADS ?= 4
 FLOW_THREADS ?= 8
 KIT := build/kit/asap7
@@ -33,7 +40,7 @@ kit:
 # synthesis, cell count by unit, and the die sized from it
 synth: $(SYNTH)/demod.v
 
-$(SYNTH)/demod.v: $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl flow/cell_report.tcl flow/die.tcl | kit
+$(SYNTH)/demod.v: $(RTL_FILES) $(wildcard constraints/*.sdc) $(GRADE_STAMP) tools/synth.tcl flow/cell_report.tcl flow/die.tcl | kit
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or empty"; exit 1; }
 	mkdir -p $(SYNTH)
 	$(SYNTHESIZE) $(KIT) $(SYNTH) constraints/demod.sdc $(THREADS) $(RTL_FILES) > $(SYNTH)/synth.log 2>&1 \

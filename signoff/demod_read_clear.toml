@@ -101,10 +101,12 @@ output_ns = [0.0, 5.0]
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc", "constraints/demod.sdc"]
+vars = { GRADE = "1060" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc", "constraints/demod.sdc"]
+vars = { GRADE = "1060" }
 
 # memories
 [[macro]]
