@@ -263,8 +263,18 @@ ci: ci-signoff ci-flow equivalence early check-floorplan ci-dropin ci-spares che
   coverage-toggles regport regport-faults ci-fix
 
 # the fix's patched sources, and its register port testbench on them and on the release's sources
+# The register port testbench, which holds reg_rdata at 0 while reg_ack is low (release 2.2's fix,
+# joined to the sources in release 3.0), must fail on the register port of release 2.1: the fix's
+# RTL patch taken back out of a copy of the sources.
+REGPORT_RELEASE := build/regport/release_2_1
+
 ci-fix:
-	$(MAKE) --no-print-directory eco-source fix-regport fix-regport-faults ECO_NAME=read_clear
+	rm -rf $(REGPORT_RELEASE) && mkdir -p $(REGPORT_RELEASE)
+	cp -r rtl $(REGPORT_RELEASE)/rtl
+	cd $(REGPORT_RELEASE) && patch -s -R -p1 < $(CURDIR)/eco/read_clear/3_reg_port.patch
+	! grep -q read_clear $(REGPORT_RELEASE)/rtl/reg_port.sv
+	checks/expect_fail.sh $(REGPORT_RELEASE)/regport.log "while reg_ack is low" \
+	  $(MAKE) --no-print-directory regport REGPORT_RTL=$(REGPORT_RELEASE)/rtl REGPORT_WORK=$(REGPORT_RELEASE)/unit
 
 # die, pins, supply pins and memories are all fixed by the end of placement
 ci-dropin:
@@ -359,13 +369,15 @@ signoff: views
 	  CHECK_LAYOUT="release layout, variant $(VARIANT)" \
 	  CHECK_NETLIST=$(ORFS_WORK)/results/asap7/demod/$(VARIANT)/6_final.v \
 	  CHECK_GDS=$(ORFS_WORK)/results/asap7/demod/$(VARIANT)/6_final.gds || touch $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory signoff-fix || touch $(SIGNOFF_FAILED)
 	test ! -f $(SIGNOFF_FAILED)
 
-# The metal-only fix on the release layout: the patched sources synthesized and compared, the ECO
+# A metal-only fix on the release layout, named by SIGNOFF_FIX with its own configuration
+# signoff/demod_NAME.toml. Release 2.2's fix read_clear is joined to the sources from release 3.0
+# on, so its patches no longer apply here; commit 6a8000c builds it.
+# The fix's steps: the patched sources synthesized and compared, the ECO
 # stage, the sign-off command with the fix's configuration, and the own checks on the fix's layout,
 # design and sources.
-SIGNOFF_FIX ?= read_clear
+SIGNOFF_FIX ?=
 
 signoff-fix:
 	mkdir -p build/signoff

@@ -3,6 +3,8 @@
 REGPORT_RTL ?= rtl
 REGPORT_WORK ?= build/regport/unit
 REGPORT_BENCH ?= tests/regport/regport_tb.sv
+# the core clock of the grade that GRADE names, as the sign-off's bench runs it
+REGPORT_CORE_NS = $(if $(filter 1060,$(GRADE)),0.943,0.833)
 REGPORT_FAULTS := build/regport/faults
 
 # The kit's memory models OR a write into the old word. They serve here, since no run writes a memory.
@@ -17,7 +19,7 @@ regport:
 	@test -n "$(FLOW_HOME)" || { echo "regport: FLOW_HOME is not set, so the memory models cannot be found"; exit 1; }
 	rm -rf $(REGPORT_WORK) && mkdir -p $(REGPORT_WORK)
 	printf '%s\n' $(REGPORT_MODELS) $(REGPORT_SOURCES) $(REGPORT_BENCH) > $(REGPORT_WORK)/files.f
-	tools/simulate.sh $(REGPORT_WORK) regport_tb $(REGPORT_WORK)/files.f +period_ns=0.943; status=$$?; \
+	tools/simulate.sh $(REGPORT_WORK) regport_tb $(REGPORT_WORK)/files.f +period_ns=$(REGPORT_CORE_NS); status=$$?; \
 	  grep -v '^- ' $(REGPORT_WORK)/simulation.log | tail -5; \
 	  test $$status -eq 0 && grep -qx 'BENCH PASS' $(REGPORT_WORK)/simulation.log \
 	  && ! grep -q 'BENCH FAIL' $(REGPORT_WORK)/simulation.log
@@ -26,7 +28,7 @@ regport:
 regport-faults:
 	rm -rf $(REGPORT_FAULTS) && mkdir -p $(REGPORT_FAULTS)
 	cp -r rtl $(REGPORT_FAULTS)/rtl
-	sed -i "s/(complete || !rst_n)/(complete || 1'b1)/" $(REGPORT_FAULTS)/rtl/reg_port.sv
+	sed -i "s/(complete || !rst_n || read_clear)/(complete || 1'b1)/" $(REGPORT_FAULTS)/rtl/reg_port.sv
 	grep -q "(complete || 1'b1)" $(REGPORT_FAULTS)/rtl/reg_port.sv
 	checks/expect_fail.sh $(REGPORT_FAULTS)/regport.log "outside the rise of reg_ack" \
 	  $(MAKE) --no-print-directory regport REGPORT_RTL=$(REGPORT_FAULTS)/rtl REGPORT_WORK=$(REGPORT_FAULTS)/unit
