@@ -20,9 +20,11 @@ foreach vt {L SL R} {
 }
 
 # cells kept out
+# LVT is the base Vt and SLVT serves where LVT can't close; RVT is read only for the clock gates that
+# the RTL instantiates.
 # Flops without a scan twin stay out so that every flop can be swapped for a scan flop after the floorplan.
 # The reset synchronizers' DFFASRHQNx1 is the one exception, and it is left out of the chains.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL}
+set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL}
 
 # registers as written
 # Registers keep their names and polarity, and constant or equal ones stay, so that the equivalence
