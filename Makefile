@@ -60,7 +60,7 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH)/demod.v
 floorplan: $(RESULTS)/2_floorplan.odb
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_2_yosys.v flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl \
-    flow/tapcell.tcl flow/pdn.tcl flow/floorplan_done.tcl
+    flow/tapcell.tcl flow/pdn.tcl flow/floorplan_done.tcl flow/floorplan_start.tcl
 	$(ORFS) do-1_synth do-floorplan
 
 # The pins stand where release 1.1 has them: flow/pins.tcl is written from its final DEF.

@@ -8,6 +8,8 @@ export OPENROAD_EXE = $(ROUTER)
 # platform: the run-time copy with the stack cut at M7
 export PLATFORM = asap7
 export PLATFORM_DIR = $(PROJECT)/build/kit/asap7
+# LVT is the base Vt and SLVT serves where LVT can't close. RVT is read only for the clock gates
+# that the RTL instantiates and for the spare cells; DONT_USE_CELLS keeps it out of every repair.
 export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER = WC
 
@@ -31,7 +33,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 WEAK_CELLS = A2O1A1*xp* AOI*xp* HAxp* INVxp* MAJIxp* NAND*xp* NOR*xp* O2A1O1I*xp* OAI*xp* \
   XNOR2xp* XOR2xp*
 override export DONT_USE_CELLS = *x1p*_ASAP7* $(foreach cell,$(WEAK_CELLS),$(cell)_ASAP7*) SDF* ICG* DFFHQx4* \
-  DFFLQx4* DHL* DLL*
+  DFFLQx4* DHL* DLL* *_ASAP7_75t_R
 
 # synthesis
 export SYNTH_NETLIST_FILES = $(PROJECT)/build/flow/synth/demod.v
@@ -39,6 +41,7 @@ export SDC_FILE = $(PROJECT)/constraints/demod.sdc
 
 # floorplan
 include $(PROJECT)/build/flow/die.mk
+export PRE_FLOORPLAN_TCL = $(PROJECT)/flow/floorplan_start.tcl
 export FOOTPRINT_TCL = $(PROJECT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_replace.tcl
 export TAPCELL_TCL = $(PROJECT)/flow/tapcell.tcl
