@@ -4,7 +4,7 @@ Guinet-DEMOD block specification
 
 The ``demod`` block is the four-branch OFDM diversity demodulator of the troposcatter modem. Four time-aligned diversity branches (two antennas on two frequencies) arrive on the sample clock at 245.76 Msample/s. They are moved into the core clock, interleaved sample by sample into one shared 512-point radix-2^3 single-delay-feedback (SDF) FFT, stripped of their scattered pilots, interpolated in time and frequency into a channel estimate, and combined by maximal-ratio weights. The block delivers one combined carrier every four core cycles on its east edge and reports the common phase and timing drift to the front end on its west edge.
 
-The block is one flat level on ASAP7 with signals and supply on M2 to M7, at 1.06 GHz (943 ps) on the core clock. It holds twelve SRAM macros and 75,705 standard cells at synthesis. The plan's estimate of about 50,000 was corrected to that measured figure, for the reasons given under Size and word length. Ports and registers are specified in the interface document. This document is the reference for the bit-exact model (model/), the RTL (rtl/) and the testbench (tb/).
+The block is one flat level on ASAP7 with signals and supply on M2 to M7. From release 3.0 one layout serves two speed grades of the core clock: 1.2 GHz (833 ps) and 1.06 GHz (943 ps), the grade of releases 1.0 to 2.2. It holds twelve SRAM macros and 75,705 standard cells at synthesis. The plan's estimate of about 50,000 was corrected to that measured figure, for the reasons given under Size and word length. Ports and registers are specified in the interface document. This document is the reference for the bit-exact model (model/), the RTL (rtl/) and the testbench (tb/).
 
 The FFT follows the thesis "Design and Implementation of FFT for 4x4 MIMO OFDM Systems": one SDF pipeline shared by four antenna streams (section 4.2, The Proposed Architecture), CSD constant multipliers (section 4.3.2), delay lines in two single-port SRAMs (section 4.3.4) and the effect of finite word length (section 5.1). The thesis "Trade-offs on Hardware-Software Co-design of FFT for WiMAX Applications" gives the pipelined FFT architectures (section 2.5.2), the MIMO timing schedule (section 3.4.3) and the error analysis behind the 16-bit word (section 4.4).
 
@@ -18,7 +18,7 @@ Clocks, resets and modes
      - Period
      - Logic
    * - ``clk_core``
-     - 0.943 ns
+     - 0.833 ns (1.2 GHz grade) or 0.943 ns (1.06 GHz grade)
      - FIFO read side, FFT, pilot unit, interpolator, symbol buffer, combiner, loops, register file
    * - ``clk_sample``
      - 4.069 ns
@@ -27,7 +27,7 @@ Clocks, resets and modes
      - 10 ns
      - register port handshake
 
-The three clocks are mutually asynchronous and none is divided or generated inside the block. Each domain has its own active-low reset pin (``rst_core_n``, ``rst_sample_n``, ``rst_reg_n``). A reset synchronizer per domain asserts asynchronously and releases after two edges of the domain clock. All other flip-flops reset synchronously from the synchronized reset, because the ASAP7 scan flip-flop has no reset pin. Datapath registers that are qualified by a valid bit are not reset.
+The three clocks are mutually asynchronous and none is divided or generated inside the block. The constraints take the grade from one setting, ``GRADE`` (1200 or 1060), which the flow reads from its environment and each sign-off configuration from its modes (signoff/demod_1200.toml and signoff/demod.toml). Each domain has its own active-low reset pin (``rst_core_n``, ``rst_sample_n``, ``rst_reg_n``). A reset synchronizer per domain asserts asynchronously and releases after two edges of the domain clock. All other flip-flops reset synchronously from the synchronized reset, because the ASAP7 scan flip-flop has no reset pin. Datapath registers that are qualified by a valid bit are not reset.
 
 Every crossing is held in reset while either of its two domains is in reset. The effect of each reset alone is specified in the interface document.
 
@@ -272,7 +272,9 @@ Each carrier passes into a small output queue, and a carrier is issued into the 
 Schedule and latencies
 ======================
 
-The sample clock period is 4.315 core cycles. A frame of 512 useful samples lasts 2209 core cycles at the input, of which the FFT is busy for 2048. The cyclic prefix is at least 64 samples, so the symbol period ``P`` is at least 576 samples (2486 core cycles), and the FFT output has a gap of at least 276 cycles between frames. ``T`` below is the cycle of a frame's last FFT output.
+The design supports a ratio of the sample clock period to the core clock period from 4.315 to 4.885 core cycles a sample: 4.315 in the 1.06 GHz grade (4.069 ns over 0.943 ns) and 4.885 in the 1.2 GHz grade (4.069 ns over 0.833 ns). Every count of the block's control is in ``clk_core`` cycles and needs at least 4 core cycles a sample (one for each branch); a slower core clock than 4.315 cycles a sample shortens the gap between frames and the room for ``out_ready`` stalls below the figures of this section, and neither grade needs one. The locked testbench runs at both ends, with the sample clock at 4.069 ns.
+
+At the ratio 4.315 (1.06 GHz), a frame of 512 useful samples lasts 2209 core cycles at the input, of which the FFT is busy for 2048. The cyclic prefix is at least 64 samples, so the symbol period ``P`` is at least 576 samples (2486 core cycles), and the FFT output has a gap of at least 276 cycles between frames. At the ratio 4.885 (1.2 GHz) a frame lasts 2501 core cycles at the input, ``P`` is at least 2814 core cycles, and the gap is at least 312 cycles. ``T`` below is the cycle of a frame's last FFT output.
 
 .. list-table::
    :header-rows: 1
@@ -282,9 +284,9 @@ The sample clock period is 4.315 core cycles. A frame of 512 useful samples last
      - Length
    * - FFT output of frame n
      - during the input of frame n + 1
-     - about 2209 cycles
+     - about 2209 cycles (1.06 GHz), 2501 (1.2 GHz)
    * - loop update of frame n
-     - after its last pilot, before T + 276
+     - after its last pilot, before T + 276 (1.06 GHz) or T + 312 (1.2 GHz)
      - two serial divisions
    * - grid of frame n
      - after the last history write of n (about T + 8)
@@ -296,7 +298,7 @@ The sample clock period is 4.315 core cycles. A frame of 512 useful samples last
      - T + P + 276 or later
      -
 
-At the minimum prefix this leaves about 290 cycles for ``out_ready`` stalls in each frame. Two latencies are fixed and checked by assertions in the RTL, together with the FFT latency of exactly 2048 valid samples:
+At the minimum prefix this leaves about 290 cycles for ``out_ready`` stalls in each frame at 1.06 GHz, and about 618 at 1.2 GHz, where the symbol period is 328 core cycles longer. Two latencies are fixed and checked by assertions in the RTL, together with the FFT latency of exactly 2048 valid samples:
 
 * from a carrier's symbol-buffer read to that carrier at the output port, at most 24 cycles, counted over cycles in which the output can advance (cycles with ``out_valid`` high and ``out_ready`` low are not counted);
 * from a frame's last FFT output to its grid being complete, at most 400 cycles.
@@ -560,7 +562,7 @@ The sign-off of release 2.0 (layout run 12) measured 96.4 mW on the same run, 24
 Timing budget
 =============
 
-The slow corner is SS at 0.63 V and 100 C, with 5% derates early and late on cells and nets (10% on the memories, which have only a typical view) and 28 ps of setup uncertainty, so a core path has about 870 ps. A 16 x 16 multiplier does not fit in one cycle there, so every multiplier is split into 16 x 8 halves over two stages, the reciprocal is a table and one Newton step, and no SRAM output passes through more than a register before logic. SLVT is limited to 25% of the instances and is used only where repair needs it.
+The slow corner is SS at 0.63 V and 100 C, with 5% derates early and late on cells and nets (10% on the memories, which have only a typical view) and setup uncertainty of 3% of the period, so a core path has about 870 ps at 943 ps (28.3 ps of uncertainty) and about 767 ps at 833 ps (25.0 ps). A 16 x 16 multiplier does not fit in one cycle there, so every multiplier is split into 16 x 8 halves over two stages, the reciprocal is a table and one Newton step, and no SRAM output passes through more than a register before logic. LVT is the base Vt from release 3.0 on, for flops, clock buffers and logic. SLVT is limited to 25% of the instances by the specification, is used only where repair needs it, and the flow keeps it to 20% or less for a margin; RVT is kept out but for the clock gates that the RTL instantiates and the spare cells.
 
 The port budgets are the specification's: 1.6 ns of input delay on the sample input, 330 ps of output delay on the error reports, 420 ps on the east port and 5 ns on the register port, each counted from the mean clock arrival at the port registers. ``out_ready`` is the one input that enters logic before a flip-flop, and it has about 495 ps after its input delay.
 
