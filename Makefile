@@ -260,7 +260,7 @@ coverage-toggles-faults:
 # spare check after legalization, the gate enables, the unit testbenches, toggle coverage, the
 # register port testbench with its bad input, and the fix's testbench on its patched sources
 ci: ci-signoff ci-flow equivalence early check-floorplan ci-dropin ci-spares check-gate-enables unit \
-  coverage-toggles regport regport-faults ci-fix
+  coverage-toggles regport regport-faults ci-fix timing-study-faults
 
 # the fix's patched sources, and its register port testbench on them and on the release's sources
 # The register port testbench, which holds reg_rdata at 0 while reg_ack is low (release 2.2's fix,
@@ -616,6 +616,32 @@ hold-report: $(RESULTS)/6_final.def flow/hold_buffers.tcl flow/hold_summary.py
 POWER_DIR ?= build/signoff/demod/power
 POWER_NETLIST ?= $(POWER_DIR)/../layout/final.v
 POWER_WORK := build/power
+
+# The timing study: the worst setup path to every failing clk_core endpoint of a routed layout at
+# SS, in mission mode, on the flow's own extraction, under the constraints of GRADE, grouped by unit
+# and path class. STUDY_RESULTS names the layout's results folder (this checkout's by default).
+.PHONY: timing-study timing-study-faults
+STUDY_RESULTS ?= $(RESULTS)
+STUDY_NAME ?= layout
+STUDY_OUT = $(REPORTS)/timing_study_$(STUDY_NAME)_$(GRADE)
+
+timing-study: kit
+	mkdir -p $(REPORTS)
+	ODB=$(STUDY_RESULTS)/6_final.odb SPEF=$(STUDY_RESULTS)/6_final.spef OUT=$(STUDY_OUT).tsv \
+	  $(ROUTER_RUN) $(THREADS) flow/timing_study.tcl > $(STUDY_OUT).log 2>&1 \
+	  || { tail -5 $(STUDY_OUT).log; exit 1; }
+	python3 flow/timing_study.py $(STUDY_OUT).tsv --paths 20 > $(STUDY_OUT).txt
+	cat $(STUDY_OUT).txt
+
+# the grouping must fail on a study that did not finish and on a line it cannot read
+timing-study-faults:
+	mkdir -p build/timing_study_faults
+	printf -- '-12.0\tu_a.x/D\tu_a.y/QN\t3\tu_a.x u_a.y\n' > build/timing_study_faults/no_header.tsv
+	checks/expect_fail.sh build/timing_study_faults/no_header.log "no header line" \
+	  python3 flow/timing_study.py build/timing_study_faults/no_header.tsv
+	printf -- '# timing_study: x\nslack\tu_a.x/D\tu_a.y/QN\t3\tu_a.x\n' > build/timing_study_faults/bad_slack.tsv
+	checks/expect_fail.sh build/timing_study_faults/bad_slack.log "is not a number" \
+	  python3 flow/timing_study.py build/timing_study_faults/bad_slack.tsv
 
 .PHONY: power-breakdown load-duty power-breakdown-faults
 
