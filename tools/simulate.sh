@@ -3,6 +3,7 @@
 # Four-state run from X, with specify blocks off so that the kit's cell models run without delays.
 # NAME=VALUE overrides a parameter of TOP. SIMULATION_THREADS caps the threads of the build and
 # of the run (4 if unset).
+# SIMULATION_X_INITIAL=0 starts every register at 0 instead of X, as the sign-off's bench runs do.
 # The log is FOLDER/simulation.log, and the exit status is the simulator's.
 set -uo pipefail
 
@@ -22,6 +23,10 @@ done
 
 mkdir -p "$folder"
 threads=${SIMULATION_THREADS:-4}
+start=()
+if [ -n "${SIMULATION_X_INITIAL:-}" ]; then
+  start=(--x-initial "$SIMULATION_X_INITIAL")
+fi
 poppy sim -f "$files" --top "$top" --seed 1 --threads "$threads" --build-threads "$threads" \
-  --timescale 1ns/1ps -nospecify "${arguments[@]}" \
+  --timescale 1ns/1ps -nospecify "${start[@]}" "${arguments[@]}" \
   > "$folder/simulation.log" 2>&1
