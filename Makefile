@@ -260,7 +260,7 @@ coverage-toggles-faults:
 # spare check after legalization, the gate enables, the unit testbenches, toggle coverage, the
 # register port testbench with its bad input, and the fix's testbench on its patched sources
 ci: ci-signoff ci-flow equivalence early check-floorplan ci-dropin ci-spares check-gate-enables unit \
-  coverage-toggles regport regport-faults ci-fix timing-study-faults
+  coverage-toggles regport regport-faults ci-fix timing-study-faults reset-core reset-core-faults
 
 # the fix's patched sources, and its register port testbench on them and on the release's sources
 # The register port testbench, which holds reg_rdata at 0 while reg_ack is low (release 2.2's fix,
@@ -353,6 +353,7 @@ check-floorplan:
 # project's own checks. Only one such run goes at a time.
 -include checks/checks.mk
 include tests/regport/regport.mk
+include tests/reset_core/reset_core.mk
 
 # After a change that moves the main figures, run with SIGNOFF_ARGS=--record and keep runs/signoff.csv.
 VARIANT ?= base
