@@ -27,6 +27,8 @@ MASKS = {
     "m14": [0xF, 0x4, 0x0, 0x9, 0x6, 0xE, 0x1, 0xF, 0x0, 0x3],
 }
 
+# carrier pairs k - 1, k whose weights differ in octave, counted for the octave sets
+octave_steps = {}
 # plusargs and the number of frames an overrun cuts
 RUNS = [
     ("w16", "+ready=100 +symbol_limit=2048", 0),
@@ -42,6 +44,8 @@ RUNS = [
     ("m16", "+ready=70 +seed=8 +grid_delay=8 +gap=5", 0),
     ("m16", "+period=9 +high=3", 0),
     ("m14", "+ready=60 +seed=13", 0),
+    ("o16", "+ready=100 +symbol_limit=2048", 0),
+    ("o16", "+ready=55 +seed=21", 0),
 ]
 
 
@@ -85,9 +89,15 @@ def random_value(rng, bits):
     return rng.randint(-high - 1, high)
 
 
-def random_grid(rng, bits):
+def random_grid(rng, bits, octaves=False):
     grid = []
-    for _ in range(POSITIONS):
+    for m in range(POSITIONS):
+        if octaves:
+            # neighbouring positions alternate between full scale and 7 bits down, so that the weight
+            # sums of neighbouring carriers lie in different octaves
+            top = 1 << ((bits - 1) if m % 2 == 0 else (bits - 8))
+            grid.append(tuple((rng.randint(-top, top - 1), rng.randint(-top, top - 1)) for _ in range(4)))
+            continue
         kind = rng.random()
         if kind < 0.04:
             row = ((0, 0),) * 4
@@ -106,7 +116,7 @@ def word(i, q):
     return f"{((q & 0xFFFF) << 16) | (i & 0xFFFF):08x}"
 
 
-def vectors(name, bits, seed, masks=(0xF,) * 8):
+def vectors(name, bits, seed, masks=(0xF,) * 8, octaves=False):
     # frame 0 is not a frame, 3 is bad, 4 is good but not output
     rng = random.Random(seed)
     frames = len(masks)
@@ -123,7 +133,7 @@ def vectors(name, bits, seed, masks=(0xF,) * 8):
         headers.append(f"{header:016x}")
         carriers = [[(random_value(rng, bits), random_value(rng, bits)) for _ in range(4)] for _ in range(FRAME)]
         sample_lines += [word(*carriers[model.bitrev9(j)][b]) for j in range(FRAME) for b in range(4)]
-        grid = random_grid(rng, bits)
+        grid = random_grid(rng, bits, octaves)
         grid_lines += [word(*grid[m][b]) for m in range(POSITIONS) for b in range(4)]
         if not output:
             continue
@@ -135,6 +145,9 @@ def vectors(name, bits, seed, masks=(0xF,) * 8):
             if carrier != spec_carrier(k, carriers[k], grid, theta, tau, shift, mask, bits):
                 sys.exit(f"model and specification differ at frame {f} carrier {k}")
             k, out_i, out_q, weight = carrier
+            if octaves and k > 0 and weight.bit_length() != previous_weight.bit_length():
+                octave_steps[name] = octave_steps.get(name, 0) + 1
+            previous_weight = weight
             expect_lines.append(f"{(k << 48) | ((out_i & 0xFFFF) << 32) | ((out_q & 0xFFFF) << 16) | weight:016x}")
     for file_name, lines in (("frames", headers), ("samples", sample_lines), ("grid", grid_lines),
                              ("expect", expect_lines), ("sizes", [f"{frames:08x}", f"{len(expect_lines):08x}"])):
@@ -185,8 +198,13 @@ def main():
     vectors("w14", 14, 2)
     vectors("m16", 16, 3, MASKS["m16"])
     vectors("m14", 14, 4, MASKS["m14"])
+    vectors("o16", 16, 5, octaves=True)
+    steps = octave_steps.get("o16", 0)
+    if steps < 400:
+        sys.exit(f"the octave set has only {steps} neighbouring carriers whose weights differ in octave")
+    print(f"o16: {steps} neighbouring carrier pairs whose weights differ in octave")
     files = file_list(arguments.rtl.resolve())
-    widths = {"w16": 16, "w14": 14, "m16": 16, "m14": 14}
+    widths = {"w16": 16, "w14": 14, "m16": 16, "m14": 14, "o16": 16}
     passed = failed = 0
     for number, (name, plusargs, cuts) in enumerate(RUNS):
         status, log = simulate(WORK / f"run{number}", files, arguments.threads, widths[name],
