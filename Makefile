@@ -149,10 +149,10 @@ define write-views
 	mkdir -p $(2)
 	cp $(1)/6_final.gds $(2)/demod.gds
 	cp $(1)/6_final.v $(2)/demod.v
-	for mode in func shift; do \
-	  MODE=$$mode RESULTS_DIR=$(1) VIEWS_DIR=$(2) $(ROUTER_RUN) $(THREADS) flow/views.tcl \
-	    > $(2)/$$mode.log 2>&1 || { tail -20 $(2)/$$mode.log; exit 1; }; \
-	done
+	for grade in 1200 1060; do for mode in func shift; do \
+	  GRADE=$$grade MODE=$$mode RESULTS_DIR=$(1) VIEWS_DIR=$(2) $(ROUTER_RUN) $(THREADS) flow/views.tcl \
+	    > $(2)/$${mode}_$$grade.log 2>&1 || { tail -20 $(2)/$${mode}_$$grade.log; exit 1; }; \
+	done; done
 	for corner in SS TT FF; do \
 	  CORNER=$$corner RESULTS_DIR=$(1) VIEWS_DIR=$(2) $(ROUTER_RUN) $(THREADS) flow/views.tcl \
 	    > $(2)/$$corner.log 2>&1 || { tail -20 $(2)/$$corner.log; exit 1; }; \
@@ -167,7 +167,7 @@ views: $(RESULTS)/6_final.gds flow/views.tcl
 # the sign-off run's timing (func mode), then the scan chains traced on the routed database.
 READBACK ?= build/flow/readback
 READBACK_RUN ?= $(ROUTER_RUN) $(THREADS)
-SIGNOFF_TIMING ?= build/signoff/demod/timing
+SIGNOFF_TIMING ?= build/signoff/demod_1200/timing
 READBACK_LAYERS ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 READBACK_FAULTS := $(READBACK)/faults
 SCAN_TABLE ?= doc/scan_chains.rst
@@ -199,12 +199,12 @@ readback-gds:
 
 readback-sdc: kit
 	mkdir -p $(READBACK)
-	for mode in func shift; do \
-	  KIT=$(KIT) NETLIST=$(VIEWS)/demod.v SDC=$(VIEWS)/demod_$$mode.sdc OUT=$(READBACK) \
-	    $(READBACK_RUN) flow/readback_sdc.tcl > $(READBACK)/sdc_$$mode.log 2>&1; status=$$?; \
-	  grep -E '^(demod_|FAIL|readback)' $(READBACK)/sdc_$$mode.log; \
-	  test $$status -eq 0 || { tail -5 $(READBACK)/sdc_$$mode.log; exit 1; }; \
-	done
+	for grade in 1200 1060; do for mode in func shift; do \
+	  GRADE=$$grade KIT=$(KIT) NETLIST=$(VIEWS)/demod.v SDC=$(VIEWS)/demod_$${mode}_$$grade.sdc OUT=$(READBACK) \
+	    $(READBACK_RUN) flow/readback_sdc.tcl > $(READBACK)/sdc_$${mode}_$$grade.log 2>&1; status=$$?; \
+	  grep -E '^(demod_|FAIL|readback)' $(READBACK)/sdc_$${mode}_$$grade.log; \
+	  test $$status -eq 0 || { tail -5 $(READBACK)/sdc_$${mode}_$$grade.log; exit 1; }; \
+	done; done
 
 # The tables in the integration notes are written from the traced chains and the placed spares:
 # commit doc/scan_chains.rst and doc/spare_islands.rst.
@@ -315,6 +315,7 @@ unit-faults:
 	  python3 tests/unit/branch_unit.py --rtl $(UNIT_FAULTS)/early/rtl --work $(UNIT_FAULTS)/early --threads $(THREADS)
 
 ci-signoff: kit
+	signoff run signoff/demod_1200.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_1200
 	signoff run signoff/demod.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
 
 # through global placement, then the flow's own checks on that database
@@ -365,6 +366,7 @@ SIGNOFF_FAILED := build/signoff/failed
 
 signoff: views
 	mkdir -p build/signoff && rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/demod_1200.toml -D variant=$(VARIANT) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
 	signoff run signoff/demod.toml -D variant=$(VARIANT) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k check-floorplan checks hold-report readback equivalence-final \
 	  CHECK_LAYOUT="release layout, variant $(VARIANT)" \
@@ -614,7 +616,7 @@ hold-report: $(RESULTS)/6_final.def flow/hold_buffers.tcl flow/hold_summary.py
 # Power of a sign-off run by class and unit, and the saving that clock gates can reach on it. The
 # load duty of each register bank comes from line coverage of the RTL on the workload run, mapped
 # to the flops of the run's netlist. Give POWER_DIR for another run's power folder.
-POWER_DIR ?= build/signoff/demod/power
+POWER_DIR ?= build/signoff/demod_1200/power
 POWER_NETLIST ?= $(POWER_DIR)/../layout/final.v
 POWER_WORK := build/power
 

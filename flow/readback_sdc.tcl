@@ -1,4 +1,4 @@
-# usage: KIT=FOLDER NETLIST=demod.v SDC=demod_func.sdc OUT=FOLDER router flow/readback_sdc.tcl
+# usage: KIT=FOLDER NETLIST=demod.v SDC=demod_func_1200.sdc OUT=FOLDER router flow/readback_sdc.tcl
 # One mode per session, which holds the netlist and the slow corner's Liberty alone, as a user of
 # the views would.
 set kit $::env(KIT)

@@ -1,5 +1,6 @@
-# usage: MODE=func|shift or CORNER=SS|TT|FF, RESULTS_DIR=FOLDER VIEWS_DIR=FOLDER router flow/views.tcl,
-# from the project root; the modes first, since each corner's Liberty is timed with the func SDC
+# usage: MODE=func|shift GRADE=1200|1060 or CORNER=SS|TT|FF, RESULTS_DIR=FOLDER VIEWS_DIR=FOLDER
+# router flow/views.tcl, from the project root; the modes first, since each corner's Liberty is
+# timed with the func SDC of the 1.2 GHz grade
 set results $::env(RESULTS_DIR)
 set views $::env(VIEWS_DIR)
 set kit build/kit/asap7
@@ -31,10 +32,11 @@ proc extract {rules} {
   return $spef
 }
 
-# SDC by mode, and the abstract
+# SDC by mode and grade, and the abstract
 # The port budgets are written against the routed tree, with the reference pins they chose.
 if {[info exists ::env(MODE)]} {
   set mode $::env(MODE)
+  set grade $::env(GRADE)
   read_corner SS
   read_db $results/6_final.odb
   file delete [extract $rules]
@@ -42,8 +44,8 @@ if {[info exists ::env(MODE)]} {
   read_sdc constraints/$mode.sdc
   read_sdc constraints/demod.sdc
   set_propagated_clock [all_clocks]
-  write_sdc -no_timestamp $views/demod_$mode.sdc
-  if {$mode eq "func"} {
+  write_sdc -no_timestamp $views/demod_${mode}_$grade.sdc
+  if {$mode eq "func" && $grade eq "1200"} {
     write_abstract_lef -bloat_occupied_layers $views/demod.lef
   }
   exit
@@ -57,7 +59,7 @@ read_corner $corner
 read_db $results/6_final.odb
 file rename -force [extract $rules] $views/demod_$corner.spef
 
-set channel [open $views/demod_func.sdc r]
+set channel [open $views/demod_func_1200.sdc r]
 set lines [lsearch -all -inline -not -regexp [split [read $channel] "\n"] {^\s*set_driving_cell\s}]
 close $channel
 set model_sdc [file join $views model_func.sdc]

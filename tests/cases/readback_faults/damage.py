@@ -36,7 +36,7 @@ def main():
     layout.write(str(out / "above_m7.gds"))
 
     # the func SDC with a helper call and a sourced project file
-    sdc = (views / "demod_func.sdc").read_text()
+    sdc = (views / "demod_func_1200.sdc").read_text()
     sdc += "source constraints/clocks.sdc\n"
     sdc += "set_input_delay {*}[at_mean_arrival clk_core] -max 420.0 [get_ports out_ready]\n"
     (out / "project.sdc").write_text(sdc)
