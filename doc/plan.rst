@@ -305,6 +305,30 @@ At the minimum prefix this leaves about 290 cycles for ``out_ready`` stalls in e
 
 The input side and the grid read are fixed in ``clk_core`` cycles. The last history read of the grid of frame ``n`` is granted in the cycle that begins with the 238th ``clk_core`` edge after the ``clk_sample`` edge that begins the second sample cycle after the last sample of frame ``n + 1`` at ``in_data``. A ``clk_core`` edge at the same time as that ``clk_sample`` edge counts as before it. The testbench places a core reset in that cycle from this figure (``reset_core``).
 
+Release 3.0 adds no register to any pipeline, since placement and Vt close 833 ps on the RTL of release 2.2 (the run records give the timing study), so every count is the same before and after it, at both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Release 2.2
+     - Release 3.0
+   * - FFT latency in valid samples
+     - 2048 (delay lines 2044, output delay 4)
+     - 2048 (delay lines 2044, output delay 4)
+   * - FFT pipeline in ``clk_core`` cycles (``PIPELINE_CYCLES`` in rtl/fft.sv)
+     - 29: an output leaves 29 cycles after the valid input that pushes it out, so ``T`` is 29 cycles after the last sample of frame ``n + 1`` enters
+     - 29, and ``T`` as before
+   * - symbol-buffer read to output port (assertion: at most 24)
+     - 20 cycles from the read to ``out_valid``, the longest in the combiner's unit testbench
+     - 20 cycles, the same runs
+   * - last FFT output to grid complete (assertion: at most 400)
+     - 210 cycles
+     - 210 cycles
+   * - grid's last history read (the testbench's ``reset_core``)
+     - 238th ``clk_core`` edge
+     - 238th ``clk_core`` edge, at 0.833 and 0.943 ns
+
 The testbench reports ``FIGURE symbol_cycles N``, the core cycles from carrier 0 of a frame to one past its carrier 511 with ``out_ready`` high, which must be at most 2048.
 
 Memories
