@@ -2,7 +2,7 @@
 Design review
 =============
 
-The block plan was reviewed before design work by reviewers who had no part in it and worked only from the statement of work and the plan. Each finding below came with a failing case. The plan was fixed as stated, and the fix is part of the block specification. A second review of the plan raised the cases S1 to S6, which were worked through against the specification in the same way. Every one held against the plan as it then stood. The branch mask of release 1.1 was reviewed in the same way before its specification was written, and raised the cases E1 to E5. The power recovery of release 2.0 by clock gating was reviewed in the same way and raised the cases P1 and P2. The tape-out base of release 2.1, its spare cells, was reviewed in the same way and raised the cases T1 to T5. Two of them took the restitching of the scan chains out of that release. The metal-only fix of release 2.2 was reviewed in the same way and raised the cases M1 to M5, all in how the fix is built and checked. No case was found in the changed behaviour.
+The block plan was reviewed before design work by reviewers who had no part in it and worked only from the statement of work and the plan. Each finding below came with a failing case. The plan was fixed as stated, and the fix is part of the block specification. A second review of the plan raised the cases S1 to S6, which were worked through against the specification in the same way. Every one held against the plan as it then stood. The branch mask of release 1.1 was reviewed in the same way before its specification was written, and raised the cases E1 to E5. The power recovery of release 2.0 by clock gating was reviewed in the same way and raised the cases P1 and P2. The tape-out base of release 2.1, its spare cells, was reviewed in the same way and raised the cases T1 to T5. Two of them took the restitching of the scan chains out of that release. The metal-only fix of release 2.2 was reviewed in the same way and raised the cases M1 to M5, all in how the fix is built and checked. No case was found in the changed behaviour. The speed grade of release 3.0 was reviewed in the same way and raised the cases listed under Review of the speed grade, at the end, as S1 to S5 of that review (apart from the plan review's S1 to S6).
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +188,44 @@ The block plan was reviewed before design work by reviewers who had no part in i
      - medium
      - The table marks a spare as used when its output drives a net, and the fix's run writes its own table from the fix's final DEF.
      - doc/spare_islands_read_clear.rst, written by ``make fix-spare-table`` in the fix's run (3 used, all in island r09); doc/spare_islands.rst, written from release 2.1's DEF, with none used
+
+Review of the speed grade
+=========================
+
+The plan for release 3.0 (1.2 GHz on the footprint of release 1.1) allowed register stages in the long cones. Its review raised five cases, and the plan was fixed as stated before the RTL was touched. Release 3.0 then needed no register stage at all (run record Timing study), so S1 to S3 stand as rules that no change broke, each with the test that would see a change that did.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The plan took added FFT stages out of the 4-sample output delay. FFT pipeline registers advance every cycle with their valid bit and the output delay shifts only on valid, so one more register leaves the latency at 2048 samples and adds a cycle; cutting the output delay to 3 words then gives 2047 samples, pairs each branch with the next one's sample and moves the first sample of frame n + 1 into frame n, which the 2048 assertion, counting stage 9 valids, can't see.
+     - high
+     - The output delay stays at 4 samples. An added FFT register changes only the FFT's cycle count and ``T``, which the specification gives before and after.
+     - no FFT register added: ``PIPELINE_CYCLES`` 29 and the output delay of 4 as in release 2.2 (specification, Schedule and latencies); the FFT unit testbench against the model with bubbles (0 to 80%), back-to-back samples (run ``full_rate``) and gaps; the locked bench at 0.833 and 0.943 ns, every carrier against the model (sign-off of both grades, run record Release 3.0)
+   * - S2
+     - A register after a delay-line read lands in the butterfly that closes the stage's single-delay-feedback loop, so sample v reads the line before v - 1's write and pairs with v - 5 whenever the four branches issue back to back; a third sample of read-ahead in stages 1 to 3 collides with the write-back in the same single-port bank.
+     - high
+     - The feedback loop and the stage 1 to 3 read path take no register. Their endpoints close by sizing and Vt.
+     - no register added; the timing study's SDF feedback class (83 endpoints of release 2.2 at -82.6 ps worst) meets 833 ps in layout run 14 (run record Release 3.0, timing study of the layout); the FFT unit testbench as for S1
+   * - S3
+     - The combiner has no spare cycle between its hand-offs: a register in the quotient's product add scales q(k) by 2^(e(k) - e(k+1)). A carrier leaves 19 to 20 cycles after its buffer read against the 24-cycle assertion, so four cuts on that path would use all the room.
+     - medium
+     - A register between the buffer read and the port moves every later strobe and the fields that travel with the carrier, and at most four fit; weight-path registers go ahead of the buffer read. The specification gives the count before and after.
+     - no register added (20 cycles from the read to ``out_valid`` before and after, specification); the combiner unit testbench's octave set, where 538 neighbouring carrier pairs have weights in different octaves, against the model; the 24-cycle RTL assertion in every bench run of both grades
+   * - S4
+     - The plan allowed a memory to move for a read path. The drop-in check compares all 12 memories' places and orientations with release 1.1, so any move fails it and shifts halos and the spare grid.
+     - medium
+     - Every memory keeps its place and orientation of release 1.1.
+     - ``make check-dropin`` on the final DEF of layout run 14 (run record Release 3.0)
+   * - S5
+     - The model and case generator hold the grid's last history read as the 238th core edge, where ``reset_core`` puts the one-cycle core reset that alone catches a lost reset of ``row_valid``. An added pipeline stage moves that read, the reset lands early, the bench passes and the mutant survives unseen.
+     - medium
+     - The specification gives the count of release 3.0, the model takes it, and a new case puts the reset at a new edge; the locked ``reset_core`` stays and passes.
+     - no stage added, so the count stays 238 at both grades (specification) and no new case is needed; ``make reset-core`` runs the locked ``reset_core`` at 0.833 and 0.943 ns on the sources (pass) and ``make reset-core-faults`` on a copy whose ``row_valid`` lost its reset (2,048 data mismatches at each grade, in CI); the mutant runs of both grades (run record Release 3.0)
+
