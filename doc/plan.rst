@@ -451,7 +451,7 @@ Spare cells
 
 From release 2.1 the layout carries spare cells for functional fixes in metal alone: a fix keeps every cell, its place, the fill and the taps, and changes only wires and vias on M1 to M7. The spares stand in islands, each an ordinary group of standard cells in the rows, and take about 1% of the standard-cell area of release 2.0 (122.3 um2 against 13,288.9 um2).
 
-An open-row island holds 27 cells (2.97 um2) and a channel island 9 cells (0.90 um2), with the mix of flow/spare_mix.tsv, which the integration notes list with each cell's use. The mix follows the cells that a hand-made fix of this block's control logic would need. The synthesized control units (register port and file, framer, frame tracker, error report and the delay-line controllers) are 43% inverters, then AO32, AND2, AO221, AO21, NOR2 and OR2, and of the 1,035 gates that the functional ECO of release 1.1 copied in, 287 were inverters, then AO32 (136), OA331 (74), OR2 (72), AND2 (67) and OA22 (62) (``python3 flow/spare_evidence.py build/flow/synth/cells.txt`` prints the first count). The islands therefore hold inverters and buffers, two-input NAND, NOR, AND and OR, AOI21, OAI21, AOI22, OAI22, AO22, XOR2 and XNOR2, two scan flops, two hold cells (HB1xp67) and one tie-high and one tie-low cell. The library has no 2-to-1 multiplexer, so an AO22 with an inverter on the select takes its place. Every spare is RVT, as most of the block is, and of a drive that the flow allows. There is no spare clock gate: its enable would be an unconstrained endpoint, and a fix that needs a new held bank uses a spare flop with an AO22 hold path.
+An open-row island holds 27 cells (2.97 um2) and a channel island 9 cells (0.90 um2), with the mix of flow/spare_mix.tsv, which the integration notes list with each cell's use. The mix follows the cells that a hand-made fix of this block's control logic would need. The synthesized control units (register port and file, framer, frame tracker, error report and the delay-line controllers) are 43% inverters, then AO32, AND2, AO221, AO21, NOR2 and OR2, and of the 1,035 gates that the functional ECO of release 1.1 copied in, 287 were inverters, then AO32 (136), OA331 (74), OR2 (72), AND2 (67) and OA22 (62) (``python3 flow/spare_evidence.py build/flow/synth/cells.txt`` prints the first count). The islands therefore hold inverters and buffers, two-input NAND, NOR, AND and OR, AOI21, OAI21, AOI22, OAI22, AO22, XOR2 and XNOR2, two scan flops, two hold cells (HB1xp67) and one tie-high and one tie-low cell. The library has no 2-to-1 multiplexer, so an AO22 with an inverter on the select takes its place. Every spare is of a drive and Vt that the flow allows: RVT up to release 2.2, as most of the block was, and LVT from release 3.0 on, which keeps RVT out of the flow's cell list. There is no spare clock gate: its enable would be an unconstrained endpoint, and a fix that needs a new held bank uses a spare flop with an AO22 hold path.
 
 The open-row islands stand on a grid of at most 28 um that spans the core (9 by 7 points, 27.4 by 26.2 um), so that every standard cell outside the memory channels lies within 20 um of a full island. A grid point on a memory's halo or in a channel moves to the nearest free place outside it, or is dropped when that is more than half a pitch away or next to another island, which leaves 39 islands. A memory channel is the gap of at most 20 um that a memory's pin edge faces. The seven channels (four of 12 to 16 um by 84 um in the north row, three of 10 by 42 um in the FFT row) hold the flip-flops that drive and capture the memories, and each has a small island at mid-depth, so the cells at the ends of a north channel lie up to about 42 um from it.
 
