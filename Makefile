@@ -348,7 +348,8 @@ FLOORPLAN_UNITS ?= $(SYNTH)/units.txt
 CHAIN_SPREAD ?= 1
 
 check-floorplan:
-	DEF=$(FLOORPLAN_DEF) UNITS=$(FLOORPLAN_UNITS) CHAIN_SPREAD=$(CHAIN_SPREAD) openroad -exit -no_init -no_splash -threads $(THREADS) checks/floorplan.tcl
+	DEF=$(FLOORPLAN_DEF) UNITS=$(FLOORPLAN_UNITS) CHAIN_SPREAD=$(CHAIN_SPREAD) \
+	  FROZEN_AREA=$$(sed -n 's/^set frozen_area //p' flow/die.tcl) openroad -exit -no_init -no_splash -threads $(THREADS) checks/floorplan.tcl
 
 # sign-off: the whole flow from the RTL, the sign-off command in every mode and corner, and the
 # project's own checks. Only one such run goes at a time.

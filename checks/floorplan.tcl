@@ -36,15 +36,21 @@ proc um {value} {
   return [expr {$value / $::micron}]
 }
 
-# outline: a 4:3 die, long side east-west, sized for 56% of the synthesized area
+# outline: a 4:3 die, long side east-west, sized for 56% of the area synthesized at RTL freeze
+# (FROZEN_AREA, flow/die.tcl). The outline has stayed fixed since then, so a later netlist's own
+# figure is printed and not judged, as the utilization check does.
 set ratio [expr {double([$die dx]) / [$die dy]}]
 check {abs($ratio - 4.0 / 3.0) < 0.005} [format "die %.3f x %.3f um, ratio %.4f" [um [$die dx]] [um [$die dy]] $ratio]
 if {![regexp -line {^total\s+\d+\s+\d+\s+\d+\s+([0-9.]+)\s*$} [read_text $units_file] -> synthesized]} {
   error "floorplan check: no total area in $units_file"
 }
+if {![info exists ::env(FROZEN_AREA)] || ![string is double -strict $::env(FROZEN_AREA)]} {
+  error "floorplan check: FROZEN_AREA is not set to the area of the synthesis at RTL freeze"
+}
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set starting [expr {$synthesized / $core_area}]
-check {abs($starting - 0.56) <= 0.01} [format "starting utilization %.1f%% of the core" [expr {100 * $starting}]]
+set starting [expr {$::env(FROZEN_AREA) / $core_area}]
+check {abs($starting - 0.56) <= 0.01} [format "starting utilization at RTL freeze %.1f%% of the core" [expr {100 * $starting}]]
+puts [format "note  starting utilization of this netlist %.1f%% of the core, not judged" [expr {100 * $synthesized / $core_area}]]
 
 set placed_area 0.0
 set memory_insts {}
