@@ -4,14 +4,27 @@
 # M6 and M7 carry the mesh, whose straps are already taken out of their capacity, and little signal
 # wire, so they keep no further reserve. With one, the few routes that cross the memories' pin
 # edges on M6 overflowed there.
-# M3 keeps 10%. At 833 ps (layout run 14) the first global route ended with one M3 edge at 11 of
-# its 10 tracks, with real tracks free, at the south-east corner of the symbol buffer's bank_b
-# (232.0, 100.9 um), where the bank's control nets turn north into the column beside its pins.
-# A reserve of 15% still rounds that edge's capacity to 10 tracks; no reserve on a region around
-# the pin edge drew more routes into it and moved the overflow 1 um south (20 tracks on 7 edges);
-# 10% ends without overflow.
 set_global_routing_layer_adjustment M2-M5 0.20
-set_global_routing_layer_adjustment M3 0.10
+
+# The east channel keeps no reserve on M3 from 10 um south of the symbol buffer's bank_b to the
+# core's top. The bank's 270 pins face this 16 um channel, and at 833 ps the first global route
+# ended with one M3 edge at 11 of its 10 tracks, with real tracks free, at the bank's south-east
+# corner (232.0, 100.9 um), where its nets turn north into the column beside its pins (layout runs
+# 14b to 14d, and again with the spares in LVT). A lower M3 reserve everywhere (15%, 10%) left that
+# edge at 10 tracks, and no reserve on a band only 4 um wide drew routes into it and moved the
+# overflow to the band's south end (20 tracks on 7 edges). The whole width of the channel and its
+# mouth now take the routes north.
+set block [ord::get_db_block]
+set bank [$block findInst u_symbuf.u_bank_b.u_macro]
+if {$bank eq "NULL"} {
+  error "global_route: no instance u_symbuf.u_bank_b.u_macro"
+}
+set micron [$block getDbUnitsPerMicron]
+set bank_box [$bank getBBox]
+set core_box [$block getCoreArea]
+set_global_routing_region_adjustment [list [expr {[$bank_box xMax] / double($micron) - 1.0}] \
+  [expr {[$bank_box yMin] / double($micron) - 10.0}] [expr {[$core_box xMax] / double($micron)}] \
+  [expr {[$core_box yMax] / double($micron)}]] -layer M3 -adjustment 0.0
 set_global_routing_layer_adjustment M6-M7 0.0
 
 # wires estimated as extraction will find them, as from the tree on
