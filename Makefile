@@ -627,11 +627,13 @@ POWER_WORK := build/power
 .PHONY: timing-study timing-study-faults
 STUDY_RESULTS ?= $(RESULTS)
 STUDY_NAME ?= layout
+# endpoints with at most this setup slack in ps are listed; 0 lists the failing ones
+STUDY_SLACK_MAX ?= 0
 STUDY_OUT = $(REPORTS)/timing_study_$(STUDY_NAME)_$(GRADE)
 
 timing-study: kit
 	mkdir -p $(REPORTS)
-	ODB=$(STUDY_RESULTS)/6_final.odb SPEF=$(STUDY_RESULTS)/6_final.spef OUT=$(STUDY_OUT).tsv \
+	ODB=$(STUDY_RESULTS)/6_final.odb SPEF=$(STUDY_RESULTS)/6_final.spef OUT=$(STUDY_OUT).tsv SLACK_MAX=$(STUDY_SLACK_MAX) \
 	  $(ROUTER_RUN) $(THREADS) flow/timing_study.tcl > $(STUDY_OUT).log 2>&1 \
 	  || { tail -5 $(STUDY_OUT).log; exit 1; }
 	python3 flow/timing_study.py $(STUDY_OUT).tsv --paths 20 > $(STUDY_OUT).txt

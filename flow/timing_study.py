@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Group the failing clk_core endpoints that flow/timing_study.tcl wrote, by unit and path class.
+"""Group the clk_core endpoints that flow/timing_study.tcl wrote (the failing ones, or those under
+its SLACK_MAX), by unit and path class.
 
 usage: timing_study.py STUDY.tsv [--paths N]
 
@@ -92,7 +93,7 @@ def main():
     if header is None:
         sys.exit("timing_study: no header line; the study did not finish")
     print(header)
-    print(f"{len(rows)} failing endpoints read")
+    print(f"{len(rows)} endpoints read")
     if rows:
         print(f"worst slack {min(r[0] for r in rows):.1f} ps, total {sum(r[0] for r in rows):.1f} ps")
     for title, key in (("unit", lambda r: unit_of(r[1])), ("path class", lambda r: classify(r[1], r[2])),

@@ -1,7 +1,8 @@
-# usage: ODB=FILE SPEF=FILE OUT=FILE [GRADE=1200] router flow/timing_study.tcl, from the project root
-# The worst setup path to every clk_core endpoint of a routed layout at SS, in mission mode, on the
-# flow's own extraction, with the constraints of the grade that GRADE names (OCV and uncertainty
-# as the constraints set them). One line per endpoint: slack, endpoint, startpoint, cell count, and
+# usage: ODB=FILE SPEF=FILE OUT=FILE [GRADE=1200] [SLACK_MAX=ps] router flow/timing_study.tcl, from
+# the project root
+# The worst setup path to every clk_core endpoint of a routed layout at SS whose slack is at most
+# SLACK_MAX (0 by default: the failing ones), in mission mode, on the flow's own extraction, with
+# the constraints of the grade that GRADE names (OCV and uncertainty as the constraints set them). One line per endpoint: slack, endpoint, startpoint, cell count, and
 # the instances on the path, for flow/timing_study.py to group by unit and path class.
 set library build/kit/asap7/lib/NLDM
 foreach vt {LVT SLVT RVT} {
@@ -24,9 +25,10 @@ set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
 set period [get_property [get_clocks clk_core] period]
+set slack_max [expr {[info exists ::env(SLACK_MAX)] ? $::env(SLACK_MAX) : 0}]
 set out [open $::env(OUT) w]
-puts $out "# timing_study: [file tail $::env(ODB)], grade $::grade, clk_core period $period ps, SS, func"
-set paths [find_timing_paths -path_delay max -to [get_clocks clk_core] -slack_max 0 \
+puts $out "# timing_study: [file tail $::env(ODB)], grade $::grade, clk_core period $period ps, SS, func, slack at most $slack_max ps"
+set paths [find_timing_paths -path_delay max -to [get_clocks clk_core] -slack_max $slack_max \
   -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
 set count 0
 foreach path $paths {
@@ -45,5 +47,5 @@ foreach path $paths {
   incr count
 }
 close $out
-puts "timing_study: $count failing clk_core endpoints written to $::env(OUT)"
+puts "timing_study: $count clk_core endpoints with slack at most $slack_max ps written to $::env(OUT)"
 report_worst_slack -max
