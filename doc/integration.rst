@@ -59,7 +59,7 @@ Clocks and resets
      - Period (shift)
      - Pin
    * - ``clk_core``
-     - 943 ps
+     - 833 ps (1.2 GHz grade) or 943 ps (1.06 GHz grade), from release 3.0 on one layout
      - 10 ns
      - north edge
    * - ``clk_sample``
@@ -159,7 +159,7 @@ A metal-only fix keeps every cell, its place, the fill and the taps, and changes
 
 Every combinational spare has its inputs on its island's tie nets (``spare_ISLAND_high`` for inverters, buffers and hold cells, ``spare_ISLAND_low`` for the rest) and its output open. A fix disconnects the inputs that it uses from the tie net and connects them and the output by routing alone. The combinational spares, the tie cells and their nets are dont_touch. A spare flop is clocked from the nearest free leaf of the ``clk_core`` tree and sits on a scan chain with D on the tie-low net, so a fix rewires only its D and its QN keeps the chain. A multiplexer is an AO22 with a spare inverter on the select. A new held register is a spare flop whose D comes from such a multiplexer, selecting between the new value and the flop's own output through a spare inverter, since the flop has only QN. Each island keeps hold cells (HB1xp67) for the hold repair of the rewired paths.
 
-The mix of each kind of island, and the place and scan chains of each island in layout run 13, follow. A spare counts as used in the tables when its output drives a net. A spare flop counts as used when its D is off the tie-low net or its output reaches more than its chain, and a tie cell when its net reaches more than the spares of its island.
+The mix of each kind of island, and the place and scan chains of each island in the layout that ``make signoff`` last built (layout run 14 for release 3.0), follow. A spare counts as used in the tables when its output drives a net. A spare flop counts as used when its D is off the tie-low net or its output reaches more than its chain, and a tie cell when its net reaches more than the spares of its island.
 
 .. include:: spare_islands.rst
 
@@ -180,3 +180,16 @@ Spares left
 1,113 of the 1,116 spares are free after the fix. The table below is written from the fix's final DEF, and counts a spare as used by the same rules as the table of release 2.1.
 
 .. include:: spare_islands_read_clear.rst
+
+Release 3.0
+===========
+
+Release 3.0 is the function of release 2.2 laid out again for a 1.2 GHz speed grade: ``clk_core`` at 833 ps. The same layout is also the 1.06 GHz grade of releases 1.0 to 2.2, and is signed off at both. ``clk_sample`` stays at 4.069 ns and ``clk_reg`` at 10 ns, and every port budget of the interface document is unchanged in nanoseconds at both grades. The block supports any ``clk_core`` period from 0.833 to 0.943 ns with the sample clock at 4.069 ns, a ratio of 4.315 to 4.885 core cycles a sample (block specification, Schedule and latencies).
+
+It drops in for releases 2.2, 2.1, 2.0 and 1.1: the die, the signal pins with their shapes, layers and order, the supply pins, the power grid and every memory's place and orientation are those of release 1.1, and ``make check-dropin`` compares the final DEF with the table of release 1.1. Every cell and wire is new, so the netlist, the GDS, the LEF, the Liberty, the SPEF and the SDC of release 3.0 replace those of earlier releases as a whole. ``make signoff`` writes them in build/flow/views/: the SDC by mode and grade (``demod_func_1200.sdc``, ``demod_func_1060.sdc``, ``demod_shift_1200.sdc``, ``demod_shift_1060.sdc``), and the Liberty at SS, TT and FF timed on the 1.2 GHz func SDC. A chip that runs the 1.06 GHz grade uses the same Liberty, since its arcs do not depend on the period.
+
+At the ports, one behaviour differs from releases 1.0 to 2.1 and equals release 2.2: ``reg_rdata`` reads 0 in every ``clk_reg`` cycle in which ``reg_ack`` is low (interface document, Register port). Release 2.2 made this in metal on spares; release 3.0 has it in the RTL, so the three spares of island ``r09`` that release 2.2 used are free again, and all 1,116 spares of the 2.1 mix are free (spare table under Spare cells, written from the final DEF of release 3.0).
+
+The cells are LVT but for SLVT where LVT could not close and the clock gates that the RTL instantiates, which stay RVT. The spares keep the mix of release 2.1 and are LVT now, since RVT is out of the flow's cell list. Five buffers now stand ahead of the register tree of ``clk_core``, one more than in release 2.0, so that the memories still lead their drivers by 60 ps at FF under the faster tree (block specification, Clock tree): the block's tree takes 396 ps from the ``clk_core`` pin to the mean register at SS in layout run 14. Hold inside the block is met by 3.3 ps at FF at sign-off. Flat timing at a chip's top has been seen to read hold inside a block 4 to 6 ps worse than the block alone, and the block does not keep that margin: a chip that times it flat must expect a few hold misses of up to about 3 ps inside it.
+
+Release 3.0 is rebuilt by ``make signoff`` on its commit (README, Releases), which builds layout run 14 from the RTL and signs it off at both grades.

@@ -45,7 +45,24 @@ Run    Stage          WNS (ps)  TNS (ps)     Hold (ps)  Over-   DRC    Area     
 13c    global route   not kept  not kept     not kept   1       --     not kept            chains balanced, nearest spare first
 13     GDS            +5.3      0.0          +2.7       0       0      27,038 um2, 60%     release 2.1, spares by stripe (spares)
 13f    ECO, GDS       +5.3      0.0          +2.7       --      0      27,038 um2, 60%     release 2.2, read_clear on 13 (release_2_2)
+14t    placement      +18.0     0.0          not timed  --      --     not kept            833 ps, RVT out of synthesis (timing_study)
+14a    clock tree     not kept  not kept     not kept   --      --     not kept            833 ps, LVT base; memory lead 54.9 ps at FF
+14b    global route   +10.4     0.0          +5.0       1       --     not kept            five root delays; M3 edge at bank_b 11 of 10
+14c    global route   +10.0     0.0          +5.0       1       --     not kept            M3 reserve 15%, same edge, same capacity
+14d    global route   --        --           --         20      --     not kept            no M3 reserve beside bank_b's pins
+14e    GDS            +9.9      0.0          +3.7       0       0      27,095 um2, 60%     M3 reserve 10%; spares RVT (release_3_0)
+14f    global route   --        --           --         1       --     not kept            spares in LVT; the same edge at bank_b
+14     GDS            +11.7     0.0          +4.2       0       0      27,113 um2, 60%     release 3.0, east channel without M3 reserve
 =====  =============  ========  ===========  =========  ======  =====  ==================  ==========================================
+
+Runs 14t to 14 are timed at 833 ps (the 1.2 GHz grade), all earlier runs at
+943 ps. Run 14t was a trial placement of the RTL of release 2.2 in a separate
+checkout, whose floorplan step still swapped half the cells to RVT; run 14a and
+later have LVT as the base Vt. Sign-off timed run 14e at +16.3 ps of setup (func,
+SS) and +3.4 ps of hold (FF) at 833 ps and passed at both grades, but two own
+checks failed on it (release_3_0). Run 14 is the release: sign-off timed it at
++18.3 ps of setup (func, SS) and +3.3 ps of hold (FF) at 833 ps, and at
++125.0 ps of setup at 943 ps.
 
 Run 6 went through the whole sign-off run (first_signoff). Sign-off timed it at
 +21.9 ps of setup (func, SS) and +5.0 ps of hold (FF), with 12.3 mV of IR drop

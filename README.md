@@ -1,12 +1,12 @@
 # Guinet-DEMOD
 
-`demod` is the four-branch OFDM diversity demodulator of the broadband troposcatter modem. Four diversity branches (two antennas on two frequencies) arrive at 245.76 Msample/s, are interleaved into one shared 512-point radix-2^3 SDF FFT, stripped of their scattered pilots, interpolated in time and frequency into a channel estimate, and combined by maximal-ratio weights with common phase and timing drift removed. A branch mask (register `BRANCH`) lets software take a diversity branch out of service without a core reset. One combined carrier leaves every four cycles of the 1.06 GHz core clock. The block is one flat hard block on ASAP7 with the metal stack cut to M7, with twelve SRAM macros.
+`demod` is the four-branch OFDM diversity demodulator of the broadband troposcatter modem. Four diversity branches (two antennas on two frequencies) arrive at 245.76 Msample/s, are interleaved into one shared 512-point radix-2^3 SDF FFT, stripped of their scattered pilots, interpolated in time and frequency into a channel estimate, and combined by maximal-ratio weights with common phase and timing drift removed. A branch mask (register `BRANCH`) lets software take a diversity branch out of service without a core reset. One combined carrier leaves every four cycles of the core clock, which runs at 1.2 GHz or at 1.06 GHz, the block's two speed grades. The block is one flat hard block on ASAP7 with the metal stack cut to M7, with twelve SRAM macros.
 
-Release 2.0 is the function of release 1.1 with the clocks of idle memories and register banks gated, at the die, pins, supply pins and memory places of release 1.1, so that it drops in for 1.1. Release 2.1 is the RTL of release 2.0 laid out again with 46 islands of spare cells, so that a later functional fix can be made in metal alone. It drops in for 2.0 and 1.1. Release 2.2 is release 2.1 with `reg_rdata` cleared while `reg_ack` is low, made in metal alone by rewiring three of those spares on the routed database of release 2.1, with every cell and its place kept. It drops in for 2.1, 2.0 and 1.1.
+Release 2.0 is the function of release 1.1 with the clocks of idle memories and register banks gated, at the die, pins, supply pins and memory places of release 1.1, so that it drops in for 1.1. Release 2.1 is the RTL of release 2.0 laid out again with 46 islands of spare cells, so that a later functional fix can be made in metal alone. It drops in for 2.0 and 1.1. Release 2.2 is release 2.1 with `reg_rdata` cleared while `reg_ack` is low, made in metal alone by rewiring three of those spares on the routed database of release 2.1, with every cell and its place kept. It drops in for 2.1, 2.0 and 1.1. Release 3.0 is the function of release 2.2, with its fix in the RTL, laid out anew on the same footprint for a 1.2 GHz core clock (833 ps), with LVT as the base Vt, and signed off on one layout at 1.2 GHz and at 1.06 GHz. It drops in for 2.2, 2.1, 2.0 and 1.1.
 
 ![layout](doc/layout.png)
 
-The picture shows the final placement of release 2.1 (layout run 13), which release 2.2 keeps, drawn by `make layout-picture` with the wiring and the power grid left out: the memories by function, the standard cells coloured by unit, the spare islands in black, and the pins by edge.
+The picture shows the final placement of release 3.0 (layout run 14), drawn by `make layout-picture` with the wiring and the power grid left out: the memories by function, the standard cells coloured by unit, the spare islands in black, and the pins by edge. Releases 2.1 and 2.2 (layout run 13) have the same memories, pins and islands, with the cells placed anew.
 
 ![fix](doc/fix_read_clear.png)
 
@@ -25,6 +25,36 @@ The second picture shows the wiring that release 2.2 changed, drawn by `make fix
 Each release is rebuilt from its commit: `git checkout 6905efa` (1.0), `c20d2e9` (1.1), `15357fd` (2.0), `c3364ca` (2.1) or `6a8000c` (2.2), then `make signoff`. Release 1.1 is built there as an ECO on release 1.0, and release 2.2 as a metal-only fix on release 2.1, from the patches that its commit holds.
 
 ## Targets and results
+
+### Release 3.0
+
+Figures come from `make signoff SIGNOFF_ARGS=--record` in the working tree on layout run 14 (the commit that adds runs/release_3_0.rst holds its record), in which both sign-off runs gave SIGNOFF PASS (28 passed each) and every own check passed, unless the row says otherwise. The 1.2 GHz grade is signed off under signoff/demod_1200.toml with the locked 1.2 GHz limits, the 1.06 GHz grade under signoff/demod.toml with the statement of work's limits, both on the same layout.
+
+| Target | Specification | 1.2 GHz grade | 1.06 GHz grade |
+|---|---|---|---|
+| core clock, SS 0.63 V 100 C, 5% OCV, 3% setup uncertainty | 833 ps (25.0 ps) / 943 ps (28.3 ps) | met, setup slack +18.3 ps (func) | met, +125.0 ps (func) |
+| sample and register clocks | 4.069 ns, 10 ns | met | met |
+| hold at FF, 10 ps uncertainty | no negative slack | met, +3.3 ps in both modes | met, +3.3 ps in both modes |
+| scan at 100 MHz on every clock | 10 ns | met, setup +3,260 ps (shift) | met, +3,260 ps |
+| port budgets | unchanged in ns | met (sdc, slack and clocks checks) | met |
+| throughput and latencies | `symbol_cycles` at most 2048; 2048 samples, 24 and 400 cycles | 2045; RTL assertions in every bench run at 0.833 ns | 2045; the same at 0.943 ns |
+| power on the workload | at most 108.1 mW, set before the run | 100.2 mW (estimate) | 98.2 mW (estimate) |
+| static IR drop | at most 3% per rail | 1.85% (12.96 mV) | 1.76% (12.31 mV) |
+| function | 2.2's, the locked bench and the register port testbench | bench 17 of 17 items at 0.833 ns | bench 17 of 17 at 0.943 ns |
+| lost reset of `row_valid` | caught (design review S5) | mutant 102 caught by `reset_core`; `make reset-core-faults` fails the case at 0.833 ns | mutant 102 caught; the same at 0.943 ns |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 and 17 of 20 with the register port testbench (survivors 91, 92, 100) | the same |
+| coverage | lines and branches at least 90% | 98.5%, 96.9% | 98.5%, 96.9% |
+| SLVT share | at most 25% (flow's aim 20%) | 12.2% of the final cells, spares included (`make check-slvt`) | same layout |
+| drop-in for 2.2, 2.1, 2.0 and 1.1 | die, pins, supply pins, memory places and orientations of 1.1 | equal (`make check-dropin`) | same layout |
+| spares | the 46 islands of the 2.1 mix, about 1% of the standard-cell area | 46 islands, 1,116 cells in LVT, 0 used (`make check-spares`) | same layout |
+| memory clock lead over the earliest driver at FF | at least 60 ps after the tree, 50 ps routed | 66.2 to 76.0 ps after the tree, 68.2 to 82.1 ps routed | same layout |
+| hold buffers | counted by class against 2.1 (3,413) | 4,847 against 3,413: scan 3,185 against 1,944 with LVT flops, other 708 against 531 (`make hold-report`) | same layout |
+| stage targets at SS | placement within 5% of 833 ps; global route within 15 ps of 0 | +23.7 ps placed, +9.1 ps at global route, +11.7 ps routed (the flow's timing, run 14) | -- |
+| instances | ceiling of 100,000 cells | 69,995 at synthesis, 80,161 placed | same layout |
+| routing, DRC, LVS | clean | 0 router violations; DRC clean on the 99 of 494 windows checked; LVS clean as far as checked | the same |
+| equivalence of the final netlist with the RTL | proved | proved by the equivalence checker (`make equivalence-final`) | same netlist |
+
+runs/release_3_0.rst gives the timing at every corner in both modes and grades, the paths, the hold buffers by class against release 2.1, power by class, the Vt share, the memory clock lead and what failed or went unchecked; runs/timing_study.rst the study that decided that no register stage was needed.
 
 ### Release 2.2
 
@@ -187,6 +217,18 @@ The sign-off's notes name these limits of its checks.
 
 ## Status
 
+Release 3.0 is the 1.2 GHz speed grade on the footprint of release 1.1, signed off on one layout (layout run 14) at 1.2 GHz and at 1.06 GHz. The release run, a plain `make signoff` on a clean checkout of the commit that holds the record, is named in the Releases table once it has passed. The record was written by `make signoff SIGNOFF_ARGS=--record` in the working tree, which built layout run 14 from the RTL and gave SIGNOFF PASS for demod_1200 (28 checks passed; frozen, antenna, rebuilt, levels, faults and record had nothing to judge) and for demod (28 passed), with every own check passing and the final netlist proved equal to the RTL (runs/release_3_0.rst); it is committed with runs/release_3_0.rst. signoff/pending is empty.
+
+Closed in release 3.0: the locked 1.2 GHz limits copied into the project; the timing study of release 2.2 at 833 ps by unit and path class and the trial placement with LVT as the base (runs/timing_study.rst, `make timing-study`); the fix `read_clear` joined to the interface document, the RTL and the register port testbench, which CI sees fail on the register port of release 2.1; the supported clock ratio (4.315 to 4.885 core cycles a sample) and the schedule at both ends in the specification, with every pipeline count before and after; one setting `GRADE` for the constraints, the flow and both sign-off configurations; synthesis and layout at 833 ps with LVT as the base Vt and RVT kept out of every repair; the spares of the 2.1 mix in LVT; the clock tree for 833 ps with the memory lead kept; sign-off at both grades on the same layout with the power goal set before the run; the views with the SDC by mode and grade, read back; the locked `reset_core` case at both grades on the sources and on a copy without the reset of `row_valid` (`make reset-core-faults`), and the mutant runs of both grades catching that lost reset (mutant 102); the combiner unit test with neighbouring weights in different octaves; design review items S1 to S5 with their tests and runs; the records.
+
+Open in release 3.0:
+
+- No RTL cut was needed, so the plan's rules for register stages (design review S1 to S3) stand as rules whose tests run on an unchanged pipeline; no cut has exercised them.
+- Hold at FF is met by 3.3 ps, and the scan class of hold buffers grew from 1,944 to 3,185 against release 2.1 (4,847 hold buffers in all against 3,413), with the LVT flops' shorter clock-to-output on direct scan links (runs/release_3_0.rst); the cause of each buffer was not traced path by path. A chip that times the block flat should expect the 4 to 6 ps by which flat timing has read hold worse.
+- The survivors 91, 92 and 100 of the mutant check stay (97 too in a `--release` run, which counts the locked bench alone).
+- The power and IR figures rest on typical-only memory views and are estimates. DRC ran on a fifth of the die's windows and LVS traced metal to pins without extracting devices.
+- runs/signoff.csv keeps the rows of release 2.2's configuration demod_read_clear, which the tree no longer holds; no check reads them.
+
 Release 2.2 is the fix `read_clear` on release 2.1, signed off as commit 6a8000c: a plain `make signoff` on a clean checkout of that commit (a fresh clone with an empty build folder, 8 threads, alone on the machine) rebuilt layout run 13 byte for byte and gave SIGNOFF PASS for release 2.1 (28 checks passed, the record among them), then made the fix on it, whose final DEF was identical to the working tree's, and gave SIGNOFF PASS for the fix (29 checks passed, the frozen check and the record among them; lock, antenna, rebuilt, levels and faults had nothing to judge), in 53 minutes, with every own check passing on both layouts and both final netlists proved equal to their RTL by the equivalence checker. The record was written by `make signoff SIGNOFF_ARGS=--record` in the working tree, whose release part rebuilt layout run 13 byte for byte and passed, and by `make signoff-fix SIGNOFF_ARGS=--record` after the register port testbench's coverage build and the gate-enable check's source paths were mended, which gave SIGNOFF PASS for the fix (29 checks passed, the frozen check among them; antenna, rebuilt, levels and faults had nothing to judge), with every own check passing on the fix's layout, design and patched sources (runs/release_2_2.rst). The record is committed in 6a8000c. signoff/pending is empty.
 
 Closed in release 2.2: the rule that `reg_rdata` reads 0 while `reg_ack` is low, as patches in eco/read_clear/ to the interface document, the register port testbench (written from the specification, apart from the RTL patch, and seen to fail on the RTL of release 2.1) and the register port; its synthesis and the logic difference against release 2.1 (32 registers and one gate enable); the map written from the routed database (eco/read_clear/map.tsv, `make eco-map`); the ECO stage on the routed database of release 2.1 (`make eco-spares`: map by odb with dont_touch lifted only where the map needs it, the changed nets routed in a scratch session with every other net held and spliced in, the router's DRC check in the changed box), its checks on bad inputs (`make eco-faults`); the fix's sign-off configuration with the frozen table and goals set before the run; the own checks on the fix's layout, design and sources (`make fix-checks`), with the mask comparison, the spare check with the map and the spare table of the fix; the views of the fix; design review items M1 to M5 with their tests and runs; the records.
@@ -256,18 +298,21 @@ Open in release 1.1:
 
 ## Build and test
 
-The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the equivalence of that netlist with the RTL, the early sign-off on the placed design, the floorplan and scan check, the drop-in check on the placed design, the spare check after detailed placement, the gate-enable check, the four unit testbenches, the toggle coverage, the register port testbench with its bad input, and the fix's patched register port testbench on the fix's sources and on those of release 2.1, which it must fail. The mutant and coverage checks count the register port testbench as an extra bench. It leaves out the layout, gate simulation and final equivalence, which `make signoff` runs. It took 14 minutes on 4 threads on a clean checkout of commit 60e113e with an empty HOME and the machine to itself (13 minutes 58 seconds), against the 20 minutes aimed at, and 22 minutes on commit 6e0792c beside a sign-off run on 8 threads.
+The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the equivalence of that netlist with the RTL, the early sign-off on the placed design, the floorplan and scan check, the drop-in check on the placed design, the spare check after detailed placement, the gate-enable check, the four unit testbenches, the toggle coverage, the register port testbench with its bad input and on the register port of release 2.1, which it must fail, the timing study's grouping on bad inputs, and the locked `reset_core` case at both grades on the sources and on a copy whose `row_valid` lost its reset. The sign-off command's function checks run for both grades. The mutant and coverage checks count the register port testbench as an extra bench. It leaves out the layout, gate simulation and final equivalence, which `make signoff` runs. With the function checks of both grades it took 43 minutes (2,554 s) on 4 threads on a clean checkout of commit e612145 with an empty HOME, beside a sign-off run on 8 threads, against the 20 minutes aimed at; release 2.2's test command took 14 minutes alone (commit 60e113e). The flow builds the speed grade that the make variable `GRADE` names (1200, the default, or 1060), and `make signoff` signs the one layout off at both.
 
 | Target | What it does |
 |---|---|
 | `make kit` | run-time copy of the ASAP7 platform with M8, M9, V7 and V8 removed |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `gds` | the flow stage by stage |
 | `make eco` | scripted repair on the routed database |
-| `make views` | GDS, abstract LEF, Liberty and SPEF per corner, netlist and SDC by mode |
+| `make views` | GDS, abstract LEF, Liberty and SPEF per corner, netlist and SDC by mode and grade |
 | `make readback`, `make readback-faults` | each hand-off view read back in a session of its own and the scan chains traced, and each read-back on its bad input |
 | `make hold-report` | the hold buffers of the routed database by the class of endpoint they serve |
 | `make equivalence-final` | the final netlist proved equal to the RTL |
-| `make signoff` | the block from the RTL with its views, sign-off, own checks, hold report, read-back and final equivalence, then the fix `read_clear` on it with its own sign-off and checks (`make signoff-fix`) |
+| `make signoff` | the block from the RTL with its views, sign-off at 1.2 GHz (signoff/demod_1200.toml) and at 1.06 GHz (signoff/demod.toml) on the same layout, own checks, hold report, read-back and final equivalence |
+| `make signoff-fix SIGNOFF_FIX=NAME` | a metal-only fix on the release layout with its own sign-off configuration signoff/demod_NAME.toml and checks (release 2.2's `read_clear` is built at its commit) |
+| `make timing-study`, `make timing-study-faults` | every failing `clk_core` endpoint of a routed layout at SS under the constraints of `GRADE`, by unit and path class, and the grouping on two bad inputs |
+| `make reset-core`, `make reset-core-faults` | the locked `reset_core` case at 0.833 and 0.943 ns on the sources, and on a copy whose `row_valid` lost its reset, which it must fail at both |
 | `make eco-spares ECO_NAME=NAME` | a metal-only fix on the routed database: the map applied, the changed nets routed with every other net held and spliced in, the final report and the GDS of the variant NAME |
 | `make eco-map`, `make eco-map-check` | the fix's map written from its pin edits and the routed DEF, and the committed map compared with one written anew |
 | `make eco-faults` | the ECO stage's map and splice checks on bad inputs |
