@@ -206,14 +206,14 @@ Figures come from `make signoff` on a clean checkout of commit c20d2e9 (layout r
 
 The sign-off's notes name these limits of its checks.
 
-| Check | Release 1.0 | Release 1.1 | Release 2.0 |
-|---|---|---|---|
-| equivalence of the final netlist with the RTL | 57,021 of 58,935 compare points proved, the other 1,914 (in the combiner) run over 20,000 random cycles, with `scan_en` at 0 only | 57,232 of 59,139 proved, the other 1,907 (in the combiner) run over 20,000 random cycles, with `scan_en` at 0 only | 57,228 of 59,119 proved, the other 1,891 (in the combiner) run over 20,000 random cycles, with `scan_en` at 0 only; the equivalence checker proves all of them (`make equivalence-final`), with `scan_en` at 0 |
-| hold at FF | timed with the kit's one set of RC rules, so not at minimum RC | the same | the same |
-| DRC | 270,498 markers in 15 rule classes that stock blocks also break, not judged; 99 of 494 windows checked | 270,932 markers in the same 15 classes, not judged; 99 of 494 windows | 270,790 markers in the same 15 classes, not judged; 99 of 494 windows |
-| LVS | no device extracted, memories as black boxes | the same | the same |
-| memories | timing, power and drop on typical-only views, so estimates | the same | the same |
-| power | activity without cell delays, so no glitch power | the same | the same |
+| Check | Release 1.0 | Release 1.1 | Release 2.0 | Release 3.0, both grades |
+|---|---|---|---|---|
+| equivalence of the final netlist with the RTL | 57,021 of 58,935 compare points proved, the other 1,914 (in the combiner) run over 20,000 random cycles, with `scan_en` at 0 only | 57,232 of 59,139 proved, the other 1,907 (in the combiner) run over 20,000 random cycles, with `scan_en` at 0 only | 57,228 of 59,119 proved, the other 1,891 (in the combiner) run over 20,000 random cycles, with `scan_en` at 0 only; the equivalence checker proves all of them (`make equivalence-final`), with `scan_en` at 0 | compared with `scan_en` at 0, the scan outputs left out, and no compare point left to random cycles in its notes; the equivalence checker proves the final netlist (`make equivalence-final`) |
+| hold at FF | timed with the kit's one set of RC rules, so not at minimum RC | the same | the same | the same |
+| DRC | 270,498 markers in 15 rule classes that stock blocks also break, not judged; 99 of 494 windows checked | 270,932 markers in the same 15 classes, not judged; 99 of 494 windows | 270,790 markers in the same 15 classes, not judged; 99 of 494 windows | 271,100 markers in 14 such classes, not judged; 99 of 494 windows |
+| LVS | no device extracted, memories as black boxes | the same | the same | the same |
+| memories | timing, power and drop on typical-only views, so estimates | the same | the same | the same |
+| power | activity without cell delays, so no glitch power | the same | the same | the same |
 
 ## Status
 
