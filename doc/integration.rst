@@ -166,7 +166,7 @@ The mix of each kind of island, and the place and scan chains of each island in 
 Release 2.2
 ===========
 
-Release 2.2 is release 2.1 with one change at the register port, made in metal alone on the routed database of release 2.1 (layout run 13) by rewiring three spare cells of island ``r09``. ``reg_rdata`` reads 0 in every ``clk_reg`` cycle in which ``reg_ack`` is low. It takes the data of an access at the edge at which ``reg_ack`` rises, as before, holds it while ``reg_ack`` is high, and returns to 0 at the edge at which ``reg_ack`` falls. The rule holds through each reset alone and in the first ``clk_reg`` cycle after each reset ends. A chip can therefore OR the read data of several blocks onto one bus. Nothing else at the ports or in the registers changes. The interface document (Register port) in the tree describes releases up to 2.1, and the fix's patch to it, in eco/read_clear/ with the RTL and testbench patches, gives the new rule in full.
+Release 2.2 is release 2.1 with one change at the register port, made in metal alone on the routed database of release 2.1 (layout run 13) by rewiring three spare cells of island ``r09``. ``reg_rdata`` reads 0 in every ``clk_reg`` cycle in which ``reg_ack`` is low. It takes the data of an access at the edge at which ``reg_ack`` rises, as before, holds it while ``reg_ack`` is high, and returns to 0 at the edge at which ``reg_ack`` falls. The rule holds through each reset alone and in the first ``clk_reg`` cycle after each reset ends. A chip can therefore OR the read data of several blocks onto one bus. Nothing else at the ports or in the registers changes. At release 2.2's commit the interface document (Register port) in the tree described releases up to 2.1, and the fix's patch to it, in eco/read_clear/ with the RTL and testbench patches, gave the new rule in full; from release 3.0 on the tree's interface document holds it.
 
 The fix drops in for releases 2.1, 2.0 and 1.1. Every cell, its place and orientation, the fill, the taps, the pins and the power grid are those of release 2.1, and ``make check-dropin`` compares the fix's final DEF with the table of release 1.1. Only wires and vias on M1 to M4 changed, in an area of 12.3 by 16.7 um at x 87.4 um, y 40.9 um, so the masks M1, V1, M2, V2, M3, V3 and M4 are new and every other mask is that of release 2.1. The netlist, the GDS and the timing views must replace those of release 2.1, because three spares now carry logic. ``make signoff`` writes them in build/flow/views_read_clear/. The clocks and the port budgets are those of release 2.1, and the clock latency at the block pins is within 0.1 ps of it.
 

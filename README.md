@@ -238,7 +238,7 @@ Open in release 2.2:
 - The release run's draw of sign-off's DRC windows holds two of the four windows that the changed wires touch. The two east of x 97 um, around island r09, passed the sign-off's DRC in the draw of seed 3 (`make fix-drc-draws`), a run of its own outside `make signoff`, and the router's DRC check covers the whole changed box in the ECO stage.
 - The scratch route holds the clock nets' non-default spacing only within 5 um of the change, and its own violation count includes 137 markers between held wires there, none on a changed net. The splice checks the rule's spacing of every changed wire itself.
 - `signoff run --release` on the fix's layout of the clean run gave SIGNOFF PASS (29 checks passed, the record within its bounds). It counts the locked testbench alone, which leaves survivor 97 beside 91, 92 and 100 (16 of 20). Those survivors and every open item of release 2.1 below on hold margin, channel distances, estimates, DRC sampling, LVS and Verilator runs hold for release 2.2. The item of release 2.1 that no metal-only fix had been tried is closed by this release.
-- The interface document in the tree describes releases up to 2.1. The rule of release 2.2 stands in the fix's patch to it and in the integration notes (Release 2.2).
+- At commit 6a8000c the interface document in the tree described releases up to 2.1, and the rule of release 2.2 stood in the fix's patch to it and in the integration notes (Release 2.2). Release 3.0 closes this: the tree's interface document holds the rule.
 
 Release 2.1 is signed off as commit c3364ca: a plain `make signoff` on a clean checkout of that commit rebuilt layout run 13 from the RTL to the GDS, byte for byte, and gave SIGNOFF PASS (28 checks passed, the record among them; lock, frozen, antenna, rebuilt, levels and faults had nothing to judge) in 28 minutes on 8 threads, with 96.0 mW against the goal of 108.1 mW. Every own check passed on its layout (floorplan, utilization, four-state reset, scan shift through all 12 chains with the 85 spare flops, SLVT share, stack, drop-in, gate enables and spares), every hand-off view was read back, and the equivalence checker proved the final netlist equal to the RTL (runs/release_2_1.rst). Its record was written by `make signoff SIGNOFF_ARGS=--record` in the working tree on layout run 13 and committed in 451b4f4, whose own plain `make signoff` on a clean checkout passed the same way. Commit c3364ca adds to it the documents, the unit testbenches in the simulator and the spare check in CI, and drops an unused variable from the spare script. `signoff run --release` on the layout of 451b4f4 gave SIGNOFF PASS (28 checks passed, the record within its bounds, 16 of 20 control mutants by the locked testbench alone). `signoff lock` gives LOCK PASS in the working tree. signoff/pending is empty.
 
