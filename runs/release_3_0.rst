@@ -49,13 +49,27 @@ Every own check passed after them (floorplan, utilization, four-state reset,
 scan shift through all 12 chains, SLVT share, stack, drop-in, gate enables,
 spares, hold report, read-back of every view with the SDC of both grades, the
 scan chain trace) and the equivalence checker proved the final netlist equal to
-the RTL. The record (runs/signoff.csv, rows demod_1200 and demod) is committed with this file.
+the RTL. The record (runs/signoff.csv, rows demod_1200 and demod) is committed in
+8ca6a13.
 
 Sign-off from a clean checkout
 ------------------------------
 
-The release is named by a plain ``make signoff`` on a clean checkout of the
-commit that holds the record (README, Releases).
+A plain ``make signoff`` on a clean checkout of commit 8ca6a13, the commit that
+holds the record (a fresh clone with an empty build folder, 8 threads, beside a
+CI run on 4 threads for its first 55 minutes), built layout run 14 from the RTL
+in 8 minutes, with a final DEF and netlist identical to the working tree's
+(md5 a5fe7022 and c72a9312), and gave:
+
+    SIGNOFF PASS demod_1200: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS demod: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with the same figures as the record run, the record checks of both grades
+passing, every own check passing and the equivalence checker proving the final
+netlist equal to the RTL, in 90 minutes (5,375 s) on 2026-12-22. The lock check
+has nothing to judge in a checkout that has no locked set beside it; it passed
+in the working tree's record run. ``signoff run --release`` was not run on
+release 3.0.
 
 Timing
 ------
