@@ -58,7 +58,7 @@ Sign-off from a clean checkout
 A plain ``make signoff`` on a clean checkout of commit 8ca6a13, the commit that
 holds the record (a fresh clone with an empty build folder, 8 threads, beside a
 CI run on 4 threads for its first 55 minutes), built layout run 14 from the RTL
-in 8 minutes, with a final DEF and netlist identical to the working tree's
+in about 10 minutes, with a final DEF and netlist identical to the working tree's
 (md5 a5fe7022 and c72a9312), and gave:
 
     SIGNOFF PASS demod_1200: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults

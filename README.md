@@ -299,7 +299,7 @@ Open in release 1.1:
 
 ## Build and test
 
-The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the equivalence of that netlist with the RTL, the early sign-off on the placed design, the floorplan and scan check, the drop-in check on the placed design, the spare check after detailed placement, the gate-enable check, the four unit testbenches, the toggle coverage, the register port testbench with its bad input and on the register port of release 2.1, which it must fail, the timing study's grouping on bad inputs, and the locked `reset_core` case at both grades on the sources and on a copy whose `row_valid` lost its reset. The sign-off command's function checks run for both grades. The mutant and coverage checks count the register port testbench as an extra bench. It leaves out the layout, gate simulation and final equivalence, which `make signoff` runs. With the function checks of both grades it took 43 minutes (2,554 s) on 4 threads on a clean checkout of commit e612145 with an empty HOME, beside a sign-off run on 8 threads, against the 20 minutes aimed at; release 2.2's test command took 14 minutes alone (commit 60e113e). The flow builds the speed grade that the make variable `GRADE` names (1200, the default, or 1060), and `make signoff` signs the one layout off at both.
+The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the equivalence of that netlist with the RTL, the early sign-off on the placed design, the floorplan and scan check, the drop-in check on the placed design, the spare check after detailed placement, the gate-enable check, the four unit testbenches, the toggle coverage, the register port testbench with its bad input and on the register port of release 2.1, which it must fail, the timing study's grouping on bad inputs, and the locked `reset_core` case at both grades on the sources and on a copy whose `row_valid` lost its reset. The sign-off command's function checks run for both grades. The mutant and coverage checks count the register port testbench as an extra bench. It leaves out the layout, gate simulation and final equivalence, which `make signoff` runs. With the function checks of both grades it passed in 45 minutes (2,686 s) on 4 threads on a clean checkout of commit 3f626e0 with an empty HOME, beside the release run of 3.0 on 8 threads (43 minutes on commit e612145 beside a sign-off run), against the 20 minutes aimed at; release 2.2's test command took 14 minutes alone (commit 60e113e). The flow builds the speed grade that the make variable `GRADE` names (1200, the default, or 1060), and `make signoff` signs the one layout off at both.
 
 | Target | What it does |
 |---|---|
