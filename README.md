@@ -29,7 +29,7 @@ Each release is rebuilt from its commit: `git checkout 6905efa` (1.0), `c20d2e9`
 
 ### Release 3.0
 
-Figures come from `make signoff SIGNOFF_ARGS=--record` in the working tree on layout run 14 (commit 8ca6a13 holds its record), which the plain `make signoff` on a clean checkout of commit 8ca6a13 rebuilt with the same final DEF and netlist and the same figures, in which both sign-off runs gave SIGNOFF PASS (28 passed each) and every own check passed, unless the row says otherwise. The 1.2 GHz grade is signed off under signoff/demod_1200.toml with the locked 1.2 GHz limits, the 1.06 GHz grade under signoff/demod.toml with the statement of work's limits, both on the same layout.
+Figures come from `make signoff SIGNOFF_ARGS=--record` in the working tree on layout run 14, in which both sign-off runs gave SIGNOFF PASS (28 passed each) and every own check passed; commit 8ca6a13 holds its record, and the plain `make signoff` on a clean checkout of that commit rebuilt the same final DEF and netlist and gave the same figures. Rows say where a figure comes from elsewhere. The 1.2 GHz grade is signed off under signoff/demod_1200.toml with the locked 1.2 GHz limits, the 1.06 GHz grade under signoff/demod.toml with the statement of work's limits, both on the same layout.
 
 | Target | Specification | 1.2 GHz grade | 1.06 GHz grade |
 |---|---|---|---|
