@@ -68,8 +68,10 @@ with the same figures as the record run, the record checks of both grades
 passing, every own check passing and the equivalence checker proving the final
 netlist equal to the RTL, in 90 minutes (5,375 s) on 2026-12-22. The lock check
 has nothing to judge in a checkout that has no locked set beside it; it passed
-in the working tree's record run. ``signoff run --release`` was not run on
-release 3.0.
+in the working tree's record run. ``signoff run --release`` with demod_1200.toml on the working tree's layout
+(the same final DEF) gave SIGNOFF PASS (29 passed, the record 16 of 16; the
+locked testbench alone caught 16 of 20 control mutants, survivors 91, 92, 97
+and 100). It was not run with demod.toml.
 
 Timing
 ------

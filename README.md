@@ -21,7 +21,7 @@ The second picture shows the wiring that release 2.2 changed, drawn by `make fix
 | 2.0 | 15357fd | SIGNOFF PASS in a plain `make signoff` on a clean checkout, its record included, with the power goal met, every own check passing and the final netlist proved equal to the RTL (runs/release_2_0.rst); layout run 12, record of commit 18454af (runs/power_recovery.rst) | 2026-12-21 |
 | 2.1 | c3364ca | SIGNOFF PASS in a plain `make signoff` on a clean checkout, its record included, with every own check passing, the spare check among them, and the final netlist proved equal to the RTL, and in `signoff run --release` on the same layout (runs/release_2_1.rst); layout run 13 | 2026-12-21 |
 | 2.2 | 6a8000c | SIGNOFF PASS for release 2.1 (layout run 13 rebuilt byte for byte) and for the fix `read_clear` on it, in one plain `make signoff` on a clean checkout, its record included, with every own check passing on both layouts, and in `signoff run --release` on the fix's layout (runs/release_2_2.rst); metal-only fix on layout run 13 (run 13f) | 2026-12-21 |
-| 3.0 | 8ca6a13 | SIGNOFF PASS at 1.2 GHz (signoff/demod_1200.toml) and at 1.06 GHz (signoff/demod.toml) on one layout, in one plain `make signoff` on a clean checkout, its record included, with every own check passing and the final netlist proved equal to the RTL (runs/release_3_0.rst); layout run 14 | 2026-12-22 |
+| 3.0 | 8ca6a13 | SIGNOFF PASS at 1.2 GHz (signoff/demod_1200.toml) and at 1.06 GHz (signoff/demod.toml) on one layout, in one plain `make signoff` on a clean checkout, its record included, with every own check passing and the final netlist proved equal to the RTL, and at 1.2 GHz in `signoff run --release` on the same layout (runs/release_3_0.rst); layout run 14 | 2026-12-22 |
 
 Each release is rebuilt from its commit: `git checkout 6905efa` (1.0), `c20d2e9` (1.1), `15357fd` (2.0), `c3364ca` (2.1), `6a8000c` (2.2) or `8ca6a13` (3.0), then `make signoff`. Release 1.1 is built there as an ECO on release 1.0, and release 2.2 as a metal-only fix on release 2.1, from the patches that its commit holds.
 
@@ -218,7 +218,7 @@ The sign-off's notes name these limits of its checks.
 
 ## Status
 
-Release 3.0 is the 1.2 GHz speed grade on the footprint of release 1.1, signed off on one layout (layout run 14) at 1.2 GHz and at 1.06 GHz. It is signed off as commit 8ca6a13: a plain `make signoff` on a clean checkout of that commit (a fresh clone with an empty build folder, 8 threads, beside a CI run on 4 threads for its first 55 minutes) built layout run 14 from the RTL with a final DEF and netlist identical to the working tree's and gave SIGNOFF PASS for demod_1200 and for demod (28 checks passed each, the record among them; lock, frozen, antenna, rebuilt, levels and faults had nothing to judge), with every own check passing and the final netlist proved equal to the RTL by the equivalence checker, in 90 minutes. `signoff run --release` was not run on release 3.0. The record was written by `make signoff SIGNOFF_ARGS=--record` in the working tree, which built layout run 14 from the RTL and gave SIGNOFF PASS for demod_1200 (28 checks passed; frozen, antenna, rebuilt, levels, faults and record had nothing to judge) and for demod (28 passed), with every own check passing and the final netlist proved equal to the RTL (runs/release_3_0.rst); it is committed in 8ca6a13. signoff/pending is empty.
+Release 3.0 is the 1.2 GHz speed grade on the footprint of release 1.1, signed off on one layout (layout run 14) at 1.2 GHz and at 1.06 GHz. It is signed off as commit 8ca6a13: a plain `make signoff` on a clean checkout of that commit (a fresh clone with an empty build folder, 8 threads, beside a CI run on 4 threads for its first 55 minutes) built layout run 14 from the RTL with a final DEF and netlist identical to the working tree's and gave SIGNOFF PASS for demod_1200 and for demod (28 checks passed each, the record among them; lock, frozen, antenna, rebuilt, levels and faults had nothing to judge), with every own check passing and the final netlist proved equal to the RTL by the equivalence checker, in 90 minutes. `signoff run --release` with demod_1200.toml on the working tree's layout of run 14 gave SIGNOFF PASS (29 checks passed, the record within its bounds; 16 of 20 control mutants by the locked testbench alone, survivors 91, 92, 97 and 100); it was not run with demod.toml. The record was written by `make signoff SIGNOFF_ARGS=--record` in the working tree, which built layout run 14 from the RTL and gave SIGNOFF PASS for demod_1200 (28 checks passed; frozen, antenna, rebuilt, levels, faults and record had nothing to judge) and for demod (28 passed), with every own check passing and the final netlist proved equal to the RTL (runs/release_3_0.rst); it is committed in 8ca6a13. signoff/pending is empty.
 
 Closed in release 3.0: the locked 1.2 GHz limits copied into the project; the timing study of release 2.2 at 833 ps by unit and path class and the trial placement with LVT as the base (runs/timing_study.rst, `make timing-study`); the fix `read_clear` joined to the interface document, the RTL and the register port testbench, which CI sees fail on the register port of release 2.1; the supported clock ratio (4.315 to 4.885 core cycles a sample) and the schedule at both ends in the specification, with every pipeline count before and after; one setting `GRADE` for the constraints, the flow and both sign-off configurations; synthesis and layout at 833 ps with LVT as the base Vt and RVT kept out of every repair; the spares of the 2.1 mix in LVT; the clock tree for 833 ps with the memory lead kept; sign-off at both grades on the same layout with the power goal set before the run; the views with the SDC by mode and grade, read back; the locked `reset_core` case at both grades on the sources and on a copy without the reset of `row_valid` (`make reset-core-faults`), and the mutant runs of both grades catching that lost reset (mutant 102); the combiner unit test with neighbouring weights in different octaves; design review items S1 to S5 with their tests and runs; the records.
 
