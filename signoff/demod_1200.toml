@@ -16,10 +16,10 @@ name = "shift"
 sdc = ["constraints/shift.sdc", "constraints/demod.sdc"]
 vars = { GRADE = "1200" }
 
-# 1.2 GHz grade: power on the workload at most 108.1 mW, the block's budget since release 2.0, set
-# before the layout run. The workload runs at 0.833 ns here. Of release 2.1's 96.0 mW at 1.06 GHz,
-# 48 mW is the twelve memories' fixed 4 mW each; the other 48 mW scaled by 943/833 gives about
-# 54 mW, so about 102 mW before the added leakage of LVT as the base Vt, which counts too.
+# 1.2 GHz grade: power on the workload at most 100.2 mW, set before the layout run of release 3.1.
+# Release 3.0 used 100.17 mW on the same RTL at 0.833 ns. The chains stitched by clock leaf change
+# no clock and no function, and the scan hold buffers that they save switch with their flops'
+# outputs in mission mode too, so power must not rise.
 [[goal]]
 figure = "power_mw"
-max = 108.1
+max = 100.2
