@@ -260,7 +260,8 @@ coverage-toggles-faults:
 # spare check after legalization, the gate enables, the unit testbenches, toggle coverage, the
 # register port testbench with its bad input, and the fix's testbench on its patched sources
 ci: ci-signoff ci-flow equivalence early check-floorplan ci-dropin ci-spares check-gate-enables unit \
-  coverage-toggles regport regport-faults ci-fix timing-study-faults reset-core reset-core-faults
+  coverage-toggles regport regport-faults ci-fix timing-study-faults reset-core reset-core-faults power-up \
+  power-up-faults
 
 # the fix's patched sources, and its register port testbench on them and on the release's sources
 # The register port testbench, which holds reg_rdata at 0 while reg_ack is low (release 2.2's fix,
@@ -356,6 +357,7 @@ check-floorplan:
 -include checks/checks.mk
 include tests/regport/regport.mk
 include tests/reset_core/reset_core.mk
+include tests/power_up/power_up.mk
 
 # After a change that moves the main figures, run with SIGNOFF_ARGS=--record and keep runs/signoff.csv.
 VARIANT ?= base

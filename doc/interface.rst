@@ -255,3 +255,28 @@ No port accepts a transfer while the logic behind it is in reset.
 An access may start in the first ``clk_reg`` cycle after ``rst_reg_n`` rises, and in the first cycle after ``rst_core_n`` rises it is acknowledged normally.
 
 In functional use each pin may fall at any time and for any length, because its synchronizer holds the reset for at least two edges of every clock that it reaches. With ``scan_mode`` at 1 the pins act directly on flops that reset synchronously, so a pin must then be held low for at least two cycles of the slowest clock that its reset reaches: 20 ns (two ``clk_reg`` cycles) for ``rst_core_n``, which also resets the crossings into the sample and register domains, two ``clk_sample`` cycles for ``rst_sample_n`` and two ``clk_reg`` cycles for ``rst_reg_n``. A shorter pulse can miss a clock edge and leave a crossing half reset.
+
+After power-up
+--------------
+
+With the reset pins held low from power-up, each synchronizer clears at once, so every domain is in reset before the first edge of its clock. The outputs take the values below at the edges given, counted from power-up while the pin is low, and hold them after the reset ends until the port's first transfer or, for the error reports, the first update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Between power-up and the first transfer
+   * - ``out_valid``
+     - 0 from the first ``clk_core`` edge
+   * - ``out_i``, ``out_q``, ``out_weight``, ``out_carrier``
+     - undefined until the first carrier is loaded, at the edge at which ``out_valid`` first rises, because the port registers have no reset (X in a four-state simulation)
+   * - ``err_phase``, ``err_timing``
+     - 0 from the second ``clk_sample`` edge, while ``rst_sample_n`` or ``rst_core_n`` is low
+   * - ``reg_ack``, ``reg_rdata``
+     - 0 from the first ``clk_reg`` edge
+   * - ``scan_out``
+     - no meaning in functional operation
+
+After a later reset the data fields of the output port keep the last carrier offered, with ``out_valid`` at 0. A receiver must read them only in a transfer.
+
+In a simulation that starts every register at X and holds the pins low from time 0, the synchronizers see no falling edge and clear only at the first edge of their own clock. ``out_valid`` and ``reg_ack`` are then 0 from the second edge of their clock, and the units take an X reset at the first ``clk_core`` edge.
