@@ -84,7 +84,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 
 cts: $(RESULTS)/4_cts.odb
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/cts_done.tcl flow/memory_clock.tcl \
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/cts_done.tcl flow/memory_clock.tcl flow/scan_leaf_order.tcl \
     flow/timing_summary.tcl $(SDC_FILES)
 	$(ORFS) do-cts
 	mkdir -p $(REPORTS)
@@ -261,7 +261,7 @@ coverage-toggles-faults:
 # register port testbench with its bad input, and the fix's testbench on its patched sources
 ci: ci-signoff ci-flow equivalence early check-floorplan ci-dropin ci-spares check-gate-enables unit \
   coverage-toggles regport regport-faults ci-fix timing-study-faults reset-core reset-core-faults power-up \
-  power-up-faults
+  power-up-faults check-floorplan-lengths-fault
 
 # the fix's patched sources, and its register port testbench on them and on the release's sources
 # The register port testbench, which holds reg_rdata at 0 while reg_ack is low (release 2.2's fix,
@@ -347,10 +347,18 @@ FLOORPLAN_DEF ?= $(RESULTS)/3_3_place_gp.def
 
 FLOORPLAN_UNITS ?= $(SYNTH)/units.txt
 CHAIN_SPREAD ?= 1
+# the chain lengths of release 3.0, which the leaf order keeps; empty for an ECO that adds flops
+CHAIN_LENGTHS ?= 1810 1810 1810 1810 1810 1809 1809 1809 1809 1809 1094 77
 
 check-floorplan:
-	DEF=$(FLOORPLAN_DEF) UNITS=$(FLOORPLAN_UNITS) CHAIN_SPREAD=$(CHAIN_SPREAD) \
+	DEF=$(FLOORPLAN_DEF) UNITS=$(FLOORPLAN_UNITS) CHAIN_SPREAD=$(CHAIN_SPREAD) CHAIN_LENGTHS="$(CHAIN_LENGTHS)" \
 	  FROZEN_AREA=$$(sed -n 's/^set frozen_area //p' flow/die.tcl) openroad -exit -no_init -no_splash -threads $(THREADS) checks/floorplan.tcl
+
+# the same check against lengths that differ from the chains' by one flop, which it must fail
+check-floorplan-lengths-fault:
+	mkdir -p build/checks
+	checks/expect_fail.sh build/checks/floorplan_lengths.log "FAIL  chains of" \
+	  $(MAKE) --no-print-directory check-floorplan CHAIN_LENGTHS="$(wordlist 1,9,$(CHAIN_LENGTHS)) 1810 $(wordlist 11,12,$(CHAIN_LENGTHS))"
 
 # sign-off: the whole flow from the RTL, the sign-off command in every mode and corner, and the
 # project's own checks. Only one such run goes at a time.
@@ -605,16 +613,38 @@ eco-frozen-table: eco-name
 	python3 eco/frozen_table.py $(ECO_REPORTS_DIR)/eco_cells_removed.txt $(ECO_REPORTS_DIR)/eco_cells_added.txt \
 	  signoff/demod_$(ECO_NAME).frozen.toml
 
-# hold buffers of the routed database by the class of endpoint they serve, at both corners
+# Hold buffers of the routed database by the class of endpoint they serve, at both corners. A
+# buffer with any functional endpoint behind it is functional. HOLD_RESULTS names another layout's
+# results folder, and HOLD_REPORTS where its reports go.
+HOLD_RESULTS ?= $(RESULTS)
+HOLD_REPORTS ?= $(REPORTS)
+
 hold-report: $(RESULTS)/6_final.def flow/hold_buffers.tcl flow/hold_summary.py
-	mkdir -p $(REPORTS)
+	mkdir -p $(HOLD_REPORTS)
 	for corner in SS FF; do \
-	  CORNER=$$corner ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef REPORT=$(REPORTS)/hold_buffers_$$corner.rpt \
-	    $(ROUTER_RUN) $(THREADS) flow/hold_buffers.tcl > $(REPORTS)/hold_buffers_$$corner.log 2>&1 \
-	    || { tail -5 $(REPORTS)/hold_buffers_$$corner.log; exit 1; }; \
+	  CORNER=$$corner ODB=$(HOLD_RESULTS)/6_final.odb SPEF=$(HOLD_RESULTS)/6_final.spef \
+	    REPORT=$(HOLD_REPORTS)/hold_buffers_$$corner.rpt \
+	    $(ROUTER_RUN) $(THREADS) flow/hold_buffers.tcl > $(HOLD_REPORTS)/hold_buffers_$$corner.log 2>&1 \
+	    || { tail -5 $(HOLD_REPORTS)/hold_buffers_$$corner.log; exit 1; }; \
 	done
-	python3 flow/hold_summary.py $(REPORTS)/hold_buffers_SS.rpt $(REPORTS)/hold_buffers_FF.rpt > $(REPORTS)/hold_summary.rpt
-	cat $(REPORTS)/hold_summary.rpt
+	python3 flow/hold_summary.py $(HOLD_REPORTS)/hold_buffers_SS.rpt $(HOLD_REPORTS)/hold_buffers_FF.rpt \
+	  > $(HOLD_REPORTS)/hold_summary.rpt
+	cat $(HOLD_REPORTS)/hold_summary.rpt $(HOLD_REPORTS)/hold_buffers_FF_links.rpt
+
+# Every scan link of a routed layout by class (same leaf net, other leaf, spare, port), with its skew
+# and cells at FF. LINKS_RESULTS names the layout's results folder; LINKS_ORDER=1 also computes the
+# leaf order on that database, unchanged, with the buffers that its rates predict.
+.PHONY: scan-links
+LINKS_RESULTS ?= $(RESULTS)
+LINKS_NAME ?= layout
+LINKS_ORDER ?= 0
+
+scan-links: kit
+	mkdir -p $(REPORTS)
+	ODB=$(LINKS_RESULTS)/6_final.odb SPEF=$(LINKS_RESULTS)/6_final.spef OUT=$(REPORTS)/scan_$(LINKS_NAME) \
+	  ORDER=$(LINKS_ORDER) $(ROUTER_RUN) $(THREADS) flow/scan_links.tcl > $(REPORTS)/scan_$(LINKS_NAME).log 2>&1 \
+	  || { tail -5 $(REPORTS)/scan_$(LINKS_NAME).log; exit 1; }
+	cat $(REPORTS)/scan_$(LINKS_NAME)_links.rpt
 
 # Power of a sign-off run by class and unit, and the saving that clock gates can reach on it. The
 # load duty of each register bank comes from line coverage of the RTL on the workload run, mapped

@@ -366,6 +366,10 @@ set chain_spread [expr {[info exists ::env(CHAIN_SPREAD)] ? $::env(CHAIN_SPREAD)
 set core_lengths [lmap chain {0 1 2 3 4 5 6 7 8 9} {dict get $lengths $chain}]
 check {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] <= $chain_spread} \
   "core chains of $core_lengths flops, within $chain_spread"
+if {[info exists ::env(CHAIN_LENGTHS)] && [llength $::env(CHAIN_LENGTHS)]} {
+  set all_lengths [lmap chain [lsort -integer [dict keys $lengths]] {dict get $lengths $chain}]
+  check {$all_lengths eq $::env(CHAIN_LENGTHS)} "chains of $all_lengths flops, against $::env(CHAIN_LENGTHS)"
+}
 
 foreach message $passes {
   puts "pass  $message"

@@ -155,6 +155,29 @@ read_sdc $::env(PROJECT_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# scan chains by clock leaf
+# The chains were stitched by location before the tree existed, so that almost half of their links
+# joined flops on different leaf nets and took a hold buffer four times in ten. Stitched again by
+# leaf, with each chain's length kept, most links join two flops of one leaf. The removed scan
+# repeaters leave long port links unbuffered, so the design is repaired again.
+source [file join [file dirname [info script]] scan_leaf_order.tcl]
+set lengths {}
+set stitch [open $::env(RESULTS_DIR)/scan_chains.txt r]
+foreach line [split [read $stitch] "\n"] {
+  set words [regexp -all -inline {\S+} $line]
+  if {[lindex $words 0] eq "chain"} {
+    dict set lengths [lindex $words 1] [lindex $words 2]
+  }
+}
+close $stitch
+set chains_of_clock {}
+foreach {clock numbers} {clk_core {0 1 2 3 4 5 6 7 8 9} clk_sample {10} clk_reg {11}} {
+  dict set chains_of_clock $clock [list $numbers [lmap number $numbers {dict get $lengths $number}]]
+}
+leaf_stitch $block [leaf_order_chains $block $chains_of_clock fast]
+estimate_parasitics -placement
+repair_design
+
 # repair and legalize
 repair_timing_helper
 detailed_placement

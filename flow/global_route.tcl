@@ -25,6 +25,16 @@ set core_box [$block getCoreArea]
 set_global_routing_region_adjustment [list [expr {[$bank_box xMax] / double($micron) - 1.0}] \
   [expr {[$bank_box yMin] / double($micron) - 10.0}] [expr {[$core_box xMax] / double($micron)}] \
   [expr {[$core_box yMax] / double($micron)}]] -layer M3 -adjustment 0.0
+# The gcell column that straddles the bank's east edge keeps 10 or 11 M3 tracks, since the macro
+# covers most of it, and the column beside it is as full. With the chains stitched by clock leaf
+# the first global route ended with one track over at both of the bank's east corners. Within
+# 3 um of each corner that column takes no M3, so the routes that turn there climb to M5, which
+# runs at a tenth of its capacity.
+foreach corner_y [list [$bank_box yMin] [$bank_box yMax]] {
+  set_global_routing_region_adjustment [list [expr {[$bank_box xMax] / double($micron) - 1.0}] \
+    [expr {$corner_y / double($micron) - 3.0}] [expr {[$bank_box xMax] / double($micron) + 0.2}] \
+    [expr {min($corner_y + 3.0 * $micron, [$core_box yMax]) / double($micron)}]] -layer M3 -adjustment 1.0
+}
 set_global_routing_layer_adjustment M6-M7 0.0
 
 # wires estimated as extraction will find them, as from the tree on

@@ -101,8 +101,17 @@ proc clock_arrival {pin edge} {
 }
 
 # the shortest path through a buffer, and the delay that hold buffers add to it
-proc worst_path {inst} {
-  set ends [find_timing_paths -through [get_pins [$inst getName]/Y] -path_delay min -group_path_count 1]
+# With functional set, the shortest path that ends neither at a scan input nor at a scan output.
+proc worst_path {inst {functional 0}} {
+  set count [expr {$functional ? 200 : 1}]
+  set ends [find_timing_paths -through [get_pins [$inst getName]/Y] -path_delay min -group_path_count $count \
+              -endpoint_path_count 1]
+  if {$functional} {
+    set ends [lmap end $ends {
+      set name [get_full_name [get_property $end endpoint]]
+      expr {[string match */SI $name] || [string match scan_out* $name] ? [continue] : $end}
+    }]
+  }
   if {![llength $ends]} {
     return {}
   }
@@ -152,6 +161,60 @@ proc endpoint_class {start end} {
   return other
 }
 
+# the register, memory and clock gate inputs and the output ports that a cell drives, through
+# combinational cells
+proc endpoints_behind {inst} {
+  set found {}
+  set seen {}
+  set pending [list [output_net $inst]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      lappend found [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if {[$master isBlock] || [regexp {^(DFF|SDF|ASYNC|DHL|DLL|ICG)} [$master getName]]} {
+        lappend found [$load getName]/[[$iterm getMTerm] getName]
+      } else {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# the link that a scan path runs on: within one leaf clock net, between two, from a spare flop or
+# to one, or from a scan input port
+proc link_class {start end} {
+  if {[string first / $start] < 0} {
+    return port
+  }
+  set launch [pin_inst $start]
+  set capture [pin_inst $end]
+  if {[string match spare_* [$launch getName]] || [string match spare_* [$capture getName]]} {
+    return spare
+  }
+  set launch_clock [$launch findITerm CLK]
+  set capture_clock [$capture findITerm CLK]
+  if {$launch_clock eq "NULL" || $capture_clock eq "NULL"} {
+    return other_leaf
+  }
+  expr {[$launch_clock getNet] eq [$capture_clock getNet] ? "same_leaf" : "other_leaf"}
+}
+
 # Each buffer goes to the class of the shortest path through it. A buffer that is a spare, or
 # whose path starts or ends at a spare, stays in that class and is also counted apart.
 set classes {}
@@ -164,6 +227,9 @@ set spare_endpoints {}
 set spare_holds 0
 set spare_holds_wired 0
 set unclassified 0
+set link_classes {}
+set buffers_at {}
+set all_masters {}
 foreach inst [$block getInsts] {
   if {[is_spare_hold $inst]} {
     incr spare_holds
@@ -179,8 +245,33 @@ foreach inst [$block getInsts] {
     incr unclassified
     continue
   }
-  lassign $path start end slack added
-  set class [endpoint_class $start $end]
+
+  # A buffer with any functional endpoint behind it is functional, and takes the class of the
+  # shortest functional path through it. The rest serve scan inputs and scan outputs alone.
+  set functional {}
+  foreach pin_name [endpoints_behind $inst] {
+    if {![string match */SI $pin_name] && ![string match scan_out* $pin_name]} {
+      lappend functional $pin_name
+    }
+  }
+  if {![llength $functional]} {
+    lassign $path start end slack added
+    set class scan
+  } else {
+    if {[string match */SI [lindex $path 1]] || [string match scan_out* [lindex $path 1]]} {
+      set path [worst_path $inst 1]
+      if {![llength $path]} {
+        error "hold_buffers: no timed path from [$inst getName] to its functional ends [lrange $functional 0 2]"
+      }
+    }
+    lassign $path start end slack added
+    set class [endpoint_class $start $end]
+  }
+  if {$class eq "scan"} {
+    dict incr link_classes [link_class $start $end]
+  }
+  dict lappend buffers_at $end [[$inst getMaster] getName]
+  dict incr all_masters [[$inst getMaster] getName]
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / $micron / $micron}]
   dict incr classes $class
@@ -246,7 +337,7 @@ puts $report [format "%-20s %-60s %-50s %8s %8s %8s %8s %8s %s" class endpoint s
 dict for {end entry} $endpoints {
   lassign $entry class start slack added
   set line [format "%-20s %-60s %-50s %8.1f %8.1f" $class $end $start $slack $added]
-  if {$class eq "ports"} {
+  if {$class eq "ports" || [string first / $start] < 0 || [string first / $end] < 0} {
     puts $report $line
     continue
   }
@@ -262,5 +353,39 @@ dict for {end entry} $endpoints {
   set same [expr {[clock_source $start_inst] eq [clock_source $end_inst]}]
   puts $report [format "%s %8.1f %8.1f %8.1f %d %s %s" $line $launch $capture [expr {$capture - $launch}] $same \
                   [clock_source $start_inst] [clock_source $end_inst]]
+}
+close $report
+
+# scan buffers by link, buffers by master, and the ends that take more than one
+set report [open [file rootname $::env(REPORT)]_links.rpt w]
+puts $report "scan hold buffers by link"
+foreach link {same_leaf other_leaf spare port} {
+  puts $report [format "  %-12s %6d" $link [expr {[dict exists $link_classes $link] ? [dict get $link_classes $link] : 0}]]
+}
+puts $report "hold buffers by master"
+foreach master [lsort [dict keys $all_masters]] {
+  puts $report [format "  %-28s %6d" $master [dict get $all_masters $master]]
+}
+set series {}
+dict for {end names} $buffers_at {
+  if {[llength $names] > 1} {
+    dict lappend series [lindex [dict get $endpoints $end] 0] [list $end $names]
+  }
+}
+puts $report "ends whose shortest path carries more than one hold buffer"
+dict for {class entries} $series {
+  set cells [tcl::mathop::+ {*}[lmap entry $entries {llength [lindex $entry 1]}]]
+  puts $report [format "  %-20s %6d ends %6d buffers" $class [llength $entries] $cells]
+}
+dict for {class entries} $series {
+  foreach entry [lrange [lsort -decreasing -command {apply {{a b} {
+      expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} $entries] 0 9] {
+    lassign $entry end names
+    set counts {}
+    foreach name $names {
+      dict incr counts $name
+    }
+    puts $report "  $class $end: [join [lmap {name count} $counts {string cat $count x $name}] {, }]"
+  }
 }
 close $report
