@@ -190,6 +190,6 @@ It drops in for releases 2.2, 2.1, 2.0 and 1.1: the die, the signal pins with th
 
 At the ports, one behaviour differs from releases 1.0 to 2.1 and equals release 2.2: ``reg_rdata`` reads 0 in every ``clk_reg`` cycle in which ``reg_ack`` is low (interface document, Register port). Release 2.2 made this in metal on spares; release 3.0 has it in the RTL, so the three spares of island ``r09`` that release 2.2 used are free again, and all 1,116 spares of the 2.1 mix are free (spare table under Spare cells, written from the final DEF of release 3.0).
 
-The cells are LVT but for SLVT where LVT could not close and the clock gates that the RTL instantiates, which stay RVT. The spares keep the mix of release 2.1 and are LVT now, since RVT is out of the flow's cell list. Five buffers now stand ahead of the register tree of ``clk_core``, one more than in release 2.0, so that the memories still lead their drivers by 60 ps at FF under the faster tree (block specification, Clock tree): the block's tree takes 396 ps from the ``clk_core`` pin to the mean register at SS in layout run 14. Hold inside the block is met by 3.3 ps at FF at sign-off. Flat timing at a chip's top has been seen to read hold inside a block 4 to 6 ps worse than the block alone, and the block does not keep that margin: a chip that times it flat must expect a few hold misses of up to about 3 ps inside it.
+The cells are LVT but for SLVT where LVT could not close and the clock gates that the RTL instantiates, which stay RVT. The spares keep the mix of release 2.1 and are LVT now, since RVT is out of the flow's cell list. Five buffers now stand ahead of the register tree of ``clk_core``, one more than in release 2.0, so that the memories still lead their drivers by 60 ps at FF under the faster tree (block specification, Clock tree): the block's tree takes 396 ps from the ``clk_core`` pin to the mean register at SS in layout run 14. Hold inside the block is met by 3.3 ps at FF at sign-off. The block has not been timed flat at a chip's top, and a chip that does so must check hold inside it.
 
 Release 3.0 is rebuilt by ``make signoff`` on its commit (README, Releases), which builds layout run 14 from the RTL and signs it off at both grades.

@@ -214,7 +214,7 @@ What was not checked
   black boxes, and LVS compares pins and nets without extracting devices, as
   in every release.
 * Power and drop are estimates on the memories' typical-only views.
-* Hold inside the block is met by 3.3 ps at FF, under the 4 to 6 ps that flat
-  timing at a chip's top has been seen to take.
+* Hold inside the block is met by 3.3 ps at FF. No run of this project has
+  timed the block flat at a chip's top.
 * The scan class of hold buffers grew against release 2.1 (below the
   table); the cause of each added buffer was not traced path by path.

@@ -225,7 +225,7 @@ Closed in release 3.0: the locked 1.2 GHz limits copied into the project; the ti
 Open in release 3.0:
 
 - No RTL cut was needed, so the plan's rules for register stages (design review S1 to S3) stand as rules whose tests run on an unchanged pipeline; no cut has exercised them.
-- Hold at FF is met by 3.3 ps, and the scan class of hold buffers grew from 1,944 to 3,185 against release 2.1 (4,847 hold buffers in all against 3,413), with the LVT flops' shorter clock-to-output on direct scan links (runs/release_3_0.rst); the cause of each buffer was not traced path by path. A chip that times the block flat should expect the 4 to 6 ps by which flat timing has read hold worse.
+- Hold at FF is met by 3.3 ps, and the scan class of hold buffers grew from 1,944 to 3,185 against release 2.1 (4,847 hold buffers in all against 3,413), with the LVT flops' shorter clock-to-output on direct scan links (runs/release_3_0.rst); the cause of each buffer was not traced path by path.
 - The survivors 91, 92 and 100 of the mutant check stay (97 too in a `--release` run, which counts the locked bench alone).
 - The power and IR figures rest on typical-only memory views and are estimates. DRC ran on a fifth of the die's windows and LVS traced metal to pins without extracting devices.
 - runs/signoff.csv keeps the rows of release 2.2's configuration demod_read_clear, which the tree no longer holds; no check reads them.
