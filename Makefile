@@ -31,7 +31,8 @@ CELL_LEFS = $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28
   $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(wildcard $(KIT)/lef/fakeram*.lef)
 
 .PHONY: kit synth floorplan place cts grt route finish gds views signoff signoff-timing eco layout-picture hold-report \
-  ci ci-signoff ci-flow ci-dropin ci-spares equivalence equivalence-final early check-floorplan clean-flow unit
+  ci ci-checks ci-signoff ci-signoff-1200 ci-signoff-1060 ci-flow ci-dropin ci-spares equivalence equivalence-final \
+  early check-floorplan check-floorplan-lengths-fault clean-flow unit
 
 # run-time kit with the stack cut at M7; the script decides by content whether to rebuild
 kit:
@@ -255,13 +256,21 @@ coverage-toggles-faults:
 	checks/expect_fail.sh $(TOGGLES)/faults/missing.log "FAIL no coverage file" \
 	  python3 checks/toggle_coverage.py report design.json $(TOGGLES)/faults/runs $(TOGGLES)/faults/toggles.txt
 
-# CI: sign-off of the sources, the flow through global placement with its checks, the netlist
-# against the RTL, the early sign-off, the floorplan and drop-in checks on the placed design, the
-# spare check after legalization, the gate enables, the unit testbenches, toggle coverage, the
-# register port testbench with its bad input, and the fix's testbench on its patched sources
-ci: ci-signoff ci-flow equivalence early check-floorplan ci-dropin ci-spares check-gate-enables unit \
-  coverage-toggles regport regport-faults ci-fix timing-study-faults reset-core reset-core-faults power-up \
-  power-up-faults check-floorplan-lengths-fault
+# CI runs in three streams side by side, each on THREADS threads (make -j3 ci): the sign-off
+# command's function checks at 1.2 GHz, the same at 1.06 GHz, and the rest in order. The rest is
+# the flow through global placement with its checks, the netlist against the RTL, the early
+# sign-off, the floorplan, scan and drop-in checks on the placed design, the spare check after
+# legalization, the gate enables, the unit testbenches, toggle coverage, the register port
+# testbench with its bad input and on release 2.1's port, the timing study's grouping on bad
+# inputs, the locked reset_core case, and the power-up runs, each check with its bad input.
+CI_CHECKS := ci-flow equivalence early check-floorplan check-floorplan-lengths-fault ci-dropin ci-spares \
+  check-gate-enables unit coverage-toggles regport regport-faults ci-fix timing-study-faults reset-core \
+  reset-core-faults power-up power-up-faults
+
+ci: ci-signoff-1200 ci-signoff-1060 ci-checks
+
+ci-checks: kit
+	$(MAKE) --no-print-directory -j1 $(CI_CHECKS)
 
 # the fix's patched sources, and its register port testbench on them and on the release's sources
 # The register port testbench, which holds reg_rdata at 0 while reg_ack is low (release 2.2's fix,
@@ -315,8 +324,12 @@ unit-faults:
 	checks/expect_fail.sh $(UNIT_FAULTS)/early/branch.log "BRANCH UNIT FAIL" \
 	  python3 tests/unit/branch_unit.py --rtl $(UNIT_FAULTS)/early/rtl --work $(UNIT_FAULTS)/early --threads $(THREADS)
 
-ci-signoff: kit
+ci-signoff: ci-signoff-1200 ci-signoff-1060
+
+ci-signoff-1200: kit
 	signoff run signoff/demod_1200.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_1200
+
+ci-signoff-1060: kit
 	signoff run signoff/demod.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
 
 # through global placement, then the flow's own checks on that database
@@ -631,10 +644,17 @@ hold-report: $(RESULTS)/6_final.def flow/hold_buffers.tcl flow/hold_summary.py
 	  > $(HOLD_REPORTS)/hold_summary.rpt
 	cat $(HOLD_REPORTS)/hold_summary.rpt $(HOLD_REPORTS)/hold_buffers_FF_links.rpt
 
+# routed wire length of the signal nets, of the nets on SI pins and of the nets on scan links
+WIRE_RESULTS ?= $(RESULTS)
+
+wire-length:
+	ODB=$(WIRE_RESULTS)/6_final.odb $(ROUTER_RUN) $(THREADS) flow/wire_length.tcl 2>&1 | grep '^wire length' \
+	  || { echo "wire-length: no figure from $(WIRE_RESULTS)/6_final.odb"; exit 1; }
+
 # Every scan link of a routed layout by class (same leaf net, other leaf, spare, port), with its skew
 # and cells at FF. LINKS_RESULTS names the layout's results folder; LINKS_ORDER=1 also computes the
 # leaf order on that database, unchanged, with the buffers that its rates predict.
-.PHONY: scan-links
+.PHONY: scan-links wire-length
 LINKS_RESULTS ?= $(RESULTS)
 LINKS_NAME ?= layout
 LINKS_ORDER ?= 0
