@@ -25,15 +25,20 @@ set core_box [$block getCoreArea]
 set_global_routing_region_adjustment [list [expr {[$bank_box xMax] / double($micron) - 1.0}] \
   [expr {[$bank_box yMin] / double($micron) - 10.0}] [expr {[$core_box xMax] / double($micron)}] \
   [expr {[$core_box yMax] / double($micron)}]] -layer M3 -adjustment 0.0
-# The gcell column that straddles the bank's east edge keeps 10 or 11 M3 tracks, since the macro
-# covers most of it, and the column beside it is as full. With the chains stitched by clock leaf
-# the first global route ended with one track over at both of the bank's east corners. Within
-# 3 um of each corner that column takes no M3, so the routes that turn there climb to M5, which
-# runs at a tenth of its capacity.
-foreach corner_y [list [$bank_box yMin] [$bank_box yMax]] {
-  set_global_routing_region_adjustment [list [expr {[$bank_box xMax] / double($micron) - 1.0}] \
-    [expr {$corner_y / double($micron) - 3.0}] [expr {[$bank_box xMax] / double($micron) + 0.2}] \
-    [expr {min($corner_y + 3.0 * $micron, [$core_box yMax]) / double($micron)}]] -layer M3 -adjustment 1.0
+# The gcell column that straddles the bank's east edge holds the ends of the bank's pins, and the
+# macro covers most of it. There the edge into the column from below kept 10 tracks whatever M3 was
+# given, since M5, free over the macro, carries the routes that cross it, and with the chains
+# stitched by clock leaf the first global route ended with one track over at that edge or at the
+# bank's north-east corner (layout runs 15b and 15h). Within 3 um of each east corner that column
+# takes no vertical route on M3 or M5, so the routes turn one column further east, where tracks
+# are free. A zero M5 reserve over the whole channel instead drew routes in and overflowed 23 edges.
+foreach {low high} [list [expr {[$bank_box yMin] - 0.6 * $micron}] [expr {[$bank_box yMin] + 3.0 * $micron}] \
+                         [expr {[$bank_box yMax] - 3.0 * $micron}] [$bank_box yMax]] {
+  foreach layer {M3 M5} {
+    set_global_routing_region_adjustment [list [expr {[$bank_box xMax] / double($micron) - 1.0}] \
+      [expr {$low / double($micron)}] [expr {[$bank_box xMax] / double($micron) + 0.2}] \
+      [expr {$high / double($micron)}]] -layer $layer -adjustment 1.0
+  }
 }
 set_global_routing_layer_adjustment M6-M7 0.0
 

@@ -97,16 +97,43 @@ proc leaf_scan_flops {block scene} {
     set x [expr {[$box xCenter] / $micron}]
     set y [expr {[$box yCenter] / $micron}]
     set last_allowed [expr {![string match spare_* $name] && ![leaf_foreign_flop [[$inst findITerm D] getNet] $clock 1]}]
-    dict lappend flops $clock [list $name $x $y $leaf_name $last_allowed]
+    dict lappend flops $clock [list $name $x $y $leaf_name $last_allowed [leaf_output_pins $inst $x $y]]
   }
   return [list $flops $leaf_arrivals]
+}
+
+# The places of a flop and of the functional loads on its output net. A scan input joins that
+# net, so the wire that a link adds is about its distance from the nearest of them.
+proc leaf_output_pins {inst x y} {
+  set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set places [list [list $x $y]]
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    return $places
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+      set box [[$iterm getInst] getBBox]
+      lappend places [list [expr {[$box xCenter] / $micron}] [expr {[$box yCenter] / $micron}]]
+    }
+  }
+  return $places
 }
 
 proc leaf_distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-# the flops of one piece of a leaf, nearest first from the place before it
+# the distance from the nearest of a list of places
+proc leaf_reach {places to} {
+  set best 1e30
+  foreach place $places {
+    set best [expr {min($best, abs([lindex $place 0] - [lindex $to 0]) + abs([lindex $place 1] - [lindex $to 1]))}]
+  }
+  return $best
+}
+
+# the flops of one piece of a leaf, each next one the nearest to the output net before it
 proc leaf_walk {members from} {
   set ordered {}
   while {[llength $members]} {
@@ -114,7 +141,7 @@ proc leaf_walk {members from} {
     set best_distance 1e30
     set index 0
     foreach member $members {
-      set distance [leaf_distance $from [lrange $member 1 2]]
+      set distance [leaf_reach $from [lrange $member 1 2]]
       if {$distance < $best_distance} {
         set best $index
         set best_distance $distance
@@ -124,7 +151,7 @@ proc leaf_walk {members from} {
     set member [lindex $members $best]
     set members [lreplace $members $best $best]
     lappend ordered $member
-    set from [lrange $member 1 2]
+    set from [lindex $member 5]
   }
   return $ordered
 }
@@ -207,15 +234,15 @@ proc leaf_clock_chains {members lengths leaf_arrivals band tie ports} {
 
     set names {}
     set order {}
-    set from $start
+    set from [list $start]
     foreach piece $pieces {
       foreach flop [leaf_walk [lindex $piece 1] $from] {
-        set wire [expr {$wire + [leaf_distance $from [lrange $flop 1 2]]}]
-        set from [lrange $flop 1 2]
+        set wire [expr {$wire + [leaf_reach $from [lrange $flop 1 2]]}]
+        set from [lindex $flop 5]
         lappend order $flop
       }
     }
-    set wire [expr {$wire + [leaf_distance $from $end]}]
+    set wire [expr {$wire + [leaf_distance [lrange [lindex $order end] 1 2] $end]}]
 
     # a flop that must not end the chain moves back
     set last [expr {[llength $order] - 1}]
@@ -274,35 +301,80 @@ proc leaf_order_chains {block chains_of_clock scene} {
   return $result
 }
 
-# a repeater that a port net drives, or that drives a port net: the port's own buffer
-proc leaf_port_buffer {port} {
+# a buffer or an inverter
+proc leaf_is_repeater {inst} {
+  set inputs 0
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    } elseif {[$iterm isOutputSignal]} {
+      incr outputs
+    }
+  }
+  expr {$inputs == 1 && $outputs == 1 && ![[$inst getMaster] isBlock]}
+}
+
+proc leaf_loads {net} {
+  lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
+}
+
+# The repeaters that a scan input port drives alone, one after the other, and the net after them.
+# They are the port's own buffers, inverter pairs among them, and stay with the port.
+proc leaf_input_chain {port} {
+  set kept {}
   set net [$port getNet]
-  if {$net eq "NULL"} {
-    return NULL
+  while {1} {
+    set loads [leaf_loads $net]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] > 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![leaf_is_repeater $inst] || [leaf_is_flop $inst]} {
+      break
+    }
+    lappend kept $inst
+    set net [leaf_output_net $inst]
   }
-  set found NULL
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set inputs 0
-    set outputs 0
-    foreach other [$inst getITerms] {
-      if {[$other isInputSignal]} {
-        incr inputs
-      } elseif {[$other isOutputSignal]} {
-        incr outputs
+  while {[leaf_inversions $kept] % 2} {
+    set kept [lrange $kept 0 end-1]
+    set net [expr {[llength $kept] ? [leaf_output_net [lindex $kept end]] : [$port getNet]}]
+  }
+  return [list $kept $net]
+}
+
+# The repeaters that drive a scan output port, one after the other, each driving nothing else, and
+# the input of the first of them (or the port itself when there is none).
+proc leaf_output_chain {port} {
+  set kept {}
+  set term $port
+  set net [$port getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
     }
-    if {$inputs != 1 || $outputs != 1 || [[$inst getMaster] isBlock]} {
-      continue
+    if {$driver eq "NULL" || ![leaf_is_repeater $driver] || [leaf_is_flop $driver]
+        || [llength [leaf_loads $net]] + [llength [$net getBTerms]] != 1} {
+      break
     }
-    if {([$port getIoType] eq "INPUT" && [$iterm isInputSignal]) || ([$port getIoType] eq "OUTPUT" && [$iterm isOutputSignal])} {
-      if {$found ne "NULL"} {
-        return NULL
-      }
-      set found $inst
-    }
+    lappend kept $driver
+    set term [leaf_input_iterm $driver]
+    set net [$term getNet]
   }
-  return $found
+  while {[leaf_inversions $kept] % 2} {
+    set kept [lrange $kept 0 end-1]
+    set term [expr {[llength $kept] ? [leaf_input_iterm [lindex $kept end]] : $port}]
+  }
+  return [list $kept $term]
+}
+
+# Chains shift through QN, and each link must keep an even count of inverters, so a port keeps
+# only as many of its repeaters as leave that count even.
+proc leaf_inversions {insts} {
+  llength [lsearch -all -regexp [lmap inst $insts {[$inst getMaster] getName}] {^INV}]
 }
 
 # Connects the chains in the given order. The scan ports keep their buffers. Repeaters that served
@@ -312,20 +384,14 @@ proc leaf_stitch {block chains} {
   set ends {}
   set kept {}
   foreach number [dict keys $chains] {
-    set input_port [$block findBTerm "scan_in\[$number\]"]
-    set buffer [leaf_port_buffer $input_port]
-    if {$buffer eq "NULL"} {
-      dict set starts $number [$input_port getNet]
-    } else {
-      dict set starts $number [leaf_output_net $buffer]
+    lassign [leaf_input_chain [$block findBTerm "scan_in\[$number\]"]] buffers start
+    dict set starts $number $start
+    foreach buffer $buffers {
       dict set kept [$buffer getName] 1
     }
-    set output_port [$block findBTerm "scan_out\[$number\]"]
-    set buffer [leaf_port_buffer $output_port]
-    if {$buffer eq "NULL"} {
-      dict set ends $number [list port $output_port]
-    } else {
-      dict set ends $number [list buffer [leaf_input_iterm $buffer]]
+    lassign [leaf_output_chain [$block findBTerm "scan_out\[$number\]"]] buffers term
+    dict set ends $number [list [expr {[llength $buffers] ? "buffer" : "port"}] $term]
+    foreach buffer $buffers {
       dict set kept [$buffer getName] 1
     }
   }
