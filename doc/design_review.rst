@@ -2,7 +2,7 @@
 Design review
 =============
 
-The block plan was reviewed before design work by reviewers who had no part in it and worked only from the statement of work and the plan. Each finding below came with a failing case. The plan was fixed as stated, and the fix is part of the block specification. A second review of the plan raised the cases S1 to S6, which were worked through against the specification in the same way. Every one held against the plan as it then stood. The branch mask of release 1.1 was reviewed in the same way before its specification was written, and raised the cases E1 to E5. The power recovery of release 2.0 by clock gating was reviewed in the same way and raised the cases P1 and P2. The tape-out base of release 2.1, its spare cells, was reviewed in the same way and raised the cases T1 to T5. Two of them took the restitching of the scan chains out of that release. The metal-only fix of release 2.2 was reviewed in the same way and raised the cases M1 to M5, all in how the fix is built and checked. No case was found in the changed behaviour. The speed grade of release 3.0 was reviewed in the same way and raised the cases listed under Review of the speed grade, at the end, as S1 to S5 of that review (apart from the plan review's S1 to S6).
+The block plan was reviewed before design work by reviewers who had no part in it and worked only from the statement of work and the plan. Each finding below came with a failing case. The plan was fixed as stated, and the fix is part of the block specification. A second review of the plan raised the cases S1 to S6, which were worked through against the specification in the same way. Every one held against the plan as it then stood. The branch mask of release 1.1 was reviewed in the same way before its specification was written, and raised the cases E1 to E5. The power recovery of release 2.0 by clock gating was reviewed in the same way and raised the cases P1 and P2. The tape-out base of release 2.1, its spare cells, was reviewed in the same way and raised the cases T1 to T5. Two of them took the restitching of the scan chains out of that release. The metal-only fix of release 2.2 was reviewed in the same way and raised the cases M1 to M5, all in how the fix is built and checked. No case was found in the changed behaviour. The speed grade of release 3.0 was reviewed in the same way and raised the cases listed under Review of the speed grade, as S1 to S5 of that review (apart from the plan review's S1 to S6). The hold recovery of release 3.1 was reviewed in the same way and raised the cases H1 to H5, at the end.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ The block plan was reviewed before design work by reviewers who had no part in i
      - After a core reset the history rows and delay lines are read before they are written, the loops integrate garbage, and in a four-state run theta and tau stay X.
      - high
      - The history is swept after reset, the first FFT output frame is discarded, and output and loop updates wait for two observations at every position.
-     - run ``reset_core``; four-state reset simulation
+     - run ``reset_core`` at both grades from registers at 0 (``make reset-core``), which fails on a copy whose ``row_valid`` lost its reset (``make reset-core-faults``); the four-state reset check from X, no X on a control output after reset (``make checks``); runs ``reset_core``, ``reset_sample``, ``reset_reg`` and ``workload`` at both grades from two random power-up states of every unit (``make power-up``), which fail on a copy whose output queue lost the reset of its pointers (``make power-up-faults``); run record Power-up state
    * - DR4
      - A lost or early start puts the pilot phase or the FFT framing out of step for good.
      - high
@@ -229,3 +229,42 @@ The plan for release 3.0 (1.2 GHz on the footprint of release 1.1) allowed regis
      - The specification gives the count of release 3.0, the model takes it, and a new case puts the reset at a new edge; the locked ``reset_core`` stays and passes.
      - no stage added, so the count stays 238 at both grades (specification) and no new case is needed; ``make reset-core`` runs the locked ``reset_core`` at 0.833 and 0.943 ns on the sources (pass) and ``make reset-core-faults`` on a copy whose ``row_valid`` lost its reset (2,048 data mismatches at each grade, in CI); the mutant runs of both grades (run record Release 3.0)
 
+Review of hold recovery
+=======================
+
+The plan for release 3.1 lays out the RTL of release 3.0 again with the scan chains stitched by clock leaf after the tree, to remove most of the hold buffers on scan links. Its review raised five cases, and the plan was fixed as stated before the layout run. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - The hold report put a buffer in the class of the path with the least slack through it. A buffer after one flop that feeds another flop's D and a scan link's SI counts as scan, and as functional once the chain moves, and a chain that starts near the north edge can move hold onto a ``scan_in`` path. A limit on each functional class at release 3.0's count then fails with no functional change.
+     - medium
+     - A buffer counts as functional when any functional endpoint lies behind it, and a path from ``scan_in`` counts as scan. The functional classes are judged together, within 5% of release 3.0 recounted by that rule.
+     - ``make hold-report`` on layout run 14 and on layout run 15 with the same rule (run record Hold recovery)
+   * - H2
+     - A random-start run that failed would change the RTL after the study on layout run 14, and every comparison with release 3.0 would compare layouts of different RTL.
+     - medium
+     - The random-start runs come first. An RTL change would be laid out once with the stitch of release 3.0 as a reference run for every baseline.
+     - ``make power-up`` at both grades before the layout run, which passed on the sources, so no RTL change and no reference run (run record Power-up state)
+   * - H3
+     - With the flops of one leaf kept together, a chain's length, its equal share of the 85 spare flops and the leaf rule can't all hold, because each open-row island's two spare flops sit on one leaf.
+     - low
+     - The per-chain share of spares is dropped. A spare joins the chain of its leaf, the lengths stay, and the scan chain table gives the counts.
+     - the spare check and the scan shift check on layout run 15, the chain lengths in the floorplan check (``make check-floorplan``, and its bad input in CI), and the scan chain table
+   * - H4
+     - The plan asked for one hold cell where a series of BUFx2 does the job, but the repair after the tree takes its cells from the one list that serves every repair and synthesis.
+     - low
+     - The hold report gives buffers by master and the ends that carry more than one. A series that one hold cell could replace is traced to the repair's settings. The cell list is not narrowed.
+     - the hold report by master and by end on layout run 15 (run record Hold recovery)
+   * - H5
+     - The plan said that links between leaves would capture no later than they launch. Along a chain the skews add up to the last flop's arrival less the first's, so about half of the links between leaves capture later whatever the order.
+     - low
+     - The claim is removed. The later-clocked leaf is taken first only to break ties, and the result is judged by the buffer count.
+     - the link classes of layout run 14 and of the leaf order computed on it (``make scan-links``), and the hold report on layout run 15

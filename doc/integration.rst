@@ -121,7 +121,7 @@ Scan
 
 The block has 12 scan chains: ten on ``clk_core``, one on ``clk_sample`` and one on ``clk_reg``, with no chain mixing clocks. For test, ``scan_mode`` is held at 1 and all three clocks run at 10 ns. ``scan_en`` at 1 shifts and at 0 captures, and it is timed against the 10 ns clocks with 5 ns outside the block and 5 ns inside, to every flop's scan enable and every clock gate's test enable. ``scan_mode`` also bypasses the reset synchronizers, so the reset pins act directly during test. The chains end on flops driven by their own clock, so the tester must shift each chain on its own clock. In functional operation ``scan_en`` and ``scan_mode`` must be held at 0.
 
-The chains below were traced on the routed database from each ``scan_in`` pin through the scan input and the output of every flop to its ``scan_out`` pin, across the buffers and inverters that timing repair added. The order of every chain is the one written at stitching. Chains are not balanced across clocks.
+The chains below were traced on the routed database from each ``scan_in`` pin through the scan input and the output of every flop to its ``scan_out`` pin, across the buffers and inverters that timing repair added. The order of every chain is the one that the stitch by clock leaf wrote after the tree was built. Chains are not balanced across clocks.
 
 .. include:: scan_chains.rst
 
@@ -193,3 +193,12 @@ At the ports, one behaviour differs from releases 1.0 to 2.1 and equals release 
 The cells are LVT but for SLVT where LVT could not close and the clock gates that the RTL instantiates, which stay RVT. The spares keep the mix of release 2.1 and are LVT now, since RVT is out of the flow's cell list. Five buffers now stand ahead of the register tree of ``clk_core``, one more than in release 2.0, so that the memories still lead their drivers by 60 ps at FF under the faster tree (block specification, Clock tree): the block's tree takes 396 ps from the ``clk_core`` pin to the mean register at SS in layout run 14. Hold inside the block is met by 3.3 ps at FF at sign-off. The block has not been timed flat at a chip's top, and a chip that does so must check hold inside it.
 
 Release 3.0 is rebuilt by ``make signoff`` on its commit (README, Releases), which builds layout run 14 from the RTL and signs it off at both grades.
+
+Release 3.1
+===========
+
+Release 3.1 is the RTL of release 3.0 laid out again with the scan chains stitched by clock leaf after the tree is built, so that most scan links join two flops of one leaf net and need no hold buffer (block specification, Clock tree). It drops in for releases 3.0, 2.2, 2.1, 2.0 and 1.1: die, pins, supply pins, power grid and every memory's place and orientation are those of release 1.1, checked by ``make check-dropin``, and it is signed off at both grades on one layout. The netlist, GDS, LEF, Liberty, SPEF and SDC replace those of release 3.0 as a whole, as the hold buffers and the cells around them changed.
+
+Nothing changes at the pins. The 12 chains keep their clocks, their scan ports and their lengths (1,810 flops on chains 0 to 4, 1,809 on chains 5 to 9, 1,094 on chain 10 and 77 on chain 11), so a chip's test program keeps its chain lengths and polarities, since every link still inverts once through QN. Which flops sit on which chain, and in which order, has changed: a chip's scan patterns must be generated again from the chain table below or from ``demod_scan_chains.txt`` among the views. A spare flop now sits on the chain of its own leaf net, so the number of spares on each chain differs from release 3.0 (scan chain table under Scan chains).
+
+Release 3.1 is rebuilt by ``make signoff`` on its commit (README, Releases).

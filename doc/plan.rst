@@ -455,7 +455,7 @@ An open-row island holds 27 cells (2.97 um2) and a channel island 9 cells (0.90 
 
 The open-row islands stand on a grid of at most 28 um that spans the core (9 by 7 points, 27.4 by 26.2 um), so that every standard cell outside the memory channels lies within 20 um of a full island. A grid point on a memory's halo or in a channel moves to the nearest free place outside it, or is dropped when that is more than half a pitch away or next to another island, which leaves 39 islands. A memory channel is the gap of at most 20 um that a memory's pin edge faces. The seven channels (four of 12 to 16 um by 84 um in the north row, three of 10 by 42 um in the FFT row) hold the flip-flops that drive and capture the memories, and each has a small island at mid-depth, so the cells at the ends of a north channel lie up to about 42 um from it.
 
-Every input of a combinational spare is tied to its island's tie cells (inverters, buffers and hold cells to the tie-high cell, the others to the tie-low cell), every output is open, and the combinational spares, the tie cells and their nets are dont_touch. The spare flops (SDFHx1) take ``clk_core`` before the tree is built, so that the tree builder makes each a sink of the nearest ungated leaf, have D tied low and SE on ``scan_en``, and are stitched into the core chains. They are therefore tree sinks, constrained endpoints and shifted by the chains, and a fix that uses one rewires only its D. They are not dont_touch, since the tree builder must connect them. The core chains are stripes of the core from west to east and must stay within one flop of each other, so each chain takes its share of the 85 spare flops in order from west to east, and a spare joins its chain ahead of the chain's nearest flop. No spare ends a chain.
+Every input of a combinational spare is tied to its island's tie cells (inverters, buffers and hold cells to the tie-high cell, the others to the tie-low cell), every output is open, and the combinational spares, the tie cells and their nets are dont_touch. The spare flops (SDFHx1) take ``clk_core`` before the tree is built, so that the tree builder makes each a sink of the nearest ungated leaf, have D tied low and SE on ``scan_en``, and are stitched into the core chains. They are therefore tree sinks, constrained endpoints and shifted by the chains, and a fix that uses one rewires only its D. They are not dont_touch, since the tree builder must connect them. A spare flop joins the chain of its own leaf net when the chains are stitched by leaf (Clock tree), so the count of spares on each chain follows from the leaves and is given by the scan chain table. No spare ends a chain.
 
 Every spare is named ``spare_ISLAND_KIND_N``, with island ``rNN`` in the open rows and ``cN`` in the channels, and its tie nets are ``spare_ISLAND_high`` and ``spare_ISLAND_low``. The islands are created after global placement, legalized with the rest of the block, and held (FIRM) from then on, so that the tree, the repair and the hold buffers place around them.
 
@@ -563,7 +563,9 @@ The leaves of the memory branch are the memories' clock gates. Each row of memor
 
 Trial 9m is the clock tree stage alone on the RTL with the memory gates and without the bank gates, and its ``clk_core`` setup after repair at SS was +11.5 ps. Its lead at SS is more than the 90 ps estimated, as in layout run 7, because the branch is mostly wire, whose delay does not shrink at FF as a cell's does. The memory input paths absorb it. The advance after routing with the gates, and with the bank gates in the register tree, has not been measured yet.
 
-Hold is repaired once, after the tree, on wire estimates taken from the extraction rules that sign-off uses, and on the global routes only where an end misses the 5 ps margin. The kit's hold cells (HB1xp67 to HB4xp67) are allowed for it. Two needs are inherent and make up most of the hold buffers. A scan link joins QN to SI directly, and at FF the SI hold with the 10 ps uncertainty is about the clock-to-QN, so most links take one cell. A memory output captured directly at SS sees the lead above against a clock-to-output that the typical-only view keeps at 218 ps. Layout run 7 has 2,446 hold buffers, 1,504 of them on scan links (run record Hold repair). The longer lead of the gated memory branch at SS adds hold buffers on the memory outputs: the repair after the tree added 2,178 in trial 9m against 1,746 in trial 9d, whose lead was shorter.
+Hold is repaired once, after the tree, on wire estimates taken from the extraction rules that sign-off uses, and on the global routes only where an end misses the 5 ps margin. The kit's hold cells (HB1xp67 to HB4xp67) are allowed for it. A scan link joins QN to SI directly. Where both flops hang on one leaf net of the tree, the clock-to-QN covers the SI hold with its 10 ps uncertainty: in layout run 14 none of the 10,720 such links took a hold buffer, and 290 carried another buffer. A link between two leaf nets took a hold buffer in 37% of cases (3,143 on 8,399 links), so the chains are stitched again by leaf once the tree is built (below). A memory output captured directly at SS sees the lead above against a clock-to-output that the typical-only view keeps at 218 ps. Layout run 7 has 2,446 hold buffers, 1,504 of them on scan links (run record Hold repair). The longer lead of the gated memory branch at SS adds hold buffers on the memory outputs: the repair after the tree added 2,178 in trial 9m against 1,746 in trial 9d, whose lead was shorter.
+
+The scan chains are first stitched by location after a rough global placement, before the tree exists, as vertical stripes of the core walked in 4 um bands. Once the tree is built, and before hold is repaired, they are stitched again by leaf net. Each clock keeps its chains, each chain keeps its length and its scan ports (1,810 flops on chains 0 to 4, 1,809 on chains 5 to 9, 1,094 on chain 10 and 77 on chain 11), and the scan ports keep their buffers. The leaves of a clock are sorted by the x of their centre and cut into one stripe per chain, so that a leaf is split only where a stripe ends. Each stripe is walked from south to north in bands, west to east and back by turns, with the band height (4 to 32 um) that gives the shortest links, and the flops of a leaf are taken nearest first. Where two pieces in a band lie within 2 um of each other in x, the later-clocked at FF goes first. A flop that loads from another clock within four gates, a synchronizer's first stage among them, and a spare flop never end a chain. Repeaters that served only the old links are removed, and the design is repaired for slew and capacitance again before the timing repair.
 
 Power grid
 ==========

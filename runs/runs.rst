@@ -53,6 +53,17 @@ Run    Stage          WNS (ps)  TNS (ps)     Hold (ps)  Over-   DRC    Area     
 14e    GDS            +9.9      0.0          +3.7       0       0      27,095 um2, 60%     M3 reserve 10%; spares RVT (release_3_0)
 14f    global route   --        --           --         1       --     not kept            spares in LVT; the same edge at bank_b
 14     GDS            +11.7     0.0          +4.2       0       0      27,113 um2, 60%     release 3.0, east channel without M3 reserve
+15a    global route   +5.7      0.0          +5.2       0       --     not kept            chains by clock leaf; port buffers lost
+15b    global route   --        --           --         2       --     not kept            port buffers kept; bank_b east corners
+15c    GDS            +11.8     0.0          +4.0       0       0      27,122 um2, 60%     no M3 at the corners; odd inverters at scan_in
+15d    global route   +7.8      0.0          +5.2       1       --     not kept            next flop by distance from the output net
+15e    global route   --        --           --         56      --     not kept            no M2, M4, M5 reserve at the corner
+15f    global route   +7.8      0.0          +5.2       0       --     not kept            M3 kept south of the bank
+15g    GDS            +10.1     0.0          +2.4       0       0      not kept            port repeaters kept, one inverter at a scan_out
+15h    global route   +0.9      0.0          +5.1       1       --     not kept            port repeaters in even counts of inverters
+15i    global route   -0.1      -0.1         +5.1       1       --     not kept            corner window 0.6 um further south
+15j    global route   +2.5      0.0          +5.1       38      --     not kept            no M5 reserve over the east channel
+15     GDS            +11.4     0.0          +3.7       0       0      27,150 um2, 60%     release 3.1, no M3 or M5 in the corner column
 =====  =============  ========  ===========  =========  ======  =====  ==================  ==========================================
 
 Runs 14t to 14 are timed at 833 ps (the 1.2 GHz grade), all earlier runs at
@@ -63,6 +74,15 @@ SS) and +3.4 ps of hold (FF) at 833 ps and passed at both grades, but two own
 checks failed on it (release_3_0). Run 14 is the release: sign-off timed it at
 +18.3 ps of setup (func, SS) and +3.3 ps of hold (FF) at 833 ps, and at
 +125.0 ps of setup at 943 ps.
+
+Runs 15a to 15 are release 3.1, the RTL of release 3.0 laid out again from its
+placed database with the scan chains stitched by clock leaf after the tree
+(hold_recovery). They differ only from the clock tree stage on. Overflow there
+sat at the south-east corner of the symbol buffer's bank_b, whose pin column
+keeps 10 M5 tracks over the macro's edge, until run 15 took M3 and M5 out of
+that column at both east corners. Sign-off timed run 15 at +17.4 ps of setup
+(func, SS) and +3.2 ps of hold (FF) at 833 ps. The commits call runs 15c and 15
+"layout run 15" and "layout run 15k".
 
 Run 6 went through the whole sign-off run (first_signoff). Sign-off timed it at
 +21.9 ps of setup (func, SS) and +5.0 ps of hold (FF), with 12.3 mV of IR drop

@@ -299,7 +299,7 @@ Open in release 1.1:
 
 ## Build and test
 
-The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the equivalence of that netlist with the RTL, the early sign-off on the placed design, the floorplan and scan check, the drop-in check on the placed design, the spare check after detailed placement, the gate-enable check, the four unit testbenches, the toggle coverage, the register port testbench with its bad input and on the register port of release 2.1, which it must fail, the timing study's grouping on bad inputs, and the locked `reset_core` case at both grades on the sources and on a copy whose `row_valid` lost its reset. The sign-off command's function checks run for both grades. The mutant and coverage checks count the register port testbench as an extra bench. It leaves out the layout, gate simulation and final equivalence, which `make signoff` runs. With the function checks of both grades it passed in 45 minutes (2,686 s) on 4 threads on a clean checkout of commit 3f626e0 with an empty HOME, beside the release run of 3.0 on 8 threads (43 minutes on commit e612145 beside a sign-off run), against the 20 minutes aimed at; release 2.2's test command took 14 minutes alone (commit 60e113e). The flow builds the speed grade that the make variable `GRADE` names (1200, the default, or 1060), and `make signoff` signs the one layout off at both.
+The test command is `bash .ci/run`, which runs `make -j3 ci` in three streams of 4 threads each (12 in all): the sign-off command's lock, design, bench, coverage and mutant checks at 1.2 GHz in one stream, the same at 1.06 GHz in the second, and in the third, in order, the flow through global placement with its checks, the equivalence of that netlist with the RTL, the early sign-off on the placed design, the floorplan and scan check with the chain lengths and its bad input, the drop-in check on the placed design, the spare check after detailed placement, the gate-enable check, the four unit testbenches, the toggle coverage, the register port testbench with its bad input and on the register port of release 2.1, which it must fail, the timing study's grouping on bad inputs, the locked `reset_core` case at both grades on the sources and on a copy whose `row_valid` lost its reset, and the power-up runs from random registers and memory words at both grades on the sources and on a copy whose output queue lost the reset of its pointers. The mutant and coverage checks count the register port testbench as an extra bench. It leaves out the layout, gate simulation and final equivalence, which `make signoff` runs. It passed in 16 minutes (952 s) on a clean checkout of commit 25ae22f with an empty HOME, alone on the machine; the two streams of function checks ended within 14 minutes, beside the third. Release 3.0's test command ran the same function checks one grade after the other and took 45 minutes beside a release run (commit 3f626e0). The flow builds the speed grade that the make variable `GRADE` names (1200, the default, or 1060), and `make signoff` signs the one layout off at both.
 
 | Target | What it does |
 |---|---|
@@ -308,7 +308,9 @@ The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's
 | `make eco` | scripted repair on the routed database |
 | `make views` | GDS, abstract LEF, Liberty and SPEF per corner, netlist and SDC by mode and grade |
 | `make readback`, `make readback-faults` | each hand-off view read back in a session of its own and the scan chains traced, and each read-back on its bad input |
-| `make hold-report` | the hold buffers of the routed database by the class of endpoint they serve |
+| `make hold-report` | the hold buffers of the routed database by the class of endpoint they serve (a buffer with any functional endpoint behind it is functional), by master, by scan link class and by ends that take more than one; `HOLD_RESULTS` for another layout |
+| `make scan-links`, `make wire-length` | every scan link of a routed layout by class (same leaf net, other leaf, spare, port) with its skew and cells at FF, and with `LINKS_ORDER=1` the leaf order computed on it; the routed wire of signal nets, nets on SI pins and nets on scan links |
+| `make power-up`, `make power-up-faults`, `make power-up-trace` | the locked testbench from random registers and memory words (two seeds, four cases, both grades), the same on a copy that lost a needed reset, and the four-state run from X traced by output group |
 | `make equivalence-final` | the final netlist proved equal to the RTL |
 | `make signoff` | the block from the RTL with its views, sign-off at 1.2 GHz (signoff/demod_1200.toml) and at 1.06 GHz (signoff/demod.toml) on the same layout, own checks, hold report, read-back and final equivalence |
 | `make signoff-fix SIGNOFF_FIX=NAME` | a metal-only fix on the release layout with its own sign-off configuration signoff/demod_NAME.toml and checks (release 2.2's `read_clear` is built at its commit) |
@@ -344,3 +346,5 @@ The project needs the `signoff` command installed on the machine (the project's 
 - runs/power_analysis.rst, runs/memory_clock_gates.rst, runs/power_recovery.rst, runs/release_2_0.rst: release 2.0
 - runs/spares.rst, runs/release_2_1.rst: release 2.1
 - runs/release_2_2.rst: release 2.2, the metal-only fix
+- runs/timing_study.rst, runs/release_3_0.rst: release 3.0, the 1.2 GHz grade
+- runs/power_up.rst, runs/hold_recovery.rst: release 3.1, the power-up state and the chains stitched by clock leaf
