@@ -122,3 +122,16 @@ Run         Hold         Scan hold    Overflow   Setup at SS  Hold at FF
 ==========  ===========  ===========  =========  ===========  ==========
 
 Setup and hold here are the flow's timer on clk_core; sign-off's are below.
+
+Series of hold buffers
+----------------------
+
+The hold report lists 39 ends whose shortest path carries two hold buffers,
+all of them ``in_data`` bits captured at ``u_input.u_capture.data_pin``, each
+with two HB1xp67 (37 such ends in run 14). The repair after the tree adds a
+buffer to each failing end in a pass and resized no cell in any pass (the
+``Resized`` column of its table is 0 in every row), and the hold repair on the
+global routes adds only where an end still misses. An end that one HB1xp67
+left short therefore takes a second one rather than an HB2xp67. One HB2xp67 in
+place of each pair would save 39 cells and about 1.7 um2. No step merges them,
+and the cell list that serves every repair is unchanged (design review H4).
