@@ -2,11 +2,11 @@
 
 `demod` is the four-branch OFDM diversity demodulator of the broadband troposcatter modem. Four diversity branches (two antennas on two frequencies) arrive at 245.76 Msample/s, are interleaved into one shared 512-point radix-2^3 SDF FFT, stripped of their scattered pilots, interpolated in time and frequency into a channel estimate, and combined by maximal-ratio weights with common phase and timing drift removed. A branch mask (register `BRANCH`) lets software take a diversity branch out of service without a core reset. One combined carrier leaves every four cycles of the core clock, which runs at 1.2 GHz or at 1.06 GHz, the block's two speed grades. The block is one flat hard block on ASAP7 with the metal stack cut to M7, with twelve SRAM macros.
 
-Release 2.0 is the function of release 1.1 with the clocks of idle memories and register banks gated, at the die, pins, supply pins and memory places of release 1.1, so that it drops in for 1.1. Release 2.1 is the RTL of release 2.0 laid out again with 46 islands of spare cells, so that a later functional fix can be made in metal alone. It drops in for 2.0 and 1.1. Release 2.2 is release 2.1 with `reg_rdata` cleared while `reg_ack` is low, made in metal alone by rewiring three of those spares on the routed database of release 2.1, with every cell and its place kept. It drops in for 2.1, 2.0 and 1.1. Release 3.0 is the function of release 2.2, with its fix in the RTL, laid out anew on the same footprint for a 1.2 GHz core clock (833 ps), with LVT as the base Vt, and signed off on one layout at 1.2 GHz and at 1.06 GHz. It drops in for 2.2, 2.1, 2.0 and 1.1.
+Release 2.0 is the function of release 1.1 with the clocks of idle memories and register banks gated, at the die, pins, supply pins and memory places of release 1.1, so that it drops in for 1.1. Release 2.1 is the RTL of release 2.0 laid out again with 46 islands of spare cells, so that a later functional fix can be made in metal alone. It drops in for 2.0 and 1.1. Release 2.2 is release 2.1 with `reg_rdata` cleared while `reg_ack` is low, made in metal alone by rewiring three of those spares on the routed database of release 2.1, with every cell and its place kept. It drops in for 2.1, 2.0 and 1.1. Release 3.0 is the function of release 2.2, with its fix in the RTL, laid out anew on the same footprint for a 1.2 GHz core clock (833 ps), with LVT as the base Vt, and signed off on one layout at 1.2 GHz and at 1.06 GHz. It drops in for 2.2, 2.1, 2.0 and 1.1. Release 3.1 is the RTL of release 3.0 laid out again with the scan chains stitched by clock leaf after the clock tree and before hold repair, signed off on one layout at both grades; it drops in for 3.0, 2.2, 2.1, 2.0 and 1.1, with the same pins and chain lengths and a new chain membership (doc/scan_chains.rst).
 
 ![layout](doc/layout.png)
 
-The picture shows the final placement of release 3.0 (layout run 14), drawn by `make layout-picture` with the wiring and the power grid left out: the memories by function, the standard cells coloured by unit, the spare islands in black, and the pins by edge. Releases 2.1 and 2.2 (layout run 13) have the same memories, pins and islands, with the cells placed anew.
+The picture shows the final placement of release 3.1 (layout run 15), drawn by `make layout-picture` with the wiring and the power grid left out: the memories by function, the standard cells coloured by unit, the spare islands in black, and the pins by edge. Releases 3.0 (layout run 14), 2.1 and 2.2 (layout run 13) have the same memories, pins and islands; run 15 keeps run 14's placement before the tree.
 
 ![fix](doc/fix_read_clear.png)
 
@@ -26,6 +26,26 @@ The second picture shows the wiring that release 2.2 changed, drawn by `make fix
 Each release is rebuilt from its commit: `git checkout 6905efa` (1.0), `c20d2e9` (1.1), `15357fd` (2.0), `c3364ca` (2.1), `6a8000c` (2.2) or `8ca6a13` (3.0), then `make signoff`. Release 1.1 is built there as an ECO on release 1.0, and release 2.2 as a metal-only fix on release 2.1, from the patches that its commit holds.
 
 ## Targets and results
+
+### Release 3.1
+
+Figures come from `make signoff SIGNOFF_ARGS=--record` in the working tree on layout run 15 (an empty build folder, 8 threads), in which both sign-off runs gave SIGNOFF PASS (28 passed each) and every own check passed; commit aad3adc holds its record. No plain `make signoff` on a clean checkout of that commit has been run, so release 3.1 is not yet named in the Releases table. runs/release_3_1.rst and runs/hold_recovery.rst give the figures in full. Targets are those of release 3.0 and the table of the hold recovery plan, set before the run.
+
+| Target | Specification | 1.2 GHz grade | 1.06 GHz grade |
+|---|---|---|---|
+| core clock, SS, 5% OCV | 833 ps, setup at least +10 ps / 943 ps | met, +17.4 ps (func) | met, +124.1 ps |
+| hold at FF | at least +3.0 ps in both modes | +3.8 ps func, +3.4 ps shift (worst at any corner +3.2 ps, TT shift) | the same |
+| hold buffers | total at most 2,900; scan at most 1,200; functional within 5% of 1,764 | 1,985; scan 265; functional 1,720 (-2.5%) (`make hold-report`) | same layout |
+| power on the workload | at most 100.2 mW, set before the run | 100.1 mW (estimate) | 98.1 mW (estimate) |
+| static IR drop | at most 3% per rail | 1.84% (12.86 mV) | 1.75% (12.22 mV) |
+| standard-cell area | at most 13,350 um2 | 13,303.3 um2 (3.0: 13,457.3) | same layout |
+| wire length | within 2% of 3.0's | sign-off 419,686 um (+1.6%); signal +1.7%, SI nets +1.6%, scan links -15.6% (`make wire-length`) | same layout |
+| routing | no overflow, clean | no global-route overflow, 0 router violations, DRC clean on 99 of 494 windows, LVS as far as checked | the same |
+| scan | 12 chains of 3.0's lengths, flushed | 1,810 x 5, 1,809 x 5, 1,094, 77; flushed by `make check-scan` | same layout |
+| drop-in against 1.1 | die, pins, supply pins, memories | equal (`make check-dropin`) | same layout |
+| function, mutants, coverage | as 3.0 | bench 17 of 17; 30 of 30 and 17 of 20 (survivors 91, 92, 100); lines 98.5%, branches 96.9% | the same |
+| power-up from random state | locked testbench, two seeds, four cases | 16 of 16 runs pass; the copy without the output queue's pointer reset fails (`make power-up`, `make power-up-faults`, runs/power_up.rst) | the same runs |
+| equivalence of the final netlist | proved | proved (`make equivalence-final`) | same netlist |
 
 ### Release 3.0
 
@@ -218,6 +238,17 @@ The sign-off's notes name these limits of its checks.
 
 ## Status
 
+Release 3.1 (layout run 15) passed the sign-off at 1.2 GHz and at 1.06 GHz in the record run of commit aad3adc, with every own check passing and the final netlist proved equal to the RTL. Closed in release 3.1: the power-up runs from random registers and memory words and their bad input, and the four-state run traced by output group (runs/power_up.rst); the study of run 14's scan links and the hold report's H1 rule; the stitch by clock leaf after the tree with the chain lengths held by the floorplan check; layout run 15 within every target of the plan; the CI in three streams (952 s on commit 25ae22f); the record.
+
+Open in release 3.1:
+
+- The plain `make signoff` on a clean checkout of commit aad3adc has not been run, so release 3.1 is not named in the Releases table and release 3.0 stays the named release.
+- `signoff run --release` was not run on layout run 15.
+- Hold is met by 3.2 ps at its worst corner (TT, shift) and by 3.4 ps at FF.
+- 39 ends on `in_data` carry two HB1xp67 where one HB2xp67 would serve; no step merges them (runs/hold_recovery.rst).
+- The survivors 91, 92 and 100 of the mutant check stay; power and IR are estimates; DRC ran on a fifth of the windows and LVS extracted no device.
+- runs/signoff.csv keeps the rows of release 2.2's configuration demod_read_clear, which no check reads.
+
 Release 3.0 is the 1.2 GHz speed grade on the footprint of release 1.1, signed off on one layout (layout run 14) at 1.2 GHz and at 1.06 GHz. It is signed off as commit 8ca6a13: a plain `make signoff` on a clean checkout of that commit (a fresh clone with an empty build folder, 8 threads, beside a CI run on 4 threads for its first 55 minutes) built layout run 14 from the RTL with a final DEF and netlist identical to the working tree's and gave SIGNOFF PASS for demod_1200 and for demod (28 checks passed each, the record among them; lock, frozen, antenna, rebuilt, levels and faults had nothing to judge), with every own check passing and the final netlist proved equal to the RTL by the equivalence checker, in 90 minutes. `signoff run --release` with demod_1200.toml on the working tree's layout of run 14 gave SIGNOFF PASS (29 checks passed, the record within its bounds; 16 of 20 control mutants by the locked testbench alone, survivors 91, 92, 97 and 100); it was not run with demod.toml. The record was written by `make signoff SIGNOFF_ARGS=--record` in the working tree, which built layout run 14 from the RTL and gave SIGNOFF PASS for demod_1200 (28 checks passed; frozen, antenna, rebuilt, levels, faults and record had nothing to judge) and for demod (28 passed), with every own check passing and the final netlist proved equal to the RTL (runs/release_3_0.rst); it is committed in 8ca6a13. signoff/pending is empty.
 
 Closed in release 3.0: the locked 1.2 GHz limits copied into the project; the timing study of release 2.2 at 833 ps by unit and path class and the trial placement with LVT as the base (runs/timing_study.rst, `make timing-study`); the fix `read_clear` joined to the interface document, the RTL and the register port testbench, which CI sees fail on the register port of release 2.1; the supported clock ratio (4.315 to 4.885 core cycles a sample) and the schedule at both ends in the specification, with every pipeline count before and after; one setting `GRADE` for the constraints, the flow and both sign-off configurations; synthesis and layout at 833 ps with LVT as the base Vt and RVT kept out of every repair; the spares of the 2.1 mix in LVT; the clock tree for 833 ps with the memory lead kept; sign-off at both grades on the same layout with the power goal set before the run; the views with the SDC by mode and grade, read back; the locked `reset_core` case at both grades on the sources and on a copy without the reset of `row_valid` (`make reset-core-faults`), and the mutant runs of both grades catching that lost reset (mutant 102); the combiner unit test with neighbouring weights in different octaves; design review items S1 to S5 with their tests and runs; the records.
@@ -347,4 +378,4 @@ The project needs the `signoff` command installed on the machine (the project's 
 - runs/spares.rst, runs/release_2_1.rst: release 2.1
 - runs/release_2_2.rst: release 2.2, the metal-only fix
 - runs/timing_study.rst, runs/release_3_0.rst: release 3.0, the 1.2 GHz grade
-- runs/power_up.rst, runs/hold_recovery.rst: release 3.1, the power-up state and the chains stitched by clock leaf
+- runs/power_up.rst, runs/hold_recovery.rst, runs/release_3_1.rst: release 3.1, the power-up state, the chains stitched by clock leaf and its sign-off
