@@ -159,6 +159,35 @@ for {set chain 0} {$chain < 12} {incr chain} {
   dict set lengths $chain [llength $names]
 }
 
+# a hold buffer on a link whose output net also drives a load off the link; the hold report counts
+# such a buffer as functional when a functional endpoint lies behind it (design review H1)
+proc off_link_loads {cells capture} {
+  global block
+  set found {}
+  set chain [concat $cells [list $capture]]
+  for {set i 0} {$i < [llength $cells]} {incr i} {
+    set cell [lindex $cells $i]
+    set next [lindex $chain [expr {$i + 1}]]
+    set net [output_net [$block findInst $cell]]
+    if {![regexp {^hold[0-9]+$} $cell]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [[$iterm getInst] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$load eq $next && ($load ne $capture || $pin eq "SI")} {
+        continue
+      }
+      lappend found [list $cell $load/$pin]
+    }
+  }
+  return $found
+}
+set shared {}
+
 set table [open $::env(OUT)_links.tsv w]
 puts $table "chain\tlaunch\tcapture\tclass\tlaunch_ps\tcapture_ps\tskew_ps\tcells\thold_buffers\tlength_um"
 set summary {}
@@ -166,6 +195,11 @@ foreach link $links {
   lassign $link chain launch capture cells
   set class [link_class $launch $capture]
   set holds [llength [lsearch -all -regexp $cells {^hold[0-9]+$}]]
+  if {$capture ne {}} {
+    foreach entry [off_link_loads $cells $capture] {
+      lappend shared [concat [list $chain $launch $capture] $entry]
+    }
+  }
   set from [expr {$launch eq {} ? [port_place "scan_in\[$chain\]"] : [place_of $launch]}]
   set to [expr {$capture eq {} ? [port_place "scan_out\[$chain\]"] : [place_of $capture]}]
   set length [leaf_distance $from $to]
@@ -228,6 +262,12 @@ foreach inst [$block getInsts] {
 }
 set sizes [lsort -integer [dict values $leaves]]
 puts $report "scan flops on [dict size $leaves] leaf nets, median [lindex $sizes [expr {[llength $sizes] / 2}]] a net"
+set shared_cells [lsort -unique [lmap entry $shared {lindex $entry 3}]]
+puts $report "hold buffers on links that also drive a load off the link: [llength $shared_cells]"
+foreach entry $shared {
+  lassign $entry chain launch capture cell load
+  puts $report "  chain $chain, $launch to $capture: $cell also drives $load"
+}
 puts $report ""
 puts $report "buffered links by skew at FF (early clock arrival at the capture less at the launch, ps)"
 puts $report [format "%-12s %-6s %8s %10s %8s" class skew links buffered share]

@@ -74,8 +74,13 @@ study (``make scan-links LINKS_NAME=run15``) counts 18,357 links within one
 leaf, 761 between leaves (760 predicted), 136 at spare flops and 24 at ports,
 292 links buffered (892 predicted) and 267 hold buffers on links (330
 predicted). The link study counts every hold buffer between QN and SI; the
-hold report counts a buffer with a functional end behind it as functional, and
-the difference of two was not traced.
+hold report counts a buffer with a functional end behind it as functional. The
+study now names the hold buffers on links whose output also drives a load off
+the link: run on the final database of the clean-checkout run (below), it finds
+two, ``hold11337`` on chain 0 (it also drives the D pin of
+``u_fft.u_delay4.words[54][0]``) and ``hold10690`` on chain 6 (it also drives
+``u_combiner._3397_/A``). Both count as functional in the hold report, which
+accounts for the difference: 267 on links less 2 is the 265 of the scan class.
 
 Power, drop, area and wire
 --------------------------
