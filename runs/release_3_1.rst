@@ -22,9 +22,46 @@ on the placed DEF; utilization; four-state reset; scan shift through all 12
 chains, 19,266 flops with 85 spares; SLVT 11.6%; stack; drop-in against 1.1;
 gate enables; spares; hold report; read-back of every view; the scan chain
 trace) and the equivalence checker proved the final netlist equal to the RTL.
-The record is committed in aad3adc. The plain ``make signoff`` on a clean
-checkout of that commit, which the release rule asks for before 3.1 is named,
-has not been run.
+The record is committed in aad3adc.
+
+Clean checkout
+--------------
+
+A plain ``make signoff`` on a fresh clone of aad3adc, with an empty build
+folder and 8 threads (``FLOW_THREADS=8``), built layout run 15 from the RTL in
+38 minutes 31 seconds of wall time (17.3 GB of peak memory) and gave:
+
+    SIGNOFF PASS demod_1200: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS demod: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with the same figures as the record (the record check, 16 of 16 items, in
+each), every own check passing, the scan chain and spare tables written again
+equal to the committed ones, and the equivalence checker's verdict
+EQUIVALENT for the final netlist against the RTL. The clone has no locked
+files beside it, so the lock check had nothing to compare there. The final
+DEF has md5 93e332bb, the netlist b5eb6de7 and the GDS b1de4f06. A first
+clean run of the same commit was stopped after its 1.2 GHz sign-off had
+passed with the same figures, because an analysis command given that run's
+results folder started a synthesis into it; its final DEF had the same md5.
+The run above started again from an empty build folder.
+
+Release bars
+------------
+
+``signoff run --release`` with each configuration, from the working tree at
+commit 30abe3d (aad3adc with documents and the link study's report changed,
+nothing that a check reads) on the clean run's layout, each with its own
+``--out``:
+
+    SIGNOFF PASS demod_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS demod: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The lock check passed (3 of 3) and the record stood within its bounds (16 of
+16) in each. The release bars count the locked testbench alone, without the
+register port testbench, so the mutant check caught 30 of 30 mutants over all
+modules and 16 of 20 in control logic, against bars of 26 and 14; survivors
+91, 92 and 100 as in the record run, and 97, the read gate's reset term stuck
+at 1, which the register port testbench catches.
 
 Timing
 ------
@@ -76,7 +113,8 @@ leaf, 761 between leaves (760 predicted), 136 at spare flops and 24 at ports,
 predicted). The link study counts every hold buffer between QN and SI; the
 hold report counts a buffer with a functional end behind it as functional. The
 study now names the hold buffers on links whose output also drives a load off
-the link: run on the final database of the clean-checkout run (below), it finds
+the link: run on the final database of the first clean-checkout run (Clean
+checkout, above), whose DEF equals the release's, it finds
 two, ``hold11337`` on chain 0 (it also drives the D pin of
 ``u_fft.u_delay4.words[54][0]``) and ``hold10690`` on chain 6 (it also drives
 ``u_combiner._3397_/A``). Both count as functional in the hold report, which
@@ -113,9 +151,6 @@ Runs 15a, 15b, 15d, 15e and 15h to 15j, in hold_recovery (Layout runs).
 What was not checked
 --------------------
 
-* The plain ``make signoff`` on a clean checkout of the record's commit was
-  not run, so release 3.1 is not named in the README's Releases table.
-* ``signoff run --release`` was not run on layout run 15.
 * The 39 pairs of HB1xp67 on ``in_data`` ends are not merged (hold_recovery,
   Series of hold buffers).
 * DRC ran on 99 of 494 windows, LVS traced metal to pins without extracting

@@ -81,8 +81,12 @@ placed database with the scan chains stitched by clock leaf after the tree
 sat at the south-east corner of the symbol buffer's bank_b, whose pin column
 keeps 10 M5 tracks over the macro's edge, until run 15 took M3 and M5 out of
 that column at both east corners. Sign-off timed run 15 at +17.4 ps of setup
-(func, SS) and +3.2 ps of hold (FF) at 833 ps. The commits call runs 15c and 15
+(func, SS) and +3.4 ps of hold at FF (shift; +3.2 ps at TT, the worst corner)
+at 833 ps. The commits call runs 15c and 15
 "layout run 15" and "layout run 15k".
+Run 15 is release 3.1, signed off from a clean checkout of commit aad3adc,
+which rebuilt it with the record's figures, and under the release bars at both
+grades (release_3_1).
 
 Run 6 went through the whole sign-off run (first_signoff). Sign-off timed it at
 +21.9 ps of setup (func, SS) and +5.0 ps of hold (FF), with 12.3 mV of IR drop

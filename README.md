@@ -22,14 +22,15 @@ The second picture shows the wiring that release 2.2 changed, drawn by `make fix
 | 2.1 | c3364ca | SIGNOFF PASS in a plain `make signoff` on a clean checkout, its record included, with every own check passing, the spare check among them, and the final netlist proved equal to the RTL, and in `signoff run --release` on the same layout (runs/release_2_1.rst); layout run 13 | 2026-12-21 |
 | 2.2 | 6a8000c | SIGNOFF PASS for release 2.1 (layout run 13 rebuilt byte for byte) and for the fix `read_clear` on it, in one plain `make signoff` on a clean checkout, its record included, with every own check passing on both layouts, and in `signoff run --release` on the fix's layout (runs/release_2_2.rst); metal-only fix on layout run 13 (run 13f) | 2026-12-21 |
 | 3.0 | 8ca6a13 | SIGNOFF PASS at 1.2 GHz (signoff/demod_1200.toml) and at 1.06 GHz (signoff/demod.toml) on one layout, in one plain `make signoff` on a clean checkout, its record included, with every own check passing and the final netlist proved equal to the RTL, and at 1.2 GHz in `signoff run --release` on the same layout (runs/release_3_0.rst); layout run 14 | 2026-12-22 |
+| 3.1 | aad3adc | SIGNOFF PASS at 1.2 GHz and at 1.06 GHz on one layout, in one plain `make signoff` on a clean checkout, its record included, with every own check passing and the final netlist proved equal to the RTL, and at both grades in `signoff run --release` on the same layout (runs/release_3_1.rst); layout run 15 | 2026-12-22 |
 
-Each release is rebuilt from its commit: `git checkout 6905efa` (1.0), `c20d2e9` (1.1), `15357fd` (2.0), `c3364ca` (2.1), `6a8000c` (2.2) or `8ca6a13` (3.0), then `make signoff`. Release 1.1 is built there as an ECO on release 1.0, and release 2.2 as a metal-only fix on release 2.1, from the patches that its commit holds.
+Each release is rebuilt from its commit: `git checkout 6905efa` (1.0), `c20d2e9` (1.1), `15357fd` (2.0), `c3364ca` (2.1), `6a8000c` (2.2), `8ca6a13` (3.0) or `aad3adc` (3.1), then `make signoff`. Release 1.1 is built there as an ECO on release 1.0, and release 2.2 as a metal-only fix on release 2.1, from the patches that its commit holds.
 
 ## Targets and results
 
 ### Release 3.1
 
-Figures come from `make signoff SIGNOFF_ARGS=--record` in the working tree on layout run 15 (an empty build folder, 8 threads), in which both sign-off runs gave SIGNOFF PASS (28 passed each) and every own check passed; commit aad3adc holds its record. No plain `make signoff` on a clean checkout of that commit has been run, so release 3.1 is not yet named in the Releases table. runs/release_3_1.rst and runs/hold_recovery.rst give the figures in full. Targets are those of release 3.0 and the table of the hold recovery plan, set before the run.
+Figures come from `make signoff SIGNOFF_ARGS=--record` in the working tree on layout run 15 (an empty build folder, 8 threads), in which both sign-off runs gave SIGNOFF PASS (28 passed each) and every own check passed; commit aad3adc holds its record, and the plain `make signoff` on a clean checkout of that commit rebuilt layout run 15 and gave the same figures. runs/release_3_1.rst and runs/hold_recovery.rst give the figures in full. Targets are those of release 3.0 and the table of the hold recovery plan, set before the run.
 
 | Target | Specification | 1.2 GHz grade | 1.06 GHz grade |
 |---|---|---|---|
@@ -238,15 +239,15 @@ The sign-off's notes name these limits of its checks.
 
 ## Status
 
-Release 3.1 (layout run 15) passed the sign-off at 1.2 GHz and at 1.06 GHz in the record run of commit aad3adc, with every own check passing and the final netlist proved equal to the RTL. Closed in release 3.1: the power-up runs from random registers and memory words and their bad input, and the four-state run traced by output group (runs/power_up.rst); the study of run 14's scan links and the hold report's H1 rule; the stitch by clock leaf after the tree with the chain lengths held by the floorplan check; layout run 15 within every target of the plan; the CI in three streams (952 s on commit 25ae22f); the record.
+Release 3.1 (layout run 15) is signed off as commit aad3adc: a plain `make signoff` on a clean checkout of that commit (a fresh clone with an empty build folder, 8 threads, alone on the machine) built layout run 15 from the RTL and gave SIGNOFF PASS for demod_1200 and for demod (28 checks passed each, the record among them; lock, frozen, antenna, rebuilt, levels and faults had nothing to judge), with the record's figures, every own check passing and the final netlist proved equal to the RTL by the equivalence checker, in 39 minutes. `signoff run --release` with demod_1200.toml and with demod.toml on that layout gave SIGNOFF PASS (29 checks passed each, the lock and the record among them; 30 of 30 mutants and 16 of 20 in control logic by the locked testbench alone, survivors 91, 92, 97 and 100). The record was written by `make signoff SIGNOFF_ARGS=--record` in the working tree (runs/release_3_1.rst); it is committed in aad3adc. signoff/pending is empty.
+
+Closed in release 3.1: the power-up runs from random registers and memory words and their bad input, and the four-state run traced by output group (runs/power_up.rst); the study of run 14's scan links and the hold report's H1 rule; the stitch by clock leaf after the tree with the chain lengths held by the floorplan check; layout run 15 within every target of the plan; the CI in three streams (952 s on commit 25ae22f); the record; the plain run on a clean checkout and the release bars at both grades; the difference of two between the hold buffers on scan links (267) and the hold report's scan class (265), traced to two buffers on links that also drive functional loads (runs/release_3_1.rst).
 
 Open in release 3.1:
 
-- The plain `make signoff` on a clean checkout of commit aad3adc has not been run, so release 3.1 is not named in the Releases table and release 3.0 stays the named release.
-- `signoff run --release` was not run on layout run 15.
 - Hold is met by 3.2 ps at its worst corner (TT, shift) and by 3.4 ps at FF.
 - 39 ends on `in_data` carry two HB1xp67 where one HB2xp67 would serve; no step merges them (runs/hold_recovery.rst).
-- The survivors 91, 92 and 100 of the mutant check stay; power and IR are estimates; DRC ran on a fifth of the windows and LVS extracted no device.
+- The survivors 91, 92 and 100 of the mutant check stay (97 too in a `--release` run, which counts the locked bench alone); power and IR are estimates; DRC ran on a fifth of the windows and LVS extracted no device.
 - runs/signoff.csv keeps the rows of release 2.2's configuration demod_read_clear, which no check reads.
 
 Release 3.0 is the 1.2 GHz speed grade on the footprint of release 1.1, signed off on one layout (layout run 14) at 1.2 GHz and at 1.06 GHz. It is signed off as commit 8ca6a13: a plain `make signoff` on a clean checkout of that commit (a fresh clone with an empty build folder, 8 threads, beside a CI run on 4 threads for its first 55 minutes) built layout run 14 from the RTL with a final DEF and netlist identical to the working tree's and gave SIGNOFF PASS for demod_1200 and for demod (28 checks passed each, the record among them; lock, frozen, antenna, rebuilt, levels and faults had nothing to judge), with every own check passing and the final netlist proved equal to the RTL by the equivalence checker, in 90 minutes. `signoff run --release` with demod_1200.toml on the working tree's layout of run 14 gave SIGNOFF PASS (29 checks passed, the record within its bounds; 16 of 20 control mutants by the locked testbench alone, survivors 91, 92, 97 and 100); it was not run with demod.toml. The record was written by `make signoff SIGNOFF_ARGS=--record` in the working tree, which built layout run 14 from the RTL and gave SIGNOFF PASS for demod_1200 (28 checks passed; frozen, antenna, rebuilt, levels, faults and record had nothing to judge) and for demod (28 passed), with every own check passing and the final netlist proved equal to the RTL (runs/release_3_0.rst); it is committed in 8ca6a13. signoff/pending is empty.
