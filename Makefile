@@ -12,19 +12,31 @@ $(shell mkdir -p build/flow; test "$$(cat $(GRADE_STAMP) 2>/dev/null)" = "$(GRAD
 THREADS ?= 4
 FLOW_THREADS ?= 8
 KIT := build/kit/asap7
+
+# The outline that the flow lays the block out on: base (releases 1.0 to 3.1) or compact (release
+# 4.0). Both take the one synthesized netlist. flow/outline_NAME.mk holds each outline's figures,
+# and each outline's results, reports and views stand in folders of their own.
+export OUTLINE ?= base
+ifeq ($(filter $(OUTLINE),base compact),)
+$(error OUTLINE is base or compact, not '$(OUTLINE)')
+endif
+PROJECT := $(CURDIR)
+include flow/outline_$(OUTLINE).mk
+
 SYNTH := build/flow/synth
 ORFS_WORK := $(CURDIR)/build/flow/orfs
-RESULTS := $(ORFS_WORK)/results/asap7/demod/base
-REPORTS := build/flow/reports
-ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/demod/base
-ORFS_LOGS := $(ORFS_WORK)/logs/asap7/demod/base
+RESULTS := $(ORFS_WORK)/results/asap7/demod/$(OUTLINE)
+REPORTS := $(OUTLINE_BUILD)/reports
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/demod/$(OUTLINE)
+ORFS_LOGS := $(ORFS_WORK)/logs/asap7/demod/$(OUTLINE)
+DIE_MK := $(OUTLINE_BUILD)/die.mk
 
 # sources from design.json, without the memory models, which the Liberty views replace
 RTL_FILES ?= $(shell python3 -c 'import json, re; d = json.load(open("design.json")); \
   print(" ".join(f for f in d["files"] if not re.search(r"^\s*module\s+fakeram", open(f).read(), re.M)))' 2>/dev/null)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS) FLOW_VARIANT=$(OUTLINE) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 CELL_LEFS = $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -38,17 +50,30 @@ CELL_LEFS = $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28
 kit:
 	tclsh flow/kit.tcl $(KIT)
 
-# synthesis, cell count by unit, and the die sized from it
+# synthesis and the cell count by unit
 synth: $(SYNTH)/demod.v
 
-$(SYNTH)/demod.v: $(RTL_FILES) $(wildcard constraints/*.sdc) $(GRADE_STAMP) tools/synth.tcl flow/cell_report.tcl flow/die.tcl | kit
+$(SYNTH)/demod.v: $(RTL_FILES) $(wildcard constraints/*.sdc) $(GRADE_STAMP) tools/synth.tcl flow/cell_report.tcl | kit
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or empty"; exit 1; }
 	mkdir -p $(SYNTH)
 	$(SYNTHESIZE) $(KIT) $(SYNTH) constraints/demod.sdc $(THREADS) $(RTL_FILES) > $(SYNTH)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH)/synth.log; exit 1; }
 	tclsh flow/cell_report.tcl $@ $(CELL_LEFS) > $(SYNTH)/units.txt
-	tclsh flow/die.tcl $(SYNTH)/units.txt build/flow/die.mk
 	cat $(SYNTH)/units.txt
+
+# the outline's die, from the cell count and the outline's rule
+$(DIE_MK): $(SYNTH)/demod.v flow/die.tcl flow/outline_$(OUTLINE).mk
+	mkdir -p $(OUTLINE_BUILD)
+	tclsh flow/die.tcl $(SYNTH)/units.txt $@ $(OUTLINE) $(or $(OUTLINE_AREA_GOAL),-) $(or $(OUTLINE_UTILIZATION),-)
+
+# the outline's signal pins: the base outline takes release 1.1's table, any other has them
+# placed again on each edge in that table's order
+PINS_TCL := $(patsubst $(PROJECT)/%,%,$(OUTLINE_PINS))
+
+ifneq ($(PINS_TCL),flow/pins.tcl)
+$(PINS_TCL): flow/pins.tcl flow/pins_outline.py $(DIE_MK) | kit
+	python3 flow/pins_outline.py flow/pins.tcl $(DIE_MK) $@ $(KIT)/lef/fakeram7_256x256.lef $(KIT)/lef/fakeram7_256x32.lef
+endif
 
 # the flow reads the netlist as if it had synthesized it
 $(RESULTS)/1_2_yosys.v: $(SYNTH)/demod.v
@@ -60,8 +85,8 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH)/demod.v
 # Each stage runs again when its input database or its own scripts change, and so do all after it.
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_2_yosys.v flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl \
-    flow/tapcell.tcl flow/pdn.tcl flow/floorplan_done.tcl flow/floorplan_start.tcl
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_2_yosys.v flow/config.mk flow/floorplan.tcl $(PINS_TCL) flow/scan_replace.tcl \
+    flow/tapcell.tcl flow/pdn.tcl flow/floorplan_done.tcl flow/floorplan_start.tcl $(DIE_MK) flow/outline_$(OUTLINE).mk
 	$(ORFS) do-1_synth do-floorplan
 
 # The pins stand where release 1.1 has them: flow/pins.tcl is written from its final DEF.
@@ -123,10 +148,10 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/gds_pins.py
 
 # picture of the final layout: cells by unit, memories, pins, and the core from the floorplan
 layout-picture: $(RESULTS)/6_final.def flow/layout_picture.py
-	DEF=$(RESULTS)/6_final.def IMAGE=doc/layout.png KIT=$(KIT) \
-	  CORE_AREA="$$(sed -n 's/^export CORE_AREA = //p' build/flow/die.mk)" \
+	DEF=$(RESULTS)/6_final.def IMAGE=$(LAYOUT_PICTURE) KIT=$(KIT) \
+	  CORE_AREA="$$(sed -n 's/^export CORE_AREA = //p' $(DIE_MK))" \
 	  $(PYTHON_EXE) flow/layout_picture.py
-	ls -l doc/layout.png
+	ls -l $(LAYOUT_PICTURE)
 
 # ECO: the last timing misses repaired on the routed database, timed with the sign-off run's
 # parasitics, then the final report and the GDS as a variant of their own. Used only where the
@@ -143,7 +168,7 @@ eco: $(RESULTS)/6_final.gds flow/eco.tcl
 	$(PYTHON_EXE) flow/gds_pins.py $(KIT)/KLayout/asap7.lyt $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
 
 # hand-off views: GDS, abstract, netlist, SDC by mode, and Liberty and SPEF by corner
-VIEWS := build/flow/views
+VIEWS := $(OUTLINE_BUILD)/views
 
 # views of the layout in folder $(1), written to folder $(2)
 define write-views
@@ -166,13 +191,13 @@ views: $(RESULTS)/6_final.gds flow/views.tcl
 
 # Read-back of the hand-off views, each in a session of its own, against the routed database and
 # the sign-off run's timing (func mode), then the scan chains traced on the routed database.
-READBACK ?= build/flow/readback
+READBACK ?= $(OUTLINE_BUILD)/readback
 READBACK_RUN ?= $(ROUTER_RUN) $(THREADS)
-SIGNOFF_TIMING ?= build/signoff/demod_1200/timing
+SIGNOFF_TIMING ?= build/signoff/$(SIGNOFF_1200)/timing
 READBACK_LAYERS ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 READBACK_FAULTS := $(READBACK)/faults
-SCAN_TABLE ?= doc/scan_chains.rst
-SPARE_TABLE ?= doc/spare_islands.rst
+SCAN_TABLE ?= $(SCAN_TABLE_OUTLINE)
+SPARE_TABLE ?= $(SPARE_TABLE_OUTLINE)
 
 .PHONY: readback readback-lef readback-lib readback-gds readback-sdc scan-chains readback-faults
 
@@ -346,26 +371,27 @@ ci-spares: ci-flow
 
 # the last netlist of the CI flow against the RTL
 equivalence:
-	$(EQUIVALENCE_CHECK) $(RESULTS)/3_3_place_gp.v build/flow/equivalence $(THREADS) $(SYNTH)/stages $(RTL_FILES)
+	$(EQUIVALENCE_CHECK) $(RESULTS)/3_3_place_gp.v $(OUTLINE_BUILD)/equivalence $(THREADS) $(SYNTH)/stages $(RTL_FILES)
 
 # The final netlist against the RTL. The sign-off's own check proves most compare points and runs
 # the rest on random cycles; this one proves them all.
 equivalence-final: $(RESULTS)/6_final.def
-	$(EQUIVALENCE_CHECK) $(RESULTS)/6_final.v build/flow/equivalence_final $(THREADS) $(SYNTH)/stages $(RTL_FILES)
+	$(EQUIVALENCE_CHECK) $(RESULTS)/6_final.v $(OUTLINE_BUILD)/equivalence_final $(THREADS) $(SYNTH)/stages $(RTL_FILES)
 
 early:
-	signoff run signoff/demod.toml --early $(RESULTS)/3_3_place_gp.def
+	signoff run signoff/$(SIGNOFF_1060).toml --early $(RESULTS)/3_3_place_gp.def
 
 FLOORPLAN_DEF ?= $(RESULTS)/3_3_place_gp.def
 
 FLOORPLAN_UNITS ?= $(SYNTH)/units.txt
 CHAIN_SPREAD ?= 1
-# the chain lengths of release 3.0, which the leaf order keeps; empty for an ECO that adds flops
-CHAIN_LENGTHS ?= 1810 1810 1810 1810 1810 1809 1809 1809 1809 1809 1094 77
+# the outline's chain lengths, which the leaf order keeps; empty for an ECO that adds flops
+CHAIN_LENGTHS ?= $(CHAIN_LENGTHS_OUTLINE)
 
 check-floorplan:
 	DEF=$(FLOORPLAN_DEF) UNITS=$(FLOORPLAN_UNITS) CHAIN_SPREAD=$(CHAIN_SPREAD) CHAIN_LENGTHS="$(CHAIN_LENGTHS)" \
-	  FROZEN_AREA=$$(sed -n 's/^set frozen_area //p' flow/die.tcl) openroad -exit -no_init -no_splash -threads $(THREADS) checks/floorplan.tcl
+	  OUTLINE_DIE="$(OUTLINE_DIE)" FROZEN_AREA=$$(sed -n 's/^set frozen_area //p' flow/die.tcl) \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) checks/floorplan.tcl
 
 # the same check against lengths that differ from the chains' by one flop, which it must fail
 check-floorplan-lengths-fault:
@@ -381,22 +407,34 @@ include tests/reset_core/reset_core.mk
 include tests/power_up/power_up.mk
 
 # After a change that moves the main figures, run with SIGNOFF_ARGS=--record and keep runs/signoff.csv.
-VARIANT ?= base
+VARIANT ?= $(OUTLINE)
 SIGNOFF_ARGS ?=
 
-# Each step runs even after one fails, and the target fails at the end if any did. The sign-off
-# commands stand on lines of their own, so that make -n only lists them.
+# Both outlines, each built to GDS and signed off at both grades, with the own checks on its layout.
+# Each step runs even after one fails, and the target fails at the end if any did.
+.PHONY: signoff-outline
 SIGNOFF_FAILED := build/signoff/failed
 
-signoff: views
+signoff:
 	mkdir -p build/signoff && rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/demod_1200.toml -D variant=$(VARIANT) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
-	signoff run signoff/demod.toml -D variant=$(VARIANT) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory -k check-floorplan checks hold-report readback equivalence-final \
-	  CHECK_LAYOUT="release layout, variant $(VARIANT)" \
-	  CHECK_NETLIST=$(ORFS_WORK)/results/asap7/demod/$(VARIANT)/6_final.v \
-	  CHECK_GDS=$(ORFS_WORK)/results/asap7/demod/$(VARIANT)/6_final.gds || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory signoff-outline OUTLINE=base || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory signoff-outline OUTLINE=compact || touch $(SIGNOFF_FAILED)
 	test ! -f $(SIGNOFF_FAILED)
+
+# One outline (OUTLINE=base or compact): its views, the sign-off command at both grades, and the
+# own checks on its layout. The sign-off commands stand on lines of their own, so that make -n
+# only lists them.
+OUTLINE_FAILED = $(OUTLINE_BUILD)/signoff_failed
+
+signoff-outline: views
+	mkdir -p build/signoff && rm -f $(OUTLINE_FAILED)
+	signoff run signoff/$(SIGNOFF_1200).toml -D variant=$(VARIANT) $(SIGNOFF_ARGS) || touch $(OUTLINE_FAILED)
+	signoff run signoff/$(SIGNOFF_1060).toml -D variant=$(VARIANT) $(SIGNOFF_ARGS) || touch $(OUTLINE_FAILED)
+	$(MAKE) --no-print-directory -k check-floorplan checks hold-report readback equivalence-final \
+	  CHECK_LAYOUT="$(OUTLINE) outline, variant $(VARIANT)" \
+	  CHECK_NETLIST=$(ORFS_WORK)/results/asap7/demod/$(VARIANT)/6_final.v \
+	  CHECK_GDS=$(ORFS_WORK)/results/asap7/demod/$(VARIANT)/6_final.gds || touch $(OUTLINE_FAILED)
+	test ! -f $(OUTLINE_FAILED)
 
 # A metal-only fix on the release layout, named by SIGNOFF_FIX with its own configuration
 # signoff/demod_NAME.toml. Release 2.2's fix read_clear is joined to the sources from release 3.0
@@ -721,8 +759,8 @@ power-breakdown-faults:
 
 # timing and electrical rules alone, between layouts
 signoff-timing: $(RESULTS)/6_final.gds
-	signoff run signoff/demod.toml --only slack,electrical --out build/flow/signoff_timing
+	signoff run signoff/$(SIGNOFF_1060).toml --only slack,electrical --out $(OUTLINE_BUILD)/signoff_timing
 
 clean-flow:
-	rm -rf $(ORFS_WORK) $(SYNTH) $(REPORTS) $(VIEWS) build/flow/die.mk
+	rm -rf $(ORFS_WORK) $(SYNTH) $(REPORTS) $(VIEWS) $(DIE_MK)
 

@@ -40,7 +40,10 @@ export SYNTH_NETLIST_FILES = $(PROJECT)/build/flow/synth/demod.v
 export SDC_FILE = $(PROJECT)/constraints/demod.sdc
 
 # floorplan
-include $(PROJECT)/build/flow/die.mk
+# the outline (flow/outline_NAME.mk) and its die
+OUTLINE ?= base
+include $(PROJECT)/flow/outline_$(OUTLINE).mk
+include $(PROJECT)/$(OUTLINE_BUILD)/die.mk
 export PRE_FLOORPLAN_TCL = $(PROJECT)/flow/floorplan_start.tcl
 export FOOTPRINT_TCL = $(PROJECT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_replace.tcl

@@ -51,9 +51,10 @@ set branch_nets {}
 # corner as at the slow one. Buffers ahead of the register tree's root delay every flop, but not the
 # memory branch, so that the south memories still lead their drivers by 60 ps at FF. Four served
 # at 943 ps; the tree built for 833 ps is about 10 ps faster at FF, and with four the south
-# memories led by 54.9 to 60.5 ps (layout run 14), so there are five.
+# memories led by 54.9 to 60.5 ps (layout run 14), so the base outline has five. The count is the
+# outline's (ROOT_DELAY_BUFFERS, flow/outline_NAME.mk).
 set feed $root_net
-for {set index 1} {$index <= 5} {incr index} {
+for {set index 1} {$index <= $::env(ROOT_DELAY_BUFFERS)} {incr index} {
   set net [add_clock_net clock_root_$index]
   lappend branch [add_buffer clock_root_delay_$index BUFx12f_ASAP7_75t_L [$tree_root getLocation] $feed $net]
   lappend branch_nets $net

@@ -37,9 +37,10 @@ proc find_memory {pattern} {
 # History and grid A share a channel, the rest face their own channel to the east.
 # The last channel, at the core's east edge, is as wide as a shared one: the east pins below it
 # take routes through its mouth as well, and at 12 um global routing overflowed there.
-set north_channel 12.0
-set shared_channel 16.0
-set edge_channel 16.0
+# The widths are the outline's (flow/outline_NAME.mk).
+set north_channel $::env(NORTH_CHANNEL)
+set shared_channel $::env(SHARED_CHANNEL)
+set edge_channel $::env(EDGE_CHANNEL)
 set north_row {
   *u_pilot.u_history.* MY
   *u_interp.u_grid_a.* R0
@@ -81,7 +82,7 @@ foreach {inst orientation offset} $layout {
 # FFT row
 # Each delay line's bank A and bank B memory form a pair along the south edge from the west corner:
 # A in MY and B in R0 face one channel. The stage 3 memory follows in MY and faces the FFT logic.
-set fft_channel 10.0
+set fft_channel $::env(FFT_CHANNEL)
 set pairs {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
@@ -127,5 +128,6 @@ foreach inst [$block getInsts] {
 # Release 1.0 placed the pins by edge: west, the sample input and the error reports above the FFT
 # row; east, the combined carrier below the symbol buffer; south, the register port clear of the
 # FFT row; north, the core clock and reset and scan, in the middle. Each later release keeps every
-# pin where it was, so that it drops in for the one before.
-source [file join [file dirname [info script]] pins.tcl]
+# pin where it was, so that it drops in for the one before. Another outline keeps each pin's edge
+# and order (flow/pins_outline.py); the outline names the table.
+source $::env(OUTLINE_PINS)

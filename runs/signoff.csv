@@ -27,17 +27,3 @@ demod_1200,setup_slack_ns,0.017425
 demod_1200,synth_cells,69995
 demod_1200,timed_endpoints,99635
 demod_1200,wire_length_um,419686
-demod_read_clear,bench_symbol_cycles,2045
-demod_read_clear,cell_area_um2,13382.2
-demod_read_clear,core_area_um2,45219.6
-demod_read_clear,die_area_um2,47095.4
-demod_read_clear,excepted_endpoints,4788
-demod_read_clear,exceptions,17
-demod_read_clear,hold_slack_ns,0.001539
-demod_read_clear,max_delays_ns,15.012
-demod_read_clear,period_ns,0.943
-demod_read_clear,power_mw,95.9968
-demod_read_clear,setup_slack_ns,0.014262
-demod_read_clear,synth_cells,70114
-demod_read_clear,timed_endpoints,99635
-demod_read_clear,wire_length_um,409053
