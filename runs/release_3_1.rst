@@ -39,11 +39,15 @@ each), every own check passing, the scan chain and spare tables written again
 equal to the committed ones, and the equivalence checker's verdict
 EQUIVALENT for the final netlist against the RTL. The clone has no locked
 files beside it, so the lock check had nothing to compare there. The final
-DEF has md5 93e332bb, the netlist b5eb6de7 and the GDS b1de4f06. A first
-clean run of the same commit was stopped after its 1.2 GHz sign-off had
-passed with the same figures, because an analysis command given that run's
-results folder started a synthesis into it; its final DEF had the same md5.
-The run above started again from an empty build folder.
+DEF has md5 93e332bb and the netlist b5eb6de7, and these two are the figures
+that a rebuild is held to. The GDS library header carries the time of the
+stream, so a clean rebuild of aad3adc gave GDS md5 b3fc911e (b1de4f06 in this
+run) with equal DEF and netlist. No GDS hash is a rebuild figure unless it
+leaves that time out. A first clean run of the same commit was stopped after
+its 1.2 GHz sign-off had passed with the same figures, because an analysis
+command given that run's results folder started a synthesis into it. Its
+final DEF had the same md5. The run above started again from an empty build
+folder.
 
 Release bars
 ------------
