@@ -1,5 +1,5 @@
 # the project's own checks beside the sign-off command
-CHECK_RESULTS ?= build/flow/orfs/results/asap7/demod/base
+CHECK_RESULTS ?= $(RESULTS)
 CHECK_LAYOUT ?= release layout
 CHECK_KIT ?= build/kit/asap7
 CHECK_DESIGN ?= design.json
@@ -17,16 +17,19 @@ FAULTS := tests/cases/check_faults
 FAULT_WORK := build/checks/faults
 
 .PHONY: checks check-utilization check-reset check-scan check-slvt check-stack check-dropin dropin-table \
-  check-gate-enables check-faults check-spares check-spares-faults check-mask-layers check-mask-layers-faults
+  check-gate-enables check-faults check-floorplan-faults check-spares check-spares-faults check-mask-layers \
+  check-mask-layers-faults
 
 checks: check-utilization check-reset check-scan check-slvt check-stack check-dropin check-gate-enables check-spares
 
-# the area that sized the die at RTL freeze, as the die script holds it
+# the area that sized the die at RTL freeze, as the die script holds it, and the outline's own figures
 FROZEN_AREA := $(shell sed -n 's/^set frozen_area //p' flow/die.tcl)
+UTILIZATION = python3 checks/utilization.py --frozen-area $(FROZEN_AREA) --die $(OUTLINE_DIE) \
+  $(if $(OUTLINE_UTILIZATION),--utilization $(OUTLINE_UTILIZATION)) $(if $(OUTLINE_AREA_GOAL),--area-goal $(OUTLINE_AREA_GOAL))
 
 check-utilization:
 	@echo "check-utilization, $(CHECK_LAYOUT): floorplan $(CHECK_FLOORPLAN)"
-	python3 checks/utilization.py $(CHECK_FLOORPLAN) $(CHECK_LEFS) --frozen-area $(FROZEN_AREA)
+	$(UTILIZATION) $(CHECK_FLOORPLAN) $(CHECK_LEFS)
 
 check-reset:
 	@echo "check-reset, $(CHECK_LAYOUT): sources of $(CHECK_DESIGN)"
@@ -132,12 +135,60 @@ dropin-table:
 	python3 checks/dropin_table.py $(DROPIN_DEF) $(DROPIN_TABLE) --design $(CHECK_DESIGN) \
 	  --release 1.1 --layout "branch mask ECO layout, commit c20d2e9"
 
+# The outline's figures on copies of its placed DEF with the die 21 sites wider, and one eight-row
+# group taller and shorter with the 4:3 width on the site grid, which the floorplan and utilization
+# checks must fail. The messages depend on the outline.
+OUTLINE_FAULTS := $(FAULT_WORK)/outline
+ifeq ($(OUTLINE),base)
+WIDE_FLOORPLAN := FAIL  die 251.748 x 187.920 um, ratio 1.3397
+WIDE_UTILIZATION := utilization: FAIL aspect 1.3397
+TALLER_FLOORPLAN := FAIL  die 253.476 x 190.080 um, base outline 250.614 x 187.920 um
+TALLER_UTILIZATION := utilization: FAIL die 253.476 x 190.080 um is not the outline's 250.614 x 187.920 um
+SHORTER_FLOORPLAN := FAIL  starting utilization at RTL freeze 57.6% of the core, goal 56% within 1%
+SHORTER_UTILIZATION := starting utilization at RTL freeze 57.57% is not 56% within 1%
+else
+WIDE_FLOORPLAN := FAIL  die 237.330 x 177.120 um, ratio 1.3399
+WIDE_UTILIZATION := utilization: FAIL aspect 1.3399
+TALLER_FLOORPLAN := FAIL  die area 42858.3 um2, goal at most 42386 um2
+TALLER_UTILIZATION := die area 42858.3 um2 is over the goal of 42386 um2
+SHORTER_FLOORPLAN := FAIL  group count rounded down: 80 groups give a die of 236.196 x 177.120 um
+SHORTER_UTILIZATION := group count not rounded down: 80 groups give a die of 236.196 x 177.120 um
+endif
+
+check-floorplan-faults:
+	rm -rf $(OUTLINE_FAULTS) && mkdir -p $(OUTLINE_FAULTS)
+	checks/expect_fail.sh $(OUTLINE_FAULTS)/square.log "utilization: FAIL aspect 1.0000" \
+	  $(UTILIZATION) $(FAULTS)/utilization/square.def $(CHECK_LEFS)
+	python3 $(FAULTS)/outline/damage.py $(FLOORPLAN_DEF) $(OUTLINE_FAULTS)/wide.def --widen 21
+	checks/expect_fail.sh $(OUTLINE_FAULTS)/wide_floorplan.log "$(WIDE_FLOORPLAN)" \
+	  $(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(OUTLINE_FAULTS)/wide.def
+	checks/expect_fail.sh $(OUTLINE_FAULTS)/wide_utilization.log "$(WIDE_UTILIZATION)" \
+	  $(UTILIZATION) $(OUTLINE_FAULTS)/wide.def $(CHECK_LEFS)
+	python3 $(FAULTS)/outline/damage.py $(FLOORPLAN_DEF) $(OUTLINE_FAULTS)/taller.def --groups 1
+	checks/expect_fail.sh $(OUTLINE_FAULTS)/taller_floorplan.log "$(TALLER_FLOORPLAN)" \
+	  $(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(OUTLINE_FAULTS)/taller.def
+	checks/expect_fail.sh $(OUTLINE_FAULTS)/taller_utilization.log "$(TALLER_UTILIZATION)" \
+	  $(UTILIZATION) $(OUTLINE_FAULTS)/taller.def $(CHECK_LEFS)
+	python3 $(FAULTS)/outline/damage.py $(FLOORPLAN_DEF) $(OUTLINE_FAULTS)/shorter.def --groups -1
+	checks/expect_fail.sh $(OUTLINE_FAULTS)/shorter_floorplan.log "$(SHORTER_FLOORPLAN)" \
+	  $(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(OUTLINE_FAULTS)/shorter.def
+	checks/expect_fail.sh $(OUTLINE_FAULTS)/shorter_utilization.log "$(SHORTER_UTILIZATION)" \
+	  $(UTILIZATION) $(OUTLINE_FAULTS)/shorter.def $(CHECK_LEFS)
+ifeq ($(OUTLINE),base)
+	checks/expect_fail.sh $(OUTLINE_FAULTS)/frozen.log "utilization: FAIL starting utilization at RTL freeze 44.23%" \
+	  python3 checks/utilization.py --frozen-area 20000 --die $(OUTLINE_DIE) --utilization $(OUTLINE_UTILIZATION) \
+	  $(CHECK_FLOORPLAN) $(CHECK_LEFS)
+else
+	grep -F "FAIL  die 239.058 x 179.280 um, compact outline 236.196 x 177.120 um" $(OUTLINE_FAULTS)/taller_floorplan.log
+	grep -F "die 239.058 x 179.280 um is not the outline's 236.196 x 177.120 um" $(OUTLINE_FAULTS)/taller_utilization.log
+	grep -F "FAIL  die 233.280 x 174.960 um, compact outline 236.196 x 177.120 um" $(OUTLINE_FAULTS)/shorter_floorplan.log
+	grep -F "die 233.280 x 174.960 um is not the outline's 236.196 x 177.120 um" $(OUTLINE_FAULTS)/shorter_utilization.log
+endif
+	rm -f $(OUTLINE_FAULTS)/*.def
+
 # each check on its bad input, which it must fail
 check-faults:
-	checks/expect_fail.sh $(FAULT_WORK)/utilization.log "utilization: FAIL aspect 1.0000" \
-	  python3 checks/utilization.py $(FAULTS)/utilization/square.def $(CHECK_LEFS) --frozen-area $(FROZEN_AREA)
-	checks/expect_fail.sh $(FAULT_WORK)/utilization_frozen.log "utilization: FAIL starting utilization at RTL freeze 44.23%" \
-	  python3 checks/utilization.py $(CHECK_FLOORPLAN) $(CHECK_LEFS) --frozen-area 20000
+	$(MAKE) --no-print-directory check-floorplan-faults
 	rm -rf $(FAULT_WORK)/reset && mkdir -p $(FAULT_WORK)/reset
 	cp -r rtl $(FAULT_WORK)/reset/
 	patch -s -d $(FAULT_WORK)/reset -p1 < $(FAULTS)/reset_x/no_err_phase_reset.patch

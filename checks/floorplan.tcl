@@ -1,7 +1,33 @@
 # usage: [DEF=placed.def] [UNITS=cell report] openroad checks/floorplan.tcl, from the project root
+# make check-floorplan sets the outline's figures in the environment (OUTLINE_DIE, FROZEN_AREA,
+# OUTLINE_UTILIZATION or OUTLINE_AREA_GOAL).
 set def_file [expr {[info exists ::env(DEF)] ? $::env(DEF) : "build/flow/orfs/results/asap7/demod/base/3_3_place_gp.def"}]
 set units_file [expr {[info exists ::env(UNITS)] ? $::env(UNITS) : "build/flow/synth/units.txt"}]
 set kit build/kit/asap7
+
+# the outline's figures
+foreach name {FROZEN_AREA OUTLINE_DIE OUTLINE_UTILIZATION OUTLINE_AREA_GOAL} {
+  if {![info exists ::env($name)]} {
+    error "floorplan check: $name is not set, make check-floorplan sets it from the outline"
+  }
+}
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "unnamed"}]
+if {![string is double -strict $::env(FROZEN_AREA)]} {
+  error "floorplan check: FROZEN_AREA '$::env(FROZEN_AREA)' is not the area of the synthesis at RTL freeze"
+}
+lassign $::env(OUTLINE_DIE) outline_width outline_height
+if {[llength $::env(OUTLINE_DIE)] != 2 || ![string is double -strict $outline_width] || ![string is double -strict $outline_height]} {
+  error "floorplan check: OUTLINE_DIE '$::env(OUTLINE_DIE)' is not a width and a height in um"
+}
+set utilization_goal $::env(OUTLINE_UTILIZATION)
+set area_goal $::env(OUTLINE_AREA_GOAL)
+if {($utilization_goal eq "") == ($area_goal eq "")} {
+  error "floorplan check: the $outline outline must give OUTLINE_UTILIZATION or OUTLINE_AREA_GOAL, and not both"
+}
+if {![string is double -strict "$utilization_goal$area_goal"]} {
+  error "floorplan check: the $outline outline's goal '$utilization_goal$area_goal' is not a number"
+}
+
 set failures {}
 set passes {}
 
@@ -36,20 +62,44 @@ proc um {value} {
   return [expr {$value / $::micron}]
 }
 
-# outline: a 4:3 die, long side east-west, sized for 56% of the area synthesized at RTL freeze
-# (FROZEN_AREA, flow/die.tcl). The outline has stayed fixed since then, so a later netlist's own
-# figure is printed and not judged, as the utilization check does.
+# outline
+# The die is the outline's own (OUTLINE_DIE), 4:3 with the long side east-west. The base outline
+# was sized at RTL freeze for its starting utilization of the area synthesized then (FROZEN_AREA,
+# flow/die.tcl). The compact outline is the tallest core of whole eight-row groups whose die keeps
+# within its area goal. A later netlist's own figure is printed and not judged, as the utilization
+# check does.
 set ratio [expr {double([$die dx]) / [$die dy]}]
-check {abs($ratio - 4.0 / 3.0) < 0.005} [format "die %.3f x %.3f um, ratio %.4f" [um [$die dx]] [um [$die dy]] $ratio]
+check {abs($ratio - 4.0 / 3.0) <= 0.005} [format "die %.3f x %.3f um, ratio %.4f" [um [$die dx]] [um [$die dy]] $ratio]
+check {[$die dx] == round($outline_width * $micron) && [$die dy] == round($outline_height * $micron)} \
+  [format "die %.3f x %.3f um, %s outline %.3f x %.3f um" [um [$die dx]] [um [$die dy]] $outline $outline_width $outline_height]
 if {![regexp -line {^total\s+\d+\s+\d+\s+\d+\s+([0-9.]+)\s*$} [read_text $units_file] -> synthesized]} {
   error "floorplan check: no total area in $units_file"
 }
-if {![info exists ::env(FROZEN_AREA)] || ![string is double -strict $::env(FROZEN_AREA)]} {
-  error "floorplan check: FROZEN_AREA is not set to the area of the synthesis at RTL freeze"
-}
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set starting [expr {$::env(FROZEN_AREA) / $core_area}]
-check {abs($starting - 0.56) <= 0.01} [format "starting utilization at RTL freeze %.1f%% of the core" [expr {100 * $starting}]]
+if {$utilization_goal ne ""} {
+  check {abs($starting - $utilization_goal) <= 0.01} [format "starting utilization at RTL freeze %.1f%% of the core, goal %.0f%% within 1%%" \
+    [expr {100 * $starting}] [expr {100 * $utilization_goal}]]
+} else {
+  set site [[lindex [$block getRows] 0] getSite]
+  set group [expr {8 * [$site getHeight]}]
+  set groups [expr {[$core dy] / $group}]
+  check {[$core dy] % $group == 0} [format "core %.3f um high, %d eight-row groups of %.3f um" [um [$core dy]] $groups [um $group]]
+  set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+  check {$die_area <= $area_goal} [format "die area %.1f um2, goal at most %s um2" $die_area $area_goal]
+
+  # one group more, with the 4:3 width rounded up to whole sites, in database units
+  set margin_x [expr {[$core xMin] - [$die xMin]}]
+  set margin_y [expr {[$core yMin] - [$die yMin]}]
+  set next_height [expr {($groups + 1) * $group + 2 * $margin_y}]
+  set site_width [$site getWidth]
+  set sites [expr {(4 * $next_height - 6 * $margin_x + 3 * $site_width - 1) / (3 * $site_width)}]
+  set next_width [expr {$sites * $site_width + 2 * $margin_x}]
+  set next_area [expr {[um $next_width] * [um $next_height]}]
+  check {$next_area > $area_goal} [format "group count rounded down: %d groups give a die of %.3f x %.3f um, %.1f um2, goal at most %s um2" \
+    [expr {$groups + 1}] [um $next_width] [um $next_height] $next_area $area_goal]
+  puts [format "note  starting utilization at RTL freeze %.1f%% of the core, set by the area goal" [expr {100 * $starting}]]
+}
 puts [format "note  starting utilization of this netlist %.1f%% of the core, not judged" [expr {100 * $synthesized / $core_area}]]
 
 set placed_area 0.0

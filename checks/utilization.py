@@ -3,10 +3,10 @@ import argparse
 import re
 import sys
 
-TARGET_PCT = 56.0
 TOLERANCE_PCT = 1.0
 ASPECT = 4.0 / 3.0
-ASPECT_TOLERANCE = 0.01
+ASPECT_TOLERANCE = 0.005
+ROWS_PER_GROUP = 8
 SPARE_PREFIX = "spare_"
 
 
@@ -26,7 +26,7 @@ def read(path):
 def read_lefs(paths):
     sizes = {}
     kinds = {}
-    site_heights = {}
+    sites = {}
     for path in paths:
         text = read(path)
         for name, body in re.findall(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\b", text, re.M | re.S):
@@ -37,10 +37,39 @@ def read_lefs(paths):
             sizes[name] = float(size.group(1)) * float(size.group(2))
             kinds[name] = kind.group(1).upper()
         for name, body in re.findall(r"^\s*SITE\s+(\S+)\s*$(.*?)^\s*END\s+\1\b", text, re.M | re.S):
-            size = re.search(r"^\s*SIZE\s+[\d.]+\s+BY\s+([\d.]+)", body, re.M)
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body, re.M)
             if size:
-                site_heights[name] = float(size.group(1))
-    return sizes, kinds, site_heights
+                sites[name] = (float(size.group(1)), float(size.group(2)))
+    return sizes, kinds, sites
+
+
+def area_goal_failures(area_goal, die_box, core_box, rows, sites, micron):
+    failures = []
+    site_width, site_height = (round(value * micron) for value in sites[rows[0][0]])
+    group = ROWS_PER_GROUP * site_height
+    left, bottom, right, top = core_box
+    groups, rest = divmod(top - bottom, group)
+    die_area = (die_box[2] - die_box[0]) * (die_box[3] - die_box[1]) / micron ** 2
+    print(f"core of {groups} eight-row groups of {group / micron:.3f} um"
+          + (f" and {rest / micron:.3f} um" if rest else "") + f", die {die_area:.1f} um2")
+    if rest:
+        failures.append(f"core {(top - bottom) / micron:.3f} um high is not whole eight-row groups")
+    if die_area > area_goal:
+        failures.append(f"die area {die_area:.1f} um2 is over the goal of {area_goal:.0f} um2")
+
+    # one group more, with the 4:3 width rounded up to whole sites, in database units
+    margin_x, margin_y = left - die_box[0], bottom - die_box[1]
+    next_height = (groups + 1) * group + 2 * margin_y
+    next_sites = -(-(4 * next_height - 6 * margin_x) // (3 * site_width))
+    next_width = next_sites * site_width + 2 * margin_x
+    next_area = next_width * next_height / micron ** 2
+    print(f"one group more: {groups + 1} groups give a die of {next_width / micron:.3f} x {next_height / micron:.3f} um, "
+          f"{next_area:.1f} um2")
+    if next_area <= area_goal:
+        failures.append(f"group count not rounded down: {groups + 1} groups give a die of "
+                        f"{next_width / micron:.3f} x {next_height / micron:.3f} um, {next_area:.1f} um2, "
+                        f"within the goal of {area_goal:.0f} um2")
+    return failures
 
 
 def main():
@@ -49,9 +78,16 @@ def main():
     parser.add_argument("lefs", metavar="LEF", nargs="+")
     parser.add_argument("--frozen-area", type=float, required=True,
                         help="cell and memory area of the synthesis at RTL freeze, in um2, which sized the die")
+    parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"), required=True,
+                        help="the outline's die in um")
+    goals = parser.add_mutually_exclusive_group(required=True)
+    goals.add_argument("--utilization", type=float,
+                      help="starting utilization of the frozen area that sized the die, as a fraction")
+    goals.add_argument("--area-goal", type=float,
+                      help="die area in um2 that the tallest core of whole eight-row groups keeps within")
     arguments = parser.parse_args()
 
-    sizes, kinds, site_heights = read_lefs(arguments.lefs)
+    sizes, kinds, sites = read_lefs(arguments.lefs)
     text = read(arguments.def_file)
 
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
@@ -59,7 +95,8 @@ def main():
     if not units or not die:
         fail(f"no UNITS or rectangular DIEAREA in {arguments.def_file}")
     micron = float(units.group(1))
-    x0, y0, x1, y1 = (int(value) / micron for value in die.groups())
+    die_box = [int(value) for value in die.groups()]
+    x0, y0, x1, y1 = (value / micron for value in die_box)
     width, height = x1 - x0, y1 - y0
 
     # core: the bounding box of the rows
@@ -70,13 +107,14 @@ def main():
     left = bottom = float("inf")
     right = top = float("-inf")
     for site, x, y, across, up, step_x, step_y in rows:
-        if site not in site_heights:
+        if site not in sites:
             fail(f"site {site} is in no LEF")
-        x, y = int(x) / micron, int(y) / micron
+        x, y = int(x), int(y)
         left, bottom = min(left, x), min(bottom, y)
-        right = max(right, x + int(across) * int(step_x) / micron)
-        top = max(top, y + (int(up) - 1) * int(step_y) / micron + site_heights[site])
-    core_area = (right - left) * (top - bottom)
+        right = max(right, x + int(across) * int(step_x))
+        top = max(top, y + (int(up) - 1) * int(step_y) + round(sites[site][1] * micron))
+    core_width, core_height = (right - left) / micron, (top - bottom) / micron
+    core_area = core_width * core_height
 
     # cells and macros, taps and other physical cells left out
     section = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
@@ -120,16 +158,22 @@ def main():
     aspect = width / height
 
     print(f"die {width:.3f} x {height:.3f} um, aspect {aspect:.4f} (4:3 is {ASPECT:.4f})")
-    print(f"core {right - left:.3f} x {top - bottom:.3f} um, {core_area:.1f} um2")
+    print(f"core {core_width:.3f} x {core_height:.3f} um, {core_area:.1f} um2")
     print(f"{cells} cells {cell_area:.1f} um2, {macros} macros {macro_area:.1f} um2, "
           f"{physical} physical cells left out")
-    # The outline is fixed at RTL freeze, so the target binds the synthesis of that day. A later
-    # release keeps the outline, and its own netlist's figure is printed but not judged.
+    # An outline is sized from the synthesis at RTL freeze, so its goal binds the netlist of that
+    # day. A later netlist's own figure is printed but not judged.
     frozen = 100.0 * arguments.frozen_area / core_area
     print(f"utilization {placed:.2f}% with {scan_flops} scan flops")
-    print(f"starting utilization at RTL freeze {frozen:.2f}% ({arguments.frozen_area:.1f} um2, "
-          f"target {TARGET_PCT:.0f}% within {TOLERANCE_PCT:.0f}%)")
+    if arguments.utilization is not None:
+        print(f"starting utilization at RTL freeze {frozen:.2f}% ({arguments.frozen_area:.1f} um2, "
+              f"goal {100 * arguments.utilization:.0f}% within {TOLERANCE_PCT:.0f}%)")
+    else:
+        print(f"starting utilization at RTL freeze {frozen:.2f}% ({arguments.frozen_area:.1f} um2), "
+              f"set by the area goal of {arguments.area_goal:.0f} um2")
     print(f"starting utilization of this netlist {utilization:.2f}% with unscanned flops, not judged")
+    if arguments.area_goal is not None:
+        goal_failures = area_goal_failures(arguments.area_goal, die_box, (left, bottom, right, top), rows, sites, micron)
 
     # Spares are found by name and stay in the cell count and in both figures of this layout.
     # The judged figure comes from the frozen area alone.
@@ -143,14 +187,25 @@ def main():
     print("the judged figure at RTL freeze holds no spares, since the frozen area is that of the synthesis")
 
     failures = []
-    if abs(aspect / ASPECT - 1.0) > ASPECT_TOLERANCE:
-        failures.append(f"aspect {aspect:.4f} is not 4:3 within {100 * ASPECT_TOLERANCE:.0f}%")
-    if abs(frozen - TARGET_PCT) > TOLERANCE_PCT:
-        failures.append(f"starting utilization at RTL freeze {frozen:.2f}% is not {TARGET_PCT:.0f}% "
-                        f"within {TOLERANCE_PCT:.0f}%")
+    if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
+        failures.append(f"aspect {aspect:.4f} is not 4:3 within {ASPECT_TOLERANCE}")
+    outline_die = [round(value * micron) for value in arguments.die]
+    if [die_box[2] - die_box[0], die_box[3] - die_box[1]] != outline_die:
+        failures.append(f"die {width:.3f} x {height:.3f} um is not the outline's "
+                        f"{arguments.die[0]:.3f} x {arguments.die[1]:.3f} um")
+    if arguments.utilization is not None:
+        if abs(frozen - 100 * arguments.utilization) > TOLERANCE_PCT:
+            failures.append(f"starting utilization at RTL freeze {frozen:.2f}% is not "
+                            f"{100 * arguments.utilization:.0f}% within {TOLERANCE_PCT:.0f}%")
+    else:
+        failures += goal_failures
     if failures:
-        fail(", ".join(failures))
-    print(f"utilization: PASS starting {frozen:.2f}% at RTL freeze and {utilization:.2f}% for this netlist, "
+        fail("; ".join(failures))
+    if arguments.utilization is not None:
+        goal = f"starting {frozen:.2f}% at RTL freeze"
+    else:
+        goal = f"die {width * height:.1f} um2 within {arguments.area_goal:.0f} um2, starting {frozen:.2f}% at RTL freeze"
+    print(f"utilization: PASS {goal} and {utilization:.2f}% for this netlist, "
           f"with scan {placed:.2f}%, {spare_cells} spare cells included, die {width:.3f} x {height:.3f} um, "
           f"aspect {aspect:.4f}")
 
