@@ -13,14 +13,24 @@ CHECK_LEFS = $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef \
   $(foreach memory,fakeram7_256x32 fakeram7_128x64 fakeram7_256x256 fakeram_256x128,$(CHECK_KIT)/lef/$(memory).lef)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 DROPIN_TABLE ?= checks/dropin_1_1.json
+PIN_TABLE ?= flow/pins.tcl
+PIN_ORDER_DEF ?= $(CHECK_RESULTS)/6_final.def
 FAULTS := tests/cases/check_faults
 FAULT_WORK := build/checks/faults
 
 .PHONY: checks check-utilization check-reset check-scan check-slvt check-stack check-dropin dropin-table \
-  check-gate-enables check-faults check-floorplan-faults check-spares check-spares-faults check-mask-layers \
-  check-mask-layers-faults
+  check-pin-order check-gate-enables check-faults check-floorplan-faults check-pin-order-faults check-spares \
+  check-spares-faults check-mask-layers check-mask-layers-faults
 
-checks: check-utilization check-reset check-scan check-slvt check-stack check-dropin check-gate-enables check-spares
+# The base outline drops in for release 1.1. The compact outline is not a drop-in and keeps only
+# the edge, layer and order of every signal pin.
+ifeq ($(OUTLINE),base)
+OUTLINE_CHECK := check-dropin
+else
+OUTLINE_CHECK := check-pin-order
+endif
+
+checks: check-utilization check-reset check-scan check-slvt check-stack $(OUTLINE_CHECK) check-gate-enables check-spares
 
 # the area that sized the die at RTL freeze, as the die script holds it, and the outline's own figures
 FROZEN_AREA := $(shell sed -n 's/^set frozen_area //p' flow/die.tcl)
@@ -50,6 +60,10 @@ check-stack:
 check-dropin:
 	@echo "check-dropin, $(CHECK_LAYOUT): $(CHECK_RESULTS)/6_final.def, design $(CHECK_DESIGN)"
 	python3 checks/dropin.py $(CHECK_RESULTS)/6_final.def $(DROPIN_TABLE) --design $(CHECK_DESIGN)
+
+check-pin-order:
+	@echo "check-pin-order, $(CHECK_LAYOUT): $(PIN_ORDER_DEF), table $(PIN_TABLE)"
+	python3 checks/pin_order.py $(PIN_ORDER_DEF) $(PIN_TABLE)
 
 check-gate-enables:
 	@echo "check-gate-enables, $(CHECK_LAYOUT): sources of $(CHECK_DESIGN)"
@@ -186,9 +200,23 @@ else
 endif
 	rm -f $(OUTLINE_FAULTS)/*.def
 
+# the pin order check on a copy of a passing DEF with two pins of the west edge swapped, and on a
+# DEF without pins
+PIN_FAULTS := $(FAULT_WORK)/pin_order
+
+check-pin-order-faults:
+	rm -rf $(PIN_FAULTS) && mkdir -p $(PIN_FAULTS)
+	python3 $(FAULTS)/pin_order/damage.py $(PIN_ORDER_DEF) $(PIN_FAULTS)/swapped.def "err_phase[0]" "err_phase[1]"
+	checks/expect_fail.sh $(PIN_FAULTS)/swapped.log "left: FAIL order differs at 2 of 164 places" \
+	  python3 checks/pin_order.py $(PIN_FAULTS)/swapped.def $(PIN_TABLE)
+	python3 $(FAULTS)/dropin/damage.py $(FAULTS)/dropin/block.def $(PIN_FAULTS)/no_pins.def --drop PINS
+	checks/expect_fail.sh $(PIN_FAULTS)/no_pins.log "pin order: FAIL no PINS section" \
+	  python3 checks/pin_order.py $(PIN_FAULTS)/no_pins.def $(PIN_TABLE)
+	rm -f $(PIN_FAULTS)/swapped.def
+
 # each check on its bad input, which it must fail
 check-faults:
-	$(MAKE) --no-print-directory check-floorplan-faults
+	$(MAKE) --no-print-directory check-floorplan-faults check-pin-order-faults
 	rm -rf $(FAULT_WORK)/reset && mkdir -p $(FAULT_WORK)/reset
 	cp -r rtl $(FAULT_WORK)/reset/
 	patch -s -d $(FAULT_WORK)/reset -p1 < $(FAULTS)/reset_x/no_err_phase_reset.patch
