@@ -232,8 +232,8 @@ readback-sdc: kit
 	  test $$status -eq 0 || { tail -5 $(READBACK)/sdc_$${mode}_$$grade.log; exit 1; }; \
 	done; done
 
-# The tables in the integration notes are written from the traced chains and the placed spares:
-# commit doc/scan_chains.rst and doc/spare_islands.rst.
+# The tables in the integration notes are written from the traced chains, the placed spares and,
+# for an outline other than the base, the pins: commit the outline's tables in doc/.
 scan-chains:
 	mkdir -p $(READBACK)
 	ODB=$(RESULTS)/6_final.odb STITCH=$(RESULTS)/scan_chains.txt CHAINS=$(VIEWS)/demod_scan_chains.txt \
@@ -242,6 +242,8 @@ scan-chains:
 	  test $$status -eq 0 || { tail -3 $(READBACK)/scan_chains.log; exit 1; }
 	python3 flow/scan_chain_table.py $(VIEWS)/demod_scan_chains.txt $(SCAN_TABLE)
 	python3 flow/spare_table.py $(RESULTS)/6_final.def $(RESULTS)/scan_chains.txt flow/spare_mix.tsv $(SPARE_TABLE)
+	$(if $(PIN_TABLE_OUTLINE),python3 flow/pin_doc.py $(RESULTS)/6_final.def $(PIN_TABLE_OUTLINE) \
+	  "Pins of the $(OUTLINE) outline" "the final DEF of the $(OUTLINE) outline (make scan-chains OUTLINE=$(OUTLINE))")
 
 # each read-back on a bad input made from the views, which it must fail
 readback-faults: kit
@@ -288,8 +290,8 @@ coverage-toggles-faults:
 # legalization, the gate enables, the unit testbenches, toggle coverage, the register port
 # testbench with its bad input and on release 2.1's port, the timing study's grouping on bad
 # inputs, the locked reset_core case, and the power-up runs, each check with its bad input.
-CI_CHECKS := ci-flow equivalence early check-floorplan check-floorplan-lengths-fault ci-dropin ci-spares \
-  check-gate-enables unit coverage-toggles regport regport-faults ci-fix timing-study-faults reset-core \
+CI_CHECKS := ci-flow equivalence early check-floorplan check-floorplan-lengths-fault check-floorplan-faults ci-dropin \
+  ci-spares ci-compact check-gate-enables unit coverage-toggles regport regport-faults ci-fix timing-study-faults reset-core \
   reset-core-faults power-up power-up-faults
 
 ci: ci-signoff-1200 ci-signoff-1060 ci-checks
@@ -314,6 +316,17 @@ ci-fix:
 # die, pins, supply pins and memories are all fixed by the end of placement
 ci-dropin:
 	python3 checks/dropin.py $(RESULTS)/3_3_place_gp.def $(DROPIN_TABLE) --design design.json
+
+# the compact outline through global placement, with the same checks, the pin order of release 1.1
+# in place of the drop-in check, the early sign-off and the equivalence of its netlist
+.PHONY: ci-compact ci-pin-order
+
+ci-compact: kit
+	$(MAKE) --no-print-directory -j1 OUTLINE=compact ci-flow equivalence early check-floorplan check-floorplan-faults \
+	  ci-pin-order ci-spares
+
+ci-pin-order:
+	$(MAKE) --no-print-directory check-pin-order check-pin-order-faults PIN_ORDER_DEF=$(RESULTS)/3_3_place_gp.def
 
 # unit testbenches of the FFT, the combiner and the pilot unit against the model, and of the
 # frame fields against the rule that a write never splits a frame
@@ -431,7 +444,7 @@ signoff-outline: views
 	signoff run signoff/$(SIGNOFF_1200).toml -D variant=$(VARIANT) $(SIGNOFF_ARGS) || touch $(OUTLINE_FAILED)
 	signoff run signoff/$(SIGNOFF_1060).toml -D variant=$(VARIANT) $(SIGNOFF_ARGS) || touch $(OUTLINE_FAILED)
 	$(MAKE) --no-print-directory -k check-floorplan checks hold-report readback equivalence-final \
-	  CHECK_LAYOUT="$(OUTLINE) outline, variant $(VARIANT)" \
+	  CHECK_LAYOUT="$(OUTLINE) outline, variant $(VARIANT)" CHECK_RESULTS=$(ORFS_WORK)/results/asap7/demod/$(VARIANT) \
 	  CHECK_NETLIST=$(ORFS_WORK)/results/asap7/demod/$(VARIANT)/6_final.v \
 	  CHECK_GDS=$(ORFS_WORK)/results/asap7/demod/$(VARIANT)/6_final.gds || touch $(OUTLINE_FAILED)
 	test ! -f $(OUTLINE_FAILED)

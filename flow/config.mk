@@ -67,7 +67,7 @@ export SPARE_MIX = $(PROJECT)/flow/spare_mix.tsv
 export SPARE_PITCH = 28
 export POST_RESIZE_TCL = $(PROJECT)/flow/resize_done.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/place_done.tcl
-export PLACE_DENSITY = 0.65
+export PLACE_DENSITY = $(OUTLINE_PLACE_DENSITY)
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

@@ -14,30 +14,34 @@ set_global_routing_layer_adjustment M2-M5 0.20
 # edge at 10 tracks, and no reserve on a band only 4 um wide drew routes into it and moved the
 # overflow to the band's south end (20 tracks on 7 edges). The whole width of the channel and its
 # mouth now take the routes north.
+# These adjustments apply where the outline sets BANK_B_ADJUSTMENTS (flow/outline_NAME.mk). The
+# compact outline routes without them (block specification, Compact floorplan).
 set block [ord::get_db_block]
 set bank [$block findInst u_symbuf.u_bank_b.u_macro]
 if {$bank eq "NULL"} {
   error "global_route: no instance u_symbuf.u_bank_b.u_macro"
 }
-set micron [$block getDbUnitsPerMicron]
-set bank_box [$bank getBBox]
-set core_box [$block getCoreArea]
-set_global_routing_region_adjustment [list [expr {[$bank_box xMax] / double($micron) - 1.0}] \
-  [expr {[$bank_box yMin] / double($micron) - 10.0}] [expr {[$core_box xMax] / double($micron)}] \
-  [expr {[$core_box yMax] / double($micron)}]] -layer M3 -adjustment 0.0
-# The gcell column that straddles the bank's east edge holds the ends of the bank's pins, and the
-# macro covers most of it. There the edge into the column from below kept 10 tracks whatever M3 was
-# given, since M5, free over the macro, carries the routes that cross it, and with the chains
-# stitched by clock leaf the first global route ended with one track over at that edge or at the
-# bank's north-east corner (layout runs 15b and 15h). Within 3 um of each east corner that column
-# takes no vertical route on M3 or M5, so the routes turn one column further east, where tracks
-# are free. A zero M5 reserve over the whole channel instead drew routes in and overflowed 23 edges.
-foreach {low high} [list [expr {[$bank_box yMin] - 0.6 * $micron}] [expr {[$bank_box yMin] + 3.0 * $micron}] \
-                         [expr {[$bank_box yMax] - 3.0 * $micron}] [$bank_box yMax]] {
-  foreach layer {M3 M5} {
-    set_global_routing_region_adjustment [list [expr {[$bank_box xMax] / double($micron) - 1.0}] \
-      [expr {$low / double($micron)}] [expr {[$bank_box xMax] / double($micron) + 0.2}] \
-      [expr {$high / double($micron)}]] -layer $layer -adjustment 1.0
+if {$::env(BANK_B_ADJUSTMENTS)} {
+  set micron [$block getDbUnitsPerMicron]
+  set bank_box [$bank getBBox]
+  set core_box [$block getCoreArea]
+  set_global_routing_region_adjustment [list [expr {[$bank_box xMax] / double($micron) - 1.0}] \
+    [expr {[$bank_box yMin] / double($micron) - 10.0}] [expr {[$core_box xMax] / double($micron)}] \
+    [expr {[$core_box yMax] / double($micron)}]] -layer M3 -adjustment 0.0
+  # The gcell column that straddles the bank's east edge holds the ends of the bank's pins, and the
+  # macro covers most of it. There the edge into the column from below kept 10 tracks whatever M3 was
+  # given, since M5, free over the macro, carries the routes that cross it, and with the chains
+  # stitched by clock leaf the first global route ended with one track over at that edge or at the
+  # bank's north-east corner (layout runs 15b and 15h). Within 3 um of each east corner that column
+  # takes no vertical route on M3 or M5, so the routes turn one column further east, where tracks
+  # are free. A zero M5 reserve over the whole channel instead drew routes in and overflowed 23 edges.
+  foreach {low high} [list [expr {[$bank_box yMin] - 0.6 * $micron}] [expr {[$bank_box yMin] + 3.0 * $micron}] \
+                           [expr {[$bank_box yMax] - 3.0 * $micron}] [$bank_box yMax]] {
+    foreach layer {M3 M5} {
+      set_global_routing_region_adjustment [list [expr {[$bank_box xMax] / double($micron) - 1.0}] \
+        [expr {$low / double($micron)}] [expr {[$bank_box xMax] / double($micron) + 0.2}] \
+        [expr {$high / double($micron)}]] -layer $layer -adjustment 1.0
+    }
   }
 }
 set_global_routing_layer_adjustment M6-M7 0.0

@@ -20,6 +20,12 @@ export FFT_CHANNEL = 10.0
 # signal pins where release 1.1 placed them
 export OUTLINE_PINS = $(PROJECT)/flow/pins.tcl
 
+# the global route's adjustments at the east corners of symbol buffer bank B (flow/global_route.tcl)
+export BANK_B_ADJUSTMENTS = 1
+
+# global placement's target density
+OUTLINE_PLACE_DENSITY = 0.65
+
 # register tree root-delay buffers ahead of the register tree (flow/cts_done.tcl)
 export ROOT_DELAY_BUFFERS = 5
 
@@ -33,3 +39,5 @@ SIGNOFF_1060 = demod
 LAYOUT_PICTURE = doc/layout.png
 SCAN_TABLE_OUTLINE = doc/scan_chains.rst
 SPARE_TABLE_OUTLINE = doc/spare_islands.rst
+# the base outline's pins are release 1.1's, whose drop-in table stands for a pin table
+PIN_TABLE_OUTLINE =

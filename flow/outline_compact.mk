@@ -21,12 +21,22 @@ export FFT_CHANNEL = 10.0
 # (flow/pins_outline.py writes them into the outline's build folder)
 export OUTLINE_PINS = $(PROJECT)/$(OUTLINE_BUILD)/pins.tcl
 
+# the global route's adjustments at the east corners of symbol buffer bank B (flow/global_route.tcl)
+export BANK_B_ADJUSTMENTS = 0
+
+# global placement's target density: at the base outline's 0.65 the compact layout routed 0.5% more
+# wire than release 3.1, most of it on the combiner's nets (compact layout runs 16a and 16b); 0.67
+# brings it under release 3.1's wire with hold kept, while 0.68 and 0.70 left a hold miss after
+# routing (runs 16d to 16f)
+OUTLINE_PLACE_DENSITY = 0.67
+
 # register tree root-delay buffers ahead of the register tree (flow/cts_done.tcl)
 export ROOT_DELAY_BUFFERS = 5
 
 # scan chain lengths: each clock's functional flops plus this outline's spare flops, the core
-# chains balanced within one flop; set from the spare table of the first compact placement
-CHAIN_LENGTHS_OUTLINE =
+# chains balanced within one flop. The island rule gives 39 open-row and 7 channel islands here
+# too (doc/spare_islands_compact.rst), 85 spare flops, so the lengths equal the base outline's.
+CHAIN_LENGTHS_OUTLINE = 1810 1810 1810 1810 1810 1809 1809 1809 1809 1809 1094 77
 
 # sign-off configurations, layout picture and the tables of the integration notes
 SIGNOFF_1200 = demod_compact_1200
@@ -34,3 +44,4 @@ SIGNOFF_1060 = demod_compact
 LAYOUT_PICTURE = doc/layout_compact.png
 SCAN_TABLE_OUTLINE = doc/scan_chains_compact.rst
 SPARE_TABLE_OUTLINE = doc/spare_islands_compact.rst
+PIN_TABLE_OUTLINE = doc/pins_compact.rst
