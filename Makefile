@@ -705,7 +705,12 @@ wire-length:
 # Every scan link of a routed layout by class (same leaf net, other leaf, spare, port), with its skew
 # and cells at FF. LINKS_RESULTS names the layout's results folder; LINKS_ORDER=1 also computes the
 # leaf order on that database, unchanged, with the buffers that its rates predict.
-.PHONY: scan-links wire-length
+.PHONY: scan-links wire-length wire-by-unit
+
+# the same layout's routed wire by the unit that drives each net
+wire-by-unit:
+	ODB=$(WIRE_RESULTS)/6_final.odb $(ROUTER_RUN) $(THREADS) flow/wire_by_unit.tcl 2>&1 | grep '^wire by unit' \
+	  || { echo "wire-by-unit: no figure from $(WIRE_RESULTS)/6_final.odb"; exit 1; }
 LINKS_RESULTS ?= $(RESULTS)
 LINKS_NAME ?= layout
 LINKS_ORDER ?= 0

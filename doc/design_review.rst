@@ -2,7 +2,7 @@
 Design review
 =============
 
-The block plan was reviewed before design work by reviewers who had no part in it and worked only from the statement of work and the plan. Each finding below came with a failing case. The plan was fixed as stated, and the fix is part of the block specification. A second review of the plan raised the cases S1 to S6, which were worked through against the specification in the same way. Every one held against the plan as it then stood. The branch mask of release 1.1 was reviewed in the same way before its specification was written, and raised the cases E1 to E5. The power recovery of release 2.0 by clock gating was reviewed in the same way and raised the cases P1 and P2. The tape-out base of release 2.1, its spare cells, was reviewed in the same way and raised the cases T1 to T5. Two of them took the restitching of the scan chains out of that release. The metal-only fix of release 2.2 was reviewed in the same way and raised the cases M1 to M5, all in how the fix is built and checked. No case was found in the changed behaviour. The speed grade of release 3.0 was reviewed in the same way and raised the cases listed under Review of the speed grade, as S1 to S5 of that review (apart from the plan review's S1 to S6). The hold recovery of release 3.1 was reviewed in the same way and raised the cases H1 to H5, at the end.
+The block plan was reviewed before design work by reviewers who had no part in it and worked only from the statement of work and the plan. Each finding below came with a failing case. The plan was fixed as stated, and the fix is part of the block specification. A second review of the plan raised the cases S1 to S6, which were worked through against the specification in the same way. Every one held against the plan as it then stood. The branch mask of release 1.1 was reviewed in the same way before its specification was written, and raised the cases E1 to E5. The power recovery of release 2.0 by clock gating was reviewed in the same way and raised the cases P1 and P2. The tape-out base of release 2.1, its spare cells, was reviewed in the same way and raised the cases T1 to T5. Two of them took the restitching of the scan chains out of that release. The metal-only fix of release 2.2 was reviewed in the same way and raised the cases M1 to M5, all in how the fix is built and checked. No case was found in the changed behaviour. The speed grade of release 3.0 was reviewed in the same way and raised the cases listed under Review of the speed grade, as S1 to S5 of that review (apart from the plan review's S1 to S6). The hold recovery of release 3.1 was reviewed in the same way and raised the cases H1 to H5. The compact outline of release 4.0 was reviewed in the same way and raised the cases C1 to C5, at the end.
 
 .. list-table::
    :header-rows: 1
@@ -268,3 +268,44 @@ The plan for release 3.1 lays out the RTL of release 3.0 again with the scan cha
      - low
      - The claim is removed. The later-clocked leaf is taken first only to break ties, and the result is judged by the buffer count.
      - the link classes of layout run 14 and of the leaf order computed on it (``make scan-links``), and the hold report on layout run 15
+
+Review of the compact outline
+=============================
+
+The plan for release 4.0 lays out the RTL of release 3.1 on a 4:3 die of at most 90% of the base outline's area. The reviewer rebuilt the spare island rule as a small model, checked the pins on every edge, the memories' M4 pins on the compact core, the placed utilization against the floorplan check's 70% and the global placement density. Five cases were raised, and the plan was fixed as stated before the first compact run. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - A core of 174.0 um is 80.56 eight-row groups, off the rule that keeps the memories' M4 pins on tracks. The die script rounded the group count to the nearest, 81, and wrote 239.058 x 179.280 um (42,858 um2), over the goal of 42,386 um2 in both compact configurations.
+     - high
+     - The die script takes the tallest die of whole groups within the area goal, rounding the count down: 236.196 x 177.120 um (41,835 um2). The utilizations are 63.4% at the start and 67.7% at sign-off (layout run 16).
+     - the compact floorplan check (die, whole groups, one group more over the goal) with its bad inputs (``make check-floorplan-faults``), and the die goal of both compact sign-off runs
+   * - C2
+     - At 177.12 um the widest die within 0.5% of 4:3 is 237.330 um (ratio 1.33994). The placed-database check held the ratio within 0.005 of 4/3 and failed it, while the utilization check allowed 1%, so a die could pass one check and fail the other.
+     - medium
+     - Both checks hold the ratio within 0.005 of 4/3, and the die is taken at 4:3 on the site grid (ratio 1.3335).
+     - both floorplan checks on the compact layout, each seen to fail on a die of 237.330 x 177.120 um (``make check-floorplan-faults``)
+   * - C3
+     - Release 3.1's chain lengths include its 85 spare flops. If the island rule gave fewer islands on the compact core, fixed chain lengths would fail the chain check and the plan's chain target.
+     - medium
+     - A chain's length is its clock's functional flops plus the outline's spare flops, balanced as in release 3.1, and the floorplan check holds each outline to its own list. On the compact core the rule gives 39 open-row and 7 channel islands, so the lengths equal the base outline's.
+     - the chain-length item of the floorplan check for each outline, the scan shift check and the scan chain table of each outline (doc/scan_chains_compact.rst)
+   * - C4
+     - A track count with the 20% reserve accepted about 8.5 um for bank B's channel, while runs 4 and 6b overflowed at 12 um and runs 14b to 15i at the corners of the 16 um channel. The plan allowed no trial and no region adjustment, so "no overflow" had no way to be met.
+     - medium
+     - Each channel's width is derived and then tried by a global route of the floorplan, the bank B corners are read on the congestion map, and a region adjustment that remains keeps a written reason.
+     - compact layout runs 16a (with the base outline's adjustments) and 16b (without), both with no overflow, with the router's tightest area and the congestion map at bank B's corners (run record Compact outline); no region adjustment remains
+   * - C5
+     - The plan derived a denser grid for the higher current density. The centre drop of an edge-fed mesh of fixed pitch does not depend on the die's size at the same current, while a denser M6 and M7 mesh takes tracks that the buses across the memories need.
+     - low
+     - The pitch of 2.176 um is kept, the drop is measured on the first compact run, and the pitch changes only if the drop calls for it.
+     - the IR drop of the first compact run (1.43% on VDD, run 16a) and of both compact sign-off runs
+

@@ -202,3 +202,39 @@ Release 3.1 is the RTL of release 3.0 laid out again with the scan chains stitch
 Nothing changes at the pins. The 12 chains keep their clocks, their scan ports and their lengths (1,810 flops on chains 0 to 4, 1,809 on chains 5 to 9, 1,094 on chain 10 and 77 on chain 11), so a chip's test program keeps its chain lengths and polarities, since every link still inverts once through QN. Which flops sit on which chain, and in which order, has changed: a chip's scan patterns must be generated again from the chain table below or from ``demod_scan_chains.txt`` among the views. A spare flop now sits on the chain of its own leaf net, so the number of spares on each chain differs from release 3.0 (scan chain table under Scan chains).
 
 Release 3.1 is rebuilt by ``make signoff`` on its commit (README, Releases).
+
+Release 4.0, compact outline
+============================
+
+Release 4.0 is the RTL and the synthesized netlist of release 3.1 laid out on a smaller die, for a chip that has less room for the block. It is signed off at both grades, with every limit of the base outline but the die. The compact outline is not a drop-in for the base outline or any earlier release: the die, every signal pin's position, the supply pins and the memories' places differ, while the ports, their edges and their order along each edge are those of release 1.1. Both outlines stay on main, and ``make signoff`` builds both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base outline (releases 1.0 to 3.1)
+     - Compact outline (release 4.0)
+   * - die
+     - 250.614 x 187.920 um, 47,095 um2
+     - 236.196 x 177.120 um, 41,835 um2
+   * - core
+     - 2.160 to 248.454 um by 2.160 to 185.760 um
+     - 2.160 to 234.036 um by 2.160 to 174.960 um
+   * - signal pins
+     - release 1.1's table, checked by ``make check-dropin``
+     - the same edges, layers and order, new positions (doc/pins_compact.rst), checked by ``make check-pin-order``
+   * - supply pins, M7
+     - 228 shapes of each net
+     - 214 of VDD and 216 of VSS, at the strap ends on the north and south edges and along one full-height strap near each of the west and east edges
+   * - scan chains
+     - doc/scan_chains.rst
+     - doc/scan_chains_compact.rst, with the base outline's chain lengths
+   * - spare islands
+     - doc/spare_islands.rst
+     - doc/spare_islands_compact.rst, 39 open-row and 7 channel islands of the 2.1 mix
+   * - views
+     - build/flow/views/
+     - build/flow/compact/views/, built with ``OUTLINE=compact``
+
+The views of the compact outline have the same names and contents as those of the base outline (Views), with the SDC by mode and grade, and are read back in the same way (``make readback OUTLINE=compact``). The constraints, the port budgets, the clocks and the resets are those of release 3.1. The pin table, the scan chain table and the spare table of the compact outline are written from its final DEF by ``make scan-chains OUTLINE=compact``. The timing, power and drop figures of the compact layout are given in the README and in its run record (Compact outline).
+

@@ -446,6 +446,119 @@ The five 84 um memories form one row along the north edge, flush with the core's
 
 The sample input and error reports enter on the west edge above the FFT row, the combined carrier leaves on the east edge below the symbol buffer, the register port sits in the middle of the south edge clear of the FFT row, and the core clock, its reset and the scan ports sit in the middle of the north edge. Memories block M1 to M4, so every bus that crosses one runs on M5 to M7. Signals route on M2 to M7.
 
+Compact floorplan
+=================
+
+The compact outline (release 4.0) lays out the RTL and the synthesized netlist of release 3.1 on a die of at most 90% of the base outline's area, which is the specification's die goal of 42,386 um2 for this outline. Every other limit is that of the base outline at each grade. The make variable ``OUTLINE`` (``base`` or ``compact``) selects the outline, and flow/outline_compact.mk holds the figures derived here. The floorplan, pin, grid, spare and tree scripts are those of the base outline and find every object by query.
+
+Die
+---
+
+The die keeps the base outline's rules: the core lies eight rows (2.16 um) inside the die and is a whole number of eight-row groups high, so that the memories' M4 pins stay on tracks when a memory is flush with the core edge, and the die is 4:3 with the long side east-west, its width on the site grid (0.054 um). The die script takes the tallest such die whose area stays within the goal, so the group count is rounded down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Base outline
+     - Compact outline
+   * - core
+     - 246.294 x 183.600 um (85 groups), 45,220 um2
+     - 231.876 x 172.800 um (80 groups), 40,068 um2
+   * - die
+     - 250.614 x 187.920 um, 47,095 um2
+     - 236.196 x 177.120 um, 41,835 um2 (88.8%)
+   * - ratio of the die
+     - 1.3336
+     - 1.3335
+   * - starting utilization (25,423 um2 at RTL freeze)
+     - 56.2%
+     - 63.4%
+   * - final utilization at sign-off (13,656 um2 of memories, cells and taps)
+     - 60.0% (layout run 15, 13,303.3 um2 of cells)
+     - 67.7% (layout run 16, 13,300.3 um2 of cells)
+
+One group more gives a die of 239.058 x 179.280 um (42,858 um2), over the goal. Both floorplan checks (the placed-database check and the utilization check) hold the die to the outline's own figures and the ratio within 0.005 of 4/3, and each fails on a die of 237.330 x 177.120 um (ratio 1.3399) and on dies one group taller and one group shorter (``make check-floorplan-faults``).
+
+Memories and channels
+---------------------
+
+The twelve memories keep the rows, the order and the orientations of the base outline. The north row stands flush with the core's top and east edges and starts at x 44.846 um instead of 59.264 um, and the FFT row starts at the west corner as before. The band between the rows is 46.8 um high instead of 57.6 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Faced by
+     - Signal pins
+     - Width
+   * - history and grid A, shared
+     - ``u_pilot.u_history`` and ``u_interp.u_grid_a``
+     - 523 and 267
+     - 16 um
+   * - east of grid B
+     - ``u_interp.u_grid_b``
+     - 267
+     - 12 um
+   * - east of bank A
+     - ``u_symbuf.u_bank_a``
+     - 523
+     - 12 um
+   * - east of bank B, at the core edge
+     - ``u_symbuf.u_bank_b`` and the 59 east pins below it
+     - 523
+     - 16 um
+   * - each FFT delay line
+     - bank A and bank B of one line
+     - 75 each
+     - 10 um
+
+A memory's pins lie on M4 along its 84 um (north) or 42 um (FFT) edge, and their nets leave the channel vertically on M3 (0.036 um pitch) and M5 (0.048 um, 4% of it under the straps), about 38 nets per micron of width after the global route's 20% reserve. Most nets of a north memory also cross the memories on M5 to M7, so a track count at the channel's mouth alone gives no width. Bank B's 523 nets with the 59 east pins would need 15.2 um if every one of them left through the mouth, and runs 4 and 6b overflowed its channel at 12 um. The widths of the base outline, which its runs tried, are therefore kept, since the memories, their pins and their nets are the same, and they were tried again by a global route of the compact floorplan before the full run (compact layout runs 16a and 16b, run record Compact outline). Neither overflowed.
+
+The east corners of bank B were the one congestion problem of the base outline. The global router works on gcells of 0.57 um, and the gcell column that straddles the bank's east edge holds the ends of its 523 pins while the macro covers most of its M2 to M4 tracks. On the base die that edge lies at x 232.454 um and the macro covers 81% of the column. The compact die is 14.418 um narrower and the row is flush east, so the edge lies at x 218.036 um and the macro covers 52% of the column, which keeps about half of its tracks for the routes that turn north and south at the corners. Without the base outline's region adjustments at the corners, the first global route of the compact floorplan ended with no overflow (run 16b), and its tightest area lies over the middle of bank B, not at its corners. No region adjustment remains in the compact outline.
+
+Pins
+----
+
+Every signal pin keeps the edge, the layer and the order along that edge of release 1.1 (flow/pins_outline.py). A pin on the west or east edge keeps its offset within the FFT row's height and within the north row's height, and its offset within the band between the rows scales with the band (46.8 against 57.6 um). A pin on the north edge keeps its distance from the core's east end, where the north row ends, and a pin on the south edge its distance from the west end, where the FFT row starts. Each pin then goes to the nearest track of its layer (0.048 um, from 0.012 um), no closer to the pin before it than the closest pair of release 1.1 on that edge, 0.096 um on every edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Base outline
+     - Compact outline
+   * - west (M4)
+     - 164
+     - y 47.244 to 182.316 um
+     - y 46.668 to 171.516 um
+   * - east (M4)
+     - 59
+     - y 67.020 to 92.364 um
+     - y 62.748 to 83.340 um
+   * - south (M5)
+     - 77
+     - x 105.324 to 145.260 um
+     - the same
+   * - north (M5)
+     - 28
+     - x 105.324 to 145.260 um
+     - x 90.924 to 130.860 um
+
+The compact outline is not a drop-in for the base outline. The pin order check (``make check-pin-order``) takes the place of the drop-in check and compares every signal pin's edge, layer and order with release 3.1's pins, which equal release 1.1's table, and it fails on a copy with two pins swapped.
+
+Power grid, clock tree, spares and scan
+---------------------------------------
+
+The power grid of the base outline is kept: the rails, the M5 straps and the M6 and M7 mesh of one 0.544 um strap of each net every 2.176 um, fed at the M7 pins at the edge. The drop at the centre of an edge-fed mesh of fixed pitch does not depend on the die's size at the same current, so only the rail and M5 terms grow with the cells' density. The first compact run measured 10.0 mV (1.43%) on VDD at 1.2 GHz (run 16a), under the base outline's 12.86 mV, so the pitch stays.
+
+The clock tree keeps its structure. The south row's branch is shorter, and after the tree the FFT memories led their earliest drivers by 71.2 to 81.0 ps at FF with five root-delay buffers ahead of the register tree (run 16a), 3.6 ps more than on the base outline. With four, two of them led by 62.3 and 63.3 ps (run 16c), under the 65 ps that the stage keeps for the repair and routing after it, so the compact outline keeps five.
+
+The spare islands follow the rule of release 2.1 on the compact core, which gives 39 open-row islands and 7 channel islands, as on the base core, with 85 spare flops (doc/spare_islands_compact.rst). Each chain's length is its clock's functional flops plus the outline's spare flops, balanced as in release 3.1, so the chains keep the lengths of the base outline (1,810 flops on chains 0 to 4, 1,809 on chains 5 to 9, 1,094 on chain 10 and 77 on chain 11), and the floorplan check holds each outline to its own list.
+
+Global placement aims at a density of 0.67 on the compact core against 0.65 on the base core. At 0.65 the compact layout routed 0.5% more wire than release 3.1, most of it on the combiner's nets, which lie in the narrower east half under bank B (runs 16a and 16b). 0.68 and 0.70 cut the wire by 1.7% and 2.4% but left a hold miss of 0.3 and 1.1 ps at FF after routing at the flow's timer (runs 16e and 16d). 0.67 brought the wire to release 3.1's with hold met (run 16f, which is layout run 16 of release 4.0: 419,556 um at sign-off against 419,686 um).
+
 Spare cells
 ===========
 

@@ -64,6 +64,12 @@ Run    Stage          WNS (ps)  TNS (ps)     Hold (ps)  Over-   DRC    Area     
 15i    global route   -0.1      -0.1         +5.1       1       --     not kept            corner window 0.6 um further south
 15j    global route   +2.5      0.0          +5.1       38      --     not kept            no M5 reserve over the east channel
 15     GDS            +11.4     0.0          +3.7       0       0      27,150 um2, 60%     release 3.1, no M3 or M5 in the corner column
+16a    GDS            +12.8     0.0          +4.5       0       0      26,954 um2, 67.7%   compact outline, base settings; 0.5% more wire
+16b    GDS            +14.1     0.0          +4.5       0       --     not kept            compact, no region adjustment at bank_b
+16c    clock tree     --        --           --         --      --     not kept            four root delays; FFT memories lead 62.3 ps
+16d    GDS            +8.7      0.0          -1.1       0       --     not kept            placement density 0.70; wire -2.4%
+16e    GDS            +7.5      0.0          -0.3       --      --     not kept            placement density 0.68; wire -1.7%
+16f    GDS            +8.7      0.0          +4.3       0       0      26,956 um2, 67.7%   density 0.67; release 4.0 (compact_outline)
 =====  =============  ========  ===========  =========  ======  =====  ==================  ==========================================
 
 Runs 14t to 14 are timed at 833 ps (the 1.2 GHz grade), all earlier runs at
@@ -154,3 +160,14 @@ no cell added, moved or resized. Overflow does not apply, since no global route
 of the whole block ran, and the DRC column gives the router's check in the box
 of the changed nets. The flow's timer gave the figures of run 13, and sign-off
 +14.3 ps of setup and +1.5 ps of hold.
+
+Runs 16a to 16f are release 4.0, the RTL of release 3.1 on the compact outline
+(compact_outline), a die of 236.196 x 177.120 um whose core is 231.876 x
+172.800 um, so their area column counts utilization on that core. Run 16a took
+the base outline's settings and routed with no overflow, and its sign-off at
+1.2 GHz passed every check but the record, with 0.5% more wire than release
+3.1. Run 16b showed that the compact floorplan routes without the region
+adjustments at bank B's east corners, and run 16c that four root-delay buffers
+leave two FFT memories under the tree stage's 65 ps. Runs 16d to 16f raised
+the placement density for the wire, and run 16f is layout run 16, the layout
+of release 4.0, signed off at both grades.
