@@ -137,6 +137,33 @@ FFT's stage 4 delay line (``u_fft.u_delay4.words[93][26]`` to
 logic, with the survivors 91, 92 and 100 of release 3.1. Power, drop and the
 memories' timing rest on typical-only memory views and are estimates.
 
+Clean checkout
+--------------
+
+A plain ``make signoff`` on a fresh clone of commit 64e4b0c, which holds the
+record, with an empty build folder and 8 threads (``FLOW_THREADS=8``), built
+both outlines from the RTL to GDS and signed each off at both grades, in 82
+minutes 35 seconds of wall time (16.3 GB of peak memory):
+
+    SIGNOFF PASS demod_1200: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS demod: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS demod_compact_1200: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS demod_compact: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The record check passed 16 of 16 items in each, so every figure equals the
+record's. Every own check passed on both layouts (the floorplan check with 76
+items on the base outline and 78 on the compact one, the drop-in check on the
+base and the pin order on the compact), the equivalence checker proved both
+final netlists equal to the RTL, and the scan chain, spare and pin tables came
+out equal to the committed ones. The clone has no locked files beside it, so
+the lock check had nothing to compare there. The final DEF and netlist have
+md5 93e332bb and b5eb6de7 on the base outline, those of release 3.1, and
+a007a424 and d59ada3d on the compact outline, equal to the record run's. The
+GDS carries the time of its stream, so its hash is no rebuild figure.
+
+The CI command (``bash .ci/run``) passed on a clean clone of the same commit in
+762 s, alone on the machine.
+
 Not run
 -------
 
