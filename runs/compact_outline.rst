@@ -164,9 +164,24 @@ GDS carries the time of its stream, so its hash is no rebuild figure.
 The CI command (``bash .ci/run``) passed on a clean clone of the same commit in
 762 s, alone on the machine.
 
+Release bars
+------------
+
+``signoff run --release`` with each compact configuration, from the working
+tree at commit 5a82e5e (64e4b0c with the README and this record changed,
+nothing that a check reads) on layout run 16, each with its own ``--out``:
+
+    SIGNOFF PASS demod_compact_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS demod_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The lock check passed 3 of 3 items and the record 16 of 16 in each. By the
+locked testbench alone the mutant check caught 30 of 30 and 16 of 20 in
+control logic, with the survivors 91, 92, 97 and 100 of release 3.1.
+
 Not run
 -------
 
-The compact layout was not run through ``signoff run --release``. The sign-off
-run samples DRC on a fifth of the die's windows and traces LVS without
-extracting devices, as on the base outline.
+The sign-off samples DRC on a fifth of the die's windows and traces LVS
+without extracting devices, as on the base outline. The base outline was not
+run through ``signoff run --release`` again, since its layout is release
+3.1's.

@@ -47,7 +47,7 @@ Each release is rebuilt from its commit: `git checkout 6905efa` (1.0), `c20d2e9`
 
 ## Status
 
-Release 4.0 on the compact outline is signed off as commit 64e4b0c: a plain `make signoff` on a clean checkout of that commit (8 threads, 83 minutes) built both outlines from the RTL and gave SIGNOFF PASS for demod_compact_1200, demod_compact, demod_1200 and demod (28 checks passed each, the record among them), with every own check passing on both layouts and both final netlists proved equal to the RTL; the base outline's final DEF is release 3.1's (md5 93e332bb), so release 3.1 stays signed off as commit aad3adc (runs/compact_outline.rst). signoff/pending is empty. Closed in release 4.0: the compact limits in the lock and both compact configurations; the outline as one setting; the compact floorplan derived in the specification with its trial runs (design review C1 to C5); the floorplan, utilization and pin order checks for each outline with their bad inputs; the views of each outline, read back; CI through global placement for both outlines; this short README with the history in doc/release_notes.rst. These items stay open:
+Release 4.0 on the compact outline is signed off as commit 64e4b0c: a plain `make signoff` on a clean checkout of that commit (8 threads, 83 minutes) built both outlines from the RTL and gave SIGNOFF PASS for demod_compact_1200, demod_compact, demod_1200 and demod (28 checks passed each, the record among them), with every own check passing on both layouts and both final netlists proved equal to the RTL, and `signoff run --release` passed at both grades on the compact layout (29 checks passed each); the base outline's final DEF is release 3.1's (md5 93e332bb), so release 3.1 stays signed off as commit aad3adc (runs/compact_outline.rst). signoff/pending is empty. Closed in release 4.0: the compact limits in the lock and both compact configurations; the outline as one setting; the compact floorplan derived in the specification with its trial runs (design review C1 to C5); the floorplan, utilization and pin order checks for each outline with their bad inputs; the views of each outline, read back; CI through global placement for both outlines; this short README with the history in doc/release_notes.rst. These items stay open:
 
 - Hold is met by 3.2 ps at its worst corner (TT, shift) on the base outline and by 3.7 ps (FF) on the compact one.
 - 39 ends on `in_data` carry two HB1xp67, which no step merges into one HB2xp67.
