@@ -448,6 +448,14 @@ COMMIT_DELAY = 20
 OUTPUT_SLACK = 24
 TIMING_MARGIN = 40
 LOOP_UPDATE_CYCLES = 276
+# From a frame's last FFT output, in core cycles: the re-alignment reaches frames whose FFT output
+# has not begun 26 cycles on, and the loop states change 28 cycles on, or up to 207 with the drift
+# update. A following frame whose FFT output begins earlier keeps its phase and takes the states
+# from before the update.
+REALIGN_CYCLES = 26
+UPDATE_CYCLES = 28
+DRIFT_UPDATE_CYCLES = 207
+FOLLOW_MARGIN = 10
 RESET_MARGIN = 50
 
 # The last history read of the grid of frame n is granted in the clk_core cycle that begins with the
@@ -568,6 +576,7 @@ class Demodulator:
         self.fill_end = -1
         self.unsettled = []
         self.last_commit = None
+        self.follow = None
         self._show_report((0, 0))
 
     def _show_report(self, pair):
@@ -728,8 +737,7 @@ class Demodulator:
 
     def _accept(self, cycle, short):
         if self.pending is not None:
-            self.pending.theta = self.loops.theta
-            self.pending.tau = self.loops.tau
+            self.pending.theta, self.pending.tau = self._following_states(cycle)
         self._check_overrun(cycle)
         fields = (self.scale, self.loop, self.weight, self.enable)
         self.open_frame = Frame(self.symbol, self.phase, fields, short, cycle, self.sequence)
@@ -746,6 +754,30 @@ class Demodulator:
         if self.pending is not None:
             self._commit(self.pending, frame, cycle)
         self.pending = frame
+
+    def _following_states(self, cycle):
+        # the pending frame's FFT output begins now, so it may come before the decision or the loop
+        # update of the frame processed at its close
+        states = (self.loops.theta, self.loops.tau)
+        if self.follow is None:
+            return states
+        close, before, drift, realigned = self.follow
+        self.follow = None
+        samples = cycle - close
+        gaps = (samples * SAMPLE_NS / 0.943, samples * SAMPLE_NS / 0.833)
+
+        def side(bound):
+            if all(gap < bound - FOLLOW_MARGIN for gap in gaps):
+                return True
+            if all(gap > bound + FOLLOW_MARGIN for gap in gaps):
+                return False
+            raise TimingAmbiguity(f"frame accepted at cycle {cycle} begins its FFT output near the update of the frame before")
+
+        if realigned is not None and side(REALIGN_CYCLES):
+            self.pending.p = (self.pending.p - realigned) % 4
+        if before != states and side(DRIFT_UPDATE_CYCLES if drift else UPDATE_CYCLES):
+            return before
+        return states
 
     # output timing
 
@@ -782,10 +814,14 @@ class Demodulator:
 
     def _commit(self, frame, in_flight, cycle):
         self.last_commit = (frame.sequence, cycle, len(self.errors), self.visible_report)
+        before = (self.loops.theta, self.loops.tau)
+        self.drift_update = False
+        self.realigned = None
         effective = self._hold_off(frame)
         if not frame.bad:
             self._process(frame, in_flight, cycle, effective)
         self.loops.advance()
+        self.follow = (cycle, before, self.drift_update, self.realigned)
         self.active = effective
         self._settle_reads()
 
@@ -823,6 +859,7 @@ class Demodulator:
         elif offset and offset == self.previous_offset:
             self.phase = (self.phase + offset) % 4
             in_flight.p = (in_flight.p + offset) % 4
+            self.realigned = offset
             self.ages.restart()
             self.status |= REALIGNED
             self.previous_offset = 0
@@ -832,6 +869,7 @@ class Demodulator:
             return
 
         if age == 4:
+            self.drift_update = True
             e_theta, e_tau = sums.errors()
             self.loops.correct(e_theta, e_tau, frame.loop)
             self._show_report(self.loops.reports())

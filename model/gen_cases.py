@@ -31,10 +31,11 @@ WRITE_AFTER_START = 12
 
 
 class Symbol:
-    def __init__(self, tx, prefix=64, start=True, length=FRAME, gain=1.0, noise=True, interference=0.0):
+    def __init__(self, tx, prefix=64, start=True, length=FRAME, gain=1.0, noise=True, interference=0.0, starts=()):
         self.tx = tx
         self.prefix = prefix
         self.start = start
+        self.starts = starts
         self.length = length
         self.gain = gain
         self.noise = noise
@@ -136,7 +137,8 @@ def build_stimulus(run):
         symbol.cycle = len(rows)
         for index in range(symbol.length):
             sample = tuple((int(real[b, index]), int(imag[b, index])) for b in range(4))
-            rows.append((sample, 1, 1 if index == 0 and symbol.start else 0))
+            start = (index == 0 and symbol.start) or index in symbol.starts
+            rows.append((sample, 1, 1 if start else 0))
 
     rows.extend([idle] * TAIL_CYCLES)
     return rows, sent
@@ -231,6 +233,8 @@ def error_vector_magnitude(result, rows, run, sent):
     starts = {symbol.cycle: symbol.tx for symbol in run.symbols}
     error = power = 0.0
     for frame in result.output_frames:
+        if frame.start_cycle not in starts:
+            continue
         reference = sent[starts[frame.start_cycle]]
         values = numpy.array([complex(i, q) for _, i, q, _ in frame.carriers]) / 8192.0
         error += float(numpy.sum(numpy.abs(values - reference) ** 2))
@@ -561,9 +565,50 @@ def branch_hold():
     return Run("branch_hold", 118, symbols, events)
 
 
+def close_frames():
+    # the start of symbol 13 comes on its sample 30 and an extra one on sample 31 of symbol 14, so
+    # the FFT output of the bad frame from sample 30 follows that of frame 12 within a few cycles
+    symbols = plain(24)
+    symbols[13].start = False
+    symbols[13].starts = (30,)
+    symbols[14].starts = (31,)
+    events = [(22, 300, READ, ADDRESS_STATUS, 0, 0)]
+    return Run("close_frames", 119, symbols, events)
+
+
+def close_loops():
+    # the start of symbol 14 is lost as well, so the frame from sample 30 of symbol 13 is good and
+    # its FFT output follows that of frame 12 within a few cycles, before frame 12's drift update
+    symbols = plain(24)
+    symbols[13].start = False
+    symbols[13].starts = (30,)
+    symbols[14].start = False
+    symbols[14].starts = (31,)
+    events = [(22, 300, READ, ADDRESS_STATUS, 0, 0)]
+    return Run("close_loops", 122, symbols, events)
+
+
+def short_prefix():
+    # prefixes of 12 to 28 samples before symbols 13, 17 and 21 bring the FFT output of frames 12,
+    # 16 and 20 (pilot phase 0) within 52 to 137 cycles of the frame before, while its grid is read
+    symbols = plain(26)
+    for index, prefix in ((13, 12), (17, 20), (21, 28)):
+        symbols[index].prefix = prefix
+    events = [(0, -120, WRITE, ADDRESS_LOOP, 0x022, 0), (24, 300, READ, ADDRESS_STATUS, 0, 0)]
+    return Run("short_prefix", 120, symbols, events)
+
+
+def short_warmup():
+    # no prefix before symbol 4, so the FFT output of frame 4 follows that of frame 3 at once
+    symbols = plain(16)
+    symbols[4].prefix = 0
+    events = [(0, -120, WRITE, ADDRESS_LOOP, 0x022, 0), (14, 300, READ, ADDRESS_STATUS, 0, 0)]
+    return Run("short_warmup", 121, symbols, events)
+
+
 RUNS = [workload, backpressure, reset_core, reset_sample, reset_reg, framing, registers, full_scale, ramps,
         overrun, phase_start, reset_bypass, branch_interference, branch_off, branch_return, branch_switch, branch_reset,
-        branch_hold]
+        branch_hold, close_frames, close_loops, short_prefix, short_warmup]
 
 
 def main():

@@ -217,6 +217,7 @@ module demod (
   logic [23:0]                 omega_theta;
   logic [23:0]                 omega_tau;
   logic                        loop_request;
+  logic                        loop_capture;
   logic                        loop_update;
   logic [9:0]                  loop_field;
   logic [3:0]                  loop_mask;
@@ -272,6 +273,7 @@ module demod (
     .realign_valid(realign_valid),
     .realign_offset(realign_offset),
     .loop_request(loop_request),
+    .loop_capture(loop_capture),
     .loop_update(loop_update),
     .loop_field(loop_field),
     .loop_mask(loop_mask),
@@ -312,6 +314,7 @@ module demod (
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .loop_request(loop_request),
+    .loop_capture(loop_capture),
     .loop_update(loop_update),
     .loop_field(loop_field),
     .loop_mask(loop_mask),

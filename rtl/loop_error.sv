@@ -18,7 +18,7 @@ module loop_error #(
   input  logic [W-1:0]                new_q,
   input  logic [W-1:0]                old_i,
   input  logic [W-1:0]                old_q,
-  output logic                        busy,
+  output logic                        adding,
   output logic [PHASE_SUM_BITS-1:0]   phase_imag,
   output logic [PHASE_SUM_BITS-1:0]   phase_real,
   output logic [TIMING_IMAG_BITS-1:0] timing_imag,
@@ -301,7 +301,6 @@ module loop_error #(
     end
   end
 
-  assign busy = observation_valid || product_valid || branch_valid || carrier_done || (|piece_step)
-             || (|product_step) || phase_add || timing_imag_add || timing_real_add || (|settle);
+  assign adding = phase_add || timing_imag_add || timing_real_add || (|settle);
 
 endmodule

@@ -5,6 +5,7 @@ module phase_detector #(
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         clear,
+  input  logic         half,
   input  logic         sample_valid,
   input  logic [1:0]   sample_class,
   input  logic [W-1:0] sample_i,
@@ -89,6 +90,10 @@ module phase_detector #(
   end
 
   // sums per candidate phase
+  // Carriers of classes 0 and 2 leave the FFT in the first half of a frame and those of classes 1
+  // and 3 in the second, because the output is in bit-reversed order. The even sums are compared
+  // at the half and cleared at the next frame's first output, the odd ones cleared at the half,
+  // so the next frame can start at once after the last output of this one.
   logic [SUM_BITS-1:0] sums [4];
 
   for (genvar q = 0; q < 4; q++) begin : g_sum
@@ -98,7 +103,7 @@ module phase_detector #(
     ) u_sum (
       .clk     (clk),
       .scan_en (scan_en),
-      .clear   (clear),
+      .clear   (q % 2 == 0 ? clear : half),
       .add     (power_valid && power_class == 2'(q)),
       .operand (SUM_BITS'(power)),
       .sum     (sums[q])
@@ -110,61 +115,91 @@ module phase_detector #(
     logic high_greater;
     logic high_equal;
     logic low_greater;
+    logic low_equal;
   } order_t;
 
   function automatic order_t compare(input logic [SUM_BITS-1:0] left, input logic [SUM_BITS-1:0] right);
     compare.high_greater = left[SUM_BITS-1:LOW_BITS] > right[SUM_BITS-1:LOW_BITS];
     compare.high_equal = left[SUM_BITS-1:LOW_BITS] == right[SUM_BITS-1:LOW_BITS];
     compare.low_greater = left[LOW_BITS-1:0] > right[LOW_BITS-1:0];
+    compare.low_equal = left[LOW_BITS-1:0] == right[LOW_BITS-1:0];
   endfunction
 
   function automatic logic greater(input order_t order);
     greater = order.high_greater || (order.high_equal && order.low_greater);
   endfunction
 
+  function automatic logic equal(input order_t order);
+    equal = order.high_equal && order.low_equal;
+  endfunction
+
+  // even pair after the last even sample of the frame has settled, odd pair on the decision
+  localparam int HALF_DELAY = 6;
+
+  logic [HALF_DELAY:0] even_step;
   logic [4:0]          step;
-  order_t              order_low_pair;
-  order_t              order_high_pair;
+  order_t              order_even;
+  order_t              order_odd;
   order_t              order_final;
-  logic [SUM_BITS-1:0] best_low_pair;
-  logic [SUM_BITS-1:0] best_high_pair;
-  logic                index_low_pair;
-  logic                index_high_pair;
+  logic [SUM_BITS-1:0] best_even;
+  logic [SUM_BITS-1:0] best_odd;
+  logic                index_even;
+  logic                index_odd;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      even_step <= '0;
       step <= 5'd0;
     end else begin
+      even_step <= {even_step[HALF_DELAY-1:0], half};
       step <= {step[3:0], decide};
     end
   end
 
-  logic pair_clk;
+  logic even_clk;
+  logic odd_clk;
 
-  clock_gate u_pair_gate (
+  clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      (even_step[HALF_DELAY]),
+    .test_enable (scan_en),
+    .gated_clk   (even_clk)
+  );
+
+  clock_gate u_odd_gate (
     .clk         (clk),
     .enable      (step[1]),
     .test_enable (scan_en),
-    .gated_clk   (pair_clk)
+    .gated_clk   (odd_clk)
   );
 
-  always_ff @(posedge pair_clk) begin
-    index_low_pair <= greater(order_low_pair);
-    index_high_pair <= greater(order_high_pair);
-    best_low_pair <= greater(order_low_pair) ? sums[1] : sums[0];
-    best_high_pair <= greater(order_high_pair) ? sums[3] : sums[2];
+  always_ff @(posedge even_clk) begin
+    index_even <= greater(order_even);
+    best_even <= greater(order_even) ? sums[2] : sums[0];
   end
 
+  always_ff @(posedge odd_clk) begin
+    index_odd <= greater(order_odd);
+    best_odd <= greater(order_odd) ? sums[3] : sums[1];
+  end
+
+  // on a tie the even phase wins unless it is 2 and the odd one is 1
+  logic odd_wins;
+
+  assign odd_wins = greater(order_final) || (equal(order_final) && index_even && !index_odd);
+
   always_ff @(posedge clk) begin
+    if (even_step[HALF_DELAY-1]) begin
+      order_even <= compare(sums[2], sums[0]);
+    end
     if (step[0]) begin
-      order_low_pair <= compare(sums[1], sums[0]);
-      order_high_pair <= compare(sums[3], sums[2]);
+      order_odd <= compare(sums[3], sums[1]);
     end
     if (step[2]) begin
-      order_final <= compare(best_high_pair, best_low_pair);
+      order_final <= compare(best_odd, best_even);
     end
     if (step[3]) begin
-      measured_phase <= greater(order_final) ? {1'b1, index_high_pair} : {1'b0, index_low_pair};
+      measured_phase <= odd_wins ? {index_odd, 1'b1} : {index_even, 1'b0};
     end
   end
 

@@ -35,6 +35,7 @@ module pilot_unit #(
   output logic [1:0]                  realign_offset,
 
   output logic                        loop_request,
+  output logic                        loop_capture,
   output logic                        loop_update,
   output logic [9:0]                  loop_field,
   output logic [3:0]                  loop_mask,
@@ -144,16 +145,11 @@ module pilot_unit #(
     end
   end
 
-  // frame fields
+  // frame fields for the stream, loaded at the first FFT output of a frame
   logic [1:0]  phase;
   logic        good;
-  logic [7:0]  symbol;
-  logic [3:0]  scale_count;
-  logic [9:0]  loop_latched;
-  logic [5:0]  weight;
   logic [3:0]  enable;
   logic [3:0]  mask;
-  logic        bank;
   logic [23:0] theta_frame;
   logic [23:0] tau_frame;
   logic [23:0] theta_rounded;
@@ -169,16 +165,39 @@ module pilot_unit #(
   always_ff @(posedge frame_clk) begin
     phase <= frame_phase;
     good <= !frame_bad;
-    symbol <= frame_symbol;
-    scale_count <= ones(frame_scale);
-    loop_latched <= frame_loop;
-    weight <= frame_weight;
     enable <= frame_enable;
     mask <= frame_enable & settled;
-    bank <= frame_bank;
     theta_frame <= theta;
     tau_frame <= tau;
     theta_rounded <= theta + 24'd8192;
+  end
+
+  // The next frame's FFT output can begin right after the last one of this frame, before the
+  // decision, so the decision takes its fields from a copy made at the last FFT output.
+  logic [1:0] record_phase;
+  logic       record_good;
+  logic [7:0] record_symbol;
+  logic [3:0] record_scale_count;
+  logic [9:0] record_loop;
+  logic [3:0] record_enable;
+  logic [3:0] record_mask;
+  logic       record_clk;
+
+  clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (frame_end),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record_phase <= phase;
+    record_good <= good;
+    record_symbol <= frame_symbol;
+    record_scale_count <= ones(frame_scale);
+    record_loop <= frame_loop;
+    record_enable <= enable;
+    record_mask <= mask;
   end
 
   // stage 1: carrier of the sample
@@ -211,6 +230,11 @@ module pilot_unit #(
   assign s1_class = 2'd0 - s1_carrier[1:0];
   assign s1_pilot = s1_valid && good && s1_grid && s1_class == phase;
 
+  // the mask bit of each sample's branch travels with it, since the fields change at the next frame
+  logic s1_keep;
+
+  assign s1_keep = mask[s1_branch];
+
   // stage 2: row, sign, boost removal, phase products
   logic                s2_pilot;
   logic [1:0]          s2_branch;
@@ -221,7 +245,8 @@ module pilot_unit #(
   logic signed [W:0]   s2_diff_q;
   logic signed [17:0]  s2_turn_low;
   logic signed [17:0]  s2_turn_middle;
-  logic signed [17:0]  s2_turn_high;
+  logic [23:0]         s2_turn_high;
+  logic                s2_keep;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -240,7 +265,8 @@ module pilot_unit #(
     s2_diff_q <= $signed({s1_q[W-1], s1_q}) - ($signed({s1_q[W-1], s1_q}) >>> 2);
     s2_turn_low <= $signed(s1_carrier) * $signed({1'b0, tau_frame[7:0]});
     s2_turn_middle <= $signed(s1_carrier) * $signed({1'b0, tau_frame[15:8]});
-    s2_turn_high <= $signed(s1_carrier) * $signed({1'b0, tau_frame[23:16]});
+    s2_turn_high <= {8'(s1_carrier[7:0] * tau_frame[23:16]) + theta_rounded[23:16], theta_rounded[15:0]};
+    s2_keep <= s1_keep;
   end
 
   // stage 3: observation, phase partial sums
@@ -251,6 +277,7 @@ module pilot_unit #(
   logic [W-1:0]      s3_q;
   logic [23:0]       s3_turn_low;
   logic [23:0]       s3_turn_high;
+  logic              s3_keep;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -266,7 +293,8 @@ module pilot_unit #(
     s3_i <= saturate(s2_sign ? -(W+2)'(s2_diff_i) : (W+2)'(s2_diff_i));
     s3_q <= saturate(s2_sign ? -(W+2)'(s2_diff_q) : (W+2)'(s2_diff_q));
     s3_turn_low <= 24'(s2_turn_low) + (24'(s2_turn_middle) << 8);
-    s3_turn_high <= (24'(s2_turn_high) << 16) + theta_rounded;
+    s3_turn_high <= s2_turn_high;
+    s3_keep <= s2_keep;
   end
 
   // stage 4: table index of theta + kk tau
@@ -276,6 +304,7 @@ module pilot_unit #(
   logic [W-1:0]      s4_i;
   logic [W-1:0]      s4_q;
   logic [9:0]        s4_index;
+  logic              s4_keep;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -291,6 +320,7 @@ module pilot_unit #(
     s4_i <= s3_i;
     s4_q <= s3_q;
     s4_index <= 10'((s3_turn_low + s3_turn_high) >> 14);
+    s4_keep <= s3_keep;
   end
 
   // de-rotation, four cycles
@@ -312,6 +342,7 @@ module pilot_unit #(
   logic [3:0]       tag_pilot;
   logic [1:0]       tag_branch [4];
   logic [8:0]       tag_offset [4];
+  logic [2:0]       tag_keep;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -324,6 +355,7 @@ module pilot_unit #(
   always_ff @(posedge clk) begin
     tag_branch[0] <= s4_branch;
     tag_offset[0] <= s4_offset;
+    tag_keep <= {tag_keep[1:0], s4_keep};
     for (int stage = 1; stage < 4; stage++) begin
       tag_branch[stage] <= tag_branch[stage - 1];
       tag_offset[stage] <= tag_offset[stage - 1];
@@ -363,6 +395,9 @@ module pilot_unit #(
   end
 
   // history port
+  logic         read_first;
+  logic         read_wanted;
+  logic         write_outstanding;
   logic         read_request;
   logic         write_request;
   logic [7:0]   pilot_row;
@@ -372,8 +407,13 @@ module pilot_unit #(
   logic [255:0] history_write_data;
   logic [1:0]   read_pending;
 
-  assign read_request = s2_pilot && s2_branch == 2'd0;
+  // A pilot's read waits while the last pilot of the frame before still has its write to do, which
+  // happens only when the next frame's FFT output follows within a few cycles. The sample stays in
+  // stage 2 for its four branches, so the row is still at hand, and its read data still comes in
+  // time for the loop sums of branch 0.
+  assign read_first = s2_pilot && s2_branch == 2'd0;
   assign write_request = s8_pilot && s8_branch == 2'd3;
+  assign read_request = (read_first || read_wanted) && !write_request && !write_outstanding;
   assign history_read_grant = !(sweep_active || write_request || read_request);
 
   always_ff @(posedge clk) begin
@@ -381,22 +421,112 @@ module pilot_unit #(
       history_enable <= 1'b0;
       history_write <= 1'b0;
       read_pending <= 2'd0;
+      read_wanted <= 1'b0;
+      write_outstanding <= 1'b0;
     end else begin
       history_enable <= sweep_active || write_request || read_request || history_read_en;
       history_write <= sweep_active || write_request;
-      read_pending <= {read_pending[0], read_request && !sweep_active && !write_request};
+      read_pending <= {read_pending[0], read_request && !sweep_active};
+      read_wanted <= (read_first || read_wanted) && !read_request;
+      if (read_request) begin
+        write_outstanding <= 1'b1;
+      end else if (write_request) begin
+        write_outstanding <= 1'b0;
+      end
     end
   end
+
+  // Rows 0, 8, 16 to 168 each have a second place in the rows above the grid positions. Their
+  // pilots are those of phase 0 that leave the FFT among its first 64 outputs. While the grid of
+  // the last good frame is still read, a following frame writes these rows to their other place,
+  // since it would otherwise overwrite rows that the grid has not read yet. Every other pilot comes
+  // at least 256 cycles after its frame's first output, when the grid is done.
+  localparam int SPARE_BASE = 171;
+  localparam int MOVABLE_ROWS = 22;
+
+  function automatic logic movable(input logic [7:0] row);
+    movable = row[2:0] == 3'd0;
+  endfunction
+
+  function automatic logic [7:0] place(input logic [7:0] row, input logic spare);
+    place = spare ? 8'(SPARE_BASE) + 8'(row[7:3]) : row;
+  endfunction
+
+  // bit-reversed position among the first 64 FFT outputs of the pilot of movable row 8 t
+  function automatic logic [5:0] position(input logic [4:0] index);
+    logic [5:0] carrier;
+    carrier = 6'(index) + {index, 1'b0};
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      position[bit_index] = carrier[5 - bit_index];
+    end
+  endfunction
+
+  logic                    grid_pending;
+  logic                    moved_any;
+  logic [5:0]              moved_last;
+  logic [MOVABLE_ROWS-1:0] spare;
+  logic                    move;
+  logic                    grid_last_read;
+
+  assign move = write_request && movable(pilot_row) && grid_pending;
+  assign grid_last_read = history_read_en && history_read_grant && history_read_address == 8'd170;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grid_pending <= 1'b0;
+      moved_any <= 1'b0;
+    end else begin
+      if (frame_end && good) begin
+        grid_pending <= 1'b1;
+        moved_any <= 1'b0;
+      end else if (grid_last_read) begin
+        grid_pending <= 1'b0;
+      end
+      if (move) begin
+        moved_any <= 1'b1;
+      end
+    end
+  end
+
+  logic spare_clk;
+
+  clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (move || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    if (!rst_n) begin
+      spare <= '0;
+    end else begin
+      spare[pilot_row[7:3]] <= !spare[pilot_row[7:3]];
+      moved_last <= position(pilot_row[7:3]);
+    end
+  end
+
+  // Pilots reach the rows in bit-reversed carrier order, so a row was moved while this grid is
+  // pending when its own pilot comes no later than the last one moved.
+  logic read_moved;
+  logic pilot_spare;
+  logic write_spare;
+  logic grid_spare;
+
+  assign read_moved = grid_pending && moved_any && position(history_read_address[7:3]) <= moved_last;
+  assign pilot_spare = movable(s2_row) && spare[s2_row[7:3]];
+  assign write_spare = movable(pilot_row) && (spare[pilot_row[7:3]] ^ grid_pending);
+  assign grid_spare = movable(history_read_address) && (spare[history_read_address[7:3]] ^ read_moved);
 
   always_ff @(posedge clk) begin
     if (sweep_active) begin
       history_address <= sweep_row;
     end else if (write_request) begin
-      history_address <= pilot_row;
+      history_address <= place(pilot_row, write_spare);
     end else if (read_request) begin
-      history_address <= s2_row;
+      history_address <= place(s2_row, pilot_spare);
     end else begin
-      history_address <= history_read_address;
+      history_address <= place(history_read_address, grid_spare);
     end
   end
 
@@ -471,12 +601,13 @@ module pilot_unit #(
   // loop error sums, the old observation picked a cycle ahead
   logic [W-1:0] old_i;
   logic [W-1:0] old_q;
-  logic         error_busy;
+  logic         error_adding;
+  logic         sums_capture;
 
   // R of a branch outside the mask reads as zero, which takes it out of all four sums
   always_ff @(posedge clk) begin
-    old_i <= history_write_data[128 + 32 * tag_branch[2] +: W] & {W{mask[tag_branch[2]]}};
-    old_q <= history_write_data[144 + 32 * tag_branch[2] +: W] & {W{mask[tag_branch[2]]}};
+    old_i <= history_write_data[128 + 32 * tag_branch[2] +: W] & {W{tag_keep[2]}};
+    old_q <= history_write_data[144 + 32 * tag_branch[2] +: W] & {W{tag_keep[2]}};
   end
 
   loop_error #(
@@ -485,7 +616,7 @@ module pilot_unit #(
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
-    .clear              (frame_start),
+    .clear              (sums_capture || !rst_n),
     .observation_valid  (s8_pilot),
     .observation_branch (s8_branch),
     .observation_offset (s8_offset),
@@ -493,7 +624,7 @@ module pilot_unit #(
     .new_q              (rotated_q),
     .old_i              (old_i),
     .old_q              (old_q),
-    .busy               (error_busy),
+    .adding             (error_adding),
     .phase_imag         (loop_phase_imag),
     .phase_real         (loop_phase_real),
     .timing_imag        (loop_timing_imag),
@@ -501,6 +632,7 @@ module pilot_unit #(
   );
 
   // pilot power per candidate phase
+  logic       half;
   logic       decide;
   logic       decided;
   logic [1:0] measured_phase;
@@ -512,6 +644,7 @@ module pilot_unit #(
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .clear          (frame_start),
+    .half           (half),
     .sample_valid   (s1_valid && s1_grid && enable[s1_branch]),
     .sample_class   (s1_class),
     .sample_i       (s1_i),
@@ -533,6 +666,11 @@ module pilot_unit #(
     end
   end
 
+  // The loop sums of a frame are final some cycles after its last FFT output and the first pilot
+  // of the next frame adds to them no earlier than 17 cycles after that frame's first output, so
+  // they are handed to the loops and cleared in between.
+  assign half = fft_valid && frame_active && fft_index == 11'd1024;
+  assign sums_capture = drain == 5'd4;
   assign decide = drain == 5'd1;
 
   // ages, warm-up counts and phase offset
@@ -551,18 +689,18 @@ module pilot_unit #(
   logic       realign;
 
   always_comb begin
-    offset = (measured_phase - phase) & {2{enable != 4'd0}};
+    offset = (measured_phase - record_phase) & {2{record_enable != 4'd0}};
     warm_next = 1'b1;
     for (int q = 0; q < 4; q++) begin
       counts_next[q] = counts[q];
-      if (2'(q) == phase && counts[q] != 2'd2) begin
+      if (2'(q) == record_phase && counts[q] != 2'd2) begin
         counts_next[q] = counts[q] + 2'd1;
       end
       warm_next = warm_next && counts_next[q] == 2'd2;
     end
-    frame_output = good && offset == 2'd0 && warm_next;
-    drift_update = frame_output && symbol - new_symbols[phase] == 8'd4;
-    realign = good && offset != 2'd0 && offset == previous_offset;
+    frame_output = record_good && offset == 2'd0 && warm_next;
+    drift_update = frame_output && record_symbol - new_symbols[record_phase] == 8'd4;
+    realign = record_good && offset != 2'd0 && offset == previous_offset;
   end
 
   // ages of each phase, with the reset in every gate
@@ -571,7 +709,7 @@ module pilot_unit #(
 
     clock_gate u_age_gate (
       .clk         (clk),
-      .enable      ((decided && good && phase == 2'(q)) || !rst_n),
+      .enable      ((decided && record_good && record_phase == 2'(q)) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (age_clk)
     );
@@ -588,9 +726,9 @@ module pilot_unit #(
         new_count <= 4'd0;
         old_count <= 4'd0;
       end else begin
-        new_symbol <= symbol;
+        new_symbol <= record_symbol;
         old_symbol <= new_symbol;
-        new_count <= scale_count;
+        new_count <= record_scale_count;
         old_count <= new_count;
       end
     end
@@ -605,7 +743,7 @@ module pilot_unit #(
 
   clock_gate u_counts_gate (
     .clk         (clk),
-    .enable      ((decided && good) || !rst_n),
+    .enable      ((decided && record_good) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (counts_clk)
   );
@@ -625,7 +763,7 @@ module pilot_unit #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       previous_offset <= 2'd0;
-    end else if (decided && good && enable != 4'd0) begin
+    end else if (decided && record_good && record_enable != 4'd0) begin
       previous_offset <= realign ? 2'd0 : offset;
     end
   end
@@ -643,7 +781,7 @@ module pilot_unit #(
     end else begin
       loop_request <= decided;
       loop_update <= decided && drift_update;
-      frame_ready <= decided && good;
+      frame_ready <= decided && record_good;
       ready_output <= decided && frame_output;
       realign_valid <= decided && realign;
       realign_offset <= (decided && realign) ? offset : 2'd0;
@@ -651,18 +789,19 @@ module pilot_unit #(
     end
   end
 
-  assign loop_field = loop_latched;
-  assign loop_mask = mask;
+  assign loop_capture = sums_capture;
+  assign loop_field = record_loop;
+  assign loop_mask = record_mask;
   assign realigned = realign_valid;
   assign warm = counts[0] == 2'd2 && counts[1] == 2'd2 && counts[2] == 2'd2 && counts[3] == 2'd2;
 
-  // frame record
-  assign ready_bank = bank;
-  assign ready_symbol = symbol;
-  assign ready_scale_count = scale_count;
+  // frame record: the fields below are valid with frame_end, the ages with frame_ready
+  assign ready_bank = frame_bank;
+  assign ready_symbol = frame_symbol;
+  assign ready_scale_count = ones(frame_scale);
   assign ready_theta = theta_frame;
   assign ready_tau = tau_frame;
-  assign ready_weight = weight;
+  assign ready_weight = frame_weight;
   assign ready_mask = mask;
   assign ready_new_symbols = {new_symbols[3], new_symbols[2], new_symbols[1], new_symbols[0]};
   assign ready_old_symbols = {old_symbols[3], old_symbols[2], old_symbols[1], old_symbols[0]};
@@ -674,8 +813,13 @@ module pilot_unit #(
     if (rst_n) begin
       sweep_before_pilots: assert (!(sweep_active && (read_request || write_request)));
       one_access_per_cycle: assert (!(read_request && write_request));
-      sums_settled: assert (!(decide && error_busy));
-      no_realign_disabled: assert (!(decided && enable == 4'd0 && realign));
+      read_in_time: assert (!(read_wanted && s2_branch == 2'd3));
+      sums_final: assert (!(sums_capture && error_adding));
+      no_realign_disabled: assert (!(decided && record_enable == 4'd0 && realign));
+      moves_in_order: assert (!(move && moved_any && position(pilot_row[7:3]) <= moved_last));
+      // only the last phase 1 pilots of the frame that ends write in the first cycles of its grid
+      grid_before_late_pilots: assert (!(write_request && grid_pending && !movable(pilot_row)
+                                         && !(pilot_row[1:0] == 2'd1 && drain > 5'd12)));
       for (int b = 0; b < 4; b++) begin
         hold_off_range: assert (hold_off[b] <= 4'd8);
       end

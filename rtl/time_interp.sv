@@ -71,16 +71,25 @@ module time_interp #(
   logic [3:0]  new_counts [4];
   logic [3:0]  old_counts [4];
   logic        record_clk;
+  logic        ages_clk;
 
+  // The next frame can start right after this one's last FFT output, before the decision, so the
+  // frame's fields are taken with frame_end and its ages and output flag on frame_ready.
   clock_gate u_record_gate (
     .clk         (clk),
-    .enable      (frame_ready),
+    .enable      (frame_end),
     .test_enable (scan_en),
     .gated_clk   (record_clk)
   );
 
+  clock_gate u_ages_gate (
+    .clk         (clk),
+    .enable      (frame_ready),
+    .test_enable (scan_en),
+    .gated_clk   (ages_clk)
+  );
+
   always_ff @(posedge record_clk) begin
-    grid_output <= ready_output;
     grid_bank <= ready_bank;
     grid_theta <= ready_theta;
     grid_tau <= ready_tau;
@@ -88,6 +97,10 @@ module time_interp #(
     grid_mask <= ready_mask;
     symbol <= ready_symbol;
     scale_count <= ready_scale_count;
+  end
+
+  always_ff @(posedge ages_clk) begin
+    grid_output <= ready_output;
     for (int q = 0; q < 4; q++) begin
       new_symbols[q] <= ready_new_symbols[8 * q +: 8];
       old_symbols[q] <= ready_old_symbols[8 * q +: 8];

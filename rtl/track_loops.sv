@@ -12,6 +12,7 @@ module track_loops #(
   input  logic                        scan_en,
 
   input  logic                        loop_request,
+  input  logic                        loop_capture,
   input  logic                        loop_update,
   input  logic [9:0]                  loop_field,
   input  logic [3:0]                  loop_mask,
@@ -142,8 +143,9 @@ module track_loops #(
 
   assign busy = state != IDLE;
 
-  // frame fields and sums
+  // frame fields on the request, sums some cycles before it
   logic frame_clk;
+  logic sums_clk;
 
   clock_gate u_frame_gate (
     .clk         (clk),
@@ -152,16 +154,32 @@ module track_loops #(
     .gated_clk   (frame_clk)
   );
 
+  clock_gate u_sums_gate (
+    .clk         (clk),
+    .enable      (loop_capture),
+    .test_enable (scan_en),
+    .gated_clk   (sums_clk)
+  );
+
   always_ff @(posedge frame_clk) begin
     gain_theta <= loop_field[2:0];
     gain_tau <= loop_field[6:4];
     enable_theta <= loop_field[8];
     enable_tau <= loop_field[9];
     mask <= loop_mask;
+  end
+
+  always_ff @(posedge sums_clk) begin
     phase_imag <= OPERAND_BITS'($signed(loop_phase_imag));
     phase_real <= OPERAND_BITS'($signed(loop_phase_real));
     timing_imag <= OPERAND_BITS'($signed(loop_timing_imag));
     timing_real <= OPERAND_BITS'($signed(loop_timing_real));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      capture_idle: assert (!(loop_capture && state != IDLE));
+    end
   end
 
   // error = floor(quotient 20861 / 2^14), quotient split into bytes

@@ -36,6 +36,7 @@ module pilot_tb;
   logic                         realign_valid;
   logic [1:0]                   realign_offset;
   logic                         loop_request;
+  logic                         loop_capture;
   logic                         loop_update;
   logic [9:0]                   loop_field;
   logic [3:0]                   loop_mask;
@@ -74,6 +75,7 @@ module pilot_tb;
     .realign_valid        (realign_valid),
     .realign_offset       (realign_offset),
     .loop_request         (loop_request),
+    .loop_capture         (loop_capture),
     .loop_update          (loop_update),
     .loop_field           (loop_field),
     .loop_mask            (loop_mask),
@@ -136,13 +138,18 @@ module pilot_tb;
     end
   end
 
-  // phase decision, hold-off counts, effective mask and loop sums of each frame
+  // phase decision, hold-off counts, effective mask and loop sums of each frame, the sums as the
+  // loops take them, some cycles ahead of the request
+  logic signed [PHASE_SUM_BITS+15:0] taken [4];
+
   always @(posedge clk) begin
+    if (loop_capture) begin
+      taken = '{$signed(phase_imag), $signed(phase_real), $signed(timing_imag), $signed(timing_real)};
+    end
     if (counting && loop_request) begin
       $fwrite(result, "decision %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", dut.measured_phase,
               realign_valid, realign_offset, output_frame, loop_mask, dut.hold_off[0], dut.hold_off[1],
-              dut.hold_off[2], dut.hold_off[3], $signed(phase_imag), $signed(phase_real), $signed(timing_imag),
-              $signed(timing_real));
+              dut.hold_off[2], dut.hold_off[3], taken[0], taken[1], taken[2], taken[3]);
     end
   end
 
