@@ -289,10 +289,11 @@ coverage-toggles-faults:
 # sign-off, the floorplan, scan and drop-in checks on the placed design, the spare check after
 # legalization, the gate enables, the unit testbenches, toggle coverage, the register port
 # testbench with its bad input and on release 2.1's port, the timing study's grouping on bad
-# inputs, the locked reset_core case, and the power-up runs, each check with its bad input.
+# inputs, the locked reset_core case, the power-up runs and the cases of closely following frames,
+# each check with its bad input.
 CI_CHECKS := ci-flow equivalence early check-floorplan check-floorplan-lengths-fault check-floorplan-faults ci-dropin \
   ci-spares ci-compact check-gate-enables unit coverage-toggles regport regport-faults ci-fix timing-study-faults reset-core \
-  reset-core-faults power-up power-up-faults
+  reset-core-faults power-up power-up-faults frames frames-faults
 
 ci: ci-signoff-1200 ci-signoff-1060 ci-checks
 
@@ -418,6 +419,7 @@ check-floorplan-lengths-fault:
 include tests/regport/regport.mk
 include tests/reset_core/reset_core.mk
 include tests/power_up/power_up.mk
+include tests/frames/frames.mk
 
 # After a change that moves the main figures, run with SIGNOFF_ARGS=--record and keep runs/signoff.csv.
 VARIANT ?= $(OUTLINE)
