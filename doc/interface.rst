@@ -135,7 +135,7 @@ One sample of the four branches is presented in each ``clk_sample`` cycle with `
 Error reports
 =============
 
-``err_phase`` and ``err_timing`` are driven by ``clk_sample`` registers. They change together, at most once per frame, a few sample cycles after the loop update in the core domain, through a request and acknowledge handshake whose data is held stable while it crosses. Their formats are in the block specification (Tracking loops). Both are 0 after a core reset or a sample reset until the next update.
+``err_phase`` and ``err_timing`` are driven by ``clk_sample`` registers. They change together, at most once per frame, within four ``clk_sample`` cycles after the loop update in the core domain, through a request and acknowledge handshake whose data is held stable while it crosses. Their formats are in the block specification (Tracking loops). Both are 0 after a core reset or a sample reset until the next update.
 
 Output port
 ===========
@@ -145,7 +145,7 @@ A carrier is transferred in a ``clk_core`` cycle in which ``out_valid`` and ``ou
 Register port
 =============
 
-An access is a four-phase handshake on ``clk_reg``. The requester drives ``reg_addr``, ``reg_we`` and ``reg_wdata`` and raises ``reg_req``, and holds them until ``reg_ack`` rises. The block performs the access in the core domain and raises ``reg_ack``, with ``reg_rdata`` valid while ``reg_ack`` is high (for a write it reads 0). The requester then lowers ``reg_req`` and the block lowers ``reg_ack``. A new request may start once ``reg_ack`` is low. An access takes about ten ``clk_reg`` cycles.
+An access is a four-phase handshake on ``clk_reg``. The requester drives ``reg_addr``, ``reg_we`` and ``reg_wdata`` and raises ``reg_req``, and holds them until ``reg_ack`` rises. The block performs the access in the core domain and raises ``reg_ack``, with ``reg_rdata`` valid while ``reg_ack`` is high (for a write it reads 0). The requester then lowers ``reg_req`` and the block lowers ``reg_ack``. A new request may start once ``reg_ack`` is low. Outside a core reset, ``reg_ack`` rises within six ``clk_reg`` cycles after ``reg_req`` rises and falls within two after ``reg_req`` falls.
 
 ``reg_rdata`` takes the data of an access at the ``clk_reg`` edge at which ``reg_ack`` rises, holds it while ``reg_ack`` is high, and returns to 0 at the edge at which ``reg_ack`` falls. In every ``clk_reg`` cycle in which ``reg_ack`` is low, ``reg_rdata`` reads 0, also while an access is pending, so that a chip can OR the read data of several blocks onto one bus. The rule holds from the first rising edge of ``clk_reg`` while ``rst_reg_n`` is low on, and through each reset alone:
 
@@ -197,7 +197,7 @@ Addresses are word addresses. Reserved bits read 0 and addresses not listed read
      - ``COUNT``
      - RO
      - 0
-     - bits 7:0 live symbol number ``N``, bits 9:8 live pilot phase ``P``, bits 31:16 output frames (wraps)
+     - bits 7:0 live symbol number ``N``, bits 9:8 live pilot phase ``P``, bits 31:16 output frames, each counted when it is decided to be output, before its carrier 0 leaves, also if an overrun later cuts or drops it (wraps)
    * - 0x06
      - ``THETA``
      - RO
@@ -248,9 +248,9 @@ No port accepts a transfer while the logic behind it is in reset.
    * - ``rst_core_n``
      - The whole data path, the loops, the registers and the history restart. The FIFO and the register and error-report crossings are held in reset. ``out_valid`` is 0. A register access that is pending or arrives during the reset is not acknowledged until the reset ends, and then completes on the reset values. Carriers transferred before the reset stand, and no further carrier of an interrupted frame is offered, whether the frame was being combined or its channel estimate was still being built. An error report that has not reached ``err_phase`` and ``err_timing`` is dropped. Output resumes after the warm-up with carrier 0 of the next output frame. ``BRANCH`` reads 0xF0F: every branch is enabled and none is held off.
    * - ``rst_sample_n``
-     - Input capture, the FIFO and the error-report crossing are held in reset. ``err_phase`` and ``err_timing`` read 0, and a loop update that falls during the reset is not shown, so they stay 0 until the next update. Samples are not captured. An open frame is completed with zeros and marked bad. After the reset the next start is accepted as usual.
+     - Input capture, the FIFO and the error-report crossing are held in reset. ``err_phase`` and ``err_timing`` read 0, and a loop update that falls during the reset is not shown, so they stay 0 until the next update. Samples are not captured. An open frame is completed with zeros and marked bad. After the reset, the next start that arrives once the zero fill has closed the open frame is accepted as usual, and a start during the fill is an early start of that frame.
    * - ``rst_reg_n``
-     - The register port and its crossing are held in reset and ``reg_ack`` is 0. A pending access is dropped and has no effect, unless the core has already performed it. The core domain is not affected.
+     - The register port and its crossing are held in reset and ``reg_ack`` is 0. A pending access is dropped and has no effect, unless the core has already performed it. A request that is still high when the reset ends is taken as a new access. The core domain is not affected.
 
 An access may start in the first ``clk_reg`` cycle after ``rst_reg_n`` rises, and in the first cycle after ``rst_core_n`` rises it is acknowledged normally.
 
@@ -277,6 +277,6 @@ With the reset pins held low from power-up, each synchronizer clears at once, so
    * - ``scan_out``
      - no meaning in functional operation
 
-After a later reset the data fields of the output port keep the last carrier offered, with ``out_valid`` at 0. A receiver must read them only in a transfer.
+After a later reset ``out_valid`` is 0 and the data fields are undefined until it rises again. A receiver must read them only in a transfer.
 
 In a simulation that starts every register at X and holds the pins low from time 0, the synchronizers see no falling edge and clear only at the first edge of their own clock. ``out_valid`` and ``reg_ack`` are then 0 from the second edge of their clock, and the units take an X reset at the first ``clk_core`` edge.

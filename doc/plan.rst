@@ -65,7 +65,7 @@ A phase is held in 24 bits with 8 fractional bits, in units of 2 pi / 2^16 (one 
 Input stage
 ===========
 
-The sample domain registers ``in_data``, ``in_valid`` and ``in_sym_start`` at the pins. Every sample with ``in_valid`` high is written into an 8-entry asynchronous FIFO with Gray-coded pointers, together with its start flag and a short-period flag. The short-period flag is set on a start that follows the previous start by fewer than 576 sample-clock cycles (the shortest legal symbol of 512 useful samples and 64 prefix samples). The first start after a sample reset has no previous start. ``in_sym_start`` without ``in_valid`` is ignored.
+The sample domain registers ``in_data``, ``in_valid`` and ``in_sym_start`` at the pins. Every sample with ``in_valid`` high is written into an 8-entry asynchronous FIFO with Gray-coded pointers, together with its start flag and a short-period flag. The short-period flag is set on a start that follows the previous start by fewer than 576 sample-clock cycles (the shortest legal symbol of 512 useful samples and 64 prefix samples). The first start after a sample reset has no previous start. A core reset leaves the previous start as it was, and a start that arrives while the core reset holds the FIFO is not recorded. ``in_sym_start`` without ``in_valid`` is ignored.
 
 Branch ``b`` of ``in_data`` is bits ``32b + 31`` to ``32b``, with I in the lower 16 bits. Branches 0 and 1 are antenna 0 on frequencies 0 and 1, branches 2 and 3 antenna 1. For ``W < 16`` each component is shifted right by ``16 - W``.
 
@@ -79,7 +79,7 @@ A frame is the 512 valid samples that follow an accepted start, the start sample
 1. A start while no frame is open is accepted. The frame opens with this sample and takes ``n = N`` and ``p = P``, together with the frame fields of the register file (``SCALE``, ``LOOP``, ``WEIGHT``). ``N`` and ``P`` then advance by one.
 2. A start inside an open frame is counted but not accepted. ``N`` and ``P`` advance by one, the sample belongs to the open frame, the frame is marked bad and ``STATUS.EARLY_START`` is set.
 3. A valid sample outside a frame is dropped.
-4. A frame closes after its 512th sample. A frame whose start carried the short-period flag sets ``STATUS.SHORT_PERIOD`` and is otherwise processed normally.
+4. A frame closes after its 512th sample. A frame whose start carried the short-period flag sets ``STATUS.SHORT_PERIOD`` when it closes and is otherwise processed normally.
 
 When a sample reset is seen while a frame is open, the core side completes the frame with zero samples, one sample every four cycles, marks it bad and sets ``STATUS.SAMPLE_CUT``. Entries that arrive while the fill runs are handled as above against the open frame.
 
@@ -163,6 +163,8 @@ For each frame the pilot unit sums ``P_q`` = the sum of ``I^2 + Q^2`` of ``Y`` o
 * ``d != 0`` and equal to the offset of the previous frame that was good at the input: the phase is re-aligned. ``P`` and the pilot phase of the frame in flight (if one has been accepted since) both advance by ``d``, every ``cnt(q)`` is set to 0, ``STATUS.REALIGNED`` is set, and the previous offset is cleared to 0.
 * Otherwise the offset is kept as the previous offset.
 
+The previous offset is 0 after a core reset.
+
 A lost or extra start is therefore recovered after two frames, and the warm-up then restarts, so output never resumes on a history written under the wrong phase.
 
 Loop error
@@ -183,7 +185,7 @@ The loops hold ``theta``, ``tau``, ``omega_theta`` and ``omega_tau`` in 24 bits,
 
 Once the last pilot of a frame has been processed, the loops are updated in this order.
 
-1. If the frame is output (see Warm-up) and its pilot phase ``q`` had ``n - n_new(q) = 4`` before the frame's write, then ``omega_theta`` gains ``floor(e_theta / 2^(2 + g_theta))`` if the phase loop is enabled, and ``omega_tau`` gains ``floor(e_tau / 2^(2 + g_tau))`` if the timing loop is enabled. The gains and enables are the frame's ``LOOP`` field. The error reports are then updated.
+1. If the frame is output (see Warm-up) and its pilot phase ``q`` had ``n - n_new(q) = 4`` before the frame's write, then ``omega_theta`` gains ``floor(e_theta / 2^(2 + g_theta))`` if the phase loop is enabled, and ``omega_tau`` gains ``floor(e_tau / 2^(2 + g_tau))`` if the timing loop is enabled. The gains and enables are the frame's ``LOOP`` field, and the error reports are updated. No other frame updates them.
 2. For every frame, good or bad, ``theta`` gains ``omega_theta`` and ``tau`` gains ``omega_tau``.
 
 The detector compares observations four frames apart, both de-rotated, so it measures the drift left over four frames rather than the phase. Integrating it into a drift per frame and advancing ``theta`` and ``tau`` by that drift removes a steady phase or timing ramp completely. The division by 4 in step 1 accounts for the four-frame span. A gain of ``g = 0`` then corrects the measured drift in one update.
@@ -329,7 +331,7 @@ Release 3.0 adds no register to any pipeline, since placement and Vt close 833 p
      - 238th ``clk_core`` edge
      - 238th ``clk_core`` edge, at 0.833 and 0.943 ns
 
-The testbench reports ``FIGURE symbol_cycles N``, the core cycles from carrier 0 of a frame to one past its carrier 511 with ``out_ready`` high, which must be at most 2048.
+The testbench reports ``FIGURE symbol_cycles N``, the core cycles from carrier 0 of a frame to one past its carrier 511, for a frame with ``out_ready`` high from 24 cycles before its carrier 0 to its carrier 511, which must be at most 2048.
 
 Memories
 ========
