@@ -147,7 +147,9 @@ For the FFT output ``Y`` of a pilot carrier ``k`` on branch ``b``, the observati
 Pilot history
 -------------
 
-The history macro (``fakeram7_256x256``) holds one row for each position ``m``. Bits 127 to 0 hold the newest observation of the four branches (branch ``b`` in bits ``32 b + 31`` to ``32 b``) and bits 255 to 128 the observation before it. For each pilot of a frame that is good at the input, the row is read, the newest observation moves to the older slot, and ``O'`` of the four branches is written as the newest. A pilot takes exactly one read of its row, requested with branch 0, and one write, requested with branch 3, so a frame reads and writes 43 rows (42 for ``p = 3``) and a bad frame none. The interpolator reads each of the 171 rows once per grid, in the cycles that the pilot accesses leave free.
+The history macro (``fakeram7_256x256``) holds one row for each position ``m``. Bits 127 to 0 hold the newest observation of the four branches (branch ``b`` in bits ``32 b + 31`` to ``32 b``) and bits 255 to 128 the observation before it. For each pilot of a frame that is good at the input, the row is read, the newest observation moves to the older slot, and ``O'`` of the four branches is written as the newest. A pilot takes exactly one read of its row, requested with branch 0, and one write, requested with branch 3, so a frame reads and writes 43 rows (42 for ``p = 3``) and a bad frame none. A read that meets the write of the last pilot of the frame before, or comes while that write is still to be done, is taken with branch 1 or 2 instead. The interpolator reads each of the 171 rows once per grid, in the cycles that the pilot accesses leave free.
+
+The FFT output is in bit-reversed order, so the pilots of phase 0 leave it among the first 128 outputs of a frame, those of phase 2 among outputs 128 to 255 and those of phases 1 and 3 among the last 256. Only the rows ``m = 8 t`` (``t`` = 0 to 21), whose phase 0 pilots are among the first 64 outputs, can be written by a frame while the grid of the frame before is still read. Each of them therefore has a second place, row ``171 + t``, and a bit that tells which place holds its content. A frame that writes such a row while the grid of the last good frame is pending writes the other place and flips the bit, and the grid reads the place that held the row before that write. Every other row is written after that grid has been read.
 
 Because every position of one pilot phase is written by the same frame, the ages are kept per phase ``q`` (0 to 3) in registers: the symbol numbers ``n_new(q)`` and ``n_old(q)`` of the two observations, their scaling counts ``c_new(q)`` and ``c_old(q)`` (the number of set bits in the frame's ``SCALE`` field), and the number of observations ``cnt(q)`` since the last restart of the warm-up, which saturates at 2. A frame that writes phase ``q`` moves the new fields to the old ones and sets the new ones to its own. A bad frame changes nothing, so it only makes the observations older.
 
@@ -160,7 +162,7 @@ For each frame the pilot unit sums ``P_q`` = the sum of ``I^2 + Q^2`` of ``Y`` o
 
 * ``d = 0``: the frame is phase-matched.
 * ``d != 0``: the frame is not output and does not update the loops. Its pilots have already been written to the history.
-* ``d != 0`` and equal to the offset of the previous frame that was good at the input: the phase is re-aligned. ``P`` and the pilot phase of the frame in flight (if one has been accepted since) both advance by ``d``, every ``cnt(q)`` is set to 0, ``STATUS.REALIGNED`` is set, and the previous offset is cleared to 0.
+* ``d != 0`` and equal to the offset of the previous frame that was good at the input: the phase is re-aligned. ``P`` and the pilot phase of each accepted frame whose FFT output has not begun both advance by ``d``, every ``cnt(q)`` is set to 0, ``STATUS.REALIGNED`` is set, and the previous offset is cleared to 0.
 * Otherwise the offset is kept as the previous offset.
 
 The previous offset is 0 after a core reset.
@@ -181,7 +183,7 @@ The sums are exact. The errors are ``e_theta = err(A_im, A_re)`` and ``e_tau = e
 Tracking loops
 ==============
 
-The loops hold ``theta``, ``tau``, ``omega_theta`` and ``omega_tau`` in 24 bits, all 0 after a core reset. ``theta`` and ``tau`` wrap, and the two drift terms saturate. The states used for frame ``n`` (``theta_n``, ``tau_n``) are sampled when its first FFT output sample appears, and they travel with the frame's data to the combiner.
+The loops hold ``theta``, ``tau``, ``omega_theta`` and ``omega_tau`` in 24 bits, all 0 after a core reset. ``theta`` and ``tau`` wrap, and the two drift terms saturate. The states used for frame ``n`` (``theta_n``, ``tau_n``) are sampled when its first FFT output sample appears, and they travel with the frame's data to the combiner. A frame whose first FFT output comes before the loop update of the frame before it has ended therefore takes the states from before that update (see Schedule and latencies).
 
 Once the last pilot of a frame has been processed, the loops are updated in this order.
 
@@ -287,9 +289,12 @@ At the ratio 4.315 (1.06 GHz), a frame of 512 useful samples lasts 2209 core cyc
    * - FFT output of frame n
      - during the input of frame n + 1
      - about 2209 cycles (1.06 GHz), 2501 (1.2 GHz)
+   * - decision of frame n
+     - its loop sums are handed to the loops at T + 17, its phase decided at T + 25
+     - re-alignment at T + 26
    * - loop update of frame n
-     - after its last pilot, before T + 276 (1.06 GHz) or T + 312 (1.2 GHz)
-     - two serial divisions
+     - at T + 26
+     - new states from T + 28, or from T + 207 at most with the drift update (two serial divisions)
    * - grid of frame n
      - after the last history write of n (about T + 8)
      - at most 200 cycles, complete by T + 400
@@ -299,6 +304,8 @@ At the ratio 4.315 (1.06 GHz), a frame of 512 useful samples lasts 2209 core cyc
    * - bank of n rewritten by n + 2
      - T + P + 276 or later
      -
+
+Starts that are lost or added move these windows even while every prefix is kept. The FFT output of frame ``n + 1`` begins when frame ``n + 2`` is accepted, so its gap after ``T`` is the gap at the input between the close of frame ``n + 1`` and the next accepted start, which can be a single sample. Frame ``n`` is then still decided, updated and given its grid from its own fields, sums and history rows, as above. Frame ``n + 1`` keeps its pilot phase if its FFT output begins before ``T + 26``, and it takes the loop states from before the update of frame ``n`` if its FFT output begins before that update's new states (``T + 28``, or up to ``T + 207`` with the drift update). A prefix of fewer than 64 samples shortens the gap in the same way, and the same rules apply.
 
 At the minimum prefix this leaves about 290 cycles for ``out_ready`` stalls in each frame at 1.06 GHz, and about 618 at 1.2 GHz, where the symbol period is 328 core cycles longer. Two latencies are fixed and checked by assertions in the RTL, together with the FFT latency of exactly 2048 valid samples:
 
@@ -622,15 +629,15 @@ The FFT data path keeps the gates that it had in release 1.0: the delay register
    * - ``u_interp``
      - 8
      - 520
-     - the frame record, on ``frame_ready``; the phase set-up; each pilot phase's fraction, on its look-up; the read counter, on set-up or a grant, and the reset; the row, on its arrival
+     - the frame's fields, on ``frame_end``; its ages and output flag, on ``frame_ready``; the phase set-up; each pilot phase's fraction, on its look-up; the read counter, on set-up or a grant, and the reset; the row, on its arrival
    * - ``u_pilot``
      - 27
      - 1,030
-     - the frame fields, on ``frame_start``; the hold-off counts and phase ages, on a decided good frame, and the reset; the history row, on the sweep or a pilot; the detector pairs; the loop error's carrier and pieces; the eight split accumulators, on a clear, an add or a carry
+     - the frame fields, on ``frame_start``; their copy for the decision, on ``frame_end``; the hold-off counts and phase ages, on a decided good frame, and the reset; the places of the movable history rows, on a move, and the reset; the history row, on the sweep or a pilot; the detector's even pair, at the frame's half, and its odd pair, on the decision; the loop error's carrier and pieces; the eight split accumulators, on a clear, an add or a carry
    * - ``u_loops``
      - 19
      - 760
-     - the frame sums, on a request; each scaling step, in its state; ``omega_theta`` and ``omega_tau``, ``err_phase`` and ``err_timing``, ``theta``, ``tau`` and the active mask, in their states and on the reset; the divider's registers, in their states
+     - the frame fields, on a request; the sums, when the pilot unit hands them over; each scaling step, in its state; ``omega_theta`` and ``omega_tau``, ``err_phase`` and ``err_timing``, ``theta``, ``tau`` and the active mask, in their states and on the reset; the divider's registers, in their states
    * - ``u_combiner``
      - 30
      - 1,797
@@ -712,7 +719,7 @@ The scan ports take half of their clock's period outside the block. ``scan_en`` 
 Verification
 ============
 
-The bit-exact model (model/demod_model.py) follows this specification frame by frame in plain integers. Its generator (model/gen_cases.py) builds the transmitted OFDM symbols (QPSK data of unit power, boosted pilots, a cyclic prefix), passes them through a multipath channel per branch with slow variation, drift and noise at 30 dB, quantizes them to 16 bits, and writes the stimulus, events and expected results of each of the 18 cases into tests/cases/. ``python3 model/gen_cases.py --check`` rebuilds every case in memory and compares it byte for byte. ``python3 model/test_model.py`` checks the model's FFT against a floating-point DFT, the rotation table, the reciprocal and the interpolation weights.
+The bit-exact model (model/demod_model.py) follows this specification frame by frame in plain integers. Its generator (model/gen_cases.py) builds the transmitted OFDM symbols (QPSK data of unit power, boosted pilots, a cyclic prefix), passes them through a multipath channel per branch with slow variation, drift and noise at 30 dB, quantizes them to 16 bits, and writes the stimulus, events and expected results of each of the 22 cases into tests/cases/. ``python3 model/gen_cases.py --check`` rebuilds every case in memory and compares it byte for byte. ``python3 model/test_model.py`` checks the model's FFT against a floating-point DFT, the rotation table, the reciprocal and the interpolation weights.
 
 The testbench (tb/demod_tb.sv) was written from this specification and the interface document. It drives the three clocks at their periods, runs the events of a case (register accesses, resets of each domain, output stalls), and compares every transferred carrier, every change of the error reports and every register read with the case. It also checks the output and register-port handshakes, and that nothing is missing or extra at the end. The cases of the data path, framing, resets and registers are:
 
@@ -745,6 +752,22 @@ The testbench (tb/demod_tb.sv) was written from this specification and the inter
      - transmission starting at pilot phase 2, re-aligned after two frames
    * - ``reset_bypass``
      - functional traffic with ``scan_mode`` at 1, so the reset pins act without their synchronizers, and a core reset with register reads during it
+
+The sign-off runs the 18 cases above and below. Four more cases, run by ``make frames`` in the same testbench at both core periods, bring the FFT output of a frame within a few cycles of the frame before. ``make frames-faults`` runs them on the sources as they were before each frame had its own fields, sums and history rows, where all four fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Content
+   * - ``close_frames``
+     - the start of symbol 13 on its sample 30 and an extra start on sample 31 of symbol 14, so that the bad frame from sample 30 follows frame 12 within a few cycles at the FFT output; frame 12 is output with its drift update and error report
+   * - ``close_loops``
+     - as ``close_frames`` with the start of symbol 14 lost too, so that the following frame is good and output, and takes the loop states from before the drift update of frame 12
+   * - ``short_prefix``
+     - prefixes of 12, 20 and 28 samples before symbols 13, 17 and 21, with both loops off, so that frames 12, 16 and 20 (pilot phase 0) write movable history rows while the grid of the frame before is read
+   * - ``short_warmup``
+     - no prefix before symbol 4, with both loops off, so that frame 4 follows frame 3 at once during the warm-up
 
 A run of the testbench can name a list of cases (``+test=framing,branch_hold``), because the sign-off takes twelve bench runs at most. The first case runs as it does alone. Then all three resets are held low for 16 sample cycles, the testbench clears its own checking state, and the next case runs from its cycle 0, as after power-up. Each case of the branch mask follows one of the cases above in this way, and ``workload``, ``backpressure``, ``reset_core``, ``reset_sample``, ``registers`` and ``reset_bypass`` run alone, so the 18 cases take twelve runs. The cases of the branch mask are:
 
@@ -791,7 +814,7 @@ The sign-off command's mutant check (``signoff run signoff/demod.toml --only des
    * - reset of ``grid_ready`` in the interpolator removed
      - ``grid_ready`` copies ``last_write``, which keeps its reset. At the first edge of a core reset ``grid_ready`` takes the old ``last_write``, which is 1 only if the previous cycle wrote the grid's last row, and ``last_write`` becomes 0. At the second edge ``grid_ready`` becomes 0 and stays 0 until a grid is written again. In the cycle between, the only loads of ``grid_ready`` are the interpolator's ``busy`` flag and the combiner's record count, write pointer and record store. At the second edge the first three take their reset values, and the record store is overwritten by the next record before it is read. The synchronizer holds ``rst_n`` low for at least two edges, and with ``scan_mode`` at 1 the interface requires the pin low for two ``clk_reg`` cycles (at least 21 core edges), so the stray pulse never reaches a running combiner.
    * - history read requested on branches 1 to 3 instead of 0
-     - Each pilot reads its row three times, in the cycles of branches 1 to 3, and the last read delivers the same row in time for the write, so the history and the loop sums are unchanged. The extra reads only take history cycles from the interpolator. The grid's last read is granted about 200 cycles after a frame's last FFT output (the drain of 20 cycles, the decision and setup, and 171 reads), and the next frame's first FFT output, and with it its first pilot, comes at least 276 cycles after it at the minimum prefix, so the grid never waits for a pilot. The pilot unit's testbench catches the mutant by counting the reads (129 instead of 43 a frame).
+     - Each pilot reads its row three times, in the cycles of branches 1 to 3, and the last read delivers the same row in time for the write, so the history and the loop sums are unchanged. The extra reads only take history cycles from the interpolator. The grid's last read is granted about 200 cycles after a frame's last FFT output (the drain of 20 cycles, the decision and setup, and 171 reads), and with regular starts the next frame's first FFT output, and with it its first pilot, comes at least 276 cycles after it at the minimum prefix, so the grid never waits for a pilot. The pilot unit's testbench catches the mutant by counting the reads (129 instead of 43 a frame).
 
 The same check on the RTL with the branch mask (the sign-off run of commit c20d2e9, release 1.1) caught 30 of 30 and 17 of 20, with 98.4% line and 97.0% branch coverage, and left the same three survivors.
 
