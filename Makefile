@@ -288,12 +288,13 @@ coverage-toggles-faults:
 # the flow through global placement with its checks, the netlist against the RTL, the early
 # sign-off, the floorplan, scan and drop-in checks on the placed design, the spare check after
 # legalization, the gate enables, the unit testbenches, toggle coverage, the register port
-# testbench with its bad input and on release 2.1's port, the timing study's grouping on bad
-# inputs, the locked reset_core case, the power-up runs and the cases of closely following frames,
-# each check with its bad input.
+# testbench with its bad inputs, the timing study's grouping on bad inputs, the locked reset_core
+# case, the power-up runs, the cases of closely following frames and the sub-cycle reset pulses,
+# each check with its bad input. ci-fix, the register port testbench on release 2.1's port, is left
+# out: the layout no longer needs that metal-only fix, and ci-fix runs at commit 24d7107.
 CI_CHECKS := ci-flow equivalence early check-floorplan check-floorplan-lengths-fault check-floorplan-faults ci-dropin \
-  ci-spares ci-compact check-gate-enables unit coverage-toggles regport regport-faults ci-fix timing-study-faults reset-core \
-  reset-core-faults power-up power-up-faults frames frames-faults
+  ci-spares ci-compact check-gate-enables unit coverage-toggles regport regport-faults timing-study-faults reset-core \
+  reset-core-faults power-up power-up-faults frames frames-faults reset-pulse reset-pulse-faults
 
 ci: ci-signoff-1200 ci-signoff-1060 ci-checks
 
@@ -417,6 +418,7 @@ check-floorplan-lengths-fault:
 # project's own checks. Only one such run goes at a time.
 -include checks/checks.mk
 include tests/regport/regport.mk
+include tests/reset_pulse/reset_pulse.mk
 include tests/reset_core/reset_core.mk
 include tests/power_up/power_up.mk
 include tests/frames/frames.mk

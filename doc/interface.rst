@@ -250,11 +250,11 @@ No port accepts a transfer while the logic behind it is in reset.
    * - ``rst_sample_n``
      - Input capture, the FIFO and the error-report crossing are held in reset. ``err_phase`` and ``err_timing`` read 0, and a loop update that falls during the reset is not shown, so they stay 0 until the next update. Samples are not captured. An open frame is completed with zeros and marked bad. After the reset, the next start that arrives once the zero fill has closed the open frame is accepted as usual, and a start during the fill is an early start of that frame.
    * - ``rst_reg_n``
-     - The register port and its crossing are held in reset and ``reg_ack`` is 0. A pending access is dropped and has no effect, unless the core has already performed it. A request that is still high when the reset ends is taken as a new access. The core domain is not affected.
+     - The register port and its crossing are held in reset and ``reg_ack`` is 0. A pending access is dropped and has no effect, unless the core has performed it before the reset began. A request that is still high when the reset ends is taken as a new access. The core domain is not affected.
 
 An access may start in the first ``clk_reg`` cycle after ``rst_reg_n`` rises, and in the first cycle after ``rst_core_n`` rises it is acknowledged normally.
 
-In functional use each pin may fall at any time and for any length, because its synchronizer holds the reset for at least two edges of every clock that it reaches. With ``scan_mode`` at 1 the pins act directly on flops that reset synchronously, so a pin must then be held low for at least two cycles of the slowest clock that its reset reaches: 20 ns (two ``clk_reg`` cycles) for ``rst_core_n``, which also resets the crossings into the sample and register domains, two ``clk_sample`` cycles for ``rst_sample_n`` and two ``clk_reg`` cycles for ``rst_reg_n``. A shorter pulse can miss a clock edge and leave a crossing half reset.
+In functional use each pin may fall at any time and for any length, because its synchronizer holds the reset for at least two edges of every clock that it reaches. With ``scan_mode`` at 1 the pins act directly on flops that reset synchronously, so a pin must then be held low for at least two cycles of the slowest clock that its reset reaches: 20 ns (two ``clk_reg`` cycles) for ``rst_core_n``, which also resets the crossings into the sample and register domains, two ``clk_sample`` cycles for ``rst_sample_n`` and two ``clk_reg`` cycles for ``rst_reg_n``, which also stops the core from taking register accesses. A shorter pulse can miss a clock edge and leave a crossing half reset.
 
 After power-up
 --------------

@@ -27,7 +27,7 @@ Clocks, resets and modes
      - 10 ns
      - register port handshake
 
-The three clocks are mutually asynchronous and none is divided or generated inside the block. The constraints take the grade from one setting, ``GRADE`` (1200 or 1060), which the flow reads from its environment and each sign-off configuration from its modes (signoff/demod_1200.toml and signoff/demod.toml). Each domain has its own active-low reset pin (``rst_core_n``, ``rst_sample_n``, ``rst_reg_n``). A reset synchronizer per domain asserts asynchronously and releases after two edges of the domain clock. All other flip-flops reset synchronously from the synchronized reset, because the ASAP7 scan flip-flop has no reset pin. Datapath registers that are qualified by a valid bit are not reset.
+The three clocks are mutually asynchronous and none is divided or generated inside the block. The constraints take the grade from one setting, ``GRADE`` (1200 or 1060), which the flow reads from its environment and each sign-off configuration from its modes (signoff/demod_1200.toml and signoff/demod.toml). Each domain has its own active-low reset pin (``rst_core_n``, ``rst_sample_n``, ``rst_reg_n``). A reset synchronizer per domain asserts asynchronously and releases after two edges of the domain clock. The core reset is also synchronized into the sample and register domains, and the register reset into the core domain, so that no handshake of a crossing completes at an edge after the reset of either side has begun. Only an access or a report that the other side had already taken before that reset began completes. All other flip-flops reset synchronously from the synchronized reset, because the ASAP7 scan flip-flop has no reset pin. Datapath registers that are qualified by a valid bit are not reset.
 
 Every crossing is held in reset while either of its two domains is in reset. The effect of each reset alone is specified in the interface document.
 

@@ -85,6 +85,16 @@ module demod (
     .rst_out_n(core_rst_reg_n)
   );
 
+  // the register reset as the core sees it, so that the core takes no access once it has begun
+  logic reg_rst_core_n;
+
+  reset_sync u_reg_reset_core (
+    .clk(clk_core),
+    .rst_in_n(reg_rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(reg_rst_core_n)
+  );
+
   // input stage
   logic         sample_valid;
   logic [W-1:0] sample_i;
@@ -475,6 +485,7 @@ module demod (
     .clk(clk_core),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
+    .port_rst_n(reg_rst_core_n),
     .port_run(port_run),
     .request(reg_request),
     .access_address(access_address),

@@ -96,6 +96,7 @@ module error_report (
 
   // sample side
   logic request_seen;
+  logic take;
 
   sync_bit u_request_sync (
     .clk(clk_sample),
@@ -104,10 +105,14 @@ module error_report (
     .q(request_seen)
   );
 
+  // sample_run falls one clk_sample edge after either reset begins, so the resets themselves stop a
+  // report at that edge, and a report on its way is dropped
+  assign take = request_seen & !acknowledge & sample_rst_n & core_rst_sample_n;
+
   always_ff @(posedge clk_sample) begin
     if (!sample_run) begin
       acknowledge <= 1'b0;
-    end else if (request_seen && !acknowledge) begin
+    end else if (take) begin
       acknowledge <= 1'b1;
     end else if (!request_seen) begin
       acknowledge <= 1'b0;
@@ -119,7 +124,7 @@ module error_report (
 
   clock_gate u_report_gate (
     .clk         (clk_sample),
-    .enable      (!sample_run || (request_seen && !acknowledge)),
+    .enable      (!sample_run || take),
     .test_enable (scan_en),
     .gated_clk   (report_clk)
   );

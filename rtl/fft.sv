@@ -604,6 +604,8 @@ module fft #(
   assign entered_index = {~count1[10], count1[9:0]};
 
   // an output that lost or gained a sample would carry the wrong index from then on
+  // Every valid flag of the pipeline resets, so out_valid stays 0 for PIPELINE_CYCLES cycles after a
+  // reset edge and the history read by $past never reaches back across a reset.
   latency: assert property (
     @(posedge clk) disable iff (!rst_n)
     out_valid |-> $past(in_valid, PIPELINE_CYCLES) && out_index == $past(entered_index, PIPELINE_CYCLES)

@@ -256,8 +256,11 @@ module framer #(
   descriptor_with_sample: assert property (@(posedge clk) disable iff (!rst_n)
     desc_valid |-> sample_valid);
 
+  // disable iff sees only the present cycle, and a short reset can cut a sample's branch cycles, so
+  // the reset must also have been high at the four edges looked back over
   four_branches: assert property (@(posedge clk) disable iff (!rst_n)
-    $past(sample_valid, 3) && !$past(sample_valid, 4) |-> $past(sample_valid, 2) && $past(sample_valid) && sample_valid);
+    $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
+    && $past(sample_valid, 3) && !$past(sample_valid, 4) |-> $past(sample_valid, 2) && $past(sample_valid) && sample_valid);
 
   // the descriptor is read from the frame registers, which hold until the next accept
   assign desc_symbol = frame_symbol;

@@ -4,6 +4,7 @@ module reg_file (
   input  logic        scan_en,
 
   // level crossing from the register port
+  input  logic        port_rst_n,
   input  logic        port_run,
   input  logic        request,
   input  logic [7:0]  access_address,
@@ -68,7 +69,9 @@ module reg_file (
     .q(port_up)
   );
 
-  assign perform = request_seen & port_up & !acknowledge;
+  // The register reset stops an access at once, while request and port_run still take a clk_reg
+  // edge and the synchronizer to fall.
+  assign perform = request_seen & port_up & !acknowledge & port_rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !port_up) begin

@@ -55,17 +55,21 @@ module reg_port (
     .q(acknowledge_seen)
   );
 
-  // registered once more so that its asynchronous assertion reaches one flip-flop only
+  // registered once more, so that an acknowledge raised before a core reset has left the
+  // synchronizer when the port takes accesses again
   always_ff @(posedge clk) begin
     core_alive <= core_rst_reg_n;
   end
 
   // four-phase handshake
+  // The crossing's reset ends complete at once. core_alive and the synchronized acknowledge follow
+  // only at later edges, and an access acknowledged there would be wiped by the core reset. The
+  // access stays pending and completes on the reset values after the reset.
   logic start;
   logic complete;
 
   assign start = request_pin & !request & !reg_ack & !acknowledge_seen;
-  assign complete = request & acknowledge_seen & core_alive;
+  assign complete = request & acknowledge_seen & core_alive & core_rst_reg_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

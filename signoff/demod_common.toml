@@ -103,16 +103,16 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 
 # resets: asserted at the pin, released through each domain's synchronizer
 # The core's synchronized reset also clears the synchronizers that release it in the sample and
-# register domains.
+# register domains, and the register domain's clears the one that releases it in the core.
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "rst_sample_n", "rst_reg_n", "u_core_reset.stages[1]"]
+from = ["rst_core_n", "rst_sample_n", "rst_reg_n", "u_core_reset.stages[1]", "u_reg_reset.stages[1]"]
 modes = ["func"]
-reason = "asynchronous reset pins and the core reset, each released through a reset synchronizer of the receiving domain"
+reason = "asynchronous reset pins and the core and register resets, each released through a reset synchronizer of the receiving domain"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_core_n", "rst_sample_n", "rst_reg_n", "u_core_reset.stages[1]"]
+from = ["rst_core_n", "rst_sample_n", "rst_reg_n", "u_core_reset.stages[1]", "u_reg_reset.stages[1]"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers so that the pins reset the flops directly while the chains shift"
 

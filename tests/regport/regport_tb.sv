@@ -5,10 +5,14 @@ module regport_tb;
   localparam real SAMPLE_PERIOD = 4.069;
   localparam real REG_PERIOD = 10.0;
   localparam real DRIVE = 0.1;
-  localparam int ACCESSES = 26;
+  localparam int ACCESSES = 48;
   localparam int ACK_TIMEOUT = 40;
   localparam int REPORT_LIMIT = 10;
   localparam int CORE_RESET_CYCLES = 96;
+  localparam int CUT_OFFSETS = 3;
+  localparam real CUT_OFFSET_NS [CUT_OFFSETS] = '{0.2, 0.6, 1.0};
+  localparam logic [9:0] CUT_VALUE = 10'h15A;
+  localparam real WINDOW_RESET_NS = 200.0;
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_SCALE = 8'h01;
@@ -19,6 +23,13 @@ module regport_tb;
   localparam logic [9:0] WEIGHT_AGAIN = 10'h015;
   localparam logic [31:0] SCALE_RESET = 32'h0000_001F;
   localparam logic [31:0] WEIGHT_RESET = 32'h0000_0010;
+  // the core reset falls this long after the clk_reg edge at which reg_req rises, after the core has
+  // performed the access and before its acknowledge has crossed back (reg_ack rises 50 ns after
+  // that edge)
+  localparam int WINDOW_OFFSETS = 6;
+  localparam real WINDOW_OFFSET_NS [WINDOW_OFFSETS] = '{41.0, 43.0, 45.0, 47.0, 49.0, 49.9};
+  localparam logic [9:0] WINDOW_VALUE [WINDOW_OFFSETS] =
+    '{10'h0C3, 10'h13C, 10'h055, 10'h1AA, 10'h066, 10'h199};
 
   // clocks and resets
   logic clk_core = 1'b0;
@@ -314,6 +325,46 @@ module regport_tb;
     sample_reset_running = 1'b0;
   end
 
+  // A core reset that falls a set time after the request, from a process of its own as above. It
+  // notes reg_ack as the pin falls, and clears its flag once the pin has risen again.
+  bit window_reset_running = 1'b0;
+  real window_reset_delay = 0.0;
+  logic ack_at_window_reset = 1'b0;
+
+  initial forever begin
+    wait (window_reset_running);
+    #(window_reset_delay);
+    ack_at_window_reset = reg_ack;
+    rst_core_n = 1'b0;
+    #(WINDOW_RESET_NS);
+    rst_core_n = 1'b1;
+    window_reset_running = 1'b0;
+  end
+
+  // An access to SCALE with the core reset falling OFFSET ns after the edge at which reg_req rises.
+  // reg_ack must stay low until the pin has risen again, and the access then completes on the reset
+  // values: a write takes effect after the reset, and a read returns the reset value.
+  task automatic access_in_window(input bit write, input logic [9:0] data, input logic [31:0] result,
+                                  input real offset);
+    @(posedge clk_reg);
+    #(DRIVE);
+    start_access(ADDRESS_SCALE, write, data, result);
+    window_reset_delay = offset - DRIVE;
+    window_reset_running = 1'b1;
+    await_ack(ADDRESS_SCALE);
+    if (ack_at_window_reset !== 1'b0) begin
+      fail($sformatf("reg_ack was %b when the core reset fell %0.1f ns after the request: the case missed its window",
+                     ack_at_window_reset, offset));
+    end
+    if (window_reset_running) begin
+      fail($sformatf("reg_ack rose before the end of the core reset that fell %0.1f ns into the %s",
+                     offset, write ? "write" : "read"));
+    end
+    reg_req = 1'b0;
+    await_release(ADDRESS_SCALE);
+    wait (!window_reset_running);
+  endtask
+
   // The requester is reset along with the port, so reg_req falls with rst_reg_n.
   task automatic pulse_register_reset();
     reg_req = 1'b0;
@@ -461,6 +512,39 @@ module regport_tb;
     write_register(ADDRESS_WEIGHT, WEIGHT_AGAIN);
     read_next(ADDRESS_WEIGHT, {22'd0, WEIGHT_AGAIN});
     idle(3);
+
+    // core reset after the core has performed a write and before reg_ack rises, at several points
+    // of that window: the write is acknowledged only after the reset and then takes effect
+    for (int window = 0; window < WINDOW_OFFSETS; window++) begin
+      access_in_window(1'b1, WINDOW_VALUE[window], '0, WINDOW_OFFSET_NS[window]);
+      idle(3);
+      read_register(ADDRESS_SCALE, {22'd0, WINDOW_VALUE[window]});
+      idle(3);
+    end
+
+    // A register reset that falls just after the request has risen at the port, before the core can
+    // have performed the write: the access is dropped, so SCALE keeps its value.
+    for (int cut = 0; cut < CUT_OFFSETS; cut++) begin
+      write_register(ADDRESS_SCALE, SCALE_VALUE);
+      idle(3);
+      @(posedge clk_reg);
+      #(DRIVE);
+      start_access(ADDRESS_SCALE, 1'b1, CUT_VALUE, '0);
+      repeat (2) @(posedge clk_reg);
+      #(CUT_OFFSET_NS[cut]);
+      pulse_register_reset();
+      idle(3);
+      read_register(ADDRESS_SCALE, {22'd0, SCALE_VALUE});
+      idle(3);
+    end
+
+    // the same for a read, which returns the reset value
+    for (int window = 0; window < 2; window++) begin
+      write_register(ADDRESS_SCALE, SCALE_VALUE);
+      idle(3);
+      access_in_window(1'b0, '0, SCALE_RESET, WINDOW_OFFSET_NS[window == 0 ? 0 : WINDOW_OFFSETS - 1]);
+      idle(3);
+    end
 
     if (completed != ACCESSES) begin
       fail($sformatf("%0d accesses completed, expected %0d", completed, ACCESSES));

@@ -59,6 +59,7 @@ module branch_tb;
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (1'b0),
+    .port_rst_n     (1'b1),
     .port_run       (1'b1),
     .request        (request),
     .access_address (address),
