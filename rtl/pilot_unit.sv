@@ -441,15 +441,15 @@ module pilot_unit #(
   // the last good frame is still read, a following frame writes these rows to their other place,
   // since it would otherwise overwrite rows that the grid has not read yet. Every other pilot comes
   // at least 256 cycles after its frame's first output, when the grid is done.
-  localparam int SPARE_BASE = 171;
+  localparam int SECOND_BASE = 171;
   localparam int MOVABLE_ROWS = 22;
 
   function automatic logic movable(input logic [7:0] row);
     movable = row[2:0] == 3'd0;
   endfunction
 
-  function automatic logic [7:0] place(input logic [7:0] row, input logic spare);
-    place = spare ? 8'(SPARE_BASE) + 8'(row[7:3]) : row;
+  function automatic logic [7:0] place(input logic [7:0] row, input logic second);
+    place = second ? 8'(SECOND_BASE) + 8'(row[7:3]) : row;
   endfunction
 
   // bit-reversed position among the first 64 FFT outputs of the pilot of movable row 8 t
@@ -464,7 +464,7 @@ module pilot_unit #(
   logic                    grid_pending;
   logic                    moved_any;
   logic [5:0]              moved_last;
-  logic [MOVABLE_ROWS-1:0] spare;
+  logic [MOVABLE_ROWS-1:0] in_second;
   logic                    move;
   logic                    grid_last_read;
 
@@ -488,20 +488,20 @@ module pilot_unit #(
     end
   end
 
-  logic spare_clk;
+  logic second_clk;
 
-  clock_gate u_spare_gate (
+  clock_gate u_second_gate (
     .clk         (clk),
     .enable      (move || !rst_n),
     .test_enable (scan_en),
-    .gated_clk   (spare_clk)
+    .gated_clk   (second_clk)
   );
 
-  always_ff @(posedge spare_clk) begin
+  always_ff @(posedge second_clk) begin
     if (!rst_n) begin
-      spare <= '0;
+      in_second <= '0;
     end else begin
-      spare[pilot_row[7:3]] <= !spare[pilot_row[7:3]];
+      in_second[pilot_row[7:3]] <= !in_second[pilot_row[7:3]];
       moved_last <= position(pilot_row[7:3]);
     end
   end
@@ -509,24 +509,24 @@ module pilot_unit #(
   // Pilots reach the rows in bit-reversed carrier order, so a row was moved while this grid is
   // pending when its own pilot comes no later than the last one moved.
   logic read_moved;
-  logic pilot_spare;
-  logic write_spare;
-  logic grid_spare;
+  logic pilot_second;
+  logic write_second;
+  logic grid_second;
 
   assign read_moved = grid_pending && moved_any && position(history_read_address[7:3]) <= moved_last;
-  assign pilot_spare = movable(s2_row) && spare[s2_row[7:3]];
-  assign write_spare = movable(pilot_row) && (spare[pilot_row[7:3]] ^ grid_pending);
-  assign grid_spare = movable(history_read_address) && (spare[history_read_address[7:3]] ^ read_moved);
+  assign pilot_second = movable(s2_row) && in_second[s2_row[7:3]];
+  assign write_second = movable(pilot_row) && (in_second[pilot_row[7:3]] ^ grid_pending);
+  assign grid_second = movable(history_read_address) && (in_second[history_read_address[7:3]] ^ read_moved);
 
   always_ff @(posedge clk) begin
     if (sweep_active) begin
       history_address <= sweep_row;
     end else if (write_request) begin
-      history_address <= place(pilot_row, write_spare);
+      history_address <= place(pilot_row, write_second);
     end else if (read_request) begin
-      history_address <= place(s2_row, pilot_spare);
+      history_address <= place(s2_row, pilot_second);
     end else begin
-      history_address <= place(history_read_address, grid_spare);
+      history_address <= place(history_read_address, grid_second);
     end
   end
 
