@@ -2,7 +2,8 @@
 # close_loops, short_prefix and short_warmup in the locked testbench at both core periods, on the
 # sources and on a copy with the pilot unit, detector, loop sums, loops and interpolator as they
 # were before each frame got its own fields, sums and history rows. That copy must fail every case.
-# unmended.patch is written by 'git diff b94992e 5337fb1' on those six files.
+# unmended.patch is written by 'git diff HEAD 5337fb1' on the first five files at commit 5b63274, and by
+# diff -u for rtl/demod.sv with its loop_capture lines taken out.
 FRAMES_WORK := build/frames
 FRAMES_CASES := close_frames close_loops short_prefix short_warmup
 FRAMES_GRADES := 0.833 0.943
