@@ -294,7 +294,8 @@ coverage-toggles-faults:
 # out: the layout no longer needs that metal-only fix, and ci-fix runs at commit 24d7107.
 CI_CHECKS := ci-flow equivalence early check-floorplan check-floorplan-lengths-fault check-floorplan-faults ci-dropin \
   ci-spares ci-compact check-gate-enables unit coverage-toggles regport regport-faults timing-study-faults reset-core \
-  reset-core-faults power-up power-up-faults frames frames-faults reset-pulse reset-pulse-faults
+  reset-core-faults power-up power-up-faults frames frames-faults reset-pulse reset-pulse-faults check-scan-enable \
+  check-scan-enable-faults
 
 ci: ci-signoff-1200 ci-signoff-1060 ci-checks
 
@@ -417,6 +418,7 @@ check-floorplan-lengths-fault:
 # sign-off: the whole flow from the RTL, the sign-off command in every mode and corner, and the
 # project's own checks. Only one such run goes at a time.
 -include checks/checks.mk
+include checks/scan_enable.mk
 include tests/regport/regport.mk
 include tests/reset_pulse/reset_pulse.mk
 include tests/reset_core/reset_core.mk

@@ -15,16 +15,44 @@ foreach {clock period bits} [list clk_core $::core_period {0 1 2 3 4 5 6 7 8 9} 
   set_output_delay {*}$outside -min 0.0 $scan_outputs
 }
 
-# scan_en is timed on clk_core alone. Its paths to the sample and register flops then fall
-# under the core crossing bounds, which hold it to one core period there too.
+# scan enable
+# scan_en reaches the flops and clock gates of all three domains, so it takes an input delay against
+# each clock, with the chains' share of the period.
 # The flow times both modes at once on the mission clocks, where scan_en never switches. It gets
-# the shift mode's budget there instead: 5 ns outside and a 10 ns bound, which leaves the same 5 ns
-# inside that the shift mode times against its 10 ns clocks.
-set outside [at_mean_arrival clk_core]
-if {$::both_modes} {
-  set_input_delay {*}$outside -max [expr {$scan_share * 10000.0}] [get_ports scan_en]
-  set_max_delay -from [get_ports scan_en] 10000.0
-} else {
-  set_input_delay {*}$outside -max [expr {$scan_share * $::core_period}] [get_ports scan_en]
+# the shift mode's budget there instead: 5 ns outside on every clock and a 10 ns bound, which
+# leaves the same 5 ns inside that the shift mode times against its 10 ns clocks.
+set scan_enable [get_ports scan_en]
+set add {}
+foreach {clock period} [list clk_core $::core_period clk_sample $::sample_period clk_reg $::register_period] {
+  if {$::both_modes} {
+    set period 10000.0
+  }
+  set outside [at_mean_arrival $clock]
+  set_input_delay {*}$outside -max [expr {$scan_share * $period}] {*}$add $scan_enable
+  set_input_delay {*}$outside -min 0.0 {*}$add $scan_enable
+  set add -add_delay
 }
-set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+if {$::both_modes} {
+  set_max_delay -from $scan_enable 10000.0
+}
+
+# scan and test enables by clock
+set enables {}
+foreach pin [get_fanout -from $scan_enable -endpoints_only] {
+  foreach input [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+    foreach clock [get_property $input clocks] {
+      dict lappend enables [get_name $clock] $pin
+    }
+  }
+}
+
+# Hold at the flops and gates of a domain is checked against scan_en's delay on that domain's clock.
+# The delays on the other two clocks describe the same edge against another clock's tree, and the
+# flow's mission clocks have no fixed relation at all.
+set scan_clocks {clk_core clk_sample clk_reg}
+foreach clock $scan_clocks {
+  if {[dict exists $enables $clock]} {
+    set others [lsearch -all -inline -not -exact $scan_clocks $clock]
+    set_false_path -hold -from [get_clocks $others] -to [dict get $enables $clock]
+  }
+}
