@@ -72,6 +72,10 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # clock tree
+# Leaf clusters of up to 64 sinks over at most 30 um. Left to itself the tree builder made clusters
+# of 11 sinks over 9.5 um on one placement and 37 over 16 um on another of the same RTL, which moved
+# the clock tree's power by 0.55 mW (layout runs 17d and 17e).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 64 -sink_clustering_max_diameter 30
 export PRE_CTS_TCL = $(PROJECT)/flow/cts.tcl
 export POST_CTS_TCL = $(PROJECT)/flow/cts_done.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

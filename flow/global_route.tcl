@@ -14,8 +14,12 @@ set_global_routing_layer_adjustment M2-M5 0.20
 # edge at 10 tracks, and no reserve on a band only 4 um wide drew routes into it and moved the
 # overflow to the band's south end (20 tracks on 7 edges). The whole width of the channel and its
 # mouth now take the routes north.
-# These adjustments apply where the outline sets BANK_B_ADJUSTMENTS (flow/outline_NAME.mk). The
-# compact outline routes without them (block specification, Compact floorplan).
+# These adjustments apply where the outline sets BANK_B_ADJUSTMENTS to 1 (flow/outline_NAME.mk),
+# and the corner columns below at 1 and 2. With the pilot unit of closely following frames the band
+# drew 14 tracks over its reserve onto its south end (y 91.2 um) on the base outline, without any
+# adjustment one M3 edge at the bank's south-east corner was one track over, and a band reaching
+# 20 um south left 3 (layout runs 17a to 17c), so the base outline keeps the corner columns alone.
+# The compact outline routes without any (block specification, Compact floorplan).
 set block [ord::get_db_block]
 set bank [$block findInst u_symbuf.u_bank_b.u_macro]
 if {$bank eq "NULL"} {
@@ -25,9 +29,11 @@ if {$::env(BANK_B_ADJUSTMENTS)} {
   set micron [$block getDbUnitsPerMicron]
   set bank_box [$bank getBBox]
   set core_box [$block getCoreArea]
-  set_global_routing_region_adjustment [list [expr {[$bank_box xMax] / double($micron) - 1.0}] \
-    [expr {[$bank_box yMin] / double($micron) - 10.0}] [expr {[$core_box xMax] / double($micron)}] \
-    [expr {[$core_box yMax] / double($micron)}]] -layer M3 -adjustment 0.0
+  if {$::env(BANK_B_ADJUSTMENTS) == 1} {
+    set_global_routing_region_adjustment [list [expr {[$bank_box xMax] / double($micron) - 1.0}] \
+      [expr {[$bank_box yMin] / double($micron) - 10.0}] [expr {[$core_box xMax] / double($micron)}] \
+      [expr {[$core_box yMax] / double($micron)}]] -layer M3 -adjustment 0.0
+  }
   # The gcell column that straddles the bank's east edge holds the ends of the bank's pins, and the
   # macro covers most of it. There the edge into the column from below kept 10 tracks whatever M3 was
   # given, since M5, free over the macro, carries the routes that cross it, and with the chains

@@ -1,6 +1,5 @@
 # The base outline of releases 1.0 to 3.1: a 4:3 die sized at RTL freeze for 56% starting
-# utilization of the synthesis at WORD_BITS 14, 250.614 x 187.920 um. Every figure here is the one
-# that release 3.1 was laid out with, so the base layout stays as it was.
+# utilization of the synthesis at WORD_BITS 14, 250.614 x 187.920 um.
 
 # results, reports and views of this outline
 OUTLINE_BUILD = build/flow
@@ -20,8 +19,9 @@ export FFT_CHANNEL = 10.0
 # signal pins where release 1.1 placed them
 export OUTLINE_PINS = $(PROJECT)/flow/pins.tcl
 
-# the global route's adjustments at the east corners of symbol buffer bank B (flow/global_route.tcl)
-export BANK_B_ADJUSTMENTS = 1
+# the global route's adjustments at the east corners of symbol buffer bank B (flow/global_route.tcl):
+# the corner columns alone
+export BANK_B_ADJUSTMENTS = 2
 
 # global placement's target density
 OUTLINE_PLACE_DENSITY = 0.65
@@ -31,7 +31,7 @@ export ROOT_DELAY_BUFFERS = 5
 
 # scan chain lengths: each clock's functional flops plus this outline's 85 spare flops, the core
 # chains balanced within one flop
-CHAIN_LENGTHS_OUTLINE = 1810 1810 1810 1810 1810 1809 1809 1809 1809 1809 1094 77
+CHAIN_LENGTHS_OUTLINE = 1816 1817 1816 1816 1816 1816 1816 1816 1816 1816 1094 77
 
 # sign-off configurations, layout picture and the tables of the integration notes
 SIGNOFF_1200 = demod_1200
