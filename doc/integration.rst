@@ -109,17 +109,17 @@ Every budget counts from the mean clock arrival at the block's port registers, s
      - input and output delay 0 to 5 ns
    * - ``scan_in``, ``scan_out``, ``scan_en``
      - north
-     - each chain's clock, ``clk_core`` for ``scan_en``
+     - each chain's clock, all three for ``scan_en``
      - half of the clock period, in shift mode 5 ns
 
-Every input is registered at the pin except ``out_ready``, which enters the next state of ``out_valid`` within the same cycle. The receiver on the east edge must therefore drive ``out_ready`` from a flip-flop on ``clk_core`` within 420 ps of its clock edge. The minimum input delay of every input is 0, so hold at the block pins is the block's own and the chip need not pad its inputs beyond the margin below.
+Every input is registered at the pin except ``out_ready``, which enters the next state of ``out_valid`` within the same cycle. The receiver on the east edge must therefore drive ``out_ready`` from a flip-flop on ``clk_core`` within 420 ps of its clock edge. The minimum input delay of every input is 0, so hold at the block pins is the block's own and the chip need not pad its inputs beyond the margin below. For ``scan_en`` the window of 0 to 5 ns holds against each of the three clocks, which is one window when the tester drives them in phase.
 
 The Liberty views must be timed with propagated clocks at the level above. Their arcs count from the block's clock pins and include the block's own clock tree. With ideal clocks the timer takes that insertion delay off again, and the port slack then differs from the flat timing by up to the block's clock latency. With propagated clocks, the views of layout run 7 were up to 15 ps pessimistic for setup on the outputs, and optimistic for setup on the inputs by up to 34 ps and for hold on every port by up to 20 ps, both at most on ``out_ready`` at SS (run record View read-back). A chip that times the block by its views should therefore keep 20 ps of hold margin at the block pins.
 
 Scan
 ====
 
-The block has 12 scan chains: ten on ``clk_core``, one on ``clk_sample`` and one on ``clk_reg``, with no chain mixing clocks. For test, ``scan_mode`` is held at 1 and all three clocks run at 10 ns. ``scan_en`` at 1 shifts and at 0 captures, and it is timed against the 10 ns clocks with 5 ns outside the block and 5 ns inside, to every flop's scan enable and every clock gate's test enable. ``scan_mode`` also bypasses the reset synchronizers, so the reset pins act directly during test. The chains end on flops driven by their own clock, so the tester must shift each chain on its own clock. In functional operation ``scan_en`` and ``scan_mode`` must be held at 0.
+The block has 12 scan chains: ten on ``clk_core``, one on ``clk_sample`` and one on ``clk_reg``, with no chain mixing clocks. For test, ``scan_mode`` is held at 1 and all three clocks run at 10 ns. ``scan_en`` at 1 shifts and at 0 captures, and it is timed against each of the three 10 ns clocks with 5 ns outside the block and 5 ns inside, to every flop's scan enable and every clock gate's test enable, and hold at each of these pins is checked against the pin's own clock. ``scan_mode`` also bypasses the reset synchronizers, so the reset pins act directly during test. The chains end on flops driven by their own clock, so the tester must shift each chain on its own clock. In functional operation ``scan_en`` and ``scan_mode`` must be held at 0.
 
 The chains below were traced on the routed database from each ``scan_in`` pin through the scan input and the output of every flop to its ``scan_out`` pin, across the buffers and inverters that timing repair added. The order of every chain is the one that the stitch by clock leaf wrote after the tree was built. Chains are not balanced across clocks.
 

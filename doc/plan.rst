@@ -714,7 +714,7 @@ The slow corner is SS at 0.63 V and 100 C, with 5% derates early and late on cel
 
 The port budgets are the specification's: 1.6 ns of input delay on the sample input, 330 ps of output delay on the error reports, 420 ps on the east port and 5 ns on the register port, each counted from the mean clock arrival at the port registers. ``out_ready`` is the one input that enters logic before a flip-flop, and it has about 495 ps after its input delay.
 
-The scan ports take half of their clock's period outside the block. ``scan_en`` is timed in ``shift`` mode, where it switches, against the 10 ns clocks: 5 ns outside and 5 ns to every flop's scan enable and every clock gate's test enable. The flow times both modes at once on the mission clocks, where ``scan_en`` never switches, and gives it the same 5 ns inside the block as a bound, so that the layout meets what sign-off times.
+The scan ports take half of their clock's period outside the block. ``scan_en`` reaches the flops and clock gates of all three clocks and has an input delay against each of them. It is timed in ``shift`` mode, where it switches, against the 10 ns clocks, with 5 ns outside and 5 ns to every flop's scan enable and every clock gate's test enable. Hold at each of these pins is checked against the delay on the pin's own clock, and the delays on the other two clocks are not checked for hold there. The crossing exceptions start at the registers and memories of a clock for hold, so they leave ``scan_en`` out. The flow times both modes at once on the mission clocks, where ``scan_en`` never switches. It gives ``scan_en`` 5 ns outside on every clock and a 10 ns bound, which leaves the same 5 ns inside the block, and it repairs hold at every scan and test enable against the pin's own clock, so that the layout meets what sign-off times.
 
 Verification
 ============
