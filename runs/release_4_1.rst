@@ -3,9 +3,11 @@ Release 4.1
 
 Release 4.1 mends four faults of release 4.0 and lays out both outlines again
 with the mended RTL and constraints: layout run 17 on the base outline and run
-18 on the compact one. The figures below come from
+18 on the compact one. Both layouts were built by
 ``make signoff-outline OUTLINE=base SIGNOFF_ARGS=--record`` and the same with
 ``OUTLINE=compact``, run side by side with 8 threads each on commit b51e8c1.
+Their sign-off runs were stopped before they ended, so release 4.1 is not
+signed off, and the layout figures below are the flow's own.
 
 Closely following frames
 ------------------------
@@ -78,9 +80,44 @@ at FF after. ``make check-scan-enable`` holds this on a small netlist, and
 Layout
 ------
 
-RESULTS_TABLE
+=============================  ==================  ==================
+Figure                         Run 17, base        Run 18, compact
+=============================  ==================  ==================
+setup at SS, flow's timer      +10.1 ps            +4.2 ps
+hold at FF, flow's timer       +4.8 ps             +4.8 ps
+global route overflow          none                none
+standard-cell area             13,377.1 um2        13,391.1 um2
+clock tree leaves (clk_core)   809                 763
+final netlist against RTL      EQUIVALENT          EQUIVALENT
+final DEF, netlist (md5)       12cb2eed, 8d20f782  3d26b03f, 5fcc87e3
+=============================  ==================  ==================
+
+The base outline now routes with the corner columns at bank B alone (runs 17a
+to 17d), and the tree builds leaf clusters of up to 64 sinks over 30 um, since
+its own clusters swung between 11 and 37 sinks on placements of one RTL and
+moved the clock power by 0.55 mW (runs 17d and 17e). Trial 18b, signed off for
+timing and power alone, gave +14.6 ps of setup, +3.5 ps of hold and 99.97 mW at
+1.2 GHz on the compact outline; trial 17d gave +15.5 ps, +4.4 ps and 100.7 mW
+on the base outline, over its goal of 100.2 mW, before the leaf clusters were
+set. Run 17's scan shift check passed (12 chains, 19,332 flops with 85 spares).
 
 What failed or went unchecked
 -----------------------------
 
-OPEN_ITEMS
+- Sign-off of runs 17 and 18 at both grades did not end: the four runs were
+  stopped before their verdicts. Function, bench, coverage, size, placement,
+  structure and grid had passed at 1.2 GHz on both layouts.
+- Power of runs 17 and 18 is not measured. The base outline's goal of 100.2 mW
+  at 1.2 GHz was missed by trial 17d (100.7 mW).
+- Setup of run 18 is +4.2 ps at the flow's timer, under the +10 ps target
+  unless sign-off reads it better, as it did for trial 18b (+9.1 and +14.6 ps).
+- Standard-cell area is 13,377.1 and 13,391.1 um2 against the target of
+  13,350 um2. The mend adds 43 um2 in the pilot unit.
+- The compact run's scan shift check shared its work folder with the base
+  run's and failed there; it was not run again alone.
+- The hand-off views, the read-back, the hold report, the wire and the record
+  of runs 17 and 18 were not written, so the integration tables stay those of
+  releases 3.1 and 4.0.
+- The sign-off's record of the exceptions grows from 17 to 18 and the excepted
+  endpoints from 4,788 to 59,451 with the scan_en constraints, and each shift
+  timing session takes about three times as long (656 s for 225 s).

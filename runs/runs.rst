@@ -70,6 +70,15 @@ Run    Stage          WNS (ps)  TNS (ps)     Hold (ps)  Over-   DRC    Area     
 16d    GDS            +8.7      0.0          -1.1       0       --     not kept            placement density 0.70; wire -2.4%
 16e    GDS            +7.5      0.0          -0.3       --      --     not kept            placement density 0.68; wire -1.7%
 16f    GDS            +8.7      0.0          +4.3       0       0      26,956 um2, 67.7%   density 0.67; release 4.0 (compact_outline)
+17a    global route   --        --           --         14      --     not kept            release 4.1 RTL, base; bank_b band and corners
+17b    global route   --        --           --         1       --     not kept            no adjustment at bank_b
+17c    global route   --        --           --         3       --     not kept            band reaching 20 um south of bank_b
+17d    GDS            +12.4     0.0          +4.7       0       --     27,046 um2, 59.8%   corners alone; 996 tree leaves, 100.7 mW
+17e    clock tree     +13.2     0.0          +5.5       --      --     not kept            17d with leaf clusters of 64 over 30 um; 740
+17     GDS            +10.1     0.0          +4.8       0       --     27,033 um2, 59.7%   release 4.1 base (release_4_1), not signed off
+18a    GDS            +13.3     0.0          +4.7       0       --     27,042 um2, 67.5%   release 4.1 RTL, compact, old scan_en SDC
+18b    GDS            +9.1      0.0          +4.8       0       --     26,996 um2, 67.4%   6 threads; sign-off +14.6 ps, 99.97 mW
+18     GDS            +4.2      0.0          +4.8       0       --     27,047 um2, 67.5%   release 4.1 compact (release_4_1), not signed off
 =====  =============  ========  ===========  =========  ======  =====  ==================  ==========================================
 
 Runs 14t to 14 are timed at 833 ps (the 1.2 GHz grade), all earlier runs at
@@ -171,3 +180,13 @@ adjustments at bank B's east corners, and run 16c that four root-delay buffers
 leave two FFT memories under the tree stage's 65 ps. Runs 16d to 16f raised
 the placement density for the wire, and run 16f is layout run 16, the layout
 of release 4.0, signed off at both grades.
+
+Runs 17a to 18 are release 4.1, the mended RTL and scan_en constraints on both
+outlines (release_4_1). On the base outline the band of zero M3 reserve beside
+bank B drew the routes onto its south end (run 17a); without any adjustment, or
+with a longer band, the corner edge overflowed (17b, 17c), and the corner columns
+alone routed clean (17d). Run 17d's tree had 996 leaves of 11 sinks where
+release 3.1 had 809, 0.55 mW more clock power, and explicit leaf clusters gave
+740 on the same placement (17e). Runs 18a and 18b are compact trials before the
+final constraints. Runs 17 and 18 were built side by side on commit b51e8c1, and
+both of their sign-off runs were stopped before they ended.
