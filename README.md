@@ -47,6 +47,19 @@ Each release is rebuilt from its commit: `git checkout 6905efa` (1.0), `c20d2e9`
 
 ## Status
 
+Release 4.1 is in work and not signed off. Its RTL mends four faults of release 4.0: a frame whose FFT output follows within a few cycles now leaves the frame before decided, updated and given its grid from its own fields, sums and history rows (cases `close_frames`, `close_loops`, `short_prefix`, `short_warmup`, `make frames`); no crossing completes a handshake after the reset of either side has begun (`make regport`, `make reset-pulse`); the framer's assertion `four_branches` no longer looks back across a reset; and `scan_en` is timed for hold against every clock that it reaches (`make check-scan-enable`). Each test fails on the sources or constraints before its mend (`make frames-faults`, `make regport-faults`, `make reset-pulse-faults`, `make check-scan-enable-faults`). Both outlines were laid out again as runs 17 (base) and 18 (compact) on commit b51e8c1, routed without overflow and with both final netlists proved equal to the RTL, but their sign-off runs were stopped before their verdicts (runs/release_4_1.rst). These items of release 4.1 are open:
+
+- SIGNOFF PASS for runs 17 and 18 at both grades, and with it power, IR drop, hold, wire and the record of both layouts.
+- The base outline's power goal of 100.2 mW at 1.2 GHz: trial 17d read 100.7 mW, with 996 clock tree leaves, before the tree's leaf clusters were set (run 17 has 809).
+- Setup on run 18 is +4.2 ps at the flow's timer, against a target of +10 ps at sign-off.
+- Standard-cell area is 13,377.1 um2 (run 17) and 13,391.1 um2 (run 18), over the target of 13,350 um2; the mend adds 43 um2 in the pilot unit.
+- The hand-off views and integration tables of runs 17 and 18 are not written; the committed tables are those of releases 3.1 and 4.0.
+- The compact run's scan shift check ran in the base run's work folder and failed there, and was not run again.
+
+The metal-only fix of release 2.2 is no longer needed by the layout, so `ci-fix` has left CI. It and the fix's `eco-*` and `fix-*` targets run at commit 24d7107 (and `make signoff-fix` at release 2.2's commit 6a8000c).
+
+The signed-off releases stay 4.0 and 3.1, whose RTL has the four faults above:
+
 Release 4.0 on the compact outline is signed off as commit 64e4b0c: a plain `make signoff` on a clean checkout of that commit (8 threads, 83 minutes) built both outlines from the RTL and gave SIGNOFF PASS for demod_compact_1200, demod_compact, demod_1200 and demod (28 checks passed each, the record among them), with every own check passing on both layouts and both final netlists proved equal to the RTL, and `signoff run --release` passed at both grades on the compact layout (29 checks passed each); the base outline's final DEF is release 3.1's (md5 93e332bb), so release 3.1 stays signed off as commit aad3adc (runs/compact_outline.rst). signoff/pending is empty. Closed in release 4.0: the compact limits in the lock and both compact configurations; the outline as one setting; the compact floorplan derived in the specification with its trial runs (design review C1 to C5); the floorplan, utilization and pin order checks for each outline with their bad inputs; the views of each outline, read back; CI through global placement for both outlines; this short README with the history in doc/release_notes.rst. These items stay open:
 
 - Hold is met by 3.2 ps at its worst corner (TT, shift) on the base outline and by 3.7 ps (FF) on the compact one.
@@ -59,7 +72,7 @@ Release 4.0 on the compact outline is signed off as commit 64e4b0c: a plain `mak
 
 ## Build and test
 
-The test command is `bash .ci/run`, which runs `make -j3 ci` in three streams of 4 threads: the sign-off command's function checks at 1.2 GHz in one, the same at 1.06 GHz in the second, and in the third the flow of each outline through global placement with its checks (the floorplan and utilization checks on bad dies, the drop-in check on the base outline and the pin order on the compact one, the spare check), the early sign-off and the equivalence of the placed netlist with the RTL, then the gate-enable check, the unit and register port testbenches, the locked `reset_core` case and the power-up runs, several of them also on bad inputs. It leaves out the layout after placement, gate simulation and the final equivalence, which `make signoff` runs. It passed in 13 minutes (762 s) on a clean checkout of commit 64e4b0c, alone on the machine.
+The test command is `bash .ci/run`, which runs `make -j3 ci` in three streams of 4 threads: the sign-off command's function checks at 1.2 GHz in one, the same at 1.06 GHz in the second, and in the third the flow of each outline through global placement with its checks (the floorplan and utilization checks on bad dies, the drop-in check on the base outline and the pin order on the compact one, the spare check), the early sign-off and the equivalence of the placed netlist with the RTL, then the gate-enable check, the unit and register port testbenches, the locked `reset_core` case and the power-up runs, several of them also on bad inputs. It leaves out the layout after placement, gate simulation and the final equivalence, which `make signoff` runs. It also runs the cases of closely following frames, the reset pulses and the scan enable check, each with its bad input. It passed in 15 minutes (893 s) on a clean checkout of commit 92b0178, alone on the machine.
 
 The flow builds the speed grade that the make variable `GRADE` names (1200, the default, or 1060), and each layout is signed off at both grades. `make signoff` builds both outlines. The make variable `OUTLINE` (base, the default, or compact) selects the outline for every flow target, and `OUTLINE=compact` puts its results under build/flow/compact/.
 
