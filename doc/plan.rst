@@ -151,7 +151,7 @@ The history macro (``fakeram7_256x256``) holds one row for each position ``m``. 
 
 The FFT output is in bit-reversed order, so the pilots of phase 0 leave it among the first 128 outputs of a frame, those of phase 2 among outputs 128 to 255 and those of phases 1 and 3 among the last 256. Only the rows ``m = 8 t`` (``t`` = 0 to 21), whose phase 0 pilots are among the first 64 outputs, can be written by a frame while the grid of the frame before is still read. Each of them therefore has a second place, row ``171 + t``, and a bit that tells which place holds its content. A frame that writes such a row while the grid of the last good frame is pending writes the other place and flips the bit, and the grid reads the place that held the row before that write. Every other row is written after that grid has been read.
 
-Because every position of one pilot phase is written by the same frame, the ages are kept per phase ``q`` (0 to 3) in registers: the symbol numbers ``n_new(q)`` and ``n_old(q)`` of the two observations, their scaling counts ``c_new(q)`` and ``c_old(q)`` (the number of set bits in the frame's ``SCALE`` field), and the number of observations ``cnt(q)`` since the last restart of the warm-up, which saturates at 2. A frame that writes phase ``q`` moves the new fields to the old ones and sets the new ones to its own. A bad frame changes nothing, so it only makes the observations older.
+Because every position of one pilot phase is written by the same frame, the ages are kept per phase ``q`` (0 to 3) in registers: the symbol numbers ``n_new(q)`` and ``n_old(q)`` of the two observations, their scaling counts ``c_new(q)`` and ``c_old(q)`` (the number of set bits in the frame's ``SCALE`` field), and the number of observations ``cnt(q)`` since the last restart of the warm-up, which saturates at 2. A frame that writes phase ``q`` moves the new fields to the old ones and sets the new ones to its own. A bad frame changes nothing, so it only makes the observations older, and neither does a stale frame (see Pilot phase detection), although it writes the history.
 
 After a core reset the history is cleared to zero by a sweep of all rows, and every ``cnt(q)`` is 0.
 
@@ -165,7 +165,9 @@ For each frame the pilot unit sums ``P_q`` = the sum of ``I^2 + Q^2`` of ``Y`` o
 * ``d != 0`` and equal to the offset of the previous frame that was good at the input: the phase is re-aligned. ``P`` and the pilot phase of each accepted frame whose FFT output has not begun both advance by ``d``, every ``cnt(q)`` is set to 0, ``STATUS.REALIGNED`` is set, and the previous offset is cleared to 0.
 * Otherwise the offset is kept as the previous offset.
 
-The previous offset is 0 after a core reset.
+The previous offset is 0 after a core reset. Only a frame that is good at the input and not stale has an offset here; for a stale frame the previous offset is left as it was.
+
+A frame whose FFT output has begun when the frame before it is re-aligned keeps the pilot phase from before the re-alignment, and is stale. Its pilots are written to the history under that phase, but it is no observation: it changes no age and no ``cnt(q)``, its offset is neither compared nor kept, and it is not output. Its history writes are followed by two observations of every phase before the warm-up completes, so they leave no trace in the grid of an output frame.
 
 A lost or extra start is therefore recovered after two frames, and the warm-up then restarts, so output never resumes on a history written under the wrong phase.
 
@@ -197,7 +199,7 @@ The error reports are ``err_phase = sat_16(omega_theta >> 4)`` and ``err_timing 
 Warm-up
 =======
 
-A frame is output if it is good at the input, phase-matched, and every ``cnt(q)`` is 2 after its own write. Only output frames update the loop drift terms and the error reports. After a core reset, or after a re-alignment, output therefore starts with the eighth good phase-matched frame.
+A frame is output if it is good at the input, not stale, phase-matched, and every ``cnt(q)`` is 2 after its own write. Only output frames update the loop drift terms and the error reports. After a core reset, or after a re-alignment, output therefore starts once every phase has two observations: with the eighth frame when every frame between is good, phase-matched and not stale.
 
 Branch mask
 ===========
@@ -305,7 +307,7 @@ At the ratio 4.315 (1.06 GHz), a frame of 512 useful samples lasts 2209 core cyc
      - T + P + 276 or later
      -
 
-Starts that are lost or added move these windows even while every prefix is kept. The FFT output of frame ``n + 1`` begins when frame ``n + 2`` is accepted, so its gap after ``T`` is the gap at the input between the close of frame ``n + 1`` and the next accepted start, which can be a single sample. Frame ``n`` is then still decided, updated and given its grid from its own fields, sums and history rows, as above. Frame ``n + 1`` keeps its pilot phase if its FFT output begins before ``T + 26``, and it takes the loop states from before the update of frame ``n`` if its FFT output begins before that update's new states (``T + 28``, or up to ``T + 207`` with the drift update). A prefix of fewer than 64 samples shortens the gap in the same way, and the same rules apply.
+Starts that are lost or added move these windows even while every prefix is kept. The FFT output of frame ``n + 1`` begins when frame ``n + 2`` is accepted, so its gap after ``T`` is the gap at the input between the close of frame ``n + 1`` and the next accepted start, which can be a single sample. Frame ``n`` is then still decided, updated and given its grid from its own fields, sums and history rows, as above. Frame ``n + 1`` keeps its pilot phase if its FFT output begins before ``T + 26``, and is then stale if frame ``n`` re-aligns (see Pilot phase detection), and it takes the loop states from before the update of frame ``n`` if its FFT output begins before that update's new states (``T + 28``, or up to ``T + 207`` with the drift update). A prefix of fewer than 64 samples shortens the gap in the same way, and the same rules apply.
 
 At the minimum prefix this leaves about 290 cycles for ``out_ready`` stalls in each frame at 1.06 GHz, and about 618 at 1.2 GHz, where the symbol period is 328 core cycles longer. Two latencies are fixed and checked by assertions in the RTL, together with the FFT latency of exactly 2048 valid samples:
 
@@ -753,7 +755,7 @@ The testbench (tb/demod_tb.sv) was written from this specification and the inter
    * - ``reset_bypass``
      - functional traffic with ``scan_mode`` at 1, so the reset pins act without their synchronizers, and a core reset with register reads during it
 
-The sign-off runs the 18 cases above and below. Four more cases, run by ``make frames`` in the same testbench at both core periods, bring the FFT output of a frame within a few cycles of the frame before. ``make frames-faults`` runs them on the sources as they were before each frame had its own fields, sums and history rows, where all four fail.
+The sign-off runs the 18 cases above and below. Five more cases, run by ``make frames`` in the same testbench at both core periods, bring the FFT output of a frame within a few cycles of the frame before. ``make frames-faults`` runs the first four on the sources as they were before each frame had its own fields, sums and history rows, and ``close_realign`` on the sources without the stale frame, where each fails.
 
 .. list-table::
    :header-rows: 1
@@ -768,6 +770,8 @@ The sign-off runs the 18 cases above and below. Four more cases, run by ``make f
      - prefixes of 12, 20 and 28 samples before symbols 13, 17 and 21, with both loops off, so that frames 12, 16 and 20 (pilot phase 0) write movable history rows while the grid of the frame before is read
    * - ``short_warmup``
      - no prefix before symbol 4, with both loops off, so that frame 4 follows frame 3 at once during the warm-up
+   * - ``close_realign``
+     - the start of symbol 16 lost, so that frame 17 re-aligns, no prefix before symbol 20, so that frame 18 follows frame 17 at once and is stale, and a sample reset in symbol 26, so that frame 25, the next of frame 18's phase after frame 21, is bad; output resumes at frame 29
 
 A run of the testbench can name a list of cases (``+test=framing,branch_hold``), because the sign-off takes twelve bench runs at most. The first case runs as it does alone. Then all three resets are held low for 16 sample cycles, the testbench clears its own checking state, and the next case runs from its cycle 0, as after power-up. Each case of the branch mask follows one of the cases above in this way, and ``workload``, ``backpressure``, ``reset_core``, ``reset_sample``, ``registers`` and ``reset_bypass`` run alone, so the 18 cases take twelve runs. The cases of the branch mask are:
 

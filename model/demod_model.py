@@ -450,8 +450,8 @@ TIMING_MARGIN = 40
 LOOP_UPDATE_CYCLES = 276
 # From a frame's last FFT output, in core cycles: the re-alignment reaches frames whose FFT output
 # has not begun 26 cycles on, and the loop states change 28 cycles on, or up to 207 with the drift
-# update. A following frame whose FFT output begins earlier keeps its phase and takes the states
-# from before the update.
+# update. A following frame whose FFT output begins earlier keeps its phase, and is then stale (no
+# observation, offset or output), and takes the states from before the update.
 REALIGN_CYCLES = 26
 UPDATE_CYCLES = 28
 DRIFT_UPDATE_CYCLES = 207
@@ -507,6 +507,8 @@ class Frame:
         self.sequence = sequence
         self.samples = []
         self.bad = False
+        # FFT output begun before the re-alignment of the frame before, so under the old phase
+        self.stale = False
         self.theta = 0
         self.tau = 0
 
@@ -775,6 +777,7 @@ class Demodulator:
 
         if realigned is not None and side(REALIGN_CYCLES):
             self.pending.p = (self.pending.p - realigned) % 4
+            self.pending.stale = True
         if before != states and side(DRIFT_UPDATE_CYCLES if drift else UPDATE_CYCLES):
             return before
         return states
@@ -850,6 +853,9 @@ class Demodulator:
             for b in range(BRANCHES):
                 if effective >> b & 1:
                     sums.add(k, row[b], previous[b])
+        if frame.stale:
+            # written under the phase from before the re-alignment: no observation, offset or output
+            return
         self.ages.write(frame.p, frame.n, scaling_count(frame.scale))
 
         offset = (measured - frame.p) % 4

@@ -606,9 +606,21 @@ def short_warmup():
     return Run("short_warmup", 121, symbols, events)
 
 
+def close_realign():
+    # The start of symbol 16 is lost, so frames 16 and 17 show the offset 1 and frame 17 re-aligns.
+    # Symbol 20 has no prefix, so the FFT output of frame 18 follows that of frame 17 within a few
+    # cycles and keeps the old phase 2. A sample reset at sample 200 of symbol 26 spoils frame 25,
+    # the next one of phase 2 after frame 21, so the warm-up completes only at frame 29.
+    symbols = plain(34)
+    symbols[16].start = False
+    symbols[20].prefix = 0
+    events = [(26, 200, SAMPLE_RESET, 0, 0, 2), (32, 300, READ, ADDRESS_STATUS, 0, 0)]
+    return Run("close_realign", 123, symbols, events)
+
+
 RUNS = [workload, backpressure, reset_core, reset_sample, reset_reg, framing, registers, full_scale, ramps,
         overrun, phase_start, reset_bypass, branch_interference, branch_off, branch_return, branch_switch, branch_reset,
-        branch_hold, close_frames, close_loops, short_prefix, short_warmup]
+        branch_hold, close_frames, close_loops, short_prefix, short_warmup, close_realign]
 
 
 def main():

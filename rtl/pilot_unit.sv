@@ -172,10 +172,27 @@ module pilot_unit #(
     theta_rounded <= theta + 24'd8192;
   end
 
+  // A frame whose FFT output began before the re-alignment of the frame before took its pilot
+  // phase before the correction, and its pilots are written under that phase. It is stale: it
+  // counts as no observation, so it changes no age or count, its offset is neither compared nor
+  // kept, and it is not output. A frame that begins with the re-alignment takes the corrected phase.
+  logic stale;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale <= 1'b0;
+    end else if (frame_start) begin
+      stale <= 1'b0;
+    end else if (realign_valid && frame_active) begin
+      stale <= 1'b1;
+    end
+  end
+
   // The next frame's FFT output can begin right after the last one of this frame, before the
   // decision, so the decision takes its fields from a copy made at the last FFT output.
   logic [1:0] record_phase;
   logic       record_good;
+  logic       record_stale;
   logic [7:0] record_symbol;
   logic [3:0] record_scale_count;
   logic [9:0] record_loop;
@@ -193,6 +210,7 @@ module pilot_unit #(
   always_ff @(posedge record_clk) begin
     record_phase <= phase;
     record_good <= good;
+    record_stale <= stale;
     record_symbol <= frame_symbol;
     record_scale_count <= ones(frame_scale);
     record_loop <= frame_loop;
@@ -687,6 +705,10 @@ module pilot_unit #(
   logic       frame_output;
   logic       drift_update;
   logic       realign;
+  logic       counted;
+
+  // a frame good at the input and not stale is an observation of its phase
+  assign counted = record_good && !record_stale;
 
   always_comb begin
     offset = (measured_phase - record_phase) & {2{record_enable != 4'd0}};
@@ -698,9 +720,9 @@ module pilot_unit #(
       end
       warm_next = warm_next && counts_next[q] == 2'd2;
     end
-    frame_output = record_good && offset == 2'd0 && warm_next;
+    frame_output = counted && offset == 2'd0 && warm_next;
     drift_update = frame_output && record_symbol - new_symbols[record_phase] == 8'd4;
-    realign = record_good && offset != 2'd0 && offset == previous_offset;
+    realign = counted && offset != 2'd0 && offset == previous_offset;
   end
 
   // ages of each phase, with the reset in every gate
@@ -709,7 +731,7 @@ module pilot_unit #(
 
     clock_gate u_age_gate (
       .clk         (clk),
-      .enable      ((decided && record_good && record_phase == 2'(q)) || !rst_n),
+      .enable      ((decided && counted && record_phase == 2'(q)) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (age_clk)
     );
@@ -743,7 +765,7 @@ module pilot_unit #(
 
   clock_gate u_counts_gate (
     .clk         (clk),
-    .enable      ((decided && record_good) || !rst_n),
+    .enable      ((decided && counted) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (counts_clk)
   );
@@ -763,7 +785,7 @@ module pilot_unit #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       previous_offset <= 2'd0;
-    end else if (decided && record_good && record_enable != 4'd0) begin
+    end else if (decided && counted && record_enable != 4'd0) begin
       previous_offset <= realign ? 2'd0 : offset;
     end
   end
