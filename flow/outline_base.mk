@@ -31,7 +31,7 @@ export ROOT_DELAY_BUFFERS = 5
 
 # scan chain lengths: each clock's functional flops plus this outline's 85 spare flops, the core
 # chains balanced within one flop
-CHAIN_LENGTHS_OUTLINE = 1816 1817 1816 1816 1816 1816 1816 1816 1816 1816 1094 77
+CHAIN_LENGTHS_OUTLINE = 1816 1817 1817 1817 1816 1816 1816 1816 1816 1816 1094 77
 
 # sign-off configurations, layout picture and the tables of the integration notes
 SIGNOFF_1200 = demod_1200

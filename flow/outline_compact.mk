@@ -36,7 +36,7 @@ export ROOT_DELAY_BUFFERS = 5
 # scan chain lengths: each clock's functional flops plus this outline's spare flops, the core
 # chains balanced within one flop. The island rule gives 39 open-row and 7 channel islands here
 # too (doc/spare_islands_compact.rst), 85 spare flops, so the lengths equal the base outline's.
-CHAIN_LENGTHS_OUTLINE = 1816 1817 1816 1816 1816 1816 1816 1816 1816 1816 1094 77
+CHAIN_LENGTHS_OUTLINE = 1816 1817 1817 1817 1816 1816 1816 1816 1816 1816 1094 77
 
 # sign-off configurations, layout picture and the tables of the integration notes
 SIGNOFF_1200 = demod_compact_1200
