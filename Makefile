@@ -128,7 +128,7 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl flow/global_r
 # detailed route and fill cells
 route: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/route_done.tcl flow/fill_done.tcl
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/route_done.tcl flow/route_hold.tcl flow/fill_done.tcl
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # extraction, final netlist and DEF, and the flow's own reports

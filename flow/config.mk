@@ -90,6 +90,9 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/global_route_done.tcl
 
 # detailed route and fill
 export POST_DETAIL_ROUTE_TCL = $(PROJECT)/flow/route_done.tcl
+# hold repaired again on the extracted routed wires, at the ends under this margin (flow/route_hold.tcl)
+export ROUTED_HOLD_MARGIN = 5
+export ROUTED_HOLD_BUFFER = HB1xp67_ASAP7_75t_R
 export POST_FILLCELL_TCL = $(PROJECT)/flow/fill_done.tcl
 
 # final report

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] route_hold.tcl]
+
 # last violations
 # A violation that the router leaves after its rounds is a knot of wires that it keeps routing the
 # same way. Every net whose wiring spans a violation, within a micron of it, is routed once more
