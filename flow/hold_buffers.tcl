@@ -45,14 +45,15 @@ proc output_net {inst} {
   return NULL
 }
 
-# Repair names its buffers holdN. A spare hold cell is left open, and counts as a hold buffer once
+# Repair names its buffers holdN, and the routed hold stage (flow/route_hold.tcl) route_hold_R_N,
+# with the round R and the buffer's number N run together. A spare hold cell is left open, and counts as a hold buffer once
 # an ECO has wired its output, so that a fix made with a spare is not missed.
 proc is_spare_hold {inst} {
   regexp {^spare_[a-z0-9]+_hold_[0-9]+$} [$inst getName]
 }
 
 proc is_hold_buffer {inst} {
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {[regexp {^(hold[0-9]+|route_hold_[0-9]+_[0-9]+)$} [$inst getName]]} {
     return 1
   }
   expr {[is_spare_hold $inst] && [output_net $inst] ne "NULL"}
@@ -122,7 +123,7 @@ proc worst_path {inst {functional 0}} {
   foreach point [get_property $end points] {
     set pin [get_full_name [get_property $point pin]]
     set arrival [get_property $point arrival]
-    set held [regexp {^(hold[0-9]+|spare_[a-z0-9]+_hold_[0-9]+)/[AY]$} $pin]
+    set held [regexp {^(hold[0-9]+|route_hold_[0-9]+_[0-9]+|spare_[a-z0-9]+_hold_[0-9]+)/[AY]$} $pin]
     if {$held && !$inside} {
       set inside 1
     } elseif {!$held && $inside} {
