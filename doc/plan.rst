@@ -687,7 +687,7 @@ The leaves of the memory branch are the memories' clock gates. Each row of memor
 
 Trial 9m is the clock tree stage alone on the RTL with the memory gates and without the bank gates, and its ``clk_core`` setup after repair at SS was +11.5 ps. Its lead at SS is more than the 90 ps estimated, as in layout run 7, because the branch is mostly wire, whose delay does not shrink at FF as a cell's does. The memory input paths absorb it. The advance after routing with the gates, and with the bank gates in the register tree, has not been measured yet.
 
-Hold is repaired once, after the tree, on wire estimates taken from the extraction rules that sign-off uses, and on the global routes only where an end misses the 5 ps margin. The kit's hold cells (HB1xp67 to HB4xp67) are allowed for it. A scan link joins QN to SI directly. Where both flops hang on one leaf net of the tree, the clock-to-QN covers the SI hold with its 10 ps uncertainty: in layout run 14 none of the 10,720 such links took a hold buffer, and 290 carried another buffer. A link between two leaf nets took a hold buffer in 37% of cases (3,143 on 8,399 links), so the chains are stitched again by leaf once the tree is built (below). A memory output captured directly at SS sees the lead above against a clock-to-output that the typical-only view keeps at 218 ps. Layout run 7 has 2,446 hold buffers, 1,504 of them on scan links (run record Hold repair). The longer lead of the gated memory branch at SS adds hold buffers on the memory outputs: the repair after the tree added 2,178 in trial 9m against 1,746 in trial 9d, whose lead was shorter.
+Hold is repaired once, after the tree, on wire estimates taken from the extraction rules that sign-off uses, and on the global routes only where an end misses the 5 ps margin. After detailed routing the block is extracted, and each end still under 5 ps gets one hold buffer (HB1xp67, RVT) in front of it, with every placed cell held and only the changed nets routed again, for up to three rounds: 5 buffers on layout run 19 and 11 on run 20. The kit's hold cells (HB1xp67 to HB4xp67) are allowed for it. A scan link joins QN to SI directly. Where both flops hang on one leaf net of the tree, the clock-to-QN covers the SI hold with its 10 ps uncertainty: in layout run 14 none of the 10,720 such links took a hold buffer, and 290 carried another buffer. A link between two leaf nets took a hold buffer in 37% of cases (3,143 on 8,399 links), so the chains are stitched again by leaf once the tree is built (below). A memory output captured directly at SS sees the lead above against a clock-to-output that the typical-only view keeps at 218 ps. Layout run 7 has 2,446 hold buffers, 1,504 of them on scan links (run record Hold repair). The longer lead of the gated memory branch at SS adds hold buffers on the memory outputs: the repair after the tree added 2,178 in trial 9m against 1,746 in trial 9d, whose lead was shorter.
 
 The scan chains are first stitched by location after a rough global placement, before the tree exists, as vertical stripes of the core walked in 4 um bands. Once the tree is built, and before hold is repaired, they are stitched again by leaf net. Each clock keeps its chains, each chain keeps its length and its scan ports (1,810 flops on chains 0 to 4, 1,809 on chains 5 to 9, 1,094 on chain 10 and 77 on chain 11), and the scan ports keep their buffers. The leaves of a clock are sorted by the x of their centre and cut into one stripe per chain, so that a leaf is split only where a stripe ends. Each stripe is walked from south to north in bands, west to east and back by turns, with the band height (4 to 32 um) that gives the shortest links, and the flops of a leaf are taken nearest first. Where two pieces in a band lie within 2 um of each other in x, the later-clocked at FF goes first. A flop that loads from another clock within four gates, a synchronizer's first stage among them, and a spare flop never end a chain. Repeaters that served only the old links are removed, and the design is repaired for slew and capacitance again before the timing repair.
 

@@ -1,13 +1,10 @@
 Release 4.1
 ===========
 
-Release 4.1 mends four faults of release 4.0 and lays out both outlines again
-with the mended RTL and constraints: layout run 17 on the base outline and run
-18 on the compact one. Both layouts were built by
-``make signoff-outline OUTLINE=base SIGNOFF_ARGS=--record`` and the same with
-``OUTLINE=compact``, run side by side with 8 threads each on commit b51e8c1.
-Their sign-off runs were stopped before they ended, so release 4.1 is not
-signed off, and the layout figures below are the flow's own.
+Release 4.1 mends five faults of release 4.0 and lays out both outlines again
+with the mended RTL and constraints: layout run 19 on the base outline and run
+20 on the compact one. Runs 17 and 18, laid out before the fifth mend, were
+never signed off: their sign-off runs were stopped before their verdicts.
 
 Closely following frames
 ------------------------
@@ -27,18 +24,46 @@ place for a frame that writes them while the grid is pending, and a pilot's
 read waits for the last write of the frame before. The specification states
 what holds for the following frame (Schedule and latencies).
 
-==================  =========================  ==========================
-Case, both periods  Sources of release 4.0     Release 4.1
-==================  =========================  ==========================
-close_frames        BENCH FAIL (frame 12 lost) BENCH PASS
-close_loops         BENCH FAIL                 BENCH PASS
-short_prefix        BENCH FAIL (carrier 190)   BENCH PASS
-short_warmup        BENCH FAIL                 BENCH PASS
-==================  =========================  ==========================
+==================  ==========================  ==========================
+Case, both periods  Sources of release 4.0      Release 4.1
+==================  ==========================  ==========================
+close_frames        BENCH FAIL (frame 12 lost)  BENCH PASS
+close_loops         BENCH FAIL                  BENCH PASS
+short_prefix        BENCH FAIL (carrier 190)    BENCH PASS
+short_warmup        BENCH FAIL                  BENCH PASS
+==================  ==========================  ==========================
 
 ``make frames`` and ``make frames-faults`` run them. The 18 locked cases, the
 unit testbenches and ``python3 model/gen_cases.py --check`` pass unchanged.
 Synthesis gives the pilot unit 2,481 registers, 66 more.
+
+Stale frame after a re-alignment
+--------------------------------
+
+A frame whose FFT output began before the re-alignment of the frame before it
+kept its old pilot phase, wrote its pilots under that phase and counted as an
+observation of it, so the warm-up could complete on it. In ``close_realign``
+(the start of symbol 16 lost, no prefix before symbol 20, a sample reset in
+symbol 26) frame 18 follows frame 17's re-alignment at once, frame 25 is bad,
+and the sources before the mend output frames 26 to 28 on a grid that
+extrapolated frame 18's observation of data carriers. Such a frame is now
+stale: it still writes the history, but it changes no age or count, its offset
+is neither compared nor kept, and it is not output. Two observations of every
+phase follow before the warm-up completes, so output resumes at frame 29. The
+mend adds two flops to the pilot unit (the stale bit and its copy in the frame
+record).
+
+==================  ==========================  ==========================
+Case, both periods  Sources before the mend     Release 4.1
+==================  ==========================  ==========================
+close_realign       BENCH FAIL                  BENCH PASS
+==================  ==========================  ==========================
+
+``make frames`` runs it with the four cases above, and ``make frames-faults``
+runs it on a copy of the sources without the stale frame
+(tests/frames/unmended_stale.patch). The 18 locked cases and
+``python3 model/gen_cases.py --check`` pass unchanged, and so do the unit
+testbenches (``make unit``).
 
 Resets across the crossings
 ---------------------------
@@ -80,44 +105,79 @@ at FF after. ``make check-scan-enable`` holds this on a small netlist, and
 Layout
 ------
 
-=============================  ==================  ==================
-Figure                         Run 17, base        Run 18, compact
-=============================  ==================  ==================
-setup at SS, flow's timer      +10.1 ps            +4.2 ps
-hold at FF, flow's timer       +4.8 ps             +4.8 ps
-global route overflow          none                none
-standard-cell area             13,377.1 um2        13,391.1 um2
-clock tree leaves (clk_core)   809                 763
-final netlist against RTL      EQUIVALENT          EQUIVALENT
-final DEF, netlist (md5)       12cb2eed, 8d20f782  3d26b03f, 5fcc87e3
-=============================  ==================  ==================
+Layout runs 19 (base) and 20 (compact) carry every mend. The base placement
+first took one end behind a ``scan_in`` budget from +5.2 ps at global route to
+-2.3 ps on the routed wires (run 19a). The resizer's hold repair, run on the
+extracted routed block, padded 1,643 ends for 5 under 5 ps (19b), so the flow
+now has a routed hold stage (flow/route_hold.tcl) that puts one hold buffer in
+front of each end under 5 ps with every placed cell held, and routes only the
+changed nets again: 5 buffers on the base outline and 11 on the compact one.
 
-The base outline now routes with the corner columns at bank B alone (runs 17a
-to 17d), and the tree builds leaf clusters of up to 64 sinks over 30 um, since
-its own clusters swung between 11 and 37 sinks on placements of one RTL and
-moved the clock power by 0.55 mW (runs 17d and 17e). Trial 18b, signed off for
-timing and power alone, gave +14.6 ps of setup, +3.5 ps of hold and 99.97 mW at
-1.2 GHz on the compact outline; trial 17d gave +15.5 ps, +4.4 ps and 100.7 mW
-on the base outline, over its goal of 100.2 mW, before the leaf clusters were
-set. Run 17's scan shift check passed (12 chains, 19,332 flops with 85 spares).
+=============================  ==========================  ==========================
+Figure                         Run 19, base                Run 20, compact
+=============================  ==========================  ==========================
+setup at SS, flow's timer      +7.2 ps                     +10.8 ps
+hold at FF, flow's timer       +5.2 ps                     +5.0 ps
+global route overflow          none                        none
+router DRC                     0                           0
+hold buffers, all / scan       2,002 / 298                 2,107 / 331
+SLVT share                     11.8%                       11.4%
+memory clock lead at FF        65.4 to 81.3 ps, routed     64.0 to 78.1 ps, routed
+                               67.1 to 83.4 ps             66.6 to 83.0 ps
+scan chains                    1,817 x 3, 1,816 x 7,       the same
+                               1,094, 77
+final DEF, netlist (md5)       6cee6a78, d2076760          79a59943, b9c9dd3c
+=============================  ==========================  ==========================
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` ran on a clean checkout of commit
+6467984 (a fresh clone with an empty build folder, 8 threads, beside short
+checks of the working tree) on 2026-12-23 and took 119 minutes. It built runs 19 and 20 from
+the RTL with final DEFs and netlists identical to the working tree's, and
+gave::
+
+  SIGNOFF PASS demod_1200: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS demod: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS demod_compact_1200: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS demod_compact: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+================================  ============  ============  ============  ============
+Figure (sign-off)                 demod_1200    demod         compact_1200  compact
+================================  ============  ============  ============  ============
+setup at SS, func                 +13.8 ps      +120.5 ps     +16.2 ps      +122.9 ps
+hold at FF, func and shift        +4.7 ps       +4.7 ps       +4.6 ps       +4.6 ps
+power on the workload (estimate)  99.70 mW      97.72 mW      99.84 mW      97.86 mW
+static IR drop                    1.54%         1.49%         1.41%         1.36%
+standard-cell area                13,350.4 um2  same          13,404.4 um2  same
+routed wire                       415,137 um    same          421,601 um    same
+exceptions / excepted endpoints   18 / 60,254   18 / 60,254   18 / 60,254   18 / 60,254
+================================  ============  ============  ============  ============
+
+Every own check passed on both layouts: floorplan, utilization, four-state
+reset, scan shift through all 12 chains, SLVT share, stack, drop-in (base) or
+pin order (compact), gate enables, spares, the hold report, the read-back of
+every hand-off view and the scan chain tables, and the equivalence checker
+proved both final netlists equal to the RTL. The run wrote runs/signoff.csv
+and the integration tables (doc/scan_chains.rst, doc/scan_chains_compact.rst,
+doc/spare_islands.rst, doc/spare_islands_compact.rst, doc/pins_compact.rst),
+which are committed from it. The record's exceptions grow from 17 to 18 and
+its excepted endpoints from 4,788 to 60,254 with the scan_en constraints.
 
 What failed or went unchecked
 -----------------------------
 
-- Sign-off of runs 17 and 18 at both grades did not end: the four runs were
-  stopped before their verdicts. Function, bench, coverage, size, placement,
-  structure and grid had passed at 1.2 GHz on both layouts.
-- Power of runs 17 and 18 is not measured. The base outline's goal of 100.2 mW
-  at 1.2 GHz was missed by trial 17d (100.7 mW).
-- Setup of run 18 is +4.2 ps at the flow's timer, under the +10 ps target
-  unless sign-off reads it better, as it did for trial 18b (+9.1 and +14.6 ps).
-- Standard-cell area is 13,377.1 and 13,391.1 um2 against the target of
-  13,350 um2. The mend adds 43 um2 in the pilot unit.
-- The compact run's scan shift check shared its work folder with the base
-  run's and failed there; it was not run again alone.
-- The hand-off views, the read-back, the hold report, the wire and the record
-  of runs 17 and 18 were not written, so the integration tables stay those of
-  releases 3.1 and 4.0.
-- The sign-off's record of the exceptions grows from 17 to 18 and the excepted
-  endpoints from 4,788 to 59,451 with the scan_en constraints, and each shift
-  timing session takes about three times as long (656 s for 225 s).
+- Standard-cell area on the base outline is 13,350.4 um2, over the target of
+  13,350 um2 by 0.4 um2, the five buffers of the routed hold stage (0.44 um2).
+  On the compact outline it is 13,404.4 um2, over by 54.4 um2, and
+  the routed wire is 421,601 um, over the target of 419,686 um by 1,915 um
+  (0.46%). All three stand in signoff/pending as the project's own rows; every
+  sign-off check passed with them.
+- Mutants 17, 92 and 93 survive the locked testbench at both grades. Mutant 17
+  holds the first stage of the register reset's synchronizer into the core at
+  1; the register port testbench's register-reset cut fails on the sources
+  without that synchronizer, but was not run on the mutant.
+- ``signoff run --release`` was not run on release 4.1.
+- Runs 17 and 18 were never signed off; their sign-off runs were stopped
+  before their verdicts.

@@ -79,6 +79,11 @@ Run    Stage          WNS (ps)  TNS (ps)     Hold (ps)  Over-   DRC    Area     
 18a    GDS            +13.3     0.0          +4.7       0       --     27,042 um2, 67.5%   release 4.1 RTL, compact, old scan_en SDC
 18b    GDS            +9.1      0.0          +4.8       0       --     26,996 um2, 67.4%   6 threads; sign-off +14.6 ps, 99.97 mW
 18     GDS            +4.2      0.0          +4.8       0       --     27,047 um2, 67.5%   release 4.1 compact (release_4_1), not signed off
+19a    GDS            +7.2      0.0          -2.3       0       0      27,197 um2, 60.1%   stale frame RTL, base; a scan_in end at -2.3 ps
+19b    route          --        --           +7.5       --      --     not kept            19a with the resizer's hold repair routed: 1,643
+19     GDS            +7.2      0.0          +5.2       0       0      27,197 um2, 60.1%   routed hold stage, 5 buffers; release 4.1 base
+20a    GDS            +10.8     0.0          +4.2       0       0      27,237 um2, 68.0%   stale frame RTL, compact, no routed hold stage
+20     GDS            +10.8     0.0          +5.0       0       0      27,237 um2, 68.0%   routed hold stage, 11 buffers; release 4.1 compact
 =====  =============  ========  ===========  =========  ======  =====  ==================  ==========================================
 
 Runs 14t to 14 are timed at 833 ps (the 1.2 GHz grade), all earlier runs at
@@ -190,3 +195,13 @@ release 3.1 had 809, 0.55 mW more clock power, and explicit leaf clusters gave
 740 on the same placement (17e). Runs 18a and 18b are compact trials before the
 final constraints. Runs 17 and 18 were built side by side on commit b51e8c1, and
 both of their sign-off runs were stopped before they ended.
+
+Runs 19a to 20 add the stale frame of the pilot unit (two flops) to release
+4.1. The base placement of run 19a took one end behind a scan_in budget from
++5.2 ps at global route to -2.3 ps on the routed wires. The resizer's hold
+repair, run on the extracted routed block (19b), found 5 ends under 5 ps but
+inserted 1,643 hold buffers, so the routed hold stage (flow/route_hold.tcl)
+puts one hold buffer in front of each end under 5 ps instead, with every
+placed cell held: 5 buffers on the base outline (run 19) and 10 and then 1 on
+the compact one (run 20), each round routed and extracted again. Runs 19 and
+20 are the layouts of release 4.1 (release_4_1).

@@ -6,27 +6,27 @@ The block comes in two outlines from one RTL and one netlist. The base outline (
 
 ![layout](doc/layout_compact.png)
 
-The picture shows the final placement of release 4.0 on the compact outline (layout run 16), drawn by `make layout-picture OUTLINE=compact`, with the memories by function, the standard cells coloured by unit, the spare islands in black and the pins by edge. doc/layout.png shows release 3.1 on the base outline (layout run 15).
+The picture shows the final placement of release 4.1 on the compact outline (layout run 20), drawn by `make layout-picture OUTLINE=compact`, with the memories by function, the standard cells coloured by unit, the spare islands in black and the pins by edge. doc/layout.png shows release 4.1 on the base outline (layout run 19).
 
 ## Targets and results
 
-Base figures come from the record of release 3.1 (layout run 15, commit aad3adc, runs/release_3_1.rst), which a plain `make signoff` on a clean checkout of that commit rebuilt. Compact figures come from the record of release 4.0 (layout run 16, commit 64e4b0c, runs/compact_outline.rst), written by `make signoff-outline OUTLINE=compact SIGNOFF_ARGS=--record` in the working tree. Limits are those of release 4.0. Release 3.1 was signed off against the limits of release 3.0 and the hold recovery plan (doc/release_notes.rst, Release 3.1), and it meets these too, apart from the die.
+The figures are those of release 4.1 (layout runs 19 and 20), from the plain `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 6467984 (runs/release_4_1.rst), which built both outlines from the RTL and signed each off at both grades; the own checks' figures come from the same run or, where marked, from the working tree's layouts, whose final DEF and netlist are identical to that run's. Limits are those of release 4.0.
 
-| Target | Limit | 3.1 base, 1.2 GHz | 3.1 base, 1.06 GHz | 4.0 compact, 1.2 GHz | 4.0 compact, 1.06 GHz |
+| Target | Limit | 4.1 base, 1.2 GHz | 4.1 base, 1.06 GHz | 4.1 compact, 1.2 GHz | 4.1 compact, 1.06 GHz |
 |---|---|---|---|---|---|
-| die | 4:3 (ratio within 0.005), at most 42,386 um2 | 250.614 x 187.920 um (47,095 um2) | same layout | 236.196 x 177.120 um (41,835 um2), ratio 1.3335 | same layout |
-| SIGNOFF PASS | at each grade | 28 passed (demod_1200) | 28 passed (demod) | 28 passed (demod_compact_1200) | 28 passed (demod_compact) |
-| setup at SS | at least +10 ps at 833 ps, 943 ps met | +17.4 ps (func) | +124.1 ps (func) | +15.1 ps (func) | +121.8 ps (func) |
-| hold at FF, both modes | at least +3.0 ps | +3.8 ps func, +3.4 ps shift (worst at any corner +3.2 ps, TT shift) | the same | +3.7 ps func, +3.7 ps shift (worst at any corner, FF) | the same |
-| power on the workload | at most 100.2 mW at 1.2 GHz | 100.1 mW (estimate) | 98.1 mW (estimate) | 100.14 mW (estimate) | 98.1 mW (estimate) |
-| static IR drop | at most 3% per rail | 1.84% (12.86 mV) | 1.75% (12.22 mV) | 1.55% (10.8 mV) | 1.50% (10.5 mV) |
-| SLVT share | at most 25% | 11.6% (`make check-slvt`) | same layout | 13.2% (`make check-slvt`) | same layout |
-| standard-cell area | at most 13,350 um2 | 13,303.3 um2 | same layout | 13,300.3 um2 | same layout |
-| hold buffers, all / on scan links | at most 2,200 / at most 400 | 1,985 / 265 (`make hold-report`) | same layout | 2,025 / 238 (`make hold-report`) | same layout |
-| routed wire length | at most 419,686 um | 419,686 um (sign-off) | same layout | 419,556 um (sign-off) | same layout |
+| die | 4:3 (ratio within 0.005), at most 42,386 um2 | 250.614 x 187.920 um (47,095 um2), over the area limit: the base outline is release 1.1's drop-in die | same layout | 236.196 x 177.120 um (41,835 um2), ratio 1.3335 | same layout |
+| SIGNOFF PASS | at each grade | 27 passed (demod_1200) | 27 passed (demod) | 27 passed (demod_compact_1200) | 27 passed (demod_compact) |
+| setup at SS | at least +10 ps at 833 ps, 943 ps met | +13.8 ps (func) | +120.5 ps (func) | +16.2 ps (func) | +122.9 ps (func) |
+| hold at FF, both modes | at least +3.0 ps | +4.7 ps func, +4.7 ps shift (FF is the worst corner) | the same | +4.6 ps func, +4.6 ps shift (FF is the worst corner) | the same |
+| power on the workload | at most 100.2 mW at 1.2 GHz | 99.70 mW (estimate) | 97.72 mW (estimate) | 99.84 mW (estimate) | 97.86 mW (estimate) |
+| static IR drop | at most 3% per rail | 1.54% (10.80 mV) | 1.49% (10.40 mV) | 1.41% (9.90 mV) | 1.36% (9.52 mV) |
+| SLVT share | at most 25% | 11.8% (`make check-slvt`) | same layout | 11.4% (`make check-slvt`, working tree) | same layout |
+| standard-cell area | at most 13,350 um2 | **13,350.4 um2: missed by 0.4 um2** (signoff/pending) | same layout | **13,404.4 um2: missed by 54.4 um2** (signoff/pending) | same layout |
+| hold buffers, all / on scan links | at most 2,200 / at most 400 | 2,002 / 298 (`make hold-report`) | same layout | 2,107 / 331 (`make hold-report`, working tree) | same layout |
+| routed wire length | at most 419,686 um | 415,137 um (sign-off) | same layout | **421,601 um: missed by 1,915 um (0.46%)** (sign-off; signoff/pending) | same layout |
 | global route overflow | none | none | same layout | none | same layout |
-| memory clock lead at FF | at least 60 ps after the tree, 50 ps routed | 66.2 to 76.0 ps after the tree, 68.4 to 81.6 ps routed | same layout | 66.7 to 80.4 ps after the tree, 69.5 to 82.4 ps routed | same layout |
-| scan chains | 12 chains, flushed | 1,810 x 5, 1,809 x 5, 1,094, 77, flushed (`make check-scan`) | same layout | 1,810 x 5, 1,809 x 5, 1,094, 77, flushed (`make check-scan`) | same layout |
+| memory clock lead at FF | at least 60 ps after the tree, 50 ps routed | 65.4 to 81.3 ps after the tree, 67.1 to 83.4 ps routed | same layout | 64.0 to 78.1 ps after the tree, 66.6 to 83.0 ps routed | same layout |
+| scan chains | 12 chains, flushed | 1,817 x 3, 1,816 x 7, 1,094, 77, flushed (`make check-scan`) | same layout | the same lengths, flushed (`make check-scan`) | same layout |
 | pins | every signal pin on its edge and in its order of release 1.1 | equal to release 1.1 (`make check-dropin`) | same layout | edges, layers and order of release 1.1 (`make check-pin-order`) | same layout |
 | equivalence of the final netlist with the RTL | proved | proved (`make equivalence-final`) | same netlist | proved (`make equivalence-final`) | same netlist |
 
@@ -42,33 +42,37 @@ Base figures come from the record of release 3.1 (layout run 15, commit aad3adc,
 | 3.0 | 8ca6a13 | SIGNOFF PASS at 1.2 GHz and 1.06 GHz, layout run 14 (doc/release_notes.rst, runs/release_3_0.rst) | 2026-12-22 |
 | 3.1 | aad3adc | SIGNOFF PASS at 1.2 GHz and 1.06 GHz, layout run 15 (doc/release_notes.rst, runs/release_3_1.rst) | 2026-12-22 |
 | 4.0 | 64e4b0c | SIGNOFF PASS at 1.2 GHz and 1.06 GHz on the compact outline, layout run 16, beside release 3.1 on the base outline in the same `make signoff` (runs/compact_outline.rst) | 2026-12-22 |
+| 4.1 | 6467984, with its record and tables in the commit that follows | SIGNOFF PASS at 1.2 GHz and 1.06 GHz on both outlines, layout runs 19 (base) and 20 (compact), in one `make signoff`; three area and wire targets missed (runs/release_4_1.rst) | 2026-12-23 |
 
-Each release is rebuilt from its commit: `git checkout 6905efa` (1.0), `c20d2e9` (1.1), `15357fd` (2.0), `c3364ca` (2.1), `6a8000c` (2.2), `8ca6a13` (3.0), `aad3adc` (3.1) or `64e4b0c` (4.0, which builds 3.1 too), then `make signoff`.
+Each release is rebuilt from its commit: `git checkout 6905efa` (1.0), `c20d2e9` (1.1), `15357fd` (2.0), `c3364ca` (2.1), `6a8000c` (2.2), `8ca6a13` (3.0), `aad3adc` (3.1) `64e4b0c` (4.0, which builds 3.1 too) or `6467984` (4.1, both outlines), then `make signoff`.
 
 ## Status
 
-Release 4.1 is in work and not signed off. Its RTL mends four faults of release 4.0: a frame whose FFT output follows within a few cycles now leaves the frame before decided, updated and given its grid from its own fields, sums and history rows (cases `close_frames`, `close_loops`, `short_prefix`, `short_warmup`, `make frames`); no crossing completes a handshake after the reset of either side has begun (`make regport`, `make reset-pulse`); the framer's assertion `four_branches` no longer looks back across a reset; and `scan_en` is timed for hold against every clock that it reaches (`make check-scan-enable`). Each test fails on the sources or constraints before its mend (`make frames-faults`, `make regport-faults`, `make reset-pulse-faults`, `make check-scan-enable-faults`). Both outlines were laid out again as runs 17 (base) and 18 (compact) on commit b51e8c1, routed without overflow and with both final netlists proved equal to the RTL, but their sign-off runs were stopped before their verdicts (runs/release_4_1.rst). These items of release 4.1 are open:
+Release 4.1 is signed off: a plain `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 6467984 (a fresh clone with an empty build folder, 8 threads, beside short checks of the working tree, 119 minutes) built both outlines from the RTL (layout runs 19 and 20) and gave SIGNOFF PASS for demod_1200, demod, demod_compact_1200 and demod_compact (27 checks passed each; lock, frozen, antenna, rebuilt, levels, faults and the record, which the run wrote, had nothing to judge), with every own check passing on both layouts (floorplan, utilization, four-state reset, scan shift, SLVT share, stack, drop-in or pin order, gate enables, spares, hold report, every hand-off view read back) and both final netlists proved equal to the RTL (runs/release_4_1.rst). Its final DEFs and netlists are identical to the working tree's. The record and the integration tables that the run wrote are committed after it, with the documents; no source, constraint, flow setting or sign-off configuration changed after 6467984, and signoff/pending, added after the run, holds only the project's own rows for the three missed targets below; a sign-off run with such a row was seen to keep its verdict. `signoff run --release` was not run on release 4.1.
 
-- SIGNOFF PASS for runs 17 and 18 at both grades, and with it power, IR drop, hold, wire and the record of both layouts.
-- The base outline's power goal of 100.2 mW at 1.2 GHz: trial 17d read 100.7 mW, with 996 clock tree leaves, before the tree's leaf clusters were set (run 17 has 809).
-- Setup on run 18 is +4.2 ps at the flow's timer, against a target of +10 ps at sign-off.
-- Standard-cell area is 13,377.1 um2 (run 17) and 13,391.1 um2 (run 18), over the target of 13,350 um2; the mend adds 43 um2 in the pilot unit.
-- The hand-off views and integration tables of runs 17 and 18 are not written; the committed tables are those of releases 3.1 and 4.0.
-- The compact run's scan shift check ran in the base run's work folder and failed there, and was not run again.
+Release 4.1 mends five faults of release 4.0, each with a test that fails on the sources or constraints before its mend:
 
-The metal-only fix of release 2.2 is no longer needed by the layout, so `ci-fix` has left CI. It and the fix's `eco-*` and `fix-*` targets run at commit 24d7107 (and `make signoff-fix` at release 2.2's commit 6a8000c).
+- A frame whose FFT output follows the frame before within a few cycles leaves that frame decided, updated and given its grid from its own fields, sums and history rows (cases `close_frames`, `close_loops`, `short_prefix`, `short_warmup`; `make frames`, `make frames-faults`).
+- A frame whose FFT output began before the re-alignment of the frame before is stale: it still writes the history, but it is no observation of its phase, so output resumes only on observations written under the corrected phase (case `close_realign`, the same targets).
+- No crossing completes a handshake after the reset of either side has begun (`make regport`, `make reset-pulse`, and their `-faults` targets); the framer's assertion `four_branches` no longer looks back across a reset.
+- `scan_en` is timed for hold against every clock that it reaches (`make check-scan-enable`, `make check-scan-enable-faults`).
 
-The signed-off releases stay 4.0 and 3.1, whose RTL has the four faults above:
+The layout adds a routed hold stage (flow/route_hold.tcl): the ends under 5 ps on the extracted routed wires get one hold buffer each, with every placed cell held, which took one end behind a `scan_in` budget from -2.3 ps to over +5 ps on the base outline (runs/runs.rst, runs 19a to 20).
 
-Release 4.0 on the compact outline is signed off as commit 64e4b0c: a plain `make signoff` on a clean checkout of that commit (8 threads, 83 minutes) built both outlines from the RTL and gave SIGNOFF PASS for demod_compact_1200, demod_compact, demod_1200 and demod (28 checks passed each, the record among them), with every own check passing on both layouts and both final netlists proved equal to the RTL, and `signoff run --release` passed at both grades on the compact layout (29 checks passed each); the base outline's final DEF is release 3.1's (md5 93e332bb), so release 3.1 stays signed off as commit aad3adc (runs/compact_outline.rst). signoff/pending is empty. Closed in release 4.0: the compact limits in the lock and both compact configurations; the outline as one setting; the compact floorplan derived in the specification with its trial runs (design review C1 to C5); the floorplan, utilization and pin order checks for each outline with their bad inputs; the views of each outline, read back; CI through global placement for both outlines; this short README with the history in doc/release_notes.rst. These items stay open:
+These items are open or missed:
 
-- Hold is met by 3.2 ps at its worst corner (TT, shift) on the base outline and by 3.7 ps (FF) on the compact one.
-- 39 ends on `in_data` carry two HB1xp67, which no step merges into one HB2xp67.
-- Mutants 91, 92 and 100 survive, and 97 too in a `--release` run.
-- Power on the compact outline at 1.2 GHz is 100.14 mW against the goal of 100.2 mW, and its routed wire 419,556 um against 419,686 um, both met by small margins.
-- The compact outline's rows are 67.7% full, so a later change that adds logic has less room there than on the base outline.
-- Power, IR drop and memory timing are estimates on typical-only memory views.
-- DRC runs on 99 of 494 windows, and LVS traces metal to pins without extracting devices.
+- Standard-cell area on the base outline is 13,350.4 um2, over the target of 13,350 um2 by 0.4 um2: the five hold buffers of the routed hold stage add 0.44 um2 to a layout that was 13,350.0 um2 before it (signoff/pending). On the compact outline the area is 13,404.4 um2, over by 54.4 um2, and the routed wire is 421,601 um, over the target of 419,686 um by 1,915 um (0.46%) (signoff/pending). Both outlines passed every sign-off check with these figures; the targets are the project's own.
+- Mutants 17 (`u_reg_reset_core.stages[0]` stuck at 1, the register reset synchronized into the core), 92 and 93 survive the locked testbench; the register port testbench's register-reset cut fails on the sources without that synchronizer (`make regport-faults`), but was not run on the mutant itself.
+- Hold is met by +4.7 ps (base) and +4.6 ps (compact) at FF; six port ends on the base outline carry two hold buffers.
+- A decision at the exact edge where a reset pin falls can still resolve either way in the flops it reaches; that window is not tested.
+- The model follows the specification's rules for closely following frames (Schedule and latencies), with a margin of 10 cycles around each bound, so a case in that margin is refused rather than checked.
+- Power, IR drop and memory timing are estimates on typical-only memory views. DRC runs on 99 of 494 windows, and LVS traces metal to pins without extracting devices.
+- The compact outline's rows are 68.0% full.
+- `signoff run --release` was not run on release 4.1. `signoff lock` gives LOCK PASS in the working tree (97 locked files).
+
+The metal-only fix of release 2.2 is no longer needed by the layout, so `ci-fix` is out of CI. It and the fix's `eco-*` and `fix-*` targets run at commit 24d7107 (and `make signoff-fix` at release 2.2's commit 6a8000c).
+
+The earlier signed-off releases stay as the table above gives them: release 4.0 (64e4b0c) on the compact outline and release 3.1 (aad3adc) on the base outline, whose RTL has the five faults above (doc/release_notes.rst, runs/compact_outline.rst).
 
 ## Build and test
 
@@ -128,3 +132,4 @@ The project needs the `signoff` command installed on the machine (the project's 
 - runs/timing_study.rst, runs/release_3_0.rst: release 3.0, the 1.2 GHz grade
 - runs/power_up.rst, runs/hold_recovery.rst, runs/release_3_1.rst: release 3.1, the power-up state, the chains stitched by clock leaf and its sign-off
 - runs/compact_outline.rst: release 4.0, the compact outline's trial runs and its sign-off
+- runs/release_4_1.rst: release 4.1, its five mends with their tests, the routed hold stage, layout runs 19 and 20 and their sign-off
