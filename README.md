@@ -76,7 +76,7 @@ The earlier signed-off releases stay as the table above gives them: release 4.0 
 
 ## Build and test
 
-The test command is `bash .ci/run`, which runs `make -j3 ci` in three streams of 4 threads: the sign-off command's function checks at 1.2 GHz in one, the same at 1.06 GHz in the second, and in the third the flow of each outline through global placement with its checks (the floorplan and utilization checks on bad dies, the drop-in check on the base outline and the pin order on the compact one, the spare check), the early sign-off and the equivalence of the placed netlist with the RTL, then the gate-enable check, the unit and register port testbenches, the locked `reset_core` case and the power-up runs, several of them also on bad inputs. It leaves out the layout after placement, gate simulation and the final equivalence, which `make signoff` runs. It also runs the cases of closely following frames, the reset pulses and the scan enable check, each with its bad input. It passed in 15 minutes (893 s) on a clean checkout of commit 92b0178, alone on the machine.
+The test command is `bash .ci/run`, which runs `make -j3 ci` in three streams of 4 threads: the sign-off command's function checks at 1.2 GHz in one, the same at 1.06 GHz in the second, and in the third the flow of each outline through global placement with its checks (the floorplan and utilization checks on bad dies, the drop-in check on the base outline and the pin order on the compact one, the spare check), the early sign-off and the equivalence of the placed netlist with the RTL, then the gate-enable check, the unit and register port testbenches, the locked `reset_core` case and the power-up runs, several of them also on bad inputs. It leaves out the layout after placement, gate simulation and the final equivalence, which `make signoff` runs. It also runs the five cases of closely following frames, the reset pulses and the scan enable check, each with its bad input. It passed in 19 minutes (1,154 s) on a clean checkout of commit 5a2c6ac, with an empty HOME, alone on the machine.
 
 The flow builds the speed grade that the make variable `GRADE` names (1200, the default, or 1060), and each layout is signed off at both grades. `make signoff` builds both outlines. The make variable `OUTLINE` (base, the default, or compact) selects the outline for every flow target, and `OUTLINE=compact` puts its results under build/flow/compact/.
 
